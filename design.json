@@ -1,0 +1,40 @@
+{
+  "top": "icn_top",
+  "files": [
+    "rtl/icn_pkg.sv",
+    "rtl/icn_clock_gate.sv",
+    "rtl/icn_sync.sv",
+    "rtl/icn_reset_sync.sv",
+    "rtl/icn_arbiter.sv",
+    "rtl/icn_core_port.sv",
+    "rtl/icn_req_switch.sv",
+    "rtl/icn_rsp_switch.sv",
+    "rtl/icn_bank_port.sv",
+    "rtl/icn_tile.sv",
+    "rtl/icn_apb.sv",
+    "rtl/icn_config.sv",
+    "rtl/icn_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "icn_tb",
+    "files": ["tb/icn_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/icn_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/icn_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

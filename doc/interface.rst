@@ -1,0 +1,278 @@
+Interface
+=========
+
+Heathfield-ICN connects 64 cores to 64 word-interleaved SRAM banks through a
+three-stage butterfly of radix-4 switches. The block has a main clock ``clk``,
+an APB clock ``pclk``, their resets ``rst_n`` and ``presetn``, 64 core ports,
+64 bank ports, one APB3 port and the scan pins. This page gives what is seen at
+the ports and in the registers. The pipeline behind it is described in the
+specification.
+
+Every core and bank port signal is a packed vector indexed by core or bank.
+Core ``i`` uses ``core_req_addr[16*i +: 16]``, bank ``b`` uses
+``bank_req_addr[10*b +: 10]``, and so on for every field.
+
+Top-level ports
+---------------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ====================================================
+Port           Dir   Width  Description
+============== ===== ====== ====================================================
+``clk``        in    1      Main clock, 943 ps
+``rst_n``      in    1      Main reset, active low, asynchronous assertion
+``pclk``       in    1      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``    in    1      APB reset, active low, asynchronous assertion
+``scan_en``    in    1      Scan shift enable
+``test_mode``  in    1      Replaces the reset synchronizer outputs by the pins
+``scan_in``    in    34     Scan chain inputs
+``scan_out``   out   34     Scan chain outputs
+============== ===== ====== ====================================================
+
+Chains 0 to 31 belong to the tiles (tile ``t`` owns chains ``4t`` to ``4t+3``),
+chain 32 holds the top-level ``clk`` registers and chain 33 the ``pclk``
+registers. In the RTL the scan outputs are tied low and the scan inputs are
+unused. The chains are inserted after synthesis.
+
+Core port (per core ``i``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ============================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================
+``core_req_valid``  in    1      Request present
+``core_req_ready``  out   1      Request is accepted in this cycle (registered)
+``core_req_write``  in    1      Write when 1, read when 0
+``core_req_addr``   in    16     Word address; bits 5:0 select the bank
+``core_req_wdata``  in    32     Write data
+``core_req_strb``   in    4      Byte strobes of a write
+``core_req_tag``    in    4      Returned with the response
+``core_rsp_valid``  out   1      Response present (registered, never stalled)
+``core_rsp_rdata``  out   32     Read data
+``core_rsp_tag``    out   4      Tag of the request
+=================== ===== ====== ============================================
+
+Bank port (per bank ``b``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ============================================
+Port                Dir   Width  Description
+=================== ===== ====== ============================================
+``bank_req_valid``  out   1      Request to the bank (registered)
+``bank_req_write``  out   1      Write flag
+``bank_req_addr``   out   10     In-bank word address (core address bits 15:6)
+``bank_req_wdata``  out   32     Write data
+``bank_req_strb``   out   4      Byte strobes
+``bank_req_source`` out   6      Requesting core
+``bank_req_tag``    out   4      Tag of the request
+``bank_rsp_rdata``  in    32     Read data, two cycles after the request cycle
+=================== ===== ====== ============================================
+
+APB port
+~~~~~~~~
+
+APB3 on ``pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` (inputs) and ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr`` (outputs). Only word accesses are decoded
+(``apb_paddr[1:0]`` is ignored).
+
+Pin order
+~~~~~~~~~
+
+The core and bank ports sit on the bottom edge in the clusters' order. From
+left to right: core port 0, bank port 0, core port 1, bank port 1, and so on up
+to bank port 63. Inside a port the signals follow the order of the tables
+above, and each vector starts with bit 0. The generated pin-order file in the
+hand-off views lists every pin with its position.
+
+Core port protocol
+------------------
+
+A request is accepted in a cycle in which ``core_req_valid`` and
+``core_req_ready`` are both high. While ``core_req_valid`` is high and
+``core_req_ready`` is low the core may change or withdraw the request.
+``core_req_ready`` is a register output. It is high when the core port has a
+free replay entry, ``hold`` is clear and the block is out of reset.
+
+Every accepted request, read or write, gets exactly one response on
+``core_rsp_valid`` with the request's tag. For a write the response data is
+the bank's read data of that cycle (banks return the old or the new word as
+the cluster defines it) and carries no meaning for the block. ``core_rsp_valid``
+cannot be stalled. Tags are not interpreted by the block, and a core may reuse
+a tag while an earlier request with the same tag is outstanding; the responses
+then come back in the order given below.
+
+The word address selects bank ``addr[5:0]`` and the in-bank address
+``addr[15:6]``.
+
+Latency
+~~~~~~~
+
+Cycle 0 is the cycle in which a request is accepted. When the request meets no
+other request on its path, ``bank_req_valid`` is high for it in cycle 6, the
+bank returns ``bank_rsp_rdata`` in cycle 8, and ``core_rsp_valid`` is high in
+cycle 14. Both directions take 6 cycles, against the specification's limit of
+7. A request that loses arbitration is replayed, and each replay adds at least
+8 cycles.
+
+Ordering
+~~~~~~~~
+
+The rules below give the outcome wherever requests can meet on one bank,
+address or resource.
+
+============================================= ===================================
+Case                                          Outcome
+============================================= ===================================
+One core, one bank, several requests          Reach the bank in acceptance order,
+                                              and their responses return in that
+                                              order. A read returns the last
+                                              write of that core before it,
+                                              unless another core wrote the word
+                                              in between.
+One core, different banks                     Order is free. Responses may
+                                              return out of order.
+Different cores, one bank or one address      Order is free. Each request
+                                              reaches the bank exactly once, in
+                                              the order in which they win the
+                                              last stage.
+Two requests for one switch output in one     One is granted and the others are
+cycle                                         replayed; see Arbitration.
+A response and a request at one core port     Independent: the response path
+                                              has no arbitration.
+============================================= ===================================
+
+Bank port protocol
+------------------
+
+The bank has no handshake. When ``bank_req_valid`` is high in cycle ``n`` the
+bank performs the access, and ``bank_rsp_rdata`` must hold the read data in
+cycle ``n+2``. The block samples ``bank_rsp_rdata`` only in cycles that follow
+a request by two cycles, and keeps the request's valid and tag for those two
+cycles itself. ``bank_req_source`` is the core index ``i`` of the requester
+and ``bank_req_tag`` its tag. A bank sees at most one request per cycle.
+
+Arbitration and replay
+----------------------
+
+Each request switch output has an arbiter. A request that loses is nacked and
+the core port replays it, so the core sees only a longer latency. Every
+request carries a two-bit replay count, which saturates at 3. An output grants
+the highest count first and uses round robin among requests of equal count.
+An output that nacks a request whose count is 3 is reserved for that
+request's input until a request of count 3 from that input is granted. The
+replay bound that these rules give is stated in the specification.
+
+A core port holds each request in a replay entry from acceptance until every
+stage has granted it. Within one core, requests to one bank are issued in
+acceptance order. After a request to a bank is nacked, the core port replays
+only the oldest request to that bank, and holds every younger request to that
+bank until that replay has been granted by every stage. Requests to other
+banks are not held.
+
+Output enables
+~~~~~~~~~~~~~~
+
+An output whose enable bit is 0 grants nothing and nacks every request routed
+through it. Such requests replay until the output is enabled again, and then
+complete with exactly one response each. The core's ``core_req_ready`` stays
+low once all its entries are taken by such requests. The enables are a test and
+bring-up control, and software changes them only while ``hold`` is set and
+``idle`` reads 1.
+
+APB registers
+-------------
+
+Addresses are byte offsets. Access to an offset that is not listed completes
+with ``apb_pslverr`` high, reads 0 and has no effect. Writes to read-only
+registers are ignored without error.
+
+=========== ================ ====== ============ ===================================
+Offset      Name             Access Reset        Description
+=========== ================ ====== ============ ===================================
+``0x000``   ``CONTROL``      RW     ``0``        Bit 0 ``hold``: every
+                                                 ``core_req_ready`` is held low
+``0x004``   ``STATUS``       RO     ``1``        Bit 0 ``idle``
+``0x010``   ``ENABLE0``      RW     all ones     Output enables 0 to 31
+``0x014``   ``ENABLE1``      RW     all ones     Output enables 32 to 63
+``0x018``   ``ENABLE2``      RW     all ones     Output enables 64 to 95
+``0x01C``   ``ENABLE3``      RW     all ones     Output enables 96 to 127
+``0x020``   ``ENABLE4``      RW     all ones     Output enables 128 to 159
+``0x024``   ``ENABLE5``      RW     all ones     Output enables 160 to 191
+``0x040``   ``NACK_COUNT1``  RO     ``0``        Requests nacked by stage 1
+``0x044``   ``NACK_COUNT2``  RO     ``0``        Requests nacked by stage 2
+``0x048``   ``NACK_COUNT3``  RO     ``0``        Requests nacked by stage 3
+=========== ================ ====== ============ ===================================
+
+Write core ``c`` and bank ``b`` as base-4 digits, ``c = (c2, c1, c0)`` and
+``b = (b2, b1, b0)``. Output enable ``n`` belongs to:
+
+========= ============================== ==================================
+Stage     Switch                         Enable index
+========= ============================== ==================================
+1         ``(c2, c1)``, output ``b2``    ``n = 16*c2 + 4*c1 + b2``
+2         ``(b2, c1)``, output ``b1``    ``n = 64 + 16*b2 + 4*c1 + b1``
+3         ``(b2, b1)``, output ``b0``    ``n = 128 + b`` (bank ``b``)
+========= ============================== ==================================
+
+Enable ``n`` is bit ``n % 32`` of ``ENABLE(n / 32)``.
+
+``idle`` is 1 when no replay entry is held in any core port and no request or
+response is in flight. It is meaningful while ``hold`` is set: after ``hold``
+is written to 1, ``idle`` reads 1 once every accepted request has had its
+response. A nack counter counts each request nacked by a switch of its stage,
+for any reason, and wraps at 2^32. A request nacked at one stage never reaches
+the next, so the three counters together count every replay.
+
+Register accesses cross into the ``clk`` domain, where the registers live, so
+an access takes several ``pclk`` cycles and ``apb_pready`` stays low until it
+completes. A read of a counter returns its value at one instant during the
+access.
+
+Resets
+------
+
+Both resets are active low. Each pin feeds a synchronizer that asserts
+asynchronously and releases synchronously, followed by two register stages;
+the last stage drives every register of its domain as a synchronous reset.
+
+================ ============================ ===================================
+Reset            Minimum low time             Effect
+================ ============================ ===================================
+``rst_n``        5 ``pclk`` cycles and        Clears every replay entry, pipeline
+                 48 ``clk`` cycles, with both register, nack counter and
+                 clocks running               configuration register (enables to
+                                              all ones, ``hold`` to 0).
+``presetn``      5 ``pclk`` cycles and        Clears the APB side of the register
+                 8 ``clk`` cycles, with both  crossing only. Traffic and the
+                 clocks running               registers in the ``clk`` domain are
+                                              not affected.
+================ ============================ ===================================
+
+While the main domain is in reset, ``core_req_ready``, ``core_rsp_valid`` and
+``bank_req_valid`` are low, and every APB access completes in its first access
+cycle with ``apb_pslverr`` high and no effect. The main domain leaves reset 4
+``clk`` cycles after ``rst_n`` rises, and ``core_req_ready`` rises in the
+cycle after that.
+
+A reset of the main domain alone discards every request in flight. A request
+whose response has not returned gets none, although its bank may already have
+performed it. To avoid losing requests, the clusters assert ``rst_n`` together
+with the cores' reset, or set ``hold`` and wait for ``idle`` first.
+
+While the APB domain is in reset, ``apb_pready`` is low, so an access started
+then waits until the domain has left reset (4 ``pclk`` cycles after
+``presetn`` rises) and then completes normally. A reset of the APB domain alone
+ends an access in progress. A write whose request had already crossed into the
+``clk`` domain takes effect with its own data; otherwise it has no effect.
+Either reset returns both ends of the crossing to idle.
+
+Scan
+----
+
+In ``test_mode`` the reset synchronizer outputs are replaced by the reset
+pins, so scan patterns control every reset. ``scan_en`` selects shift and
+also enables every clock gate. The synchronizer flip-flops are the only
+registers off the chains.
