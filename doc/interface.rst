@@ -94,7 +94,9 @@ A request is accepted in a cycle in which ``core_req_valid`` and
 ``core_req_ready`` are both high. While ``core_req_valid`` is high and
 ``core_req_ready`` is low the core may change or withdraw the request.
 ``core_req_ready`` is a register output. It is high when the core port has a
-free replay entry, ``hold`` is clear and the block is out of reset.
+free replay entry, ``hold`` is clear and the block is out of reset. Each core
+port has 6 replay entries (``REPLAY_ENTRIES``), so a core can have at most 6
+requests that have not yet been granted by every stage.
 
 Every accepted request, read or write, gets exactly one response on
 ``core_rsp_valid`` with the request's tag. For a write the response data is
@@ -179,8 +181,9 @@ An output whose enable bit is 0 grants nothing and nacks every request routed
 through it. Such requests replay until the output is enabled again, and then
 complete with exactly one response each. The core's ``core_req_ready`` stays
 low once all its entries are taken by such requests. The enables are a test and
-bring-up control, and software changes them only while ``hold`` is set and
-``idle`` reads 1.
+bring-up control. Software clears an enable only while ``hold`` is set and
+``idle`` reads 1, and may set an enable at any time, which is how requests
+stuck behind a disabled output are released.
 
 APB registers
 -------------
@@ -193,8 +196,10 @@ registers are ignored without error.
 Offset      Name             Access Reset        Description
 =========== ================ ====== ============ ===================================
 ``0x000``   ``CONTROL``      RW     ``0``        Bit 0 ``hold``: every
-                                                 ``core_req_ready`` is held low
-``0x004``   ``STATUS``       RO     ``1``        Bit 0 ``idle``
+                                                 ``core_req_ready`` is held low.
+                                                 Bits 31:1 read 0.
+``0x004``   ``STATUS``       RO     ``1``        Bit 0 ``idle``. Bits 31:1
+                                                 read 0.
 ``0x010``   ``ENABLE0``      RW     all ones     Output enables 0 to 31
 ``0x014``   ``ENABLE1``      RW     all ones     Output enables 32 to 63
 ``0x018``   ``ENABLE2``      RW     all ones     Output enables 64 to 95
@@ -251,11 +256,21 @@ Reset            Minimum low time             Effect
                                               not affected.
 ================ ============================ ===================================
 
-While the main domain is in reset, ``core_req_ready``, ``core_rsp_valid`` and
-``bank_req_valid`` are low, and every APB access completes in its first access
-cycle with ``apb_pslverr`` high and no effect. The main domain leaves reset 4
-``clk`` cycles after ``rst_n`` rises, and ``core_req_ready`` rises in the
-cycle after that.
+A main reset takes effect at the third ``clk`` edge after ``rst_n`` falls:
+from then on ``core_req_ready``, ``core_rsp_valid`` and ``bank_req_valid`` are
+low. The main domain leaves reset about 4 ``clk`` cycles after ``rst_n`` rises
+(one more when the synchronizer resolves late), and ``core_req_ready`` rises
+in the cycle after that.
+
+The APB side learns of the main reset through a two-stage synchronizer, within
+3 ``pclk`` cycles after the reset takes effect, and of its end within 3
+``pclk`` cycles after the main domain leaves reset. While it sees the main
+domain in reset, every APB access completes in its first access cycle with
+``apb_pslverr`` high and no effect. An access that is in progress when the main
+reset takes effect either completes normally or ends with ``apb_pslverr``, and
+the registers hold their reset values afterwards in both cases. An access in
+the 3 ``pclk`` cycles after the main domain leaves reset may still end with
+``apb_pslverr``.
 
 A reset of the main domain alone discards every request in flight. A request
 whose response has not returned gets none, although its bank may already have

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+fault that could be shown is a row below, with the case that fails, its
+severity, the fix taken into the specification, and the test or run that
+covers it. Rows R11 and R12 come from a second reading of the plan and the
+requirements.
+
+Cases that were worked through without a fault: the routing digits and link
+targets, core 0 to bank 63 and back (response in cycle 14), both 6-cycle
+latencies, nack alignment and identification by arrival cycle, response
+steering from delayed grants, write-then-read order with either request
+nacked, the conflict-free permutation at 0.67, edge pin counts against M5
+tracks, the port paths at 380 ps, cross-tile hold at FF, and uniform random
+throughput (about 0.37). The split of the IR limit between the levels could
+not be judged from the plan, because tile power density was too uncertain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Core 0 streams to bank 0 with six entries. The first request loses at
+       stage 3 to a single read from core 4. The five followers are nacked by
+       the window and renew it, each replay round passes only the head, and
+       the stream stays near 0.11 requests per cycle instead of 0.67. The open
+       window also nacks other cores' followers on that input.
+     - High
+     - After a nack the core port replays only the oldest request to that
+       bank (the lead) and holds every younger one until the lead is
+       confirmed, so the followers arrive after the window has closed.
+     - Pipeline model, one core streaming to one bank with one collision.
+       Testbench run ``test=same_bank`` measures the stream's rate.
+   * - R2
+     - Cores 1 and 2 share a stage-1 switch with core 0 and stream to banks 1
+       and 2 in even and odd cycles. Core 0's read of bank 8 reaches stage 1
+       in an odd cycle and loses, and its replay returns in an odd cycle
+       again, for ever. The same holds at stage 3 under a hot spot.
+     - High
+     - Saturating replay count with highest-count-first arbitration, and a
+       reservation of the output for the input of a request nacked at count
+       3. The models show a bound on replays.
+     - Both protocol models with three requesters and a periodic competitor.
+       Testbench run ``test=hotspot`` with the periodic pattern, asserting a
+       bound on the response time of every request.
+   * - R3
+     - ``rst_n`` falls in cycle 7 after a write was accepted with tag 5. The
+       entry is cleared, no response returns, and the core cannot tell whether
+       the write was done. With asynchronous assertion, ``bank_req_valid`` and
+       ``core_rsp_valid`` could also fall inside the clusters' setup window.
+     - High
+     - Synchronous reset of every register but the synchronizers. The
+       specification states that a main reset alone discards requests in
+       flight, and ``hold`` with ``idle`` allows a drained reset.
+     - Testbench run ``test=reset`` (main reset alone in mid-traffic, no
+       output change between edges, first access after reset) and
+       ``test=apb`` (reset after ``hold`` and ``idle``, every request
+       answered).
+   * - R4
+     - The kit's scan flip-flops have no reset pin, and its flip-flop with
+       asynchronous set and reset has no scan version, so every register with
+       an asynchronous reset would fall off the chains.
+     - Medium
+     - Synchronous reset everywhere except the synchronizers, which stay off
+       the chains and are bypassed in ``test_mode``.
+     - Scan swap in the placed database; the floorplan and scan check counts
+       non-scan flip-flops (only the synchronizers may remain).
+   * - R5
+     - An output is disabled over APB while six of a core's requests are
+       routed through it. They replay without end, the core's ready stays low
+       for every bank, and the requests get no response until the output is
+       enabled again.
+     - Medium
+     - The specification states the outcome: replay until enabled, then
+       exactly one response each. Enables are changed with the block held and
+       idle.
+     - Testbench run ``test=apb``: disable an output under traffic, check the
+       stall and the nack counters, enable it, check every request answered
+       exactly once.
+   * - R6
+     - While ``rst_n`` is held low, an APB read of a nack counter waits for an
+       acknowledge that never comes, and ``apb_pready`` stays low. A reset that
+       cuts the acknowledge short can also let a write issued before the reset
+       land after it.
+     - Medium
+     - The main reset state is synchronized into ``pclk``. During a main reset
+       an access completes at once with ``apb_pslverr``. Either reset returns
+       both ends of the handshake to idle, and a write that had crossed takes
+       effect with its own data.
+     - Testbench run ``test=reset``: APB access during a main reset, and each
+       reset in each phase of the handshake.
+   * - R7
+     - The six-pitch link from tile 0 to tile 6 (1.4 mm) has about 690 ps of
+       wire after clock-to-output, OCV and uncertainty, or 0.49 ns per mm. M6
+       with LVT repeaters gives 574 ps and passes. M6 with RVT (700 ps), M4
+       (770 ps or more) and M2 fail, and a 100 um spine forced 141 four-pitch
+       wires onto M2.
+     - High
+     - The spine script assigns layers by span. The spine grows to about
+       120 um and the block to about 1,760 x 170 um.
+     - Top-level placement and global route: slack per link by span, layer
+       use at the centre cut, overflow.
+   * - R8
+     - The rule to set the entry count nearest 28,500 cells would pick 5
+       entries once the tile synthesizes above about 29,050 cells at 6. Five
+       entries give 0.56 requests per cycle, under the required 0.6.
+     - High
+     - ``REPLAY_ENTRIES`` is set within 6 to 8. Where the tile stays off the
+       estimate, the planned size is corrected in the documents.
+     - First synthesis cell count in the run records; testbench figure
+       ``permutation_rate`` at the chosen count.
+   * - R9
+     - The 80 links span 192 tile pitches (4.1 m of wire) and need about
+       21,600 repeaters, so the top comes near 25,000 placed cells against its
+       estimate of 14,000.
+     - Medium
+     - The top's size in the specification counts the repeaters, and the
+       spine keeps placement rows for them.
+     - Top placement cell count and spine row utilization in the run records.
+   * - R10
+     - A 59-bit request link is enough only if each stage replaces its spent
+       route digit with a source digit.
+     - Low
+     - Written into the specification, with the link at 61 bits including the
+       replay count.
+     - Testbench check of ``bank_req_source`` for every core and bank pair in
+       the permutation and random runs.
+   * - R11
+     - The 380 ps port budgets need a clock reference. The clock reaches the
+       tiles' port registers about 0.45 ns after the ``clk`` pin. Counted from
+       the pin, outputs keep only about 90 ps for their own path, and inputs
+       that change at 0 ns need large hold delays. Counted from the registers'
+       arrival, the block passes only if the clusters clock their port
+       registers equally late, and nothing told them to.
+     - High
+     - Port delays count from the mean clock arrival at the port registers
+       (``at_mean_arrival`` in the constraints). The insertion delay at the
+       port registers and its tolerance, per corner, are stated in the
+       integration notes as a requirement on the clusters.
+     - Constraints of both levels. The insertion delay per corner is measured
+       on the built clock tree and recorded in the integration notes.
+   * - R12
+     - If the APB reset synchronizer's output drove the APB registers
+       directly, its asynchronous assertion could reach the crossing's data
+       registers in one ``pclk`` cycle and its request register in the next.
+       The ``clk`` side would then see a request with cleared data and write
+       zeros into an enable word, so every request through those outputs
+       would be nacked after an APB-only reset.
+     - High
+     - The synchronizer output passes two more ``pclk`` registers and only the
+       last one resets the APB registers, so assertion is timed and reaches
+       every APB register in one cycle. The crossing's data registers have no
+       reset, so a reset can only lower the request.
+     - Testbench run ``test=reset`` (APB reset in each cycle of a register
+       write, enable words read back afterwards) and the crossing check of
+       sign-off.

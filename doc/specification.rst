@@ -1,0 +1,368 @@
+Specification
+=============
+
+Heathfield-ICN is the shared-L1 interconnect of one group of 64 cores. It
+connects the cores to 64 word-interleaved SRAM banks through a three-stage
+butterfly of radix-4 switches and returns each response along the path that its
+request took. The banks sit in the neighbouring compute clusters, so the block
+holds no memory. It runs at 1.06 GHz (943 ps) in ASAP7 and is built as eight
+identical hardened tiles (``icn_tile``, instances ``u_tile_0`` to ``u_tile_7``)
+under a top level (``icn_top``) that holds the cross-tile links, the APB
+register block and the reset and configuration distribution.
+
+The ports, the register map and the ordering rules seen by the clusters are
+given in :doc:`interface`. This page gives the function and pipeline behind
+them, the clocks and resets, and the floorplan, timing and power plans with
+their derivations.
+
+Routing
+-------
+
+Write core ``c`` and bank ``b`` as three base-4 digits, ``c = (c2, c1, c0)``
+and ``b = (b2, b1, b0)``. A request crosses three stages of sixteen 4x4
+switches:
+
+======= ==================== ================= ==================================
+Stage   Switch               Inputs            Routes on digit, to
+======= ==================== ================= ==================================
+1       ``(c2, c1)``         cores ``c0``      ``b2``: stage-2 switch
+                                               ``(b2, c1)``, input ``c2``
+2       ``(b2, c1)``         ``c2``            ``b1``: stage-3 switch
+                                               ``(b2, b1)``, input ``c1``
+3       ``(b2, b1)``         ``c1``            ``b0``: bank ``b``
+======= ==================== ================= ==================================
+
+Every core reaches every bank on exactly one path. The permutation
+``b = (c0, c2, c1)`` uses every switch output exactly once per cycle, so it is
+conflict-free and sets the peak rate.
+
+Tile ``t`` holds cores and banks ``8t`` to ``8t+7``, their core and bank
+ports, and two switches of each stage: stage-1 switches ``(t>>1, 2(t&1)+k)``,
+stage-2 switches ``(t>>1, 2(t&1)+k)`` and stage-3 switches
+``(t>>1, 2(t&1)+k)`` for ``k`` = 0 and 1. A stage-1 switch keeps one output in
+its tile and sends three to tiles ``t^2``, ``t^4`` and ``t^6`` (long links). A
+stage-2 switch keeps two outputs and sends two to tile ``t^1`` (short links).
+The top therefore carries 80 links: 48 long and 32 short.
+
+Each tile receives its index on ``tile_id`` and numbers switch ports relative
+to it, by XOR of the route digits with its own index bits, so the eight tiles
+are one design with no position-dependent logic. The core port forms the full
+6-bit source from ``tile_id`` and its own index. Each switch replaces the route
+digit that it spends with a source digit that the next stage cannot derive
+from its input index. A request therefore carries six bits of route and source
+at every stage, and the stage-3 switch delivers the requester's index on
+``bank_req_source``.
+
+Link words
+~~~~~~~~~~
+
+A link is a forward request word and a return word. Both are registered at
+both ends, with no logic between the sending register and the receiving one.
+
+================ ======= =====================================================
+Forward field    Bits    Content
+================ ======= =====================================================
+``wdata``        31:0    Write data
+``strb``         35:32   Byte strobes
+``write``        36      Write flag
+``tag``          40:37   Core's tag
+``addr``         50:41   In-bank word address
+``route``        56:51   Route digits still to spend, and source digits
+``valid``        57      Request present
+``head``         58      No older request of this core to this bank is held
+``count``        60:59   Replay count, saturating at 3
+================ ======= =====================================================
+
+================ ======= =====================================================
+Return field     Bits    Content
+================ ======= =====================================================
+``rdata``        31:0    Read data
+``tag``          35:32   Tag
+``valid``        36      Response present
+``nack``         37      The request sent on this link seven cycles before
+                         the core port's arrival cycle was nacked
+================ ======= =====================================================
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which the core port accepts a request
+(cycle 0). Tile A holds the core, tile B the stage-2 switch and tile C the bank.
+Paths that stay inside a tile take the same registers, so every request has
+the same latency.
+
+======= ============================================ =========================
+Edge    Register                                     Place
+======= ============================================ =========================
+1       Issue register and replay entry              Core port, tile A
+2       Stage-1 output (drives the long link)        Tile A, top edge
+3       Stage-2 input                                Tile B, top edge
+4       Stage-2 output (drives the short link)       Tile B
+5       Stage-3 input                                Tile C, top edge
+6       Stage-3 output, driving the bank port        Tile C, bottom edge
+9       Bank-port register (read data, valid, tag)   Tile C, bottom edge
+10      Stage-3 response mux output                  Tile C
+11      Short-link return input                      Tile B
+12      Stage-2 response mux output                  Tile B, top edge
+13      Long-link return input                       Tile A, top edge
+14      Stage-1 response mux output, core port       Tile A, bottom edge
+======= ============================================ =========================
+
+The bank sees the request in cycle 6 and answers in cycle 8. The core sees the
+response in cycle 14. Both directions take 6 cycles against the limit of 7.
+
+Each switch decides grant and crossbar select in one cycle: stage 1 in cycle 1,
+stage 2 in cycle 3 and stage 3 in cycle 5. Every switch input has a one-bit
+nack on the mirrored path, with one fixed latency from every stage. Stage 3
+registers its nacks at edge 6. In cycle 6 tile B steers each returning nack to
+the stage-2 input that was granted that output in cycle 3, ORs its own
+stage-2 nacks delayed from cycle 3, and registers the result at edge 7. Tile A
+registers the long-link nack at edge 8 and, in cycle 8, steers it to the
+stage-1 input granted in cycle 1 and ORs its own stage-1 nacks. The OR is safe
+because a request nacked at one stage never reaches the next, so two nacks
+never share a wire in one cycle.
+
+The core port therefore knows in cycle 8 whether the request issued at edge 1
+was granted by every stage. A confirmed entry is released at edge 9,
+``core_req_ready`` can rise in cycle 9 and the entry takes a new request at
+edge 10. An entry is held for 9 cycles, so the conflict-free rate is
+``REPLAY_ENTRIES / 9``, which is 0.67 with 6 entries against the required 0.6.
+A tenth cycle on the nack path would leave exactly 0.6 and no margin.
+
+The response switches have no arbitration. Each keeps, for every input, a
+delay line of the output that the input was granted and whether it was
+granted, long enough to steer the nack and then the response:
+
+======= ===================== ======================== ========================
+Stage   Grant in cycle        Nack steered in cycle    Response steered in
+                                                       cycle
+======= ===================== ======================== ========================
+1       1                     8                        13
+2       3                     6                        11
+3       5                     (own nack only)          9
+======= ===================== ======================== ========================
+
+A request nacked downstream returns a response word with valid low, so a stage
+that granted it passes nothing to the core.
+
+Core port
+---------
+
+The core port holds ``REPLAY_ENTRIES`` entries (planned 6, used range 6 to 8).
+An entry holds the request, its bank, its replay count, its state and its age
+order. An accepted request takes a free entry at edge 1 and, when no older
+entry is eligible, goes straight into the issue register at the same edge.
+
+At most one request is issued per cycle. An entry is eligible when it is not in
+flight, every older entry to the same bank is in flight, and no older entry to
+the same bank is a lead (below). The oldest eligible entry wins the issue slot,
+whether it is new or a replay. The head bit of an issued request is 1 when no
+older entry to the same bank is held.
+
+A seven-deep shift register remembers which entry was issued at each edge. The
+nack bit that arrives in cycle ``e+7`` belongs to the request issued at edge
+``e``. Without a nack the entry is released at the next edge. With a nack it
+returns to waiting and its replay count increments. Results arrive in issue
+order, so when a nack arrives every older request to the same bank already has
+its result. If the nacked entry is then the oldest entry to its bank, it becomes
+the lead. The lead replays as soon as it wins the issue slot, and every younger
+entry to that bank, new or replayed, waits until the lead is confirmed.
+
+``core_req_ready`` is a register. It is high in cycle ``n`` when an entry is
+free after edge ``n``, ``hold`` is clear and the main domain is out of reset.
+
+Ordering and replay
+-------------------
+
+Requests of one core to one bank take one path and must reach the bank in
+acceptance order. A nack alone would break that order, because a younger
+request one cycle behind can win where the older one lost. The head bit, the
+ordering window and the lead rule keep it:
+
+* After any nack on input ``i`` for output ``o``, a switch nacks every request
+  on that pair whose head bit is 0 for the next 7 cycles, which is the nack
+  round trip. These nacks renew the window. Head requests always arbitrate.
+* Requests issued in the 7 cycles after an older request to the same bank
+  cannot know of its nack, and they reach the nacking stage inside its window,
+  so they are nacked too. Requests issued later see the nack and wait behind
+  the lead.
+* Because only the lead replays until it is confirmed, the younger requests
+  reach the switches after the window has closed. A stream to one bank that
+  meets one collision therefore recovers after one extra round trip instead of
+  passing one request per round trip.
+
+Each output has an arbiter. It grants the request with the highest replay
+count and uses round robin among requests of equal count. Round robin alone
+does not bound the wait of a replayed request, because a replay returns at a
+fixed period and a periodic competitor can take the output every time it
+returns. An output that nacks a request at count 3 is therefore reserved for
+that request's input until a count-3 request from that input is granted there.
+While reserved, it nacks every other input. In the butterfly, two requests that
+share one output share every later link, so they reach each later switch on
+the same input, and a reservation can be released by any request that comes
+through it.
+
+The protocol models check these rules before the RTL is written. Their scope,
+results and the decisions taken from them are given in
+:doc:`protocol_models`.
+
+An output whose enable is 0 grants nothing and nacks everything, so requests
+routed through it replay until it is enabled again.
+
+Register block and crossings
+----------------------------
+
+The registers live in the ``clk`` domain (``icn_config``). The APB side
+(``icn_apb``) holds an access in registers on ``pclk`` and passes it over a
+four-phase handshake. The APB side loads the address, write data and write
+flag into holding registers, which have no reset, and raises a request in the
+next cycle. The ``clk`` side synchronizes the request, performs the access once
+on its rising edge, loads the read data (a nack counter's value is copied
+there) into its own holding register and raises an acknowledge. The APB side
+synchronizes the acknowledge, completes the access, samples the read data and
+lowers the request, and the ``clk`` side lowers the acknowledge when it sees
+the request low. The held data is stable for at least two cycles of the
+receiving clock before the synchronized control reaches it, so the data paths
+are bounded by one main-clock period in the constraints.
+
+The eight tiles report their nacks per stage and cycle on ``nack_count``. The
+top adds them in a pipelined adder tree into three 32-bit counters.
+
+Clocks and resets
+-----------------
+
+``clk`` is distributed by a balanced trunk from the middle of the top edge to
+each tile's clock pin at the middle of its top edge, so the tiles' own trees
+start within 10 ps of each other. ``pclk`` clocks only the APB side of the
+register block.
+
+``rst_n`` is synchronized once at the top (``icn_reset_sync``: asynchronous
+assertion, synchronous release) and distributed through two balanced register
+stages, one at the top and one copy beside each tile's reset pin, so every tile
+leaves reset in the same cycle. Every register of the main domain takes the
+result as a synchronous reset. ``presetn`` is synchronized in the APB block and
+passed through two more ``pclk`` registers, and only the last one resets the
+APB registers. Assertion is therefore timed and reaches every APB register in
+one cycle, so a reset cannot catch the request and the data of the crossing in
+different states. The main domain's reset state is synchronized into the
+``pclk`` domain, so the APB side can end an access with an error while the
+registers are in reset.
+
+The minimum reset lengths in :doc:`interface` follow from these chains. A main
+reset takes effect at the third ``clk`` edge after ``rst_n`` falls and must
+also reach the APB side, through a two-stage synchronizer and one register, at
+the third ``pclk`` edge. Five ``pclk`` cycles cover that with one cycle of
+margin for synchronizer resolution, and 48 ``clk`` cycles (45 ns) are always
+shorter than five ``pclk`` cycles at 100 MHz. An APB reset takes effect at the
+third ``pclk`` edge and lowers the request. The ``clk`` side then lowers the
+acknowledge within three ``clk`` cycles.
+
+Test
+----
+
+Every flip-flop except those of the reset synchronizers is a scan flip-flop.
+The flow maps flip-flops to ``DFFHQN`` and swaps them for ``SDFH`` in the
+placed database, because the kit's scan flip-flops have no reset pin. That is
+why every register takes a synchronous reset. Each tile has four chains, and
+the top has one chain per clock domain, so there are 34 chains. No chain mixes
+clock domains or ends on a synchronizer's first stage. In ``test_mode`` the
+synchronizer outputs are replaced by the reset pins.
+
+Clock gates (``icn_clock_gate``, the kit's ICG behind a wrapper) gate the
+replay entries on their load enable and the wide pipeline registers on valid.
+``scan_en`` is their test enable.
+
+Size
+----
+
+``REPLAY_ENTRIES`` is the parameter that moves size most. The specification
+accepts 4 to 8 entries. Five entries give 0.56 requests per cycle at a 9-cycle
+hold, under the required 0.6, so the used range is 6 to 8. The entry count is
+set from the first synthesis to come nearest the planned 28,500 cells per tile,
+and where the count stays off that estimate the planned size is corrected here.
+The measured counts are in the run records.
+
+Floorplan
+---------
+
+The block is a strip with the eight tiles in index order along the bottom
+edge, which faces the clusters. Their long edges are horizontal, with plain
+channels of 5 um between them (the limit is 10 um).
+
+A tile of about 4,800 um2 of cells at 52% utilization needs about 9,200 um2.
+At 5:1 that is about 215 x 43 um, inside the allowed 4:1 to 6:1, and keeps the
+tile narrower than the 50 um bump pitch. The tile's bottom edge carries its 16
+ports in the clusters' order on M5, 1,488 pins on about 4,470 M5 tracks. Its
+top edge carries the 20 link ends (1,980 pins), the clock, reset,
+configuration and scan pins. The tile's own scripts size it from the
+synthesized cell area, so the outline follows the netlist.
+
+Inside a tile, core-port and bank-port logic sits under its own pins, the
+stage-1 and stage-3 switches sit in the middle rows above their ports, and the
+stage-2 switches and link registers sit along the top edge.
+
+The spine is a channel above the tiles. The densest cut, between tiles 3 and 4,
+is crossed by 32 links (about 3,200 wires). The links that span four and six
+tile pitches (about 2,380 wires there) must run on M4 and M6, which at 60% of
+their tracks needs about 110 um, so the channel is about 120 um with room for
+repeater rows and supply vias. The block is therefore about 1,760 x 170 um. APB
+and the test pins sit at the left short edge, and ``clk`` and ``rst_n`` enter
+at the middle of the top edge.
+
+Timing budgets
+--------------
+
+The clock is 943 ps at SS, 0.63 V, 100 C with 5% OCV on cells and nets, with
+28 ps of setup and 8 ps of hold uncertainty. Hold is also checked at FF.
+
+Port budgets count from the mean clock arrival at the port registers. The core
+and bank ports have 380 ps of input and output delay against that arrival.
+Every core and bank port is registered directly at its pin, so the block's own
+share of each port path is one register and its wire to the pin. The clusters
+must clock their port registers at the same mean arrival as the block's port
+registers. The tree's insertion delay at the port registers, measured per
+corner, is given in the integration notes, with the tolerance that the
+clusters must meet.
+
+A link is register to register. At SS with OCV and the clock uncertainty a
+link has about 690 ps for wire. Over the longest span of six tile pitches
+(about 1.4 mm) that is 0.49 ns per mm. Repeated M6 wire costs about 0.41 ns per
+mm with LVT repeaters, M4 about 0.55 to 0.66 and M2 0.8 to 1.0. The spine
+script therefore assigns layers by span: six-pitch links on M6 with LVT
+repeaters every 100 to 150 um, four-pitch links on M4 and M6, and M2 only for
+links of one or two pitches. Each tile keeps a budget of its own for
+register-to-pin and pin-to-register paths, written with its derivation in the
+tile's constraints.
+
+========================== ============ ==========================================
+Budget                     Value        Judged by
+========================== ============ ==========================================
+Clock                      943 ps       Sign-off, both levels
+Core and bank ports        380 ps       Sign-off, top level
+APB ports                  5 ns         Sign-off, top level
+Shift mode ports           50% of 10 ns Sign-off, top level
+Latency                    7 cycles     Testbench figures, planned 6
+Throughput                 0.6 and 0.3  Testbench figures, planned 0.67 and 0.37
+IR drop at the workload    1.9% top,    Sign-off, each level
+                           0.5% tile
+SLVT share                 25%          Project script, each level
+Tile utilization           52%          Project script
+Layers                     Tile M1-M6,  Sign-off routing
+                           top M1-M7
+========================== ============ ==========================================
+
+Power
+-----
+
+Bumps sit on a 50 um array over the whole block, VDD and VSS alternating in a
+checkerboard. The top grid is an M9 and M8 mesh under the bumps with M7 straps
+onto the tiles' M6 straps. A tile's grid is M1 rails with M5 and M6 straps, and
+its M6 straps are the tile's supply pins. The straps are set against the
+signal tracks that the pins and crossbars need.
+
+The limit is 3% of the supply at 1.25 times the peak-workload power. Static
+drop scales with current, so at the workload power that sign-off computes the
+limit is 2.4%. It is shared as 1.9% for the top and 0.5% for a tile, because
+the drops of the two levels add and the tile's supply pins lie on its own M6
+straps. Tiles are narrower than the bump pitch, so the top grid must carry
+current sideways onto each tile.

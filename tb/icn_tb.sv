@@ -1,0 +1,1982 @@
+`timescale 1ns/1ps
+
+module icn_tb;
+
+  localparam int CORES = 64;
+  localparam int BANKS = 64;
+  localparam int WORDS = 1024;
+  localparam int TAGS = 16;
+  localparam int RECORDS = 16384;
+  localparam int OUTPUTS = 192;
+
+  // register map
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] ENABLE0 = 12'h010;
+  localparam logic [11:0] NACK_COUNT1 = 12'h040;
+
+  // latency of the interface, in clk cycles
+  localparam int REQUEST_CYCLES = 6;
+  localparam int RESPONSE_CYCLES = 6;
+  localparam int BANK_CYCLES = 2;
+  localparam int REPLAY_CYCLES = 8;
+  localparam int LATENCY_LIMIT = 7;
+
+  // reset timing, in cycles of the reset's own clock
+  localparam int RESET_ASSERT_CYCLES = 3;
+  localparam int RESET_RELEASE_CYCLES = 4;
+  localparam real MAIN_RESET_NS = 50.0;
+  localparam real APB_RESET_NS = 50.0;
+  localparam int APB_TIMEOUT = 40;
+
+  // throughput required by the specification
+  localparam real PERMUTATION_REQUIRED = 0.6;
+  localparam real RANDOM_REQUIRED = 0.3;
+
+  // response time bounds, acceptance to response
+  // three nacks saturate the replay count, and each of the two competing inputs can take the
+  // reservation once before the victim's own, so a periodic victim is replayed at most six times.
+  // a replay is allowed 12 cycles against the nominal 8.
+  localparam int VICTIM_BOUND = REQUEST_CYCLES + 6 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
+  // the replay rules give no bound for a request queued behind other cores of its own switch
+  // input, so elsewhere the bound only catches starvation. under a hot spot the bound is ten
+  // cycles for each of the 384 replay entries that a hot bank can expect to serve.
+  localparam int HOT_CYCLES_PER_ENTRY = 10;
+  localparam int ENTRIES = 6;
+  localparam int STARVATION_BOUND = 2000;
+
+  // ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [33:0] scan_in = '0;
+  wire [33:0] scan_out;
+
+  wire [CORES-1:0] core_req_valid;
+  wire [CORES-1:0] core_req_ready;
+  wire [CORES-1:0] core_req_write;
+  wire [16*CORES-1:0] core_req_addr;
+  wire [32*CORES-1:0] core_req_wdata;
+  wire [4*CORES-1:0] core_req_strb;
+  wire [4*CORES-1:0] core_req_tag;
+  wire [CORES-1:0] core_rsp_valid;
+  wire [32*CORES-1:0] core_rsp_rdata;
+  wire [4*CORES-1:0] core_rsp_tag;
+
+  wire [BANKS-1:0] bank_req_valid;
+  wire [BANKS-1:0] bank_req_write;
+  wire [10*BANKS-1:0] bank_req_addr;
+  wire [32*BANKS-1:0] bank_req_wdata;
+  wire [4*BANKS-1:0] bank_req_strb;
+  wire [6*BANKS-1:0] bank_req_source;
+  wire [4*BANKS-1:0] bank_req_tag;
+  wire [32*BANKS-1:0] bank_rsp_rdata;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  icn_top dut (.*);
+
+  // per-port views
+  logic drive_valid [CORES];
+  logic drive_write [CORES];
+  logic [15:0] drive_addr [CORES];
+  logic [31:0] drive_wdata [CORES];
+  logic [3:0] drive_strb [CORES];
+  logic [3:0] drive_tag [CORES];
+  logic [31:0] drive_rdata [BANKS];
+
+  wire [31:0] rsp_rdata [CORES];
+  wire [3:0] rsp_tag [CORES];
+  wire [9:0] bank_addr [BANKS];
+  wire [31:0] bank_wdata [BANKS];
+  wire [3:0] bank_strb [BANKS];
+  wire [5:0] bank_source [BANKS];
+  wire [3:0] bank_tag [BANKS];
+
+  for (genvar i = 0; i < CORES; i++) begin : g_core
+    assign core_req_valid[i] = drive_valid[i];
+    assign core_req_write[i] = drive_write[i];
+    assign core_req_addr[16*i +: 16] = drive_addr[i];
+    assign core_req_wdata[32*i +: 32] = drive_wdata[i];
+    assign core_req_strb[4*i +: 4] = drive_strb[i];
+    assign core_req_tag[4*i +: 4] = drive_tag[i];
+    assign rsp_rdata[i] = core_rsp_rdata[32*i +: 32];
+    assign rsp_tag[i] = core_rsp_tag[4*i +: 4];
+  end
+
+  for (genvar i = 0; i < BANKS; i++) begin : g_bank
+    assign bank_rsp_rdata[32*i +: 32] = drive_rdata[i];
+    assign bank_addr[i] = bank_req_addr[10*i +: 10];
+    assign bank_wdata[i] = bank_req_wdata[32*i +: 32];
+    assign bank_strb[i] = bank_req_strb[4*i +: 4];
+    assign bank_source[i] = bank_req_source[6*i +: 6];
+    assign bank_tag[i] = bank_req_tag[4*i +: 4];
+  end
+
+  int errors = 0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 400) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // xorshift keeps the sequence the same in every simulator
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // clocks
+  real clk_period_ns = 0.943;
+  real clk_high_ns;
+  real clk_low_ns;
+  realtime clk_last_edge = 0.0;
+  realtime clk_next_edge = 0.0;
+  realtime pclk_last_edge = 0.0;
+  realtime pclk_next_edge = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    clk_low_ns = clk_period_ns - clk_high_ns;
+    forever begin
+      clk_next_edge = $realtime + clk_low_ns;
+      #(clk_low_ns);
+      cycle++;
+      clk = 1'b1;
+      clk_last_edge = $realtime;
+      clk_next_edge = $realtime + clk_high_ns;
+      #(clk_high_ns);
+      clk = 1'b0;
+      clk_last_edge = $realtime;
+    end
+  end
+
+  // pclk starts out of phase with clk
+  initial begin
+    pclk_next_edge = 0.3;
+    #0.3;
+    forever begin
+      pclk_cycle++;
+      pclk = 1'b1;
+      pclk_last_edge = $realtime;
+      pclk_next_edge = $realtime + 5.0;
+      #5.0;
+      pclk = 1'b0;
+      pclk_last_edge = $realtime;
+      pclk_next_edge = $realtime + 5.0;
+      #5.0;
+    end
+  end
+
+  // asynchronous inputs change at least 60 ps from any clock edge, so that the cycle in which a
+  // synchronizer sees them is known
+  function automatic bit near_edge();
+    realtime now = $realtime;
+    return (now - clk_last_edge < 0.06) || (clk_next_edge - now < 0.06) ||
+           (now - pclk_last_edge < 0.06) || (pclk_next_edge - now < 0.06);
+  endfunction
+
+  task automatic off_edges();
+    while (near_edge())
+      #0.05;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic random_moment();
+    @(posedge clk);
+    #(clk_period_ns * real'(random_below(80) + 10) / 100.0);
+    off_edges();
+  endtask
+
+  // traffic settings
+  typedef enum int {IDLE, PERMUTE, UNIFORM, HOTSPOT, FIXED, ALTERNATE, SINGLE} pattern_t;
+
+  pattern_t pattern [CORES];
+  int offer_percent [CORES];
+  int fixed_bank [CORES];
+  int parity [CORES];
+  int core_bound [CORES];
+  int hot_banks [BANKS];
+  int hot_count = 1;
+  int write_percent = 50;
+  int own_read_percent = 50;
+  int word_span = 16;
+  bit junk_when_stalled = 1'b0;
+  int latency_bound = STARVATION_BOUND;
+  bit exact_latency = 1'b0;
+  bit engine_on = 1'b0;
+
+  // request waiting at each core
+  bit pending_valid [CORES];
+  int pending_bank [CORES];
+  bit pending_write [CORES];
+  logic [15:0] pending_addr [CORES];
+  logic [31:0] pending_wdata [CORES];
+  logic [3:0] pending_strb [CORES];
+  logic [3:0] pending_tag [CORES];
+  int next_tag [CORES];
+  logic [31:0] core_pattern [CORES];
+
+  // scoreboard
+  int record_core [RECORDS];
+  int record_bank [RECORDS];
+  logic [3:0] record_tag [RECORDS];
+  bit record_write [RECORDS];
+  logic [15:0] record_addr [RECORDS];
+  logic [31:0] record_wdata [RECORDS];
+  logic [3:0] record_strb [RECORDS];
+  longint record_accept [RECORDS];
+  longint record_arrive [RECORDS];
+  logic [31:0] record_bank_data [RECORDS];
+  bit record_live [RECORDS];
+  bit record_discard [RECORDS];
+  bit record_late [RECORDS];
+  bit record_expect_valid [RECORDS];
+  logic [31:0] record_expect [RECORDS];
+  int record_bound [RECORDS];
+  int next_record = 0;
+  int live_records = 0;
+
+  int arrive_queue [CORES][$];
+  int respond_queue [CORES][$];
+  int tag_count [CORES][TAGS];
+  int tag_bank [CORES][TAGS];
+  int core_live [CORES];
+
+  // bank contents, and each core's view of its own words
+  logic [31:0] memory [BANKS][WORDS];
+  logic [31:0] shadow [BANKS][WORDS];
+  logic [31:0] pipe_data [BANKS][4];
+  bit pipe_valid [BANKS][4];
+
+  // statistics
+  longint accepted_total = 0;
+  longint answered_total = 0;
+  longint discarded_total = 0;
+  longint discarded_answered = 0;
+  longint throttled_total = 0;
+  longint core_accepted [CORES];
+  longint core_answered [CORES];
+  int core_latency_max [CORES];
+  longint window_accepted = 0;
+  longint window_cycles = 0;
+  bit window_open = 1'b0;
+  int request_latency_max = 0;
+  int response_latency_max = 0;
+  int total_latency_max = 0;
+  longint quiet_since = 0;
+  longint ready_low_since [CORES];
+  bit pair_seen [CORES][BANKS];
+
+  // output enables as written
+  bit enable_mirror [OUTPUTS];
+
+  // hold as written
+  bit expect_hold = 1'b0;
+  longint hold_from_cycle = 0;
+
+  // main reset episode
+  bit main_episode = 1'b0;
+  longint main_fall = 0;
+  longint main_rise = -1;
+  bit episode_marked = 1'b0;
+  bit episode_purged = 1'b0;
+  longint episode_discards = 0;
+  longint main_clear_cycle = 0;
+  longint first_ready_cycle = -1;
+  longint first_cycle_accepts = 0;
+  bit powered = 1'b0;
+
+  // apb reset episode
+  bit apb_episode = 1'b0;
+  longint apb_fall = 0;
+  longint apb_rise = -1;
+
+  longint watchdog_cycles = 20000;
+
+  // routing
+  function automatic int permuted_bank(input int core);
+    return 16 * (core % 4) + 4 * (core / 16) + (core / 4) % 4;
+  endfunction
+
+  function automatic int stage_output(input int stage, input int core, input int bank);
+    case (stage)
+      1: return 16 * (core / 16) + 4 * ((core / 4) % 4) + bank / 16;
+      2: return 64 + 16 * (bank / 16) + 4 * ((core / 4) % 4) + (bank / 4) % 4;
+      default: return 128 + bank;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data,
+                                        input logic [3:0] strobes);
+    logic [31:0] result = old;
+    for (int i = 0; i < 4; i++)
+      if (strobes[i])
+        result[8*i +: 8] = data[8*i +: 8];
+    return result;
+  endfunction
+
+  // a tag is reused only for the same bank, so that per (core, bank) order makes every match exact
+  function automatic int pick_tag(input int core, input int bank);
+    for (int i = 0; i < TAGS; i++) begin
+      int tag = (next_tag[core] + i) % TAGS;
+      if (tag_count[core][tag] == 0 || tag_bank[core][tag] == bank)
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  function automatic int hot_bound();
+    return HOT_CYCLES_PER_ENTRY * ENTRIES * CORES / hot_count;
+  endfunction
+
+  function automatic int choose_bank(input int core);
+    case (pattern[core])
+      UNIFORM: return random_below(BANKS);
+      HOTSPOT: return hot_banks[random_below(hot_count)];
+      default: return fixed_bank[core];
+    endcase
+  endfunction
+
+  function automatic bit form_request(input int core, input int bank, input bit write);
+    int tag = pick_tag(core, bank);
+    logic [3:0] word;
+    logic [31:0] bits;
+    if (tag < 0) begin
+      throttled_total++;
+      return 1'b0;
+    end
+    word = 4'(random_below(word_span));
+    bits = random32();
+    pending_valid[core] = 1'b1;
+    pending_bank[core] = bank;
+    pending_write[core] = write;
+    pending_tag[core] = 4'(tag);
+    next_tag[core] = (tag + 1) % TAGS;
+    if (write || random_below(100) < own_read_percent)
+      pending_addr[core] = {6'(core), word, 6'(bank)};
+    else
+      pending_addr[core] = {bits[25:16], 6'(bank)};
+    pending_wdata[core] = random32();
+    pending_strb[core] = bits[4] ? 4'hF : bits[3:0];
+    return 1'b1;
+  endfunction
+
+  // every field changes in every cycle, and the write data inverts
+  function automatic void form_workload(input int core);
+    int bank = permuted_bank(core);
+    bit write = cycle[0];
+    int tag = pick_tag(core, bank);
+    pending_valid[core] = tag >= 0;
+    pending_bank[core] = bank;
+    pending_write[core] = write;
+    pending_tag[core] = 4'(tag);
+    pending_wdata[core] = write ? core_pattern[core] : ~core_pattern[core];
+    pending_strb[core] = write ? 4'hF : 4'h0;
+    pending_addr[core] = write ? {6'(core), 4'b0101, 6'(bank)} : {~6'(core), 4'b1010, 6'(bank)};
+    if (tag >= 0)
+      next_tag[core] = (tag + 1) % TAGS;
+    else
+      throttled_total++;
+  endfunction
+
+  function automatic int allocate_record();
+    for (int i = 0; i < RECORDS; i++) begin
+      int id = (next_record + i) % RECORDS;
+      if (!record_live[id]) begin
+        next_record = (id + 1) % RECORDS;
+        return id;
+      end
+    end
+    $display("BENCH FAIL: scoreboard full");
+    $finish;
+    return -1;
+  endfunction
+
+  function automatic void accept(input int core);
+    int id = allocate_record();
+    int bank = pending_bank[core];
+    logic [9:0] word = pending_addr[core][15:6];
+    bit owned = pending_addr[core][15:10] == 6'(core);
+    if (id < 0)
+      return;
+    record_core[id] = core;
+    record_bank[id] = bank;
+    record_tag[id] = pending_tag[core];
+    record_write[id] = pending_write[core];
+    record_addr[id] = pending_addr[core];
+    record_wdata[id] = pending_wdata[core];
+    record_strb[id] = pending_strb[core];
+    record_accept[id] = cycle;
+    record_arrive[id] = -1;
+    record_live[id] = 1'b1;
+    record_late[id] = 1'b0;
+    record_discard[id] = main_episode && cycle >= main_fall;
+    record_bound[id] = core_bound[core] >= 0 ? core_bound[core] : latency_bound;
+    record_expect_valid[id] = 1'b0;
+    if (pending_write[core]) begin
+      if (owned)
+        shadow[bank][word] = merge(shadow[bank][word], pending_wdata[core], pending_strb[core]);
+    end else if (owned) begin
+      record_expect_valid[id] = 1'b1;
+      record_expect[id] = shadow[bank][word];
+    end
+    tag_count[core][pending_tag[core]]++;
+    tag_bank[core][pending_tag[core]] = bank;
+    arrive_queue[core].push_back(id);
+    core_live[core]++;
+    live_records++;
+    accepted_total++;
+    core_accepted[core]++;
+    if (window_open)
+      window_accepted++;
+  endfunction
+
+  function automatic void release_record(input int id);
+    int core = record_core[id];
+    tag_count[core][record_tag[id]]--;
+    record_live[id] = 1'b0;
+    core_live[core]--;
+    live_records--;
+  endfunction
+
+  // a main reset discards every request in flight
+  function automatic void purge_records();
+    for (int c = 0; c < CORES; c++) begin
+      foreach (arrive_queue[c][i]) begin
+        record_live[arrive_queue[c][i]] = 1'b0;
+        episode_discards++;
+      end
+      foreach (respond_queue[c][i]) begin
+        record_live[respond_queue[c][i]] = 1'b0;
+        episode_discards++;
+      end
+      arrive_queue[c].delete();
+      respond_queue[c].delete();
+      for (int t = 0; t < TAGS; t++)
+        tag_count[c][t] = 0;
+      core_live[c] = 0;
+      pending_valid[c] = 1'b0;
+    end
+    discarded_total += live_records;
+    live_records = 0;
+    shadow = memory;
+  endfunction
+
+  function automatic string describe(input int id);
+    string kind = "read of";
+    if (record_write[id])
+      kind = "write to";
+    return $sformatf("core %0d tag %0d %s bank %0d word %0d accepted in cycle %0d",
+                     record_core[id], record_tag[id], kind, record_bank[id], record_addr[id][15:6],
+                     record_accept[id]);
+  endfunction
+
+  // a write returns the word as it was before the write
+  function automatic void bank_access(input int bank, input int id);
+    logic [9:0] word = bank_addr[bank];
+    logic [31:0] old = memory[bank][word];
+    if (bank_req_write[bank] === 1'b1)
+      memory[bank][word] = merge(old, bank_wdata[bank], bank_strb[bank]);
+    pipe_data[bank][(cycle + BANK_CYCLES) % 4] = old;
+    pipe_valid[bank][(cycle + BANK_CYCLES) % 4] = 1'b1;
+    if (id >= 0)
+      record_bank_data[id] = old;
+  endfunction
+
+  function automatic void bank_arrival(input int bank);
+    int source = int'(bank_source[bank]);
+    logic [3:0] tag = bank_tag[bank];
+    int position = -1;
+    int id = -1;
+    int latency;
+
+    // oldest request of the source with this tag or for this bank
+    for (int i = 0; i < arrive_queue[source].size(); i++) begin
+      int candidate = arrive_queue[source][i];
+      if (record_tag[candidate] == tag || record_bank[candidate] == bank) begin
+        position = i;
+        id = candidate;
+        break;
+      end
+    end
+    if (id < 0) begin
+      fail($sformatf("bank %0d received core %0d tag %0d, which matches no outstanding request",
+                     bank, source, tag));
+      bank_access(bank, -1);
+      return;
+    end
+    if (record_tag[id] != tag || record_bank[id] != bank) begin
+      int exact = -1;
+      for (int i = position + 1; i < arrive_queue[source].size(); i++) begin
+        int candidate = arrive_queue[source][i];
+        if (record_tag[candidate] == tag && record_bank[candidate] == bank) begin
+          exact = i;
+          break;
+        end
+      end
+      if (exact >= 0) begin
+        fail($sformatf("bank %0d received core %0d tag %0d ahead of the older %s",
+                       bank, source, tag, describe(id)));
+        position = exact;
+        id = arrive_queue[source][exact];
+      end else begin
+        fail($sformatf("bank %0d received core %0d tag %0d, which was sent elsewhere (%s)",
+                       bank, source, tag, describe(id)));
+        bank_access(bank, -1);
+        return;
+      end
+    end
+
+    if (bank_req_write[bank] !== record_write[id])
+      fail($sformatf("bank %0d write flag %b for %s", bank, bank_req_write[bank], describe(id)));
+    if (bank_addr[bank] !== record_addr[id][15:6])
+      fail($sformatf("bank %0d word %0d for %s", bank, bank_addr[bank], describe(id)));
+    if (record_write[id] && bank_wdata[bank] !== record_wdata[id])
+      fail($sformatf("bank %0d write data %h, expected %h, for %s", bank, bank_wdata[bank],
+                     record_wdata[id], describe(id)));
+    if (record_write[id] && bank_strb[bank] !== record_strb[id])
+      fail($sformatf("bank %0d strobes %b, expected %b, for %s", bank, bank_strb[bank],
+                     record_strb[id], describe(id)));
+    for (int stage = 1; stage <= 3; stage++)
+      if (!enable_mirror[stage_output(stage, source, bank)])
+        fail($sformatf("%s passed disabled output %0d", describe(id),
+                       stage_output(stage, source, bank)));
+
+    // never before cycle 6
+    latency = int'(cycle - record_accept[id]);
+    if (latency < REQUEST_CYCLES)
+      fail($sformatf("%s reached the bank after %0d cycles", describe(id), latency));
+    if (exact_latency && latency != REQUEST_CYCLES)
+      fail($sformatf("uncontended %s reached the bank after %0d cycles, expected %0d",
+                     describe(id), latency, REQUEST_CYCLES));
+    if (latency > request_latency_max)
+      request_latency_max = latency;
+
+    bank_access(bank, id);
+    record_arrive[id] = cycle;
+    pair_seen[source][bank] = 1'b1;
+    arrive_queue[source].delete(position);
+    respond_queue[source].push_back(id);
+  endfunction
+
+  function automatic void core_response(input int core);
+    logic [3:0] tag = rsp_tag[core];
+    int position = -1;
+    int id = -1;
+    int latency;
+
+    for (int i = 0; i < respond_queue[core].size(); i++)
+      if (record_tag[respond_queue[core][i]] == tag) begin
+        position = i;
+        id = respond_queue[core][i];
+        break;
+      end
+    if (id < 0) begin
+      bit early = 1'b0;
+      foreach (arrive_queue[core][i])
+        if (record_tag[arrive_queue[core][i]] == tag)
+          early = 1'b1;
+      if (early)
+        fail($sformatf("core %0d received a response with tag %0d before its request reached a bank",
+                       core, tag));
+      else
+        fail($sformatf("core %0d received a response with tag %0d that matches no request",
+                       core, tag));
+      return;
+    end
+
+    // order per (core, bank)
+    for (int i = 0; i < position; i++)
+      if (record_bank[respond_queue[core][i]] == record_bank[id])
+        fail($sformatf("response to %s overtook the older %s", describe(id),
+                       describe(respond_queue[core][i])));
+
+    if (rsp_rdata[core] !== record_bank_data[id])
+      fail($sformatf("response to %s carries %h, the bank returned %h", describe(id),
+                     rsp_rdata[core], record_bank_data[id]));
+    else if (record_expect_valid[id] && rsp_rdata[core] !== record_expect[id])
+      fail($sformatf("read %s returned %h, the core's last write was %h", describe(id),
+                     rsp_rdata[core], record_expect[id]));
+
+    latency = int'(cycle - record_arrive[id]) - BANK_CYCLES;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("response to %s took %0d cycles after the bank data", describe(id), latency));
+    if (exact_latency && latency != RESPONSE_CYCLES)
+      fail($sformatf("uncontended response to %s took %0d cycles after the bank data, expected %0d",
+                     describe(id), latency, RESPONSE_CYCLES));
+    if (latency > response_latency_max)
+      response_latency_max = latency;
+    if (int'(cycle - record_accept[id]) > total_latency_max)
+      total_latency_max = int'(cycle - record_accept[id]);
+    if (int'(cycle - record_accept[id]) > core_latency_max[core])
+      core_latency_max[core] = int'(cycle - record_accept[id]);
+    if (overdue(id))
+      fail($sformatf("response to %s came after %0d cycles, bound %0d", describe(id),
+                     cycle - record_accept[id], record_bound[id]));
+
+    respond_queue[core].delete(position);
+    if (record_discard[id])
+      discarded_answered++;
+    answered_total++;
+    core_answered[core]++;
+    release_record(id);
+  endfunction
+
+  function automatic bit overdue(input int id);
+    return record_bound[id] > 0 && !record_late[id] && cycle - record_accept[id] > record_bound[id];
+  endfunction
+
+  function automatic void check_bounds();
+    for (int c = 0; c < CORES; c++) begin
+      foreach (arrive_queue[c][i]) begin
+        int id = arrive_queue[c][i];
+        if (overdue(id)) begin
+          fail($sformatf("%s has not reached its bank after %0d cycles", describe(id),
+                         cycle - record_accept[id]));
+          record_late[id] = 1'b1;
+        end
+      end
+      foreach (respond_queue[c][i]) begin
+        int id = respond_queue[c][i];
+        if (overdue(id)) begin
+          fail($sformatf("%s has had no response after %0d cycles", describe(id),
+                         cycle - record_accept[id]));
+          record_late[id] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_reset_window();
+    if (!main_episode)
+      return;
+    if (!episode_marked && cycle >= main_fall) begin
+      for (int c = 0; c < CORES; c++) begin
+        foreach (arrive_queue[c][i])
+          record_discard[arrive_queue[c][i]] = 1'b1;
+        foreach (respond_queue[c][i])
+          record_discard[respond_queue[c][i]] = 1'b1;
+      end
+      episode_marked = 1'b1;
+    end
+    if (cycle >= main_fall + RESET_ASSERT_CYCLES &&
+        (main_rise < 0 || cycle <= main_rise + RESET_RELEASE_CYCLES)) begin
+      if (!episode_purged) begin
+        purge_records();
+        episode_purged = 1'b1;
+        powered = 1'b1;
+      end
+      if (core_req_ready !== '0)
+        fail($sformatf("core_req_ready %h during main reset", core_req_ready));
+      if (core_rsp_valid !== '0)
+        fail($sformatf("core_rsp_valid %h during main reset", core_rsp_valid));
+      if (bank_req_valid !== '0)
+        fail($sformatf("bank_req_valid %h during main reset", bank_req_valid));
+    end
+    if (main_rise >= 0 && cycle == main_rise + RESET_RELEASE_CYCLES + 1) begin
+      main_clear_cycle = cycle;
+      if (core_req_ready !== '1)
+        fail($sformatf("core_req_ready %h in the first cycle after main reset, expected all ones",
+                       core_req_ready));
+      main_episode = 1'b0;
+      expect_hold = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_unknown();
+    if ($isunknown(core_req_ready) || $isunknown(core_rsp_valid) || $isunknown(bank_req_valid))
+      fail("control output unknown");
+    for (int c = 0; c < CORES; c++)
+      if (core_rsp_valid[c] === 1'b1 && ($isunknown(rsp_rdata[c]) || $isunknown(rsp_tag[c])))
+        fail($sformatf("core %0d response carries unknown bits", c));
+    for (int b = 0; b < BANKS; b++)
+      if (bank_req_valid[b] === 1'b1 &&
+          ($isunknown(bank_req_write[b]) || $isunknown(bank_addr[b]) || $isunknown(bank_source[b]) ||
+           $isunknown(bank_tag[b]) || (bank_req_write[b] && ($isunknown(bank_wdata[b]) ||
+           $isunknown(bank_strb[b])))))
+        fail($sformatf("bank %0d request carries unknown bits", b));
+  endfunction
+
+  // every active core offers a request in the first cycle after a main reset
+  function automatic void drive_cores();
+    bit first = cycle == first_ready_cycle;
+    for (int c = 0; c < CORES; c++) begin
+      bit ready = core_req_ready[c] === 1'b1;
+      bit present = 1'b0;
+      case (pattern[c])
+        IDLE: pending_valid[c] = 1'b0;
+        PERMUTE: begin
+          form_workload(c);
+          present = pending_valid[c];
+        end
+        UNIFORM, HOTSPOT, FIXED: begin
+          if (!pending_valid[c] && (first || random_below(100) < offer_percent[c]))
+            void'(form_request(c, choose_bank(c), random_below(100) < write_percent));
+          present = pending_valid[c];
+        end
+        ALTERNATE: begin
+          if (!pending_valid[c] && cycle % 2 == parity[c] && random_below(100) < offer_percent[c])
+            void'(form_request(c, fixed_bank[c], random_below(100) < write_percent));
+          present = pending_valid[c] && cycle % 2 == parity[c];
+        end
+        default: present = pending_valid[c];
+      endcase
+
+      if (ready)
+        ready_low_since[c] = -1;
+      else if (ready_low_since[c] < 0)
+        ready_low_since[c] = cycle;
+
+      if (present && (ready || !junk_when_stalled || random32()[8])) begin
+        drive_valid[c] = 1'b1;
+        drive_write[c] = pending_write[c];
+        drive_addr[c] = pending_addr[c];
+        drive_wdata[c] = pending_wdata[c];
+        drive_strb[c] = pending_strb[c];
+        drive_tag[c] = pending_tag[c];
+        if (ready) begin
+          accept(c);
+          pending_valid[c] = 1'b0;
+          if (first)
+            first_cycle_accepts++;
+        end
+      end else if (junk_when_stalled && !ready) begin
+        // a core may change or withdraw a request that is not accepted
+        logic [31:0] bits = random32();
+        drive_valid[c] = bits[0];
+        drive_write[c] = bits[1];
+        drive_addr[c] = bits[31:16];
+        drive_wdata[c] = random32();
+        drive_strb[c] = bits[5:2];
+        drive_tag[c] = bits[9:6];
+      end else begin
+        drive_valid[c] = 1'b0;
+      end
+    end
+  endfunction
+
+  // data that nobody should sample is random
+  function automatic void drive_banks();
+    for (int b = 0; b < BANKS; b++) begin
+      int slot = int'(cycle % 4);
+      if (pipe_valid[b][slot]) begin
+        drive_rdata[b] = pipe_data[b][slot];
+        pipe_valid[b][slot] = 1'b0;
+      end else begin
+        drive_rdata[b] = random32();
+      end
+    end
+  endfunction
+
+  function automatic void step();
+    // outputs mean nothing until the power-up reset has acted
+    check_reset_window();
+    if (!main_episode)
+      check_unknown();
+    if (powered) begin
+      for (int b = 0; b < BANKS; b++)
+        if (bank_req_valid[b] === 1'b1)
+          bank_arrival(b);
+      for (int c = 0; c < CORES; c++)
+        if (core_rsp_valid[c] === 1'b1)
+          core_response(c);
+    end
+    if (expect_hold && cycle >= hold_from_cycle && core_req_ready !== '0)
+      fail($sformatf("core_req_ready %h while hold is set", core_req_ready));
+    drive_cores();
+    drive_banks();
+    if (window_open)
+      window_cycles++;
+    if (live_records > 0)
+      quiet_since = -1;
+    else if (quiet_since < 0)
+      quiet_since = cycle;
+    if (cycle % 32 == 0)
+      check_bounds();
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (engine_on)
+      step();
+
+  // pready stays low while the APB domain is in reset
+  always @(negedge pclk)
+    if (apb_episode) begin
+      if (pclk_cycle >= apb_fall + RESET_ASSERT_CYCLES &&
+          (apb_rise < 0 || pclk_cycle < apb_rise + RESET_RELEASE_CYCLES) && apb_pready !== 1'b0)
+        fail("apb_pready high while the APB domain is in reset");
+      if (apb_rise >= 0 && pclk_cycle > apb_rise + RESET_RELEASE_CYCLES)
+        apb_episode = 1'b0;
+    end
+
+  // APB master
+  int apb_phase = -1;
+  bit apb_busy = 1'b0;
+  int apb_access_cycles = 0;
+  bit apb_aborted = 1'b0;
+  longint apb_start_cycle = 0;
+  longint apb_end_cycle = 0;
+  longint apb_end_pcycle = 0;
+
+  // the master drops an access when presetn falls during it, as a master on presetn would
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    bit started_in_reset;
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #1;
+    started_in_reset = !presetn;
+    apb_aborted = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    apb_start_cycle = cycle;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_phase = 0;
+    #8;
+    if (!presetn && !started_in_reset) begin
+      apb_psel = 1'b0;
+      apb_phase = -1;
+      apb_aborted = 1'b1;
+      apb_busy = 1'b0;
+      return;
+    end
+    if (presetn)
+      started_in_reset = 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    apb_phase = 1;
+    forever begin
+      #8;
+      if (!presetn && !started_in_reset) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_phase = -1;
+        apb_aborted = 1'b1;
+        apb_busy = 1'b0;
+        return;
+      end
+      if (presetn)
+        started_in_reset = 1'b0;
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready unknown during an access");
+      if (apb_phase >= APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h did not complete in %0d cycles", address, APB_TIMEOUT));
+        break;
+      end
+      @(posedge pclk);
+      #1;
+      apb_phase++;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+      fail($sformatf("APB access to %h completed with unknown bits", address));
+    apb_access_cycles = apb_phase;
+    apb_end_cycle = cycle;
+    apb_end_pcycle = pclk_cycle;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_phase = -1;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    apb_transfer(1'b1, address, data, ignored, error);
+    if (error)
+      fail($sformatf("APB write of %h to %h ended with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, '0, data, error);
+    if (error)
+      fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_counters(output logic [31:0] counts [3]);
+    for (int s = 0; s < 3; s++)
+      apb_read(NACK_COUNT1 + 12'(4 * s), counts[s]);
+  endtask
+
+  task automatic set_enable(input int output_index, input bit value);
+    logic [11:0] address = ENABLE0 + 12'(4 * (output_index / 32));
+    logic [31:0] word;
+    if (value)
+      enable_mirror[output_index] = 1'b1;
+    for (int i = 0; i < 32; i++)
+      word[i] = enable_mirror[32 * (output_index / 32) + i];
+    word[output_index % 32] = value;
+    apb_write(address, word);
+    enable_mirror[output_index] = value;
+  endtask
+
+  // resets
+  task automatic main_reset_assert();
+    off_edges();
+    rst_n = 1'b0;
+    main_fall = cycle;
+    main_rise = -1;
+    episode_marked = 1'b0;
+    episode_purged = 1'b0;
+    episode_discards = 0;
+    main_episode = 1'b1;
+  endtask
+
+  task automatic main_reset_release();
+    off_edges();
+    rst_n = 1'b1;
+    main_rise = cycle;
+    first_ready_cycle = cycle + RESET_RELEASE_CYCLES + 1;
+    for (int i = 0; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b1;
+  endtask
+
+  task automatic apb_reset_assert();
+    off_edges();
+    presetn = 1'b0;
+    apb_fall = pclk_cycle;
+    apb_rise = -1;
+    apb_episode = 1'b1;
+  endtask
+
+  task automatic apb_reset_release();
+    off_edges();
+    presetn = 1'b1;
+    apb_rise = pclk_cycle;
+  endtask
+
+  task automatic main_reset_pulse(input real low_ns);
+    main_reset_assert();
+    #(low_ns);
+    main_reset_release();
+  endtask
+
+  task automatic apb_reset_pulse(input real low_ns);
+    apb_reset_assert();
+    #(low_ns);
+    apb_reset_release();
+  endtask
+
+  task automatic both_resets_pulse(input real low_ns);
+    off_edges();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    main_fall = cycle;
+    main_rise = -1;
+    episode_marked = 1'b0;
+    episode_purged = 1'b0;
+    episode_discards = 0;
+    main_episode = 1'b1;
+    apb_fall = pclk_cycle;
+    apb_rise = -1;
+    apb_episode = 1'b1;
+    #(low_ns);
+    off_edges();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    main_rise = cycle;
+    first_ready_cycle = cycle + RESET_RELEASE_CYCLES + 1;
+    apb_rise = pclk_cycle;
+    for (int i = 0; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b1;
+  endtask
+
+  task automatic wait_main_out_of_reset();
+    while (main_episode)
+      @(posedge clk);
+  endtask
+
+  // the APB side learns through a synchronizer that the main domain has left reset, and no
+  // figure is specified for it, so accesses that must succeed wait 4 pclk cycles
+  task automatic wait_main_settled();
+    wait_main_out_of_reset();
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic wait_apb_out_of_reset();
+    while (apb_episode)
+      @(posedge pclk);
+  endtask
+
+  // traffic control
+  task automatic set_all(input pattern_t kind, input int percent);
+    for (int c = 0; c < CORES; c++) begin
+      pattern[c] = kind;
+      offer_percent[c] = percent;
+      if (kind == IDLE)
+        pending_valid[c] = 1'b0;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    set_all(IDLE, 0);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    stop_traffic();
+    while (live_records > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (live_records > 0) begin
+      int shown = 0;
+      fail($sformatf("%0d requests still without response %0d cycles after traffic stopped",
+                     live_records, limit));
+      for (int c = 0; c < CORES && shown < 8; c++) begin
+        foreach (arrive_queue[c][i])
+          if (shown < 8) begin
+            $display("  never reached its bank: %s", describe(arrive_queue[c][i]));
+            shown++;
+          end
+        foreach (respond_queue[c][i])
+          if (shown < 8) begin
+            $display("  reached its bank in cycle %0d, no response: %s",
+                     record_arrive[respond_queue[c][i]], describe(respond_queue[c][i]));
+            shown++;
+          end
+      end
+    end
+  endtask
+
+  task automatic send_single(input int core, input int bank, input bit write);
+    pattern[core] = SINGLE;
+    if (!form_request(core, bank, write))
+      fail($sformatf("core %0d has no free tag", core));
+  endtask
+
+  task automatic wait_core_quiet(input int core, input int limit);
+    int waited = 0;
+    while ((pending_valid[core] || core_live[core] > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pending_valid[core] || core_live[core] > 0)
+      fail($sformatf("core %0d still busy after %0d cycles", core, limit));
+  endtask
+
+  task automatic open_window();
+    window_accepted = 0;
+    window_cycles = 0;
+    window_open = 1'b1;
+  endtask
+
+  function automatic real close_window(input int cores);
+    window_open = 1'b0;
+    return real'(window_accepted) / real'(window_cycles) / real'(cores);
+  endfunction
+
+  task automatic set_hold();
+    apb_write(CONTROL, 32'h1);
+    hold_from_cycle = apb_end_cycle + 1;
+    expect_hold = 1'b1;
+  endtask
+
+  task automatic hold_and_wait_idle(input int polls);
+    logic [31:0] status;
+    int count = 0;
+    set_hold();
+    do begin
+      apb_read(STATUS, status);
+      check_idle(status[0]);
+      count++;
+    end while (!status[0] && count < polls);
+    if (!status[0])
+      fail($sformatf("idle still 0 after %0d reads with hold set, %0d requests without response",
+                     polls, live_records));
+  endtask
+
+  task automatic release_hold();
+    expect_hold = 1'b0;
+    apb_write(CONTROL, 32'h0);
+  endtask
+
+  // idle is 1 only when every accepted request has had its response
+  function automatic void check_idle(input bit idle);
+    if (idle && live_records > 0)
+      fail($sformatf("idle reads 1 while %0d requests have had no response", live_records));
+    if (!idle && quiet_since >= 0 && quiet_since + 8 < apb_start_cycle && expect_hold)
+      fail($sformatf("idle reads 0 although the last response came in cycle %0d", quiet_since));
+  endfunction
+
+  task automatic report_statistics();
+    int pairs = 0;
+    foreach (pair_seen[c, b])
+      if (pair_seen[c][b])
+        pairs++;
+    $display("requests accepted %0d, answered %0d, discarded by main reset %0d, tag stalls %0d",
+             accepted_total, answered_total, discarded_total, throttled_total);
+    if (discarded_answered > 0)
+      $display("requests caught by a main reset and answered before it took hold %0d",
+               discarded_answered);
+    if (first_cycle_accepts > 0)
+      $display("requests accepted in the first cycle after a main reset %0d", first_cycle_accepts);
+    $display("core and bank pairs seen %0d of %0d; longest request %0d, response %0d, total %0d cycles",
+             pairs, CORES * BANKS, request_latency_max, response_latency_max, total_latency_max);
+  endtask
+
+  task automatic finish_run();
+    drain(3000);
+    report_statistics();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // power-up: both resets from time zero
+  task automatic power_up();
+    for (int c = 0; c < CORES; c++) begin
+      pattern[c] = IDLE;
+      offer_percent[c] = 0;
+      fixed_bank[c] = c;
+      parity[c] = 0;
+      core_bound[c] = -1;
+      pending_valid[c] = 1'b0;
+      next_tag[c] = 0;
+      core_live[c] = 0;
+      core_accepted[c] = 0;
+      core_answered[c] = 0;
+      core_latency_max[c] = 0;
+      ready_low_since[c] = 0;
+      core_pattern[c] = random32();
+      drive_valid[c] = 1'b0;
+      drive_write[c] = 1'b0;
+      drive_addr[c] = '0;
+      drive_wdata[c] = '0;
+      drive_strb[c] = '0;
+      drive_tag[c] = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_count[c][t] = 0;
+        tag_bank[c][t] = 0;
+      end
+      for (int b = 0; b < BANKS; b++)
+        pair_seen[c][b] = 1'b0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      drive_rdata[b] = '0;
+      hot_banks[b] = b;
+      for (int s = 0; s < 4; s++)
+        pipe_valid[b][s] = 1'b0;
+      for (int w = 0; w < WORDS; w++)
+        memory[b][w] = {6'(b), 10'(w), 16'(b * 977 + w * 131)};
+    end
+    shadow = memory;
+    for (int i = 0; i < RECORDS; i++)
+      record_live[i] = 1'b0;
+    for (int i = 0; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b1;
+    main_fall = 0;
+    main_episode = 1'b1;
+    apb_fall = 0;
+    apb_episode = 1'b1;
+    engine_on = 1'b1;
+    #60.0;
+    main_reset_release();
+    apb_reset_release();
+    wait_main_out_of_reset();
+    wait_apb_out_of_reset();
+  endtask
+
+  logic [31:0] counts_before [3];
+  logic [31:0] counts_after [3];
+
+  task automatic check_counters_zero(input string what);
+    read_counters(counts_after);
+    for (int s = 0; s < 3; s++)
+      if (counts_after[s] !== 32'h0)
+        fail($sformatf("NACK_COUNT%0d reads %0d after %s, expected 0", s + 1, counts_after[s], what));
+  endtask
+
+  // conflict-free permutation at full rate
+  task automatic test_workload(input int warm, input int window);
+    real rate;
+    real start_ns;
+    junk_when_stalled = 1'b0;
+    set_all(PERMUTE, 100);
+    wait_cycles(warm);
+    start_ns = $realtime;
+    open_window();
+    wait_cycles(window);
+    rate = close_window(CORES);
+    $display("FIGURE permutation_rate %0.4f", rate);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    if (rate < PERMUTATION_REQUIRED)
+      fail($sformatf("permutation rate %0.4f is below the required %0.2f", rate, PERMUTATION_REQUIRED));
+    drain(200);
+    check_counters_zero("the conflict-free permutation");
+  endtask
+
+  // uniform random banks at full offered load
+  task automatic test_random(input int warm, input int window);
+    real rate;
+    junk_when_stalled = 1'b1;
+    write_percent = 50;
+    own_read_percent = 50;
+    set_all(UNIFORM, 100);
+    wait_cycles(warm);
+    open_window();
+    wait_cycles(window);
+    rate = close_window(CORES);
+    $display("FIGURE random_rate %0.4f", rate);
+    if (rate < RANDOM_REQUIRED)
+      fail($sformatf("uniform random rate %0.4f is below the required %0.2f", rate, RANDOM_REQUIRED));
+    drain(1000);
+    read_counters(counts_after);
+    $display("nack counters after the random run: %0d %0d %0d", counts_after[0], counts_after[1],
+             counts_after[2]);
+    if (counts_after[0] == 0 || counts_after[1] == 0 || counts_after[2] == 0)
+      fail("uniform random traffic left a nack counter at 0");
+  endtask
+
+  // single uncontended requests
+  task automatic test_latency();
+    int pairs [16][2] = '{'{0, 63}, '{63, 0}, '{0, 0}, '{63, 63}, '{1, 62}, '{62, 1}, '{21, 42},
+                          '{42, 21}, '{5, 40}, '{40, 5}, '{17, 34}, '{34, 17}, '{31, 32},
+                          '{32, 31}, '{10, 53}, '{53, 10}};
+    exact_latency = 1'b1;
+    junk_when_stalled = 1'b0;
+    foreach (pairs[i]) begin
+      send_single(pairs[i][0], pairs[i][1], 1'b1);
+      wait_core_quiet(pairs[i][0], 100);
+      send_single(pairs[i][0], pairs[i][1], 1'b0);
+      wait_core_quiet(pairs[i][0], 100);
+    end
+
+    // the permutation as one burst is uncontended too
+    for (int c = 0; c < CORES; c++)
+      send_single(c, permuted_bank(c), c % 2 == 0);
+    for (int c = 0; c < CORES; c++)
+      wait_core_quiet(c, 100);
+
+    $display("FIGURE request_latency %0d", request_latency_max);
+    $display("FIGURE response_latency %0d", response_latency_max);
+    exact_latency = 1'b0;
+    check_counters_zero("uncontended requests");
+  endtask
+
+  // same-bank trains, with other cores colliding on the bank
+  task automatic test_order(input int length);
+    longint start_count;
+    longint start_cycle;
+    real rate;
+    junk_when_stalled = 1'b1;
+    word_span = 2;
+    own_read_percent = 100;
+    write_percent = 50;
+
+    // one core streams to one bank, single reads from another core collide on it
+    pattern[0] = FIXED;
+    fixed_bank[0] = 0;
+    offer_percent[0] = 100;
+    read_counters(counts_before);
+    for (int i = 0; i < 6; i++) begin
+      send_single(4, 0, 1'b0);
+      wait_core_quiet(4, 200);
+      wait_cycles(7);
+    end
+    read_counters(counts_after);
+    $display("single reads of bank 0 caused %0d nacks at stage 3", counts_after[2] - counts_before[2]);
+    if (counts_after[2] == counts_before[2])
+      fail("no collision at bank 0, so the stream's recovery was not tested");
+    wait_cycles(40);
+    start_count = core_accepted[0];
+    start_cycle = cycle;
+    wait_cycles(length / 2);
+    rate = real'(core_accepted[0] - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE stream_rate %0.4f", rate);
+    if (rate < PERMUTATION_REQUIRED)
+      fail($sformatf("a stream to one bank runs at %0.4f after collisions, below %0.2f",
+                     rate, PERMUTATION_REQUIRED));
+    drain(500);
+
+    // one core streams to a bank while twelve others collide on it
+    pattern[5] = FIXED;
+    fixed_bank[5] = 17;
+    offer_percent[5] = 100;
+    for (int i = 0; i < 12; i++) begin
+      int core = (5 + 5 * (i + 1)) % CORES;
+      pattern[core] = FIXED;
+      fixed_bank[core] = 17;
+      offer_percent[core] = 40;
+    end
+    own_read_percent = 70;
+    wait_cycles(length);
+    drain(1000);
+
+    // every core streams to a few words of its own in random banks
+    own_read_percent = 100;
+    set_all(UNIFORM, 70);
+    wait_cycles(length);
+    drain(1000);
+    word_span = 16;
+  endtask
+
+  // hot spot, and periodic competitors at stage 1 and at stage 3
+  task automatic test_hotspot(input int length, input int victims);
+    junk_when_stalled = 1'b1;
+    own_read_percent = 50;
+    hot_banks[0] = 0;
+    hot_banks[1] = 21;
+    hot_banks[2] = 42;
+    hot_banks[3] = 63;
+    hot_count = 4;
+    latency_bound = hot_bound();
+    set_all(HOTSPOT, 100);
+    wait_cycles(length);
+    drain(hot_bound());
+    $display("hot spot on four banks: longest response %0d cycles, bound %0d", total_latency_max,
+             hot_bound());
+    latency_bound = STARVATION_BOUND;
+
+    // cores 1 and 2 take stage-1 output 0 of switch (0, 0) in alternate cycles, core 0 reads bank 8
+    junk_when_stalled = 1'b0;
+    pattern[1] = ALTERNATE;
+    fixed_bank[1] = 1;
+    parity[1] = 0;
+    offer_percent[1] = 100;
+    pattern[2] = ALTERNATE;
+    fixed_bank[2] = 2;
+    parity[2] = 1;
+    offer_percent[2] = 100;
+    core_bound[0] = VICTIM_BOUND;
+    core_latency_max[0] = 0;
+    wait_cycles(30);
+    for (int i = 0; i < victims; i++) begin
+      send_single(0, 8, 1'b0);
+      wait_core_quiet(0, 2 * VICTIM_BOUND);
+      wait_cycles(i % 3);
+    end
+    drain(500);
+    $display("periodic competitors at stage 1: longest victim response %0d cycles, bound %0d",
+             core_latency_max[0], VICTIM_BOUND);
+    core_latency_max[0] = 0;
+
+    // cores 4 and 8 take bank 0 at stage 3 in alternate cycles, core 0 reads bank 0
+    pattern[4] = ALTERNATE;
+    fixed_bank[4] = 0;
+    parity[4] = 0;
+    offer_percent[4] = 100;
+    pattern[8] = ALTERNATE;
+    fixed_bank[8] = 0;
+    parity[8] = 1;
+    offer_percent[8] = 100;
+    wait_cycles(30);
+    for (int i = 0; i < victims; i++) begin
+      send_single(0, 0, 1'b0);
+      wait_core_quiet(0, 2 * VICTIM_BOUND);
+      wait_cycles(i % 3);
+    end
+    drain(500);
+    $display("periodic competitors at stage 3: longest victim response %0d cycles, bound %0d",
+             core_latency_max[0], VICTIM_BOUND);
+    core_bound[0] = -1;
+  endtask
+
+  // APB accesses during a main reset end in their first access cycle with an error
+  task automatic apb_during_main_reset();
+    logic [31:0] data;
+    bit error;
+    main_reset_assert();
+    repeat (4) @(posedge pclk);
+    apb_transfer(1'b1, ENABLE0 + 12'h14, 32'h0, data, error);
+    if (!error || apb_access_cycles != 1)
+      fail($sformatf("APB write during main reset: pslverr %b after %0d access cycles", error,
+                     apb_access_cycles));
+    apb_transfer(1'b0, CONTROL, '0, data, error);
+    if (!error || apb_access_cycles != 1)
+      fail($sformatf("APB read during main reset: pslverr %b after %0d access cycles", error,
+                     apb_access_cycles));
+    apb_transfer(1'b1, CONTROL, 32'h1, data, error);
+    if (!error || apb_access_cycles != 1)
+      fail($sformatf("APB write of hold during main reset: pslverr %b after %0d access cycles", error,
+                     apb_access_cycles));
+    repeat (2) @(posedge pclk);
+    main_reset_release();
+    wait_main_settled();
+    apb_expect(ENABLE0 + 12'h14, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    apb_expect(CONTROL, 32'h0, 32'h1);
+  endtask
+
+  // an APB access started in the first pclk cycle after the main domain leaves reset
+  task automatic apb_after_main_reset();
+    logic [31:0] data;
+    bit error;
+    main_reset_pulse(MAIN_RESET_NS);
+    wait_main_out_of_reset();
+    apb_transfer(1'b1, ENABLE0 + 12'h14, 32'h5A5A_0F0F, data, error);
+    $display("APB write in the first pclk cycle after main reset: pslverr %b", error);
+    apb_read(ENABLE0 + 12'h14, data);
+    if (error && data !== 32'hFFFF_FFFF)
+      fail($sformatf("APB write with pslverr took effect: ENABLE5 reads %h", data));
+    if (!error && data !== 32'h5A5A_0F0F)
+      fail($sformatf("APB write without pslverr lost: ENABLE5 reads %h", data));
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+  endtask
+
+  // fork a transfer and a reset that lands in its given cycle
+  task automatic transfer_with_reset(input bit main, input int at_cycle, input bit write,
+                                     input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] read_data, output bit error);
+    apb_busy = 1'b1;
+    fork
+      apb_transfer(write, address, data, read_data, error);
+      begin
+        wait (apb_phase >= at_cycle || !apb_busy);
+        #4;
+        if (main)
+          main_reset_pulse(MAIN_RESET_NS);
+        else
+          apb_reset_pulse(APB_RESET_NS);
+      end
+    join
+  endtask
+
+  int transfer_cycles = 0;
+
+  task automatic measure_transfer();
+    logic [31:0] data;
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+    transfer_cycles = apb_access_cycles;
+    apb_read(ENABLE0 + 12'h14, data);
+    if (apb_access_cycles > transfer_cycles)
+      transfer_cycles = apb_access_cycles;
+    $display("an APB access takes %0d access cycles", transfer_cycles);
+  endtask
+
+  // main reset alone, in mid-traffic, with APB accesses and in each cycle of an APB write
+  task automatic test_reset_main(input int episodes);
+    logic [31:0] data;
+    bit error;
+    junk_when_stalled = 1'b1;
+    for (int e = 0; e < episodes; e++) begin
+      set_all(UNIFORM, 40 + random_below(60));
+      wait_cycles(30 + random_below(150));
+      random_moment();
+      main_reset_pulse(MAIN_RESET_NS);
+      wait_main_out_of_reset();
+      $display("main reset %0d discarded %0d requests", e, episode_discards);
+      wait_cycles(30);
+    end
+    drain(1000);
+
+    apb_during_main_reset();
+    apb_after_main_reset();
+
+    // a write cut by a main reset never lands after it
+    measure_transfer();
+    set_all(UNIFORM, 30);
+    for (int k = 0; k <= transfer_cycles; k++) begin
+      logic [31:0] value = 32'h0F0F_0000 | 32'(k);
+      bit late;
+      string outcome;
+      transfer_with_reset(1'b1, k, 1'b1, ENABLE0 + 12'h14, value, data, error);
+      late = apb_end_cycle > main_rise + RESET_RELEASE_CYCLES;
+      wait_main_settled();
+      apb_read(ENABLE0 + 12'h14, data);
+      if (data !== 32'hFFFF_FFFF && !(late && !error && data === value))
+        fail($sformatf("main reset in cycle %0d of a write: pslverr %b, done in cycle %0d, ENABLE5 %h",
+                       k, error, apb_end_cycle, data));
+      outcome = error ? "pslverr" : late ? "completed after the reset" : "completed";
+      $display("main reset in access cycle %0d of a write: %s, ENABLE5 %h", k, outcome, data);
+      if (data !== 32'hFFFF_FFFF)
+        apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+    end
+    drain(1000);
+  endtask
+
+  // APB reset alone, in each cycle of a write and a read, in mid-traffic
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] value;
+    bit error;
+    junk_when_stalled = 1'b1;
+
+    // traffic keeps to banks 0 to 31, away from the outputs of ENABLE5
+    for (int b = 0; b < 32; b++)
+      hot_banks[b] = b;
+    hot_count = 32;
+    set_all(HOTSPOT, 60);
+    wait_cycles(50);
+    read_counters(counts_before);
+    measure_transfer();
+    old = 32'hFFFF_FFFF;
+    for (int k = 0; k <= transfer_cycles; k++) begin
+      string outcome;
+      value = random32() | 32'h1;
+      transfer_with_reset(1'b0, k, 1'b1, ENABLE0 + 12'h14, value, data, error);
+      wait_apb_out_of_reset();
+      apb_read(ENABLE0 + 12'h14, data);
+      if (data !== old && data !== value)
+        fail($sformatf("APB reset in cycle %0d of a write left ENABLE5 at %h, neither %h nor %h",
+                       k, data, old, value));
+      outcome = data === value ? "took effect" : "no effect";
+      $display("APB reset in access cycle %0d of a write: %s", k, outcome);
+      old = data;
+    end
+    for (int k = 0; k <= transfer_cycles; k++) begin
+      transfer_with_reset(1'b0, k, 1'b0, NACK_COUNT1 + 12'(4 * (k % 3)), '0, data, error);
+      wait_apb_out_of_reset();
+      value = random32();
+      apb_write(ENABLE0 + 12'h14, value);
+      apb_expect(ENABLE0 + 12'h14, value, 32'hFFFF_FFFF);
+    end
+
+    // an access started during reset waits, then completes normally
+    apb_reset_assert();
+    fork
+      apb_transfer(1'b1, ENABLE0 + 12'h14, 32'h1234_5678, data, error);
+      begin
+        #(APB_RESET_NS);
+        apb_reset_release();
+      end
+    join
+    if (error || apb_aborted)
+      fail("APB write started during APB reset did not complete normally");
+    if (apb_end_pcycle < apb_rise + RESET_RELEASE_CYCLES)
+      fail($sformatf("APB write started during reset completed in pclk cycle %0d, reset released in %0d",
+                     apb_end_pcycle, apb_rise));
+    apb_expect(ENABLE0 + 12'h14, 32'h1234_5678, 32'hFFFF_FFFF);
+
+    // an access in the first cycle after the APB domain leaves reset
+    apb_reset_pulse(APB_RESET_NS);
+    while (pclk_cycle < apb_rise + RESET_RELEASE_CYCLES - 1)
+      @(posedge pclk);
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+    apb_expect(ENABLE0 + 12'h14, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    // a register written outside any access keeps its value
+    apb_write(ENABLE0 + 12'h10, 32'hFFFF_FFFF);
+    apb_write(ENABLE0 + 12'h14, 32'hC3C3_A5A5);
+    random_moment();
+    apb_reset_pulse(APB_RESET_NS);
+    wait_apb_out_of_reset();
+    apb_expect(ENABLE0 + 12'h14, 32'hC3C3_A5A5, 32'hFFFF_FFFF);
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+
+    // the clk domain keeps its state
+    read_counters(counts_after);
+    for (int s = 0; s < 3; s++)
+      if (counts_after[s] - counts_before[s] > 32'h8000_0000)
+        fail($sformatf("NACK_COUNT%0d went from %0d to %0d across APB resets", s + 1, counts_before[s],
+                       counts_after[s]));
+    apb_expect(CONTROL, 32'h0, 32'h1);
+    for (int i = 0; i < 5; i++)
+      apb_expect(ENABLE0 + 12'(4 * i), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    drain(1000);
+  endtask
+
+  // both resets together from a random state
+  bit background_on = 1'b0;
+  bit background_done = 1'b1;
+
+  task automatic background_apb();
+    logic [31:0] data;
+    bit error;
+    background_done = 1'b0;
+    while (background_on && presetn) begin
+      logic [11:0] address = random32()[0] ? NACK_COUNT1 + 12'(4 * random_below(3)) : STATUS;
+      apb_transfer(1'b0, address, '0, data, error);
+      if (!apb_aborted && error && !main_episode && cycle > main_clear_cycle + 200)
+        fail($sformatf("background APB read of %h ended with pslverr outside main reset", address));
+      repeat (random_below(3)) @(posedge pclk);
+    end
+    background_done = 1'b1;
+  endtask
+
+  task automatic test_reset_both(input int episodes);
+    for (int e = 0; e < episodes; e++) begin
+      int choice = random_below(3);
+      junk_when_stalled = random32()[0];
+      hot_count = 2 + random_below(6);
+      for (int i = 0; i < hot_count; i++)
+        hot_banks[i] = random_below(BANKS);
+      set_all(choice == 0 ? UNIFORM : choice == 1 ? HOTSPOT : PERMUTE, 30 + random_below(71));
+      background_on = 1'b1;
+      fork
+        background_apb();
+      join_none
+      wait_cycles(20 + random_below(250));
+      random_moment();
+      both_resets_pulse(MAIN_RESET_NS);
+      background_on = 1'b0;
+      wait (background_done);
+      wait_main_out_of_reset();
+      while (pclk_cycle < apb_rise + RESET_RELEASE_CYCLES - 1)
+        @(posedge pclk);
+      $display("reset %0d of both domains discarded %0d requests", e, episode_discards);
+
+      // registers back at their reset values
+      apb_expect(CONTROL, 32'h0, 32'h1);
+      for (int i = 0; i < 6; i++)
+        apb_expect(ENABLE0 + 12'(4 * i), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      read_counters(counts_after);
+      if (choice == 2)
+        for (int s = 0; s < 3; s++)
+          if (counts_after[s] != 0)
+            fail($sformatf("NACK_COUNT%0d reads %0d after reset under the permutation", s + 1,
+                           counts_after[s]));
+      wait_cycles(20);
+    end
+    drain(1000);
+    apb_expect(STATUS, 32'h1, 32'h1);
+    check_counters_after_quiet_reset();
+  endtask
+
+  task automatic check_counters_after_quiet_reset();
+    both_resets_pulse(MAIN_RESET_NS);
+    wait_main_out_of_reset();
+    wait_apb_out_of_reset();
+    check_counters_zero("both resets");
+    apb_expect(STATUS, 32'h1, 32'h1);
+  endtask
+
+  // registers
+  task automatic test_apb();
+    logic [31:0] data;
+    bit error;
+    logic [11:0] unmapped [12] = '{12'h008, 12'h00C, 12'h028, 12'h02C, 12'h030, 12'h03C, 12'h04C,
+                                   12'h050, 12'h100, 12'h410, 12'h7FC, 12'hFFC};
+
+    // reset values
+    apb_expect(CONTROL, 32'h0, 32'h1);
+    apb_expect(STATUS, 32'h1, 32'h1);
+    for (int i = 0; i < 6; i++)
+      apb_expect(ENABLE0 + 12'(4 * i), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_counters_zero("reset");
+
+    // read-back, with hold set and the block idle
+    hold_and_wait_idle(10);
+    apb_expect(CONTROL, 32'h1, 32'h1);
+    for (int i = 0; i < 6; i++) begin
+      apb_write(ENABLE0 + 12'(4 * i), 32'hA5A5_0000 ^ 32'(i * 32'h0101_0101));
+      apb_write(ENABLE0 + 12'(4 * ((i + 1) % 6)), 32'h0);
+      apb_expect(ENABLE0 + 12'(4 * i), 32'hA5A5_0000 ^ 32'(i * 32'h0101_0101), 32'hFFFF_FFFF);
+    end
+    for (int i = 0; i < 6; i++) begin
+      apb_write(ENABLE0 + 12'(4 * i), 32'h5A5A_FFFF ^ 32'(i));
+      apb_expect(ENABLE0 + 12'(4 * i), 32'h5A5A_FFFF ^ 32'(i), 32'hFFFF_FFFF);
+    end
+
+    // the two low address bits are ignored
+    apb_write(ENABLE0 + 12'h3, 32'h1357_9BDF);
+    apb_expect(ENABLE0 + 12'h1, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    apb_expect(ENABLE0 + 12'h2, 32'h1357_9BDF, 32'hFFFF_FFFF);
+
+    // read-only registers ignore writes without error
+    apb_write(STATUS, 32'h0);
+    apb_expect(STATUS, 32'h1, 32'h1);
+    for (int s = 0; s < 3; s++) begin
+      apb_write(NACK_COUNT1 + 12'(4 * s), 32'h1234_5678);
+      apb_expect(NACK_COUNT1 + 12'(4 * s), 32'h0, 32'hFFFF_FFFF);
+    end
+
+    // unmapped offsets
+    foreach (unmapped[i]) begin
+      apb_transfer(1'b0, unmapped[i], '0, data, error);
+      if (!error || data !== 32'h0)
+        fail($sformatf("read of unmapped offset %h: pslverr %b, data %h", unmapped[i], error, data));
+      apb_transfer(1'b1, unmapped[i], 32'h0, data, error);
+      if (!error)
+        fail($sformatf("write to unmapped offset %h completed without pslverr", unmapped[i]));
+    end
+    apb_expect(ENABLE0, 32'h1357_9BDF, 32'hFFFF_FFFF);
+    apb_expect(CONTROL, 32'h1, 32'h1);
+    for (int i = 1; i < 6; i++)
+      apb_expect(ENABLE0 + 12'(4 * i), 32'h5A5A_FFFF ^ 32'(i), 32'hFFFF_FFFF);
+
+    // control bit 0 alone
+    release_hold();
+    apb_expect(CONTROL, 32'h0, 32'h1);
+    set_hold();
+    apb_expect(CONTROL, 32'h1, 32'h1);
+    for (int i = 0; i < 6; i++)
+      apb_write(ENABLE0 + 12'(4 * i), 32'hFFFF_FFFF);
+    release_hold();
+    apb_expect(CONTROL, 32'h0, 32'h1);
+
+    // counters only grow under a hot spot
+    hot_banks[0] = 7;
+    hot_banks[1] = 56;
+    hot_count = 2;
+    set_all(HOTSPOT, 50);
+    read_counters(counts_before);
+    for (int i = 0; i < 4; i++) begin
+      read_counters(counts_after);
+      for (int s = 0; s < 3; s++)
+        if (counts_after[s] - counts_before[s] > 32'h8000_0000)
+          fail($sformatf("NACK_COUNT%0d went from %0d to %0d", s + 1, counts_before[s], counts_after[s]));
+      counts_before = counts_after;
+    end
+    if (counts_after[2] == 0)
+      fail("NACK_COUNT3 still 0 under a hot spot");
+    drain(hot_bound());
+  endtask
+
+  // an output disabled at each stage, then under traffic
+  task automatic disable_case(input int stage, input int core, input int bank, input int other_core,
+                              input int other_bank, input int cycles);
+    int output_index = stage_output(stage, core, bank);
+    longint start_accepted = core_accepted[core];
+    longint other_answered = core_answered[other_core];
+    logic [31:0] status;
+    int taken;
+    longint counted_from;
+    int elapsed;
+
+    hold_and_wait_idle(10);
+    set_enable(output_index, 1'b0);
+    read_counters(counts_before);
+    counted_from = apb_end_cycle;
+    release_hold();
+    core_bound[core] = 0;
+    pattern[core] = FIXED;
+    fixed_bank[core] = bank;
+    offer_percent[core] = 100;
+    pattern[other_core] = FIXED;
+    fixed_bank[other_core] = other_bank;
+    offer_percent[other_core] = 50;
+    wait_cycles(cycles);
+
+    taken = int'(core_accepted[core] - start_accepted);
+    $display("output %0d disabled: core %0d took %0d requests, then core_req_ready stayed low",
+             output_index, core, taken);
+    if (core_req_ready[core] !== 1'b0 || ready_low_since[core] < 0 ||
+        cycle - ready_low_since[core] < cycles / 2)
+      fail($sformatf("core %0d ready %b, low since cycle %0d, with its requests behind output %0d",
+                     core, core_req_ready[core], ready_low_since[core], output_index));
+    if (taken == 0 || taken > 16)
+      fail($sformatf("core %0d took %0d requests behind disabled output %0d", core, taken, output_index));
+    if (core_answered[other_core] == other_answered)
+      fail($sformatf("core %0d to bank %0d made no progress with output %0d disabled", other_core,
+                     other_bank, output_index));
+    pattern[other_core] = IDLE;
+    wait_core_quiet(other_core, 200);
+
+    read_counters(counts_after);
+    elapsed = int'(apb_end_cycle - counted_from);
+    for (int s = 0; s < 3; s++) begin
+      logic [31:0] grown = counts_after[s] - counts_before[s];
+      if (s == stage - 1 && (grown == 0 || grown > 32'(taken * (elapsed / REPLAY_CYCLES + 2))))
+        fail($sformatf("NACK_COUNT%0d grew by %0d with %0d requests behind disabled output %0d",
+                       s + 1, grown, taken, output_index));
+      if (s != stage - 1 && grown != 0)
+        fail($sformatf("NACK_COUNT%0d grew by %0d while only stage %0d should nack", s + 1, grown, stage));
+    end
+
+    // the block cannot go idle, so the output is enabled again with hold set
+    set_hold();
+    apb_read(STATUS, status);
+    if (status[0])
+      fail("idle reads 1 with requests behind a disabled output");
+    set_enable(output_index, 1'b1);
+    pattern[core] = IDLE;
+    wait_core_quiet(core, 500);
+    hold_and_wait_idle(10);
+    release_hold();
+    core_bound[core] = -1;
+  endtask
+
+  task automatic test_enable(input int cycles);
+    junk_when_stalled = 1'b0;
+    write_percent = 50;
+    own_read_percent = 50;
+    disable_case(1, 27, 50, 26, 5, cycles);
+    disable_case(2, 5, 45, 21, 41, cycles);
+    disable_case(3, 40, 17, 44, 18, cycles);
+
+    // under traffic: one core held behind a disabled bank, the rest random
+    hold_and_wait_idle(10);
+    set_enable(128 + 17, 1'b0);
+    release_hold();
+    set_all(UNIFORM, 30);
+    for (int c = 0; c < CORES; c++)
+      core_bound[c] = 0;
+    pattern[40] = FIXED;
+    fixed_bank[40] = 17;
+    offer_percent[40] = 100;
+    junk_when_stalled = 1'b1;
+    wait_cycles(cycles);
+    if (core_req_ready[40] !== 1'b0)
+      fail("core 40 ready with its requests behind disabled bank 17");
+    set_hold();
+    set_enable(128 + 17, 1'b1);
+    hold_and_wait_idle(20);
+    release_hold();
+    for (int c = 0; c < CORES; c++)
+      core_bound[c] = -1;
+    drain(1000);
+  endtask
+
+  // hold and idle, reset after hold and idle, counters
+  task automatic test_hold(input int cycles);
+    logic [31:0] data;
+    longint accepted_before;
+    junk_when_stalled = 1'b1;
+    set_all(UNIFORM, 60);
+    wait_cycles(cycles);
+
+    // hold stops acceptance, and idle follows the last response
+    hold_and_wait_idle(20);
+    accepted_before = accepted_total;
+    wait_cycles(cycles / 2);
+    if (accepted_total != accepted_before)
+      fail("requests accepted while hold is set");
+    apb_expect(STATUS, 32'h1, 32'h1);
+    release_hold();
+    wait_cycles(cycles / 2);
+    if (accepted_total == accepted_before)
+      fail("no request accepted after hold was cleared");
+
+    // reset after hold and idle loses nothing
+    hold_and_wait_idle(20);
+    random_moment();
+    main_reset_pulse(MAIN_RESET_NS);
+    wait_main_settled();
+    if (episode_discards != 0)
+      fail($sformatf("reset after hold and idle discarded %0d requests", episode_discards));
+    apb_expect(CONTROL, 32'h0, 32'h1);
+    wait_cycles(cycles);
+
+    // counters grow under a hot spot and survive an APB reset
+    hot_banks[0] = 9;
+    hot_banks[1] = 22;
+    hot_banks[2] = 35;
+    hot_banks[3] = 48;
+    hot_count = 4;
+    latency_bound = hot_bound();
+    set_all(HOTSPOT, 30);
+    read_counters(counts_before);
+    wait_cycles(cycles);
+    random_moment();
+    apb_reset_pulse(APB_RESET_NS);
+    wait_apb_out_of_reset();
+    read_counters(counts_after);
+    for (int s = 0; s < 3; s++)
+      if (counts_after[s] - counts_before[s] > 32'h8000_0000)
+        fail($sformatf("NACK_COUNT%0d went from %0d to %0d across an APB reset", s + 1,
+                       counts_before[s], counts_after[s]));
+    if (counts_after[2] == counts_before[2])
+      fail("NACK_COUNT3 did not grow under a hot spot");
+    drain(hot_bound());
+    latency_bound = STARVATION_BOUND;
+
+    // a main reset clears them
+    main_reset_pulse(MAIN_RESET_NS);
+    wait_main_settled();
+    check_counters_zero("main reset");
+  endtask
+
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    power_up();
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 6000;
+        test_workload(100, 2000);
+      end
+      "random": begin
+        watchdog_cycles = 8000;
+        test_random(150, 3000);
+      end
+      "latency": begin
+        watchdog_cycles = 4000;
+        test_latency();
+      end
+      "order": begin
+        watchdog_cycles = 10000;
+        test_order(900);
+      end
+      "hotspot": begin
+        watchdog_cycles = 10000;
+        test_hotspot(900, 16);
+      end
+      "reset_main": begin
+        watchdog_cycles = 20000;
+        test_reset_main(8);
+      end
+      "reset_apb": begin
+        watchdog_cycles = 30000;
+        test_reset_apb();
+      end
+      "reset_both": begin
+        watchdog_cycles = 20000;
+        test_reset_both(8);
+      end
+      "apb": begin
+        watchdog_cycles = 20000;
+        test_apb();
+      end
+      "enable": begin
+        watchdog_cycles = 20000;
+        test_enable(200);
+      end
+      "hold": begin
+        watchdog_cycles = 20000;
+        test_hold(300);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
