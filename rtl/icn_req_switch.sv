@@ -1,0 +1,134 @@
+module icn_req_switch
+  import icn_pkg::*;
+#(
+  parameter int STAGE = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [2:0]            tile_id,
+  input  logic [RADIX-1:0]      enable,
+  input  request_t [RADIX-1:0]  request_in,
+  output request_t [RADIX-1:0]  request_out,
+  output logic [RADIX-1:0]      grant_valid,
+  output logic [RADIX-1:0][1:0] grant_output,
+  output logic [RADIX-1:0]      nack
+);
+
+  localparam logic [2:0] WINDOW_START = 3'(WINDOW_CYCLES);
+
+  logic [RADIX-1:0][1:0] target;
+  logic [RADIX-1:0][RADIX-1:0] routed;
+  logic [RADIX-1:0][RADIX-1:0] window_open;
+  logic [RADIX-1:0][COUNT_W-1:0] count;
+  logic [RADIX-1:0] enable_relative;
+  logic [RADIX-1:0][RADIX-1:0] arbiter_request;
+  logic [RADIX-1:0][RADIX-1:0] grant;
+  logic [RADIX-1:0][RADIX-1:0] granted;
+  logic [RADIX-1:0][REQUEST_W-1:0] forwarded;
+
+  // route and source digits, numbered relative to the tile
+  for (genvar i = 0; i < RADIX; i++) begin : g_input
+    logic [ROUTE_W-1:0] route;
+    logic [1:0] source;
+    request_t rewritten;
+
+    assign route = request_in[i].route;
+    assign count[i] = request_in[i].count;
+
+    if (STAGE == 1) begin : g_stage1
+      logic unused_tile;
+      assign unused_tile = tile_id[0];
+      assign target[i] = route[5:4] ^ tile_id[2:1];
+      assign source = 2'(i);
+      assign rewritten.route = {source, route[3:0]};
+    end else if (STAGE == 2) begin : g_stage2
+      assign target[i] = {route[3] ^ tile_id[0], route[2]};
+      assign source = 2'(i) ^ tile_id[2:1];
+      assign rewritten.route = {route[5:4], source, route[1:0]};
+    end else begin : g_stage3
+      logic unused_tile;
+      assign unused_tile = ^tile_id[2:1];
+      assign target[i] = route[1:0];
+      assign source = {1'(i >> 1) ^ tile_id[0], 1'(i)};
+      assign rewritten.route = {route[3:2], source, route[5:4]};
+    end
+
+    assign rewritten.count = request_in[i].count;
+    assign rewritten.head = request_in[i].head;
+    assign rewritten.valid = 1'b1;
+    assign rewritten.addr = request_in[i].addr;
+    assign rewritten.tag = request_in[i].tag;
+    assign rewritten.write = request_in[i].write;
+    assign rewritten.strb = request_in[i].strb;
+    assign rewritten.wdata = request_in[i].wdata;
+    assign forwarded[i] = rewritten;
+
+    // ordering windows, one per input and output
+    for (genvar o = 0; o < RADIX; o++) begin : g_window
+      logic [2:0] window_q;
+
+      assign routed[i][o] = request_in[i].valid & (target[i] == 2'(o));
+      assign window_open[i][o] = (window_q != 3'd0);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          window_q <= '0;
+        end else if (routed[i][o] && !grant[o][i]) begin
+          window_q <= WINDOW_START;
+        end else if (window_q != 3'd0) begin
+          window_q <= window_q - 3'd1;
+        end
+      end
+    end
+
+    for (genvar o = 0; o < RADIX; o++) begin : g_grant
+      assign granted[i][o] = grant[o][i];
+    end
+
+    assign grant_valid[i] = |granted[i];
+
+    assign grant_output[i] = target[i];
+    assign nack[i] = request_in[i].valid & ~grant_valid[i];
+  end
+
+  // one arbiter per output, and the crossbar
+  for (genvar o = 0; o < RADIX; o++) begin : g_output
+    logic [REQUEST_W-1:0] crossing [RADIX];
+    logic [REQUEST_W-1:0] selected;
+
+    if (STAGE == 1) begin : g_stage1
+      assign enable_relative[o] = enable[2'(o) ^ tile_id[2:1]];
+    end else if (STAGE == 2) begin : g_stage2
+      assign enable_relative[o] = enable[{1'(o >> 1) ^ tile_id[0], 1'(o)}];
+    end else begin : g_stage3
+      assign enable_relative[o] = enable[o];
+    end
+
+    // followers are nacked while a window is open, heads always arbitrate
+    for (genvar i = 0; i < RADIX; i++) begin : g_request
+      assign arbiter_request[o][i] = routed[i][o] & (request_in[i].head | ~window_open[i][o]);
+      assign crossing[i] = {REQUEST_W{grant[o][i]}} & forwarded[i];
+    end
+
+    icn_arbiter u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (enable_relative[o]),
+      .request (arbiter_request[o]),
+      .count   (count),
+      .grant   (grant[o])
+    );
+
+    assign selected = crossing[0] | crossing[1] | crossing[2] | crossing[3];
+
+    icn_request_reg u_output_reg (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .d       (request_t'(selected)),
+      .q       (request_out[o])
+    );
+  end
+
+endmodule
