@@ -129,8 +129,8 @@ not be judged from the plan, because tile power density was too uncertain.
      - A 59-bit request link is enough only if each stage replaces its spent
        route digit with a source digit.
      - Low
-     - Written into the specification, with the link at 61 bits including the
-       replay count.
+     - Written into the specification. The link carries 65 bits, including
+       the 6-bit age that replaced the planned replay count.
      - Testbench check of ``bank_req_source`` for every core and bank pair in
        the permutation and random runs.
    * - R11

@@ -161,11 +161,10 @@ Arbitration and replay
 
 Each request switch output has an arbiter. A request that loses is nacked and
 the core port replays it, so the core sees only a longer latency. Every
-request carries a two-bit replay count, which saturates at 3. An output grants
-the highest count first and uses round robin among requests of equal count.
-An output that nacks a request whose count is 3 is reserved for that
-request's input until a request of count 3 from that input is granted. The
-replay bound that these rules give is stated in the specification.
+request carries its age, the time since it was accepted in units of 8 cycles,
+saturating at 63 (504 cycles). An output grants the oldest request and uses
+round robin among requests of equal age. The bounds that this gives are stated
+in the specification.
 
 A core port holds each request in a replay entry from acceptance until every
 stage has granted it. Within one core, requests to one bank are issued in

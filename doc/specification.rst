@@ -70,7 +70,8 @@ Forward field    Bits    Content
 ``route``        56:51   Route digits still to spend, and source digits
 ``valid``        57      Request present
 ``head``         58      No older request of this core to this bank is held
-``count``        60:59   Replay count, saturating at 3
+``age``          64:59   Age of the request in units of 8 cycles, saturating
+                         at 63
 ================ ======= =====================================================
 
 ================ ======= =====================================================
@@ -149,8 +150,7 @@ Core port
 ---------
 
 The core port holds ``REPLAY_ENTRIES`` entries (planned 6, used range 6 to 8).
-An entry holds the request, its bank, its replay count, its state and its age
-order. An accepted request takes a free entry at edge 1 and, when no older
+An entry holds the request, its bank, its age, its state and its age order. An accepted request takes a free entry at edge 1 and, when no older
 entry is eligible, goes straight into the issue register at the same edge.
 
 At most one request is issued per cycle. An entry is eligible when it is not in
@@ -162,7 +162,11 @@ older entry to the same bank is held.
 A seven-deep shift register remembers which entry was issued at each edge. The
 nack bit that arrives in cycle ``e+7`` belongs to the request issued at edge
 ``e``. Without a nack the entry is released at the next edge. With a nack it
-returns to waiting and its replay count increments. Results arrive in issue
+returns to waiting. The nack is seen by the issue choice of the same cycle, so
+a replay costs 8 cycles, and a younger request to the same bank is never
+issued at edge ``e+8`` without knowing of it. Such a request would reach the
+nacking switch one cycle after its window has closed and could overtake the
+nacked one. Results arrive in issue
 order, so when a nack arrives every older request to the same bank already has
 its result. If the nacked entry is then the oldest entry to its bank, it becomes
 the lead. The lead replays as soon as it wins the issue slot, and every younger
@@ -191,16 +195,51 @@ ordering window and the lead rule keep it:
   meets one collision therefore recovers after one extra round trip instead of
   passing one request per round trip.
 
-Each output has an arbiter. It grants the request with the highest replay
-count and uses round robin among requests of equal count. Round robin alone
-does not bound the wait of a replayed request, because a replay returns at a
-fixed period and a periodic competitor can take the output every time it
-returns. An output that nacks a request at count 3 is therefore reserved for
-that request's input until a count-3 request from that input is granted there.
-While reserved, it nacks every other input. In the butterfly, two requests that
-share one output share every later link, so they reach each later switch on
-the same input, and a reservation can be released by any request that comes
-through it.
+Each output has an arbiter. It grants the oldest request and uses round robin
+among requests of equal age. The age is counted in each replay entry from the
+cycle in which the request was accepted, in units of 8 cycles from a prescaler
+that every tile starts in the same cycle, and saturates at 63. It is taken
+into the request when the request is issued and travels with it. The ages of a
+switch's four inputs are compared once per cycle, and each output's arbiter
+uses the same comparisons.
+
+Round robin alone does not bound the wait of a replayed request, because a
+replay returns at a fixed period and a periodic competitor can take the output
+every time it returns. Age priority removes that: a replayed request grows
+older while fresh competitors stay young, so it wins once its age is higher
+than theirs. The oldest request in the block, while younger than the
+saturation age, wins at every stage and completes at its next attempt, so no
+request waits for ever behind younger ones. Among requests older than 504
+cycles the order falls back to round robin. The arbitration never idles an
+output that has a candidate.
+
+The plan used a two-bit replay count with a reservation of an output for the
+input of a request nacked at count 3. The reference model showed that a
+reservation which idles its output until the owner returns cuts the uniform
+random rate to 0.23, under the required 0.3, and that with an owner-present
+reservation a single request could still wait over 8,000 cycles under a hot
+spot, because ownership was taken by other requests of the same input. Age
+priority needs four more wires per link and no reservation state. The figures
+of both schemes are given in :doc:`performance`.
+
+Replay bounds
+~~~~~~~~~~~~~
+
+============================ ==============================================
+Traffic                      Bound
+============================ ==============================================
+Uncontended                  No replay, 6 cycles each way
+Periodic competitor (one     At most 3 replays (reference model: 2)
+request against streams that
+take the output in alternate
+cycles)
+Uniform random               No fixed bound. Reference model: at most 10
+                             replays and 94 cycles from acceptance to
+                             response in 12,000 cycles
+Hot spot (64 cores to 4      No fixed bound. Reference model: at most 116
+banks)                       replays and 1,225 cycles from acceptance to
+                             response in 12,000 cycles
+============================ ==============================================
 
 The protocol models check these rules before the RTL is written. Their scope,
 results and the decisions taken from them are given in
@@ -293,7 +332,7 @@ A tile of about 4,800 um2 of cells at 52% utilization needs about 9,200 um2.
 At 5:1 that is about 215 x 43 um, inside the allowed 4:1 to 6:1, and keeps the
 tile narrower than the 50 um bump pitch. The tile's bottom edge carries its 16
 ports in the clusters' order on M5, 1,488 pins on about 4,470 M5 tracks. Its
-top edge carries the 20 link ends (1,980 pins), the clock, reset,
+top edge carries the 20 link ends (20 x (65 + 38) = 2,060 pins), the clock, reset,
 configuration and scan pins. The tile's own scripts size it from the
 synthesized cell area, so the outline follows the netlist.
 
@@ -302,8 +341,8 @@ stage-1 and stage-3 switches sit in the middle rows above their ports, and the
 stage-2 switches and link registers sit along the top edge.
 
 The spine is a channel above the tiles. The densest cut, between tiles 3 and 4,
-is crossed by 32 links (about 3,200 wires). The links that span four and six
-tile pitches (about 2,380 wires there) must run on M4 and M6, which at 60% of
+is crossed by 32 links of 103 wires (3,296 wires). The links that span four and six
+tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60% of
 their tracks needs about 110 um, so the channel is about 120 um with room for
 repeater rows and supply vias. The block is therefore about 1,760 x 170 um. APB
 and the test pins sit at the left short edge, and ``clk`` and ``rst_n`` enter

@@ -29,7 +29,7 @@ module icn_bank_port
   assign bank_req_strb = request.strb;
   assign bank_req_source = request.route;
   assign bank_req_tag = request.tag;
-  assign unused_request = ^{request.count, request.head};
+  assign unused_request = ^{request.age, request.head};
 
   // keep valid and tag until the read data is due
   always_ff @(posedge clk) begin

@@ -1,6 +1,6 @@
 module icn_core_port
   import icn_pkg::ADDR_W, icn_pkg::DATA_W, icn_pkg::STRB_W, icn_pkg::TAG_W, icn_pkg::BANK_ADDR_W;
-  import icn_pkg::ROUTE_W, icn_pkg::COUNT_W, icn_pkg::RESULT_DELAY, icn_pkg::request_t;
+  import icn_pkg::ROUTE_W, icn_pkg::AGE_W, icn_pkg::RESULT_DELAY, icn_pkg::request_t;
 #(
   parameter int REPLAY_ENTRIES = icn_pkg::REPLAY_ENTRIES
 ) (
@@ -8,6 +8,7 @@ module icn_core_port
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              hold,
+  input  logic              age_tick,
   input  logic              core_req_valid,
   output logic              core_req_ready,
   input  logic              core_req_write,
@@ -22,15 +23,15 @@ module icn_core_port
 
   localparam int N = REPLAY_ENTRIES;
   localparam int INDEX_W = (N <= 2) ? 1 : (N <= 4) ? 2 : (N <= 8) ? 3 : 4;
-  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  localparam logic [AGE_W-1:0] AGE_MAX = '1;
   localparam int STORE_W = BANK_ADDR_W + TAG_W + 1 + STRB_W + DATA_W;
-  localparam int PAYLOAD_W = COUNT_W + 1 + ROUTE_W + STORE_W;
+  localparam int PAYLOAD_W = AGE_W + 1 + ROUTE_W + STORE_W;
 
   // entry state
   logic [N-1:0] held_q;
   logic [N-1:0] inflight_q;
   logic [N-1:0] lead_q;
-  logic [COUNT_W-1:0] count_q [N];
+  logic [AGE_W-1:0] age_q [N];
   logic [N-1:0] depend_q [N];
   logic [N-1:0] older_q [N];
 
@@ -162,16 +163,16 @@ module icn_core_port
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count_q[e] <= '0;
+        age_q[e] <= '0;
         depend_q[e] <= '0;
         older_q[e] <= '0;
       end else if (alloc[e]) begin
-        count_q[e] <= '0;
+        age_q[e] <= '0;
         depend_q[e] <= same_bank & ~released;
         older_q[e] <= held_q;
       end else begin
-        if (nacked[e] && count_q[e] != COUNT_MAX) begin
-          count_q[e] <= count_q[e] + 1'b1;
+        if (age_tick && age_q[e] != AGE_MAX) begin
+          age_q[e] <= age_q[e] + 1'b1;
         end
         depend_q[e] <= depend_q[e] & ~released;
         older_q[e] <= older_q[e] & ~alloc;
@@ -202,11 +203,11 @@ module icn_core_port
   always_comb begin
     entry_word = '0;
     for (int e = 0; e < N; e++) begin
-      entry_word = entry_word | ({PAYLOAD_W{oldest[e]}} & {count_q[e], head[e], bank[e], store[e]});
+      entry_word = entry_word | ({PAYLOAD_W{oldest[e]}} & {age_q[e], head[e], bank[e], store[e]});
     end
   end
 
-  assign new_word = {COUNT_W'(0), new_head, new_bank, new_store};
+  assign new_word = {AGE_W'(0), new_head, new_bank, new_store};
 
   icn_clock_gate u_issue_gate (
     .clk       (clk),
@@ -227,7 +228,7 @@ module icn_core_port
     issue_word_q <= any_eligible ? entry_word : new_word;
   end
 
-  assign {issue.count, issue.head, issue.route, issue.addr, issue.tag, issue.write, issue.strb, issue.wdata} = issue_word_q;
+  assign {issue.age, issue.head, issue.route, issue.addr, issue.tag, issue.write, issue.strb, issue.wdata} = issue_word_q;
   assign issue.valid = issue_valid_q;
 
   // index of each issued entry until its result arrives

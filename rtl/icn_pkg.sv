@@ -13,7 +13,8 @@ package icn_pkg;
   localparam int STRB_W = 4;
   localparam int TAG_W = 4;
   localparam int ROUTE_W = 6;
-  localparam int COUNT_W = 2;
+  localparam int AGE_W = 6;
+  localparam int PRESCALE_W = 3;
   localparam int APB_ADDR_W = 12;
 
   // links per tile
@@ -31,7 +32,7 @@ package icn_pkg;
   //   after stage 2  {c0, c2, b0}
   //   after stage 3  {c2, c1, c0}, the requesting core
   typedef struct packed {
-    logic [COUNT_W-1:0]     count;
+    logic [AGE_W-1:0]       age;
     logic                   head;
     logic                   valid;
     logic [ROUTE_W-1:0]     route;
@@ -53,7 +54,7 @@ package icn_pkg;
     response_t response;
   } return_t;
 
-  localparam int REQUEST_W = 61;
+  localparam int REQUEST_W = 65;
   localparam int RETURN_W = 38;
 
 endpackage

@@ -20,7 +20,9 @@ module icn_req_switch
   logic [RADIX-1:0][1:0] target;
   logic [RADIX-1:0][RADIX-1:0] routed;
   logic [RADIX-1:0][RADIX-1:0] window_open;
-  logic [RADIX-1:0][COUNT_W-1:0] count;
+  logic [RADIX-1:0][AGE_W-1:0] age;
+  logic [RADIX-1:0][RADIX-1:0] age_above;
+  logic [RADIX-1:0][RADIX-1:0] age_equal;
   logic [RADIX-1:0] enable_relative;
   logic [RADIX-1:0][RADIX-1:0] arbiter_request;
   logic [RADIX-1:0][RADIX-1:0] grant;
@@ -34,7 +36,7 @@ module icn_req_switch
     request_t rewritten;
 
     assign route = request_in[i].route;
-    assign count[i] = request_in[i].count;
+    assign age[i] = request_in[i].age;
 
     if (STAGE == 1) begin : g_stage1
       logic unused_tile;
@@ -54,7 +56,7 @@ module icn_req_switch
       assign rewritten.route = {route[3:2], source, route[5:4]};
     end
 
-    assign rewritten.count = request_in[i].count;
+    assign rewritten.age = request_in[i].age;
     assign rewritten.head = request_in[i].head;
     assign rewritten.valid = 1'b1;
     assign rewritten.addr = request_in[i].addr;
@@ -92,6 +94,25 @@ module icn_req_switch
     assign nack[i] = request_in[i].valid & ~grant_valid[i];
   end
 
+  // age comparisons, shared by the four arbiters
+  // (age_above[i][j] is set when input j is older than input i)
+  for (genvar i = 0; i < RADIX; i++) begin : g_age
+    assign age_above[i][i] = 1'b0;
+    assign age_equal[i][i] = 1'b1;
+
+    for (genvar j = i + 1; j < RADIX; j++) begin : g_pair
+      logic above;
+      logic equal;
+
+      assign above = (age[j] > age[i]);
+      assign equal = (age[j] == age[i]);
+      assign age_above[i][j] = above;
+      assign age_above[j][i] = ~above & ~equal;
+      assign age_equal[i][j] = equal;
+      assign age_equal[j][i] = equal;
+    end
+  end
+
   // one arbiter per output, and the crossbar
   for (genvar o = 0; o < RADIX; o++) begin : g_output
     logic [REQUEST_W-1:0] crossing [RADIX];
@@ -112,12 +133,13 @@ module icn_req_switch
     end
 
     icn_arbiter u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .enable  (enable_relative[o]),
-      .request (arbiter_request[o]),
-      .count   (count),
-      .grant   (grant[o])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (enable_relative[o]),
+      .request   (arbiter_request[o]),
+      .age_above (age_above),
+      .age_equal (age_equal),
+      .grant     (grant[o])
     );
 
     assign selected = crossing[0] | crossing[1] | crossing[2] | crossing[3];

@@ -10,7 +10,7 @@ module icn_request_reg
 
   logic gated_clk;
   logic valid_q;
-  logic [COUNT_W-1:0] count_q;
+  logic [AGE_W-1:0] age_q;
   logic head_q;
   logic [ROUTE_W-1:0] route_q;
   logic [BANK_ADDR_W-1:0] addr_q;
@@ -36,7 +36,7 @@ module icn_request_reg
 
   // payload, qualified by valid
   always_ff @(posedge gated_clk) begin
-    count_q <= d.count;
+    age_q <= d.age;
     head_q <= d.head;
     route_q <= d.route;
     addr_q <= d.addr;
@@ -47,7 +47,7 @@ module icn_request_reg
   end
 
   always_comb begin
-    q.count = count_q;
+    q.age = age_q;
     q.head = head_q;
     q.valid = valid_q;
     q.route = route_q;

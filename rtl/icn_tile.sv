@@ -1,6 +1,6 @@
 module icn_tile
   import icn_pkg::TILE_PORTS, icn_pkg::RADIX, icn_pkg::ADDR_W, icn_pkg::BANK_ADDR_W;
-  import icn_pkg::DATA_W, icn_pkg::STRB_W, icn_pkg::TAG_W, icn_pkg::ROUTE_W;
+  import icn_pkg::DATA_W, icn_pkg::STRB_W, icn_pkg::TAG_W, icn_pkg::ROUTE_W, icn_pkg::PRESCALE_W;
   import icn_pkg::LONG_LINKS, icn_pkg::SHORT_LINKS, icn_pkg::REQUEST_W, icn_pkg::RETURN_W;
   import icn_pkg::request_t, icn_pkg::response_t, icn_pkg::return_t;
 #(
@@ -50,6 +50,8 @@ module icn_tile
   logic reset_n;
   logic hold_q;
   logic [23:0] enable_q;
+  logic [PRESCALE_W-1:0] prescale_q;
+  logic age_tick;
 
   logic [TILE_PORTS-1:0] core_busy;
   request_t [TILE_PORTS-1:0] issue;
@@ -107,6 +109,18 @@ module icn_tile
     end
   end
 
+  // age prescaler. every tile leaves reset in the same cycle, so the
+  // prescalers stay in phase and ages compare fairly across tiles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prescale_q <= '0;
+    end else begin
+      prescale_q <= prescale_q + 1'b1;
+    end
+  end
+
+  assign age_tick = &prescale_q;
+
   // core ports, 4k + i on stage-1 switch k input i
   for (genvar c = 0; c < TILE_PORTS; c++) begin : g_core
     icn_core_port #(
@@ -116,6 +130,7 @@ module icn_tile
       .rst_n          (reset_n),
       .scan_en        (scan_en),
       .hold           (hold_q),
+      .age_tick       (age_tick),
       .core_req_valid (core_req_valid[c]),
       .core_req_ready (core_req_ready[c]),
       .core_req_write (core_req_write[c]),
