@@ -1,0 +1,180 @@
+Performance
+===========
+
+The throughput, latency and replay figures on this page come from the
+cycle-level reference model ``model/icn_model.py`` (Python 3, standard library
+only). The RTL testbench measures the same figures separately on the RTL and
+the netlists, and only the testbench figures are judged against the
+specification's limits.
+
+Reference model
+---------------
+
+The model holds the 64 core ports with their replay entries, the 48 request
+switches of the eight tiles, the 64 bank ports and the mirrored nack and
+response paths. It advances them one ``clk`` cycle at a time with the register
+boundaries of the pipeline, so a request accepted in cycle 0 reaches its bank
+in cycle 6 and its response leaves the core port in cycle 14. The switch
+connections are built from the tile link numbering (relative digits, long and
+short link indices and the top-level wiring) and are compared with the
+butterfly digits before a run starts. Each switch rewrites the route field as
+the RTL does, and stage 3 forms ``bank_req_source`` from it. Nacks and
+responses return through per-input grant delay lines of the RTL's lengths, so
+a wrong delay shows up as a misplaced nack or response.
+
+The model carries no data, addresses or tags, and it leaves out APB, resets,
+clock gating and test logic. Output enables can be cleared for a run from the
+command line (``--disable`` with enable indices, ``--enable-at`` with the cycle
+at which they return).
+
+Where the rules leave a choice, the model takes the following one:
+
+* An entry whose nack arrives in cycle ``e+7`` can be chosen for issue in that
+  same cycle and enters the issue register at edge ``e+8``, so a replay costs
+  8 cycles.
+* The age of a request is ``min(63, floor(c/8) - floor(a/8))``, with ``a`` the
+  acceptance cycle and ``c`` the cycle of the issue choice. The RTL counts the
+  same prescaler ticks and may start one tick lower.
+* A nack of any cause (disabled output, window or lost arbitration) opens the
+  window on its input and output.
+
+Checks
+~~~~~~
+
+Every run checks the following and ends with ``MODEL FAIL`` and exit status 1
+when one of them is violated.
+
+====================== ========================================================
+Check                  Fails when
+====================== ========================================================
+Order                  A request reaches its bank, or its response reaches the
+                       core, before an older request of the same core to the
+                       same bank
+One response           A request is answered twice, or is unanswered once the
+                       block is idle after traffic stops
+Nack return            A nack reaches a core port that issued nothing 7 cycles
+                       before, or two nacks meet on one return wire
+Routing                The bank or the ``bank_req_source`` formed from the
+                       route field differs from the request's own
+Progress               The block is not idle 20,000 cycles after traffic stops
+Replay bound           A request of the periodic pattern is nacked more than 3
+                       times, or any request more than ``--replay-bound`` times
+                       where that option is given
+====================== ========================================================
+
+Traffic patterns
+~~~~~~~~~~~~~~~~
+
+=============== ===============================================================
+Pattern         Traffic
+=============== ===============================================================
+``permutation`` Core ``c = (c2, c1, c0)`` requests bank ``(c0, c2, c1)`` in
+                every cycle (conflict-free)
+``random``      Every core keeps a request to a uniformly random bank pending
+                and draws a new bank after each acceptance
+``hotspot``     As ``random``, over banks 0 to 3
+``periodic``    Core 1 requests bank 1 in even cycles, core 2 requests bank 2
+                in odd cycles, and core 0 reads bank 8 whenever it holds no
+                entry
+``latency``     One request in the block at a time, 16 cycles apart, each core
+                in turn to a spread of banks
+=============== ===============================================================
+
+Traffic runs for 12,000 cycles, after which ``core_req_ready`` is held low and
+the model runs until the block is idle. Rates count the requests accepted in
+cycles 3,000 to 11,999, per core that offers traffic (64, or 3 for
+``periodic``), because the rate is higher at first while the replay traffic
+builds up. Replay and turnaround figures cover every request of the run. Turnaround is
+the number of cycles from acceptance to ``core_rsp_valid`` (14 without
+contention).
+
+Results
+-------
+
+The figures below were produced with seed 1 and 12,000 cycles by::
+
+    for entries in 4 5 6 7 8; do
+      for pattern in permutation random hotspot periodic latency; do
+        python3 model/icn_model.py --pattern $pattern --entries $entries --seed 1
+      done
+    done
+
+Each run takes 2 to 15 s. Every run passed its checks. The ``latency`` pattern
+gives a request latency of 6 cycles, a response latency of 6 cycles and a
+turnaround of 14 cycles at every entry count, with no nack.
+
+Accepted requests per core per cycle:
+
+======= =============== ========== =========== ============
+Entries ``permutation`` ``random`` ``hotspot`` ``periodic``
+======= =============== ========== =========== ============
+4       0.444           0.275      0.0260      0.118
+5       0.556           0.306      0.0252      0.137
+6       0.667           0.331      0.0301      0.157
+7       0.778           0.347      0.0315      0.176
+8       0.889           0.360      0.0336      0.196
+======= =============== ========== =========== ============
+
+Most replays of one request (the permutation has none):
+
+======= ========== =========== ============
+Entries ``random`` ``hotspot`` ``periodic``
+======= ========== =========== ============
+4       8          141         3
+5       9          96          2
+6       10         116         2
+7       11         132         2
+8       13         141         2
+======= ========== =========== ============
+
+Turnaround in cycles, 99.9th percentile and most (the permutation gives 14
+and 14):
+
+======= ========== =========== ============
+Entries ``random`` ``hotspot`` ``periodic``
+======= ========== =========== ============
+4       54 / 80    1013 / 1650 41 / 50
+5       62 / 86    753 / 1001  36 / 36
+6       65 / 94    970 / 1225  36 / 36
+7       75 / 102   1011 / 1909 36 / 36
+8       82 / 118   941 / 1462  36 / 36
+======= ========== =========== ============
+
+What limits the rates
+~~~~~~~~~~~~~~~~~~~~~
+
+Under the permutation no request is nacked, and the rate is the entry count
+over the 9 cycles for which an entry is held (``REPLAY_ENTRIES / 9``).
+
+Under random traffic the rate is set by replays, because each nack holds the
+entry for 8 more cycles. Four cores share each stage-1 output and sixteen share
+each later one, so about half of the attempts lose somewhere on the path.
+
+Under the hot spot the four banks could take 4 requests a cycle (0.0625 per
+core). They are reached through the four links into one stage-3 switch, and
+collisions at stage 2 and stage 3 leave about half of that in use.
+
+Earlier arbitration rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first rules used a two-bit replay count with a reservation of an output for
+the input of a request nacked at count 3. The same model and command gave these
+figures with 6 entries:
+
+=================================== ============ =========== ==============
+Rule                                ``random``   Most random Most hot-spot
+                                    rate         replays     turnaround
+=================================== ============ =========== ==============
+Reservation idles the output until  0.227        88          2,589
+the owner returns
+Reservation only while the owner's  0.331        18          8,182
+request is present, handed to
+waiting inputs in turn
+Age priority, no reservation        0.331        10          1,225
+=================================== ============ =========== ==============
+
+The first rule fails the required 0.3. The second meets it, but one request
+could wait over 8,000 cycles under a hot spot, because the reservation was
+held by an input rather than a request, so other requests of the same input
+used it. With 4 and 7 entries the first rule also starved core 0 of the
+periodic pattern until traffic stopped.
