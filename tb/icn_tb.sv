@@ -34,13 +34,12 @@ module icn_tb;
   localparam real RANDOM_REQUIRED = 0.3;
 
   // response time bounds, acceptance to response
-  // three nacks saturate the replay count, and each of the two competing inputs can take the
-  // reservation once before the victim's own, so a periodic victim is replayed at most six times.
-  // a replay is allowed 12 cycles against the nominal 8.
-  localparam int VICTIM_BOUND = REQUEST_CYCLES + 6 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
-  // the replay rules give no bound for a request queued behind other cores of its own switch
-  // input, so elsewhere the bound only catches starvation. under a hot spot the bound is ten
-  // cycles for each of the 384 replay entries that a hot bank can expect to serve.
+  // the specification bounds a periodic victim at three replays, since it grows older than the
+  // fresh competitors. a replay is allowed 12 cycles against the nominal 8.
+  localparam int VICTIM_BOUND = REQUEST_CYCLES + 3 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
+  // the specification gives no fixed bound for random or hot-spot traffic, so elsewhere the
+  // bound only catches starvation. under a hot spot the bound is ten cycles for each replay
+  // entry that one hot bank can expect to serve (384 entries shared by the hot banks).
   localparam int HOT_CYCLES_PER_ENTRY = 10;
   localparam int ENTRIES = 6;
   localparam int STARVATION_BOUND = 2000;
