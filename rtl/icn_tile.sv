@@ -48,6 +48,7 @@ module icn_tile
 );
 
   logic reset_n;
+  logic [2:0] tile_id_q;
   logic hold_q;
   logic [23:0] enable_q;
   logic [PRESCALE_W-1:0] prescale_q;
@@ -97,6 +98,11 @@ module icn_tile
   // reset stage B and configuration inputs
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // the tile index is tied at the top; registering it keeps the pin off the route decode
+  always_ff @(posedge clk) begin
+    tile_id_q <= tile_id;
   end
 
   always_ff @(posedge clk) begin
@@ -157,7 +163,7 @@ module icn_tile
       .clk          (clk),
       .rst_n        (reset_n),
       .scan_en      (scan_en),
-      .tile_id      (tile_id),
+      .tile_id      (tile_id_q),
       .enable       (enable_q[4*k +: 4]),
       .request_in   (issue[4*k +: 4]),
       .request_out  (stage1_out[k]),
@@ -236,7 +242,7 @@ module icn_tile
       .clk          (clk),
       .rst_n        (reset_n),
       .scan_en      (scan_en),
-      .tile_id      (tile_id),
+      .tile_id      (tile_id_q),
       .enable       (enable_q[8+4*k +: 4]),
       .request_in   (stage2_in[k]),
       .request_out  (stage2_out[k]),
@@ -311,7 +317,7 @@ module icn_tile
       .clk          (clk),
       .rst_n        (reset_n),
       .scan_en      (scan_en),
-      .tile_id      (tile_id),
+      .tile_id      (tile_id_q),
       .enable       (enable_q[16+4*m +: 4]),
       .request_in   (stage3_in[m]),
       .request_out  (stage3_out[m]),
