@@ -21,10 +21,19 @@ module icn_tb;
   localparam int BANK_CYCLES = 2;
   localparam int REPLAY_CYCLES = 8;
   localparam int LATENCY_LIMIT = 7;
+  // a switch nacks followers on an (input, output) pair for 7 cycles after a nack there, so paced
+  // requests reach the last cycle of the window that the request before them opened
+  localparam int WINDOW_CYCLES = 7;
+  localparam int PACE_CYCLES = WINDOW_CYCLES;
+  // the specification gives 8 cycles per replay and the RTL takes 9, so requests accepted 72 cycles
+  // apart replay in the same cycles under either
+  localparam int AGE_OFFSET = 72;
 
   // reset timing, in cycles of the reset's own clock
   localparam int RESET_ASSERT_CYCLES = 3;
   localparam int RESET_RELEASE_CYCLES = 4;
+  // test mode bypasses the two synchronizer flip-flops and leaves the two register stages
+  localparam int TEST_RELEASE_CYCLES = 2;
   localparam real MAIN_RESET_NS = 50.0;
   localparam real APB_RESET_NS = 50.0;
   localparam int APB_TIMEOUT = 40;
@@ -217,11 +226,13 @@ module icn_tb;
   endtask
 
   // traffic settings
-  typedef enum int {IDLE, PERMUTE, UNIFORM, HOTSPOT, FIXED, ALTERNATE, SINGLE} pattern_t;
+  typedef enum int {IDLE, PERMUTE, UNIFORM, HOTSPOT, FIXED, ALTERNATE, PACED, SINGLE} pattern_t;
 
   pattern_t pattern [CORES];
   int offer_percent [CORES];
   int fixed_bank [CORES];
+  int detour_percent = 0;
+  int stream_phase = 0;
   int parity [CORES];
   int core_bound [CORES];
   int hot_banks [BANKS];
@@ -327,6 +338,50 @@ module icn_tb;
     return 16 * (core % 4) + 4 * (core / 16) + (core / 4) % 4;
   endfunction
 
+  // four phases give every switch input every output once, with every output taken in each phase
+  function automatic int phase_bank(input int core, input int phase);
+    return 16 * ((core % 4 + phase) % 4) + 4 * ((core / 16 + phase) % 4) +
+           ((core / 4) % 4 + phase) % 4;
+  endfunction
+
+  // a core that differs in one digit, c0, c2 or c1, shares exactly stage 1, 2 or 3 of a phase_bank
+  // path with this core, so a detour to its bank collides at that stage alone
+  function automatic int neighbour(input int core);
+    int digit = random_below(3);
+    int step = 1 + random_below(3);
+    int weight = digit == 0 ? 1 : digit == 1 ? 16 : 4;
+    int value = (core / weight) % 4;
+    return core + weight * ((value + step) % 4 - value);
+  endfunction
+
+  // on even offers half of the cores detour to the bank of a partner one digit away, so every stream
+  // of the other half meets exactly one detour, at the stage of that digit. the odd offer after it
+  // carries the streams' followers alone. shift and role run through every partner.
+  function automatic int paced_bank(input int core);
+    int offer = int'(cycle / PACE_CYCLES);
+    int round = offer / 2;
+    int weight = round % 3 == 0 ? 1 : round % 3 == 1 ? 16 : 4;
+    int shift = 1 + (round / 3) % 3;
+    bit swap = (round / 9) % 2 == 1;
+    int value = (core / weight) % 4;
+    bit first;
+    int partner;
+    if (offer % 2 == 1)
+      return fixed_bank[core];
+
+    // detouring values for each shift, the others under swap: {0, 2}, {0, 1} and {1, 3}
+    first = shift == 1 ? value % 2 == 0 : shift == 2 ? value < 2 : value % 2 == 1;
+    if (first == swap)
+      return fixed_bank[core];
+    partner = core + weight * ((value + (swap ? 4 - shift : shift)) % 4 - value);
+    return phase_bank(partner, stream_phase);
+  endfunction
+
+  // two cores of different stage-3 inputs share each bank, and stages 1 and 2 stay conflict-free
+  function automatic int pair_bank(input int core, input int offset);
+    return 16 * (core % 4) + 4 * (core / 16) + (core / 4) % 4 / 2 + offset;
+  endfunction
+
   function automatic int stage_output(input int stage, input int core, input int bank);
     case (stage)
       1: return 16 * (core / 16) + 4 * ((core / 4) % 4) + bank / 16;
@@ -362,7 +417,11 @@ module icn_tb;
     case (pattern[core])
       UNIFORM: return random_below(BANKS);
       HOTSPOT: return hot_banks[random_below(hot_count)];
-      default: return fixed_bank[core];
+      default: begin
+        if (detour_percent > 0 && random_below(100) < detour_percent)
+          return phase_bank(neighbour(core), stream_phase);
+        return fixed_bank[core];
+      end
     endcase
   endfunction
 
@@ -628,7 +687,7 @@ module icn_tb;
                      rsp_rdata[core], record_expect[id]));
 
     latency = int'(cycle - record_arrive[id]) - BANK_CYCLES;
-    if (latency > LATENCY_LIMIT)
+    if (latency > LATENCY_LIMIT || latency < RESPONSE_CYCLES)
       fail($sformatf("response to %s took %0d cycles after the bank data", describe(id), latency));
     if (exact_latency && latency != RESPONSE_CYCLES)
       fail($sformatf("uncontended response to %s took %0d cycles after the bank data, expected %0d",
@@ -676,6 +735,10 @@ module icn_tb;
     end
   endfunction
 
+  function automatic int main_release_cycles();
+    return test_mode ? TEST_RELEASE_CYCLES : RESET_RELEASE_CYCLES;
+  endfunction
+
   function automatic void check_reset_window();
     if (!main_episode)
       return;
@@ -689,7 +752,7 @@ module icn_tb;
       episode_marked = 1'b1;
     end
     if (cycle >= main_fall + RESET_ASSERT_CYCLES &&
-        (main_rise < 0 || cycle <= main_rise + RESET_RELEASE_CYCLES)) begin
+        (main_rise < 0 || cycle <= main_rise + main_release_cycles())) begin
       if (!episode_purged) begin
         purge_records();
         episode_purged = 1'b1;
@@ -702,7 +765,7 @@ module icn_tb;
       if (bank_req_valid !== '0)
         fail($sformatf("bank_req_valid %h during main reset", bank_req_valid));
     end
-    if (main_rise >= 0 && cycle == main_rise + RESET_RELEASE_CYCLES + 1) begin
+    if (main_rise >= 0 && cycle == main_rise + main_release_cycles() + 1) begin
       main_clear_cycle = cycle;
       if (core_req_ready !== '1)
         fail($sformatf("core_req_ready %h in the first cycle after main reset, expected all ones",
@@ -747,6 +810,11 @@ module icn_tb;
           if (!pending_valid[c] && cycle % 2 == parity[c] && random_below(100) < offer_percent[c])
             void'(form_request(c, fixed_bank[c], random_below(100) < write_percent));
           present = pending_valid[c] && cycle % 2 == parity[c];
+        end
+        PACED: begin
+          if (!pending_valid[c] && cycle % PACE_CYCLES == 0)
+            void'(form_request(c, paced_bank(c), random_below(100) < write_percent));
+          present = pending_valid[c] && cycle % PACE_CYCLES == 0;
         end
         default: present = pending_valid[c];
       endcase
@@ -979,7 +1047,7 @@ module icn_tb;
     off_edges();
     rst_n = 1'b1;
     main_rise = cycle;
-    first_ready_cycle = cycle + RESET_RELEASE_CYCLES + 1;
+    first_ready_cycle = cycle + main_release_cycles() + 1;
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
   endtask
@@ -1028,7 +1096,7 @@ module icn_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     main_rise = cycle;
-    first_ready_cycle = cycle + RESET_RELEASE_CYCLES + 1;
+    first_ready_cycle = cycle + main_release_cycles() + 1;
     apb_rise = pclk_cycle;
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
@@ -1367,6 +1435,58 @@ module icn_tb;
     word_span = 16;
   endtask
 
+  // every core streams to one bank. a share of requests detours to the bank of another stream and
+  // collides with it at one stage, which opens the ordering windows there, first at random and then
+  // paced. once the detours stop, every stream must return to the rate of a free path.
+  task automatic test_windows(input int disturb, input int paced, input int settle,
+                              input int measure);
+    longint start_count [CORES];
+    real rate;
+    real lowest;
+    junk_when_stalled = 1'b1;
+    word_span = 2;
+    own_read_percent = 100;
+    write_percent = 50;
+    for (int phase = 0; phase < 4; phase++) begin
+      stream_phase = phase;
+      for (int c = 0; c < CORES; c++) begin
+        pattern[c] = FIXED;
+        fixed_bank[c] = phase_bank(c, phase);
+        offer_percent[c] = 100;
+      end
+      detour_percent = 30;
+      read_counters(counts_before);
+      wait_cycles(disturb);
+      detour_percent = 0;
+      for (int c = 0; c < CORES; c++)
+        pattern[c] = PACED;
+      wait_cycles(paced);
+      for (int c = 0; c < CORES; c++)
+        pattern[c] = FIXED;
+      read_counters(counts_after);
+      for (int s = 0; s < 3; s++)
+        if (counts_after[s] == counts_before[s])
+          fail($sformatf("no stage-%0d nack while the streams of phase %0d collided", s + 1, phase));
+      wait_cycles(settle);
+
+      for (int c = 0; c < CORES; c++)
+        start_count[c] = core_accepted[c];
+      wait_cycles(measure);
+      lowest = 1.0;
+      for (int c = 0; c < CORES; c++) begin
+        rate = real'(core_accepted[c] - start_count[c]) / real'(measure);
+        if (rate < lowest)
+          lowest = rate;
+        if (rate < PERMUTATION_REQUIRED)
+          fail($sformatf("core %0d streams to bank %0d at %0.4f after the collisions, below %0.2f",
+                         c, fixed_bank[c], rate, PERMUTATION_REQUIRED));
+      end
+      $display("stream phase %0d: lowest rate %0.4f after collisions", phase, lowest);
+    end
+    drain(1000);
+    word_span = 16;
+  endtask
+
   // hot spot, and periodic competitors at stage 1 and at stage 3
   task automatic test_hotspot(input int length, input int victims);
     junk_when_stalled = 1'b1;
@@ -1514,6 +1634,25 @@ module icn_tb;
       wait_cycles(30);
     end
     drain(1000);
+
+    // every bank port and response path busy, then in test mode, where the pin drives the reset
+    // stages directly and the main domain leaves reset two cycles sooner
+    for (int e = 0; e < 4; e++) begin
+      set_all(PERMUTE, 100);
+      wait_cycles(20 + random_below(40));
+      random_moment();
+      test_mode = e >= 2;
+      main_reset_pulse(MAIN_RESET_NS);
+      wait_main_out_of_reset();
+      if (test_mode)
+        $display("main reset in test mode under the permutation discarded %0d requests",
+                 episode_discards);
+      else
+        $display("main reset under the permutation discarded %0d requests", episode_discards);
+      wait_cycles(30);
+    end
+    drain(1000);
+    test_mode = 1'b0;
 
     apb_during_main_reset();
     apb_after_main_reset();
@@ -1862,6 +2001,80 @@ module icn_tb;
     for (int c = 0; c < CORES; c++)
       core_bound[c] = -1;
     drain(1000);
+
+    // age priority at every bank, each core younger in every cycle of the age unit
+    junk_when_stalled = 1'b0;
+    for (int round = 0; round < 16; round++)
+      age_round(round);
+    stop_traffic();
+  endtask
+
+  // one core of each pair waits behind the disabled banks and the other follows AGE_OFFSET cycles
+  // later, so both replay in the same cycles and meet at the bank's output once it is enabled again.
+  // the older request must reach the bank first. the younger core starts in a different cycle of the
+  // age unit in each of its rounds.
+  task automatic age_round(input int round);
+    int older = round % 2;
+    int offset = 2 * ((round / 2) % 2);
+    int slot [CORES];
+    int id [CORES];
+    int waited = 0;
+
+    // a request on every core first, so the younger request takes an entry used a few hundred
+    // cycles before
+    for (int c = 0; c < CORES; c++)
+      send_single(c, pair_bank(c, offset), 1'b1);
+    for (int c = 0; c < CORES; c++)
+      wait_core_quiet(c, 100);
+    hold_and_wait_idle(10);
+    for (int i = 128; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b0;
+    apb_write(ENABLE0 + 12'h10, 32'h0);
+    apb_write(ENABLE0 + 12'h14, 32'h0);
+    release_hold();
+    while (core_req_ready !== '1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_req_ready !== '1)
+      fail($sformatf("core_req_ready %h after hold was cleared", core_req_ready));
+
+    // slot of each pair, taken from its younger core
+    for (int c = 0; c < CORES; c++)
+      slot[c] = (c / 4) % 2 == older ? ((c ^ 4) + round / 2) % 8 : (c + round / 2) % 8;
+    do
+      @(posedge clk);
+    while (cycle % 8 != 0);
+    for (int step = 0; step < AGE_OFFSET + 8; step++) begin
+      for (int c = 0; c < CORES; c++)
+        if (step == slot[c] + ((c / 4) % 2 == older ? 0 : AGE_OFFSET))
+          send_single(c, pair_bank(c, offset), 1'b0);
+      @(posedge clk);
+    end
+    for (int c = 0; c < CORES; c++)
+      id[c] = arrive_queue[c].size() > 0 ? arrive_queue[c][0] : -1;
+
+    for (int i = 128; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b1;
+    apb_write(ENABLE0 + 12'h10, 32'hFFFF_FFFF);
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+    for (int c = 0; c < CORES; c++)
+      wait_core_quiet(c, 500);
+
+    for (int c = 0; c < CORES; c++) begin
+      int partner = c ^ 4;
+      int bank = pair_bank(c, offset);
+      if ((c / 4) % 2 != older)
+        continue;
+      if (id[c] < 0 || id[partner] < 0)
+        fail($sformatf("core %0d or core %0d has no request behind bank %0d", c, partner, bank));
+      else if (record_accept[id[partner]] - record_accept[id[c]] != AGE_OFFSET)
+        fail($sformatf("core %0d accepted in cycle %0d and core %0d in cycle %0d, expected %0d apart",
+                       c, record_accept[id[c]], partner, record_accept[id[partner]], AGE_OFFSET));
+      else if (record_arrive[id[c]] > record_arrive[id[partner]])
+        fail($sformatf("bank %0d took core %0d in cycle %0d, before core %0d, %0d cycles older, in %0d",
+                       bank, partner, record_arrive[id[partner]], c, AGE_OFFSET, record_arrive[id[c]]));
+    end
   endtask
 
   // hold and idle, reset after hold and idle, counters
@@ -1942,8 +2155,9 @@ module icn_tb;
         test_latency();
       end
       "order": begin
-        watchdog_cycles = 10000;
+        watchdog_cycles = 16000;
         test_order(900);
+        test_windows(150, 504, 60, 189);
       end
       "hotspot": begin
         watchdog_cycles = 10000;
@@ -1966,7 +2180,7 @@ module icn_tb;
         test_apb();
       end
       "enable": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 24000;
         test_enable(200);
       end
       "hold": begin
