@@ -117,7 +117,7 @@ other request on its path, ``bank_req_valid`` is high for it in cycle 6, the
 bank returns ``bank_rsp_rdata`` in cycle 8, and ``core_rsp_valid`` is high in
 cycle 14. Both directions take 6 cycles, against the specification's limit of
 7. A request that loses arbitration is replayed, and each replay adds at least
-8 cycles.
+9 cycles.
 
 Ordering
 ~~~~~~~~

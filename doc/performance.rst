@@ -29,9 +29,11 @@ at which they return).
 
 Where the rules leave a choice, the model takes the following one:
 
-* An entry whose nack arrives in cycle ``e+7`` can be chosen for issue in that
-  same cycle and enters the issue register at edge ``e+8``, so a replay costs
-  8 cycles.
+* An entry whose nack arrives in cycle ``e+7`` blocks younger requests to its
+  bank in that cycle's issue choice and can itself be chosen from cycle
+  ``e+8``, so a replay costs 9 cycles, as in the RTL. A younger request to the
+  same bank issued at edge ``e+8`` without the nack would reach the switch one
+  cycle after the 7-cycle window has closed and could overtake the nacked one.
 * The age of a request is ``min(63, floor(c/8) - floor(a/8))``, with ``a`` the
   acceptance cycle and ``c`` the cycle of the issue choice. The RTL counts the
   same prescaler ticks and may start one tick lower.
@@ -108,11 +110,11 @@ Accepted requests per core per cycle:
 ======= =============== ========== =========== ============
 Entries ``permutation`` ``random`` ``hotspot`` ``periodic``
 ======= =============== ========== =========== ============
-4       0.444           0.275      0.0260      0.118
-5       0.556           0.306      0.0252      0.137
-6       0.667           0.331      0.0301      0.157
-7       0.778           0.347      0.0315      0.176
-8       0.889           0.360      0.0336      0.196
+4       0.444           0.262      0.0241      0.111
+5       0.556           0.302      0.0267      0.118
+6       0.667           0.331      0.0286      0.130
+7       0.778           0.352      0.0311      0.141
+8       0.889           0.370      0.0350      0.153
 ======= =============== ========== =========== ============
 
 Most replays of one request (the permutation has none):
@@ -120,11 +122,11 @@ Most replays of one request (the permutation has none):
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-4       8          141         3
-5       9          96          2
-6       10         116         2
-7       11         132         2
-8       13         141         2
+4       7          40          2
+5       7          46          5
+6       8          49          5
+7       9          63          5
+8       9          58          5
 ======= ========== =========== ============
 
 Turnaround in cycles, 99.9th percentile and most (the permutation gives 14
@@ -133,11 +135,11 @@ and 14):
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-4       54 / 80    1013 / 1650 41 / 50
-5       62 / 86    753 / 1001  36 / 36
-6       65 / 94    970 / 1225  36 / 36
-7       75 / 102   1011 / 1909 36 / 36
-8       82 / 118   941 / 1462  36 / 36
+4       59 / 77    366 / 384   41 / 43
+5       59 / 79    419 / 435   69 / 69
+6       60 / 86    454 / 471   75 / 75
+7       68 / 96    561 / 613   75 / 75
+8       69 / 95    661 / 840   75 / 75
 ======= ========== =========== ============
 
 What limits the rates
@@ -159,7 +161,8 @@ Earlier arbitration rules
 
 The first rules used a two-bit replay count with a reservation of an output for
 the input of a request nacked at count 3. The same model and command gave these
-figures with 6 entries:
+figures with 6 entries, before the replay cost was corrected from 8 cycles to
+the RTL's 9 (with 9 cycles, age priority gives 0.331, 8 and 471):
 
 =================================== ============ =========== ==============
 Rule                                ``random``   Most random Most hot-spot

@@ -162,11 +162,12 @@ older entry to the same bank is held.
 A seven-deep shift register remembers which entry was issued at each edge. The
 nack bit that arrives in cycle ``e+7`` belongs to the request issued at edge
 ``e``. Without a nack the entry is released at the next edge. With a nack it
-returns to waiting. The nack is seen by the issue choice of the same cycle, so
-a replay costs 8 cycles, and a younger request to the same bank is never
-issued at edge ``e+8`` without knowing of it. Such a request would reach the
-nacking switch one cycle after its window has closed and could overtake the
-nacked one. Results arrive in issue
+returns to waiting. The nack already blocks younger requests to the same bank
+in the issue choice of its arrival cycle, so none of them is issued at edge
+``e+8`` without knowing of it. Such a request would reach the nacking switch
+one cycle after its window has closed and could overtake the nacked one. The
+nacked entry itself is eligible from the next cycle, so a replay costs 9
+cycles, which keeps the nack off the issue multiplexer's select. Results arrive in issue
 order, so when a nack arrives every older request to the same bank already has
 its result. If the nacked entry is then the oldest entry to its bank, it becomes
 the lead. The lead replays as soon as it wins the issue slot, and every younger
@@ -229,16 +230,16 @@ Replay bounds
 Traffic                      Bound
 ============================ ==============================================
 Uncontended                  No replay, 6 cycles each way
-Periodic competitor (one     At most 3 replays (reference model: 2)
-request against streams that
+Periodic competitor (one     At most 5 replays (reference model: 5, with 4
+request against streams that to 8 entries)
 take the output in alternate
 cycles)
-Uniform random               No fixed bound. Reference model: at most 10
-                             replays and 94 cycles from acceptance to
+Uniform random               No fixed bound. Reference model, 6 entries: at
+                             most 8 replays and 86 cycles from acceptance to
                              response in 12,000 cycles
-Hot spot (64 cores to 4      No fixed bound. Reference model: at most 116
-banks)                       replays and 1,225 cycles from acceptance to
-                             response in 12,000 cycles
+Hot spot (64 cores to 4      No fixed bound. Reference model, 6 entries: at
+banks)                       most 49 replays and 471 cycles from acceptance
+                             to response in 12,000 cycles
 ============================ ==============================================
 
 The protocol models check these rules before the RTL is written. Their scope,

@@ -17,10 +17,10 @@ WINDOW = 7
 NACK_RETURN = 7
 RING = 16
 
-# Replay bound of the periodic pattern. The victim loses at most its first
-# attempt and the one after it to fresh competitors of equal age, and wins
-# once its age is higher. Random and hot-spot traffic have no such bound.
-PERIODIC_REPLAY_BOUND = 3
+# Replay bound of the periodic pattern. The victim loses to fresh competitors
+# until its age is higher than theirs; with a 9-cycle replay that takes at most
+# five attempts. Random and hot-spot traffic have no such bound.
+PERIODIC_REPLAY_BOUND = 5
 
 # grant delay lines, cycles from a stage's grant to its response mux
 RESPONSE_DELAY = {1: 12, 2: 8, 3: 4}
@@ -126,12 +126,13 @@ class Request:
 
 
 class Entry:
-    __slots__ = ("state", "request", "lead")
+    __slots__ = ("state", "request", "lead", "nacked")
 
     def __init__(self):
         self.state = FREE
         self.request = None
         self.lead = False
+        self.nacked = False
 
 
 class CorePort:
@@ -392,6 +393,7 @@ class Network:
                 check(not self.core_nack[core], "nack at core %d with nothing issued" % core)
             elif self.core_nack[core]:
                 entry.state = WAITING
+                entry.nacked = True
                 entry.request.replays += 1
                 # recorded rather than raised, so the figures of a failing run still print
                 if self.replay_bound is not None and entry.request.replays == self.replay_bound + 1:
@@ -415,12 +417,15 @@ class Network:
             held_banks = set()
             for other in held:
                 bank = other.request.bank
-                if other.state == WAITING and chosen is None and bank not in blocked_banks:
+                # a nacked entry blocks its bank at once but replays from the next cycle
+                if other.state == WAITING and chosen is None and bank not in blocked_banks and not other.nacked:
                     chosen = other
                     head = 0 if bank in held_banks else 1
                 held_banks.add(bank)
                 if other.state != IN_FLIGHT or other.lead:
                     blocked_banks.add(bank)
+            for other in held:
+                other.nacked = False
 
             if chosen is not None:
                 chosen.state = IN_FLIGHT

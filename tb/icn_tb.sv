@@ -43,9 +43,9 @@ module icn_tb;
   localparam real RANDOM_REQUIRED = 0.3;
 
   // response time bounds, acceptance to response
-  // the specification bounds a periodic victim at three replays, since it grows older than the
-  // fresh competitors. a replay is allowed 12 cycles against the nominal 8.
-  localparam int VICTIM_BOUND = REQUEST_CYCLES + 3 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
+  // the specification bounds a periodic victim at five replays, since it grows older than the
+  // fresh competitors. a replay is allowed 12 cycles against the nominal 9.
+  localparam int VICTIM_BOUND = REQUEST_CYCLES + 5 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
   // the specification gives no fixed bound for random or hot-spot traffic, so elsewhere the
   // bound only catches starvation. under a hot spot the bound is ten cycles for each replay
   // entry that one hot bank can expect to serve (384 entries shared by the hot banks).
