@@ -1,0 +1,64 @@
+TILE_BUILD ?= build/icn_tile
+TILE_THREADS := 8
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# scan flops are kept from synthesis, but may be resized once they replace the flops
+TILE_STAGE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*
+TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/icn_tile.json"))["files"]))')
+TILE_STAGE := tclsh scripts/run_stage.tcl
+TILE_COMMON := flow/common/session.tcl flow/tile/settings.tcl constraints/icn_tile.func.sdc
+TILE_OPENROAD = env TILE_BUILD=$(TILE_BUILD) DONT_USE_CELLS='$(TILE_STAGE_DONT_USE)' QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads $(TILE_THREADS) -exit
+
+# synthesis
+TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
+  WORK_HOME=$(abspath $(TILE_BUILD))/orfs NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)'
+TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
+TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early
+
+tile-synth:
+	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
+	  -in flow/tile/config.mk constraints/icn_tile.func.sdc designs/icn_tile.json $(TILE_RTL) \
+	  -out $(TILE_BUILD)/1_synth.odb $(TILE_BUILD)/1_synth.v -- \
+	  sh -c "$(TILE_ORFS) clean_synth synth \
+	    && cp $(TILE_ORFS_RESULTS)/1_synth.odb $(TILE_BUILD)/1_synth.odb \
+	    && cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v \
+	    && mkdir -p $(TILE_BUILD)/reports \
+	    && cp $(TILE_ORFS_REPORTS)/synth_stat.txt $(TILE_BUILD)/reports/1_synth_stat.txt"
+
+# floorplan, pins, scan flops and power grid
+tile-floorplan: tile-synth
+	$(TILE_STAGE) $(TILE_BUILD)/2_1_floorplan.stamp -log $(TILE_BUILD)/logs/2_1_floorplan.log \
+	  -in flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_BUILD)/1_synth.odb \
+	  -out $(TILE_BUILD)/2_1_floorplan.odb -- $(TILE_OPENROAD) flow/tile/floorplan.tcl
+	$(TILE_STAGE) $(TILE_BUILD)/2_2_pins.stamp -log $(TILE_BUILD)/logs/2_2_pins.log \
+	  -in flow/tile/pins.tcl $(TILE_COMMON) $(TILE_BUILD)/2_1_floorplan.odb \
+	  -out $(TILE_BUILD)/2_2_pins.odb -- $(TILE_OPENROAD) flow/tile/pins.tcl
+	$(TILE_STAGE) $(TILE_BUILD)/2_3_scan.stamp -log $(TILE_BUILD)/logs/2_3_scan.log \
+	  -in flow/tile/scan.tcl $(TILE_COMMON) $(TILE_BUILD)/2_2_pins.odb \
+	  -out $(TILE_BUILD)/2_3_scan.odb -- $(TILE_OPENROAD) flow/tile/scan.tcl
+	$(TILE_STAGE) $(TILE_BUILD)/2_4_pdn.stamp -log $(TILE_BUILD)/logs/2_4_pdn.log \
+	  -in flow/tile/pdn.tcl $(TILE_COMMON) $(TILE_BUILD)/2_3_scan.odb \
+	  -out $(TILE_BUILD)/2_4_pdn.odb -- $(TILE_OPENROAD) flow/tile/pdn.tcl
+
+# placement and its reports
+tile-gpl: tile-floorplan
+	$(TILE_STAGE) $(TILE_BUILD)/3_3_gpl.stamp -log $(TILE_BUILD)/logs/3_3_gpl.log \
+	  -in flow/tile/global_place.tcl $(TILE_COMMON) $(TILE_BUILD)/2_4_pdn.odb \
+	  -out $(TILE_BUILD)/3_3_gpl.odb -- $(TILE_OPENROAD) flow/tile/global_place.tcl
+
+tile-place: tile-gpl
+	$(TILE_STAGE) $(TILE_BUILD)/3_place.stamp -log $(TILE_BUILD)/logs/3_place.log \
+	  -in flow/tile/detail_place.tcl $(TILE_COMMON) $(TILE_BUILD)/3_3_gpl.odb \
+	  -out $(TILE_BUILD)/3_place.odb -- $(TILE_OPENROAD) flow/tile/detail_place.tcl
+	$(TILE_STAGE) $(TILE_BUILD)/3_report.stamp -log $(TILE_BUILD)/logs/3_report.log \
+	  -in flow/tile/report.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb \
+	  -out $(TILE_BUILD)/reports/3_place_timing.txt -- $(TILE_OPENROAD) flow/tile/report.tcl
+
+# floorplan and scan targets on the placed tile, and the early sign-off run
+tile-check: tile-gpl
+	$(TILE_OPENROAD) scripts/check_floorplan.tcl
+
+tile-early: tile-gpl
+	signoff run signoff/icn_tile.toml --early $(TILE_BUILD)/3_3_gpl.odb --out $(TILE_BUILD)/early
