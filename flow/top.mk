@@ -1,0 +1,102 @@
+TOP_BUILD ?= build/icn_top
+TOP_THREADS := 8
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_STAGE := tclsh scripts/run_stage.tcl
+TILE_VIEWS ?= $(TILE_BUILD)/abstract
+TOP_COMMON := flow/common/session.tcl flow/top/settings.tcl constraints/icn_top.func.sdc \
+  $(TILE_VIEWS)/icn_tile.lef $(TILE_VIEWS)/icn_tile_slow.lib $(TILE_VIEWS)/icn_tile_fast.lib
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+.PHONY: tile-abstract top-synth top-floorplan top-place top-grt top-check top-early top-early-synth
+
+# tile views
+# One session for each corner. The views come from the placed tile until the
+# routed one exists: set TILE_ABSTRACT_SOURCE and TILE_ABSTRACT_STAGE=routed.
+TILE_ABSTRACT_SOURCE ?= $(TILE_BUILD)/3_place.odb
+TILE_ABSTRACT_STAGE ?= placed
+TILE_ABSTRACT = env TILE_SOURCE=$(TILE_ABSTRACT_SOURCE) TILE_STAGE=$(TILE_ABSTRACT_STAGE) TILE_VIEWS=$(TILE_VIEWS) \
+  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+tile-abstract: $(TILE_VIEWS)/icn_tile_slow.stamp $(TILE_VIEWS)/icn_tile_typical.stamp $(TILE_VIEWS)/icn_tile_fast.stamp
+
+$(TILE_VIEWS)/icn_tile_%.stamp: tile-place
+	$(TOP_STAGE) $@ -log $(TILE_VIEWS)/icn_tile_$*.log \
+	  -in flow/top/abstract.tcl flow/common/session.tcl constraints/icn_tile.func.sdc $(TILE_ABSTRACT_SOURCE) \
+	  -out $(TILE_VIEWS)/icn_tile_$*.lib -- env CORNER=$* $(TILE_ABSTRACT) flow/top/abstract.tcl
+
+# synthesis
+# Yosys alone: the tiles are black boxes, so the netlist needs no tile views.
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk \
+  WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS_RESULTS = $(abspath $(TOP_BUILD))/orfs/results/asap7/icn_top/base
+TOP_ORFS_REPORTS = $(abspath $(TOP_BUILD))/orfs/reports/asap7/icn_top/base
+
+top-synth:
+	$(TOP_STAGE) $(TOP_BUILD)/1_synth.stamp -log $(TOP_BUILD)/logs/1_synth.log \
+	  -in flow/top/config.mk flow/top/synth_canonicalize.tcl constraints/icn_top.func.sdc design.json $(TOP_RTL) \
+	  -out $(TOP_BUILD)/1_synth.v -- \
+	  sh -c "$(TOP_ORFS) clean_synth $(TOP_ORFS_RESULTS)/1_2_yosys.v \
+	    && cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v \
+	    && mkdir -p $(TOP_BUILD)/reports \
+	    && cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt"
+
+# floorplan, tiles, pins, scan flops and power grid, then the hand-off files
+# that follow from them
+top-floorplan: top-synth tile-abstract
+	$(TOP_STAGE) $(TOP_BUILD)/2_1_floorplan.stamp -log $(TOP_BUILD)/logs/2_1_floorplan.log \
+	  -in flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_BUILD)/1_synth.v \
+	  -out $(TOP_BUILD)/2_1_floorplan.odb -- $(TOP_OPENROAD) flow/top/floorplan.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/2_2_tiles.stamp -log $(TOP_BUILD)/logs/2_2_tiles.log \
+	  -in flow/top/tiles.tcl $(TOP_COMMON) $(TOP_BUILD)/2_1_floorplan.odb \
+	  -out $(TOP_BUILD)/2_2_tiles.odb -- $(TOP_OPENROAD) flow/top/tiles.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/2_3_pins.stamp -log $(TOP_BUILD)/logs/2_3_pins.log \
+	  -in flow/top/pins.tcl $(TOP_COMMON) $(TOP_BUILD)/2_2_tiles.odb \
+	  -out $(TOP_BUILD)/2_3_pins.odb -- $(TOP_OPENROAD) flow/top/pins.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/2_4_scan.stamp -log $(TOP_BUILD)/logs/2_4_scan.log \
+	  -in flow/top/scan.tcl $(TOP_COMMON) $(TOP_BUILD)/2_3_pins.odb \
+	  -out $(TOP_BUILD)/2_4_scan.odb -- $(TOP_OPENROAD) flow/top/scan.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/2_5_pdn.stamp -log $(TOP_BUILD)/logs/2_5_pdn.log \
+	  -in flow/top/pdn.tcl $(TOP_COMMON) $(TOP_BUILD)/2_4_scan.odb \
+	  -out $(TOP_BUILD)/2_5_pdn.odb -- $(TOP_OPENROAD) flow/top/pdn.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/handoff/pin_order.stamp -log $(TOP_BUILD)/logs/pin_order.log \
+	  -in scripts/pin_order.tcl $(TOP_BUILD)/2_3_pins.odb \
+	  -out $(TOP_BUILD)/handoff/icn_top.pin_order.csv -- \
+	  env PIN_DB=$(TOP_BUILD)/2_3_pins.odb PIN_ORDER=$(TOP_BUILD)/handoff/icn_top.pin_order.csv \
+	  openroad -no_init -no_splash -exit scripts/pin_order.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/handoff/bump_map.stamp -log $(TOP_BUILD)/logs/bump_map.log \
+	  -in scripts/bump_map.tcl $(TOP_BUILD)/2_5_pdn.odb \
+	  -out $(TOP_BUILD)/handoff/icn_top.bumps.csv -- \
+	  env BUMP_DB=$(TOP_BUILD)/2_5_pdn.odb BUMP_MAP=$(TOP_BUILD)/handoff/icn_top.bumps.csv BUMP_TOML=signoff/icn_top.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_map.tcl
+
+# spine repeaters, placement and its reports
+top-place: top-floorplan
+	$(TOP_STAGE) $(TOP_BUILD)/3_1_spine.stamp -log $(TOP_BUILD)/logs/3_1_spine.log \
+	  -in flow/top/spine.tcl $(TOP_COMMON) $(TOP_BUILD)/2_5_pdn.odb \
+	  -out $(TOP_BUILD)/3_1_spine.odb -- $(TOP_OPENROAD) flow/top/spine.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/3_place.stamp -log $(TOP_BUILD)/logs/3_place.log \
+	  -in flow/top/place.tcl $(TOP_COMMON) $(TOP_BUILD)/3_1_spine.odb \
+	  -out $(TOP_BUILD)/3_place.odb -- $(TOP_OPENROAD) flow/top/place.tcl
+	$(TOP_STAGE) $(TOP_BUILD)/3_report.stamp -log $(TOP_BUILD)/logs/3_report.log \
+	  -in flow/top/report.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
+	  -out $(TOP_BUILD)/reports/3_links.txt -- $(TOP_OPENROAD) -gui flow/top/report.tcl
+
+# trial global route of the placed top: overflow and link timing on the
+# routed layers
+top-grt: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/5_1_grt.stamp -log $(TOP_BUILD)/logs/5_1_grt.log \
+	  -in flow/top/global_route.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
+	  -out $(TOP_BUILD)/5_1_grt.odb -- $(TOP_OPENROAD) flow/top/global_route.tcl
+
+# floorplan targets on the placed top, and the early sign-off runs, on the
+# placed top or, where the top is not placed, on its netlist
+top-check: top-place
+	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl
+
+top-early: top-place
+	signoff run signoff/icn_top.toml --early $(TOP_BUILD)/3_place.odb
+
+top-early-synth: top-synth
+	signoff run signoff/icn_top.toml --early $(TOP_BUILD)/1_synth.v

@@ -1,0 +1,51 @@
+# One corner per session: with several corners loaded, every view gets the
+# slow corner's clock to output.
+set corner $::env(CORNER)
+set views $::env(TILE_VIEWS)
+source flow/common/session.tcl
+
+read_db $::env(TILE_SOURCE)
+source $platform/liberty_suppressions.tcl
+set library [dict get {slow SS fast FF typical TT} $corner]
+foreach flavour [asap7_flavours] {
+  foreach file [asap7_liberty $library ${flavour}VT] {
+    read_liberty $file
+  }
+}
+
+# constraints without the clock's driving cell, which write_timing_model
+# would count into every arc
+set sdc [file tempfile sdc_name .sdc]
+foreach line [split [read [open constraints/icn_tile.func.sdc]] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $sdc $line
+  }
+}
+close $sdc
+read_sdc $sdc_name
+file delete $sdc_name
+
+# parasitics
+# A placed tile has no clock tree yet, so its clock wires are left out and the
+# view carries an ideal clock rather than one unbuffered net to every flop.
+source $platform/setRC.tcl
+switch $::env(TILE_STAGE) {
+  placed {
+    set_wire_rc -clock -resistance 1e-6 -capacitance 1e-6
+    estimate_parasitics -placement
+  }
+  cts {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+  }
+  routed {
+    read_spef [file rootname $::env(TILE_SOURCE)].spef
+    set_propagated_clock [all_clocks]
+  }
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name icn_tile_$corner -cell_name icn_tile $views/icn_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/icn_tile.lef
+}

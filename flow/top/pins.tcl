@@ -1,0 +1,94 @@
+source flow/common/session.tcl
+source flow/top/settings.tcl
+open_top $build/2_2_tiles.odb
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set tile_height [[[lindex [tiles] 0] getMaster] getHeight]
+
+proc add_pin {bterm layer x1 y1 x2 y2} {
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+  $pin setPlacementStatus FIRM
+}
+
+# core and bank ports
+# Each port lands on the tile pin that it feeds, with the same shape, so the
+# clusters' order along the edge is the tiles' own.
+set bottom 0
+foreach bterm [$block getBTerms] {
+  if {![string match {core_*} [$bterm getName]] && ![string match {bank_*} [$bterm getName]]} {
+    continue
+  }
+  set iterm [lindex [[$bterm getNet] getITerms] 0]
+  if {[[[$iterm getInst] getMaster] getName] ne "icn_tile"} {
+    error "[$bterm getName] does not reach a tile pin"
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {$y + [$shape yMin] != [$die yMin]} {
+        error "[$iterm getName] is not on the tile's bottom edge"
+      }
+      add_pin $bterm [$shape getTechLayer] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+    }
+  }
+  incr bottom
+}
+puts "bottom edge: $bottom pins on the tile pins"
+
+# APB and test pins on the left edge, centred on the spine
+set left {pclk presetn apb_psel apb_penable apb_pwrite}
+foreach {name width} {apb_paddr 12 apb_pwdata 32 apb_prdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend left "$name\[$bit\]"
+  }
+}
+lappend left apb_pready apb_pslverr test_mode scan_en
+foreach name {scan_in scan_out} {
+  for {set bit 0} {$bit < 34} {incr bit} {
+    lappend left "$name\[$bit\]"
+  }
+}
+set m4 [$tech findLayer M4]
+set m4_pitch [$m4 getPitch]
+set step [expr {10 * $m4_pitch}]
+set spine_middle [expr {($tile_height + [$die yMax]) / 2}]
+set y [expr {$spine_middle - [llength $left] * $step / 2}]
+set y [expr {($y / $m4_pitch) * $m4_pitch + [dbu 0.012]}]
+set half_width [expr {[$m4 getWidth] / 2}]
+set depth [dbu 0.2]
+foreach name $left {
+  set bterm [$block findBTerm $name]
+  add_pin $bterm $m4 [$die xMin] [expr {$y - $half_width}] [expr {[$die xMin] + $depth}] [expr {$y + $half_width}]
+  incr y $step
+}
+puts "left edge: [llength $left] pins, [microns [expr {$step * [llength $left]}]] um"
+
+# clk and rst_n at the middle of the top edge
+set m5 [$tech findLayer M5]
+set m5_pitch [$m5 getPitch]
+set half_width [expr {[$m5 getWidth] / 2}]
+set x [expr {(([$die xMax] / 2) / $m5_pitch) * $m5_pitch + [dbu 0.012]}]
+foreach name {clk rst_n} {
+  set bterm [$block findBTerm $name]
+  add_pin $bterm $m5 [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] [expr {$x + $half_width}] [$die yMax]
+  puts "top edge: $name at [microns $x]"
+  incr x [expr {10 * $m5_pitch}]
+}
+
+# every port placed
+set missing 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    puts "unplaced port: [$bterm getName]"
+    incr missing
+  }
+}
+if {$missing > 0} {
+  error "$missing ports have no pin"
+}
+
+write_stage $build/2_3_pins.odb
