@@ -208,10 +208,12 @@ Round robin alone does not bound the wait of a replayed request, because a
 replay returns at a fixed period and a periodic competitor can take the output
 every time it returns. Age priority removes that: a replayed request grows
 older while fresh competitors stay young, so it wins once its age is higher
-than theirs. The oldest request in the block, while younger than the
-saturation age, wins at every stage and completes at its next attempt, so no
-request waits for ever behind younger ones. Among requests older than 504
-cycles the order falls back to round robin. The arbitration never idles an
+than theirs. A request whose age unit is higher than that of every other
+request it meets wins at every stage and completes at its next attempt.
+Requests in the same 8-cycle age unit, and all requests older than 504 cycles,
+share an output by round robin, so age priority shortens waits but gives a
+fixed bound only where the protocol models and the reference model show one
+(below). The arbitration never idles an
 output that has a candidate.
 
 The plan used a two-bit replay count with a reservation of an output for the

@@ -137,6 +137,22 @@ foreach layer [dict keys $grid_layers] {
 }
 check "grid layers" [expr {$highest > 0 && $highest <= 6}] "[lsort [dict keys $grid_layers]]"
 
+# supplies
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr loose
+    }
+  }
+}
+check "supply pins" [expr {$loose == 0}] "$loose supply pins without their supply net"
+
 # scan
 # The tile has no synchronizers, so every flip-flop must be a scan flop.
 set flops 0

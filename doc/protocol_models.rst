@@ -1,0 +1,324 @@
+Protocol models
+===============
+
+The ordering and replay rules of the request path are checked by two Murphi
+models.
+``model/pipeline.m`` follows the pipeline cycle by cycle with its tables.
+``model/messages.m`` follows the same protocol message by message, with no
+timing. Both are run by ``model/run_models.sh`` (``make model``), which
+preprocesses each model with ``cpp``, generates the verifier with ``rumur``,
+compiles it with ``cc -O2 -mcx16`` and runs it with 4 threads and a limit of
+five minutes. The build goes to ``build/model``. Each run is selected by
+preprocessor defines, so the failing variants below are run from the same
+files. The models are not part of CI.
+
+Pipeline model
+--------------
+
+Network
+~~~~~~~
+
+The model is the smallest network in which requests collide at two stages.
+
+============== ========================================= ==================================
+Model part     Contents                                  Stands for
+============== ========================================= ==================================
+Cores 0 and 1  Core ports on the two inputs of one       Cores of one stage-1 switch that
+               stage-1 output                            route on the same ``b2``
+Core 2         Core port that enters stage 3 directly    A core of another stage-1 switch
+               on its input 1                            that reaches the same stage-3
+                                                         switch (another ``c1``)
+Periodic       Source on stage-3 input 2 that presents   A stream on a third stage-3 input
+source         a request to bank 0 every 8 cycles and    that returns at the replay period
+               replays it until it is granted
+Stage 1        One output, inputs 0 and 1                Any stage-1 output
+Stage 3        One output per bank, inputs 0 to 2        Any stage-3 switch
+Banks          One bank of one 1-bit word (two in one    The banks of one stage-3 switch
+               run outside the script)
+Stage 2        No contention, a delay only               Stage 2, whose collisions have the
+                                                         same form as those of stage 3
+============== ========================================= ==================================
+
+The cycle numbers are those of the specification, counted from the issue edge
+``e`` of a request. Stage 1 decides in cycle ``e``, stage 3 in cycle ``e+4``,
+the bank performs the access in cycle ``e+5`` and the nack arrives at the core
+port in cycle ``e+7``. One rule firing is one clock edge, followed by a second
+firing that takes the requests accepted in the cycle just evaluated, so that
+the work of an edge is done once and not once per arrival pattern.
+
+Contents
+~~~~~~~~
+
+Each core port holds a replay buffer of 2 entries for core 0 and 1 entry for
+cores 1 and 2. An entry holds its state (free, waiting or flying), bank, write
+flag, data, age, replay count, lead flag and two checking fields (the number of
+nacks it has had and whether it has reached its bank). Held entries are kept in
+acceptance order, which stands for the age order of the RTL. The free-entry
+choice of the RTL does not change the protocol, so it is not modeled. An
+8-stage shift register (the issue register and the 7-deep in-flight register)
+holds the issued entry, its head bit, its age at issue and a nacked flag. The
+nack for the request issued at edge ``e`` is the flag that leaves the register
+in cycle ``e+7``.
+
+The issue choice, the bypass of an accepted request into the issue register,
+the head bit, the lead rule and ``core_req_ready`` are those of the
+specification. Each switch output has an arbiter, and each input and output
+pair of a switch has an ordering window of 7 cycles that every nack on the pair
+renews. The arbiter grants the oldest request and uses round robin among equal
+ages, with a pointer that moves past every winner. Ages count the wraps of one
+8-cycle prescaler from the acceptance of the request. For the comparison with
+the earlier scheme the arbiter can instead use a replay count with a
+reservation, selected by defines.
+
+Idle fields (a free entry's payload, an empty shift-register slot, an unused
+reservation owner) are undefined, so they do not multiply the states.
+
+Properties
+~~~~~~~~~~
+
+================================= =================================================
+Property                          Checked as
+================================= =================================================
+Order per core and bank           A request reaches its bank only after every older
+                                  request of its core to that bank
+Data                              A read of core 0 returns the value of core 0's
+                                  last earlier write to that bank. Every write of
+                                  core 0 inverts the word, so a write out of order
+                                  always shows. The other cores only read.
+One response per request          A request reaches its bank at most once, a
+                                  nacked request has not reached it, and an entry
+                                  is released only after its request reached it
+No deadlock                       Rumur's deadlock detection (stuttering), no
+                                  circular wait among the waiting entries of a core
+                                  port, and the bounds below
+Replays per request               The number of nacks of any request, the periodic
+                                  source's included, stays under a limit
+Waiting                           An entry waits for the issue slot at most 40
+                                  cycles at a time (70 in the replay-count runs)
+Completion                        With age arbitration, no request is held through
+                                  8 wraps of the prescaler, so every request
+                                  completes within 64 cycles of its acceptance
+Pipeline tables                   Every flying entry has one shift-register slot,
+                                  every slot points at a flying entry, and at most
+                                  one request reaches a bank in a cycle
+================================= =================================================
+
+Results
+~~~~~~~
+
+The last run of ``model/run_models.sh`` gave the following results. A run
+marked "fails" is a deliberate check that the model can fail, and it passes
+the script when the named property fails. Such a run stops at its first error,
+so its state count varies from run to run with the threads' timing. The script
+exits with status 1 because the message model did not finish.
+
+======================= ================================================ =========== ======= =====================================
+Run                     Configuration                                    States      Time    Result
+======================= ================================================ =========== ======= =====================================
+``age``                 Age arbitration, at most 3 nacks                 7,750,184   112 s   Pass
+``age_periodic``        Age arbitration with the periodic source, at     15,120,806  234 s   Pass
+                        most 3 nacks
+``owner_reservation``   Replay count saturating at 1, owner-present      13,109,986  194 s   Pass
+                        reservation by source, periodic source, at most
+                        6 nacks
+``no_window``           Age run without the ordering window              15,463      0 s     Fails: order
+``no_nack_bypass``      Age run with the nack seen by the issue choice   513,222     5 s     Fails: order
+                        one cycle late
+``round_robin_only``    Round robin alone (no age, no count), periodic   5,235,450   65 s    Fails: more than 3 nacks
+                        source, at most 3 nacks
+``input_reservation``   As ``owner_reservation`` but with the owner      12,693,179  178 s   Fails: more than 6 nacks
+                        kept by input
+``messages``            Message model, its own defaults                  over        300 s   Not finished (time-out)
+                                                                         35,970,000
+======================= ================================================ =========== ======= =====================================
+
+With age arbitration and the periodic source, a request is nacked at most
+3 times, and 3 nacks do occur (a run with a limit of 2 fails). With the
+owner-present reservation by source the bound is 6 nacks, and 6 do occur. The
+counterexample traces of ``round_robin_only`` and ``input_reservation`` come
+back to an earlier state (apart from the nack counters) with the same request
+still waiting, 16 and 24 cycles later, so these two rules let a request wait
+for ever and no larger limit would pass.
+
+Runs outside the script
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs took longer than five minutes or were made to find a bound, and the
+script does not repeat them. They were made with earlier states of the same
+file, which differed only in defaults, names and unused fields.
+
+============================================================ ============ ======= ==================================
+Configuration                                                States       Time    Result
+============================================================ ============ ======= ==================================
+Replay count saturating at 3, reservation by input that      6,037,461    69 s    Pass with a limit of 3 nacks, so
+idles its output (the plan's rule), two banks for core 0,                         the reservation, which needs a
+no periodic source                                                                fourth nack, is never used
+Count saturating at 1, the plan's rule, periodic source,     36,020,074   419 s   Fails: more than 8 nacks
+limit of 8 nacks
+Count saturating at 1, reservation by source that idles its  55,973,120   1,361 s Fails: more than 8 nacks
+output, periodic source, limit of 8 nacks
+Owner-present reservation by source, limit of 5 nacks        11,120,322   269 s   Fails: more than 5 nacks
+Age arbitration, periodic source, limit of 2 nacks           6,524,291    142 s   Fails: 3 nacks
+Age arbitration, two banks for core 0                        over         300 s   Not finished, so the script uses
+                                                             24,900,000           one bank
+============================================================ ============ ======= ==================================
+
+The times were taken with 2 or 4 threads on a shared machine and are only a
+guide.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Stage-2 collisions and the fourth input of every switch. A radix-2 arbiter
+  sees one loser per cycle where a radix-4 one sees up to three, which is why
+  the replay-count runs saturate the count at 1 instead of 3.
+* More than 2 entries per core, and more than one entry for cores 1 and 2.
+* The response path. Responses follow the grant delay lines with a fixed
+  latency, so a request that reached its bank once has one response. The
+  message model covers the response steering.
+* Output enables, ``hold``, resets, tags and addresses.
+* Writes by cores 1 and 2, so the case of a word written by another core
+  between two accesses of core 0 is not exercised.
+* With age arbitration and the periodic source, the source starts in one
+  phase of the prescaler. The cores start in any cycle, so every phase between
+  the cores and the source is covered.
+* Ages that saturate. The model stops with an error when a request is held
+  through 8 wraps of the prescaler, while the RTL saturates the age at 63 and
+  then falls back to round robin.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+``no_window``
+  Core 0 accepts two requests to bank 0 in consecutive cycles. The first loses
+  at stage 3 to a read of core 2 in cycle ``e+4``. Without the window the
+  second, one cycle behind and not a head, is granted and reaches the bank
+  first.
+
+``no_nack_bypass``
+  Core 0 sends A and then B to bank 0 in consecutive cycles. A passes, and B
+  loses at stage 3 to a read of core 2. In the cycle in which B's nack arrives, core 0 accepts C
+  to bank 0. If the issue choice does not see that nack, B still counts as
+  flying, C is eligible and is issued at the same edge at which B returns to
+  waiting. C reaches stage 3 8 cycles after B's nack, when the window has just
+  closed, and overtakes B.
+
+``round_robin_only``
+  Core 2 replays a request to bank 0 every 8 cycles. The periodic source wins
+  stage 3 alone 3 cycles after each of core 2's attempts and moves the stage-3
+  pointer to input 0. Cores 0 and 1 each send a new read of bank 0 every 16
+  cycles, in turn, timed to meet core 2's request at stage 3, and each wins
+  because the pointer favours input 0. The pattern repeats every 16 cycles, so
+  core 2 is never granted.
+
+``input_reservation``
+  The reservation is kept for an input and lets other inputs through while
+  its owner is away. The trace enters a loop of 24 cycles in which core 1's
+  request to bank 0 is nacked every 8 cycles. Core 1 and
+  core 0 replay in the same cycles, so core 0 wins stage 1 and stage 1 is
+  reserved for core 1. Four cycles later core 0's request takes the stage-3
+  output that was reserved for input 0 on behalf of core 1, because it arrives
+  on the same input. In the next two rounds core 1 passes stage 1 but loses
+  stage 3 to core 2 and then to the periodic source, which by then holds the
+  reservation, and core 1's nack reserves stage 3 for input 0 again.
+
+The plan's rule
+  With the count saturating at 1, the reservation by input that idles its
+  output lets a request exceed 8 nacks. The trace shows the same stealing of a
+  stage-3 reservation by the other core of the same stage-1 switch. The run
+  takes longer than five minutes and is not in the script. Keeping the owner by
+  source and letting other inputs through while the owner is away gives a
+  bound of 6 nacks in the same network. Keeping the owner by source but idling
+  the output still exceeds 8 nacks, because stage 1 and stage 3 are then
+  reserved for different cores at the same time.
+
+Message model
+-------------
+
+The message model has the same three cores, two stages and bank ports as the
+pipeline model but no clock. Requests, replays, grants, nacks and responses are
+messages in queues between the core ports, the switches and the banks, and any
+interleaving of their delivery is explored. A request meets the other requests
+that are at the heads of the switch inputs when the switch acts. The ordering
+window is opened by a nack and closed by a window-end message that the core
+sends when the nack arrives, so it follows every request that the core sent
+before it, which stands for the fixed round trip of the pipeline. A message
+that its receiver does not expect (a result for an entry that is not in
+flight, a second result for one issue, a response that no request is owed, a
+window end without an open window) fails an assertion.
+
+The model checks order per core and bank, the data of core 0's reads, one
+response per accepted request and the replay bound, and Rumur's deadlock
+detection is on. Its run with its own default size did not finish within five
+minutes (over 35,970,000 states), so it has no result yet and the script
+reports a failure for it.
+
+Decisions
+---------
+
+The following rules were fixed while writing the models, and the RTL must
+follow them.
+
+* The nack that arrives in cycle ``e+7`` is used by the issue choice of that
+  cycle. The nacked entry is then waiting and, when it is the oldest entry to
+  its bank, already the lead, so a younger request to that bank is not issued
+  at edge ``e+8``. The entry itself may replay at edge ``e+8``. Without this,
+  order fails (``no_nack_bypass``).
+* The head bit is taken from the registered entry states. An entry confirmed
+  in the same cycle still counts as held, so the request issued next to its
+  bank has head 0. This only delays such a request and never breaks order.
+* An entry released at edge ``n`` is counted for ``core_req_ready`` from
+  cycle ``n`` on, and a request accepted in cycle ``n`` takes an entry that was
+  already free in that cycle.
+* Every nack renews the window of its input and output pair, a window nack
+  included, and a window nack happens before arbitration, so the nacked
+  request takes no part in it.
+* Outputs arbitrate by age: the oldest request wins, round robin among equal
+  ages, with the pointer moving past every winner, and no reservation. The age
+  counts the wraps of a prescaler common to every tile since the request was
+  accepted, and the request carries the age it had at issue. In the reduced
+  network this gives at most 3 nacks per request against a periodic source and
+  completion within 64 cycles.
+* If a replay count with a reservation were used again, the reservation must
+  be kept for the source core of the nacked request, derived from the input
+  and the source digits, and not for the input. It is cleared when that core's
+  request at the top count is granted there, and the output grants other
+  requests by count and round robin while the owner is not present. Both parts
+  are needed: by input the owner is taken over by other cores of the same input
+  (``input_reservation``), and an output that idles while its owner is away
+  lets two stages hold reservations for different cores.
+
+Bench cases
+-----------
+
+Each counterexample is a directed testbench case on the full block. Cycle
+``n`` is the acceptance cycle of the first request. Core ``c`` and bank ``b``
+are written as base-4 digits as in :doc:`interface`.
+
+=================== ==============================================================
+Case                Pattern and check
+=================== ==============================================================
+Window              Core 0 writes bank 0 in cycle ``n`` and reads it in cycle
+                    ``n+1``. Core 4 (same stage-3 switch, other ``c1``) reads bank
+                    0 in cycle ``n``. Run it twice, with one earlier request from
+                    core 0 or core 4 to bank 0 to set the stage-3 pointer either
+                    way. Bank 0 must see core 0's write before its read, and the
+                    read must return the written data.
+Nack in issue       Core 0 sends A and B to bank 0 in cycles ``n`` and ``n+1``.
+choice              Core 4 reads bank 0 in cycle ``n+1`` so that B loses stage 3
+                    in cycle ``n+6``. Core 0 presents C to bank 0 in cycle
+                    ``n+9``, when B's nack arrives. Bank 0 must see A, B, C in
+                    that order, and C must not be issued at edge ``n+10``.
+Periodic            Core 4 reads bank 0 and keeps replaying. Core 8 (a third
+competitor          stage-3 input) reads bank 0 every 8 cycles, 3 cycles after
+                    each attempt of core 4 reaches stage 3. Cores 0 and 1 send a
+                    new read of bank 0 in turn, one of them every 8 cycles,
+                    timed to meet core 4 at stage 3. Core 4 must complete with at
+                    most 3 replays.
+Reservation by      Cores 0 and 1 (one stage-1 switch) each keep one request to
+input               bank 0 replaying in the same cycles, core 4 issues a new read
+                    of bank 0 every 24 cycles, and core 8 (a third stage-3 input)
+                    reads bank 0 every 8 cycles, replaying until granted. Every
+                    request must complete. The largest replay count is recorded
+                    (the model gives 3 for its reduced network).
+=================== ==============================================================
