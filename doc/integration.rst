@@ -10,7 +10,7 @@ clusters and the bump map for the package.
 Placement
 ---------
 
-The block is a strip of about 1,760 x 170 um. Its bottom edge faces the
+The block is a strip of about 2,096 x 176 um. Its bottom edge faces the
 clusters and carries all 128 core and bank ports in the clusters' pin order,
 so each tile's sixteen ports lie on its own stretch of that edge. The clusters
 abut the block there. APB and the test pins sit on the left short edge, and

@@ -322,7 +322,15 @@ accepts 4 to 8 entries. Five entries give 0.56 requests per cycle at a 9-cycle
 hold, under the required 0.6, so the used range is 6 to 8. The entry count is
 set from the first synthesis to come nearest the planned 28,500 cells per tile,
 and where the count stays off that estimate the planned size is corrected here.
-The measured counts are in the run records.
+
+The first synthesis gave about 41,000 cells and 9,700 flip-flops per tile at 6
+entries (run tile-p1), so the entry count stays at 6. About 8,800 of the cells
+are inverters, most of them on the outputs of the kit's flip-flops, which
+have only an inverted output, and about 2,400 are buffers. The planned size is
+therefore corrected to about 41,000 cells per tile. The top's placed count is
+about 55,000 cells, of which about 49,600 are link repeaters (run top-p1),
+because each link is 103 wires and the strip is about 2,100 um long. The block
+is then about 383,000 placed cells, not 242,000.
 
 Floorplan
 ---------
@@ -347,7 +355,9 @@ The spine is a channel above the tiles. The densest cut, between tiles 3 and 4,
 is crossed by 32 links of 103 wires (3,296 wires). The links that span four and six
 tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60% of
 their tracks needs about 110 um, so the channel is about 120 um with room for
-repeater rows and supply vias. The block is therefore about 1,760 x 170 um. APB
+repeater rows and supply vias. The block was planned at about 1,760 x 170 um. With the tile at its
+synthesized size (257.5 x 51.6 um at 5:1) the strip is 2,096 x 176 um, and a
+six-pitch link is about 1.58 mm (run top-p1). APB
 and the test pins sit at the left short edge, and ``clk`` and ``rst_n`` enter
 at the middle of the top edge.
 
