@@ -20,3 +20,9 @@ tile-p3   540f7bc    failed in    not reached                                   
 ========= ========== ============ =========== =========== ======== ========== ===== =========================
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`.
+
+The supply check of the floorplan script failed on its first run in CI
+(10,996 supply pins of repair buffers without their supply net on the tile's
+globally placed database). The placement stages of both levels now connect
+new cells to the supplies before writing, and the check then passed with 0
+loose pins. The top's placement of top-p1 predates that fix.

@@ -16,4 +16,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# buffers from repair join the supplies
+global_connect
+
 write_stage $build/3_place.odb

@@ -210,4 +210,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+# buffers from repair join the supplies
+global_connect
+
 write_stage $build/3_3_gpl.odb

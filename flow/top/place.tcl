@@ -92,4 +92,7 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
 
+# buffers from repair join the supplies
+global_connect
+
 write_stage $build/3_place.odb
