@@ -1,5 +1,8 @@
 module icn_request_reg
   import icn_pkg::*;
+#(
+  parameter bit GATED = 1'b1
+)
 (
   input  logic     clk,
   input  logic     rst_n,
@@ -19,12 +22,18 @@ module icn_request_reg
   logic [STRB_W-1:0] strb_q;
   logic [DATA_W-1:0] wdata_q;
 
-  icn_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (d.valid),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk)
-  );
+  // A link word's valid reaches the tile late in the cycle, too late for a
+  // clock gate's enable, so registers at link inputs capture every cycle.
+  if (GATED) begin : g_gate
+    icn_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (d.valid),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+  end else begin : g_free
+    assign gated_clk = clk;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

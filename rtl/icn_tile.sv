@@ -208,7 +208,9 @@ module icn_tile
         end
       end
 
-      icn_response_reg u_return_reg (
+      icn_response_reg #(
+        .GATED (d != 0)
+      ) u_return_reg (
         .clk     (clk),
         .rst_n   (reset_n),
         .scan_en (scan_en),
@@ -226,7 +228,9 @@ module icn_tile
         assign long_in_ret[RETURN_W*(3*k+d-1) +: RETURN_W] = {stage2_nack_back[k][d], stage2_response_back[k][d]};
       end
 
-      icn_request_reg u_input_reg (
+      icn_request_reg #(
+        .GATED (d != 0)
+      ) u_input_reg (
         .clk     (clk),
         .rst_n   (reset_n),
         .scan_en (scan_en),
@@ -280,7 +284,9 @@ module icn_tile
         assign short_out_req[REQUEST_W*(2*k+r-2) +: REQUEST_W] = stage2_out[k][r];
       end
 
-      icn_response_reg u_return_reg (
+      icn_response_reg #(
+        .GATED (r < 2)
+      ) u_return_reg (
         .clk     (clk),
         .rst_n   (reset_n),
         .scan_en (scan_en),
@@ -301,7 +307,9 @@ module icn_tile
         assign short_in_ret[RETURN_W*(2*m+j-2) +: RETURN_W] = {stage3_nack_back[m][j], stage3_response_back[m][j]};
       end
 
-      icn_request_reg u_input_reg (
+      icn_request_reg #(
+        .GATED (j < 2)
+      ) u_input_reg (
         .clk     (clk),
         .rst_n   (reset_n),
         .scan_en (scan_en),
