@@ -15,7 +15,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-final tile-gds
 
 tile-synth:
 	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
@@ -47,10 +47,13 @@ tile-gpl: tile-floorplan
 	$(TILE_STAGE) $(TILE_BUILD)/3_3_gpl.stamp -log $(TILE_BUILD)/logs/3_3_gpl.log \
 	  -in flow/tile/global_place.tcl $(TILE_COMMON) $(TILE_BUILD)/2_4_pdn.odb \
 	  -out $(TILE_BUILD)/3_3_gpl.odb -- $(TILE_OPENROAD) flow/tile/global_place.tcl
+	$(TILE_STAGE) $(TILE_BUILD)/3_4_scan_stitch.stamp -log $(TILE_BUILD)/logs/3_4_scan_stitch.log \
+	  -in flow/tile/scan_stitch.tcl $(TILE_COMMON) $(TILE_BUILD)/3_3_gpl.odb \
+	  -out $(TILE_BUILD)/3_4_scan_stitch.odb $(TILE_BUILD)/reports/scan_chains.txt -- $(TILE_OPENROAD) flow/tile/scan_stitch.tcl
 
 tile-place: tile-gpl
 	$(TILE_STAGE) $(TILE_BUILD)/3_place.stamp -log $(TILE_BUILD)/logs/3_place.log \
-	  -in flow/tile/detail_place.tcl $(TILE_COMMON) $(TILE_BUILD)/3_3_gpl.odb \
+	  -in flow/tile/detail_place.tcl $(TILE_COMMON) $(TILE_BUILD)/3_4_scan_stitch.odb \
 	  -out $(TILE_BUILD)/3_place.odb -- $(TILE_OPENROAD) flow/tile/detail_place.tcl
 	$(TILE_STAGE) $(TILE_BUILD)/3_report.stamp -log $(TILE_BUILD)/logs/3_report.log \
 	  -in flow/tile/report.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb \
@@ -61,4 +64,31 @@ tile-check: tile-gpl
 	$(TILE_OPENROAD) scripts/check_floorplan.tcl
 
 tile-early: tile-gpl
-	signoff run signoff/icn_tile.toml --early $(TILE_BUILD)/3_3_gpl.odb --out $(TILE_BUILD)/early
+	signoff run signoff/icn_tile.toml --early $(TILE_BUILD)/3_4_scan_stitch.odb --out $(TILE_BUILD)/early
+
+# clock tree, routing and the final database
+tile-cts: tile-place
+	$(TILE_STAGE) $(TILE_BUILD)/4_cts.stamp -log $(TILE_BUILD)/logs/4_cts.log \
+	  -in flow/tile/cts.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb \
+	  -out $(TILE_BUILD)/4_cts.odb -- $(TILE_OPENROAD) flow/tile/cts.tcl
+
+tile-grt: tile-cts
+	$(TILE_STAGE) $(TILE_BUILD)/5_1_grt.stamp -log $(TILE_BUILD)/logs/5_1_grt.log \
+	  -in flow/tile/global_route.tcl $(TILE_COMMON) $(TILE_BUILD)/4_cts.odb \
+	  -out $(TILE_BUILD)/5_1_grt.odb -- $(TILE_OPENROAD) flow/tile/global_route.tcl
+
+tile-route: tile-grt
+	$(TILE_STAGE) $(TILE_BUILD)/5_route.stamp -log $(TILE_BUILD)/logs/5_route.log \
+	  -in flow/tile/detail_route.tcl $(TILE_COMMON) $(TILE_BUILD)/5_1_grt.odb \
+	  -out $(TILE_BUILD)/5_route.odb -- $(TILE_OPENROAD) flow/tile/detail_route.tcl
+
+tile-final: tile-route
+	$(TILE_STAGE) $(TILE_BUILD)/6_final.stamp -log $(TILE_BUILD)/logs/6_final.log \
+	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
+	  -- $(TILE_OPENROAD) flow/tile/final.tcl
+
+tile-gds: tile-final
+	$(TILE_STAGE) $(TILE_BUILD)/6_gds.stamp -log $(TILE_BUILD)/logs/6_gds.log \
+	  -in scripts/gds.sh $(TILE_BUILD)/6_final.def \
+	  -out $(TILE_BUILD)/6_final.gds -- bash scripts/gds.sh icn_tile $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds

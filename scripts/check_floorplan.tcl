@@ -1,6 +1,6 @@
 source flow/common/session.tcl
 source flow/tile/settings.tcl
-set odb $build/3_3_gpl.odb
+set odb $build/3_4_scan_stitch.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
 }
@@ -168,7 +168,39 @@ foreach inst [$block getInsts] {
   }
 }
 check "scan flops" [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
-puts "note chains                   not stitched yet, chain count and order not checked"
+
+# chains
+# Before repair each scan_in reaches its scan_out through SI and QN alone, every scan flop lies
+# on exactly one chain, and the chains differ in length by at most one flop.
+set lengths {}
+set visited 0
+for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net [$in_term getNet]
+  set length 0
+  set broken 1
+  while {$net ne "NULL" && $length <= $flops} {
+    if {$net eq $out_net} {
+      set broken 0
+      break
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$name eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm QN] getNet]
+      }
+    }
+    set net $next
+    incr length
+  }
+  lappend lengths [expr {$broken ? -1 : $length}]
+}
+set stitched [expr {[tcl::mathop::+ 0 {*}$lengths]}]
+check "scan chains" [expr {[llength $lengths] == 4 && -1 ni $lengths && $stitched == $flops \
+  && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+  "lengths $lengths (-1 broken), $stitched of $flops scan flops, target 4 chains"
 
 puts "floorplan check of $odb: $misses misses"
 if {$misses} {

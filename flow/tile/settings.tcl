@@ -6,7 +6,7 @@ set sdc constraints/icn_tile.func.sdc
 
 # floorplan
 set utilization 0.52
-set aspect_ratio 5.0
+set aspect_ratio 4.5
 set core_margin_x 0.54
 set core_margin_y 1.08
 # taps 25 um apart keep every cell within the kit's 30 um of a tap
@@ -23,10 +23,34 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8}
 
 # placement
-set placement_density 0.62
+set placement_density 0.60
 set channel_rows 10
+
+# scan chains walk stripes of eight rows
+set scan_stripe 2.16
+
+# clock tree
+set clock_rc_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+
+# timing repair
+# Hold inside a tile reads a few picoseconds worse in flat timing of the whole
+# block than in the tile alone, so the tile repairs with a margin.
+set setup_margin 5
+set hold_margin 8
 
 # routing
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M6
+set layer_adjustment 0.25
+set antenna_margin 10
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

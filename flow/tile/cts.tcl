@@ -1,0 +1,41 @@
+source flow/common/session.tcl
+source flow/tile/settings.tcl
+open_stage $build/3_place.odb $sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+unset_case_analysis [get_ports scan_en]
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5, on which the
+# tree is routed.
+set_wire_rc -clock -layer $clock_rc_layer
+
+# clock tree
+# The tree builder finds no layout for its dummy loads (CTS-0118), so it is
+# built without them.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+report_clock_skew
+report_clock_min_period
+write_stage $build/4_cts.odb

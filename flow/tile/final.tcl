@@ -1,0 +1,36 @@
+source flow/common/session.tcl
+source flow/tile/settings.tcl
+set ::clock_tree_built 1
+open_stage $build/5_route.odb $sdc
+set_propagated_clock [all_clocks]
+
+# extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+# results
+write_db $build/6_final.odb
+write_verilog $build/6_final.v
+write_def $build/6_final.def
+
+# reports
+file mkdir $build/reports
+set timing $build/reports/6_final_timing.txt
+set channel [open $timing w]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts $channel [format "setup wns %.1f ps, tns %.1f ps (slow)" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+puts $channel [format "hold wns %.1f ps, tns %.1f ps (fast)" \
+  [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+close $channel
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format summary >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format summary >> $timing
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $build/reports/6_final_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.txt
+report_clock_skew > $build/reports/6_final_clock.txt
+tee -file $build/reports/6_final_area.txt -quiet {report_design_area}
+puts [exec cat $timing]
+save_image -resolution 0.1 $build/reports/6_final.png

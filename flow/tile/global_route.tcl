@@ -1,0 +1,39 @@
+source flow/common/session.tcl
+source flow/tile/settings.tcl
+set ::clock_tree_built 1
+open_stage $build/4_cts.odb $sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_rc_layer
+
+# global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build/reports/5_1_antennas.txt
+global_connect
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+write_stage $build/5_1_grt.odb
