@@ -7,8 +7,11 @@ models.
 ``model/messages.m`` follows the same protocol message by message, with no
 timing. Both are run by ``model/run_models.sh`` (``make model``), which
 preprocesses each model with ``cpp``, generates the verifier with ``rumur``,
-compiles it with ``cc -O2 -mcx16`` and runs it with 4 threads and a limit of
-five minutes. The build goes to ``build/model``. Each run is selected by
+compiles it with ``cc -O2 -mcx16`` and runs it with 2 threads. Generation,
+compilation and the check each stop after five minutes (``timeout``). The
+script fails when a limit is reached, when a run that must pass finds an error,
+and when a run that must fail passes or fails on another check than the named
+one. The build goes to ``build/model``. Each run is selected by
 preprocessor defines, so the failing variants below are run from the same
 files. The models are not part of CI.
 
@@ -103,49 +106,94 @@ Pipeline tables                   Every flying entry has one shift-register slot
                                   one request reaches a bank in a cycle
 ================================= =================================================
 
+Size of the runs
+~~~~~~~~~~~~~~~~
+
+The full network of the table above does not finish within five minutes on
+2 threads. Without the periodic source it had explored over 10,950,000 states
+after 300 s, and with it over 11,130,000 states after 600 s on one thread, with
+about 266,000 states still queued. The count is driven by core 0's second entry
+together with both competitor cores. With any one of the three left out, a run
+has about half a million states. The checking counters are not the cause,
+because the one-entry run gives the same state count without the replay and
+wait counters, and a limit of 3 requests in all for core 0 did not bound the
+periodic run either.
+
+Each run of the script therefore leaves one of them out:
+
+======================= ========= ======== ======== ======== ==========================
+Run                     Core 0    Core 1   Core 2   Periodic Collisions
+                        entries                     source
+======================= ========= ======== ======== ======== ==========================
+``age``                 2         idle     yes      no       Stage 3
+``age_periodic``        2         idle     yes      yes      Stage 3, three inputs
+``age_periodic_pair``   2         yes      idle     yes      Stage 1 and stage 3
+``age_periodic_single`` 1         yes      yes      yes      Stage 1 and stage 3
+======================= ========= ======== ======== ======== ==========================
+
+Order and data are checked in the first three runs, where core 0 has two
+requests in flight to one bank. The replay and completion bounds are checked in
+all four. The case that no run covers is the second entry of core 0 while
+cores 1 and 2 are both active.
+
+``owner_reservation`` keeps the full network, but core 0 only reads
+(``USE_CORE0_WRITES=false``). A write differs from a read only in its data, so
+the arbitration, the nacks and the waits are those of the full network with
+writes, and only the data check is lost. Writes add the data bits of the
+words, the entries and the reference copy to the state. With them the same
+network (as ``input_reservation``) had 2,700,000 states and a growing queue
+after 150 s on one thread.
+
 Results
 ~~~~~~~
 
-The last run of ``model/run_models.sh`` gave the following results. A run
-marked "fails" is a deliberate check that the model can fail, and it passes
-the script when the named property fails. Such a run stops at its first error,
-so its state count varies from run to run with the threads' timing. The script
-exits with status 1 because the message model did not finish.
+The last run of ``model/run_models.sh`` gave the following results, with
+2 threads. A run marked "fails" is a deliberate check that the model can fail,
+and it passes the script when the named property fails. Such a run stops at
+its first error, so its state count varies from run to run with the threads'
+timing. The whole script took under five minutes.
 
 ======================= ================================================ =========== ======= =====================================
 Run                     Configuration                                    States      Time    Result
 ======================= ================================================ =========== ======= =====================================
-``age``                 Age arbitration, at most 3 nacks                 7,750,184   112 s   Pass
-``age_periodic``        Age arbitration with the periodic source, at     15,120,806  234 s   Pass
-                        most 3 nacks
-``owner_reservation``   Replay count saturating at 1, owner-present      13,109,986  194 s   Pass
-                        reservation by source, periodic source, at most
-                        6 nacks
-``no_window``           Age run without the ordering window              15,463      0 s     Fails: order
-``no_nack_bypass``      Age run with the nack seen by the issue choice   513,222     5 s     Fails: order
-                        one cycle late
-``round_robin_only``    Round robin alone (no age, no count), periodic   5,235,450   65 s    Fails: more than 3 nacks
+``age``                 Age arbitration, core 1 idle, at most 3 nacks    495,328     13 s    Pass
+``age_periodic``        Age arbitration with the periodic source, core   487,167     13 s    Pass
+                        1 idle, at most 5 nacks
+``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     551,502     16 s    Pass
+``age_periodic_single`` Periodic source, all cores, one entry for core   387,818     10 s    Pass
+                        0, at most 5 nacks
+``owner_reservation``   Replay count saturating at 1, owner-present      2,408,788   74 s    Pass
+                        reservation by source, periodic source, core 0
+                        reading only, at most 6 nacks
+``no_window``           ``age`` with all cores, without the ordering     45,439      1 s     Fails: order
+                        window
+``no_nack_bypass``      ``age`` with all cores, with the nack seen by    56,071      2 s     Fails: order
+                        the issue choice one cycle late
+``round_robin_only``    Round robin alone (no age, no count), periodic   1,986,723   50 s    Fails: more than 3 nacks
                         source, at most 3 nacks
-``input_reservation``   As ``owner_reservation`` but with the owner      12,693,179  178 s   Fails: more than 6 nacks
-                        kept by input
-``messages``            Message model, its own defaults                  over        300 s   Not finished (time-out)
-                                                                         35,970,000
+``messages``            Message model, any contender may win             1,053,856   20 s    Pass
+``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   61 s    Pass
+                        no reads of bank 1, at most 3 nacks
 ======================= ================================================ =========== ======= =====================================
 
 With age arbitration and the periodic source, a request is nacked at most
-3 times, and 3 nacks do occur (a run with a limit of 2 fails). With the
-owner-present reservation by source the bound is 6 nacks, and 6 do occur. The
-counterexample traces of ``round_robin_only`` and ``input_reservation`` come
-back to an earlier state (apart from the nack counters) with the same request
-still waiting, 16 and 24 cycles later, so these two rules let a request wait
-for ever and no larger limit would pass.
+3 times in ``age_periodic`` and 3 nacks do occur (the same run with a limit of
+2 fails, at 409,971 states). In ``age_periodic_pair`` and
+``age_periodic_single`` no request is nacked more than twice. All three stay
+inside the specification's bound of 5. The counterexample trace of
+``round_robin_only`` comes back to an earlier state (apart from the nack
+counters) with the same request still waiting 16 cycles later, so that rule
+lets a request wait for ever and no larger limit would pass. This was
+established while a replay took 8 cycles and the trace was not examined again.
 
 Runs outside the script
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 These runs took longer than five minutes or were made to find a bound, and the
-script does not repeat them. They were made with earlier states of the same
-file, which differed only in defaults, names and unused fields.
+script does not repeat them. The first three were made with an earlier state of
+the pipeline model in which a nacked entry could replay at edge ``e+8``, and
+the full-size periodic run before the head bit ignored an entry confirmed in
+the same cycle. The others were made with the files as they stand.
 
 ============================================================ ============ ======= ==================================
 Configuration                                                States       Time    Result
@@ -157,13 +205,25 @@ Count saturating at 1, the plan's rule, periodic source,     36,020,074   419 s 
 limit of 8 nacks
 Count saturating at 1, reservation by source that idles its  55,973,120   1,361 s Fails: more than 8 nacks
 output, periodic source, limit of 8 nacks
-Owner-present reservation by source, limit of 5 nacks        11,120,322   269 s   Fails: more than 5 nacks
-Age arbitration, periodic source, limit of 2 nacks           6,524,291    142 s   Fails: 3 nacks
-Age arbitration, two banks for core 0                        over         300 s   Not finished, so the script uses
-                                                             24,900,000           one bank
+Age arbitration, full network, periodic source, limit of     over         600 s   Not finished (one thread)
+5 nacks                                                      11,130,000
+Age arbitration, full network, no periodic source            over         300 s   Not finished
+                                                             10,950,000
+``age_periodic`` with a limit of 2 nacks                     409,971      22 s    Fails: 3 nacks
+``age_periodic_single`` with a limit of 2 nacks              387,818      18 s    Pass
+``age_periodic_pair`` with a limit of 2 nacks                551,502      30 s    Pass
+``input_reservation`` with core 0 reading only               2,797,344    82 s    Pass, so the run no longer
+                                                                                  fails
+``input_reservation`` with one entry for core 0              504,556      27 s    Pass
+``input_reservation`` with core 2 idle                       352,876      21 s    Pass
+Message model, age arbitration, 2 entries for core 1         over         300 s   Not finished
+                                                             35,970,000
+``messages_periodic`` with core 0's reads of bank 1          12,787,664   137 s   Pass
+The same with a limit of 2 nacks                             8,998,338    93 s    Fails: 3 nacks
+``messages_periodic`` with a limit of 2 nacks                2,530,092    101 s   Pass
 ============================================================ ============ ======= ==================================
 
-The times were taken with 2 or 4 threads on a shared machine and are only a
+The times were taken with 1 to 4 threads on a shared machine and are only a
 guide.
 
 What the model leaves out
@@ -173,6 +233,8 @@ What the model leaves out
   sees one loser per cycle where a radix-4 one sees up to three, which is why
   the replay-count runs saturate the count at 1 instead of 3.
 * More than 2 entries per core, and more than one entry for cores 1 and 2.
+* The second entry of core 0 while cores 1 and 2 are both active (see
+  `Size of the runs`_).
 * The response path. Responses follow the grant delay lines with a fixed
   latency, so a request that reached its bank once has one response. The
   message model covers the response steering.
@@ -212,8 +274,10 @@ Counterexamples
   core 2 is never granted.
 
 ``input_reservation``
-  The reservation is kept for an input and lets other inputs through while
-  its owner is away. The trace enters a loop of 24 cycles in which core 1's
+  This trace was found while a replay took 8 cycles. With the 9-cycle replay
+  the same rule passes with a limit of 6 nacks, so the run is no longer in the
+  script. The reservation is kept for an input and lets other inputs through
+  while its owner is away. The trace enters a loop of 24 cycles in which core 1's
   request to bank 0 is nacked every 8 cycles. Core 1 and
   core 0 replay in the same cycles, so core 0 wins stage 1 and stage 1 is
   reserved for core 1. Four cycles later core 0's request takes the stage-3
@@ -247,11 +311,34 @@ that its receiver does not expect (a result for an entry that is not in
 flight, a second result for one issue, a response that no request is owed, a
 window end without an open window) fails an assertion.
 
-The model checks order per core and bank, the data of core 0's reads, one
-response per accepted request and the replay bound, and Rumur's deadlock
-detection is on. Its run with its own default size did not finish within five
-minutes (over 35,970,000 states), so it has no result yet and the script
-reports a failure for it.
+Core 0 has 2 entries, writes bank 0 and reads banks 0 and 1. Cores 1 and 2
+have 1 entry each and read bank 0. Ages count nacks and saturate at 3. The
+model checks order per core and bank, the data of core 0's reads, one response
+per accepted request and, in the periodic run, at most 3 nacks for every
+request of cores 0 and 1. Rumur's deadlock detection is on.
+
+With 2 entries for core 1 and age arbitration, the model did not finish within
+five minutes (over 35,970,000 states). Core 1 has 1 entry in every run, which
+still lets it collide with core 0 at stage 1. The script makes two runs:
+
+===================== ======================= ===============================================
+Run                   Defines                 Contents
+===================== ======================= ===============================================
+``messages``          ``ARBITER=2``           Any contender may win at either stage. This
+                                              contains age and round robin arbitration, and
+                                              no rule's guard reads a pointer, so order, data,
+                                              one response and freedom from deadlock hold for
+                                              every arbitration.
+``messages_periodic`` ``PERIODIC=1``,         Age arbitration, and core 2 stands for a
+                      ``CORE0_BANK1=false``   periodic stream whose requests stay at age 0.
+                                              Core 0 does not read bank 1.
+===================== ======================= ===============================================
+
+Without core 0's reads of bank 1 the periodic run has about a quarter of the
+states, but it no longer reaches its bound. With those reads a request is
+nacked 3 times (a read of bank 1 by core 0 that loses stage 1 to core 1 three
+times). Without them no request is nacked more than twice, and a run with a
+bound of 2 passes. The 3-nack case is kept as a run outside the script.
 
 Decisions
 ---------
@@ -262,11 +349,12 @@ follow them.
 * The nack that arrives in cycle ``e+7`` is used by the issue choice of that
   cycle. The nacked entry is then waiting and, when it is the oldest entry to
   its bank, already the lead, so a younger request to that bank is not issued
-  at edge ``e+8``. The entry itself may replay at edge ``e+8``. Without this,
-  order fails (``no_nack_bypass``).
-* The head bit is taken from the registered entry states. An entry confirmed
-  in the same cycle still counts as held, so the request issued next to its
-  bank has head 0. This only delays such a request and never breaks order.
+  at edge ``e+8``. The entry itself is eligible from the next cycle and
+  replays at edge ``e+9`` at the earliest. Without the early block, order
+  fails (``no_nack_bypass``).
+* The head bit ignores an entry confirmed in the same cycle, for a new request
+  that bypasses into the issue register as for a replay, because that entry
+  has already reached its bank.
 * An entry released at edge ``n`` is counted for ``core_req_ready`` from
   cycle ``n`` on, and a request accepted in cycle ``n`` takes an entry that was
   already free in that cycle.
@@ -277,16 +365,17 @@ follow them.
   ages, with the pointer moving past every winner, and no reservation. The age
   counts the wraps of a prescaler common to every tile since the request was
   accepted, and the request carries the age it had at issue. In the reduced
-  network this gives at most 3 nacks per request against a periodic source and
-  completion within 64 cycles.
+  network this gives at most 3 nacks per request against a periodic source
+  (the specification allows 5) and completion within 64 cycles.
 * If a replay count with a reservation were used again, the reservation must
   be kept for the source core of the nacked request, derived from the input
   and the source digits, and not for the input. It is cleared when that core's
   request at the top count is granted there, and the output grants other
-  requests by count and round robin while the owner is not present. Both parts
-  are needed: by input the owner is taken over by other cores of the same input
-  (``input_reservation``), and an output that idles while its owner is away
-  lets two stages hold reservations for different cores.
+  requests by count and round robin while the owner is not present. With the
+  8-cycle replay both parts were needed: by input the owner was taken over by
+  other cores of the same input (``input_reservation``), and an output that
+  idles while its owner is away let two stages hold reservations for different
+  cores.
 
 Bench cases
 -----------

@@ -157,7 +157,8 @@ At most one request is issued per cycle. An entry is eligible when it is not in
 flight, every older entry to the same bank is in flight, and no older entry to
 the same bank is a lead (below). The oldest eligible entry wins the issue slot,
 whether it is new or a replay. The head bit of an issued request is 1 when no
-older entry to the same bank is held.
+older entry to the same bank is held, not counting an entry that is released
+at the same edge.
 
 A seven-deep shift register remembers which entry was issued at each edge. The
 nack bit that arrives in cycle ``e+7`` belongs to the request issued at edge

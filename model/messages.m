@@ -29,11 +29,10 @@
 #define QUEUE_SLOTS 1
 #endif
 #ifndef CORE1_ENTRIES
-#if PERIODIC
 #define CORE1_ENTRIES 1
-#else
-#define CORE1_ENTRIES 2
 #endif
+#ifndef CORE0_BANK1
+#define CORE0_BANK1 true
 #endif
 
 const
@@ -58,6 +57,7 @@ const
 
   -- core 2 meets the others at stage 2 only, and stands for a periodic stream when set
   SECOND_ENTRIES : CORE1_ENTRIES;
+  CORE0_READS_BANK1 : CORE0_BANK1;
   PERIODIC_CORE : 2;
 #if PERIODIC
   PERIODIC_ON : true;
@@ -416,7 +416,7 @@ end;
 -- the other cores read bank 0 only, and no core waits on more responses than it has entries
 function may_request(c : core_t; b : bank_t; w : boolean) : boolean;
 begin
-  return c = 0 ? (b = 0 | !w) : (!w & b = 0);
+  return c = 0 ? (b = 0 | (!w & CORE0_READS_BANK1)) : (!w & b = 0);
 end;
 
 ruleset c : core_t; b : bank_t; w : boolean do

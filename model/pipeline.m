@@ -6,6 +6,15 @@
 #ifndef CORE0_BANK_COUNT
 #define CORE0_BANK_COUNT 1
 #endif
+#ifndef USE_CORE0_WRITES
+#define USE_CORE0_WRITES true
+#endif
+#ifndef USE_CORE1
+#define USE_CORE1 true
+#endif
+#ifndef USE_CORE2
+#define USE_CORE2 true
+#endif
 #ifndef COMPETITOR_ENTRY_COUNT
 #define COMPETITOR_ENTRY_COUNT 1
 #endif
@@ -65,6 +74,9 @@ const
   CORES : 3;
   ENTRIES : ENTRY_COUNT;
   CORE0_BANKS : CORE0_BANK_COUNT;
+  CORE0_WRITES : USE_CORE0_WRITES;
+  CORE1_ON : USE_CORE1;
+  CORE2_ON : USE_CORE2;
   COMPETITOR_ENTRIES : COMPETITOR_ENTRY_COUNT;
   COMPETITOR_BANKS : COMPETITOR_BANK_COUNT;
   BANKS : 2;
@@ -254,6 +266,14 @@ begin
   return buffer[c][k].state = Flying & !(NACK_BYPASS & nack_arriving(c, k));
 end;
 
+-- an entry confirmed in this cycle no longer makes a new request a non-head
+function released_now(c : core_t; k : entry_t) : boolean;
+begin
+  return flight[c][NACK_POSITION].valid
+       & flight[c][NACK_POSITION].entry = k
+       & !flight[c][NACK_POSITION].nacked;
+end;
+
 function lead_now(c : core_t; k : entry_t) : boolean;
 begin
   return held(c, k)
@@ -302,9 +322,9 @@ begin
     return false;
   end;
   if c = 0 then
-    return (a - 1) / 2 < CORE0_BANKS;
+    return (a - 1) / 2 < CORE0_BANKS & (CORE0_WRITES | (a - 1) % 2 = 0);
   end;
-  return (a - 1) % 2 = 0 & (a - 1) / 2 < COMPETITOR_BANKS;
+  return (c = 1 ? CORE1_ON : CORE2_ON) & (a - 1) % 2 = 0 & (a - 1) / 2 < COMPETITOR_BANKS;
 end;
 
 -- request switch output
@@ -507,7 +527,9 @@ begin
     accept_ready[c] := !held(c, entry_limit(c));
     for b : bank_t do
       accept_bypass[c][b] := !issue_old[c] & bank_clear(c, ENTRIES, b);
-      accept_head[c][b] := !exists j : entry_t do held(c, j) & buffer[c][j].bank = b endexists;
+      accept_head[c][b] := !exists j : entry_t do
+                             held(c, j) & buffer[c][j].bank = b & !released_now(c, j)
+                           endexists;
     end;
   end;
 

@@ -4,20 +4,22 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-2}
 limit=300
 mkdir -p "$out"
 
-# name, model, expected outcome, preprocessor defines
+# name, model, expected outcome (for a failure, text of the failing check), preprocessor defines
 runs=(
-  "age|pipeline|pass|-DCORE0_BANK_COUNT=1 -DREPLAY_LIMIT=3"
-  "age_periodic|pipeline|pass|-DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DREPLAY_LIMIT=5"
-  "owner_reservation|pipeline|pass|-DUSE_AGE=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DTOP_COUNT=1 -DREPLAY_LIMIT=6 -DWAIT_LIMIT=70"
-  "no_window|pipeline|fail|-DCORE0_BANK_COUNT=1 -DUSE_WINDOW=false"
-  "no_nack_bypass|pipeline|fail|-DCORE0_BANK_COUNT=1 -DUSE_NACK_BYPASS=false"
-  "round_robin_only|pipeline|fail|-DUSE_AGE=false -DUSE_RESERVATION=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DTOP_COUNT=0 -DREPLAY_LIMIT=3"
-  "input_reservation|pipeline|fail|-DUSE_AGE=false -DRESERVE_BY_SOURCE=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DTOP_COUNT=1 -DREPLAY_LIMIT=6 -DWAIT_LIMIT=70"
-  "messages|messages|pass|"
+  "age|pipeline|pass|-DCORE0_BANK_COUNT=1 -DUSE_CORE1=false -DREPLAY_LIMIT=3"
+  "age_periodic|pipeline|pass|-DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DUSE_CORE1=false -DREPLAY_LIMIT=5"
+  "age_periodic_pair|pipeline|pass|-DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DUSE_CORE2=false -DREPLAY_LIMIT=5"
+  "age_periodic_single|pipeline|pass|-DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DREPLAY_LIMIT=5"
+  "owner_reservation|pipeline|pass|-DUSE_AGE=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DUSE_CORE0_WRITES=false -DTOP_COUNT=1 -DREPLAY_LIMIT=6 -DWAIT_LIMIT=70"
+  "no_window|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DUSE_WINDOW=false"
+  "no_nack_bypass|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DUSE_NACK_BYPASS=false"
+  "round_robin_only|pipeline|fail:replay bound exceeded|-DUSE_AGE=false -DUSE_RESERVATION=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DTOP_COUNT=0 -DREPLAY_LIMIT=3"
+  "messages|messages|pass|-DARBITER=2"
+  "messages_periodic|messages|pass|-DPERIODIC=1 -DCORE0_BANK1=false"
 )
 
 selected=("$@")
@@ -30,8 +32,8 @@ for run in "${runs[@]}"; do
   fi
 
   if ! cpp -x c -P -undef -nostdinc $defines "$root/model/$model.m" > "$out/$name.m" \
-     || ! rumur --threads "$threads" --deadlock-detection stuttering --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 \
-     || ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
+     || ! timeout "$limit" rumur --threads "$threads" --deadlock-detection stuttering --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 \
+     || ! timeout "$limit" cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1; then
     printf '%-20s BUILD FAILED (see %s)\n' "$name" "$out"
     failures=$((failures + 1))
     continue
@@ -58,8 +60,11 @@ for run in "${runs[@]}"; do
       failures=$((failures + 1))
     fi
   elif grep -q 'error(s) found' "$out/$name.log"; then
-    if [ "$expect" = fail ]; then
+    if [ "$expect" != pass ] && [[ "$error" == *"${expect#fail:}"* ]]; then
       verdict="fails as intended: $error"
+    elif [ "$expect" != pass ]; then
+      verdict="FAILED ON ANOTHER CHECK: $error"
+      failures=$((failures + 1))
     else
       verdict="FAIL: $error"
       failures=$((failures + 1))
