@@ -209,7 +209,7 @@ module icn_tile
       end
 
       icn_response_reg #(
-        .GATED (d != 0)
+        .GATED (d == 0)
       ) u_return_reg (
         .clk     (clk),
         .rst_n   (reset_n),
@@ -229,7 +229,7 @@ module icn_tile
       end
 
       icn_request_reg #(
-        .GATED (d != 0)
+        .GATED (d == 0)
       ) u_input_reg (
         .clk     (clk),
         .rst_n   (reset_n),

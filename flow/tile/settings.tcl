@@ -23,7 +23,10 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8}
 
 # placement
-set placement_density 0.60
+# The unit regions are filled to 0.60 of their rows, and up to 0.70 of the
+# area that taps leave free, so a lower target cannot be met inside them and
+# global placement diverges (GPL-0305).
+set placement_density 0.75
 set channel_rows 10
 
 # scan chains walk stripes of eight rows
