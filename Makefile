@@ -22,3 +22,29 @@ bench:
 
 ci:
 	bash .ci/run
+
+# own checks on the final databases
+.PHONY: scan-shift xcheck targets flat-timing
+
+scan-shift:
+	status=0; \
+	bash scripts/scan_shift.sh tile || status=1; \
+	bash scripts/scan_shift.sh top || status=1; \
+	exit $$status
+
+xcheck:
+	bash scripts/xcheck.sh
+
+targets:
+	status=0; \
+	for level in tile top; do \
+	  LEVEL=$$level openroad -no_init -no_splash -exit scripts/targets.tcl || status=1; \
+	done; \
+	exit $$status
+
+flat-timing:
+	status=0; \
+	for run in slow:func slow:shift fast:func fast:shift; do \
+	  CORNER=$${run%:*} MODE=$${run#*:} sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status

@@ -257,7 +257,9 @@ Reset            Minimum low time             Effect
 
 A main reset takes effect at the third ``clk`` edge after ``rst_n`` falls:
 from then on ``core_req_ready``, ``core_rsp_valid`` and ``bank_req_valid`` are
-low. The main domain leaves reset about 4 ``clk`` cycles after ``rst_n`` rises
+low. Payload outputs (``core_rsp_rdata``, ``core_rsp_tag`` and every
+``bank_req_*`` but ``bank_req_valid``) are not reset and are unknown while
+their valid is low. The main domain leaves reset about 4 ``clk`` cycles after ``rst_n`` rises
 (one more when the synchronizer resolves late), and ``core_req_ready`` rises
 in the cycle after that.
 

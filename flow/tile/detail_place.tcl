@@ -1,6 +1,6 @@
 source flow/common/session.tcl
 source flow/tile/settings.tcl
-open_stage $build/3_3_gpl.odb $sdc
+open_stage $build/3_4_scan_stitch.odb $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

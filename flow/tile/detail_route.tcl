@@ -5,14 +5,14 @@ open_stage $build/5_1_grt.odb $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # detailed route
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna repair reroutes the nets that it changes, at most three times.
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  detailed_route \
     -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }

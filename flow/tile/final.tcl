@@ -30,7 +30,21 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format summary >> $timing
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $build/reports/6_final_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.txt
-report_clock_skew > $build/reports/6_final_clock.txt
+
+# clock arrival at the registers, which the clusters' port registers must match
+set channel [open $build/reports/6_final_clock.txt w]
+foreach corner {slow fast} {
+  puts $channel [format "%s: mean register clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts $channel [format "register clock arrival, worst corner: %.1f to %.1f ps over %d registers" \
+  [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+close $channel
+report_clock_skew >> $build/reports/6_final_clock.txt
 tee -file $build/reports/6_final_area.txt -quiet {report_design_area}
 puts [exec cat $timing]
 save_image -resolution 0.1 $build/reports/6_final.png
