@@ -9,7 +9,8 @@ TOP_COMMON := flow/common/session.tcl flow/top/settings.tcl constraints/icn_top.
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-grt top-check top-early top-early-synth
+.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-gds \
+  top-check top-early top-early-synth
 
 # tile views
 # One session for each corner. The views come from the placed tile until the
@@ -83,12 +84,44 @@ top-place: top-floorplan
 	  -in flow/top/report.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
 	  -out $(TOP_BUILD)/reports/3_links.txt -- $(TOP_OPENROAD) -gui flow/top/report.tcl
 
-# trial global route of the placed top: overflow and link timing on the
-# routed layers
-top-grt: top-place
+# scan chains of the top's own flops on the placed database
+top-scan: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/3_5_scan_stitch.stamp -log $(TOP_BUILD)/logs/3_5_scan_stitch.log \
+	  -in flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
+	  -out $(TOP_BUILD)/3_5_scan_stitch.odb $(TOP_BUILD)/reports/scan_chains.txt -- $(TOP_OPENROAD) flow/top/scan_stitch.tcl
+
+# clock trunk and trees, then repair with the tree's latencies
+top-cts: top-scan
+	$(TOP_STAGE) $(TOP_BUILD)/4_cts.stamp -log $(TOP_BUILD)/logs/4_cts.log \
+	  -in flow/top/cts.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
+	  -out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_clock.txt -- $(TOP_OPENROAD) flow/top/cts.tcl
+
+# global route with the six-pitch links on M6, repair and antennas
+top-grt: top-cts
 	$(TOP_STAGE) $(TOP_BUILD)/5_1_grt.stamp -log $(TOP_BUILD)/logs/5_1_grt.log \
-	  -in flow/top/global_route.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
-	  -out $(TOP_BUILD)/5_1_grt.odb -- $(TOP_OPENROAD) flow/top/global_route.tcl
+	  -in flow/top/global_route.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb \
+	  -out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_links.txt -- $(TOP_OPENROAD) flow/top/global_route.tcl
+
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_BUILD)/5_route.stamp -log $(TOP_BUILD)/logs/5_route.log \
+	  -in flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_1_grt.odb \
+	  -out $(TOP_BUILD)/5_route.odb -- $(TOP_OPENROAD) flow/top/detail_route.tcl
+
+# extraction, the final database and its reports
+top-final: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/6_final.stamp -log $(TOP_BUILD)/logs/6_final.log \
+	  -in flow/top/final.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb \
+	  -out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	  -- $(TOP_OPENROAD) -gui flow/top/final.tcl
+
+# The tiles' layout comes from the routed tile, placed by its abstract's LEF.
+TILE_GDS ?= $(TILE_BUILD)/6_final.gds
+
+top-gds: top-final
+	$(TOP_STAGE) $(TOP_BUILD)/6_gds.stamp -log $(TOP_BUILD)/logs/6_gds.log \
+	  -in scripts/gds.sh $(TOP_BUILD)/6_final.def $(TILE_VIEWS)/icn_tile.lef $(TILE_GDS) \
+	  -out $(TOP_BUILD)/6_final.gds -- \
+	  bash scripts/gds.sh icn_top $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TILE_VIEWS)/icn_tile.lef $(TILE_GDS)
 
 # floorplan targets on the placed top, and the early sign-off runs, on the
 # placed top or, where the top is not placed, on its netlist

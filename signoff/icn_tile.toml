@@ -1,10 +1,13 @@
 include = "signoff/icn_tile.limits.toml"
 design = "designs/icn_tile.json"
 
+[vars]
+tile_build = "build/icn_tile"
+
 [files]
-synth = "build/icn_tile/1_synth.v"
-odb = "build/icn_tile/6_final.odb"
-gds = "build/icn_tile/6_final.gds"
+synth = "$tile_build/1_synth.v"
+odb = "$tile_build/6_final.odb"
+gds = "$tile_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,17 +1,44 @@
 source flow/common/session.tcl
 source flow/top/settings.tcl
-open_top $build/3_place.odb
+set ::clock_tree_built 1
+open_top $build/4_cts.odb
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set reports $build/reports
 file mkdir $reports
 
-# trial global route of the placed top, before its clock tree
-# The global router has no layer range for single nets, so this route shows
-# where it puts each span by itself.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -allow_congestion -congestion_iterations 5 -verbose \
-  -congestion_report_file $reports/5_1_congestion.rpt
+# global route
+# The route is allowed to end with some overflow, which detailed routing
+# clears, and the overflow is reported.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+pin_access
+global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on routed parasitics
+# Setup is repaired with scan_en and test_mode held low, hold with scan_en free.
+# Setup repair removes no buffers, and both stop after 100 passes, as after the
+# tree.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_passes 100
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.txt
+global_connect
 write_stage $build/5_1_grt.odb
 
 # layer of each span's horizontal wire, from the route guides
@@ -30,7 +57,7 @@ foreach chain $chains {
   }
 }
 
-# links by span on the routed layers
+# links by span on the routed layers, and the whole top
 estimate_parasitics -global_routing
 set channel [open $reports/5_1_links.txt w]
 put $channel [format "%-5s %-6s %11s %11s %11s  %s" span wires "mean (ps)" "worst (ps)" "slack (ps)" "horizontal guides M2/M4/M6"]
@@ -46,7 +73,10 @@ foreach span {6 4 2 1} {
   }
   put $channel [format "%-5d %-6d %11.0f %11.0f %11.1f  %s" $span $wires $mean $worst $slack [join $shares /]]
 }
-set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-put $channel [format "setup, ideal clocks: WNS %.1f ps, TNS %.1f ps" $wns $tns]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+put $channel [format "setup: WNS %.1f ps, TNS %.1f ps (slow)" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
+put $channel [format "hold: WNS %.1f ps, TNS %.1f ps (fast)" \
+  [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 close $channel

@@ -8,9 +8,37 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 set sdc constraints/icn_top.func.sdc
 
+# scan chains walk columns of this width
+set scan_column 5.0
+
+# clock trunk and trees
+# The trunk runs just above the tiles, with a repeater at most every 135 um.
+set clock_rc_layer M5
+set trunk_rise 3.24
+set trunk_step 135
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_leaf_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# timing repair
+set setup_margin 5
+set hold_margin 8
+
 # signals stay below the supply mesh on M8 and M9
 set min_routing_layer M2
+set min_clock_layer M4
 set max_routing_layer M7
+set layer_adjustment 0.25
+set antenna_margin 10
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # The platform gives M8 and M9 no resistance, which stops the power grid
 # analysis (PSM-0021), so they take the extraction rules' values here.

@@ -1,0 +1,179 @@
+source flow/common/session.tcl
+source flow/top/settings.tcl
+open_top $build/3_5_scan_stitch.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5, on which the
+# tree is routed. Signal wires are estimated on the spine's upper layers, as in
+# placement.
+set_wire_rc -clock -layer $clock_rc_layer
+set_wire_rc -signal -layers {M4 M5 M6}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set row_height [dbu 0.27]
+set site_width [dbu 0.054]
+set clock [[$block findBTerm clk] getNet]
+set trunk {}
+
+proc place_at {inst x y} {
+  global row_height site_width
+  set row [expr {$y / $row_height}]
+  $inst setLocation [expr {($x / $site_width) * $site_width}] [expr {$row * $row_height}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {master name x y input} {
+  global db block trunk
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend trunk $inst
+  return $output
+}
+
+# trunk
+# A binary tree from the clk pin to the tiles' clock pins, with its branch
+# points halfway between the pins below them, so every tile sees the same
+# buffers and the same length of wire. The legs run just above the tiles.
+set tile_top [[[lindex [tiles] 0] getBBox] yMax]
+set trunk_y [expr {$tile_top + [dbu $trunk_rise]}]
+set step [dbu $trunk_step]
+set sinks {}
+foreach inst [tiles] {
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  lappend sinks [list [[$pin getBBox] xCenter] $pin]
+}
+set taps {}
+
+proc branch {input x sinks path} {
+  global trunk_y step trunk_buffer trunk_leaf_buffer taps
+  if {[llength $sinks] == 1} {
+    set output [clock_buffer $trunk_leaf_buffer clock_trunk_$path $x $trunk_y $input]
+    [lindex $sinks 0 1] connect $output
+    lappend taps [list $x $output]
+    return
+  }
+  set output [clock_buffer $trunk_buffer clock_trunk_$path $x $trunk_y $input]
+  set half [expr {[llength $sinks] / 2}]
+  foreach side {0 1} part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set target 0
+    foreach sink $part {
+      incr target [lindex $sink 0]
+    }
+    set target [expr {$target / [llength $part]}]
+    set steps [expr {max(1, int(round(abs($target - $x) / double($step))))}]
+    set net $output
+    for {set index 1} {$index < $steps} {incr index} {
+      set net [clock_buffer $trunk_buffer clock_trunk_${path}${side}_$index \
+        [expr {$x + ($target - $x) * $index / $steps}] $trunk_y $net]
+    }
+    branch $net $target $part ${path}$side
+  }
+}
+
+set sinks [lsort -integer -index 0 $sinks]
+set centre 0
+foreach sink $sinks {
+  incr centre [lindex $sink 0]
+}
+set centre [expr {$centre / [llength $sinks]}]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry [clock_buffer $trunk_buffer clock_trunk_entry [$clock_pin xCenter] \
+  [expr {[$clock_pin yMin] - 2 * $row_height}] $clock]
+branch $entry $centre $sinks r
+puts "clock trunk: [llength $trunk] buffers, [llength $taps] taps"
+
+# taps
+# The top's own clk flops hang on taps beside the tiles' clock pins, each on
+# the nearest. The tree below a tap then stands for a tile's own tree, so the
+# top's flops are clocked about when the tiles' flops are.
+array set tap_loads {}
+foreach iterm [$clock getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $trunk $inst] >= 0} {
+    continue
+  }
+  set x [[$iterm getBBox] xCenter]
+  set nearest 0
+  for {set index 1} {$index < [llength $taps]} {incr index} {
+    if {abs([lindex $taps $index 0] - $x) < abs([lindex $taps $nearest 0] - $x)} {
+      set nearest $index
+    }
+  }
+  lappend tap_loads($nearest) $iterm
+}
+set tap_nets {}
+foreach index [lsort -integer [array names tap_loads]] {
+  lassign [lindex $taps $index] x input
+  set net [clock_buffer $trunk_buffer clock_tap_$index $x [expr {$trunk_y + 4 * $row_height}] $input]
+  foreach iterm $tap_loads($index) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  puts "clock tap $index at [microns $x] um: [llength $tap_loads($index)] flops"
+}
+
+# The trunk keeps its cells and places from here on. global_connect skips
+# cells that are marked dont_touch, so the trunk joins the supplies first.
+detailed_placement
+global_connect
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+foreach inst $trunk {
+  set net [[$inst findITerm Y] getNet]
+  if {[lsearch -exact $tap_nets [$net getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+
+# trees below the taps and on pclk
+# The tree builder finds no layout for its dummy load cell in this session
+# (CTS-0118), so it balances without dummy loads.
+clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing repair
+# Setup is repaired with scan_en and test_mode held low, as in placement. Hold
+# is repaired with scan_en free, so that the chains' shift paths are repaired
+# as well. Setup repair removes no buffers, because weighing the removal of a
+# spine repeater took minutes a move (UnbufferMove). Both repairs stop after
+# 100 passes, as over a thousand link endpoints fail on the views of an
+# unrouted tile.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_passes 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_stage $build/4_cts.odb
+
+# clock report
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+clock_report $build/reports/4_clock.txt
+report_tns
+report_wns
+report_worst_slack -min

@@ -1,0 +1,25 @@
+source flow/common/session.tcl
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+open_top $build/5_1_grt.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# detailed route
+detailed_route \
+  -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antenna repair reroutes the nets that it changes, at most three times.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route \
+    -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+check_antennas -report_file $build/reports/5_2_antennas.txt
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_stage $build/5_route.odb
