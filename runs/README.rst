@@ -2,24 +2,123 @@ Runs
 ====
 
 Each row is a flow run that decided something. Timing is at SS with 5% OCV and
-the specification's uncertainty, ideal clocks (no tree has been built yet);
-hold is at FF. Area is placed standard-cell area.
+the specification's uncertainty, with ideal clocks up to placement and the
+built tree after it; hold is at FF. Area is placed standard-cell area.
 
-========= ========== ============ =========== =========== ======== ========== ===== =========================
-Run       Commit     Stage        WNS (ps)    TNS (ps)    Hold     Overflow   DRC   Area
-========= ========== ============ =========== =========== ======== ========== ===== =========================
-tile-p1   464f946    placed       -36.0       -756        +1.9     not run    n/a   6,821 um2, 55%, 5:1
-tile-p2a  3383a34    placed       -104.1      -130,787    +2.0     not run    n/a   6,900 um2, 54%, 5:1
-tile-p2   06727e8    placed       -9.7        -47.6       +1.9     not run    n/a   6,813 um2, 54%, 5:1
-top-p1    540f7bc    placed,      +4.5        0           +15.9    38 (trial  n/a   10,593 um2, strip 2,096 x
-                     trial GRT                                     global                176 um
-                                                                   route)
-tile-p3   540f7bc    failed in    not reached                                      4.2:1 trial
-          + 4.2:1    global
-                     placement
-========= ========== ============ =========== =========== ======== ========== ===== =========================
+.. list-table::
+   :header-rows: 1
 
-Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`.
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area and notes
+   * - tile-p1
+     - 464f946
+     - placed
+     - -36.0
+     - -756
+     - +1.9
+     - not run
+     - n/a
+     - 6,821 um2, 55%, 5:1
+   * - tile-p2a
+     - 3383a34
+     - placed
+     - -104.1
+     - -130,787
+     - +2.0
+     - not run
+     - n/a
+     - 6,900 um2, 54%, 5:1
+   * - tile-p2
+     - 06727e8
+     - placed
+     - -9.7
+     - -47.6
+     - +1.9
+     - not run
+     - n/a
+     - 6,813 um2, 54%, 5:1
+   * - top-p1
+     - 540f7bc
+     - placed, trial global route
+     - +4.5
+     - 0
+     - +15.9
+     - 38
+     - n/a
+     - 10,593 um2, strip 2,096 x 176 um
+   * - tile-p3
+     - 540f7bc
+     - failed in global placement
+     -
+     -
+     -
+     -
+     -
+     - 4.2:1 trial
+   * - tile-p4
+     - 053d740
+     - placed
+     - -19.7
+     - -89.3
+     - +1.9
+     - not run
+     - n/a
+     - 4.5:1, 244.2 x 54.3 um
+   * - tile-p4b
+     - 039fae3
+     - failed in global placement
+     -
+     -
+     -
+     -
+     -
+     - densities 0.60, 0.58 and 0.66
+   * - tile-c1
+     - 2e7f3b3
+     - clock tree, and two trials
+     - -141.6
+     - -96,528
+     - -56.6
+     - not run
+     - n/a
+     - tile-p4's placement; clock gates at link inputs
+   * - tile-r1
+     - 21d3211
+     - global route; detailed route running
+     - -34.0 (SE pins)
+     - -16,363
+     - -40.9
+     - 0
+     - 22,938 after the first pass
+     - 53.6% placed; no scan chains (placement read the unstitched database)
+   * - tile-r2
+     - 608e7e7
+     - clock tree; global route running
+     - -22.7 (SE pins)
+     - -1,320
+     - -55.4
+     -
+     -
+     - 53.6% placed, +7.1% area in hold buffers at the tree
+   * - top-c1
+     - 0f2f10a
+     - clock tree; trial global route
+     - -114.2
+     - -37,900
+     - -73.5
+     - 1,280,626 (trial)
+     -
+     - six-pitch links routed as clock nets in the trial
+
+Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
+:doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`top-c1`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -9,30 +9,38 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 
 ![placed top level](runs/top-p1.png)
 
-The design is **not signed off**. Both levels have been taken through
-placement at 943 ps. Scan stitching, clock trees, routing, GDS and a full
-sign-off run are still open.
+The design is **not signed off**. Both levels have scan chains and clock
+trees; the tile has been globally routed without overflow and is in detailed
+routing, the top is in global routing. No GDS has been written and no full
+sign-off run has been made at either level.
 
 ## Targets and measured results
 
 Figures name the run and the commit that made them. Bench figures come from
-sign-off's bench check on the RTL at commit 37a438c.
+sign-off's bench check on the RTL at commit 21d3211. Tile and top timing is at
+SS with 5% OCV and the specification's uncertainty; hold at FF.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Request latency | at most 7 cycles | 6 | bench `test=latency` | met on RTL |
-| Response latency | at most 7 cycles | 6 | bench `test=latency` | met on RTL |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload` | met on RTL |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random` | met on RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 31 and 18 of 22 caught | sign-off function checks, 3c6f11f | met |
-| Tile setup at SS, placed | WNS no worse than -47 ps | -9.7 ps (TNS -47.6 ps), hold +1.9 ps | tile-p2, 06727e8 | met at placement |
-| Top setup at SS, placed | WNS no worse than -47 ps | +4.5 ps, hold +15.9 ps | top-p1, 540f7bc | met at placement |
-| Long links after global route | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) | top-p1 trial route | open |
-| Tile outline | 4:1 to 6:1 at 52% | 257.5 x 51.6 um, 4.99:1, 52.0% at floorplan | tile-p2 | met |
-| Channel between tiles | at most 10 um | 5.1 um | top-p1 | met |
-| SLVT share | at most 25% per level | tile 0%; top about 15% (six-pitch repeaters) | tile-p2, top-p1 | met |
-| Layers | tile M1-M6, top M1-M7 | flow settings only, not yet routed | | open |
-| Clock tree, routing, GDS | | not run | | open |
+| Request latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
+| Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`, 21d3211 | met on RTL |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`, 21d3211 | met on RTL |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 31 and 18 of 22 caught | sign-off function checks, 3c6f11f | met before the link-register change, not rerun since |
+| Tile setup, placed | WNS no worse than -47 ps | +0.2 ps (TNS 0), hold +2.0 ps | tile-r2, 608e7e7 | met at placement |
+| Tile after clock tree | WNS >= 0, hold >= 0 | setup -22.7 ps (only at clock-gate SE pins, which the flow times with `scan_en` free), hold -55.4 ps | tile-r2, 608e7e7 | open |
+| Tile after global route | no overflow, WNS >= 0 | overflow 0, setup -34.0 ps (SE pins), hold -40.9 ps | tile-r1, 21d3211 | open |
+| Tile detailed route | 0 violations | 22,938 after the first pass, mostly M2 | tile-r1, 21d3211 | open |
+| Top setup, placed | WNS no worse than -47 ps | +4.5 ps, hold -7.2 ps | top-c1, 0f2f10a | met at placement |
+| Top after clock tree | WNS >= 0, hold >= 0 | setup -114.2 ps (`scan_out[32]`), hold -73.5 ps (core ports on tile pins) | top-c1, 0f2f10a | open |
+| Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-c1, 0f2f10a | met |
+| Long links after global route | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) at 5:1 | top-p1 trial route | open |
+| Tile outline | 4:1 to 6:1 at 52% | 244.2 x 54.3 um, 4.50:1, 52.0% at floorplan, 53.6% placed | tile-r2 | met |
+| Channel between tiles | at most 10 um | 5.1 um | top-c1 (targets script) | met |
+| SLVT share | at most 25% per level | tile 0%; top 20.5% of area | targets script on tile-r2 and top-c1 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; top 406 (clk) and 80 (pclk); scan shift passed on all 34 stitched chains before detailed placement | tile-r2, top-c1 | met before routing |
+| Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL | met |
+| Layers | tile M1-M6, top M1-M7 | flow settings; tile globally routed within M2-M6 | tile-r1 | open |
 | IR drop | 3% at 1.25 x peak power | not run | | open |
 | Sign-off | SIGNOFF PASS at both levels | not run in full | | open |
 
@@ -70,7 +78,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make bench` | Runs the testbench on the RTL through sign-off's bench check |
 | `make model` | Runs the protocol models (not part of CI) |
 | `make tile-place` | Tile from RTL through detailed placement, with reports |
+| `make tile-gds` | Tile through clock tree, routing, extraction and GDS |
 | `make top-place` | Top level through placement |
+| `make top-gds` | Top through scan, clock trunk, routing and GDS (needs the routed tile) |
+| `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
 | `make tile-check`, `make top-check` | The project's floorplan, supply and scan checks |
 | `make ci` | What CI runs (`.ci/run`) |
 
