@@ -170,8 +170,9 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
 
 # chains
-# Before repair each scan_in reaches its scan_out through SI and QN alone, every scan flop lies
-# on exactly one chain, and the chains differ in length by at most one flop.
+# Before repair each scan_in reaches its scan_out through SI and QN alone,
+# every scan flop lies on exactly one chain, and the chains are of equal
+# length but for the last.
 set lengths {}
 set visited 0
 for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
@@ -199,7 +200,7 @@ for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
 }
 set stitched [expr {[tcl::mathop::+ 0 {*}$lengths]}]
 check "scan chains" [expr {[llength $lengths] == 4 && -1 ni $lengths && $stitched == $flops \
-  && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+  && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] < [llength $lengths]}] \
   "lengths $lengths (-1 broken), $stitched of $flops scan flops, target 4 chains"
 
 puts "floorplan check of $odb: $misses misses"

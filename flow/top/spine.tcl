@@ -158,7 +158,8 @@ foreach key [lsort [array names link_nets]] {
     set index 0
     foreach link $chain {
       lassign $link cell x y
-      set inst [odb::dbInst_create $block [$db findMaster $cell] "spine_${name}_$index"]
+      # Verilator refuses an instance named like a net of the same module.
+      set inst [odb::dbInst_create $block [$db findMaster $cell] "spine_repeater_${name}_$index"]
       place_at $inst $x $y
       [$inst findITerm A] connect $previous
       set previous [odb::dbNet_create $block "spine_${name}_$index"]
