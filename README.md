@@ -26,7 +26,7 @@ SS with 5% OCV and the specification's uncertainty; hold at FF.
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`, 21d3211 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`, 21d3211 | met on RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass; 28 of 31 and 18 of 22 caught | sign-off function checks, 3c6f11f | met before the link-register change, not rerun since |
+| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 caught | pass; 93.3% and 90.0% caught | sign-off function checks at f495ff0 (RTL of 21d3211) | met |
 | Tile setup, placed | WNS no worse than -47 ps | +0.2 ps (TNS 0), hold +2.0 ps | tile-r2, 608e7e7 | met at placement |
 | Tile after clock tree | WNS >= 0, hold >= 0 | setup -22.7 ps (only at clock-gate SE pins, which the flow times with `scan_en` free), hold -55.4 ps | tile-r2, 608e7e7 | open |
 | Tile after global route | no overflow, WNS >= 0 | overflow 0, setup -34.0 ps (SE pins), hold -40.9 ps | tile-r1, 21d3211 | open |
