@@ -313,7 +313,9 @@ synchronizer outputs are replaced by the reset pins.
 
 Clock gates (``icn_clock_gate``, the kit's ICG behind a wrapper) gate the
 replay entries on their load enable and the wide pipeline registers on valid.
-``scan_en`` is their test enable.
+``scan_en`` is their test enable. Registers at link inputs are not gated: a
+link word's valid reaches the tile at the end of the link budget, later than a
+clock gate can take its enable, so these registers capture every cycle.
 
 Size
 ----
