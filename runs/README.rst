@@ -100,13 +100,13 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 53.6% placed; no scan chains (placement read the unstitched database)
    * - tile-r2
      - 608e7e7
-     - clock tree; global route running
-     - -22.7 (SE pins)
-     - -1,320
-     - -55.4
-     -
-     -
-     - 53.6% placed, +7.1% area in hold buffers at the tree
+     - global route; first pass of detailed route, then stopped
+     - -34.2 (SE pins)
+     - -22,052
+     - -45.0
+     - 0
+     - 20,415 after the first pass
+     - 53.6% placed, +7.1% area in hold buffers at the tree; M2 reserved 0.5, M3 0.4
    * - top-c1
      - 0f2f10a
      - clock tree; trial global route
@@ -118,7 +118,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - six-pitch links routed as clock nets in the trial
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
-:doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`top-c1`.
+:doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

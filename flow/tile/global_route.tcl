@@ -8,7 +8,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_rc_layer
 
 # global route
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+# The first detailed route with 0.25 on every layer left 22,938 violations,
+# most of them on M2 (eolKeepOut, shorts) while M5 carried 14% of its capacity.
+# M2 and M3 are reserved more, so that long wires go up.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt

@@ -10,9 +10,10 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 ![placed top level](runs/top-p1.png)
 
 The design is **not signed off**. Both levels have scan chains and clock
-trees; the tile has been globally routed without overflow and is in detailed
-routing, the top is in global routing. No GDS has been written and no full
-sign-off run has been made at either level.
+trees. The tile has been globally routed without overflow, and its detailed
+route had not converged when these runs were stopped; the top's global route
+with its tree was not finished. No GDS has been written and no full sign-off
+run has been made at either level.
 
 ## Targets and measured results
 
@@ -29,8 +30,8 @@ SS with 5% OCV and the specification's uncertainty; hold at FF.
 | Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 caught | pass; 93.3% and 90.0% caught | sign-off function checks at f495ff0 (RTL of 21d3211) | met |
 | Tile setup, placed | WNS no worse than -47 ps | +0.2 ps (TNS 0), hold +2.0 ps | tile-r2, 608e7e7 | met at placement |
 | Tile after clock tree | WNS >= 0, hold >= 0 | setup -22.7 ps (only at clock-gate SE pins, which the flow times with `scan_en` free), hold -55.4 ps | tile-r2, 608e7e7 | open |
-| Tile after global route | no overflow, WNS >= 0 | overflow 0, setup -34.0 ps (SE pins), hold -40.9 ps | tile-r1, 21d3211 | open |
-| Tile detailed route | 0 violations | 22,938 after the first pass, mostly M2 | tile-r1, 21d3211 | open |
+| Tile after global route | no overflow, WNS >= 0 | overflow 0, setup -34.2 ps (SE pins), hold -45.0 ps | tile-r2, 608e7e7 | open |
+| Tile detailed route | 0 violations | 20,415 after the first pass, mostly M2 (tile-r1: 22,938, then 4,201 after three passes) | tile-r2, 608e7e7 | open, not finished |
 | Top setup, placed | WNS no worse than -47 ps | +4.5 ps, hold -7.2 ps | top-c1, 0f2f10a | met at placement |
 | Top after clock tree | WNS >= 0, hold >= 0 | setup -114.2 ps (`scan_out[32]`), hold -73.5 ps (core ports on tile pins) | top-c1, 0f2f10a | open |
 | Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-c1, 0f2f10a | met |
