@@ -49,7 +49,6 @@ set hold_margin 8
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M6
-set layer_adjustment 0.25
 set antenna_margin 10
 set fill_cells {}
 foreach vt {L R} {
