@@ -48,3 +48,19 @@ flat-timing:
 	  CORNER=$${run%:*} MODE=$${run#*:} sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Every level to GDS, sign-off on both, then the project's own checks. Only a
+# SIGNOFF PASS from both runs and a pass from every check passes.
+signoff:
+	$(MAKE) --no-print-directory tile-gds
+	$(MAKE) --no-print-directory top-gds
+	status=0; \
+	for level in tile top; do \
+	  signoff run signoff/icn_$$level.toml --out build/signoff/icn_$$level 2>&1 | tee build/signoff_$$level.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

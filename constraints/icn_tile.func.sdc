@@ -39,10 +39,20 @@ set_output_delay {*}$outside -min 0 $cluster_outputs
 # for skew between tiles.
 set link_budget 140
 set link_delay [expr {943 - 28 - $link_budget}]
+# A link's earliest change reaches this tile's pin no sooner than 50 ps after
+# the mean arrival: the sender holds its pin until the mean arrival (its output
+# -min 0), and the top keeps every link at 50 ps or more from pin to pin at
+# each corner, which its sign-off checks as hold at this pin against the
+# tile's timing view. With 0 here the window would be empty: the clock's 5%
+# variation on about 330 ps of insertion counts on both the reference and the
+# capture register, and with the skew between them takes about 54 ps from the
+# setup side and as much from the hold side (tile-r2 after global route:
+# -21 ps of setup and -45 ps of hold on the same link inputs).
+set link_min 50
 set link_inputs [get_ports {long_in_req* long_out_ret* short_in_req*}]
 set link_outputs [get_ports {long_out_req* long_in_ret* short_out_req* short_in_ret*}]
 set_input_delay {*}$outside -max $link_delay $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $link_min $link_inputs
 set_output_delay {*}$outside -max $link_delay $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
@@ -63,9 +73,9 @@ for {set bit 0} {$bit < 4 * $return_width} {incr bit} {
   }
 }
 set_input_delay {*}$outside -max $link_delay [get_ports $return_bits]
-set_input_delay {*}$outside -min 0 [get_ports $return_bits]
+set_input_delay {*}$outside -min $link_min [get_ports $return_bits]
 set_input_delay {*}$outside -max [expr {943 - 28 - $nack_budget}] [get_ports $nack_bits]
-set_input_delay {*}$outside -min 0 [get_ports $nack_bits]
+set_input_delay {*}$outside -min $link_min [get_ports $nack_bits]
 
 # configuration, status, reset and scan
 set control_inputs [get_ports {rst_n tile_id* arb_enable* hold scan_en scan_in*}]

@@ -22,8 +22,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port at half the period
+# Links keep the top's 50 ps from pin to pin in every mode (see the
+# functional constraints).
 set data_inputs [all_inputs -no_clocks]
+set link_inputs [get_ports {long_in_req* long_out_ret* short_in_req* short_out_ret*}]
+set other_inputs {}
+foreach port $data_inputs {
+  if {[lsearch -exact $link_inputs $port] < 0} {
+    lappend other_inputs $port
+  }
+}
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_input_delay {*}$outside -min 50 $link_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

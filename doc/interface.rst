@@ -34,7 +34,9 @@ Port           Dir   Width  Description
 Chains 0 to 31 belong to the tiles (tile ``t`` owns chains ``4t`` to ``4t+3``),
 chain 32 holds the top-level ``clk`` registers and chain 33 the ``pclk``
 registers. In the RTL the scan outputs are tied low and the scan inputs are
-unused. The chains are inserted after synthesis.
+unused. The chains are inserted after synthesis, and each scan output is the
+AND of its chain's last register and ``scan_en``: it reads 0 whenever
+``scan_en`` is low.
 
 Core port (per core ``i``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

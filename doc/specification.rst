@@ -276,8 +276,12 @@ Clocks and resets
 
 ``clk`` is distributed by a balanced trunk from the middle of the top edge to
 each tile's clock pin at the middle of its top edge, so the tiles' own trees
-start within 10 ps of each other. ``pclk`` clocks only the APB side of the
-register block.
+start within 10 ps of each other. The top's own ``clk`` registers hang on taps
+beside the tiles' clock pins, behind a chain of buffers that the flow lengthens
+until their mean arrival matches that of the tiles' registers (a tile's mean
+latency from its clock pin, handed over with its timing views), so that the
+port budgets, which count from the top's registers, fit the tiles' port
+registers as well. ``pclk`` clocks only the APB side of the register block.
 
 ``rst_n`` is synchronized once at the top (``icn_reset_sync``: asynchronous
 assertion, synchronous release) and distributed through two balanced register
@@ -309,7 +313,11 @@ placed database, because the kit's scan flip-flops have no reset pin. That is
 why every register takes a synchronous reset. Each tile has four chains, and
 the top has one chain per clock domain, so there are 34 chains. No chain mixes
 clock domains or ends on a synchronizer's first stage. In ``test_mode`` the
-synchronizer outputs are replaced by the reset pins.
+synchronizer outputs are replaced by the reset pins. The last register of each
+chain reaches its ``scan_out`` through an AND with ``scan_en``, so that the
+scan outputs stay low outside shift, as the RTL ties them, and the functional
+mode times no path from a chain's end to the scan pins on the left edge, which
+can lie up to 2 mm away.
 
 Clock gates (``icn_clock_gate``, the kit's ICG behind a wrapper) gate the
 replay entries on their load enable and the wide pipeline registers on valid.
@@ -387,7 +395,13 @@ script therefore assigns layers by span: six-pitch links on M6 with LVT
 repeaters every 100 to 150 um, four-pitch links on M4 and M6, and M2 only for
 links of one or two pitches. Each tile keeps a budget of its own for
 register-to-pin and pin-to-register paths, written with its derivation in the
-tile's constraints.
+tile's constraints. The top in turn keeps every link at 50 ps or more from pin
+to pin at each corner, so that a tile counts hold at its link inputs from 50 ps
+after the mean arrival. With a hold budget that starts at 0, the clock's 5%
+variation on about 330 ps of tile insertion, counted on both the reference and
+the capturing register, left no window between the 140 ps setup budget and
+hold (run tile-r2). The top's sign-off checks the 50 ps as hold at the
+receiving tile's pins, against the tile's timing view.
 
 ========================== ============ ==========================================
 Budget                     Value        Judged by

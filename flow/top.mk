@@ -5,7 +5,8 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 TOP_STAGE := tclsh scripts/run_stage.tcl
 TILE_VIEWS ?= $(TILE_BUILD)/abstract
 TOP_COMMON := flow/common/session.tcl flow/top/settings.tcl constraints/icn_top.func.sdc \
-  $(TILE_VIEWS)/icn_tile.lef $(TILE_VIEWS)/icn_tile_slow.lib $(TILE_VIEWS)/icn_tile_fast.lib
+  $(TILE_VIEWS)/icn_tile.lef $(TILE_VIEWS)/icn_tile_slow.lib $(TILE_VIEWS)/icn_tile_fast.lib \
+  $(TILE_VIEWS)/icn_tile_slow_clock.txt $(TILE_VIEWS)/icn_tile_fast_clock.txt
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -13,19 +14,20 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELL
   top-check top-early top-early-synth
 
 # tile views
-# One session for each corner. The views come from the placed tile until the
-# routed one exists: set TILE_ABSTRACT_SOURCE and TILE_ABSTRACT_STAGE=routed.
-TILE_ABSTRACT_SOURCE ?= $(TILE_BUILD)/3_place.odb
-TILE_ABSTRACT_STAGE ?= placed
+# One session for each corner, from the routed tile. An early top can take them
+# from the tile's tree (TILE_ABSTRACT_SOURCE=.../4_cts.odb TILE_ABSTRACT_STAGE=cts)
+# or its placement (TILE_ABSTRACT_STAGE=placed).
+TILE_ABSTRACT_SOURCE ?= $(TILE_BUILD)/6_final.odb
+TILE_ABSTRACT_STAGE ?= routed
 TILE_ABSTRACT = env TILE_SOURCE=$(TILE_ABSTRACT_SOURCE) TILE_STAGE=$(TILE_ABSTRACT_STAGE) TILE_VIEWS=$(TILE_VIEWS) \
   openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 tile-abstract: $(TILE_VIEWS)/icn_tile_slow.stamp $(TILE_VIEWS)/icn_tile_typical.stamp $(TILE_VIEWS)/icn_tile_fast.stamp
 
-$(TILE_VIEWS)/icn_tile_%.stamp: tile-place
+$(TILE_VIEWS)/icn_tile_%.stamp: tile-final
 	$(TOP_STAGE) $@ -log $(TILE_VIEWS)/icn_tile_$*.log \
 	  -in flow/top/abstract.tcl flow/common/session.tcl constraints/icn_tile.func.sdc $(TILE_ABSTRACT_SOURCE) \
-	  -out $(TILE_VIEWS)/icn_tile_$*.lib -- env CORNER=$* $(TILE_ABSTRACT) flow/top/abstract.tcl
+	  -out $(TILE_VIEWS)/icn_tile_$*.lib $(TILE_VIEWS)/icn_tile_$*_clock.txt -- env CORNER=$* $(TILE_ABSTRACT) flow/top/abstract.tcl
 
 # synthesis
 # Yosys alone: the tiles are black boxes, so the netlist needs no tile views.

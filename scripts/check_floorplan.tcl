@@ -170,9 +170,10 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
 
 # chains
-# Before repair each scan_in reaches its scan_out through SI and QN alone,
-# every scan flop lies on exactly one chain, and the chains are of equal
-# length but for the last.
+# Before repair each scan_in reaches its scan_out through SI and QN alone, and
+# from the last register through the AND with the scan enable and the port
+# buffer. Every scan flop lies on exactly one chain, and the chains are of
+# equal length but for the last.
 set lengths {}
 set visited 0
 for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
@@ -180,21 +181,30 @@ for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
   set net [$in_term getNet]
   set length 0
   set broken 1
+  set tail 0
   while {$net ne "NULL" && $length <= $flops} {
     if {$net eq $out_net} {
       set broken 0
       break
     }
+    # after the last register: the AND with the scan enable, then the port
+    # buffers
     set next NULL
+    set step 1
     foreach iterm [$net getITerms] {
       set name [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
       if {$name eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
         set next [[$inst findITerm QN] getNet]
+      } elseif {$name eq "A" && ([string match scan_out_gate_* [$inst getName]] \
+        || ($tail && [string match BUF* [[$inst getMaster] getName]]))} {
+        set next [[$inst findITerm Y] getNet]
+        set step 0
       }
     }
+    set tail [expr {!$step}]
     set net $next
-    incr length
+    incr length $step
   }
   lappend lengths [expr {$broken ? -1 : $length}]
 }

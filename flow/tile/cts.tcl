@@ -29,8 +29,13 @@ estimate_parasitics -placement
 
 # timing repair
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+# Setup is repaired with scan_en held low, as in the functional mode, and hold
+# with it free, so that shift paths are repaired as well.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,6 +9,7 @@ estimate_parasitics -placement
 # Setup is repaired once here, ahead of the clock tree, so that the placed tile
 # is judged with sized cells and buffered select nets.
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 # legalization

@@ -90,10 +90,12 @@ foreach child [[$block getTopModule] getChildren] {
 }
 
 # Cells next to a pin follow it. Port buffers and the tile's own registers join
-# the group under their pin, and a register that drives a link pin through
-# buffers and inverters moves to the top band with them, so that the link's
-# 140 ps inside the tile are not spent on wire. Registers that take a link
-# input stay with their unit, since the input budget leaves room for wire.
+# the group under their pin. The registers that take or drive a link pin, with
+# the buffers and inverters between them and the pin, go to a strip of rows
+# along the top edge, in the stretch of the edge that holds their pin: the
+# link's 140 ps inside the tile leave no room for wire once the clock's skew
+# and variation are counted (tile-r2: a link input register 100 um from its
+# pin missed setup by 21 ps behind a 62 ps port buffer).
 proc passes {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
@@ -133,11 +135,13 @@ foreach bterm [$block getBTerms] {
       incr cluster
     }
     set key [list bottom $cluster]
+  } elseif {$link} {
+    set key [list link [expr {min($link_bins - 1, int(($x - $core_left) * $link_bins / $core_width))}]]
   } else {
     set key [list top [expr {$x < $middle ? 0 : 1}]]
   }
   foreach inst [pin_cells $net [expr {$output ? "OUTPUT" : "INPUT"}] 3] {
-    if {($link && $output) || (![dict exists $group_of $inst] && (!$link || [passes $inst]))} {
+    if {$link || (![dict exists $group_of $inst] && [passes $inst])} {
       dict set group_of $inst $key
     }
   }
@@ -154,7 +158,7 @@ dict for {inst key} $group_of {
 set row_height 0.27
 set channel [expr {$channel_rows * $row_height}]
 set band_area {}
-foreach band {bottom middle top} {
+foreach band {bottom middle top link} {
   dict set band_area $band 0.0
 }
 dict for {key insts} $members {
@@ -163,15 +167,16 @@ dict for {key insts} $members {
 set total_area [tcl::mathop::+ {*}[dict values $band_area]]
 set free_rows [expr {round(($core_top - $core_bottom) / $row_height) - 2 * $channel_rows}]
 set band_height {}
-foreach band {bottom middle top} {
+foreach band {bottom middle top link} {
   dict set band_height $band [expr {$row_height * floor($free_rows * [dict get $band_area $band] / $total_area)}]
 }
 set band_bottom [dict create \
   bottom $core_bottom \
   middle [expr {$core_bottom + [dict get $band_height bottom] + $channel}] \
-  top [expr {$core_top - [dict get $band_height top]}]]
-puts [format "bands: bottom %.2f um, middle %.2f um, top %.2f um, channels %.2f um, band density %.2f" \
-  [dict get $band_height bottom] [dict get $band_height middle] [dict get $band_height top] $channel \
+  top [expr {$core_top - [dict get $band_height link] - [dict get $band_height top]}] \
+  link [expr {$core_top - [dict get $band_height link]}]]
+puts [format "bands: bottom %.2f um, middle %.2f um, top %.2f um, link %.2f um, channels %.2f um, band density %.2f" \
+  [dict get $band_height bottom] [dict get $band_height middle] [dict get $band_height top] [dict get $band_height link] $channel \
   [expr {$total_area / ($core_right - $core_left) / [tcl::mathop::+ {*}[dict values $band_height]]}]]
 
 # regions
@@ -181,6 +186,9 @@ dict for {key insts} $members {
   if {$band eq "bottom"} {
     set left [lindex $cluster_edges $index]
     set right [lindex $cluster_edges [expr {$index + 1}]]
+  } elseif {$band eq "link"} {
+    set left [expr {$core_left + $index * $core_width / $link_bins}]
+    set right [expr {$core_left + ($index + 1) * $core_width / $link_bins}]
   } else {
     set left [expr {$index == 0 ? $core_left : $middle}]
     set right [expr {$index == 0 ? $middle : $core_right}]

@@ -21,12 +21,17 @@ estimate_parasitics -global_routing
 
 # repair on routed parasitics
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
+# Setup is repaired with scan_en held low, as in the functional mode, and hold
+# with it free, so that shift paths are repaired as well.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

@@ -55,21 +55,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $si connect $source
     set source [[$inst findITerm QN] getNet]
   }
+  # The last QN reaches scan_out through an AND with the scan enable, so that
+  # the port stays low outside shift, as the RTL ties it, and the functional
+  # mode times no path to it: from the last register of a chain to the top's
+  # scan pins on the left edge the wire can run nearly 2 mm. The RTL ties the
+  # port low through the port buffer; the tie cell goes and the AND drives the
+  # buffer.
   set out_term [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$out_term getNet]
-  if {$tied ne "NULL"} {
-    $out_term disconnect
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+  set driver [[$out_term getNet] getFirstOutput]
+  set tied_pin $out_term
+  while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set tied_pin [[$driver getInst] findITerm A]
+    set driver [[$tied_pin getNet] getFirstOutput]
   }
-  $out_term connect $source
+  set tie [$driver getInst]
+  if {![string match TIE* [[$tie getMaster] getName]]} {
+    error "scan_out\[$chain\] is not tied in the netlist"
+  }
+  set tied [$driver getNet]
+  set last [lindex $order end 2]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect [[$last findITerm SE] getNet]
+  set gated [odb::dbNet_create $block scan_out_gate_$chain]
+  [$gate findITerm Y] connect $gated
+  $tied_pin disconnect
+  $tied_pin connect $gated
+  # The tie cell may serve other scan outputs too; it goes with its last.
+  if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
+  }
 
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order]"
   foreach flop $order {
@@ -79,5 +98,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [lindex $members 0 0] [lindex $members end 0]]
 }
 close $report
+
+# the scan output gates join the supplies
+global_connect
 
 write_stage $build/3_4_scan_stitch.odb

@@ -28,16 +28,22 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 10.8}
 # global placement diverges (GPL-0305).
 set placement_density 0.75
 set channel_rows 10
+# the link registers' strip along the top edge is cut into this many stretches
+set link_bins 8
 
 # scan chains walk stripes of eight rows
 set scan_stripe 2.16
+# the gate between a chain's last register and its scan_out
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # clock tree
 set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_cluster_size 40
-set clock_cluster_diameter 60
+# Leaves of 40 sinks within 60 um took 62 to 87 ps at the slow corner, and that
+# spread counts against the link budgets (tile-r2); smaller clusters even them.
+set clock_cluster_size 24
+set clock_cluster_diameter 40
 
 # timing repair
 # Hold inside a tile reads a few picoseconds worse in flat timing of the whole

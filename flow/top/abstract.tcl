@@ -45,6 +45,18 @@ switch $::env(TILE_STAGE) {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The registers' mean clock arrival from the clock pin at this corner, which
+# the top's own registers are balanced to; 0 with the placed tile's ideal
+# clock.
+set latency 0.0
+if {$::env(TILE_STAGE) ne "placed"} {
+  set ::clock_tree_built 1
+  set latency [mean_clock_arrival clk]
+}
+set channel [open $views/icn_tile_${corner}_clock.txt w]
+puts $channel [format "%s %.1f" $corner $latency]
+close $channel
+
 write_timing_model -library_name icn_tile_$corner -cell_name icn_tile $views/icn_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/icn_tile.lef

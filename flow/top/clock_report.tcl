@@ -9,6 +9,23 @@ proc clock_arrival {pin scene} {
   return [list $clock $arrival]
 }
 
+# mean late arrival of one clock over a list of clock pins in one corner
+proc mean_clock_arrival_at {pins scene clock} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set found [clock_arrival $pin $scene]
+    if {[lindex $found 0] eq $clock} {
+      set sum [expr {$sum + [lindex $found 1]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no pin of [llength $pins] is clocked by $clock at $scene"
+  }
+  return [expr {$sum / $count}]
+}
+
 # insertion and skew at the top's own flops for each clock, and the spread of
 # the tiles' clock pins, at the slow and the fast corner
 proc clock_report {file} {
@@ -36,7 +53,16 @@ proc clock_report {file} {
     foreach pin $tile_pins {
       lappend arrivals(tiles) [lindex [clock_arrival $pin $scene] 1]
     }
-    foreach group {clk pclk tiles} {
+    # the tiles' registers: their pins plus the tile's mean latency from the
+    # views' hand-off figure
+    set latency_file $::tile_views/icn_tile_${scene}_clock.txt
+    if {[file exists $latency_file]} {
+      set latency [lindex [read [open $latency_file]] 1]
+      foreach value $arrivals(tiles) {
+        lappend arrivals(tileregs) [expr {$value + $latency}]
+      }
+    }
+    foreach group {clk pclk tiles tileregs} {
       if {![info exists arrivals($group)]} {
         continue
       }

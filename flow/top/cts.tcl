@@ -145,6 +145,62 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# tap delay
+# The tiles' registers are clocked a tile's mean latency after their clock
+# pins (the figure that the tile's views hand over), and the top's own clk
+# registers, on short trees below the taps, sooner. Buffers go in ahead of every
+# tap, one a round, until the two means agree within half a buffer at the slow
+# corner, so that the core and bank port budgets, which count from the top's
+# registers, fit the tiles' registers that take and drive those ports.
+source flow/top/clock_report.tcl
+set tile_latency [lindex [read [open $tile_views/icn_tile_slow_clock.txt]] 1]
+set tile_clock_pins {}
+set top_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "icn_tile"} {
+    lappend tile_clock_pins "[$inst getName]/clk"
+  } elseif {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+    lappend top_clock_pins "[$inst getName]/CLK"
+  }
+}
+set tap_inputs {}
+foreach index [lsort -integer [array names tap_loads]] {
+  lappend tap_inputs [$block findInst clock_tap_$index]
+}
+for {set round 0} {$round < $tap_delay_rounds} {incr round} {
+  set tiles [expr {[mean_clock_arrival_at $tile_clock_pins slow clk] + $tile_latency}]
+  set top [mean_clock_arrival_at $top_clock_pins slow clk]
+  puts [format "tap delay round %d: tile registers %.1f ps, top registers %.1f ps" $round $tiles $top]
+  if {$round > 0} {
+    set step [expr {($top - $first_top) / $round}]
+  } else {
+    set first_top $top
+    set step $tap_delay_estimate
+  }
+  if {$tiles - $top < $step / 2} {
+    break
+  }
+  foreach tap $tap_inputs {
+    set pin [$tap findITerm A]
+    set net [$pin getNet]
+    $net setDoNotTouch 0
+    $tap setDoNotTouch 0
+    lassign [$tap getLocation] x y
+    insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$tap getName]/A"] \
+      -location [list [microns $x] [microns [expr {$y - $row_height}]]] \
+      -buffer_name [$tap getName]_delay_$round -net_name [$tap getName]_delay_$round
+    $net setDoNotTouch 1
+    $tap setDoNotTouch 1
+    set delay [$block findInst [$tap getName]_delay_$round]
+    if {$delay eq "NULL"} {
+      error "insert_buffer placed no [$tap getName]_delay_$round"
+    }
+    $delay setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+
 # The port budgets count from the registers' mean clock arrival, so the
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1

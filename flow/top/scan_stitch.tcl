@@ -82,31 +82,38 @@ foreach chain [lsort -integer [array names chain_clock]] {
 
   # last QN to scan_out
   # The RTL ties the port low, through a port buffer placed at the pin. The
-  # tie cell goes and the buffer takes the chain's last QN instead.
+  # tie cell goes, and the chain's last QN drives the buffer through an AND
+  # with the scan enable, so that the port stays low outside shift and the
+  # functional mode times no path from the chain's end, which can lie a
+  # millimetre from the pin (top-c1: -114 ps on scan_out[32]).
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set driver [[$out_term getNet] getFirstOutput]
+  set tied_pin $out_term
   while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set driver [[$input getNet] getFirstOutput]
+    set tied_pin [[$driver getInst] findITerm A]
+    set driver [[$tied_pin getNet] getFirstOutput]
   }
   set tie [$driver getInst]
   if {![string match TIE* [[$tie getMaster] getName]]} {
     error "scan_out\[$chain\] is not tied in the netlist"
   }
   set tied [$driver getNet]
-  foreach iterm [$tied getITerms] {
-    if {[$iterm getInst] ne $tie} {
-      $iterm disconnect
-      $iterm connect $source
-    }
+  set last [lindex $order end 2]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect [[$last findITerm SE] getNet]
+  set gated [odb::dbNet_create $block scan_out_gate_$chain]
+  [$gate findITerm Y] connect $gated
+  $tied_pin disconnect
+  $tied_pin connect $gated
+  # The tie cell may serve other scan outputs too; it goes with its last.
+  if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
   }
-  foreach bterm [$tied getBTerms] {
-    $bterm disconnect
-    $bterm connect $source
-  }
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tied
-
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order]"
   foreach flop $order {
     puts $report [[lindex $flop 2] getName]
@@ -114,5 +121,8 @@ foreach chain [lsort -integer [array names chain_clock]] {
   puts "chain $chain: [llength $order] flops on $chain_clock($chain)"
 }
 close $report
+
+# the scan output gates join the supplies
+global_connect
 
 write_stage $build/3_5_scan_stitch.odb

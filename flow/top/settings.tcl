@@ -10,6 +10,8 @@ set sdc constraints/icn_top.func.sdc
 
 # scan chains walk columns of this width
 set scan_column 5.0
+# the gate between a chain's last register and its scan_out
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # clock trunk and trees
 # The trunk runs just above the tiles, with a repeater at most every 135 um.
@@ -20,6 +22,11 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_leaf_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# buffers ahead of the taps that balance the top's registers to the tiles'
+# (about 20 ps each at the slow corner before the first is measured)
+set tap_delay_buffer BUFx4_ASAP7_75t_L
+set tap_delay_estimate 20.0
+set tap_delay_rounds 20
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 
