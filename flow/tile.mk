@@ -15,7 +15,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-final tile-gds
 
 tile-synth:
 	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
@@ -69,8 +69,8 @@ tile-early: tile-gpl
 # clock tree, routing and the final database
 tile-cts: tile-place
 	$(TILE_STAGE) $(TILE_BUILD)/4_cts.stamp -log $(TILE_BUILD)/logs/4_cts.log \
-	  -in flow/tile/cts.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb \
-	  -out $(TILE_BUILD)/4_cts.odb -- $(TILE_OPENROAD) flow/tile/cts.tcl
+	  -in flow/tile/cts.tcl flow/tile/scan_reorder.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/reports/scan_chains.txt \
+	  -out $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/reports/scan_chains_cts.txt -- $(TILE_OPENROAD) flow/tile/cts.tcl
 
 tile-grt: tile-cts
 	$(TILE_STAGE) $(TILE_BUILD)/5_1_grt.stamp -log $(TILE_BUILD)/logs/5_1_grt.log \
@@ -81,6 +81,15 @@ tile-route: tile-grt
 	$(TILE_STAGE) $(TILE_BUILD)/5_route.stamp -log $(TILE_BUILD)/logs/5_route.log \
 	  -in flow/tile/detail_route.tcl $(TILE_COMMON) $(TILE_BUILD)/5_1_grt.odb \
 	  -out $(TILE_BUILD)/5_route.odb -- $(TILE_OPENROAD) flow/tile/detail_route.tcl
+
+# ECO on the routed database: port buffers, setup and hold repair on
+# extracted parasitics, and the changed nets routed again. Not part of the
+# chain to GDS: its detailed route diverged on the routed tile (see the
+# pending list).
+tile-eco: tile-route
+	$(TILE_STAGE) $(TILE_BUILD)/5_3_eco.stamp -log $(TILE_BUILD)/logs/5_3_eco.log \
+	  -in flow/tile/eco.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -out $(TILE_BUILD)/5_3_eco.odb -- $(TILE_OPENROAD) flow/tile/eco.tcl
 
 tile-final: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/6_final.stamp -log $(TILE_BUILD)/logs/6_final.log \

@@ -100,13 +100,31 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 53.6% placed; no scan chains (placement read the unstitched database)
    * - tile-r2
      - 608e7e7
-     - global route; first pass of detailed route, then stopped
-     - -34.2 (SE pins)
-     - -22,052
-     - -45.0
+     - detailed route converged, extracted; timing read with the constraints of 3a38639
+     - -29.1 (routed, extracted)
+     - -1,595
+     - -7.6 (SS, sign-off's timing group, at scan_in)
      - 0
-     - 20,415 after the first pass
+     - 0 after 8 iterations (20,415 after the first)
      - 53.6% placed, +7.1% area in hold buffers at the tree; M2 reserved 0.5, M3 0.4
+   * - tile-r3
+     - 3a38639
+     - global route
+     - -22.3 (one clock-gate ENA)
+     - -46.9
+     - +7.95
+     - 0
+     - not routed
+     - link registers in a strip at their pins; +6.6% area in hold buffers at the tree
+   * - tile-r4
+     - see its record
+     - global route (detailed route below)
+     - -20.8
+     - -25.9
+     - +7.1
+     - 0
+     -
+     - chains walked leaf by leaf after the tree: +3.1% area in hold buffers
    * - top-c1
      - 0f2f10a
      - clock tree; trial global route
@@ -118,7 +136,8 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - six-pitch links routed as clock nets in the trial
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
-:doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`.
+:doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
+:doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -23,7 +23,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops on scan_en after synthesis, and the four chains are stitched in layout"
 
-# port budgets of the tile, derived in its functional SDC
+# port budgets of the tile, derived in its functional SDC; link inputs count
+# hold from the 50 ps that the top keeps on every link
 [[timing.port]]
 name = "core_*"
 modes = ["func"]
@@ -43,31 +44,31 @@ load_ff = 4.0
 [[timing.port]]
 name = "short_out_ret[37]"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.05, 0.515]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "short_out_ret[75]"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.05, 0.515]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "short_out_ret[113]"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.05, 0.515]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "short_out_ret[151]"
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.05, 0.515]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "long_*"
 modes = ["func"]
-input_ns = [0.0, 0.775]
+input_ns = [0.05, 0.775]
 output_ns = [0.0, 0.775]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -75,7 +76,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "short_*"
 modes = ["func"]
-input_ns = [0.0, 0.775]
+input_ns = [0.05, 0.775]
 output_ns = [0.0, 0.775]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -87,6 +88,18 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "long_*"
+modes = ["shift"]
+input_ns = [0.05, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "short_*"
+modes = ["shift"]
+input_ns = [0.05, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*"

@@ -16,8 +16,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement
+
+# scan chains walked again leaf by leaf (see scan_reorder.tcl)
+source flow/tile/scan_reorder.tcl
+reorder_chains $build/reports/scan_chains.txt $build/reports/scan_chains_cts.txt
+estimate_parasitics -placement
 
 # The port budgets count from the registers' mean clock arrival, so the
 # constraints are read again once the tree exists.

@@ -4,6 +4,15 @@ set ::clock_tree_built 1
 open_stage $build/5_route.odb $sdc
 set_propagated_clock [all_clocks]
 
+# Nets that bear an instance's name (the scan gates' outputs) get a suffix:
+# the SPEF's nodes NET:N would otherwise read as that instance's pins
+# (STA-1652), and those nets would lose their parasitics.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -25,6 +34,8 @@ puts $channel [format "setup wns %.1f ps, tns %.1f ps (slow)" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]
 puts $channel [format "hold wns %.1f ps, tns %.1f ps (fast)" \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+puts $channel [format "hold wns %.1f ps, tns %.1f ps (slow)" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow min]]]
 close $channel
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format summary >> $timing
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format summary >> $timing

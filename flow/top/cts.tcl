@@ -186,14 +186,15 @@ for {set round 0} {$round < $tap_delay_rounds} {incr round} {
     $net setDoNotTouch 0
     $tap setDoNotTouch 0
     lassign [$tap getLocation] x y
-    insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$tap getName]/A"] \
+    # insert_buffer appends a number to the names that it is given
+    set created [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$tap getName]/A"] \
       -location [list [microns $x] [microns [expr {$y - $row_height}]]] \
-      -buffer_name [$tap getName]_delay_$round -net_name [$tap getName]_delay_$round
+      -buffer_name [$tap getName]_delay_$round -net_name [$tap getName]_delay_$round]
     $net setDoNotTouch 1
     $tap setDoNotTouch 1
-    set delay [$block findInst [$tap getName]_delay_$round]
+    set delay [$block findInst [get_full_name $created]]
     if {$delay eq "NULL"} {
-      error "insert_buffer placed no [$tap getName]_delay_$round"
+      error "insert_buffer placed no buffer ahead of [$tap getName]"
     }
     $delay setDoNotTouch 1
   }

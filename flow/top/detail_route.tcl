@@ -8,14 +8,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antenna repair reroutes the nets that it changes, at most three times.
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route \
-    -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr round
-}
+# The kit has no antenna diode (GRT-0246), so repair_antennas has nothing to
+# insert, and a repair round would only route the same nets again: the check
+# reports what stands.
 check_antennas -report_file $build/reports/5_2_antennas.txt
 
 # fill

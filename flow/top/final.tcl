@@ -5,6 +5,15 @@ set ::clock_tree_built 1
 open_top $build/5_route.odb
 set_propagated_clock [all_clocks]
 
+# Nets that bear an instance's name (the scan gates' outputs) get a suffix:
+# the SPEF's nodes NET:N would otherwise read as that instance's pins
+# (STA-1652), and those nets would lose their parasitics.
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # extraction
 # Each corner reads the parasitics by itself, or the fast corner's hold is
 # judged on the slow corner's annotation.

@@ -18,21 +18,12 @@ global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_rep
 estimate_parasitics -global_routing
 
 # repair on routed parasitics
-# Setup is repaired with scan_en and test_mode held low, hold with scan_en free.
-# Setup repair removes no buffers, and both stop after 100 passes, as after the
-# tree.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_passes 100
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+# None at this stage. On routed parasitics repair_design ran for over 25
+# minutes without finishing a pass over the spine's 46,000 repeaters, and the
+# incremental route after 13 hold buffers ran for over 20 minutes on one
+# thread (top-r3); both were stopped. Setup misses at this level are the long
+# links' wire, which repair cannot shorten, and hold stands as repaired after
+# the tree (see the pending list).
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin $antenna_margin

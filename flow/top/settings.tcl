@@ -12,6 +12,8 @@ set sdc constraints/icn_top.func.sdc
 set scan_column 5.0
 # the gate between a chain's last register and its scan_out
 set scan_out_gate AND2x2_ASAP7_75t_R
+# the gate between a scan pin and a tile's scan input
+set scan_in_gate AND2x2_ASAP7_75t_R
 
 # clock trunk and trees
 # The trunk runs just above the tiles, with a repeater at most every 135 um.
