@@ -28,17 +28,21 @@ and capture these ports at the same mean arrival, within the tolerance below,
 or its share of each port path shrinks by the difference.
 
 ================ ============================ ===========================
-Corner           Insertion delay at the       Tolerance
-                 port registers
+Corner           Mean clock arrival at the    Tolerance
+                 block's port registers
 ================ ============================ ===========================
-SS, 0.63 V,      Measured on the built tree   +-20 ps
-100 C            and entered here
-FF               Measured on the built tree   +-20 ps
-                 and entered here
+SS, 0.63 V,      about 836 ps after the       +-20 ps
+100 C            ``clk`` pin (estimate)
+FF               about 571 ps after the       +-20 ps
+                 ``clk`` pin (estimate)
 ================ ============================ ===========================
 
-Until the clock tree of the block is built and measured, the insertion delay is
-not known, and the clusters cannot yet close their port paths against it.
+The figures add the top's trunk to the tiles' clock pins (587.5 ps at SS and
+415.3 ps at FF, top-r3 after its tree, on placement parasitics) to the routed
+tile's mean register arrival from its clock pin (248.7 ps at SS, 155.6 ps at
+FF, tile-r4). They are estimates until the top is routed and extracted with
+the routed tile's views, and the top's own registers are still balanced to
+an earlier figure of the tile (see the pending list).
 
 Resets and bring-up
 -------------------

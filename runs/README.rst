@@ -117,14 +117,23 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - not routed
      - link registers in a strip at their pins; +6.6% area in hold buffers at the tree
    * - tile-r4
-     - see its record
-     - global route (detailed route below)
-     - -20.8
-     - -25.9
-     - +7.1
+     - d3042ef
+     - routed, extracted, GDS, full sign-off run (FAIL, items in the pending list)
+     - -30.6 (global route -20.8)
+     - -267 (sign-off: 32 endpoints)
+     - +4.1 (FF), +6.9 (SS)
      - 0
+     - router 0; sign-off rule check 24,866; DRC 11,453 markers
+     - 7,480 um2, 59.4% final; chains walked leaf by leaf after the tree: +3.1% area in hold buffers
+   * - top-r3
+     - d3042ef
+     - global route; detailed route running
+     - see record
      -
-     - chains walked leaf by leaf after the tree: +3.1% area in hold buffers
+     - -64.6 (38 SI endpoints, before hold repair was dropped)
+     - 26
+     -
+     - 51,850 placed cells, 46,699 of them spine repeaters; views from tile-r3's tree
    * - top-c1
      - 0f2f10a
      - clock tree; trial global route

@@ -22,3 +22,34 @@ Global route: no overflow, 43.6% of capacity (M2 59.2%, M3 53.6%, M4 49.9%,
 M5 23.5%, M6 37.8%). Setup +5.0 ps after repair, -20.8 ps in the stage's
 closing report after the incremental route and legalization (TNS -25.9 ps),
 hold +7.1 ps.
+
+Detailed route (8 threads, 3,992 s with the antenna check and fill):
+
+========= ==========
+Iteration Violations
+========= ==========
+0         21,091
+1         4,016
+2         3,280
+3         148
+4         3
+5         0
+========= ==========
+
+No antenna violation, so no repair round. Extracted (6_final): setup
+-30.6 ps at SS (TNS -267.0 ps), hold +4.0 ps at FF and +8.6 ps at SS, no
+slew, capacitance or fanout violator, 7,517 um2 of cells (59% of the core).
+The worst setup paths run from the stage-2 input registers, now in the link
+strip at the top edge, through the stage-2 arbitration (age compare) to the
+stage-2 output registers (-30.6, -25.7 at a clock gate's ENA, -19.9 ps); one
+runs from a core port (-16.0 ps at ``core_req_addr[99]``). Moving the link
+registers to their pins traded the links' misses for these.
+
+The mean register clock arrival from the clock pin is 287.0 ps at SS and
+164.2 ps at FF with the pin's driving cell, and 248.7 ps (SS), 189.2 ps (TT)
+and 155.6 ps (FF) without it, as the timing views hand it over; the
+registers' arrival spans 284.1 to 345.2 ps at the worst corner.
+
+The scan shift simulation on the routed netlist passed on all four chains
+(5,120 cycles). The ECO stage was not run on this tile (see the pending
+list).

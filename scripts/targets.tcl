@@ -70,8 +70,18 @@ proc ir_figures {folder} {
   if {![dict exists $figures power_mw]} {
     return [list "" "power not run in $path"]
   }
+  # a check's figures are either numbers or {value V recorded R scale S}
   set drop [dict get $figures ir_drop_pct]
   set power [dict get $figures power_mw]
+  foreach name {drop power} {
+    set figure [set $name]
+    if {[llength $figure] > 1} {
+      if {![dict exists $figure value]} {
+        error "unreadable figure in $path: $figure"
+      }
+      set $name [dict get $figure value]
+    }
+  }
   return [list $drop [format "%.3f%% at %.2f mW" $drop $power]]
 }
 

@@ -196,6 +196,9 @@ for {set round 0} {$round < $tap_delay_rounds} {incr round} {
     if {$delay eq "NULL"} {
       error "insert_buffer placed no buffer ahead of [$tap getName]"
     }
+    # global_connect skips cells marked dont_touch, so the buffer joins the
+    # supplies first
+    global_connect
     $delay setDoNotTouch 1
   }
   estimate_parasitics -placement

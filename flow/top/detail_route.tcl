@@ -16,5 +16,20 @@ check_antennas -report_file $build/reports/5_2_antennas.txt
 # fill
 filler_placement $fill_cells
 check_placement -verbose
+# global_connect skips cells marked dont_touch: any whose supply pins are
+# still loose (top-r3: the taps' delay buffers) is released for it
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      global_connect
+      $inst setDoNotTouch 1
+      break
+    }
+  }
+}
 global_connect
 write_stage $build/5_route.odb

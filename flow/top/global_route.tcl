@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 # the tree (see the pending list).
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin $antenna_margin
+# The kit has no antenna diode (GRT-0246), so there is nothing to repair, and
+# repair_antennas left the session without its global route (EST-0005 at the
+# link report below, top-r3): the check alone reports what stands.
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.txt
 global_connect

@@ -7,48 +7,56 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 1.06 GHz (943 ps) as eight hardened tiles (`icn_tile`) under a top level
 (`icn_top`) that holds the cross-tile spine and an APB register block.
 
-![placed top level](runs/top-p1.png)
+![routed tile, tile-r4](runs/tile-r4.png)
 
-The design is **not signed off**. Both levels have scan chains and clock
-trees. The tile has been globally routed without overflow, and its detailed
-route had not converged when these runs were stopped; the top's global route
-with its tree was not finished. No GDS has been written and no full sign-off
-run has been made at either level.
+The design is **not signed off**. The tile (`icn_tile`, run tile-r4) has been
+taken through placement, clock tree, routing (0 router violations), extraction
+and GDS, and through a full `signoff run`, which fails on the items listed in
+`signoff/pending`. The top level (run top-r3) has its clock trunk, tap
+balancing and global route; its detailed route was running when these results
+were recorded, so it has no GDS and no full sign-off run yet.
+
+**RTL freeze.** The RTL is frozen at commit 21d3211 (unchanged since); this
+README's commit carries it. After the freeze an RTL change needs a reason from
+a report, a review or a failing test. Scan insertion, the scan-port gates and
+all later changes are in the layout scripts.
 
 ## Targets and measured results
 
 Figures name the run and the commit that made them. Bench figures come from
-sign-off's bench check on the RTL at commit 21d3211. Tile and top timing is at
-SS with 5% OCV and the specification's uncertainty; hold at FF.
+sign-off's bench check on the RTL at commit 21d3211. Timing is at SS with 5%
+OCV and the specification's uncertainty; hold at every corner.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Request latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`, 21d3211 | met on RTL |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`, 21d3211; tile sign-off, d3042ef | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`, 21d3211 | met on RTL |
-| Coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 caught | pass; 93.3% and 90.0% caught | sign-off function checks at f495ff0 (RTL of 21d3211) | met |
-| Tile setup, placed | WNS no worse than -47 ps | +0.2 ps (TNS 0), hold +2.0 ps | tile-r2, 608e7e7 | met at placement |
-| Tile after clock tree | WNS >= 0, hold >= 0 | setup -22.7 ps (only at clock-gate SE pins, which the flow times with `scan_en` free), hold -55.4 ps | tile-r2, 608e7e7 | open |
-| Tile after global route | no overflow, WNS >= 0 | overflow 0, setup -34.2 ps (SE pins), hold -45.0 ps | tile-r2, 608e7e7 | open |
-| Tile detailed route | 0 violations | 20,415 after the first pass, mostly M2 (tile-r1: 22,938, then 4,201 after three passes) | tile-r2, 608e7e7 | open, not finished |
-| Top setup, placed | WNS no worse than -47 ps | +4.5 ps, hold -7.2 ps | top-c1, 0f2f10a | met at placement |
-| Top after clock tree | WNS >= 0, hold >= 0 | setup -114.2 ps (`scan_out[32]`), hold -73.5 ps (core ports on tile pins) | top-c1, 0f2f10a | open |
-| Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-c1, 0f2f10a | met |
-| Long links after global route | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) at 5:1 | top-p1 trial route | open |
-| Tile outline | 4:1 to 6:1 at 52% | 244.2 x 54.3 um, 4.50:1, 52.0% at floorplan, 53.6% placed | tile-r2 | met |
+| Coverage (top configuration) | 90% lines and branches | pass; mutants 93.3% and 90.0% caught | sign-off function checks at f495ff0 (RTL of 21d3211), and in CI | met |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 97.9% lines, 91.8% branches; mutants 33.3% and 20.0% | tile sign-off, tile-r4, d3042ef | coverage met, mutants open |
+| Tile setup, routed and extracted | WNS >= 0 | -30.6 ps (32 endpoints, stage-2 arbitration) | tile sign-off, tile-r4, d3042ef | open |
+| Tile hold | >= 0 at SS, TT and FF | +6.9, +7.6, +4.1 ps | tile sign-off, tile-r4, d3042ef | met |
+| Tile detailed route | 0 violations | 0 after 5 iterations (router); sign-off's rule check reads 24,866 | tile-r4, d3042ef | open |
+| Tile DRC and LVS | no class beyond a stock block's | 4 rule classes beyond stock (11,453 markers); 3 M2 shapes missing from the GDS | tile sign-off, tile-r4 | open |
+| Tile clock slew | at most 60 ps at TT | 73.3 ps at 3 of 10,109 pins | tile sign-off, tile-r4 | open |
+| Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 53.6% placed, 59.4% final | targets script, tile-r4 | aspect met; final utilization open |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.651% at 34.3 mW, 0.813% scaled | tile sign-off and targets script, tile-r4 | open |
+| SLVT share | at most 25% per level | tile 0%; top 20.5% of area (top-c1) | targets script, tile-r4 and top-c1 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528, walked leaf by leaf; scan shift passed on the routed tile netlist and on all 34 chains before routing | tile-r4, top-r3 | tile met; top not yet on a routed netlist |
+| Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
+| Top after clock tree | WNS >= 0, hold >= 0 | tile registers and top registers within 8 ps at SS after two tap buffers (on tile-r3's tree figure) | top-r3 | see pending |
+| Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-r3 | met |
+| Long links | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) at global route | top-p1 trial route | open |
 | Channel between tiles | at most 10 um | 5.1 um | top-c1 (targets script) | met |
-| SLVT share | at most 25% per level | tile 0%; top 20.5% of area | targets script on tile-r2 and top-c1 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; top 406 (clk) and 80 (pclk); scan shift passed on all 34 stitched chains before detailed placement | tile-r2, top-c1 | met before routing |
-| Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL | met |
-| Layers | tile M1-M6, top M1-M7 | flow settings; tile globally routed within M2-M6 | tile-r1 | open |
-| IR drop | 3% at 1.25 x peak power | not run | | open |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | | open |
+| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 (sign-off routing layers) | tile-r4 | met at the tile |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (17 passed; 9 failed, all in `signoff/pending`); top: not run in full | tile-r4 | open |
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
 are listed in `signoff/pending`; the run table and records are in
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst), and the tile's sign-off figures in
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -80,6 +88,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make model` | Runs the protocol models (not part of CI) |
 | `make tile-place` | Tile from RTL through detailed placement, with reports |
 | `make tile-gds` | Tile through clock tree, routing, extraction and GDS |
+| `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
+| `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
 | `make top-gds` | Top through scan, clock trunk, routing and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
