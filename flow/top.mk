@@ -7,7 +7,8 @@ TILE_VIEWS ?= $(TILE_BUILD)/abstract
 TOP_COMMON := flow/common/session.tcl flow/top/settings.tcl constraints/icn_top.func.sdc \
   $(TILE_VIEWS)/icn_tile.lef $(TILE_VIEWS)/icn_tile_slow.lib $(TILE_VIEWS)/icn_tile_fast.lib \
   $(TILE_VIEWS)/icn_tile_slow_clock.txt $(TILE_VIEWS)/icn_tile_fast_clock.txt
-TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+TOP_ROUTE_ITERATIONS ?= 64
+TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 .PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-gds \

@@ -5,8 +5,15 @@ open_top $build/5_1_grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # detailed route
+# TOP_ROUTE_ITERATIONS caps the router's optimization iterations (64 by
+# default) when a routed top is wanted in bounded time; what is left stands in
+# the route report.
+set end_iteration 64
+if {[info exists ::env(TOP_ROUTE_ITERATIONS)]} {
+  set end_iteration $::env(TOP_ROUTE_ITERATIONS)
+}
 detailed_route \
-  -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 
 # The kit has no antenna diode (GRT-0246), so repair_antennas has nothing to
 # insert, and a repair round would only route the same nets again: the check
