@@ -126,13 +126,13 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - router 0; sign-off rule check 24,866; DRC 11,453 markers
      - 7,480 um2, 59.4% final; chains walked leaf by leaf after the tree: +3.1% area in hold buffers
    * - top-r3
-     - d3042ef
-     - global route; detailed route running
+     - d3042ef, bf03a9f
+     - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
      - see record
      -
      - -64.6 (38 SI endpoints, before hold repair was dropped)
      - 26
-     -
+     - 771 after 3 router iterations (capped)
      - 51,850 placed cells, 46,699 of them spine repeaters; views from tile-r3's tree
    * - top-c1
      - 0f2f10a

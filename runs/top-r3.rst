@@ -34,3 +34,20 @@ incremental route after 13 hold buffers ran over 20 minutes on one thread;
 both were stopped and the stage now repairs nothing. The stage's own link
 report then failed (EST-0005 after repair_antennas, which has no diode to
 insert in this kit); repair_antennas is no longer called.
+
+Detailed route, first attempt (6 threads, up to 64 iterations): 10,942
+violations at 80% of the first pass after about 50 minutes; stopped, since
+it could not converge within the session. Second attempt (14 threads,
+iterations capped at 2 by ``TOP_ROUTE_ITERATIONS``): 15,822 violations after
+the first pass, 1,630 after the second and 771 after the third, in 72
+minutes with 35 GB at the peak; no antenna violation. Fill then stopped the
+stage (``DPL-0050 No fillers found for SLVTN``): the top places SLVT cells
+and its filler list held only LVT and RVT fillers. The stage wrote nothing
+before fill, so the route was lost. The filler list now holds the SLVT
+fillers too, and the stage writes the routed database before fill.
+
+No top GDS, extraction, flat timing or full sign-off run came from this run.
+The top's scan shift simulation passed on all 34 chains of its globally
+routed netlist, read with the routed tile netlist, and ``signoff run
+--early`` on the globally routed database passed its placement, SDC,
+constrained and exceptions checks.

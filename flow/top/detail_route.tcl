@@ -19,6 +19,9 @@ detailed_route \
 # insert, and a repair round would only route the same nets again: the check
 # reports what stands.
 check_antennas -report_file $build/reports/5_2_antennas.txt
+# The routed database is kept before fill, so that a failure there does not
+# cost the route (top-r3 lost 72 minutes of routing to DPL-0050 in fill).
+write_stage $build/5_2_routed.odb
 
 # fill
 filler_placement $fill_cells

@@ -42,8 +42,10 @@ set min_clock_layer M4
 set max_routing_layer M7
 set layer_adjustment 0.25
 set antenna_margin 10
+# fillers of every flavour that the top places: without the SLVT ones,
+# filler_placement stops (DPL-0050, top-r3) beside SLVT cells
 set fill_cells {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

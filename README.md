@@ -13,8 +13,11 @@ The design is **not signed off**. The tile (`icn_tile`, run tile-r4) has been
 taken through placement, clock tree, routing (0 router violations), extraction
 and GDS, and through a full `signoff run`, which fails on the items listed in
 `signoff/pending`. The top level (run top-r3) has its clock trunk, tap
-balancing and global route; its detailed route was running when these results
-were recorded, so it has no GDS and no full sign-off run yet.
+balancing and global route (overflow 26); its detailed route reached 771
+violations in three capped iterations and was lost when fill stopped on a
+missing filler flavour (since fixed), so the top has no GDS, no flat timing and
+no full sign-off run yet. Its scan chains pass the scan shift simulation on
+the globally routed netlist, and its early sign-off passes.
 
 **RTL freeze.** The RTL is frozen at commit 21d3211 (unchanged since); this
 README's commit carries it. After the freeze an RTL change needs a reason from
@@ -43,14 +46,16 @@ OCV and the specification's uncertainty; hold at every corner.
 | Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 53.6% placed, 59.4% final | targets script, tile-r4 | aspect met; final utilization open |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.651% at 34.3 mW, 0.813% scaled | tile sign-off and targets script, tile-r4 | open |
 | SLVT share | at most 25% per level | tile 0%; top 20.5% of area (top-c1) | targets script, tile-r4 and top-c1 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528, walked leaf by leaf; scan shift passed on the routed tile netlist and on all 34 chains before routing | tile-r4, top-r3 | tile met; top not yet on a routed netlist |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528, walked leaf by leaf; scan shift passed on the routed tile netlist, and on all 34 chains of the top's globally routed netlist | tile-r4, top-r3 | tile met; top not yet on a routed netlist |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top after clock tree | WNS >= 0, hold >= 0 | tile registers and top registers within 8 ps at SS after two tap buffers (on tile-r3's tree figure) | top-r3 | see pending |
+| Top after clock tree | WNS >= 0, hold >= 0 | setup -93.4 ps (a long link), hold -27.8 ps (5,770 endpoints, most at tile link inputs); top and tile registers within 8 ps at SS on tile-r3's figure, 47 ps apart on the routed tile's | top-r3, d3042ef | open |
+| Top detailed route | 0 violations | 771 after 3 capped iterations; lost at fill | top-r3, bf03a9f | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | not run: no routed top | | open |
 | Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-r3 | met |
 | Long links | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) at global route | top-p1 trial route | open |
 | Channel between tiles | at most 10 um | 5.1 um | top-c1 (targets script) | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 (sign-off routing layers) | tile-r4 | met at the tile |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (17 passed; 9 failed, all in `signoff/pending`); top: not run in full | tile-r4 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (17 passed; 9 failed, all in `signoff/pending`); top: early run passes (placement, SDC, constrained, exceptions), no full run | tile-r4, top-r3 | open |
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
