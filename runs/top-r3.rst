@@ -37,7 +37,7 @@ insert in this kit); repair_antennas is no longer called.
 
 Detailed route, first attempt (6 threads, up to 64 iterations): 10,942
 violations at 80% of the first pass after about 50 minutes; stopped, since
-it could not converge within the session. Second attempt (14 threads,
+it would not converge in the time left for the run. Second attempt (14 threads,
 iterations capped at 2 by ``TOP_ROUTE_ITERATIONS``): 15,822 violations after
 the first pass, 1,630 after the second and 771 after the third, in 72
 minutes with 35 GB at the peak; no antenna violation. Fill then stopped the
