@@ -2,17 +2,19 @@ include = "signoff/icn_top.limits.toml"
 design = "design.json"
 
 [vars]
+top_build = "build/icn_top"
+tile_build = "build/icn_tile"
 tile_views = "build/icn_tile/abstract"
 
 [files]
-synth = "build/icn_top/1_synth.v"
-odb = "build/icn_top/6_final.odb"
-gds = "build/icn_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[macro]]
 name = "icn_tile"
 lef = "$tile_views/icn_tile.lef"
-gds = "build/icn_tile/6_final.gds"
+gds = "$tile_build/6_final.gds"
 lib = { slow = "$tile_views/icn_tile_slow.lib", typical = "$tile_views/icn_tile_typical.lib", fast = "$tile_views/icn_tile_fast.lib" }
 
 [[mode]]

@@ -13,16 +13,22 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-
 # results
+# Written ahead of extraction, which drops the router's patch shapes from
+# every wire and merges short stubs that the GDS then loses.
 write_db $build/6_final.odb
 write_verilog $build/6_final.v
 write_def $build/6_final.def
+
+# extraction
+# Each corner reads the parasitics by itself, or the fast corner's hold is
+# judged on the slow corner's annotation.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 
 # reports
 file mkdir $build/reports

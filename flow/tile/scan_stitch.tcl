@@ -99,7 +99,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# the scan output gates join the supplies
+# scan input buffers
+# The RTL leaves the scan inputs unread, so placement's port buffering passed
+# them by. Each gets its buffer at the pin here, ahead of the first SI.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set box [$term getBBox]
+  insert_buffer -buffer_cell $scan_in_buffer -net [[$term getNet] getName] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+}
+
+# the scan output gates and input buffers join the supplies
 global_connect
 
 write_stage $build/3_4_scan_stitch.odb

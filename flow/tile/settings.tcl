@@ -35,6 +35,7 @@ set link_bins 8
 set scan_stripe 2.16
 # the gate between a chain's last register and its scan_out
 set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_in_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
 set clock_rc_layer M5

@@ -51,13 +51,31 @@ foreach vt {L R SL} {
   }
 }
 
-# The platform gives M8 and M9 no resistance, which stops the power grid
-# analysis (PSM-0021), so they take the extraction rules' values here.
+# The tiles' views are read ahead of the constraints, since read after them
+# the tiles' pins went untimed. The platform gives M8 and M9 no resistance,
+# which stops the power grid analysis (PSM-0021), so they take the extraction
+# rules' values.
 proc open_top {odb} {
-  global sdc tile_views
-  open_stage $odb $sdc
+  global platform sdc tile_views
+  read_db $odb
+  source $platform/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach tag [asap7_flavours] {
+    foreach file [asap7_liberty SS ${tag}VT] {
+      read_liberty -corner slow $file
+    }
+    foreach file [asap7_liberty FF ${tag}VT] {
+      read_liberty -corner fast $file
+    }
+  }
   read_liberty -corner slow $tile_views/icn_tile_slow.lib
   read_liberty -corner fast $tile_views/icn_tile_fast.lib
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
