@@ -60,11 +60,16 @@ foreach span {6 4 2 1} {
   foreach layer {M2 M4 M6} {
     set total [expr {$total + ([info exists length($span,$layer)] ? $length($span,$layer) : 0)}]
   }
-  set shares {}
-  foreach layer {M2 M4 M6} {
-    lappend shares [format %.0f%% [expr {100.0 * ([info exists length($span,$layer)] ? $length($span,$layer) : 0) / $total}]]
+  # top-r3 and top-r4 read no guides on the six-pitch links
+  set shares "no guides"
+  if {$total > 0} {
+    set shares {}
+    foreach layer {M2 M4 M6} {
+      lappend shares [format %.0f%% [expr {100.0 * ([info exists length($span,$layer)] ? $length($span,$layer) : 0) / $total}]]
+    }
+    set shares [join $shares /]
   }
-  put $channel [format "%-5d %-6d %11.0f %11.0f %11.1f  %s" $span $wires $mean $worst $slack [join $shares /]]
+  put $channel [format "%-5d %-6d %11.0f %11.0f %11.1f  %s" $span $wires $mean $worst $slack $shares]
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
