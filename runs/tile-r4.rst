@@ -53,3 +53,38 @@ registers' arrival spans 284.1 to 345.2 ps at the worst corner.
 The scan shift simulation on the routed netlist passed on all four chains
 (5,120 cycles). The ECO stage was not run on this tile (see the pending
 list).
+
+Final stage written again
+-------------------------
+
+The first sign-off run read 24,866 markers in its rule check of the routing
+(Min_Area on M2 15,656, Corner_Spacing on M3 3,530 and M4 1,957) and 11,453
+in the DRC deck (10,540 of them V1.M2.EN.2), and three M2 shapes of the
+database were missing from the GDS, while the router had ended with none.
+The final stage wrote the database and the DEF after ``extract_parasitics``,
+which rewrites every net's wire on the way: the 86,563 patch shapes of the
+routed database (54,355 on M2) were gone, and some short stubs were merged
+into paths that KLayout shortens by 6 nm when it streams them::
+
+  Joining path ... because of short-edged begin or end segments (layer M2, first point 612036,101052)
+
+Every routing marker lay within 50 nm of a dropped patch on its layer, and
+every judged DRC marker within 30 nm of one. The final stage now writes the
+database, netlist and DEF ahead of extraction (c78c05c), and the final and
+GDS stages were run again on the same routed database, with the sign-off
+groups that read the layout run again (``--only``, not the function group):
+
+=================== ==================== ====================
+Check               first final          final written again
+=================== ==================== ====================
+routing             24,866 markers       pass
+drc                 11,453 markers       pass (14,952 markers in 14 rules that stock blocks break)
+lvs                 3 M2 shapes missing  pass
+setup (SS)          -30.6 ps             -30.6 ps
+hold (FF)           +4.1 ps              +4.1 ps
+IR drop VDD / VSS   0.63% / 0.65%        0.63% / 0.65%
+=================== ==================== ====================
+
+Extraction is unchanged, so timing, power and IR drop did not move. The
+timing views that the top reads were written from the first final database,
+whose parasitics are the same.

@@ -10,9 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # grid
 # M1 and M2 follow the rails as in the platform's grid. Vertical tracks are
 # plentiful in a 5:1 tile, so the M5 straps keep the platform's 5.4 um pitch and
-# take 8% of M5 next to the edge pins. Horizontal tracks are scarce and the
-# crossbars run along the tile, so the M6 straps, which are also the tile's
-# supply pins, are half as dense as the platform's and take 8% of M6.
+# take 8% of M5 next to the edge pins. The M6 straps, which are also the
+# tile's supply pins, keep the platform's pitch too and take 14% of M6. At
+# half that density most of the tile's drop (0.63% in tile-r4) lay along the
+# M5 straps midway between the M6 straps.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins

@@ -20,7 +20,7 @@ set corner_keepout 1.0
 # power grid
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 10.8}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4}
 
 # placement
 # The unit regions are filled to 0.60 of their rows, and up to 0.70 of the
