@@ -26,7 +26,19 @@
       "tb/icn_tb.sv"
     ],
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=latency",
+      "+test=order",
+      "+test=hotspot",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=apb",
+      "+test=enable",
+      "+test=hold"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40

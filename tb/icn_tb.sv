@@ -1288,9 +1288,11 @@ module icn_tb;
       record_live[i] = 1'b0;
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
-    main_fall = 0;
+    // both resets are low from time zero and never fall, so each synchronizer clears only at its
+    // first clock edge, and its two register stages and the output registers take the next three
+    main_fall = 1;
     main_episode = 1'b1;
-    apb_fall = 0;
+    apb_fall = 1;
     apb_episode = 1'b1;
     engine_on = 1'b1;
     #60.0;
@@ -1906,6 +1908,82 @@ module icn_tb;
     if (counts_after[2] == 0)
       fail("NACK_COUNT3 still 0 under a hot spot");
     drain(hot_bound());
+
+    // every nack counted, the full permutation and then random parts of it
+    for (int stage = 1; stage <= 3; stage++)
+      for (int round = 0; round < 3; round++)
+        lockstep_nacks(stage, round > 0);
+  endtask
+
+  // a conflict-free set of single requests replays in step behind a stage with every output
+  // disabled, so that stage's counter grows by whole multiples of the set. the stage's two enable
+  // registers are written back one after the other, and the requests behind each arrive together.
+  task automatic lockstep_nacks(input int stage, input bit part);
+    logic [11:0] address = ENABLE0 + 12'(8 * (stage - 1));
+    bit member [CORES];
+    int id [CORES];
+    int members = 0;
+    int waited = 0;
+    longint arrival [2] = '{-1, -1};
+    logic [31:0] count;
+    logic [31:0] grown;
+
+    hold_and_wait_idle(10);
+    for (int i = 64 * (stage - 1); i < 64 * stage; i++)
+      enable_mirror[i] = 1'b0;
+    apb_write(address, 32'h0);
+    apb_write(address + 12'h4, 32'h0);
+    read_counters(counts_before);
+    release_hold();
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (core_req_ready !== '1 && waited < 200);
+
+    for (int c = 0; c < CORES; c++) begin
+      member[c] = !part || random32()[0];
+      if (member[c]) begin
+        send_single(c, permuted_bank(c), c % 2 == 0);
+        members++;
+      end
+    end
+    @(posedge clk);
+    for (int c = 0; c < CORES; c++)
+      id[c] = member[c] && arrive_queue[c].size() > 0 ? arrive_queue[c][0] : -1;
+    wait_cycles(40 + random_below(40));
+    apb_read(NACK_COUNT1 + 12'(4 * (stage - 1)), count);
+    grown = count - counts_before[stage - 1];
+    $display("stage %0d disabled: NACK_COUNT%0d grew by %0d with %0d requests", stage, stage, grown,
+             members);
+    if (grown == 0 || grown % 32'(members) != 0)
+      fail($sformatf("NACK_COUNT%0d grew by %0d while %0d requests replayed together", stage, grown,
+                     members));
+
+    for (int i = 64 * (stage - 1); i < 64 * stage; i++)
+      enable_mirror[i] = 1'b1;
+    apb_write(address, 32'hFFFF_FFFF);
+    apb_write(address + 12'h4, 32'hFFFF_FFFF);
+    for (int c = 0; c < CORES; c++)
+      if (member[c])
+        wait_core_quiet(c, 500);
+    read_counters(counts_after);
+    for (int s = 0; s < 3; s++)
+      if (s != stage - 1 && counts_after[s] != counts_before[s])
+        fail($sformatf("NACK_COUNT%0d grew by %0d while only stage %0d should nack", s + 1,
+                       counts_after[s] - counts_before[s], stage));
+
+    for (int c = 0; c < CORES; c++) begin
+      int half = stage_output(stage, c, permuted_bank(c)) / 32 % 2;
+      if (!member[c])
+        continue;
+      if (id[c] < 0)
+        fail($sformatf("core %0d has no request behind the disabled stage %0d", c, stage));
+      else if (arrival[half] < 0)
+        arrival[half] = record_arrive[id[c]];
+      else if (record_arrive[id[c]] != arrival[half])
+        fail($sformatf("core %0d reached bank %0d in cycle %0d, others released with it in %0d", c,
+                       permuted_bank(c), record_arrive[id[c]], arrival[half]));
+    end
   endtask
 
   // an output disabled at each stage, then under traffic
@@ -2176,7 +2254,7 @@ module icn_tb;
         test_reset_both(8);
       end
       "apb": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 30000;
         test_apb();
       end
       "enable": begin
