@@ -170,9 +170,9 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {$flops > 0 && ![llength $plain]}] "$flops flops, [llength $plain] without scan: [lrange $plain 0 2]"
 
 # chains
-# Before repair each scan_in reaches its scan_out through SI and QN alone, and
-# from the last register through the AND with the scan enable and the port
-# buffer. Every scan flop lies on exactly one chain, and the chains are of
+# Before repair each scan_in reaches its scan_out through its input buffer,
+# then SI and QN alone, and from the last register through the AND with the
+# scan enable and the port buffer. Every scan flop lies on exactly one chain, and the chains are of
 # equal length but for the last.
 set lengths {}
 set visited 0
@@ -197,6 +197,7 @@ for {set chain 0} {[set in_term [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
       if {$name eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
         set next [[$inst findITerm QN] getNet]
       } elseif {$name eq "A" && ([string match scan_out_gate_* [$inst getName]] \
+        || [string match scan_in_buffer_* [$inst getName]] \
         || ($tail && [string match BUF* [[$inst getMaster] getName]]))} {
         set next [[$inst findITerm Y] getNet]
         set step 0
