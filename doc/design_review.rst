@@ -146,7 +146,11 @@ not be judged from the plan, because tile power density was too uncertain.
        port registers and its tolerance, per corner, are stated in the
        integration notes as a requirement on the clusters.
      - Constraints of both levels. The insertion delay per corner is measured
-       on the built clock tree and recorded in the integration notes.
+       on the built clock tree and recorded in the integration notes. After
+       the top's tree (top-r4), the clock's 5% variation on the top's
+       reference register and on each tile's pin took 44 ps of hold at every
+       cluster input, so the tile's constraints now hold its cluster inputs
+       50 ps longer than the specification's budget asks (tile-r5).
    * - R12
      - If the APB reset synchronizer's output drove the APB registers
        directly, its asynchronous assertion could reach the crossing's data
