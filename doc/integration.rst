@@ -31,18 +31,18 @@ or its share of each port path shrinks by the difference.
 Corner           Mean clock arrival at the    Tolerance
                  block's port registers
 ================ ============================ ===========================
-SS, 0.63 V,      about 836 ps after the       +-20 ps
-100 C            ``clk`` pin (estimate)
-FF               about 571 ps after the       +-20 ps
-                 ``clk`` pin (estimate)
+SS, 0.63 V,      977 ps after the ``clk``     +-20 ps
+100 C            pin
+FF               693 ps after the ``clk``     +-20 ps
+                 pin
 ================ ============================ ===========================
 
-The figures add the top's trunk to the tiles' clock pins (587.5 ps at SS and
-415.3 ps at FF, top-r3 after its tree, on placement parasitics) to the routed
-tile's mean register arrival from its clock pin (248.7 ps at SS, 155.6 ps at
-FF, tile-r4). They are estimates until the top is routed and extracted with
-the routed tile's views, and the top's own registers are still balanced to
-an earlier figure of the tile (see the pending list).
+The figures come from the routed and extracted top (top-r4) with the routed
+tile's views (tile-r4): the trunk reaches the tiles' clock pins at 728.7 ps
+(SS) and 537.2 ps (FF), and each tile's registers follow 248.7 ps (SS) and
+155.6 ps (FF) later. In that run the tiles' pins still spread over 61.8 ps at
+SS, and the top's own registers stood 45 ps later than the tiles', so the
+tolerance is not yet met by the block itself (see the pending list).
 
 Resets and bring-up
 -------------------

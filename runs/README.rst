@@ -123,7 +123,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - -267 (sign-off: 32 endpoints)
      - +4.1 (FF), +6.9 (SS)
      - 0
-     - router 0; sign-off rule check 24,866; DRC 11,453 markers
+     - router 0; sign-off's routing rule check 24,866 and DRC 11,453 markers, both passing once the final stage wrote the database ahead of extraction (c78c05c)
      - 7,480 um2, 59.4% final; chains walked leaf by leaf after the tree: +3.1% area in hold buffers
    * - top-r3
      - d3042ef, bf03a9f

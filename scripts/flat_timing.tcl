@@ -57,20 +57,29 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design icn_top
 
-# constraints
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # parasitics, the top's and one set for each tile instance
-read_spef $top_spef
 set tiles [get_cells -hierarchical -filter "ref_name == icn_tile"]
 if {[llength $tiles] != 8} {
   puts "FLAT TIMING FAIL ($label): [llength $tiles] tile instances, expected 8"
   exit 1
 }
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $tile_spef
+proc read_parasitics {} {
+  global top_spef tile_spef tiles
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
 }
+read_parasitics
+
+# constraints
+# With the tree built, the port budgets count from a reference register at
+# the mean arrival, which the parasitics place; the SDC's loads then need the
+# parasitics read again.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
 report_parasitic_annotation
 
 # results

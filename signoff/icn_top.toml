@@ -31,6 +31,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis, and the RTL ties the scan outputs low"
 
+# word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB transfers are whole words, so the byte address bits are not decoded"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_config.acknowledge", "reset_top_q"]
+reason = "the register access request and acknowledge, and the main reset state into the APB side, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously at their own synchronizers and release through them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "address, data and direction stay unchanged from the request until its acknowledge returns, and the clk side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_rdata"]
+reason = "read data stays unchanged from the acknowledge until the next request, and the APB side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.scan_out"]
+modes = ["func"]
+reason = "in the functional mode scan_en holds each tile's scan output low, so the top's scan outputs are constant"
+
 # feed points under the bumps, written by scripts/bump_map.tcl
 [power]
 sources.VDD = [

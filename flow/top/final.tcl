@@ -61,4 +61,5 @@ foreach span {6 4 2 1} {
 }
 close $channel
 
-save_image -resolution 0.1 $reports/6_final.png
+# at 0.1 um a pixel the top exceeds the image writer (GUI-0078, top-r4)
+save_image -resolution 1.0 $reports/6_final.png
