@@ -125,6 +125,24 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0
      - router 0; sign-off's routing rule check 24,866 and DRC 11,453 markers, both passing once the final stage wrote the database ahead of extraction (c78c05c)
      - 7,480 um2, 59.4% final; chains walked leaf by leaf after the tree: +3.1% area in hold buffers
+   * - top-r4
+     - 21ec033, c78c05c, f100b1c
+     - routed (94 violations), extracted, GDS, sign-off run (stopped for memory in IR, routing and DRC; the rest fails on items in the pending list)
+     - -923.6 (after the tree -85.8)
+     - -836,852
+     - -95.3 (FF)
+     - 35
+     - 94 after iteration 4 (first attempt killed for memory in iteration 5)
+     - 51,840 placed cells, 9,929 um2; views from tile-r4's routed database
+   * - tile-r5
+     - c78c05c, b7398e4
+     - global route; detailed route stopped after two iterations
+     - -31.7 (global route)
+     - -276
+     - +7.7
+     - 0
+     - 4,073 after iteration 1, stopped for memory (first attempt killed for memory)
+     - cluster inputs held 50 ps: 6,216 hold buffers at the tree (+6.2%), against 3,064
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -146,7 +164,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
-:doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`.
+:doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

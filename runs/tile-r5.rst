@@ -34,4 +34,8 @@ same input feeds, for example::
 The first detailed route (10 threads) was stopped by the kernel for want of
 memory in its first iteration, while the top's sign-off run, four flat timing
 sessions and the top's scan shift simulation shared the machine. It was
-started again on 8 threads; its result is not part of this record.
+started again on 8 threads and reached 21,500 violations after its first
+iteration and 4,073 after its second (tile-r4: 21,091 and 4,016), when it was
+stopped to free memory for the top's sign-off, whose first run had been
+stopped by the kernel at 29 GB beside it. The tile has not been routed in
+this run, and tile-r4 stays the tile that the top uses.

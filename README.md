@@ -9,20 +9,28 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 
 ![routed tile, tile-r4](runs/tile-r4.png)
 
-The design is **not signed off**. The tile (`icn_tile`, run tile-r4) has been
-taken through placement, clock tree, routing (0 router violations), extraction
-and GDS, and through a full `signoff run`, which fails on the items listed in
-`signoff/pending`. The top level (run top-r3) has its clock trunk, tap
-balancing and global route (overflow 26); its detailed route reached 771
-violations in three capped iterations and was lost when fill stopped on a
-missing filler flavour (since fixed), so the top has no GDS, no flat timing and
-no full sign-off run yet. Its scan chains pass the scan shift simulation on
-the globally routed netlist, and its early sign-off passes.
+![routed top, top-r4, M2 to M6](runs/top-r4.png)
+
+The design is **not signed off**. Both levels have been taken through
+placement, clock tree, routing, extraction and GDS and through `signoff
+run`, which fails on the items listed in `signoff/pending`. The tile
+(`icn_tile`, run tile-r4) routes clean and passes routing, DRC and LVS, and
+misses setup by 30.6 ps, its IR share, clock slew at three pins and one port
+buffer. The top (`icn_top`, run top-r4, on tile-r4's views) ends detailed
+routing at 94 violations, all at the left edge, and misses timing widely:
+its long links were routed on M2 and M4 (-923.6 ps), and hold fails at the
+cluster inputs and between taps. The top's sign-off run was stopped by the kernel for memory in its IR,
+routing and DRC checks, so the top's DRC has not been judged. A next tile run
+(tile-r5: cluster inputs held 50 ps for the top's clock variation,
+scan-input buffers, denser M6 straps) has been placed and globally routed,
+and its detailed route was stopped after two iterations.
 
 **RTL freeze.** The RTL is frozen at commit 21d3211 (unchanged since); this
 README's commit carries it. After the freeze an RTL change needs a reason from
 a report, a review or a failing test. Scan insertion, the scan-port gates and
-all later changes are in the layout scripts.
+all later changes are in the layout scripts. Two open items ask for an RTL
+change (the top's scan-input gates and the enable words' register names, see
+`signoff/pending`).
 
 ## Targets and measured results
 
@@ -34,28 +42,30 @@ OCV and the specification's uncertainty; hold at every corner.
 |---|---|---|---|---|
 | Request latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`, 21d3211; tile sign-off, d3042ef | met on RTL |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`, 21d3211 | met on RTL |
-| Coverage (top configuration) | 90% lines and branches | pass; mutants 93.3% and 90.0% caught | sign-off function checks at f495ff0 (RTL of 21d3211), and in CI | met |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 97.9% lines, 91.8% branches; mutants 33.3% and 20.0% | tile sign-off, tile-r4, d3042ef | coverage met, mutants open |
-| Tile setup, routed and extracted | WNS >= 0 | -30.6 ps (32 endpoints, stage-2 arbitration) | tile sign-off, tile-r4, d3042ef | open |
-| Tile hold | >= 0 at SS, TT and FF | +6.9, +7.6, +4.1 ps | tile sign-off, tile-r4, d3042ef | met |
-| Tile detailed route | 0 violations | 0 after 5 iterations (router); sign-off's rule check reads 24,866 | tile-r4, d3042ef | open |
-| Tile DRC and LVS | no class beyond a stock block's | 4 rule classes beyond stock (11,453 markers); 3 M2 shapes missing from the GDS | tile sign-off, tile-r4 | open |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
+| Coverage (top configuration) | 90% lines and branches | pass; mutants pass | top sign-off, top-r4 (f100b1c), and in CI | met |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 100% lines (192 of 192), 100% branches (49 of 49); mutants 26 of 30 and 17 of 20 | tile function checks on tile-r4's netlists, f6d43ef | met |
+| Gate-level simulation | every run on both netlists | tile 88 of 88 runs; top 22 of 22 items | tile function checks, f6d43ef; top sign-off, top-r4 | met |
+| Tile setup, routed and extracted | WNS >= 0 | -30.6 ps (32 endpoints, stage-2 arbitration) | tile sign-off, tile-r4 | open |
+| Tile hold | >= 0 at SS, TT and FF | +6.9, +7.6, +4.1 ps | tile sign-off, tile-r4 | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r4, final written again at c78c05c | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass (14,952 markers in 14 rules that stock blocks break) | tile sign-off, tile-r4, c78c05c | met |
 | Tile clock slew | at most 60 ps at TT | 73.3 ps at 3 of 10,109 pins | tile sign-off, tile-r4 | open |
 | Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 53.6% placed, 59.4% final | targets script, tile-r4 | aspect met; final utilization open |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.651% at 34.3 mW, 0.813% scaled | tile sign-off and targets script, tile-r4 | open |
-| SLVT share | at most 25% per level | tile 0%; top 20.5% of area (top-c1) | targets script, tile-r4 and top-c1 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528, walked leaf by leaf; scan shift passed on the routed tile netlist, and on all 34 chains of the top's globally routed netlist | tile-r4, top-r3 | tile met; top not yet on a routed netlist |
+| SLVT share | at most 25% per level | tile 0%; top 20.74% of area, 15.26% of cells | targets script, tile-r4 and top-r4 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on all 34 chains of the routed top netlist with the routed tile netlist (5,120 cycles) | tile-r4, top-r4 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top after clock tree | WNS >= 0, hold >= 0 | setup -93.4 ps (a long link), hold -27.8 ps (5,770 endpoints, most at tile link inputs); top and tile registers within 8 ps at SS on tile-r3's figure, 47 ps apart on the routed tile's | top-r3, d3042ef | open |
-| Top detailed route | 0 violations | 771 after 3 capped iterations; lost at fill | top-r3, bf03a9f | open |
-| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | not run: no routed top | | open |
-| Tile clock pins at the top | arrive together | 4.7 ps spread at SS, 4.0 ps at FF | top-r3 | met |
-| Long links | 943 ps register to register | -655 ps (six-pitch), -314 ps (four-pitch) at global route | top-p1 trial route | open |
-| Channel between tiles | at most 10 um | 5.1 um | top-c1 (targets script) | met |
-| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 (sign-off routing layers) | tile-r4 | met at the tile |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (17 passed; 9 failed, all in `signoff/pending`); top: early run passes (placement, SDC, constrained, exceptions), no full run | tile-r4, top-r3 | open |
+| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -923.6 ps (six-pitch links), hold -95.6 ps (4,702 endpoints at FF) | top sign-off, top-r4 | open |
+| Top detailed route | 0 violations | 94 after iteration 4, all at the left edge | top-r4 | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -990.7 ps, func hold -95.4 ps, shift setup -466.8 ps, shift hold -95.4 ps | `make flat-timing`, top-r4 with tile-r4 | open |
+| Tile clock pins at the top | arrive together | 61.8 ps spread at SS, 48.5 ps at FF (extracted); 4.7 ps after the tree | top-r4 | open |
+| Long links | 943 ps register to register | six-pitch 1,566 ps worst (-923.6 ps), four-pitch 1,167 ps (-481.9 ps) | top-r4, extracted | open |
+| Channel between tiles | at most 10 um | 5.184 um, widest of 7 | targets script, top-r4 | met |
+| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r4, top-r4 | met |
+| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | not judged: the sign-off run stopped before its IR check ended | top sign-off, top-r4 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (routing, DRC and LVS pass; open items in `signoff/pending`); top: FAIL (equiv, rtl, parasitics, electrical, slack, clocks, constrained, lvs; DRC not judged, the run having been stopped for memory) | tile-r4, top-r4 | open |
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
