@@ -166,3 +166,12 @@ It ended early as well: with the tile's detailed route (tile-r5, 18 GB)
 beside it, the kernel stopped sign-off's own process at 29 GB of memory
 while it ran the IR, routing and DRC checks (250 of 717 DRC windows done),
 so no report.json and no figures for ``runs/signoff.csv`` came from it.
+
+IR, routing, LVS, levels and goals were then run again alone (``-j 12``, no
+other run on the machine). LVS fails on one short (VSS to ``apb_paddr[9]``,
+``apb_prdata[10]`` and ``apb_prdata[19]``), among the route's violations at
+the left edge; the tile is traced to its pins and not inside.
+The routing check had not ended after 52 minutes, on one core and 8.5 GB,
+and the IR check had not started; the run was stopped there, so the top's
+routing, IR drop and DRC have not been judged by sign-off (see the pending
+list).
