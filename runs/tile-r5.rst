@@ -1,7 +1,7 @@
 tile-r5: cluster inputs held for the top, scan-input buffers, denser M6 straps
 ==============================================================================
 
-Three changes over tile-r4, each from a report of this session:
+Three changes over tile-r4, each from a report of tile-r4 or top-r4:
 
 - The cluster inputs (core requests and bank read data) are held 50 ps past
   the mean clock arrival (``cluster_min`` in the tile's constraints), because
