@@ -23,7 +23,7 @@ module icn_config
   logic request_sync;
   logic access;
   logic idle_q;
-  logic [31:0] enable_q [6];
+  logic [5:0][31:0] enable_q;
   logic [31:0] nack_counter_q [3];
   logic [31:0] read_data;
 

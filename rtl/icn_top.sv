@@ -54,6 +54,8 @@ module icn_top
   logic [TILES-1:0][23:0] tile_enable;
   logic [TILES-1:0] tile_idle;
   logic [TILES-1:0][11:0] tile_nack_count;
+  logic [TILES-1:0][3:0] tile_scan_in;
+  logic [TILES-1:0][3:0] tile_scan_out;
   logic unused_inputs;
 
   logic [TILES-1:0][LONG_LINKS*REQUEST_W-1:0] long_out_req;
@@ -67,6 +69,14 @@ module icn_top
 
   assign scan_out[33:32] = '0;
   assign unused_inputs = ^{scan_in[33:32], apb_paddr[1:0]};
+
+  // Each tile's scan inputs and outputs pass an AND with scan_en, so that the
+  // functional mode, which holds scan_en low, times no path between the scan
+  // pins on the left edge and a tile up to 2 mm away.
+  for (genvar t = 0; t < TILES; t++) begin : g_scan
+    assign tile_scan_in[t] = scan_in[4*t +: 4] & {4{scan_en}};
+    assign scan_out[4*t +: 4] = tile_scan_out[t] & {4{scan_en}};
+  end
 
   // main reset, stage A here and stage B in each tile and for the registers
   icn_reset_sync u_reset_sync (
@@ -151,8 +161,8 @@ module icn_top
     .idle            (tile_idle[0]),
     .nack_count      (tile_nack_count[0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0]),
+    .scan_in         (tile_scan_in[0]),
+    .scan_out        (tile_scan_out[0]),
     .core_req_valid  (core_req_valid[7:0]),
     .core_req_ready  (core_req_ready[7:0]),
     .core_req_write  (core_req_write[7:0]),
@@ -190,8 +200,8 @@ module icn_top
     .idle            (tile_idle[1]),
     .nack_count      (tile_nack_count[1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4]),
+    .scan_in         (tile_scan_in[1]),
+    .scan_out        (tile_scan_out[1]),
     .core_req_valid  (core_req_valid[15:8]),
     .core_req_ready  (core_req_ready[15:8]),
     .core_req_write  (core_req_write[15:8]),
@@ -229,8 +239,8 @@ module icn_top
     .idle            (tile_idle[2]),
     .nack_count      (tile_nack_count[2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8]),
+    .scan_in         (tile_scan_in[2]),
+    .scan_out        (tile_scan_out[2]),
     .core_req_valid  (core_req_valid[23:16]),
     .core_req_ready  (core_req_ready[23:16]),
     .core_req_write  (core_req_write[23:16]),
@@ -268,8 +278,8 @@ module icn_top
     .idle            (tile_idle[3]),
     .nack_count      (tile_nack_count[3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12]),
+    .scan_in         (tile_scan_in[3]),
+    .scan_out        (tile_scan_out[3]),
     .core_req_valid  (core_req_valid[31:24]),
     .core_req_ready  (core_req_ready[31:24]),
     .core_req_write  (core_req_write[31:24]),
@@ -307,8 +317,8 @@ module icn_top
     .idle            (tile_idle[4]),
     .nack_count      (tile_nack_count[4]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16]),
+    .scan_in         (tile_scan_in[4]),
+    .scan_out        (tile_scan_out[4]),
     .core_req_valid  (core_req_valid[39:32]),
     .core_req_ready  (core_req_ready[39:32]),
     .core_req_write  (core_req_write[39:32]),
@@ -346,8 +356,8 @@ module icn_top
     .idle            (tile_idle[5]),
     .nack_count      (tile_nack_count[5]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:20]),
-    .scan_out        (scan_out[23:20]),
+    .scan_in         (tile_scan_in[5]),
+    .scan_out        (tile_scan_out[5]),
     .core_req_valid  (core_req_valid[47:40]),
     .core_req_ready  (core_req_ready[47:40]),
     .core_req_write  (core_req_write[47:40]),
@@ -385,8 +395,8 @@ module icn_top
     .idle            (tile_idle[6]),
     .nack_count      (tile_nack_count[6]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[27:24]),
-    .scan_out        (scan_out[27:24]),
+    .scan_in         (tile_scan_in[6]),
+    .scan_out        (tile_scan_out[6]),
     .core_req_valid  (core_req_valid[55:48]),
     .core_req_ready  (core_req_ready[55:48]),
     .core_req_write  (core_req_write[55:48]),
@@ -424,8 +434,8 @@ module icn_top
     .idle            (tile_idle[7]),
     .nack_count      (tile_nack_count[7]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:28]),
-    .scan_out        (scan_out[31:28]),
+    .scan_in         (tile_scan_in[7]),
+    .scan_out        (tile_scan_out[7]),
     .core_req_valid  (core_req_valid[63:56]),
     .core_req_ready  (core_req_ready[63:56]),
     .core_req_write  (core_req_write[63:56]),

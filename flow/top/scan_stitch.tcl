@@ -123,38 +123,12 @@ foreach chain [lsort -integer [array names chain_clock]] {
 close $report
 
 # tile scan inputs
-# In the functional mode a tile's scan_in reaches its first register's SI,
-# which for the far tiles is about 2 mm from the scan pins on the left edge
-# (top-r3 placed: -592.6 ps at tile 7's scan_in[0] behind 471.5 ps of input
-# delay). Each tile's scan input passes an AND with scan_en beside the tile's
-# pin, so that the functional mode, which holds scan_en low, times no path from
-# the scan pins into a tile. A tile's chain ends pass its own AND likewise.
-set gates 0
-foreach tile [tiles] {
-  set tile_enable [[$tile findITerm scan_en] getNet]
-  foreach iterm [$tile getITerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "[$tile getName]/scan_in\[$bit\] is not connected"
-    }
-    set name scan_in_gate_[$tile getName]_$bit
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_gate] $name]
-    set box [$iterm getBBox]
-    $gate setLocation [$box xMin] [expr {[$box yMax] + [dbu 0.54]}]
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $tile_enable
-    set gated [odb::dbNet_create $block $name]
-    [$gate findITerm Y] connect $gated
-    $iterm disconnect
-    $iterm connect $gated
-    incr gates
-  }
-}
-puts "tile scan inputs: $gates behind an AND with scan_en"
+# Each tile's scan input passes an AND with scan_en in the RTL (icn_top), so
+# that the functional mode times no path from the scan pins on the left edge
+# into a tile (top-r3 placed: -592.6 ps at tile 7's scan_in[0]). Up to top-r4
+# this stage inserted those gates; the RTL has carried them since, so that the
+# layout and the RTL agree.
+
 
 # the scan output gates join the supplies
 global_connect

@@ -8,12 +8,17 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 set sdc constraints/icn_top.func.sdc
 
+# tiles
+# The tiles stand 16 rows above the bottom edge, so that each core and bank
+# port reaches its tile pin by a wire of its own. On the tile pins themselves
+# the ports' nets had no wire, and extraction wrote nothing for them (top-r4:
+# 11,904 nets without parasitics).
+set tile_rise 4.32
+
 # scan chains walk columns of this width
 set scan_column 5.0
 # the gate between a chain's last register and its scan_out
 set scan_out_gate AND2x2_ASAP7_75t_R
-# the gate between a scan pin and a tile's scan input
-set scan_in_gate AND2x2_ASAP7_75t_R
 
 # clock trunk and trees
 # The trunk runs just above the tiles, with a repeater at most every 135 um.
