@@ -28,7 +28,7 @@ check "setting layers" [expr {[layer_number $min_routing_layer] >= 1 && [layer_n
   "$min_routing_layer to $max_routing_layer, target within M1 to M7"
 
 # tiles
-# Eight tiles stand in index order along the bottom edge, flush with it, long
+# Eight tiles stand in index order along the bottom edge, at the set rise, long
 # edges horizontal, with channels of at most 10 um.
 set tile_list [tiles]
 set previous_right ""
@@ -40,7 +40,7 @@ set widest 0.0
 set narrowest 1e9
 foreach inst $tile_list {
   set box [$inst getBBox]
-  if {[$box yMin] != [$die yMin]} {
+  if {[$box yMin] != [$die yMin] + [dbu $tile_rise]} {
     set flush_ok 0
   }
   if {[$inst getOrient] ne "R0" || [$box getDX] <= [$box getDY]} {
@@ -61,7 +61,7 @@ foreach inst $tile_list {
 }
 check "tile count" [expr {[llength $tile_list] == 8}] "[llength $tile_list] tiles"
 check "tile order" $order_ok "index order from left to right"
-check "tiles on bottom edge" $flush_ok "flush with the die's bottom edge"
+check "tiles on bottom edge" $flush_ok "$tile_rise um above the die's bottom edge"
 check "tile orientation" $orient_ok "R0, long edges horizontal"
 check "tiles fixed" $fixed_ok "placement status fixed"
 check "channels" [expr {$widest <= 10.0 && $narrowest > 0.0}] [format "%.3f to %.3f um, limit 10 um" $narrowest $widest]
@@ -69,8 +69,7 @@ check "channels" [expr {$widest <= 10.0 && $narrowest > 0.0}] [format "%.3f to %
 # keep-outs
 # No cell stands on a tile, in a channel, or in the row halo above the tiles'
 # link pins.
-set tile_height [[[lindex $tile_list 0] getMaster] getHeight]
-set keepout_top [expr {$tile_height + [dbu 1.08]}]
+set keepout_top [expr {[[[lindex $tile_list 0] getBBox] yMax] + [dbu 1.08]}]
 set intruders {}
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -89,7 +88,7 @@ check "placed" [expr {$unplaced == 0}] "$unplaced cells not placed"
 check "keep-outs" [expr {![llength $intruders]}] "[llength $intruders] cells below the spine rows: [lrange $intruders 0 2]"
 
 # pins
-# Core and bank ports land on the bottom edge exactly on the tile pin that
+# Core and bank ports land on the bottom edge exactly under the tile pin that
 # they feed. APB and test pins sit on the left edge, clk and rst_n at the
 # middle of the top edge.
 set left_names {pclk presetn test_mode scan_en}

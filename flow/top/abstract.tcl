@@ -24,6 +24,11 @@ foreach line [split [read [open constraints/icn_tile.func.sdc]] "\n"] {
 close $sdc
 read_sdc $sdc_name
 file delete $sdc_name
+# The functional constraints hold scan_en low, which leaves the view without
+# arcs to scan_out, so that the top timed its scan outputs in neither mode
+# (top-r4: constrained). With scan_en free the view carries the arcs of both
+# modes, and the top's own constraints choose between them.
+unset_case_analysis [get_ports scan_en]
 
 # parasitics
 # A placed tile has no clock tree yet, so its clock wires are left out and the

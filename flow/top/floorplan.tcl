@@ -63,8 +63,8 @@ set spine_height [expr {int(ceil([dbu [expr {1.1 * $routed_height}]] / double($r
 set die_width [expr {$tile_count * $tile_pitch - $channel}]
 # One row of margin at the top and bottom keeps the rails and straps that
 # pdngen extends past the core's last rows inside the die.
-set die_height [expr {$tile_height + $spine_height + $row_height}]
-set core [list 0 [microns $row_height] [microns $die_width] [microns [expr {$die_height - $row_height}]]]
+set die_height [expr {[dbu $tile_rise] + $tile_height + $spine_height + $row_height}]
+set core [list 0 [microns [expr {[dbu $tile_rise] + $row_height}]] [microns $die_width] [microns [expr {$die_height - $row_height}]]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] -core_area $core
 source $platform/openRoad/make_tracks.tcl

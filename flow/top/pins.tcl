@@ -5,7 +5,7 @@ open_top $build/2_2_tiles.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set tile_height [[[lindex [tiles] 0] getMaster] getHeight]
+set tile_top [[[lindex [tiles] 0] getBBox] yMax]
 
 proc add_pin {bterm layer x1 y1 x2 y2} {
   set pin [odb::dbBPin_create $bterm]
@@ -14,7 +14,7 @@ proc add_pin {bterm layer x1 y1 x2 y2} {
 }
 
 # core and bank ports
-# Each port lands on the tile pin that it feeds, with the same shape, so the
+# Each port lies under the tile pin that it feeds, with the same shape, so the
 # clusters' order along the edge is the tiles' own.
 set bottom 0
 foreach bterm [$block getBTerms] {
@@ -28,16 +28,16 @@ foreach bterm [$block getBTerms] {
   lassign [[$iterm getInst] getLocation] x y
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach shape [$mpin getGeometry] {
-      if {$y + [$shape yMin] != [$die yMin]} {
+      if {[$shape yMin] != 0} {
         error "[$iterm getName] is not on the tile's bottom edge"
       }
-      add_pin $bterm [$shape getTechLayer] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
-        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+      add_pin $bterm [$shape getTechLayer] [expr {$x + [$shape xMin]}] [$die yMin] \
+        [expr {$x + [$shape xMax]}] [expr {[$die yMin] + [$shape yMax]}]
     }
   }
   incr bottom
 }
-puts "bottom edge: $bottom pins on the tile pins"
+puts "bottom edge: $bottom pins under the tile pins"
 
 # APB and test pins on the left edge, centred on the spine
 set left {pclk presetn apb_psel apb_penable apb_pwrite}
@@ -55,7 +55,7 @@ foreach name {scan_in scan_out} {
 set m4 [$tech findLayer M4]
 set m4_pitch [$m4 getPitch]
 set step [expr {10 * $m4_pitch}]
-set spine_middle [expr {($tile_height + [$die yMax]) / 2}]
+set spine_middle [expr {($tile_top + [$die yMax]) / 2}]
 set y [expr {$spine_middle - [llength $left] * $step / 2}]
 set y [expr {($y / $m4_pitch) * $m4_pitch + [dbu 0.012]}]
 set half_width [expr {[$m4 getWidth] / 2}]

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     incr repeaters
   }
 }
-set tile_top [[[lindex [tiles] 0] getMaster] getHeight]
+set tile_top [[[lindex [tiles] 0] getBBox] yMax]
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]

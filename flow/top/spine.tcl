@@ -74,7 +74,7 @@ foreach net [$block getNets] {
 # ends need no more lanes than the most links at any cut. The longest span
 # takes the lowest lanes, because its budget is the tightest, and every wire
 # climbs to its lane and drops back to its tile.
-set edge_row [expr {([$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
+set edge_row [expr {([dbu $tile_rise] + [$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
 set top_row [expr {[$die yMax] / $row_height}]
 array set link_lane {}
 set lane_count 0

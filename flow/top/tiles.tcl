@@ -2,7 +2,7 @@ source flow/common/session.tcl
 source flow/top/settings.tcl
 open_top $build/2_1_floorplan.odb
 
-# tiles in index order, flush with the bottom edge
+# tiles in index order along the bottom edge
 set tile_list [tiles]
 set tile_width [[[lindex $tile_list 0] getMaster] getWidth]
 set tile_height [[[lindex $tile_list 0] getMaster] getHeight]
@@ -12,9 +12,9 @@ set channel [expr {($die_width - $tile_count * $tile_width) / ($tile_count - 1)}
 set x 0
 foreach inst $tile_list {
   $inst setOrient R0
-  $inst setLocation $x 0
+  $inst setLocation $x [dbu $tile_rise]
   $inst setPlacementStatus FIRM
-  puts "[$inst getName]: tile [tile_index $inst] at [microns $x] 0"
+  puts "[$inst getName]: tile [tile_index $inst] at [microns $x] $tile_rise"
   incr x [expr {$tile_width + $channel}]
 }
 
