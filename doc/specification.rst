@@ -348,7 +348,10 @@ Floorplan
 
 The block is a strip with the eight tiles in index order along the bottom
 edge, which faces the clusters. Their long edges are horizontal, with plain
-channels of 5 um between them (the limit is 10 um).
+channels of 5 um between them (the limit is 10 um). The tiles stand 4.32 um
+(16 rows) above the die's edge, and each core and bank port lies directly
+under its tile pin and reaches it by a short M5 wire. Ports placed on the tile
+pins themselves carried no wire, so their nets had no extracted parasitics.
 
 A tile of about 4,800 um2 of cells at 52% utilization needs about 9,200 um2.
 At 5:1 that is about 215 x 43 um, inside the allowed 4:1 to 6:1, and keeps the

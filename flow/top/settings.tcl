@@ -36,6 +36,7 @@ set tap_delay_estimate 20.0
 set tap_delay_rounds 20
 set clock_cluster_size 20
 set clock_cluster_diameter 30
+set clock_leaf_reach 40.0
 
 # timing repair
 set setup_margin 5
