@@ -317,7 +317,8 @@ synchronizer outputs are replaced by the reset pins. The last register of each
 chain reaches its ``scan_out`` through an AND with ``scan_en``, so that the
 scan outputs stay low outside shift, as the RTL ties them, and the functional
 mode times no path from a chain's end to the scan pins on the left edge, which
-can lie up to 2 mm away.
+can lie up to 2 mm away. For the same reason the top passes each tile's scan
+inputs and outputs through an AND with ``scan_en`` in its RTL.
 
 Clock gates (``icn_clock_gate``, the kit's ICG behind a wrapper) gate the
 replay entries on their load enable and the wide pipeline registers on valid.

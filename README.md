@@ -25,12 +25,14 @@ routing and DRC checks, so the top's DRC has not been judged. A next tile run
 scan-input buffers, denser M6 straps) has been placed and globally routed,
 and its detailed route was stopped after two iterations.
 
-**RTL freeze.** The RTL is frozen at commit 21d3211 (unchanged since); this
-README's commit carries it. After the freeze an RTL change needs a reason from
-a report, a review or a failing test. Scan insertion, the scan-port gates and
-all later changes are in the layout scripts. Two open items ask for an RTL
-change (the top's scan-input gates and the enable words' register names, see
-`signoff/pending`).
+**RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
+change needs a reason from a report, a review or a failing test. One change
+has been made since, at 10ed6fd: the top passes each tile's scan inputs and
+outputs through an AND with `scan_en`, which the layout of top-r4 already
+carried and sign-off's equivalence check found missing from the RTL, and the
+configuration block's enable words are one packed array, after sign-off's RTL
+check on top-r4 found their registers paired wrongly by name. Scan insertion
+and the other scan-port gates are in the layout scripts.
 
 ## Targets and measured results
 
