@@ -20,11 +20,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
 
 # mesh under the bumps
-# Every 20 um bump landing covers two M9 straps of each net, wherever the
-# 50 um bump array falls on this 10 um pattern.
+# Every 20 um bump landing covers four M9 straps of each net, wherever the
+# 50 um bump array falls on this 5 um pattern. At a 10 um pitch the top's drop
+# was 3.4% (VDD) and 3.9% (VSS) at its own cells, worst beside the tiles
+# (top-r4), against its 1.9% share.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
 
 # vias
 # M6 to M7 and M8 to M9 take wider cut pitches than pdngen's own, which break
