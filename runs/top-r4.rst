@@ -175,3 +175,43 @@ The routing check had not ended after 52 minutes, on one core and 8.5 GB,
 and the IR check had not started; the run was stopped there, so the top's
 routing, IR drop and DRC have not been judged by sign-off (see the pending
 list).
+
+Complete sign-off run
+---------------------
+
+A third run took every check to its end, alone on the machine (``-j 12``,
+with ``--record``), in 102 minutes. It started at 22dcba4. The RTL change
+of 10ed6fd was made in the working tree while the run was in its function
+checks: bench, coverage, gatesim, equiv and rtl had finished before it, and
+mutants and levels may have read the changed RTL. Its verdict is SIGNOFF FAIL,
+with 17 checks passed.
+
+============ ======= =====================================================
+Check        Verdict Figure or cause
+============ ======= =====================================================
+rtl          fail    passes on its items; fails only on the stale pending row
+ir           fail    7.58% (VDD) and 8.60% (VSS) at 446 mW, limit 1.9%
+drc          fail    10 markers in 3 rules at the left edge (717 of 3,582 windows)
+routing      fail    94 violations, 15 of them shorts to VSS, all at the left edge
+lvs          open    one short, VSS to three APB pins, at the left edge
+levels       fail    the tile's own run fails, and the RTL changed since it
+goals        pass    4 of 4
+equiv, parasitics, slack, clocks, electrical, constrained
+             open    as in the run above
+============ ======= =====================================================
+
+The IR solver draws each tile's current at a single node at the tile's
+centre. Those eight nodes are the worst points (47 to 53 mV on VDD), and the
+top's own cells are worst right beside them, at 3.4% on VDD and 3.9% on VSS
+in the rows just above the tiles. In the rows above 80 um the worst is 2.3%
+and 2.9%. The top's M8 and M9 straps are doubled for top-r5 (5 um pitch),
+which has not been routed.
+
+The shift mode's setup miss (-466.8 ps) was traced from the timing report.
+It is the crossing bound from ``u_apb.request_addr[9]`` through the
+configuration block's read-data select, where a BUFx2 drives 84 fF at 562 ps
+of slew ahead of an OA222 of 506 ps, to ``u_config.response_rdata[25]``
+(1,387 ps against 943 ps). The same path is timed in the functional mode.
+The clock slew miss comes from a leaf of the pclk tree that reaches the APB
+reset synchronizer 100 um from its buffer.
+

@@ -12,18 +12,21 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 ![routed top, top-r4, M2 to M6](runs/top-r4.png)
 
 The design is **not signed off**. Both levels have been taken through
-placement, clock tree, routing, extraction and GDS and through `signoff
-run`, which fails on the items listed in `signoff/pending`. The tile
+placement, clock tree, routing, extraction and GDS and through a complete
+`signoff run`, which fails on the items listed in `signoff/pending`. The tile
 (`icn_tile`, run tile-r4) routes clean and passes routing, DRC and LVS, and
 misses setup by 30.6 ps, its IR share, clock slew at three pins and one port
 buffer. The top (`icn_top`, run top-r4, on tile-r4's views) ends detailed
-routing at 94 violations, all at the left edge, and misses timing widely:
-its long links were routed on M2 and M4 (-923.6 ps), and hold fails at the
-cluster inputs and between taps. The top's sign-off run was stopped by the kernel for memory in its IR,
-routing and DRC checks, so the top's DRC has not been judged. A next tile run
-(tile-r5: cluster inputs held 50 ps for the top's clock variation,
-scan-input buffers, denser M6 straps) has been placed and globally routed,
-and its detailed route was stopped after two iterations.
+routing at 94 violations, all at the left edge, where they also give 10 DRC
+markers and one LVS short. It misses timing widely, because its long links
+were routed on M2 and M4 (-923.6 ps) and hold fails at the cluster inputs
+and between taps, and its IR drop is 7.6% (VDD) and 8.6% (VSS) against a
+1.9% share. The next runs carry the fixes that these results call for:
+tile-r5 (cluster inputs held 50 ps for the top's clock variation, scan-input
+buffers, denser M6 straps) and top-r5 (tiles above the bottom edge so that
+the port nets get wires, the first M5 strap away from the left edge, denser
+M8 and M9 straps, buffered far clock sinks, scan-port gates in the RTL, and
+tile views with arcs to the scan outputs).
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. One change
@@ -60,14 +63,14 @@ OCV and the specification's uncertainty; hold at every corner.
 | Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on all 34 chains of the routed top netlist with the routed tile netlist (5,120 cycles) | tile-r4, top-r4 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -923.6 ps (six-pitch links), hold -95.6 ps (4,702 endpoints at FF) | top sign-off, top-r4 | open |
-| Top detailed route | 0 violations | 94 after iteration 4, all at the left edge | top-r4 | open |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | 94 routing violations (15 shorts to VSS), 10 DRC markers in 3 rules and one LVS short, all at the left edge | top-r4; top sign-off at 22dcba4 | open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -990.7 ps, func hold -95.4 ps, shift setup -466.8 ps, shift hold -95.4 ps | `make flat-timing`, top-r4 with tile-r4 | open |
 | Tile clock pins at the top | arrive together | 61.8 ps spread at SS, 48.5 ps at FF (extracted); 4.7 ps after the tree | top-r4 | open |
 | Long links | 943 ps register to register | six-pitch 1,566 ps worst (-923.6 ps), four-pitch 1,167 ps (-481.9 ps) | top-r4, extracted | open |
 | Channel between tiles | at most 10 um | 5.184 um, widest of 7 | targets script, top-r4 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r4, top-r4 | met |
-| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | not judged: the sign-off run stopped before its IR check ended | top sign-off, top-r4 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (routing, DRC and LVS pass; open items in `signoff/pending`); top: FAIL (equiv, rtl, parasitics, electrical, slack, clocks, constrained, lvs; DRC not judged, the run having been stopped for memory) | tile-r4, top-r4 | open |
+| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 7.58% (VDD) and 8.60% (VSS) at 446 mW, worst at the tiles' current nodes; 3.4% and 3.9% at the top's own cells | top sign-off, top-r4 at 22dcba4 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (routing, DRC and LVS pass; open items in `signoff/pending`); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r4; top-r4, complete run at 22dcba4 | open |
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
