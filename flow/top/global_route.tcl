@@ -9,6 +9,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set reports $build/reports
 file mkdir $reports
 
+# clock wires
+# Routed on M4 at the minimum width, the trunk's legs took 86 to 116 ps for
+# the same 125 um, and the taps' trees differed as much, which cost up to
+# 105 ps of hold between registers on different taps (top-r4, and the top-r5
+# trial at global route). Clock nets take M5 to M7 at twice the width and
+# spacing.
+create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M5 *2 M6 *2 M7 *2}
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr clock_nets
+  }
+}
+puts "clock nets at double width and spacing: $clock_nets"
+
 # global route
 # The route is allowed to end with some overflow, which detailed routing
 # clears, and the overflow is reported.

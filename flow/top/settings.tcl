@@ -44,7 +44,7 @@ set hold_margin 8
 
 # signals stay below the supply mesh on M8 and M9
 set min_routing_layer M2
-set min_clock_layer M4
+set min_clock_layer M5
 set max_routing_layer M7
 set layer_adjustment 0.25
 set antenna_margin 10
