@@ -136,13 +136,22 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 51,840 placed cells, 9,929 um2; views from tile-r4's routed database
    * - tile-r5
      - c78c05c, b7398e4
-     - global route; detailed route stopped after two iterations
-     - -31.7 (global route)
-     - -276
-     - +7.7
+     - routed, extracted, GDS, sign-off
+     - -46.2
+     - -850
+     - +3.5
      - 0
-     - 4,073 after iteration 1, stopped for memory (first attempt killed for memory)
-     - cluster inputs held 50 ps: 6,216 hold buffers at the tree (+6.2%), against 3,064
+     - 0 (router); sign-off DRC and routing pass
+     - 7,722 um2 final, 61.3%; cluster inputs held 50 ps: 6,216 hold buffers at the tree (+6.2%); IR 0.424%
+   * - top-r5t
+     - 25bffd4, then 4bd942a
+     - trial global route on tile-r5's tree views
+     - -967.5, then -953.8
+     - -931,255, then -724,412
+     - -104.8, then -20.4
+     - 26, then 17
+     - n/a
+     - clock nets moved from M4 at minimum width to M5 to M7 at twice the width and spacing
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)

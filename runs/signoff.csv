@@ -1,19 +1,23 @@
 name,figure,value
 icn_tile,bench_permutation_rate,0.667
+icn_tile,bench_random_rate,0.3185
+icn_tile,bench_request_latency,6
+icn_tile,bench_response_latency,6
+icn_tile,bench_stream_rate,0.6667
 icn_tile,bench_workload_end_ns,2090.2
 icn_tile,bench_workload_start_ns,204.2
-icn_tile,cell_area_um2,7479.83
+icn_tile,cell_area_um2,7722.25
 icn_tile,core_area_um2,12662.7
 icn_tile,die_area_um2,13246.2
 icn_tile,excepted_endpoints,0
 icn_tile,exceptions,2
-icn_tile,hold_slack_ns,0.004093
+icn_tile,hold_slack_ns,0.003515
 icn_tile,period_ns,0.943
-icn_tile,power_mw,34.3005
-icn_tile,setup_slack_ns,-0.030559
+icn_tile,power_mw,35.9644
+icn_tile,setup_slack_ns,-0.046234
 icn_tile,synth_cells,40938
 icn_tile,timed_endpoints,44310
-icn_tile,wire_length_um,408643
+icn_tile,wire_length_um,417630
 icn_top,bench_permutation_rate,0.667
 icn_top,bench_random_rate,0.3185
 icn_top,bench_request_latency,6

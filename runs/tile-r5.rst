@@ -33,9 +33,47 @@ same input feeds, for example::
 
 The first detailed route (10 threads) was stopped by the kernel for want of
 memory in its first iteration, while the top's sign-off run, four flat timing
-sessions and the top's scan shift simulation shared the machine. It was
-started again on 8 threads and reached 21,500 violations after its first
-iteration and 4,073 after its second (tile-r4: 21,091 and 4,016), when it was
-stopped to free memory for the top's sign-off, whose first run had been
-stopped by the kernel at 29 GB beside it. The tile has not been routed in
-this run, and tile-r4 stays the tile that the top uses.
+sessions and the top's scan shift simulation shared the machine. A second
+attempt on 8 threads was stopped after two iterations to free memory for the
+top's sign-off. The third, on 8 threads with only sign-off's routing check
+beside it, ended clean after 57 minutes (21,500, 4,073, 3,251 and 224
+violations after the first four iterations, 0 at the end).
+
+Extracted, the tile misses setup by 46.2 ps at SS (tile-r4: 30.6 ps). The
+worst paths now start at ``tile_id_q``, the register of the tile's index,
+and run through the stage-2 route compare and arbitration to the stage-2
+output registers::
+
+  tile_id_q[0] -> INVx5 -> u_stage2/XNOR2 (108 ps) -> INVx3 -> AND3 -> OA21
+    -> u_arbiter ... -> BUFx6f (fanout 41) -> BUFx2 -> AO221
+    -> g_output[2].u_output_reg/wdata_q[20]/D                       -46.2 ps
+
+The index is tied at the top and its register is static after reset, but it
+is timed like any other register. Cluster inputs with hold buffers on their
+stems follow at -25.4 ps.
+
+Sign-off (full run, ``-j 6``, ``--record``, at 4bd942a):
+
+============ ======= =====================================================
+Check        Verdict Figure or cause
+============ ======= =====================================================
+routing      pass    6 of 6
+drc          pass    15,343 markers in 13 rules that stock blocks break
+lvs          pass
+ir           pass    0.424% at 35.96 mW (tile-r4: 0.651%); its pending row was stale
+electrical   pass    the scan inputs' buffers cleared tile-r4's miss; its pending row was stale
+slack        open    setup -46.2 ps (63 endpoints), link outputs -3.3 ps; hold +3.5 ps
+clocks       open    72.2 ps of clock slew at TT at 3 pins
+others       pass    22 checks in all, among them bench, coverage, mutants and gatesim
+============ ======= =====================================================
+
+The verdict was SIGNOFF FAIL on the two stale rows, which have been removed,
+and on the two open items. The targets script gives 61.3% final utilization
+(against 52% within 5 points) and 0.531% of IR drop at 1.25 times the
+workload (against 0.625%).
+
+Views for the top were written from the routed tile, one corner a session
+and with ``scan_en`` free: mean register clock arrival 249.6 ps at SS and
+156.3 ps at FF from the clock pin.
+
+.. image:: tile-r5.png
