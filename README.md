@@ -52,13 +52,13 @@ OCV and the specification's uncertainty; hold at every corner.
 | Coverage (top configuration) | 90% lines and branches | pass; mutants pass | top sign-off, top-r4 (f100b1c), and in CI | met |
 | Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 100% lines (192 of 192), 100% branches (49 of 49); mutants 26 of 30 and 17 of 20 | tile function checks on tile-r4's netlists, f6d43ef | met |
 | Gate-level simulation | every run on both netlists | tile 88 of 88 runs; top 22 of 22 items | tile function checks, f6d43ef; top sign-off, top-r4 | met |
-| Tile setup, routed and extracted | WNS >= 0 | -30.6 ps (32 endpoints, stage-2 arbitration) | tile sign-off, tile-r4 | open |
-| Tile hold | >= 0 at SS, TT and FF | +6.9, +7.6, +4.1 ps | tile sign-off, tile-r4 | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r4, final written again at c78c05c | met |
-| Tile DRC and LVS | no class beyond a stock block's | pass (14,952 markers in 14 rules that stock blocks break) | tile sign-off, tile-r4, c78c05c | met |
-| Tile clock slew | at most 60 ps at TT | 73.3 ps at 3 of 10,109 pins | tile sign-off, tile-r4 | open |
-| Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 53.6% placed, 59.4% final | targets script, tile-r4 | aspect met; final utilization open |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.651% at 34.3 mW, 0.813% scaled | tile sign-off and targets script, tile-r4 | open |
+| Tile setup, routed and extracted | WNS >= 0 | -46.2 ps (63 endpoints, from the tile index register through stage-2 arbitration); tile-r4 -30.6 ps | tile sign-off, tile-r5 at 4bd942a | open |
+| Tile hold | >= 0 at SS, TT and FF | +3.5 ps, worst of the three corners | tile sign-off, tile-r5 at 4bd942a | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r5 at 4bd942a | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass (15,343 markers in 13 rules that stock blocks break) | tile sign-off, tile-r5 at 4bd942a | met |
+| Tile clock slew | at most 60 ps at TT | 72.2 ps at 3 of 10,109 pins | tile sign-off, tile-r5 at 4bd942a | open |
+| Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 61.3% final (tile-r4: 59.4%) | targets script, tile-r5 | aspect met; final utilization open |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.424% at 35.96 mW, 0.531% scaled | tile sign-off and targets script, tile-r5 at 4bd942a | met |
 | SLVT share | at most 25% per level | tile 0%; top 20.74% of area, 15.26% of cells | targets script, tile-r4 and top-r4 | met |
 | Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on all 34 chains of the routed top netlist with the routed tile netlist (5,120 cycles) | tile-r4, top-r4 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
