@@ -152,6 +152,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 26, then 17
      - n/a
      - clock nets moved from M4 at minimum width to M5 to M7 at twice the width and spacing
+   * - top-r5
+     - 4bd942a
+     - global route; detailed route running at this commit
+     - -1,015.1 (global route)
+     - -743,719
+     - -18.0
+     - 11
+     - 18,974 after iteration 0
+     - tiles 4.32 um above the edge, scan-port gates in the RTL, clock nets on M5 to M7 at 2x; views of tile-r5
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -173,7 +182,8 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
-:doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`.
+:doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
+:doc:`top-r5`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

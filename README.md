@@ -21,12 +21,17 @@ routing at 94 violations, all at the left edge, where they also give 10 DRC
 markers and one LVS short. It misses timing widely, because its long links
 were routed on M2 and M4 (-923.6 ps) and hold fails at the cluster inputs
 and between taps, and its IR drop is 7.6% (VDD) and 8.6% (VSS) against a
-1.9% share. The next runs carry the fixes that these results call for:
-tile-r5 (cluster inputs held 50 ps for the top's clock variation, scan-input
-buffers, denser M6 straps) and top-r5 (tiles above the bottom edge so that
-the port nets get wires, the first M5 strap away from the left edge, denser
-M8 and M9 straps, buffered far clock sinks, scan-port gates in the RTL, and
-tile views with arcs to the scan outputs).
+1.9% share. A second tile run, tile-r5 (cluster inputs held 50 ps for the
+top's clock variation, scan-input buffers, denser M6 straps), routes clean,
+passes its IR share and the electrical check, and misses setup by 46.2 ps and
+clock slew at three pins. A second top run, top-r5 on tile-r5's views, carries
+the fixes that top-r4's sign-off called for (tiles above the bottom edge so
+that the port nets get wires, the first M5 strap away from the left edge,
+denser M8 and M9 straps, buffered far clock sinks, scan-port gates in the RTL,
+tile views with arcs to the scan outputs, and clock nets on M5 to M7 at twice
+the width and spacing). At global route its hold is -18.0 ps (-104.8 ps in a
+trial with the clock nets on M4 at minimum width) and its overflow 11, and the long links still
+miss setup by about 1 ns.
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. One change
