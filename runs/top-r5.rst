@@ -70,3 +70,9 @@ status, and one register that left a tap's net arrives 48 ps early.
 
 The detailed route's first iteration took 70 minutes, against 29 in top-r4,
 and ended at 18,974 violations (top-r4: 10,262).
+
+The RTL of 10ed6fd passed sign-off's function checks on their own (lock,
+design and bench; then coverage and mutants, ``-j 2``), and the early run on
+top-r5's synthesized netlist passed its four checks, ``constrained`` among
+them with the new tile views.
+

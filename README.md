@@ -54,7 +54,7 @@ OCV and the specification's uncertainty; hold at every corner.
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
-| Coverage (top configuration) | 90% lines and branches | pass; mutants pass | top sign-off, top-r4 (f100b1c), and in CI | met |
+| Coverage (top configuration) | 90% lines and branches | pass; mutants pass | top sign-off on the RTL of 10ed6fd (coverage and mutants alone), and in CI | met |
 | Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 100% lines (192 of 192), 100% branches (49 of 49); mutants 26 of 30 and 17 of 20 | tile function checks on tile-r4's netlists, f6d43ef | met |
 | Gate-level simulation | every run on both netlists | tile 88 of 88 runs; top 22 of 22 items | tile function checks, f6d43ef; top sign-off, top-r4 | met |
 | Tile setup, routed and extracted | WNS >= 0 | -46.2 ps (63 endpoints, from the tile index register through stage-2 arbitration); tile-r4 -30.6 ps | tile sign-off, tile-r5 at 4bd942a | open |
