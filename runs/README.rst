@@ -154,12 +154,12 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - clock nets moved from M4 at minimum width to M5 to M7 at twice the width and spacing
    * - top-r5
      - 4bd942a
-     - global route; detailed route running at this commit
-     - -1,015.1 (global route)
-     - -743,719
-     - -18.0
+     - routed (4 iterations), extracted, GDS; no sign-off run
+     - -918.4
+     - -887,422
+     - -20.0
      - 11
-     - 18,974 after iteration 0
+     - 685 after iteration 4, 654 of them Rect Only on M5 (clock rule)
      - tiles 4.32 um above the edge, scan-port gates in the RTL, clock nets on M5 to M7 at 2x; views of tile-r5
    * - top-r3
      - d3042ef, bf03a9f

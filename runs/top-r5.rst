@@ -68,8 +68,49 @@ tree (top-r4: 35.5 ps). The far-sink buffers add 40 to 70 ps to the four
 registers on clk that they serve, all of them configuration enables or
 status, and one register that left a tap's net arrives 48 ps early.
 
-The detailed route's first iteration took 70 minutes, against 29 in top-r4,
-and ended at 18,974 violations (top-r4: 10,262).
+Detailed route and final database
+---------------------------------
+
+The detailed route (four iterations, 2 h 50 min, up to 35 GB) ended at 685
+violations (top-r4: 94), after 18,974, 3,027, 1,897 and 685 at the ends of
+its iterations. 654 of them are ``Rect Only`` on M5, and 546 of those lie on
+clock nets (the trunk's legs, tap 3's and pclk's trees): M5 takes only
+rectangles of its own width, so the clock rule's double width on M5 cannot
+be drawn there. Six lie within 5 um of the left edge (top-r4: all 94), and
+none at the bottom edge, where every port now has its own wire.
+
+================================ ================ ================
+Final, extracted                 top-r4           top-r5
+================================ ================ ================
+setup (SS)                       -923.6 ps        -918.4 ps
+hold (FF)                        -95.3 ps         -20.0 ps (TNS -174.9)
+tile clock pins, spread at SS    61.8 ps          34.2 ps
+top registers against the tiles' 1,022.8 / 977.4  847.8 / 808.8 ps
+skew over the top's clk registers 116.1 ps        173.7 ps
+six-pitch links, worst           1,566 ps         1,585 ps
+routing violations               94               685
+================================ ================ ================
+
+The worst setup paths after the links are the APB crossing into the
+configuration block (-470.7 ps against the 943 ps bound). Hold misses are
+scan paths between configuration registers on different taps.
+
+Project's own checks on the final netlists with tile-r5's:
+
+============================== ======================================
+Check                          Result
+============================== ======================================
+scan shift, top with tiles     pass, 34 chains, 5,120 cycles
+scan shift, tile-r5            pass, 4 chains, 5,120 cycles
+flat timing, func setup (SS)   -971.5 ps (top-r4: -990.7 ps)
+flat timing, func hold (FF)    -20.2 ps, 2 endpoints (top-r4: -95.4 ps)
+============================== ======================================
+
+The shift-mode flat timing and a sign-off run of top-r5 were not run. The
+picture (``top-r5.png``, M2 to M6 of the merged GDS) was drawn by
+``scripts/layout_picture.py``.
+
+.. image:: top-r5.png
 
 The RTL of 10ed6fd passed sign-off's function checks on their own (lock,
 design and bench; then coverage and mutants, ``-j 2``), and the early run on

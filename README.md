@@ -29,9 +29,11 @@ the fixes that top-r4's sign-off called for (tiles above the bottom edge so
 that the port nets get wires, the first M5 strap away from the left edge,
 denser M8 and M9 straps, buffered far clock sinks, scan-port gates in the RTL,
 tile views with arcs to the scan outputs, and clock nets on M5 to M7 at twice
-the width and spacing). At global route its hold is -18.0 ps (-104.8 ps in a
-trial with the clock nets on M4 at minimum width) and its overflow 11, and the long links still
-miss setup by about 1 ns.
+the width and spacing). Routed and extracted, its hold is -20.0 ps (top-r4:
+-95.3 ps), the tile clock pins spread over 34.2 ps (61.8 ps), and the
+ports have wires and the left edge is nearly clear, but its route ends at 685
+violations, nearly all of them clock wires too wide for M5, and the long
+links still miss setup by 918 ps. top-r5 has not had a sign-off run.
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. One change
