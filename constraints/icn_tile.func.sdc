@@ -91,3 +91,13 @@ set_input_delay {*}$outside -max [expr {943 / 2.0}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max [expr {943 / 2.0}] $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
+
+# tile index
+# The index pins are tied at the top and tile_id_q loads them at every edge, so
+# it takes its value at the first edge of reset and never changes afterwards.
+# Its paths through the stage-2 route compare, with its fanout, missed setup
+# by 46.2 ps (tile-r5), and get two cycles. The tile's RTL asserts, at every
+# edge out of reset, that the register equals its pins, and the bench runs it
+# on all eight tiles.
+set_multicycle_path -setup 2 -from [get_cells {tile_id_q*}]
+set_multicycle_path -hold 1 -from [get_cells {tile_id_q*}]

@@ -105,6 +105,14 @@ module icn_tile
     tile_id_q <= tile_id;
   end
 
+  // The tile's constraints give paths from tile_id_q two cycles, which holds
+  // only while the register never changes out of reset.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (tile_id_q == tile_id);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hold_q <= 1'b0;

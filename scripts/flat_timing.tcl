@@ -79,6 +79,19 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# The tile's own exception, which its constraints carry and the tile's
+# sign-off times with: its index register never changes out of reset (the
+# tile's RTL asserts it, scripts/tile_id_assert.sh shows the assertion fire).
+if {$mode eq "func"} {
+  set index_registers [get_cells -hierarchical {tile_id_q*}]
+  puts "tile index registers with two cycles: [llength $index_registers]"
+  if {![llength $index_registers]} {
+    puts "FLAT TIMING FAIL (no tile index register found for the tile's exception)"
+    exit 1
+  }
+  set_multicycle_path -setup 2 -from $index_registers
+  set_multicycle_path -hold 1 -from $index_registers
+}
 read_parasitics
 report_parasitic_annotation
 

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source flow/common/hold.tcl
 source flow/tile/settings.tcl
 open_stage $build/3_place.odb $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -18,6 +19,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# far clock sinks
+source flow/common/clock_reach.tcl
+buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
+
 # scan chains walked again leaf by leaf (see scan_reorder.tcl)
 source flow/tile/scan_reorder.tcl
 reorder_chains $build/reports/scan_chains.txt $build/reports/scan_chains_cts.txt
@@ -35,11 +40,9 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 # Setup is repaired with scan_en held low, as in the functional mode, and hold
-# with it free, so that shift paths are repaired as well.
+# in both modes (see repair_hold).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin $hold_guard
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source flow/common/hold.tcl
 source flow/tile/settings.tcl
 set ::clock_tree_built 1
 open_stage $build/4_cts.odb $sdc
@@ -27,11 +28,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 # Setup is repaired with scan_en held low, as in the functional mode, and hold
-# with it free, so that shift paths are repaired as well.
+# in both modes (see repair_hold).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin $hold_guard
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

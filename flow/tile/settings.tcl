@@ -5,7 +5,12 @@ if {[info exists ::env(TILE_BUILD)]} {
 set sdc constraints/icn_tile.func.sdc
 
 # floorplan
-set utilization 0.52
+# The floorplan sizes the core from the scan netlist's cell area. The tree,
+# hold buffers and repair then added 9.3 points (tile-r5: 52.0% at the
+# floorplan, 61.3% final, against the specification's 52% within 5 points),
+# so the floorplan starts lower, for about 56% final with the hold buffers of
+# the HB kind.
+set utilization 0.48
 set aspect_ratio 4.5
 set core_margin_x 0.54
 set core_margin_y 1.08
@@ -43,14 +48,19 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # Leaves of 40 sinks within 60 um took 62 to 87 ps at the slow corner, and that
 # spread counts against the link budgets (tile-r2); smaller clusters even them.
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+# At 24 sinks within 40 um, 3 registers still saw 72.2 ps of clock slew at TT
+# (tile-r5, against 60 ps).
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_leaf_reach 30.0
 
 # timing repair
 # Hold inside a tile reads a few picoseconds worse in flat timing of the whole
 # block than in the tile alone, so the tile repairs with a margin.
 set setup_margin 5
 set hold_margin 8
+# setup slack that a pin keeps after the hold cell that it takes on
+set hold_guard 10
 
 # routing
 set min_routing_layer M2

@@ -148,51 +148,8 @@ detailed_placement
 # far clock sinks
 # The tree builder let a leaf of the pclk tree reach two flops 100 um from its
 # buffer, which it estimated on M5 and which routed at 362 ps of slew (top-r4).
-# Registers farther than clock_leaf_reach from their leaf's driver get a buffer
-# of their own at their centre.
-set far_buffers 0
-set leaf_nets {}
-foreach net [get_nets -of_objects [all_registers -clock_pins]] {
-  lappend leaf_nets [get_full_name $net]
-}
-foreach name [lsort -unique $leaf_nets] {
-  set db_net [$block findNet $name]
-  set driver [$db_net getFirstOutput]
-  if {$driver eq "NULL" || [$db_net isDoNotTouch]} {
-    continue
-  }
-  set source [$driver getBBox]
-  set far {}
-  set far_x 0
-  set far_y 0
-  foreach iterm [$db_net getITerms] {
-    if {$iterm eq $driver} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set distance [expr {abs([$box xCenter] - [$source xCenter]) + abs([$box yCenter] - [$source yCenter])}]
-    if {$distance > [dbu $clock_leaf_reach]} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      incr far_x [$box xCenter]
-      incr far_y [$box yCenter]
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set x [microns [expr {$far_x / [llength $far]}]]
-  set y [microns [expr {$far_y / [llength $far]}]]
-  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $far -location [list $x $y] \
-    -buffer_name clock_reach_$far_buffers -net_name clock_reach_$far_buffers
-  puts "clock_reach_$far_buffers: [llength $far] sinks of [$db_net getName] at ($x, $y)"
-  incr far_buffers
-}
-puts "far clock sinks: $far_buffers buffers"
-if {$far_buffers} {
-  global_connect
-  estimate_parasitics -placement
-  detailed_placement
-}
+source flow/common/clock_reach.tcl
+buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
 
 # tap delay
 # The tiles' registers are clocked a tile's mean latency after their clock

@@ -13,9 +13,11 @@ file mkdir $reports
 # Routed on M4 at the minimum width, the trunk's legs took 86 to 116 ps for
 # the same 125 um, and the taps' trees differed as much, which cost up to
 # 105 ps of hold between registers on different taps (top-r4, and the top-r5
-# trial at global route). Clock nets take M5 to M7 at twice the width and
-# spacing.
-create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M5 *2 M6 *2 M7 *2}
+# trial at global route). Clock nets take M5 to M7 at twice the spacing, and
+# M6 and M7 at twice the width. M5 takes only wires of its own width: at twice
+# the width the detailed route left 654 Rect Only violations there, 546 of
+# them on clock nets (top-r5).
+create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M6 *2 M7 *2}
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -27,10 +29,15 @@ puts "clock nets at double width and spacing: $clock_nets"
 
 # global route
 # The route is allowed to end with some overflow, which detailed routing
-# clears, and the overflow is reported.
+# clears, and the overflow is reported. Layer assignment weighs wire
+# resistance for the 30% most critical nets, the long links among them: on
+# the same tree database (top-r6e, with placed tile views) that moved the
+# six-pitch links' horizontal wire from 21% to 35% on M6 and their worst
+# slack from -987.9 to -929.6 ps, at 18 overflows against 20.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 pin_access
-global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $reports/5_1_congestion.rpt
+global_route -allow_congestion -congestion_iterations 5 -verbose -resistance_aware -critical_nets_percentage 30 \
+  -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 
 # repair on routed parasitics
