@@ -1621,6 +1621,50 @@ module icn_tb;
     $display("an APB access takes %0d access cycles", transfer_cycles);
   endtask
 
+  // test mode hands the reset stages to the pin, so a pulse across one or two clk edges resets the
+  // main domain for that many cycles, far below the minimum that the APB side needs. the APB side
+  // is left idle until the main domain has settled.
+  task automatic short_resets();
+    test_mode = 1'b1;
+    for (int e = 0; e < 16; e++) begin
+      int lane = e % 4;
+      int hot_digit = (e + e / 4) % 4;
+      int phase = (hot_digit - lane + 4) % 4;
+      int edges = 1 + (e / 4) % 2;
+
+      // every stage-1 switch nacks on the output of its lane's stream
+      hot_count = 16;
+      for (int i = 0; i < 16; i++)
+        hot_banks[i] = 16 * hot_digit + i;
+      set_all(HOTSPOT, 100);
+      wait_cycles(40 + random_below(40));
+
+      // streams offered from the first ready cycle
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      main_reset_assert();
+      for (int c = 0; c < CORES; c++) begin
+        pattern[c] = FIXED;
+        fixed_bank[c] = phase_bank(c, phase);
+        offer_percent[c] = 100;
+      end
+      repeat (edges) @(posedge clk);
+      #(clk_period_ns * 0.3);
+      main_reset_release();
+      wait_main_out_of_reset();
+
+      // no window or nack left from before
+      exact_latency = 1'b1;
+      wait_cycles(40);
+      drain(200);
+      exact_latency = 1'b0;
+      $display("%0d-cycle main reset in test mode discarded %0d requests", edges, episode_discards);
+      wait_main_settled();
+      check_counters_zero($sformatf("a %0d-cycle reset and conflict-free streams", edges));
+    end
+    test_mode = 1'b0;
+  endtask
+
   // main reset alone, in mid-traffic, with APB accesses and in each cycle of an APB write
   task automatic test_reset_main(input int episodes);
     logic [31:0] data;
@@ -1655,6 +1699,9 @@ module icn_tb;
     end
     drain(1000);
     test_mode = 1'b0;
+
+    // resets of one and two cycles behind collisions at stage 1
+    short_resets();
 
     apb_during_main_reset();
     apb_after_main_reset();
