@@ -407,6 +407,18 @@ the capturing register, left no window between the 140 ps setup budget and
 hold (run tile-r2). The top's sign-off checks the 50 ps as hold at the
 receiving tile's pins, against the tile's timing view.
 
+The tile's one timing exception gives paths from ``tile_id_q``, the register
+of the tile's index, two cycles for setup (hold stays on the same edge). The
+index pins are tied at the top and the register loads them at every edge, so
+it takes its value at the first edge of reset and never changes afterwards;
+the tile's RTL asserts at every edge out of reset that the register equals
+its pins, the bench runs that assertion in all eight tiles, and
+``scripts/tile_id_assert.sh`` shows it firing when the index changes out of
+reset. The register feeds the stage-2 route compare of every input, whose
+fanout cost 46.2 ps of setup in run tile-r5. In a scan capture cycle the
+register holds a shifted value, so at-speed test of those paths needs the
+same exception.
+
 ========================== ============ ==========================================
 Budget                     Value        Judged by
 ========================== ============ ==========================================

@@ -82,13 +82,13 @@ tile-route: tile-grt
 	  -in flow/tile/detail_route.tcl $(TILE_COMMON) $(TILE_BUILD)/5_1_grt.odb \
 	  -out $(TILE_BUILD)/5_route.odb -- $(TILE_OPENROAD) flow/tile/detail_route.tcl
 
-# ECO on the routed database: port buffers, setup and hold repair on
+# ECO on the routed database: port buffers, slew, setup and hold repair on
 # extracted parasitics, and the changed nets routed again. Not part of the
 # chain to GDS: its detailed route diverged on the routed tile (see the
 # pending list).
 tile-eco: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/5_3_eco.stamp -log $(TILE_BUILD)/logs/5_3_eco.log \
-	  -in flow/tile/eco.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -in flow/tile/eco.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
 	  -out $(TILE_BUILD)/5_3_eco.odb -- $(TILE_OPENROAD) flow/tile/eco.tcl
 
 tile-final: tile-route

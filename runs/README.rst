@@ -161,6 +161,42 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 11
      - 685 after iteration 4, 654 of them Rect Only on M5 (clock rule)
      - tiles 4.32 um above the edge, scan-port gates in the RTL, clock nets on M5 to M7 at 2x; views of tile-r5
+   * - tile-r6a
+     - working tree before 66433a7
+     - global route; stopped in detailed route
+     - -9.66
+     - -71.1
+     - +6.0
+     - 0
+     - n/a
+     - repair_timing -hold with scan_en low and HB cells, then the pin repair; a first trial with scan_en free read -187.0 ps
+   * - tile-r6
+     - 66433a7
+     - routed, extracted, GDS, sign-off
+     - -18.6
+     - -222.5
+     - +2.4
+     - 0
+     - 0 (router); sign-off DRC and routing pass
+     - 7,505 um2 final, 55.1%; hold at the pins (3,287 cells at the tree); IR 0.511%; GRT -4.95 ps
+   * - top-r6e
+     - 66433a7
+     - three trial global routes on views of tile-r6's placement
+     - -987.9, -929.6, -350.2 (six-pitch)
+     - see record
+     - n/a
+     - 20, 18, 1,309,376
+     - n/a
+     - as top-r5, resistance-aware, six-pitch nets on the clock layer range
+   * - top-r6
+     - 66433a7
+     - global route; detailed route running at the time of this record
+     - -782.4
+     - -616,706
+     - +10.1
+     - 5
+     - see record
+     - die 2,061.6 x 185.5 um; tile pins within 5.1 ps after the tree; views of tile-r6
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -183,7 +219,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
-:doc:`top-r5`.
+:doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -1,4 +1,5 @@
 source flow/common/session.tcl
+source flow/common/hold.tcl
 source flow/tile/settings.tcl
 set ::clock_tree_built 1
 open_stage $build/5_route.odb $sdc
@@ -9,6 +10,8 @@ set eco_port_buffer BUFx2_ASAP7_75t_R
 # hold is mended to a few picoseconds; the tile keeps some margin for flat
 # timing, where its hold reads a little worse
 set eco_hold_margin 4
+# the changed nets' new wires shift the extracted slack by a few picoseconds
+set eco_setup_margin 3
 
 # ECO on the routed tile
 # The last misses are mended on the routed database with extracted
@@ -16,11 +19,11 @@ set eco_hold_margin 4
 # which the RTL leaves unconnected, so that placement's port buffering passes
 # them by), then setup and hold repair. Only the nets whose pins changed or
 # whose cells moved are routed again.
-# Run once on tile-r2's routed database: the edits and repair went through
-# (2 port buffers, 14 hold buffers, 207 cells resized, 372 nets to route
-# again), but the detailed route that followed reported 1,110,724
-# violations at 60% of its first pass, with 20 GB in use, and was stopped.
-# The stage is therefore not in the chain to GDS until that is understood.
+# On tile-r2's routed database the detailed route that followed reported
+# 1,110,724 violations at 60% of its first pass, with 20 GB in use, and on
+# tile-r6's 708,010 at 30% (159 cells changed, 375 nets to route again);
+# both were stopped. The stage is not in the chain to GDS until that is
+# understood.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file tempfile spef_name .spef]
@@ -83,11 +86,13 @@ puts "port buffers added at [llength $buffered] inputs: $buffered"
 
 # repair
 # Cells that were routed stay where they are; only new and resized cells
-# move in legalization.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# move in legalization. Hold is repaired at the pins that need it, as in the
+# tree and global route stages.
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+repair_hold $eco_hold_margin $hold_guard
+report_worst_slack -max
+report_worst_slack -min
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
