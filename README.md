@@ -7,33 +7,33 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 1.06 GHz (943 ps) as eight hardened tiles (`icn_tile`) under a top level
 (`icn_top`) that holds the cross-tile spine and an APB register block.
 
-![routed tile, tile-r4](runs/tile-r4.png)
+![routed tile, tile-r6](runs/tile-r6.png)
 
-![routed top, top-r4, M2 to M6](runs/top-r4.png)
+![routed top, top-r5, M2 to M6](runs/top-r5.png)
 
 The design is **not signed off**. Both levels have been taken through
 placement, clock tree, routing, extraction and GDS and through a complete
-`signoff run`, which fails on the items listed in `signoff/pending`. The tile
-(`icn_tile`, run tile-r4) routes clean and passes routing, DRC and LVS, and
-misses setup by 30.6 ps, its IR share, clock slew at three pins and one port
-buffer. The top (`icn_top`, run top-r4, on tile-r4's views) ends detailed
-routing at 94 violations, all at the left edge, where they also give 10 DRC
-markers and one LVS short. It misses timing widely, because its long links
-were routed on M2 and M4 (-923.6 ps) and hold fails at the cluster inputs
-and between taps, and its IR drop is 7.6% (VDD) and 8.6% (VSS) against a
-1.9% share. A second tile run, tile-r5 (cluster inputs held 50 ps for the
-top's clock variation, scan-input buffers, denser M6 straps), routes clean,
-passes its IR share and the electrical check, and misses setup by 46.2 ps and
-clock slew at three pins. A second top run, top-r5 on tile-r5's views, carries
-the fixes that top-r4's sign-off called for (tiles above the bottom edge so
-that the port nets get wires, the first M5 strap away from the left edge,
-denser M8 and M9 straps, buffered far clock sinks, scan-port gates in the RTL,
-tile views with arcs to the scan outputs, and clock nets on M5 to M7 at twice
-the width and spacing). Routed and extracted, its hold is -20.0 ps (top-r4:
--95.3 ps), the tile clock pins spread over 34.2 ps (61.8 ps), and the
-ports have wires and the left edge is nearly clear, but its route ends at 685
-violations, nearly all of them clock wires too wide for M5, and the long
-links still miss setup by 918 ps. top-r5 has not had a sign-off run.
+`signoff run`, which fails on the items listed in `signoff/pending`.
+
+The latest tile, tile-r6 (`icn_tile`), routes clean and passes 22 sign-off
+checks, routing, DRC, LVS, equivalence, gate-level simulation, coverage and
+mutants among them. Four small misses stand: setup by 18.6 ps at 34
+endpoints and by 12.8 ps at 17 link outputs, clock slew of 73.2 ps at one
+pin (limit 60), an IR drop of 0.511% against its 0.5% share, and one
+clock-gate enable at 320.9 ps of slew (limit 320). Its final utilization,
+55.1%, now meets the 52% target within 5 points.
+
+The top (`icn_top`) had its complete sign-off run on top-r4, which failed on
+routing and DRC at the left edge, IR drop (7.6% and 8.6% against a 1.9%
+share) and levels, with equivalence, LVS, parasitics, slack, clocks,
+electrical and constrained open. top-r5 carried the fixes that run called
+for and routed to 685 violations, nearly all of them clock wires too wide
+for M5. top-r6, on tile-r6's views and with the clock rule narrowed on M5,
+passes hold at global route (+10.1 ps) with 5 overflows. In every top run
+the long links miss setup widely (-782.4 ps at global route in top-r6):
+even on M6 a six-pitch link takes up to 915 ps against the 635 ps that the
+spine has, so closing them needs a change to the link architecture (see
+`signoff/pending`). No top run after top-r4 has had a sign-off run.
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. One change
@@ -60,28 +60,39 @@ OCV and the specification's uncertainty; hold at every corner.
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
-| Coverage (top configuration) | 90% lines and branches | pass; mutants pass | top sign-off on the RTL of 10ed6fd (coverage and mutants alone), and in CI | met |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | 100% lines (192 of 192), 100% branches (49 of 49); mutants 26 of 30 and 17 of 20 | tile function checks on tile-r4's netlists, f6d43ef | met |
-| Gate-level simulation | every run on both netlists | tile 88 of 88 runs; top 22 of 22 items | tile function checks, f6d43ef; top sign-off, top-r4 | met |
-| Tile setup, routed and extracted | WNS >= 0 | -46.2 ps (63 endpoints, from the tile index register through stage-2 arbitration); tile-r4 -30.6 ps | tile sign-off, tile-r5 at 4bd942a | open |
-| Tile hold | >= 0 at SS, TT and FF | +3.5 ps, worst of the three corners | tile sign-off, tile-r5 at 4bd942a | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r5 at 4bd942a | met |
-| Tile DRC and LVS | no class beyond a stock block's | pass (15,343 markers in 13 rules that stock blocks break) | tile sign-off, tile-r5 at 4bd942a | met |
-| Tile clock slew | at most 60 ps at TT | 72.2 ps at 3 of 10,109 pins | tile sign-off, tile-r5 at 4bd942a | open |
-| Tile outline | 4:1 to 6:1 at 52% | 244.1 x 54.3 um, 4.50:1; 52.0% at floorplan, 61.3% final (tile-r4: 59.4%) | targets script, tile-r5 | aspect met; final utilization open |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.424% at 35.96 mW, 0.531% scaled | tile sign-off and targets script, tile-r5 at 4bd942a | met |
+| Coverage (top configuration) | 90% lines and branches | pass; mutants 28 of 30 (all) and 19 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of c29443b, and in CI | met; three survivors change no port (see below) |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 26 of 30 and 18 of 20 | tile sign-off, tile-r6 at 66433a7 | met; six survivors (see below) |
+| Gate-level simulation | every run on both netlists | tile 22 of 22 items; top 22 of 22 items | tile sign-off, tile-r6; top sign-off, top-r4 | met |
+| Tile setup, routed and extracted | WNS >= 0 | -18.6 ps (34 endpoints, stage-2 arbitration into registers on a gated clock that arrives 65 ps early), link outputs -12.8 ps (17); tile-r5 -46.2 ps | tile sign-off, tile-r6 at 66433a7 | open |
+| Tile hold | >= 0 at SS, TT and FF | +2.4 ps, worst of the three corners | tile sign-off, tile-r6 at 66433a7 | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r6 at 66433a7 | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass (15,633 markers in 14 rules that stock blocks break) | tile sign-off, tile-r6 at 66433a7 | met |
+| Tile clock slew | at most 60 ps at TT | 73.2 ps at 1 of 10,109 pins, on a far-sink buffer | tile sign-off, tile-r6 at 66433a7 | open |
+| Tile outline | 4:1 to 6:1 at 52% | 253.3 x 56.4 um, 4.49:1; 48.0% at floorplan, 55.1% final (tile-r5: 61.3%) | targets script, tile-r6 | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.511% on VSS at 34.04 mW, 0.639% scaled (tile-r5: 0.424%) | tile sign-off and targets script, tile-r6 at 66433a7 | open |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | one clock-gate enable at 320.9 ps (limit 320) | tile sign-off, tile-r6 at 66433a7 | open |
 | SLVT share | at most 25% per level | tile 0%; top 20.74% of area, 15.26% of cells | targets script, tile-r4 and top-r4 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on all 34 chains of the routed top netlist with the routed tile netlist (5,120 cycles) | tile-r4, top-r4 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r6 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r5 with tile-r5; 5,120 cycles) | tile-r6; top-r5 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -923.6 ps (six-pitch links), hold -95.6 ps (4,702 endpoints at FF) | top sign-off, top-r4 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | 94 routing violations (15 shorts to VSS), 10 DRC markers in 3 rules and one LVS short, all at the left edge | top-r4; top sign-off at 22dcba4 | open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -990.7 ps, func hold -95.4 ps, shift setup -466.8 ps, shift hold -95.4 ps | `make flat-timing`, top-r4 with tile-r4 | open |
 | Tile clock pins at the top | arrive together | 61.8 ps spread at SS, 48.5 ps at FF (extracted); 4.7 ps after the tree | top-r4 | open |
-| Long links | 943 ps register to register | six-pitch 1,566 ps worst (-923.6 ps), four-pitch 1,167 ps (-481.9 ps) | top-r4, extracted | open |
+| Long links | 943 ps register to register | six-pitch 1,566 ps worst (-923.6 ps), four-pitch 1,167 ps (-481.9 ps), extracted (top-r4); -782.4 ps at global route (top-r6) | top-r4; top-r6 | open |
 | Channel between tiles | at most 10 um | 5.184 um, widest of 7 | targets script, top-r4 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r4, top-r4 | met |
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 7.58% (VDD) and 8.60% (VSS) at 446 mW, worst at the tiles' current nodes; 3.4% and 3.9% at the top's own cells | top sign-off, top-r4 at 22dcba4 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL (routing, DRC and LVS pass; open items in `signoff/pending`); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r4; top-r4, complete run at 22dcba4 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (slack and clocks open; ir and electrical fail by 0.011 points and 0.9 ps); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r6 at 66433a7; top-r4, complete run at 22dcba4 | open |
+
+Three mutants of the top configuration survive the bench: a bank port's and
+a stage-2 response register's valid bit not cleared by reset, and one bit of
+the reset write address of a stage-1 response switch's grant record. In each
+case the stale state is discarded downstream (the switch behind it holds no
+grant for it) or affects only the idle flag for a few cycles after reset,
+where the specification defines it only while hold is set, so no port
+behaviour that the specification allows shows the change. The tile
+configuration's six survivors are listed in the tile sign-off log of
+tile-r6 and are being given tests.
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
