@@ -28,6 +28,10 @@ module icn_tb;
   // the specification gives 8 cycles per replay and the RTL takes 9, so requests accepted 72 cycles
   // apart replay in the same cycles under either
   localparam int AGE_OFFSET = 72;
+  // a lead's result reaches its core port 7 cycles after its issue, and a follower issues at the
+  // next edge at the soonest
+  localparam int LEAD_GAP_CYCLES = 8;
+  localparam int REPLAY_MIN_CYCLES = 9;
 
   // reset timing, in cycles of the reset's own clock
   localparam int RESET_ASSERT_CYCLES = 3;
@@ -164,6 +168,7 @@ module icn_tb;
   real clk_high_ns;
   real clk_low_ns;
   realtime clk_last_edge = 0.0;
+  realtime clk_last_rise = 0.0;
   realtime clk_next_edge = 0.0;
   realtime pclk_last_edge = 0.0;
   realtime pclk_next_edge = 0.0;
@@ -178,6 +183,7 @@ module icn_tb;
       cycle++;
       clk = 1'b1;
       clk_last_edge = $realtime;
+      clk_last_rise = $realtime;
       clk_next_edge = $realtime + clk_high_ns;
       #(clk_high_ns);
       clk = 1'b0;
@@ -1435,6 +1441,64 @@ module icn_tb;
     wait_cycles(length);
     drain(1000);
     word_span = 16;
+
+    lead_holds_followers();
+  endtask
+
+  // one read, taken at once
+  task automatic offer_read(input int core, input int bank, output int id);
+    send_single(core, bank, 1'b0);
+    @(posedge clk);
+    id = pending_valid[core] ? -1 : arrive_queue[core][arrive_queue[core].size() - 1];
+    if (id < 0)
+      fail($sformatf("core %0d did not take its request to bank %0d at once", core, bank));
+  endtask
+
+  // a lead and its followers at one bank
+  // the first request loses at stage 3 to a rival of the same age, and fillers to other banks move
+  // the lead through the replay entries.
+  task automatic lead_holds_followers();
+    junk_when_stalled = 1'b0;
+    for (int c = 0; c < CORES; c++) begin
+      int fillers = (2 * c + c / 8) % 5;
+      int followers = fillers == 4 ? 1 : 2;
+      int digit = (c / 4) % 4;
+      int rival = c + 4 * ((digit + 2) % 4 - digit);
+      int bank = permuted_bank(c);
+      int id [3];
+      int rival_id;
+      int ignored;
+
+      // stage-3 pointer past this core
+      send_single(c, bank, 1'b0);
+      wait_core_quiet(c, 100);
+
+      for (int k = 0; k < fillers; k++)
+        offer_read(c, bank ^ (k + 1), ignored);
+      send_single(rival, bank, 1'b0);
+      offer_read(c, bank, id[0]);
+      rival_id = arrive_queue[rival].size() > 0 ? arrive_queue[rival][0] : -1;
+      for (int k = 1; k <= followers; k++)
+        offer_read(c, bank, id[k]);
+      wait_core_quiet(c, 300);
+      wait_core_quiet(rival, 100);
+
+      if (rival_id < 0 || id[0] < 0 || record_accept[rival_id] != record_accept[id[0]]) begin
+        fail($sformatf("core %0d and core %0d were not accepted together for bank %0d", c, rival, bank));
+        continue;
+      end
+      if (record_arrive[rival_id] > record_arrive[id[0]] ||
+          record_arrive[id[0]] - record_accept[id[0]] == REQUEST_CYCLES) begin
+        fail($sformatf("core %0d reached bank %0d in cycle %0d, core %0d in %0d: no lead to test", c,
+                       bank, record_arrive[id[0]], rival, record_arrive[rival_id]));
+        continue;
+      end
+      for (int k = 1; k <= followers; k++)
+        if (id[k] >= 0 && record_arrive[id[k]] < record_arrive[id[0]] + LEAD_GAP_CYCLES)
+          fail($sformatf("%s reached its bank in cycle %0d, %0d cycles after the replayed lead",
+                         describe(id[k]), record_arrive[id[k]],
+                         record_arrive[id[k]] - record_arrive[id[0]]));
+    end
   endtask
 
   // every core streams to one bank. a share of requests detours to the bank of another stream and
@@ -1548,6 +1612,55 @@ module icn_tb;
     $display("periodic competitors at stage 3: longest victim response %0d cycles, bound %0d",
              core_latency_max[0], VICTIM_BOUND);
     core_bound[0] = -1;
+
+    round_robin_ties();
+  endtask
+
+  // same-age ties at stage 2
+  task automatic round_robin_ties();
+    int pairs [6][2] = '{'{0, 3}, '{1, 2}, '{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}};
+    junk_when_stalled = 1'b0;
+    for (int c1 = 0; c1 < 4; c1++)
+      for (int b1 = 0; b1 < 4; b1++)
+        for (int last = 0; last < 2; last++) begin
+          int pair = (4 * c1 + b1) % 6;
+          int core [4][2];
+          int bank [4][2];
+          int id [4][2];
+
+          for (int b2 = 0; b2 < 4; b2++)
+            for (int s = 0; s < 2; s++) begin
+              core[b2][s] = 16 * pairs[pair][s] + 4 * c1 + b2;
+              bank[b2][s] = 16 * b2 + 4 * b1 + s;
+            end
+
+          for (int b2 = 0; b2 < 4; b2++)
+            send_single(core[b2][last], bank[b2][last], 1'b0);
+          for (int b2 = 0; b2 < 4; b2++)
+            wait_core_quiet(core[b2][last], 100);
+
+          for (int b2 = 0; b2 < 4; b2++)
+            for (int s = 0; s < 2; s++)
+              send_single(core[b2][s], bank[b2][s], 1'b0);
+          @(posedge clk);
+          for (int b2 = 0; b2 < 4; b2++)
+            for (int s = 0; s < 2; s++)
+              id[b2][s] = arrive_queue[core[b2][s]].size() > 0 ? arrive_queue[core[b2][s]][0] : -1;
+          for (int b2 = 0; b2 < 4; b2++)
+            for (int s = 0; s < 2; s++)
+              wait_core_quiet(core[b2][s], 100);
+
+          for (int b2 = 0; b2 < 4; b2++) begin
+            int first = id[b2][last];
+            int other = id[b2][1 - last];
+            if (first < 0 || other < 0 || record_accept[first] != record_accept[other])
+              fail($sformatf("cores %0d and %0d were not accepted together", core[b2][0], core[b2][1]));
+            else if (record_arrive[first] < record_arrive[other])
+              fail($sformatf("stage-2 switch (%0d, %0d) output %0d granted input %0d twice in a row %s %0d",
+                             b2, c1, b1, pairs[pair][last], "over the same-age input",
+                             pairs[pair][1 - last]));
+          end
+        end
   endtask
 
   // APB accesses during a main reset end in their first access cycle with an error
@@ -1665,6 +1778,92 @@ module icn_tb;
     test_mode = 1'b0;
   endtask
 
+  // STATUS read right after a short reset
+  // the reset ends before the pclk edge that raises the request, so the APB side never sees it.
+  // it lands only when a response reaches the stage-3 register at its last edge, else the read
+  // is repeated.
+  task automatic status_after_short_resets();
+    int completed = 0;
+    test_mode = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      int offset = e % 2 == 0 ? 3 : 3 + (e + 1) / 2;
+      int edges = e % 4 == 3 ? 2 : 1;
+      bit landed = 1'b0;
+      logic [31:0] data;
+      bit error;
+
+      // cores of stage-3 input 1 to banks 0 to 3, the others clear of banks 0 to 15
+      hot_count = 4;
+      for (int i = 0; i < 4; i++)
+        hot_banks[i] = i;
+      for (int c = 0; c < CORES; c++) begin
+        pattern[c] = (c / 4) % 4 == 1 ? HOTSPOT : FIXED;
+        fixed_bank[c] = permuted_bank(c) | 16;
+        offer_percent[c] = 100;
+      end
+      wait_cycles(60 + random_below(20));
+
+      for (int attempt = 0; attempt < 12 && !landed; attempt++) begin
+        // the request rises two pclk edges on, clear of any clk edge
+        do
+          @(posedge pclk);
+        while (clk_phase($realtime + 20.0) < 0.1 || clk_phase($realtime + 20.0) > clk_period_ns - 0.1);
+
+        fork
+          apb_transfer(1'b0, STATUS, '0, data, error);
+          begin
+            realtime request_time;
+            longint before_request;
+            longint last_reset;
+            wait (apb_phase == 0);
+            request_time = pclk_last_edge + 10.0;
+            before_request = cycle + longint'($floor((request_time - clk_last_rise) / clk_period_ns));
+            // the access takes place at the third clk edge after the request rises
+            last_reset = before_request + 3 - offset;
+            while (cycle < last_reset - 4)
+              @(posedge clk);
+            #(clk_period_ns * 0.3);
+            if (bank_req_valid[3:0] != '0) begin
+              if (cycle < last_reset - 2 - edges) begin
+                @(posedge clk);
+                #(clk_period_ns * 0.3);
+              end
+              main_reset_assert();
+              stop_traffic();
+              repeat (edges) @(posedge clk);
+              #(clk_period_ns * 0.3);
+              main_reset_release();
+              landed = 1'b1;
+            end
+          end
+        join
+      end
+
+      if (!landed)
+        fail($sformatf("no short reset met a response in 12 tries, STATUS read %0d cycles after", offset));
+      else if (!error && !data[0])
+        fail($sformatf("STATUS reads %h %0d cycles after a %0d-cycle main reset, nothing accepted since",
+                       data, offset, edges));
+      if (landed && !error)
+        completed++;
+      if (landed)
+        $display("STATUS read %0d cycles after a %0d-cycle main reset in test mode: pslverr %b, idle %b",
+                 offset, edges, error, data[0]);
+      stop_traffic();
+      wait_main_settled();
+      drain(1000);
+    end
+    test_mode = 1'b0;
+    if (completed < 4)
+      fail($sformatf("only %0d of 8 STATUS reads after short resets completed", completed));
+  endtask
+
+  // time since the last clk rise
+  function automatic real clk_phase(input realtime moment);
+    real since = moment - clk_last_rise;
+    return since - $floor(since / clk_period_ns) * clk_period_ns;
+  endfunction
+
   // main reset alone, in mid-traffic, with APB accesses and in each cycle of an APB write
   task automatic test_reset_main(input int episodes);
     logic [31:0] data;
@@ -1702,6 +1901,7 @@ module icn_tb;
 
     // resets of one and two cycles behind collisions at stage 1
     short_resets();
+    status_after_short_resets();
 
     apb_during_main_reset();
     apb_after_main_reset();
@@ -2127,11 +2327,74 @@ module icn_tb;
       core_bound[c] = -1;
     drain(1000);
 
+    head_after_release();
+
     // age priority at every bank, each core younger in every cycle of the age unit
     junk_when_stalled = 1'b0;
     for (int round = 0; round < 16; round++)
       age_round(round);
     stop_traffic();
+  endtask
+
+  // head bit as the older request is confirmed
+  // a replay to a disabled bank takes the issue slot first, and a lost request of the same stage-3
+  // input opens a window on the bank just before the head arrives there.
+  task automatic head_after_release();
+    int blocked [2] = '{62, 63};
+    int waited = 0;
+    junk_when_stalled = 1'b0;
+    hold_and_wait_idle(10);
+    foreach (blocked[i])
+      set_enable(128 + blocked[i], 1'b0);
+    release_hold();
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (core_req_ready !== '1 && waited < 200);
+
+    for (int c = 0; c < 8; c++) begin
+      int bank = 16 * (c % 3) + c;
+      int partner = c + 16;
+      int rival = c ^ 8;
+      int older;
+      int id;
+      int partner_id;
+      int rival_id;
+      int ignored;
+
+      // two replays hold entries 0 and 3, so the head takes entry 1
+      offer_read(c, blocked[0], ignored);
+      for (int k = 1; k <= 2; k++)
+        offer_read(c, bank ^ (4 * k), ignored);
+      offer_read(c, blocked[1], ignored);
+      @(posedge clk);
+      offer_read(c, bank, older);
+      wait_cycles(6);
+      send_single(partner, bank, 1'b0);
+      send_single(rival, bank, 1'b0);
+      offer_read(c, bank, id);
+      partner_id = arrive_queue[partner].size() > 0 ? arrive_queue[partner][0] : -1;
+      rival_id = arrive_queue[rival].size() > 0 ? arrive_queue[rival][0] : -1;
+      wait_cycles(40);
+
+      if (older < 0 || id < 0 || partner_id < 0 || rival_id < 0 || record_arrive[older] < 0 ||
+          record_arrive[partner_id] < 0 || record_arrive[rival_id] < 0)
+        fail($sformatf("core %0d: a request to bank %0d is missing", c, bank));
+      else if (record_arrive[older] - record_accept[older] != REQUEST_CYCLES ||
+               record_arrive[partner_id] < record_arrive[rival_id])
+        fail($sformatf("core %0d: bank %0d took core %0d in cycle %0d, core %0d in %0d, core %0d in %0d",
+                       c, bank, c, record_arrive[older], partner, record_arrive[partner_id], rival,
+                       record_arrive[rival_id]));
+      else if (record_arrive[id] < 0 ||
+               record_arrive[id] - record_accept[id] >= REQUEST_CYCLES + REPLAY_MIN_CYCLES)
+        fail($sformatf("%s was replayed after its older request to the bank was confirmed",
+                       describe(id)));
+    end
+
+    foreach (blocked[i])
+      set_enable(128 + blocked[i], 1'b1);
+    for (int c = 0; c < 8; c++)
+      wait_core_quiet(c, 500);
   endtask
 
   // one core of each pair waits behind the disabled banks and the other follows AGE_OFFSET cycles
