@@ -60,8 +60,8 @@ OCV and the specification's uncertainty; hold at every corner.
 | Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
-| Coverage (top configuration) | 90% lines and branches | pass; mutants 28 of 30 (all) and 19 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of c29443b, and in CI | met; three survivors change no port (see below) |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 26 of 30 and 18 of 20 | tile sign-off, tile-r6 at 66433a7 | met; six survivors (see below) |
+| Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20 with the bench of 55b1df0 (26 of 30 and 18 of 20 in tile-r6's sign-off) | tile function checks on the RTL of 66433a7 | met; one survivor (see below) |
 | Gate-level simulation | every run on both netlists | tile 22 of 22 items; top 22 of 22 items | tile sign-off, tile-r6; top sign-off, top-r4 | met |
 | Tile setup, routed and extracted | WNS >= 0 | -18.6 ps (34 endpoints, stage-2 arbitration into registers on a gated clock that arrives 65 ps early), link outputs -12.8 ps (17); tile-r5 -46.2 ps | tile sign-off, tile-r6 at 66433a7 | open |
 | Tile hold | >= 0 at SS, TT and FF | +2.4 ps, worst of the three corners | tile sign-off, tile-r6 at 66433a7 | met |
@@ -84,15 +84,14 @@ OCV and the specification's uncertainty; hold at every corner.
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 7.58% (VDD) and 8.60% (VSS) at 446 mW, worst at the tiles' current nodes; 3.4% and 3.9% at the top's own cells | top sign-off, top-r4 at 22dcba4 | open |
 | Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (slack and clocks open; ir and electrical fail by 0.011 points and 0.9 ps); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r6 at 66433a7; top-r4, complete run at 22dcba4 | open |
 
-Three mutants of the top configuration survive the bench: a bank port's and
-a stage-2 response register's valid bit not cleared by reset, and one bit of
-the reset write address of a stage-1 response switch's grant record. In each
-case the stale state is discarded downstream (the switch behind it holds no
-grant for it) or affects only the idle flag for a few cycles after reset,
-where the specification defines it only while hold is set, so no port
-behaviour that the specification allows shows the change. The tile
-configuration's six survivors are listed in the tile sign-off log of
-tile-r6 and are being given tests.
+Two mutants survive the bench. In the top configuration, a bank port's valid
+bit that reset does not clear is discarded downstream, because the stage-3
+response switch behind it holds no grant for it after reset, so no port
+shows the change. In the tile configuration, an inverted aging enable of one
+replay entry of one core port lets that entry's age count while it is idle;
+it shows only as arbitration order when a request held in that entry meets
+one of a different age in the same cycle, which the bench does not yet
+force.
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
