@@ -190,12 +190,12 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - as top-r5, resistance-aware, six-pitch nets on the clock layer range
    * - top-r6
      - 66433a7
-     - global route; detailed route running at the time of this record
+     - global route; detailed route stopped in iteration 2
      - -782.4
      - -616,706
      - +10.1
      - 5
-     - see record
+     - 18,006 after iteration 1 (no Rect Only on M5; 337 on M6, 31 on M7)
      - die 2,061.6 x 185.5 um; tile pins within 5.1 ps after the tree; views of tile-r6
    * - top-r3
      - d3042ef, bf03a9f

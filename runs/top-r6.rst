@@ -42,3 +42,25 @@ M6, and the worst setup at global route rose from -1,015.1 to -782.4 ps
 (worst six-pitch link 1,436 ps), on a strip 3.7% longer, but the links still
 miss widely. Hold passes at global route (+10.1 ps),
 with 51 hold buffers from the tree's repair (top-r5: 73).
+
+Detailed route
+--------------
+
+The first iteration of the detailed route (12 threads) ended after 51
+minutes at 18,006 violations (top-r5: 18,974), 5 of them on M1, with a peak
+of 36.1 GB:
+
+============= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Layer         M2    V2    M3    V3    M4    V4    M5    V5    M6    V6    M7
+============= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Short         1,678 13    71    0     1,102 52    49    122   1,972 34    257
+Rect Only     0     0     0     0     0     0     0     0     337   0     31
+all kinds     3,755 13    1,788 75    4,730 252   1,372 1,110 4,103 338   465
+============= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+No Rect Only marker stands on M5 now, but 337 stand on M6 and 31 on M7,
+where the clock rule still doubles the width; top-r5's route had left none
+there after four iterations, so whether they clear is not known. The second
+iteration was slower than the first (40% of it, at 10,798 violations, in
+30 minutes) and was stopped before it ended, so this run has no routed
+database, final timing or sign-off run.

@@ -29,7 +29,9 @@ share) and levels, with equivalence, LVS, parasitics, slack, clocks,
 electrical and constrained open. top-r5 carried the fixes that run called
 for and routed to 685 violations, nearly all of them clock wires too wide
 for M5. top-r6, on tile-r6's views and with the clock rule narrowed on M5,
-passes hold at global route (+10.1 ps) with 5 overflows. In every top run
+passes hold at global route (+10.1 ps) with 5 overflows; its detailed route
+left no Rect Only marker on M5 after the first iteration but 368 on M6 and
+M7, and was stopped in the second. In every top run
 the long links miss setup widely (-782.4 ps at global route in top-r6):
 even on M6 a six-pitch link takes up to 915 ps against the 635 ps that the
 spine has, so closing them needs a change to the link architecture (see
