@@ -360,7 +360,9 @@ tile narrower than the 50 um bump pitch. The tile's bottom edge carries its 16
 ports in the clusters' order on M5, 1,488 pins on about 4,470 M5 tracks. Its
 top edge carries the 20 link ends (20 x (65 + 38) = 2,060 pins), the clock, reset,
 configuration and scan pins. The tile's own scripts size it from the
-synthesized cell area, so the outline follows the netlist.
+scan netlist's cell area, so the outline follows the netlist. They set the
+floorplan at 48%, because the clock tree, hold cells and repair add about 7
+points, and the final tile then stands at 55.1% (run tile-r6).
 
 Inside a tile, core-port and bank-port logic sits under its own pins, the
 stage-1 and stage-3 switches sit in the middle rows above their ports, and the
@@ -372,7 +374,8 @@ tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60% of
 their tracks needs about 110 um, so the channel is about 120 um with room for
 repeater rows and supply vias. The block was planned at about 1,760 x 170 um. With the tile at its
 synthesized size (257.5 x 51.6 um at 5:1) the strip is 2,096 x 176 um, and a
-six-pitch link is about 1.58 mm (run top-p1). APB
+six-pitch link is about 1.58 mm (run top-p1). With tile-r6's outline (253.3 x
+56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run top-r6). APB
 and the test pins sit at the left short edge, and ``clk`` and ``rst_n`` enter
 at the middle of the top edge.
 
