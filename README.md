@@ -38,13 +38,13 @@ spine has, so closing them needs a change to the link architecture (see
 `signoff/pending`). No top run after top-r4 has had a sign-off run.
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. One change
-has been made since, at 10ed6fd: the top passes each tile's scan inputs and
+change needs a reason from a report, a review or a failing test. Two changes
+have been made since. At 10ed6fd the top passes each tile's scan inputs and
 outputs through an AND with `scan_en`, which the layout of top-r4 already
 carried and sign-off's equivalence check found missing from the RTL, and the
 configuration block's enable words are one packed array, after sign-off's RTL
-check on top-r4 found their registers paired wrongly by name. A second change,
-at 66433a7, adds an assertion and no logic: the tile asserts that its index
+check on top-r4 found their registers paired wrongly by name. The second, at
+66433a7, adds an assertion and no logic: the tile asserts that its index
 register equals its tied pins out of reset, on which the tile's two-cycle
 path from that register rests (tile-r5's sign-off missed setup by 46.2 ps
 there). Scan insertion and the other scan-port gates are in the layout
