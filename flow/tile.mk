@@ -69,7 +69,7 @@ tile-early: tile-gpl
 # clock tree, routing and the final database
 tile-cts: tile-place
 	$(TILE_STAGE) $(TILE_BUILD)/4_cts.stamp -log $(TILE_BUILD)/logs/4_cts.log \
-	  -in flow/tile/cts.tcl flow/tile/scan_reorder.tcl flow/common/hold.tcl flow/common/clock_reach.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/reports/scan_chains.txt \
+	  -in flow/tile/cts.tcl flow/tile/scan_reorder.tcl flow/common/hold.tcl flow/common/clock_reach.tcl flow/common/clock_balance.tcl $(TILE_COMMON) $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/reports/scan_chains.txt \
 	  -out $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/reports/scan_chains_cts.txt -- $(TILE_OPENROAD) flow/tile/cts.tcl
 
 tile-grt: tile-cts

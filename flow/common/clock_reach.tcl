@@ -4,7 +4,12 @@
 # centre. The tree builder estimates its leaves on the clock layer and can
 # leave a few sinks at the end of a long leaf wire, whose routed slew then
 # breaks the clock-pin slew limit (top-r4: 362 ps on a pclk leaf; tile-r5:
-# 72.2 ps at 3 registers at TT against 60). Each buffer inserted is listed.
+# 72.2 ps at 3 registers at TT against 60). The far sinks of a leaf are
+# grouped by the side of the driver that they lie on, left or right (or below
+# and above, where they stand within reach in x), and each group gets its own
+# buffer: with one buffer at the centre of sinks on both sides of the driver,
+# its wire reached out both ways and one register saw 73.2 ps at TT (tile-r6).
+# Each buffer inserted is listed.
 proc buffer_far_sinks {reach master} {
   set block [ord::get_db_block]
   set far_buffers 0
@@ -22,30 +27,41 @@ proc buffer_far_sinks {reach master} {
       continue
     }
     set source [$driver getBBox]
-    set far {}
-    set far_x 0
-    set far_y 0
+    array unset far
     foreach iterm [$db_net getITerms] {
       if {$iterm eq $driver} {
         continue
       }
       set box [$iterm getBBox]
-      set distance [expr {abs([$box xCenter] - [$source xCenter]) + abs([$box yCenter] - [$source yCenter])}]
-      if {$distance > [ord::microns_to_dbu $reach]} {
-        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        incr far_x [$box xCenter]
-        incr far_y [$box yCenter]
+      set dx [expr {[$box xCenter] - [$source xCenter]}]
+      set dy [expr {[$box yCenter] - [$source yCenter]}]
+      if {abs($dx) + abs($dy) <= [ord::microns_to_dbu $reach]} {
+        continue
       }
+      if {abs($dx) > [ord::microns_to_dbu $reach] / 2} {
+        set side [expr {$dx < 0 ? "left" : "right"}]
+      } else {
+        set side [expr {$dy < 0 ? "below" : "above"}]
+      }
+      lappend far($side) [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$box xCenter] [$box yCenter]]
     }
-    if {![llength $far]} {
-      continue
+    foreach side [lsort [array names far]] {
+      set pins {}
+      set far_x 0
+      set far_y 0
+      foreach sink $far($side) {
+        lassign $sink pin x y
+        lappend pins $pin
+        incr far_x $x
+        incr far_y $y
+      }
+      set x [ord::dbu_to_microns [expr {$far_x / [llength $pins]}]]
+      set y [ord::dbu_to_microns [expr {$far_y / [llength $pins]}]]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_reach_$far_buffers -net_name clock_reach_$far_buffers
+      puts "clock_reach_$far_buffers: [llength $pins] sinks of [$db_net getName] ($side) at ($x, $y)"
+      incr far_buffers
     }
-    set x [ord::dbu_to_microns [expr {$far_x / [llength $far]}]]
-    set y [ord::dbu_to_microns [expr {$far_y / [llength $far]}]]
-    insert_buffer -buffer_cell $master -load_pins $far -location [list $x $y] \
-      -buffer_name clock_reach_$far_buffers -net_name clock_reach_$far_buffers
-    puts "clock_reach_$far_buffers: [llength $far] sinks of [$db_net getName] at ($x, $y)"
-    incr far_buffers
   }
   puts "far clock sinks: $far_buffers buffers"
   if {$far_buffers} {

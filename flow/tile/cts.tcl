@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source flow/common/hold.tcl
+source flow/common/clock_balance.tcl
 source flow/tile/settings.tcl
 open_stage $build/3_place.odb $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -14,14 +15,19 @@ set_wire_rc -clock -layer $clock_rc_layer
 # built without them.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
+set_placement_padding -masters $clock_padded_buffers -left $clock_padding_sites -right $clock_padding_sites
 detailed_placement
 
 # far clock sinks
 source flow/common/clock_reach.tcl
 buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
+
+# gated branches
+estimate_parasitics -placement
+balance_gated_clocks $clock_gate_early [lindex $clock_buffers 0] $clock_gate_rounds
 
 # scan chains walked again leaf by leaf (see scan_reorder.tcl)
 source flow/tile/scan_reorder.tcl
@@ -37,7 +43,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 # Setup is repaired with scan_en held low, as in the functional mode, and hold
 # in both modes (see repair_hold).

@@ -7,6 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_rc_layer
+set_placement_padding -masters $clock_padded_buffers -left $clock_padding_sites -right $clock_padding_sites
 
 # global route
 # The first detailed route with 0.25 on every layer left 22,938 violations,
@@ -21,7 +22,7 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 
 # repair on routed parasitics
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -18,6 +18,11 @@ set core_margin_y 1.08
 set tap_distance 25
 
 # pins
+# Link outputs leave through a buffer of their own: the default BUFx2 of RVT
+# took 44.8 ps into the port's load, and clock to output, the scan flop's
+# inverter and that buffer missed the 140 ps budget by up to 12.8 ps
+# (tile-r6).
+set output_port_buffer BUFx4f_ASAP7_75t_L
 set pin_layer M5
 set pin_size {0.024 0.192}
 set corner_keepout 1.0
@@ -45,7 +50,16 @@ set scan_in_buffer BUFx2_ASAP7_75t_R
 # clock tree
 set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The tree's upper levels and its delay buffers take the root's master. The
+# tile's worst supply drop lay under a BUFx24 of the tree that abutted a
+# second large clock buffer on the same rail (tile-r6: 0.511% on VSS against
+# 0.5%, 3.58 mV there against 2.25 mV at the 99.9th percentile), so the tree
+# is built of BUFx16f and BUFx12f, and the large clock buffers keep some sites
+# free on each side.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_buffer BUFx12f_ASAP7_75t_L
+set clock_padded_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_padding_sites 6
 # Leaves of 40 sinks within 60 um took 62 to 87 ps at the slow corner, and that
 # spread counts against the link budgets (tile-r2); smaller clusters even them.
 # At 24 sinks within 40 um, 3 registers still saw 72.2 ps of clock slew at TT
@@ -53,11 +67,21 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_leaf_reach 30.0
+# gates whose registers arrive more than this before the ungated registers'
+# mean take a buffer ahead of the gate (see clock_balance.tcl)
+set clock_gate_early 10.0
+set clock_gate_rounds 3
 
 # timing repair
 # Hold inside a tile reads a few picoseconds worse in flat timing of the whole
 # block than in the tile alone, so the tile repairs with a margin.
-set setup_margin 5
+# Setup fell from -4.95 ps at global route to -18.6 ps routed and extracted
+# (tile-r6), so repair keeps more margin. Repair of slew and capacitance keeps
+# a margin too: one clock-gate enable, driven by a BUFx3 through 40.1 fF of
+# routed wire, reached 320.9 ps against 320 (tile-r6).
+set setup_margin 12
+set slew_margin 15
+set cap_margin 10
 set hold_margin 8
 # setup slack that a pin keeps after the hold cell that it takes on
 set hold_guard 10
