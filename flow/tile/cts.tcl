@@ -42,6 +42,26 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# output port buffers
+# Swapped here rather than chosen by buffer_ports, with which the timing-driven
+# placement stopped on RSZ-2008 (tile-r7's first attempt).
+set swapped 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      replace_cell $inst $output_port_buffer
+      incr swapped
+    }
+  }
+}
+puts "output port buffers: $swapped as $output_port_buffer"
+detailed_placement
+estimate_parasitics -placement
+
 # timing repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -8,8 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 unset_case_analysis [get_ports scan_en]
 
 # port buffers
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell $output_port_buffer
+buffer_ports
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

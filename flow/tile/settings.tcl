@@ -18,7 +18,7 @@ set core_margin_y 1.08
 set tap_distance 25
 
 # pins
-# Link outputs leave through a buffer of their own: the default BUFx2 of RVT
+# Outputs leave through a stronger buffer than the default BUFx2 of RVT, which
 # took 44.8 ps into the port's load, and clock to output, the scan flop's
 # inverter and that buffer missed the 140 ps budget by up to 12.8 ps
 # (tile-r6).

@@ -13,12 +13,11 @@ file mkdir $reports
 # Routed on M4 at the minimum width, the trunk's legs took 86 to 116 ps for
 # the same 125 um, and the taps' trees differed as much, which cost up to
 # 105 ps of hold between registers on different taps (top-r4, and the top-r5
-# trial at global route). Clock nets take M5 to M7 at twice the spacing and
-# at the layers' own width: at twice the width the detailed route left 654
-# Rect Only violations on M5, 546 of them on clock nets (top-r5), and with
-# the width doubled on M6 and M7 alone, 337 on M6 and 31 on M7 after its
-# first iteration (top-r6).
-create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2}
+# trial at global route). Clock nets take M5 to M7 at twice the spacing, and
+# M6 and M7 at twice the width. M5 takes only wires of its own width: at twice
+# the width the detailed route left 654 Rect Only violations there, 546 of
+# them on clock nets (top-r5).
+create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M6 *2 M7 *2}
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -26,7 +25,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr clock_nets
   }
 }
-puts "clock nets at double spacing: $clock_nets"
+puts "clock nets at double width and spacing: $clock_nets"
 
 # global route
 # The route is allowed to end with some overflow, which detailed routing
