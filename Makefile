@@ -24,7 +24,7 @@ ci:
 	bash .ci/run
 
 # own checks on the final databases
-.PHONY: scan-shift xcheck targets flat-timing
+.PHONY: scan-shift xcheck age-reset-proof targets flat-timing
 
 scan-shift:
 	status=0; \
@@ -34,6 +34,9 @@ scan-shift:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+age-reset-proof:
+	bash scripts/age_reset_proof.sh
 
 targets:
 	status=0; \

@@ -86,14 +86,21 @@ OCV and the specification's uncertainty; hold at every corner.
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 7.58% (VDD) and 8.60% (VSS) at 446 mW, worst at the tiles' current nodes; 3.4% and 3.9% at the top's own cells | top sign-off, top-r4 at 22dcba4 | open |
 | Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (slack and clocks open; ir and electrical fail by 0.011 points and 0.9 ps); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r6 at 66433a7; top-r4, complete run at 22dcba4 | open |
 
-Two mutants survive the bench. In the top configuration, a bank port's valid
-bit that reset does not clear is discarded downstream, because the stage-3
-response switch behind it holds no grant for it after reset, so no port
-shows the change. In the tile configuration, an inverted aging enable of one
-replay entry of one core port lets that entry's age count while it is idle;
-it shows only as arbitration order when a request held in that entry meets
-one of a different age in the same cycle, which the bench does not yet
-force.
+Two mutants survive the bench, and neither can change a port. In the top
+configuration, a bank port's valid bit that reset does not clear is
+discarded downstream, because the stage-3 response switch behind it holds no
+grant for it after reset. In the tile configuration, the replay entries of
+core port 1 reset their age to all ones instead of zero. An entry's age
+reaches a request only through the issue choice, which considers held
+entries alone, and reset clears every held bit at the same edge. An entry
+becomes held only at the edge that accepts a request, which writes its age
+to zero in both designs, and a request that goes straight to the issue
+register carries an age of zero. `make age-reset-proof` (also in CI) proves
+it: a SymbiYosys miter of the core port against the mutant, and against the
+same inversion on any nonzero set of entries, shows every output equal by
+k-induction from a common power-up state under any inputs, and the same
+miter with the inversion moved to the allocation branch fails on the issue
+word.
 
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
