@@ -3,6 +3,7 @@
 # age_q, the one mutant that the tile's bench leaves alive, and shows that the
 # same miter fails when the age is inverted where an entry is allocated.
 set -uo pipefail
+cd "$(dirname "$0")/.."
 work=${AGE_PROOF_WORK:-build/age_reset_proof}
 rm -rf "$work"
 mkdir -p "$work"
