@@ -15,7 +15,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 # built without them.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $clock_padded_buffers -left $clock_padding_sites -right $clock_padding_sites
@@ -53,7 +53,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      replace_cell $inst $output_port_buffer
+      replace_cell [get_cells [$inst getName]] $output_port_buffer
       incr swapped
     }
   }

@@ -50,15 +50,14 @@ set scan_in_buffer BUFx2_ASAP7_75t_R
 # clock tree
 set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The tree's upper levels and its delay buffers take the root's master. The
-# tile's worst supply drop lay under a BUFx24 of the tree that abutted a
+# The tile's worst supply drop lay under a BUFx24 of the tree that abutted a
 # second large clock buffer on the same rail (tile-r6: 0.511% on VSS against
-# 0.5%, 3.58 mV there against 2.25 mV at the 99.9th percentile), so the tree
-# is built of BUFx16f and BUFx12f, and the large clock buffers keep some sites
-# free on each side.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_tree_buffer BUFx12f_ASAP7_75t_L
-set clock_padded_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# 0.5%, 3.58 mV there against 2.25 mV at the 99.9th percentile), so the large
+# clock buffers keep some sites free on each side. A tree of BUFx16f and
+# BUFx12f instead put the gated registers about 30 ps after the ungated ones
+# and cost 14 ps of setup at global route (tile-r7 trial).
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_padded_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_padding_sites 6
 # Leaves of 40 sinks within 60 um took 62 to 87 ps at the slow corner, and that
 # spread counts against the link budgets (tile-r2); smaller clusters even them.
