@@ -74,7 +74,7 @@ tile-cts: tile-place
 
 tile-grt: tile-cts
 	$(TILE_STAGE) $(TILE_BUILD)/5_1_grt.stamp -log $(TILE_BUILD)/logs/5_1_grt.log \
-	  -in flow/tile/global_route.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/4_cts.odb \
+	  -in flow/tile/global_route.tcl flow/common/hold.tcl flow/common/clock_balance.tcl $(TILE_COMMON) $(TILE_BUILD)/4_cts.odb \
 	  -out $(TILE_BUILD)/5_1_grt.odb -- $(TILE_OPENROAD) flow/tile/global_route.tcl
 
 tile-route: tile-grt

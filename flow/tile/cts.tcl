@@ -25,10 +25,6 @@ detailed_placement
 source flow/common/clock_reach.tcl
 buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
 
-# gated branches
-estimate_parasitics -placement
-balance_gated_clocks $clock_gate_early [lindex $clock_buffers 0] $clock_gate_rounds
-
 # scan chains walked again leaf by leaf (see scan_reorder.tcl)
 source flow/tile/scan_reorder.tcl
 reorder_chains $build/reports/scan_chains.txt $build/reports/scan_chains_cts.txt
@@ -65,6 +61,8 @@ estimate_parasitics -placement
 # timing repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
+skew_gated_clocks [lindex $clock_buffers 0] $clock_skew_delay $setup_margin $clock_skew_rounds
+estimate_parasitics -placement
 # Setup is repaired with scan_en held low, as in the functional mode, and hold
 # in both modes (see repair_hold).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source flow/common/hold.tcl
+source flow/common/clock_balance.tcl
 source flow/tile/settings.tcl
 set ::clock_tree_built 1
 open_stage $build/4_cts.odb $sdc
@@ -27,6 +28,10 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+skew_gated_clocks [lindex $clock_buffers 0] $clock_skew_delay $setup_margin 1
+global_route -end_incremental
 estimate_parasitics -global_routing
 # Setup is repaired with scan_en held low, as in the functional mode, and hold
 # in both modes (see repair_hold).

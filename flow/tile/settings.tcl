@@ -66,10 +66,10 @@ set clock_padding_sites 6
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_leaf_reach 30.0
-# gates whose registers arrive more than this before the ungated registers'
-# mean take a buffer ahead of the gate (see clock_balance.tcl)
-set clock_gate_early 10.0
-set clock_gate_rounds 3
+# useful skew at clock gates (see clock_balance.tcl): the delay of a BUFx4
+# ahead of a gate's clock pin at SS, and the rounds
+set clock_skew_delay 35.0
+set clock_skew_rounds 2
 
 # timing repair
 # Hold inside a tile reads a few picoseconds worse in flat timing of the whole
