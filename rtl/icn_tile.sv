@@ -106,12 +106,21 @@ module icn_tile
   end
 
   // The tile's constraints give paths from tile_id_q two cycles, which holds
-  // only while the register never changes out of reset.
+  // only while the register never changes out of reset. The check waits for a
+  // first reset, since every register, the reset stage included, powers up at
+  // random in the gate-level simulation of the top.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (tile_id_q == tile_id);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
