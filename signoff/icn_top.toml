@@ -59,12 +59,6 @@ scheme = "qualified"
 from = ["u_config.response_rdata"]
 reason = "read data stays unchanged from the acknowledge until the next request, and the APB side loads it only on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["u_tile_*.scan_out"]
-modes = ["func"]
-reason = "in the functional mode scan_en holds each tile's scan output low, so the top's scan outputs are constant"
-
 # feed points under the bumps, written by scripts/bump_map.tcl
 [power]
 sources.VDD = [

@@ -224,8 +224,13 @@ estimate_parasitics -placement
 # as well. Setup repair removes no buffers, because weighing the removal of a
 # spine repeater took minutes a move (UnbufferMove). Both repairs stop after
 # 100 passes, as over a thousand link endpoints fail on the views of an
-# unrouted tile.
+# unrouted tile. Slew and capacitance are repaired with scan_en free: held low,
+# it leaves the scan-output gates' nets constant, and the gate of each of the
+# top's own chains drove its port buffer across the die at 5.6 ns of slew
+# (top-r6 sign-off).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
