@@ -8,8 +8,11 @@
 # takes a buffer ahead of its clock pin only where the paths into its
 # registers (and its enable) keep less setup slack than the guard and the
 # paths out of them keep the guard beyond the buffer's delay. One buffer a
-# gate a round; each is listed. The caller refreshes the parasitics after the
-# last round.
+# gate a round; each is listed. A register behind no gate takes a buffer of
+# its own on the same terms where its inputs miss setup outright (the link
+# inputs that ungated registers capture against the port budgets' reference,
+# -8.1 ps at global route in tile-r7's second build). The caller refreshes the
+# parasitics after the last round.
 
 # register clock pins behind a net, through the tree's buffers and inverters
 proc gated_sinks {net} {
@@ -67,9 +70,43 @@ proc skew_gated_clocks {master delay guard rounds} {
     }
   }
 
+  # registers behind no gate, each a group of its own
+  set gated {}
+  foreach gate $gates {
+    lappend gated {*}[lindex $gate 1]
+  }
+  set gated [lsort -unique $gated]
+  set free {}
+  foreach pin [all_registers -clock_pins] {
+    set name [file dirname [get_full_name $pin]]
+    if {[lsearch -sorted -exact $gated $name] < 0} {
+      lappend free $name
+    }
+  }
+
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set round_inserted 0
+    foreach register $free {
+      set capture [worst_setup_slack [list $register/D]]
+      if {$capture eq {} || $capture >= 0} {
+        continue
+      }
+      set launch [worst_setup_slack [list $register/QN $register/Q]]
+      if {$launch ne {} && $launch < $delay + $guard} {
+        continue
+      }
+      set sink [sta::sta_to_db_pin [get_pins $register/CLK]]
+      set box [[$sink getInst] getBBox]
+      set x [ord::dbu_to_microns [$box xMin]]
+      set y [ord::dbu_to_microns [$box yMin]]
+      insert_buffer -buffer_cell $master -load_pins [list [[$sink getInst] getName]/CLK] -location [list $x $y] \
+        -buffer_name clock_skew_$inserted -net_name clock_skew_$inserted
+      puts [format "clock_skew_%d: %s, capture %.1f ps, launch %s ps (round %d)" \
+        $inserted $register $capture [expr {$launch eq {} ? "none" : [format %.1f $launch]}] $round]
+      incr inserted
+      incr round_inserted
+    }
     foreach gate $gates {
       lassign $gate name sinks
       set plain [string map {\\ {}} $name]
