@@ -189,14 +189,41 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - as top-r5, resistance-aware, six-pitch nets on the clock layer range
    * - top-r6
-     - 66433a7
-     - global route; detailed route stopped in iteration 2
-     - -782.4
-     - -616,706
-     - +10.1
+     - 66433a7 (route run again to its end at 0b12395)
+     - routed (4 iterations), extracted, GDS; sign-off stopped by the kernel before routing, DRC and LVS
+     - -812.8
+     - -773,482
+     - +5.3
      - 5
-     - 18,006 after iteration 1 (no Rect Only on M5; 337 on M6, 31 on M7)
-     - die 2,061.6 x 185.5 um; tile pins within 5.1 ps after the tree; views of tile-r6
+     - 3 after iteration 4 (Rect Only on M6); first attempt stopped in iteration 2
+     - die 2,061.6 x 185.5 um; tile pins within 27.2 ps extracted; views of tile-r6; GRT -782.4
+   * - top-r7 trial
+     - d43003a
+     - global route from top-r6's tree
+     - -847.9
+     - -655,534
+     - -12.7
+     - 4
+     - n/a
+     - clock rule at the layers' own width on M6 and M7; not kept
+   * - tile-r7 trials
+     - d43003a, 3e6ba97
+     - global route
+     - -14.04, -15.20
+     - -79.3, -72.4
+     - +5.61, -7.72
+     - 0
+     - n/a
+     - BUFx16f tree and balanced gates; BUFx24 tree and balanced gates
+   * - tile-r7
+     - c8b0a4d
+     - global route; detailed route running
+     - -10.37
+     - -13.3
+     - +7.44
+     - 0
+     - n/a
+     - useful skew at gates and single registers (30 at the tree, 76 at global route); first build at 0b12395 read 0 and +4.85 before synthesis ran again
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -219,7 +246,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
-:doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`.
+:doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -59,8 +59,71 @@ all kinds     3,755 13    1,788 75    4,730 252   1,372 1,110 4,103 338   465
 ============= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 No Rect Only marker stands on M5 now, but 337 stand on M6 and 31 on M7,
-where the clock rule still doubles the width; top-r5's route had left none
-there after four iterations, so whether they clear is not known. The second
-iteration was slower than the first (40% of it, at 10,798 violations, in
-30 minutes) and was stopped before it ended, so this run has no routed
-database, final timing or sign-off run.
+where the clock rule still doubles the width. The first attempt was stopped
+in its second iteration. A trial at the layers' own width on M6 and M7
+(top-r7 trial, from the same tree) read -847.9 ps of setup and -12.7 ps of
+hold at global route, against -782.4 and +10.1 ps, so the rule was kept and
+the route of top-r6 was run again to its end from the same global route.
+
+Second attempt (12 threads, four iterations, 104 minutes, 36.6 GB at the
+peak): 18,006, 1,336, 722, 24 and 3 violations. The last three are Rect Only
+markers on M6 at (929.4, 99.3) um, where a clock wire at twice the width
+meets a via.
+
+========================== ============ ===============================
+Routed and extracted       top-r4       top-r6
+========================== ============ ===============================
+setup (SS)                 -923.6 ps    -812.8 ps (six-pitch links)
+hold (FF)                  -95.6 ps     +5.3 ps
+router violations          94           3
+tile clock pins, spread    61.8 ps      27.2 ps at SS, 22.8 ps at FF
+six-pitch links, worst     1,566 ps     1,492 ps (mean 1,088)
+four-pitch links, worst    1,167 ps     1,173 ps (mean 906)
+========================== ============ ===============================
+
+Sign-off
+--------
+
+Sign-off ran at 1cf3b69's configuration less its last change (``-j 6``,
+``--record``, tile-r6's views and GDS), from 20:01. Its own process was
+stopped by the kernel for want of memory (27.8 GB) while its routing and DRC
+checks ran beside two tile routes, so routing, DRC, LVS and levels have no
+verdict and the run has no report. The checks that ended:
+
+============ ======= =====================================================
+Check        Verdict Figure or cause
+============ ======= =====================================================
+equiv        pass    with the scan-port gates in the RTL (top-r4: open);
+                     the pending row is stale
+parasitics   pass    every port reaches its tile pin by a wire (top-r4:
+                     open); the pending row is stale
+constrained  pass    the tiles' views carry the scan arcs (top-r4: open);
+                     the pending row is stale
+gatesim      fail    all 44 runs stop at time 0 on the tile's index
+                     assertion, which fired before any reset
+crossings    fail    the static entry for the tiles' scan outputs matches
+                     nothing now that the RTL gates them
+slack        open    setup -812.8 ps (links), recovery -41.0 ps at
+                     presetn, shift setup -287.5 ps and shift output
+                     setup -775.8 ps; hold met at every corner
+electrical   open    5.6 ns of slew at the port buffers of the top's own
+                     chains, spine repeaters; capacitance 49.2 fF at two
+                     enable registers
+clocks       open    port skew 49.9 ps at one register (limit 47.15)
+ir           open    3.68% (VDD) and 3.59% (VSS) against 1.9% (top-r4:
+                     7.58% and 8.60%)
+others       pass    lock, size, design, structure, rtl, coverage, bench,
+                     placement, power, corners, grid, mutants, macros,
+                     exceptions, sdc
+============ ======= =====================================================
+
+The assertion waits for a first reset from 5d6b4f7; rebuilt by hand on
+top-r6's routed netlist, the workload and reset_main runs then pass with
+every register at one. The crossing entry is removed, and the tree stage
+repairs slew with ``scan_en`` free (1cf3b69), which top-r6 predates.
+
+The project's own scripts on top-r6 with tile-r6: scan shift passes on all
+34 chains (5,120 cycles), and flat timing reads func setup -860.8 ps and
+shift setup -287.5 ps at SS, func hold +4.7 ps and shift hold +5.1 ps at FF.
+
+.. image:: top-r6.png

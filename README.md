@@ -9,7 +9,7 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 
 ![routed tile, tile-r6](runs/tile-r6.png)
 
-![routed top, top-r5, M2 to M6](runs/top-r5.png)
+![routed top, top-r6, M2 to M6](runs/top-r6.png)
 
 The design is **not signed off**. Both levels have been taken through
 placement, clock tree, routing, extraction and GDS and through a complete
@@ -23,22 +23,22 @@ pin (limit 60), an IR drop of 0.511% against its 0.5% share, and one
 clock-gate enable at 320.9 ps of slew (limit 320). Its final utilization,
 55.1%, now meets the 52% target within 5 points.
 
-The top (`icn_top`) had its complete sign-off run on top-r4, which failed on
-routing and DRC at the left edge, IR drop (7.6% and 8.6% against a 1.9%
-share) and levels, with equivalence, LVS, parasitics, slack, clocks,
-electrical and constrained open. top-r5 carried the fixes that run called
-for and routed to 685 violations, nearly all of them clock wires too wide
-for M5. top-r6, on tile-r6's views and with the clock rule narrowed on M5,
-passes hold at global route (+10.1 ps) with 5 overflows; its detailed route
-left no Rect Only marker on M5 after the first iteration but 368 on M6 and
-M7, and was stopped in the second. In every top run
-the long links miss setup widely (-782.4 ps at global route in top-r6):
-even on M6 a six-pitch link takes up to 915 ps against the 635 ps that the
-spine has, so closing them needs a change to the link architecture (see
-`signoff/pending`). No top run after top-r4 has had a sign-off run.
+The top (`icn_top`) had its last complete sign-off run on top-r4. top-r6,
+on tile-r6's views, routed to 3 violations (Rect Only on M6) with hold met
+at every corner (+5.3 ps extracted, top-r4 -95.6 ps) and the tile clock
+pins within 27.2 ps. Its sign-off run passed equivalence, parasitics and
+constrained, which had been open, but its own process was stopped by the
+kernel for want of memory before routing, DRC, LVS and levels had a
+verdict. It found the tile's index assertion firing at power-up in the
+top's gate-level simulation and a stale crossing entry, both corrected
+since, and reads IR drop of 3.68% against the top's 1.9% share. In every top
+run the long links miss setup widely (-812.8 ps extracted in top-r6): even
+on M6 a six-pitch link takes up to 915 ps against the 635 ps that the spine
+has, so closing them needs a change to the link architecture (see
+`signoff/pending`).
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Two changes
+change needs a reason from a report, a review or a failing test. Three changes
 have been made since. At 10ed6fd the top passes each tile's scan inputs and
 outputs through an AND with `scan_en`, which the layout of top-r4 already
 carried and sign-off's equivalence check found missing from the RTL, and the
@@ -47,7 +47,10 @@ check on top-r4 found their registers paired wrongly by name. The second, at
 66433a7, adds an assertion and no logic: the tile asserts that its index
 register equals its tied pins out of reset, on which the tile's two-cycle
 path from that register rests (tile-r5's sign-off missed setup by 46.2 ps
-there). Scan insertion and the other scan-port gates are in the layout
+there). The third, at 5d6b4f7, makes that assertion wait for a first
+reset, after it fired at power-up in sign-off's gate-level simulation of the
+top (top-r6), where every register starts at random; synthesis does not read
+it. Scan insertion and the other scan-port gates are in the layout
 scripts.
 
 ## Targets and measured results
@@ -64,7 +67,7 @@ OCV and the specification's uncertainty; hold at every corner.
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
 | Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
 | Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20 with the bench of 55b1df0 (26 of 30 and 18 of 20 in tile-r6's sign-off) | tile function checks on the RTL of 66433a7 | met; one survivor (see below) |
-| Gate-level simulation | every run on both netlists | tile 22 of 22 items; top 22 of 22 items | tile sign-off, tile-r6; top sign-off, top-r4 | met |
+| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r6); top 0 of 22 on top-r6, every run stopped at time 0 on the tile's index assertion before any reset (corrected at 5d6b4f7; the workload and reset_main runs then pass on top-r6's routed netlist, rebuilt by hand) | tile sign-off, tile-r6; top sign-off, top-r6 | open at the top |
 | Tile setup, routed and extracted | WNS >= 0 | -18.6 ps (34 endpoints, stage-2 arbitration into registers on a gated clock that arrives 65 ps early), link outputs -12.8 ps (17); tile-r5 -46.2 ps | tile sign-off, tile-r6 at 66433a7 | open |
 | Tile hold | >= 0 at SS, TT and FF | +2.4 ps, worst of the three corners | tile sign-off, tile-r6 at 66433a7 | met |
 | Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r6 at 66433a7 | met |
@@ -73,18 +76,18 @@ OCV and the specification's uncertainty; hold at every corner.
 | Tile outline | 4:1 to 6:1 at 52% | 253.3 x 56.4 um, 4.49:1; 48.0% at floorplan, 55.1% final (tile-r5: 61.3%) | targets script, tile-r6 | met |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.511% on VSS at 34.04 mW, 0.639% scaled (tile-r5: 0.424%) | tile sign-off and targets script, tile-r6 at 66433a7 | open |
 | Tile slew, capacitance and fanout | Liberty's and the SDC's limits | one clock-gate enable at 320.9 ps (limit 320) | tile sign-off, tile-r6 at 66433a7 | open |
-| SLVT share | at most 25% per level | tile 0%; top 20.74% of area, 15.26% of cells | targets script, tile-r4 and top-r4 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r6 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r5 with tile-r5; 5,120 cycles) | tile-r6; top-r5 | met |
+| SLVT share | at most 25% per level | tile 0%; top 21.19% of area, 15.60% of cells | targets script, tile-r6 and top-r6 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r6 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r6; top-r6 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -923.6 ps (six-pitch links), hold -95.6 ps (4,702 endpoints at FF) | top sign-off, top-r4 | open |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | 94 routing violations (15 shorts to VSS), 10 DRC markers in 3 rules and one LVS short, all at the left edge | top-r4; top sign-off at 22dcba4 | open |
-| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -990.7 ps, func hold -95.4 ps, shift setup -466.8 ps, shift hold -95.4 ps | `make flat-timing`, top-r4 with tile-r4 | open |
-| Tile clock pins at the top | arrive together | 61.8 ps spread at SS, 48.5 ps at FF (extracted); 4.7 ps after the tree | top-r4 | open |
-| Long links | 943 ps register to register | six-pitch 1,566 ps worst (-923.6 ps), four-pitch 1,167 ps (-481.9 ps), extracted (top-r4); -782.4 ps at global route (top-r6) | top-r4; top-r6 | open |
-| Channel between tiles | at most 10 um | 5.184 um, widest of 7 | targets script, top-r4 | met |
-| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r4, top-r4 | met |
-| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 7.58% (VDD) and 8.60% (VSS) at 446 mW, worst at the tiles' current nodes; 3.4% and 3.9% at the top's own cells | top sign-off, top-r4 at 22dcba4 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (slack and clocks open; ir and electrical fail by 0.011 points and 0.9 ps); top: FAIL, 17 checks pass (rtl, routing, ir, drc and levels fail; equiv, lvs, parasitics, slack, clocks, electrical and constrained open) | tile-r6 at 66433a7; top-r4, complete run at 22dcba4 | open |
+| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -812.8 ps (six-pitch links), recovery -41.0 ps at presetn, shift setup -287.5 ps and shift output setup -775.8 ps; hold met at every corner in both modes | top sign-off, top-r6 | setup open, hold met |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 3 violations (Rect Only on M6) on top-r6; sign-off's routing, DRC and LVS did not finish on top-r6 (stopped by the kernel); top-r4: 94 routing violations, 10 DRC markers, one LVS short at the left edge | top-r6; top-r4 | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -860.8 ps, shift setup -287.5 ps, func hold +4.7 ps, shift hold +5.1 ps | `make flat-timing`, top-r6 with tile-r6 | setup open, hold met |
+| Tile clock pins at the top | arrive together | 27.2 ps spread at SS, 22.8 ps at FF (extracted); 5.1 ps after the tree | top-r6 | hold met at every tile pin |
+| Long links | 943 ps register to register | six-pitch 1,492 ps worst (-812.8 ps), four-pitch 1,173 ps, extracted | top-r6 | open |
+| Channel between tiles | at most 10 um | 5.076 um, widest of 7 | targets script, top-r6 | met |
+| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r6, top-r6 | met |
+| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.68% (VDD) and 3.59% (VSS), worst at the tiles' current nodes (top-r4: 7.58% and 8.60%) | top sign-off, top-r6 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (tile-r6); top: no verdict on top-r6, whose run was stopped by the kernel after 27 checks (equiv, parasitics and constrained now pass; gatesim, crossings, slack, electrical, clocks and ir miss) | tile-r6 at 66433a7; top-r6 | open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
