@@ -15,7 +15,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-vt tile-final tile-gds
 
 tile-synth:
 	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
@@ -91,9 +91,17 @@ tile-eco: tile-route
 	  -in flow/tile/eco.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
 	  -out $(TILE_BUILD)/5_3_eco.odb -- $(TILE_OPENROAD) flow/tile/eco.tcl
 
-tile-final: tile-route
+# threshold-voltage ECO on the routed database: cells swapped to SLVT, no wire
+# moved
+tile-vt: tile-route
+	$(TILE_STAGE) $(TILE_BUILD)/5_3_vt.stamp -log $(TILE_BUILD)/logs/5_3_vt.log \
+	  -in flow/tile/vt_eco.tcl flow/tile/vt_apply.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -out $(TILE_BUILD)/5_3_vt_swaps.txt $(TILE_BUILD)/5_3_vt.odb -- \
+	  sh -c "$(TILE_OPENROAD) flow/tile/vt_eco.tcl && $(TILE_OPENROAD) flow/tile/vt_apply.tcl"
+
+tile-final: tile-vt
 	$(TILE_STAGE) $(TILE_BUILD)/6_final.stamp -log $(TILE_BUILD)/logs/6_final.log \
-	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_3_vt.odb \
 	  -out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
 	  -- $(TILE_OPENROAD) flow/tile/final.tcl
 
