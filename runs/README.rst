@@ -216,14 +216,14 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - BUFx16f tree and balanced gates; BUFx24 tree and balanced gates
    * - tile-r7
-     - c8b0a4d
-     - global route; detailed route running
-     - -10.37
-     - -13.3
-     - +7.44
+     - c8b0a4d, ECO 475e46a
+     - routed, extracted, GDS, threshold-voltage ECO, sign-off (OPEN: port skew)
+     - +0.4 (-5.1 before the ECO)
+     - 0 (-21.5 before)
+     - +2.0
      - 0
-     - n/a
-     - useful skew at gates and single registers (30 at the tree, 76 at global route); first build at 0b12395 read 0 and +4.85 before synthesis ran again
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 7,642 um2, 56.0%; IR 0.408%; useful skew 30 + 76 buffers; GRT -10.37 ps
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)

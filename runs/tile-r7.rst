@@ -93,3 +93,83 @@ skew buffers      19 + 13       19 + 12       30 + 76
 ================= ============= ============= =============
 
 The third build is routed below.
+
+Detailed route and sign-off
+---------------------------
+
+The third build's detailed route ended clean after its iterations
+(20,419, 3,954, 3,643 and on to 0 violations) in 58 minutes. Sign-off (full
+run, ``-j 5``, ``--record``, at c8b0a4d): SIGNOFF FAIL, 22 checks passed.
+
+============ ======= ========================================= ==============
+Check        Verdict tile-r7                                   tile-r6
+============ ======= ========================================= ==============
+slack        open    setup -5.1 ps at 10 endpoints             -18.6 ps (34),
+                     (``long_out_ret`` into nack and return    outputs -12.8
+                     registers), outputs met; hold +4.1 ps     ps; hold +2.4
+clocks       open    port skew 76.9 ps at SS at 228 of 7,292   clock slew
+                     port registers (limit 47.15); clock slew  73.2 ps at one
+                     39.7 ps (limit 60)                        pin
+ir           pass    0.408% at 35.01 mW (limit 0.5%); the run  0.511% at
+                     failed only on the stale pending row      34.04 mW
+electrical   open    slew 338.7 ps at 3 pins at SS (scan       320.9 ps at
+                     inputs and one return register's input)   one enable
+others       pass    routing, drc, lvs, equiv, gatesim,        the same
+                     coverage, mutants, power and the rest
+============ ======= ========================================= ==============
+
+The port-skew miss is the useful-skew step's own doing: it delays the gates
+of output registers that drive the bank and link ports by up to two BUFx4
+(about 70 ps), and it does not weigh the port-skew bound. The next build
+keeps port registers within that bound.
+
+Threshold-voltage ECO
+---------------------
+
+The last setup miss was mended on the routed database by a scripted stage
+(``flow/tile/vt_eco.tcl``, make's ``tile-vt``) that swaps cells to their SLVT
+twins, which have the same outline and pins, so that no wire moves. It
+swaps every cell on the paths within 2 ps of a miss, the capture register
+included, and the drivers of slew violators, in rounds until nothing is
+left to swap; then it puts the clock leaf of a register that still misses
+on RVT where that raises the worst setup slack without lowering the worst
+hold slack; then it puts back any swap that sits on a hold path under 1 ps.
+
+================================ =========== ===========
+Flow's own timing, extracted     before      after
+================================ =========== ===========
+setup WNS (SS)                   -5.96 ps    +3.08 ps
+hold WNS (FF)                    -2.92 ps    -2.12 ps
+cells swapped                                231 to SLVT, 1 clock leaf to RVT
+================================ =========== ===========
+
+The flow's hold figure counts from its own reference register and reads a
+few picoseconds below sign-off's, which passed hold before the ECO. The
+flow saw none of the three slew violators that sign-off reported; they were
+gone after the ECO all the same, since swapped cells drive them.
+
+The first attempt wrote the database of the session that had extracted the
+parasitics, and sign-off's LVS found 9 wires of the database missing from
+the GDS on M2: extraction merges the router's short stubs. The ECO now
+writes its swaps to a list, and a second session applies them to the routed
+database as the router left it.
+
+Sign-off after the ECO (full run, ``-j 10``, ``--record``, at 475e46a):
+SIGNOFF OPEN, 25 checks passed, with port skew the one open item.
+
+================== ============ ============
+Sign-off figure    before ECO   after ECO
+================== ============ ============
+setup (SS)         -5.1 ps      +0.4 ps
+hold               +4.1 ps      +2.0 ps
+slew               338.7 ps     pass
+port skew (SS)     76.9 ps      78.1 ps
+IR drop            0.408%       0.408% at 35.19 mW
+SLVT cells         0            231 (0.64% of area)
+================== ============ ============
+
+The targets script reads 56.0% final utilization, 4.50:1, 0.64% SLVT area
+and 0.510% IR drop at 1.25 times the workload, all within their targets.
+Scan shift passes on the 4 chains.
+
+.. image:: tile-r7.png

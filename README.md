@@ -7,7 +7,7 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 1.06 GHz (943 ps) as eight hardened tiles (`icn_tile`) under a top level
 (`icn_top`) that holds the cross-tile spine and an APB register block.
 
-![routed tile, tile-r6](runs/tile-r6.png)
+![routed tile, tile-r7](runs/tile-r7.png)
 
 ![routed top, top-r6, M2 to M6](runs/top-r6.png)
 
@@ -15,13 +15,16 @@ The design is **not signed off**. Both levels have been taken through
 placement, clock tree, routing, extraction and GDS and through a complete
 `signoff run`, which fails on the items listed in `signoff/pending`.
 
-The latest tile, tile-r6 (`icn_tile`), routes clean and passes 22 sign-off
-checks, routing, DRC, LVS, equivalence, gate-level simulation, coverage and
-mutants among them. Four small misses stand: setup by 18.6 ps at 34
-endpoints and by 12.8 ps at 17 link outputs, clock slew of 73.2 ps at one
-pin (limit 60), an IR drop of 0.511% against its 0.5% share, and one
-clock-gate enable at 320.9 ps of slew (limit 320). Its final utilization,
-55.1%, now meets the 52% target within 5 points.
+The latest tile, tile-r7 (`icn_tile`), routes clean and, after a
+threshold-voltage ECO on its routed database, passes 25 sign-off checks:
+setup (+0.4 ps) and hold (+2.0 ps) at every corner, slew, IR drop (0.408%
+against its 0.5% share), clock slew (39.8 ps), routing, DRC, LVS,
+equivalence, gate-level simulation, coverage and mutants among them. Its run
+ends SIGNOFF OPEN on one item: port skew of 78.1 ps against 47.15 ps at 301
+of 7,292 port registers, which the useful skew of its clock gates causes
+(see `signoff/pending`). Its final utilization is 56.0%, within 5 points of
+the 52% target. The top has not yet been built on tile-r7; top-r6 uses
+tile-r6's views and layout.
 
 The top (`icn_top`) had its last complete sign-off run on top-r4. top-r6,
 on tile-r6's views, routed to 3 violations (Rect Only on M6) with hold met
@@ -66,18 +69,18 @@ OCV and the specification's uncertainty; hold at every corner.
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
 | Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20 with the bench of 55b1df0 (26 of 30 and 18 of 20 in tile-r6's sign-off) | tile function checks on the RTL of 66433a7 | met; one survivor (see below) |
-| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r6); top 0 of 22 on top-r6, every run stopped at time 0 on the tile's index assertion before any reset (corrected at 5d6b4f7; the workload and reset_main runs then pass on top-r6's routed netlist, rebuilt by hand) | tile sign-off, tile-r6; top sign-off, top-r6 | open at the top |
-| Tile setup, routed and extracted | WNS >= 0 | -18.6 ps (34 endpoints, stage-2 arbitration into registers on a gated clock that arrives 65 ps early), link outputs -12.8 ps (17); tile-r5 -46.2 ps | tile sign-off, tile-r6 at 66433a7 | open |
-| Tile hold | >= 0 at SS, TT and FF | +2.4 ps, worst of the three corners | tile sign-off, tile-r6 at 66433a7 | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r6 at 66433a7 | met |
-| Tile DRC and LVS | no class beyond a stock block's | pass (15,633 markers in 14 rules that stock blocks break) | tile sign-off, tile-r6 at 66433a7 | met |
-| Tile clock slew | at most 60 ps at TT | 73.2 ps at 1 of 10,109 pins, on a far-sink buffer | tile sign-off, tile-r6 at 66433a7 | open |
-| Tile outline | 4:1 to 6:1 at 52% | 253.3 x 56.4 um, 4.49:1; 48.0% at floorplan, 55.1% final (tile-r5: 61.3%) | targets script, tile-r6 | met |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.511% on VSS at 34.04 mW, 0.639% scaled (tile-r5: 0.424%) | tile sign-off and targets script, tile-r6 at 66433a7 | open |
-| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | one clock-gate enable at 320.9 ps (limit 320) | tile sign-off, tile-r6 at 66433a7 | open |
-| SLVT share | at most 25% per level | tile 0%; top 21.19% of area, 15.60% of cells | targets script, tile-r6 and top-r6 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r6 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r6; top-r6 | met |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20; the survivor is proven unable to change a port (`make age-reset-proof`) | tile sign-off, tile-r7 after its ECO, at 475e46a | met |
+| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r7 after its ECO); top 22 of 22 items on top-r6's netlists with the assertion of 5d6b4f7 (all 44 runs had stopped at time 0 before it) | tile sign-off, tile-r7; top sign-off, top-r6 (run of routing, DRC, LVS, levels, gatesim and crossings) | met |
+| Tile setup, routed and extracted | WNS >= 0 | +0.4 ps after the threshold-voltage ECO (231 cells to SLVT, one clock leaf to RVT); -5.1 ps before it (10 link-input endpoints); tile-r6 -18.6 ps | tile sign-off, tile-r7 at 475e46a | met |
+| Tile hold | >= 0 at SS, TT and FF | +2.0 ps, worst of the three corners (+4.1 ps before the ECO) | tile sign-off, tile-r7 at 475e46a | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r7 at 475e46a | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, tile-r7 at 475e46a | met |
+| Tile clock slew | at most 60 ps at TT | 39.8 ps; port skew 78.1 ps at SS at 301 port registers against 47.15 ps | tile sign-off, tile-r7 at 475e46a | slew met, port skew open |
+| Tile outline | 4:1 to 6:1 at 52% | 253.9 x 56.4 um, 4.50:1; 48.0% at floorplan, 56.0% final | targets script, tile-r7 | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.408% at 35.19 mW, 0.510% scaled (tile-r6: 0.511%) | tile sign-off and targets script, tile-r7 at 475e46a | met |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass (338.7 ps at 3 pins before the ECO) | tile sign-off, tile-r7 at 475e46a | met |
+| SLVT share | at most 25% per level | tile 0.64% of area, 0.48% of cells (the ECO's swaps); top 21.19% of area, 15.60% of cells | targets script, tile-r7 and top-r6 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r7 (after its ECO) and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r7; top-r6 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -812.8 ps (six-pitch links), recovery -41.0 ps at presetn, shift setup -287.5 ps and shift output setup -775.8 ps; hold met at every corner in both modes | top sign-off, top-r6 | setup open, hold met |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 3 violations (Rect Only on M6) on top-r6; sign-off's routing, DRC and LVS did not finish on top-r6 (stopped by the kernel); top-r4: 94 routing violations, 10 DRC markers, one LVS short at the left edge | top-r6; top-r4 | open |
@@ -87,7 +90,7 @@ OCV and the specification's uncertainty; hold at every corner.
 | Channel between tiles | at most 10 um | 5.076 um, widest of 7 | targets script, top-r6 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r6, top-r6 | met |
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.68% (VDD) and 3.59% (VSS), worst at the tiles' current nodes (top-r4: 7.58% and 8.60%) | top sign-off, top-r6 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: FAIL, 22 checks pass (tile-r6); top: no verdict on top-r6, whose run was stopped by the kernel after 27 checks (equiv, parasitics and constrained now pass; gatesim, crossings, slack, electrical, clocks and ir miss) | tile-r6 at 66433a7; top-r6 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: OPEN, 25 checks pass, port skew open (tile-r7); top: no complete run on top-r6, whose first run was stopped by the kernel after 27 checks (equiv, parasitics and constrained now pass; slack, electrical, clocks and ir miss) and whose second ran routing, DRC, LVS, levels, gatesim and crossings | tile-r7 at 475e46a; top-r6 | open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
