@@ -126,4 +126,14 @@ The project's own scripts on top-r6 with tile-r6: scan shift passes on all
 34 chains (5,120 cycles), and flat timing reads func setup -860.8 ps and
 shift setup -287.5 ps at SS, func hold +4.7 ps and shift hold +5.1 ps at FF.
 
+A second run (``-j 8``, from 22:00) took routing, DRC, LVS, levels,
+gatesim and crossings, with the assertion of 5d6b4f7 and without the stale
+crossing entry. Gatesim (22 items), crossings and LVS pass; each of the
+three checks failed only on its pending row, now removed. Routing has 3
+Rect Only markers on M6 on a pclk net at (929.4, 99.3) um. DRC found 118
+markers of M6.W.3 and 28 of M7.W.3 (a width may not be an even multiple of
+the layer's minimum) on the clock nets that the top routes at twice the
+width on M6 and M7, on 787 of 3,933 windows. Levels reads tile-r6's failing
+report, which predates the assertion change.
+
 .. image:: top-r6.png

@@ -29,15 +29,18 @@ tile-r6's views and layout.
 The top (`icn_top`) had its last complete sign-off run on top-r4. top-r6,
 on tile-r6's views, routed to 3 violations (Rect Only on M6) with hold met
 at every corner (+5.3 ps extracted, top-r4 -95.6 ps) and the tile clock
-pins within 27.2 ps. Its sign-off run passed equivalence, parasitics and
-constrained, which had been open, but its own process was stopped by the
-kernel for want of memory before routing, DRC, LVS and levels had a
-verdict. It found the tile's index assertion firing at power-up in the
-top's gate-level simulation and a stale crossing entry, both corrected
-since, and reads IR drop of 3.68% against the top's 1.9% share. In every top
-run the long links miss setup widely (-812.8 ps extracted in top-r6): even
-on M6 a six-pitch link takes up to 915 ps against the 635 ps that the spine
-has, so closing them needs a change to the link architecture (see
+pins within 27.2 ps. Its first sign-off run was stopped by the kernel for
+want of memory after 27 checks, and a second ran the rest. Together they
+pass equivalence, parasitics, constrained, LVS, gate-level simulation and
+crossings, which had been open or failed, once the tile's index assertion
+waits for a first reset and a stale crossing entry is gone. They leave
+setup on the long links, slew at the port buffers of the top's own scan
+chains, port skew at one register, IR drop (3.68% against the top's 1.9%
+share), 3 routing markers and 146 DRC markers of M6.W.3 and M7.W.3, which
+the clock nets' double width on M6 and M7 breaks. In every top run the long
+links miss setup widely (-812.8 ps extracted in top-r6): even on M6 a
+six-pitch link takes up to 915 ps against the 635 ps that the spine has, so
+closing them needs a change to the link architecture (see
 `signoff/pending`).
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
@@ -83,14 +86,14 @@ OCV and the specification's uncertainty; hold at every corner.
 | Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r7 (after its ECO) and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r7; top-r6 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -812.8 ps (six-pitch links), recovery -41.0 ps at presetn, shift setup -287.5 ps and shift output setup -775.8 ps; hold met at every corner in both modes | top sign-off, top-r6 | setup open, hold met |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 3 violations (Rect Only on M6) on top-r6; sign-off's routing, DRC and LVS did not finish on top-r6 (stopped by the kernel); top-r4: 94 routing violations, 10 DRC markers, one LVS short at the left edge | top-r6; top-r4 | open |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | routing: 3 Rect Only on M6 (a pclk wire at twice the width); DRC: 118 markers of M6.W.3 and 28 of M7.W.3 on the clock nets' double width; LVS passes (top-r4: 94 routing violations, 10 DRC markers, one short) | top sign-off, top-r6 | open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -860.8 ps, shift setup -287.5 ps, func hold +4.7 ps, shift hold +5.1 ps | `make flat-timing`, top-r6 with tile-r6 | setup open, hold met |
 | Tile clock pins at the top | arrive together | 27.2 ps spread at SS, 22.8 ps at FF (extracted); 5.1 ps after the tree | top-r6 | hold met at every tile pin |
 | Long links | 943 ps register to register | six-pitch 1,492 ps worst (-812.8 ps), four-pitch 1,173 ps, extracted | top-r6 | open |
 | Channel between tiles | at most 10 um | 5.076 um, widest of 7 | targets script, top-r6 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r6, top-r6 | met |
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.68% (VDD) and 3.59% (VSS), worst at the tiles' current nodes (top-r4: 7.58% and 8.60%) | top sign-off, top-r6 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: OPEN, 25 checks pass, port skew open (tile-r7); top: no complete run on top-r6, whose first run was stopped by the kernel after 27 checks (equiv, parasitics and constrained now pass; slack, electrical, clocks and ir miss) and whose second ran routing, DRC, LVS, levels, gatesim and crossings | tile-r7 at 475e46a; top-r6 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: OPEN, 25 checks pass, port skew open (tile-r7); top: FAIL on top-r6 over two runs (the first stopped by the kernel), in which slack, electrical, clocks, ir, routing, drc and levels miss and the rest pass | tile-r7 at 475e46a; top-r6 | open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
