@@ -13,6 +13,14 @@
 # inputs that ungated registers capture against the port budgets' reference,
 # -8.1 ps at global route in tile-r7's second build). The caller refreshes the
 # parasitics after the last round.
+#
+# Registers on port paths must keep their clock within 5% of the period of
+# the registers' mean arrival (the specification's port-skew bound). Delaying
+# every gate that held such registers put 301 of them up to 78.1 ps after the
+# mean at SS (tile-r7), so a buffer now goes in only where each port register
+# that it delays stays within the bound less a margin for routing.
+set port_skew_share 0.05
+set port_skew_margin 10.0
 
 # register clock pins behind a net, through the tree's buffers and inverters
 proc gated_sinks {net} {
@@ -55,8 +63,71 @@ proc worst_setup_slack {pins} {
   return $worst
 }
 
+# registers on paths from the data inputs or to the outputs; the clock, the
+# scan enable and the scan inputs reach every register or the chains only
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ne "scan_en" && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
+    lappend names [file dirname [get_full_name $pin]]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
+    lappend names [file dirname [get_full_name $pin]]
+  }
+  set registers {}
+  foreach name [lsort -unique $names] {
+    if {$name ne "." && [get_cells -quiet $name] ne {} && [get_pins -quiet $name/CLK] ne {}} {
+      lappend registers $name
+    }
+  }
+  return $registers
+}
+
+# latest clock arrival that a port register may take: the registers' mean
+# arrival (latest corner) plus the bound less the margin
+proc port_arrival_limit {} {
+  global port_skew_share port_skew_margin
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne {} && $arrival ne "INF" && $arrival ne "-INF"} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "port_arrival_limit: no register has a clock arrival"
+  }
+  set period [get_property [lindex [all_clocks] 0] period]
+  return [expr {$sum / $count + $port_skew_share * $period - $port_skew_margin}]
+}
+
+# latest clock arrival over the port registers among the names, or {}
+proc latest_port_arrival {names ports} {
+  set latest {}
+  foreach name $names {
+    if {[lsearch -sorted -exact $ports $name] < 0} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 proc skew_gated_clocks {master delay guard rounds} {
   set block [ord::get_db_block]
+  set ports [port_registers]
+  puts "useful skew: [llength $ports] port registers"
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -85,8 +156,11 @@ proc skew_gated_clocks {master delay guard rounds} {
   }
 
   set inserted 0
+  set held 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set round_inserted 0
+    set limit [port_arrival_limit]
+    puts [format "useful skew, round %d: port registers up to %.1f ps" $round $limit]
     foreach register $free {
       set capture [worst_setup_slack [list $register/D]]
       if {$capture eq {} || $capture >= 0} {
@@ -94,6 +168,11 @@ proc skew_gated_clocks {master delay guard rounds} {
       }
       set launch [worst_setup_slack [list $register/QN $register/Q]]
       if {$launch ne {} && $launch < $delay + $guard} {
+        continue
+      }
+      set latest [latest_port_arrival [list $register] $ports]
+      if {$latest ne {} && $latest + $delay > $limit} {
+        incr held
         continue
       }
       set sink [sta::sta_to_db_pin [get_pins $register/CLK]]
@@ -121,6 +200,11 @@ proc skew_gated_clocks {master delay guard rounds} {
       if {$capture eq {} || $capture >= $guard || ($launch ne {} && $launch < $delay + $guard)} {
         continue
       }
+      set latest [latest_port_arrival $sinks $ports]
+      if {$latest ne {} && $latest + $delay > $limit} {
+        incr held
+        continue
+      }
       set box [[$block findInst $name] getBBox]
       set x [ord::dbu_to_microns [$box xMin]]
       set y [ord::dbu_to_microns [$box yMin]]
@@ -141,6 +225,53 @@ proc skew_gated_clocks {master delay guard rounds} {
       estimate_parasitics -placement
     }
   }
-  puts "useful skew: $inserted buffers"
+  puts "useful skew: $inserted buffers, $held held back by the port-skew bound"
   return $inserted
+}
+
+# Port registers that the tree clocks earlier than the bound less the margin
+# before their clock's mean take a buffer ahead of their clock pin. At the top
+# one configuration register stood 49.9 ps before the mean against 47.15 ps
+# (top-r6 sign-off). The mean is over the clock's registers, as the port
+# budgets count it.
+proc delay_early_port_registers {clock master} {
+  global port_skew_share port_skew_margin
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne {} && $arrival ne "INF" && $arrival ne "-INF"} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "delay_early_port_registers: no register of $clock has a clock arrival"
+  }
+  set period [get_property [get_clocks $clock] period]
+  set earliest [expr {$sum / $count - $port_skew_share * $period + $port_skew_margin}]
+  set clocked {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    lappend clocked [file dirname [get_full_name $pin]]
+  }
+  set clocked [lsort -unique $clocked]
+  set delayed 0
+  foreach name [port_registers] {
+    if {[lsearch -sorted -exact $clocked $name] < 0} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$arrival >= $earliest} {
+      continue
+    }
+    set sink [sta::sta_to_db_pin [get_pins $name/CLK]]
+    set box [[$sink getInst] getBBox]
+    insert_buffer -buffer_cell $master -load_pins [list [[$sink getInst] getName]/CLK] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name clock_early_$delayed -net_name clock_early_$delayed
+    puts [format "clock_early_%d: %s at %.1f ps, earliest %.1f ps" $delayed $name $arrival $earliest]
+    incr delayed
+  }
+  puts "early port registers of $clock: $delayed buffers"
+  return $delayed
 }

@@ -141,6 +141,12 @@ proc rvt_twin {inst} {
   }
   return [[ord::get_db] findMaster $twin]
 }
+# A leaf whose port registers would then pass the port-skew bound keeps its
+# cell (see clock_balance.tcl).
+source flow/common/clock_balance.tcl
+set port_names [port_registers]
+set port_limit [port_arrival_limit]
+puts [format "vt eco: %d port registers, clock arrival up to %.1f ps" [llength $port_names] $port_limit]
 set slowed 0
 set slowed_leaves {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
@@ -161,7 +167,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoi
   set setup_before [sta::worst_slack_cmd max]
   set hold_before [sta::worst_slack_cmd min]
   $leaf swapMaster $twin
-  if {[sta::worst_slack_cmd max] > $setup_before && [sta::worst_slack_cmd min] >= $hold_before} {
+  set leaf_sinks [gated_sinks [[$leaf getFirstOutput] getNet]]
+  set latest [latest_port_arrival $leaf_sinks $port_names]
+  if {[sta::worst_slack_cmd max] > $setup_before && [sta::worst_slack_cmd min] >= $hold_before
+      && ($latest eq {} || $latest <= $port_limit)} {
     puts "vt eco: clock leaf [$leaf getName] to [$twin getName]"
     lappend slowed_leaves $leaf
     incr slowed
