@@ -46,20 +46,6 @@ proc slvt_twin {inst} {
   return [[ord::get_db] findMaster $twin]
 }
 
-proc swap_to_slvt {inst} {
-  global swapped
-  if {[dict exists $swapped [$inst getName]]} {
-    return 0
-  }
-  set twin [slvt_twin $inst]
-  if {$twin eq "NULL"} {
-    return 0
-  }
-  dict set swapped [$inst getName] [[$inst getMaster] getName]
-  $inst swapMaster $twin
-  return 1
-}
-
 # the instance that drives a pin's net, or behind an output pin its own
 proc driver_inst {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -95,40 +81,106 @@ proc slew_violators {} {
 report_worst_slack -max
 report_worst_slack -min
 set swapped {}
+# cells whose swap a hold path could not bear
+set barred {}
 
 # setup and slew, round by round
-for {set round 1} {$round <= 6} {incr round} {
-  set count 0
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max $eco_setup_margin] {
-    set pins [[$path_end path] pins]
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-        incr count [swap_to_slvt [$iterm getInst]]
+# Each swap is timed before it stays: it must raise the slack at the path's
+# endpoint (or mend a slew), and neither the worst setup slack nor the worst
+# hold slack may fall below its value before the swap or the floor. Swapping
+# every cell on the near-critical paths unchecked took tile-r8 from -14.6 to
+# -27.4 ps of setup and from +0.2 to -23.1 ps of hold before any was put back.
+# worst slack in picoseconds
+proc worst_ps {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
+
+proc endpoint_slack {name} {
+  set slack [get_property [get_pins $name] slack_max]
+  if {$slack eq {} || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc try_swap {inst end} {
+  global swapped barred eco_hold_floor
+  if {[dict exists $swapped [$inst getName]] || [dict exists $barred [$inst getName]]} {
+    return 0
+  }
+  set twin [slvt_twin $inst]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  set setup_before [worst_ps max]
+  set hold_before [worst_ps min]
+  set end_before [expr {$end eq {} ? 0 : [endpoint_slack $end]}]
+  $inst swapMaster $twin
+  set setup_after [worst_ps max]
+  set hold_after [worst_ps min]
+  set end_after [expr {$end eq {} ? 0 : [endpoint_slack $end]}]
+  if {$setup_after >= $setup_before - 0.01 && $hold_after >= min($hold_before, $eco_hold_floor)
+      && ($end eq {} || $end_after > $end_before + 0.1)} {
+    dict set swapped [$inst getName] [$master getName]
+    return 1
+  }
+  $inst swapMaster $master
+  dict set barred [$inst getName] 1
+  return 0
+}
+
+proc setup_rounds {pass} {
+  global eco_setup_margin
+  for {set round 1} {$round <= 6} {incr round} {
+    set count 0
+    # the paths are read first, since a swap invalidates the timer's path ends
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max $eco_setup_margin] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+      # the capture register, for its shorter setup time
+      set iterm [sta::sta_to_db_pin [$path_end pin]]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend cells [$iterm getInst]
+      }
+      lappend paths [list [get_full_name [$path_end pin]] $cells]
+    }
+    foreach path $paths {
+      lassign $path end cells
+      foreach inst $cells {
+        if {[endpoint_slack $end] >= $eco_setup_margin} {
+          break
+        }
+        incr count [try_swap $inst $end]
       }
     }
-    # the capture register, for its shorter setup time
-    set iterm [sta::sta_to_db_pin [$path_end pin]]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr count [swap_to_slvt [$iterm getInst]]
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        continue
+      }
+      set inst [driver_inst $pin]
+      if {$inst ne "NULL"} {
+        incr count [try_swap $inst {}]
+      }
     }
-  }
-  foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq {}} {
-      continue
+    puts "vt eco, pass $pass, round $round: $count cells to SLVT, worst setup [format %.2f [worst_ps max]] ps"
+    if {!$count} {
+      break
     }
-    set inst [driver_inst $pin]
-    if {$inst ne "NULL"} {
-      incr count [swap_to_slvt $inst]
-    }
-  }
-  puts "vt eco, round $round: $count cells to SLVT"
-  if {!$count} {
-    break
   }
 }
+
+setup_rounds 1
+report_worst_slack -max
+report_worst_slack -min
 
 # capture clocks
 # Where a capture register still misses, the leaf buffer of its clock goes to
@@ -147,10 +199,28 @@ source flow/common/clock_balance.tcl
 set port_names [port_registers]
 set port_limit [port_arrival_limit]
 puts [format "vt eco: %d port registers, clock arrival up to %.1f ps" [llength $port_names] $port_limit]
+# worst hold slack at the data inputs of the registers named
+proc worst_hold_slack {names} {
+  set worst {}
+  foreach name $names {
+    foreach pin [get_pins -quiet [list $name/D $name/SI]] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne {} && $slack ne "INF" && ($worst eq {} || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
 set slowed 0
 set slowed_leaves {}
+# The endpoints are read first: reading pin arrivals later in the loop
+# invalidates the timer's path ends.
+set sinks {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
-  set sink [sta::sta_to_db_pin [$path_end pin]]
+  lappend sinks [sta::sta_to_db_pin [$path_end pin]]
+}
+foreach sink $sinks {
   if {$sink eq "NULL"} {
     continue
   }
@@ -167,10 +237,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoi
   set setup_before [sta::worst_slack_cmd max]
   set hold_before [sta::worst_slack_cmd min]
   $leaf swapMaster $twin
+  # the timer is brought up to date by the worst slacks before any pin is read
+  set setup_after [sta::worst_slack_cmd max]
+  set hold_after [sta::worst_slack_cmd min]
   set leaf_sinks [gated_sinks [[$leaf getFirstOutput] getNet]]
   set latest [latest_port_arrival $leaf_sinks $port_names]
-  if {[sta::worst_slack_cmd max] > $setup_before && [sta::worst_slack_cmd min] >= $hold_before
-      && ($latest eq {} || $latest <= $port_limit)} {
+  set sink_hold [worst_hold_slack $leaf_sinks]
+  if {$setup_after > $setup_before && $hold_after >= $hold_before && ($latest eq {} || $latest <= $port_limit)
+      && ($sink_hold eq {} || $sink_hold >= $eco_hold_floor)} {
     puts "vt eco: clock leaf [$leaf getName] to [$twin getName]"
     lappend slowed_leaves $leaf
     incr slowed
@@ -181,23 +255,52 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoi
 puts "vt eco: $slowed clock leaves to RVT"
 
 # hold
-# A swap that leaves a hold path below the floor goes back.
-set reverted 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                    -slack_max $eco_hold_floor] {
-  foreach pin [[$path_end path] pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-      continue
+# On each hold path below the floor, swaps go back one at a time from the
+# capture end until the path meets the floor, and a cell put back is barred
+# from later rounds. Putting back every swap on such a path (tile-r7's stage)
+# also put back the swaps that setup paths through the same cells needed
+# (tile-r8: 42 cells, and setup fell back to -3.5 ps).
+proc hold_reverts {} {
+  global swapped barred eco_hold_floor
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+                      -slack_max $eco_hold_floor] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        set cells [linsert $cells 0 [$iterm getInst]]
+      }
     }
-    set inst [$iterm getInst]
-    if {[dict exists $swapped [$inst getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
-      dict unset swapped [$inst getName]
-      incr reverted
+    lappend ends [list [get_full_name [$path_end pin]] $cells]
+  }
+  set count 0
+  foreach end $ends {
+    lassign $end name cells
+    foreach inst $cells {
+      worst_ps min
+      set slack [get_property [get_pins $name] slack_min]
+      if {$slack ne {} && $slack ne "INF" && $slack >= $eco_hold_floor} {
+        break
+      }
+      if {[dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+        dict unset swapped [$inst getName]
+        dict set barred [$inst getName] 1
+        incr count
+      }
     }
   }
+  return $count
 }
+
+set reverted [hold_reverts]
+puts "vt eco, pass 1: $reverted put back for hold"
+setup_rounds 2
+set reverted_2 [hold_reverts]
+puts "vt eco, pass 2: $reverted_2 put back for hold"
+incr reverted $reverted_2
+
 puts "vt eco: [dict size $swapped] cells to SLVT, $reverted put back for hold"
 dict for {name master} $swapped {
   puts "  $name $master -> [[[$block findInst $name] getMaster] getName]"
