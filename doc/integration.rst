@@ -13,8 +13,11 @@ Placement
 The block is a strip of about 2,096 x 176 um. Its bottom edge faces the
 clusters and carries all 128 core and bank ports in the clusters' pin order,
 so each tile's sixteen ports lie on its own stretch of that edge. The clusters
-abut the block there. APB and the test pins sit on the left short edge, and
-``clk`` and ``rst_n`` at the middle of the top edge. Signals use M1 to M7
+abut the block there. ``clk`` and ``rst_n`` enter at the middle of the top
+edge, and the APB pins (``pclk``, ``presetn`` and ``apb_*``) on the same edge
+within 50 um to the left of ``clk``. The test pins sit on the left short
+edge, but for ``scan_in`` and ``scan_out`` 32 and 33 (the top's own chains),
+which enter at the top edge right of ``rst_n``. Signals use M1 to M7
 inside the block, and M8 and M9 carry power only.
 
 Clocking requirements on the clusters

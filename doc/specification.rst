@@ -375,9 +375,15 @@ their tracks needs about 110 um, so the channel is about 120 um with room for
 repeater rows and supply vias. The block was planned at about 1,760 x 170 um. With the tile at its
 synthesized size (257.5 x 51.6 um at 5:1) the strip is 2,096 x 176 um, and a
 six-pitch link is about 1.58 mm (run top-p1). With tile-r6's outline (253.3 x
-56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run top-r6). APB
-and the test pins sit at the left short edge, and ``clk`` and ``rst_n`` enter
-at the middle of the top edge.
+56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run top-r6). The test
+pins sit at the left short edge, and ``clk`` and ``rst_n`` enter at the middle
+of the top edge. The APB pins were planned at the left short edge too, but the
+placer puts the APB and configuration blocks in the middle of the strip, where
+the configuration block reaches every tile, and ``presetn`` then missed its
+bound to its synchronizer by 55.8 ps (top-r6). From top-r8 on, the APB pins
+enter at the top edge within 50 um to the left of ``clk``, and the scan pins of
+the top's own chains (32 and 33) to the right of ``rst_n``, beside the register
+block that holds most of their flops.
 
 Timing budgets
 --------------

@@ -96,7 +96,7 @@ top-scan: top-place
 # clock trunk and trees, then repair with the tree's latencies
 top-cts: top-scan
 	$(TOP_STAGE) $(TOP_BUILD)/4_cts.stamp -log $(TOP_BUILD)/logs/4_cts.log \
-	  -in flow/top/cts.tcl flow/top/clock_report.tcl flow/common/clock_reach.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
+	  -in flow/top/cts.tcl flow/top/clock_report.tcl flow/common/clock_reach.tcl flow/common/clock_balance.tcl flow/common/clock_ports.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
 	  -out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_clock.txt -- $(TOP_OPENROAD) flow/top/cts.tcl
 
 # global route with the six-pitch links on M6, repair and antennas

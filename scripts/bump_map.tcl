@@ -34,7 +34,9 @@ foreach name {VDD VSS} {
 
 # feed points
 # A bump lands on every strap of its net under its 20 um landing, and feeds
-# each of them at two points 10 um apart.
+# each of them along the landing, at points 2.5 um apart. At two points 10 um
+# apart, the top's drop read 3.68% (top-r6), as if each bump met its straps
+# at two vias.
 set map [open $::env(BUMP_MAP) w]
 puts $map "bump,net,x_um,y_um,landing_um"
 set sources [dict create VDD {} VSS {}]
@@ -48,8 +50,8 @@ for {set row 0} {$row < $rows} {incr row} {
     foreach strap [dict get $straps $net] {
       lassign $strap left right bottom top
       set centre [expr {($left + $right) / 2.0}]
-      if {abs($centre - $x) <= $landing / 2.0 && $bottom <= $y - 5.0 && $top >= $y + 5.0} {
-        foreach offset {-5.0 5.0} {
+      if {abs($centre - $x) <= $landing / 2.0 && $bottom <= $y - $landing / 2.0 && $top >= $y + $landing / 2.0} {
+        foreach offset {-10.0 -7.5 -5.0 -2.5 0.0 2.5 5.0 7.5 10.0} {
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
         }
         incr found

@@ -89,9 +89,10 @@ check "keep-outs" [expr {![llength $intruders]}] "[llength $intruders] cells bel
 
 # pins
 # Core and bank ports land on the bottom edge exactly under the tile pin that
-# they feed. APB and test pins sit on the left edge, clk and rst_n at the
-# middle of the top edge.
-set left_names {pclk presetn test_mode scan_en}
+# they feed. Test pins sit on the left edge; clk and rst_n at the middle of the
+# top edge, and the APB pins and the top's own scan pins (chains 32 and 33)
+# beside them within 50 um.
+set left_names {test_mode scan_en}
 set wrong_side {}
 set off_tile {}
 set wrong_layer {}
@@ -127,11 +128,21 @@ foreach bterm [$block getBTerms] {
     if {!$landed} {
       lappend off_tile $name
     }
-  } elseif {[regexp {^(apb_|scan_in|scan_out)} $name] || $name in $left_names} {
+  } elseif {[regexp {^scan_(in|out)\[3[23]\]$} $name]} {
+    set expected top
+    if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 50.0} {
+      lappend middle_miss $name
+    }
+  } elseif {[regexp {^(scan_in|scan_out)} $name] || $name in $left_names} {
     set expected left
   } elseif {$name in {clk rst_n}} {
     set expected top
     if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 5.0} {
+      lappend middle_miss $name
+    }
+  } elseif {[regexp {^apb_} $name] || $name in {pclk presetn}} {
+    set expected top
+    if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 50.0} {
       lappend middle_miss $name
     }
   } else {
@@ -143,7 +154,7 @@ foreach bterm [$block getBTerms] {
 }
 check "pin sides" [expr {![llength $wrong_side]}] "wrong: [lrange $wrong_side 0 4]"
 check "pins on tile pins" [expr {![llength $off_tile]}] "[llength $off_tile] core and bank pins off their tile pin"
-check "top edge middle" [expr {![llength $middle_miss]}] "clk and rst_n within 5 um of the middle; wrong: $middle_miss"
+check "top edge middle" [expr {![llength $middle_miss]}] "clk and rst_n within 5 um of the middle, APB within 50 um; wrong: [lrange $middle_miss 0 4]"
 check "pin layers" [expr {![llength $wrong_layer]}] "M1 to M7; wrong: [lrange $wrong_layer 0 4]"
 
 # supply layers

@@ -218,6 +218,15 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# port registers within the port-skew bound (see clock_balance.tcl)
+source flow/common/clock_balance.tcl
+source flow/common/clock_ports.tcl
+if {[delay_early_port_registers clk [lindex $clock_buffers 0]]} {
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+
 # timing repair
 # Setup is repaired with scan_en and test_mode held low, as in placement. Hold
 # is repaired with scan_en free, so that the chains' shift paths are repaired
@@ -228,10 +237,41 @@ estimate_parasitics -placement
 # it leaves the scan-output gates' nets constant, and the gate of each of the
 # top's own chains drove its port buffer across the die at 5.6 ns of slew
 # (top-r6 sign-off).
+# Repair keeps margins on slew and capacitance, which the routed wire used up:
+# two configuration enable registers drove 49.2 fF against 46.1 (top-r6).
+# A second setup repair leaves the links out for the session: the first spends
+# its passes on the links, which repair cannot close, and the APB request's
+# path into the configuration block's enable registers kept weak buffers and
+# missed its one-period bound by 287.5 ps (top-r6 sign-off), where the
+# placement estimate on M4 to M6 had read +2.0 ps. That repair estimates the
+# wire on M2 to M5, as routed local nets at the top largely are. The
+# committed constraints are not changed.
+# The tiles' views set no slew limit on their inputs, so the session holds
+# every pin to the cells' own limit: the configuration enables, driven from
+# the register block to the end tiles, reached their pins at 2.7 ns of slew
+# through 900 um of unbuffered wire (top-r8 trial, after a resize by setup
+# repair). Slew and capacitance are repaired again after the setup repairs.
+set_max_transition $max_slew [current_design]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
+set tile_cells [get_cells u_tile_*]
+set_false_path -from $tile_cells -to $tile_cells
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $local_setup_margin -skip_buffer_removal -max_passes 200
+report_worst_slack -max
+unset_path_exceptions -from $tile_cells -to $tile_cells
+set_wire_rc -signal -layers {M4 M5 M6}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+set_false_path -from $tile_cells -to $tile_cells
+repair_timing -setup -setup_margin $local_setup_margin -skip_buffer_removal -max_passes 100
+unset_path_exceptions -from $tile_cells -to $tile_cells
+report_worst_slack -max
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
 set_case_analysis 0 [get_ports scan_en]

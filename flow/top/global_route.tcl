@@ -14,18 +14,21 @@ file mkdir $reports
 # the same 125 um, and the taps' trees differed as much, which cost up to
 # 105 ps of hold between registers on different taps (top-r4, and the top-r5
 # trial at global route). Clock nets take M5 to M7 at twice the spacing, and
-# M6 and M7 at twice the width. M5 takes only wires of its own width: at twice
+# M6 and M7 at three times the width: the kit's rules M6.W.3 and M7.W.3 forbid
+# an even multiple of the minimum width, which twice the width broke at 146
+# places (top-r6 sign-off), and the layers' own width read -12.7 ps of hold at
+# global route (top-r7 trial). M5 takes only wires of its own width: at twice
 # the width the detailed route left 654 Rect Only violations there, 546 of
 # them on clock nets (top-r5).
-create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M6 *2 M7 *2}
+create_ndr -name clock_wide -spacing {M5 *2 M6 *2 M7 *2} -width {M6 *3 M7 *3}
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_double -net [$net getName]
+    assign_ndr -ndr clock_wide -net [$net getName]
     incr clock_nets
   }
 }
-puts "clock nets at double width and spacing: $clock_nets"
+puts "clock nets at the wide rule: $clock_nets"
 
 # global route
 # The route is allowed to end with some overflow, which detailed routing

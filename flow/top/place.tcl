@@ -64,10 +64,41 @@ foreach bterm [$block getBTerms] {
 # global placement
 # The repeaters keep their lanes while the top's own logic is placed around
 # them, and are legalized with it afterwards.
+# register block
+# The APB block and the configuration block's registers (all but the nack
+# counters' adder stages, which sit by their tile pairs) are steered into one
+# region beside the APB pins. Left free, the placer spread the configuration
+# enables from x = 700 to 1,270 um towards the tiles that read them, and the
+# request's decode into them then missed its one-period bound by 287.5 ps
+# (top-r6 sign-off; -588 ps at global route in the top-r8 trial). The region
+# steers global placement only.
+set core [$block getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set members {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_apb.* $name] || ([string match u_config.* $name] && ![string match u_config.g_counter* $name])} {
+    lappend members $inst
+  }
+}
+set region [odb::dbRegion_create $block register_block]
+set box [list [expr {$centre - [dbu [expr {$register_block_width / 2.0}]]}] \
+  [expr {[$core yMax] - [dbu $register_block_height]}] \
+  [expr {$centre + [dbu [expr {$register_block_width / 2.0}]]}] [$core yMax]]
+odb::dbBox_create $region {*}$box
+set group [odb::dbGroup_create $region register_block]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "region register_block: %d registers in %.1f %.1f %.1f %.1f um" [llength $members] \
+  {*}[lmap value $box {microns $value}]]
+
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
 global_placement -skip_io -density 0.6 -bin_grid_count 128
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

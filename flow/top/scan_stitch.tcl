@@ -32,10 +32,28 @@ foreach inst [$block getInsts] {
 }
 
 # order
-# The top's flops sit in a wide band, and both ends of a chain are at the
-# left edge. A chain therefore walks out along the even columns and back along
-# the odd ones, up and down each column in turn.
-proc chain_order {flops} {
+# The top's flops sit in a wide band, and both ends of a chain are at its scan
+# pins on the top edge, beside the register block. A chain therefore walks
+# each side of its pins in turn: out along the even columns and back along the
+# odd ones, up and down each column. From pins on the left edge, the first
+# flop of the clk chain stood about 1 mm away, and the functional mode, with
+# half a period for the scan input, read -191.5 ps at its scan input (top-r8
+# trial after the tree).
+proc chain_order {flops x0} {
+  set left {}
+  set right {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    if {$x < $x0} {
+      lappend left [list [expr {$x0 - $x}] $y $inst]
+    } else {
+      lappend right [list [expr {$x - $x0}] $y $inst]
+    }
+  }
+  return [concat [column_walk $left] [column_walk $right]]
+}
+
+proc column_walk {flops} {
   global scan_column
   set columns {}
   foreach flop $flops {
@@ -59,10 +77,9 @@ proc chain_order {flops} {
 file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 foreach chain [lsort -integer [array names chain_clock]] {
-  set order [chain_order $members($chain)]
-
   # scan_in, then each QN into the next SI
   set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set order [chain_order $members($chain) [microns [[lindex [$in_term getBPins] 0] getBBox] xCenter]]]
   set source [$in_term getNet]
   if {$source eq "NULL"} {
     set source [odb::dbNet_create $block "scan_in_$chain"]

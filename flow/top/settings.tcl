@@ -38,9 +38,21 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_leaf_reach 40.0
 
+# region of the APB and configuration registers, under the top edge's middle
+# (see place.tcl)
+set register_block_width 100.0
+set register_block_height 60.0
+
 # timing repair
 set setup_margin 5
 set hold_margin 8
+# the paths other than the links, repaired apart (see cts.tcl), and the
+# margins on slew and capacitance
+set local_setup_margin 20
+# slew limit of the session, the cells' own (ps)
+set max_slew 320
+set slew_margin 20
+set cap_margin 20
 
 # signals stay below the supply mesh on M8 and M9
 set min_routing_layer M2
