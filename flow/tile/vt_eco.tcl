@@ -90,6 +90,30 @@ set barred {}
 # hold slack may fall below its value before the swap or the floor. Swapping
 # every cell on the near-critical paths unchecked took tile-r8 from -14.6 to
 # -27.4 ps of setup and from +0.2 to -23.1 ps of hold before any was put back.
+# cells of a path, as the timer lists its pins, from the capture end back to
+# the clock root: all of them, the launch clock's buffers and gates included,
+# or, with data set, the launch register and the buffers of its clock from it
+# back to the root
+proc path_cells {path {data 0}} {
+  set cells {}
+  set started [expr {!$data}]
+  foreach pin [$path pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set started 1
+    }
+    if {$started} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # worst slack in picoseconds
 proc worst_ps {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
@@ -138,13 +162,7 @@ proc setup_rounds {pass} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                         -slack_max $eco_setup_margin] {
-      set cells {}
-      foreach pin [[$path_end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-          lappend cells [$iterm getInst]
-        }
-      }
+      set cells [path_cells [$path_end path]]
       # the capture register, for its shorter setup time
       set iterm [sta::sta_to_db_pin [$path_end pin]]
       if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
@@ -255,8 +273,9 @@ foreach sink $sinks {
 puts "vt eco: $slowed clock leaves to RVT"
 
 # hold
-# On each hold path below the floor, swaps go back one at a time from the
-# capture end until the path meets the floor, and a cell put back is barred
+# On each hold path below the floor, swaps go back one at a time, from the
+# clock root towards the capture end, until the path meets the floor, and a
+# cell put back is barred
 # from later rounds. Putting back every swap on such a path (tile-r7's stage)
 # also put back the swaps that setup paths through the same cells needed
 # (tile-r8: 42 cells, and setup fell back to -3.5 ps).
@@ -265,14 +284,7 @@ proc hold_reverts {} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
                       -slack_max $eco_hold_floor] {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
-        set cells [linsert $cells 0 [$iterm getInst]]
-      }
-    }
-    lappend ends [list [get_full_name [$path_end pin]] $cells]
+    lappend ends [list [get_full_name [$path_end pin]] [lreverse [path_cells [$path_end path]]]]
   }
   set count 0
   foreach end $ends {
@@ -301,6 +313,59 @@ set reverted_2 [hold_reverts]
 puts "vt eco, pass 2: $reverted_2 put back for hold"
 incr reverted $reverted_2
 
+# hold, a later launch
+# Where a hold path still keeps less than the target, the buffers of its
+# launch clock are tried from the root down: one goes to its RVT twin, which
+# delays the launch by a few picoseconds, if the path's hold slack rises and
+# the worst setup slack stays at least at its value or the setup margin. A
+# buffer that the capture shares delays both and gains nothing, so the first
+# that stays is where the two clocks part. Sign-off read one hold path 0.41 ps
+# below this session's figure (tile-r8: +0.24 ps here, -0.17 ps there), so the
+# target keeps a margin. The port-skew bound and the clock slew are left to
+# sign-off, which passed them on tile-r8 after this step (42.7 ps and 51.3 ps).
+set eco_hold_target 2.0
+set slowed_cells {}
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                    -slack_max $eco_hold_target] {
+  set cells {}
+  foreach inst [lreverse [path_cells [$path_end path] 1]] {
+    if {![[$inst getMaster] isSequential]} {
+      lappend cells $inst
+    }
+  }
+  lappend ends [list [get_full_name [$path_end pin]] $cells]
+}
+foreach end $ends {
+  lassign $end name cells
+  foreach inst $cells {
+    worst_ps min
+    set hold_before [get_property [get_pins $name] slack_min]
+    if {$hold_before >= $eco_hold_target} {
+      break
+    }
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set twin [rvt_twin $inst]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set setup_before [worst_ps max]
+    $inst swapMaster $twin
+    set setup_after [worst_ps max]
+    set hold_after [get_property [get_pins $name] slack_min]
+    if {$hold_after > $hold_before && $setup_after >= min($setup_before, $eco_setup_margin)} {
+      puts [format "vt eco: %s to %s for hold at %s (%.2f to %.2f ps)" [$inst getName] [$twin getName] $name $hold_before $hold_after]
+      lappend slowed_cells $inst
+    } else {
+      $inst swapMaster $master
+    }
+  }
+}
+puts "vt eco: [llength $slowed_cells] clock buffers to RVT for hold"
+
 puts "vt eco: [dict size $swapped] cells to SLVT, $reverted put back for hold"
 dict for {name master} $swapped {
   puts "  $name $master -> [[[$block findInst $name] getMaster] getName]"
@@ -318,7 +383,7 @@ set list [open $build/5_3_vt_swaps.txt w]
 dict for {name master} $swapped {
   puts $list "$name [[[$block findInst $name] getMaster] getName]"
 }
-foreach leaf $slowed_leaves {
-  puts $list "[$leaf getName] [[$leaf getMaster] getName]"
+foreach inst [concat $slowed_leaves $slowed_cells] {
+  puts $list "[$inst getName] [[$inst getMaster] getName]"
 }
 close $list

@@ -79,7 +79,7 @@ set report [open $build/reports/scan_chains.txt w]
 foreach chain [lsort -integer [array names chain_clock]] {
   # scan_in, then each QN into the next SI
   set in_term [$block findBTerm "scan_in\[$chain\]"]
-  set order [chain_order $members($chain) [microns [[lindex [$in_term getBPins] 0] getBBox] xCenter]]]
+  set order [chain_order $members($chain) [microns [[[lindex [$in_term getBPins] 0] getBBox] xCenter]]]
   set source [$in_term getNet]
   if {$source eq "NULL"} {
     set source [odb::dbNet_create $block "scan_in_$chain"]
