@@ -224,6 +224,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0
      - 0 (router); sign-off routing, DRC and LVS pass
      - 7,642 um2, 56.0%; IR 0.408%; useful skew 30 + 76 buffers; GRT -10.37 ps
+   * - tile-r8
+     - 548581e, ECO f659809
+     - routed, extracted, GDS, threshold-voltage ECO, sign-off (PASS)
+     - +2.5 (-14.6 before the ECO)
+     - 0
+     - +2.9 (+0.2 before)
+     - 0
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 7,586 um2, 55.6%; IR 0.400%; port skew 42.7 ps; useful skew 19 + 28 buffers; GRT -5.92 ps
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -246,7 +255,8 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
-:doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`.
+:doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
+:doc:`tile-r8`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -7,24 +7,25 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 1.06 GHz (943 ps) as eight hardened tiles (`icn_tile`) under a top level
 (`icn_top`) that holds the cross-tile spine and an APB register block.
 
-![routed tile, tile-r7](runs/tile-r7.png)
+![routed tile, tile-r8](runs/tile-r8.png)
 
 ![routed top, top-r6, M2 to M6](runs/top-r6.png)
 
-The design is **not signed off**. Both levels have been taken through
-placement, clock tree, routing, extraction and GDS and through a complete
-`signoff run`, which fails on the items listed in `signoff/pending`.
+The design is **not signed off** as a whole: the tile is, the top is not.
+Both levels have been taken through placement, clock tree, routing,
+extraction and GDS and through complete `signoff run`s; the top's fail on the
+items listed in `signoff/pending`.
 
-The latest tile, tile-r7 (`icn_tile`), routes clean and, after a
-threshold-voltage ECO on its routed database, passes 25 sign-off checks:
-setup (+0.4 ps) and hold (+2.0 ps) at every corner, slew, IR drop (0.408%
-against its 0.5% share), clock slew (39.8 ps), routing, DRC, LVS,
-equivalence, gate-level simulation, coverage and mutants among them. Its run
-ends SIGNOFF OPEN on one item: port skew of 78.1 ps against 47.15 ps at 301
-of 7,292 port registers, which the useful skew of its clock gates causes
-(see `signoff/pending`). Its final utilization is 56.0%, within 5 points of
-the 52% target. The top has not yet been built on tile-r7; top-r6 uses
-tile-r6's views and layout.
+The tile (`icn_tile`) is signed off: tile-r8 ends **SIGNOFF PASS** (27 checks
+passed, 7 not applicable; run icn_tile_r8c at f659809). Setup (+2.5 ps) and
+hold (+2.9 ps) pass at every corner in both modes, port skew is 42.7 ps
+against 47.15 ps, clock slew 51.3 ps against 60 ps, IR drop 0.400% against
+its 0.5% share, and routing, DRC, LVS, equivalence, gate-level simulation,
+coverage and mutants pass. tile-r7's port-skew miss (78.1 ps) is closed by
+useful skew that keeps port registers within the bound, and its last setup
+and hold misses by a threshold-voltage ECO whose every swap is timed before
+it stays (see `runs/tile-r8.rst`). Its final utilization is 55.6%, within 5
+points of the 52% target.
 
 The top (`icn_top`) had its last complete sign-off run on top-r4. top-r6,
 on tile-r6's views, routed to 3 violations (Rect Only on M6) with hold met
@@ -72,18 +73,18 @@ OCV and the specification's uncertainty; hold at every corner.
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
 | Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20; the survivor is proven unable to change a port (`make age-reset-proof`) | tile sign-off, tile-r7 after its ECO, at 475e46a | met |
-| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r7 after its ECO); top 22 of 22 items on top-r6's netlists with the assertion of 5d6b4f7 (all 44 runs had stopped at time 0 before it) | tile sign-off, tile-r7; top sign-off, top-r6 (run of routing, DRC, LVS, levels, gatesim and crossings) | met |
-| Tile setup, routed and extracted | WNS >= 0 | +0.4 ps after the threshold-voltage ECO (231 cells to SLVT, one clock leaf to RVT); -5.1 ps before it (10 link-input endpoints); tile-r6 -18.6 ps | tile sign-off, tile-r7 at 475e46a | met |
-| Tile hold | >= 0 at SS, TT and FF | +2.0 ps, worst of the three corners (+4.1 ps before the ECO) | tile sign-off, tile-r7 at 475e46a | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r7 at 475e46a | met |
-| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, tile-r7 at 475e46a | met |
-| Tile clock slew | at most 60 ps at TT | 39.8 ps; port skew 78.1 ps at SS at 301 port registers against 47.15 ps | tile sign-off, tile-r7 at 475e46a | slew met, port skew open |
-| Tile outline | 4:1 to 6:1 at 52% | 253.9 x 56.4 um, 4.50:1; 48.0% at floorplan, 56.0% final | targets script, tile-r7 | met |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.408% at 35.19 mW, 0.510% scaled (tile-r6: 0.511%) | tile sign-off and targets script, tile-r7 at 475e46a | met |
-| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass (338.7 ps at 3 pins before the ECO) | tile sign-off, tile-r7 at 475e46a | met |
-| SLVT share | at most 25% per level | tile 0.64% of area, 0.48% of cells (the ECO's swaps); top 21.19% of area, 15.60% of cells | targets script, tile-r7 and top-r6 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r7 (after its ECO) and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r7; top-r6 | met |
+| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20; the survivor is proven unable to change a port (`make age-reset-proof`) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r8); top 22 of 22 items on top-r6's netlists with the assertion of 5d6b4f7 (all 44 runs had stopped at time 0 before it) | tile sign-off, tile-r8 (icn_tile_r8c); top sign-off, top-r6 (run of routing, DRC, LVS, levels, gatesim and crossings) | met |
+| Tile setup, routed and extracted | WNS >= 0 | +2.5 ps after the threshold-voltage ECO (29 cells to SLVT, one clock leaf and one launch-clock buffer to RVT); -14.6 ps before it; tile-r7 +0.4 ps | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Tile hold | >= 0 at SS, TT and FF | +2.9 ps, worst of the three corners (+0.2 ps before the ECO) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r8 at f659809 | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 51.3 ps; port skew 42.7 ps at SS, 33.9 at TT, 28.9 at FF (tile-r7: 78.1 ps) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Tile outline | 4:1 to 6:1 at 52% | 253.9 x 56.4 um, 4.50:1; 48.0% at floorplan, 55.6% final | targets script, tile-r8 | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.400% at 34.67 mW, 0.499% scaled (tile-r7: 0.510%) | tile sign-off and targets script, tile-r8 (icn_tile_r8c) at f659809 | met |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
+| SLVT share | at most 25% per level | tile 0.07% of area, 0.06% of cells (the ECO's swaps); top 21.19% of area, 15.60% of cells | targets script, tile-r8 and top-r6 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r8; top-r6 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -812.8 ps (six-pitch links), recovery -41.0 ps at presetn, shift setup -287.5 ps and shift output setup -775.8 ps; hold met at every corner in both modes | top sign-off, top-r6 | setup open, hold met |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | routing: 3 Rect Only on M6 (a pclk wire at twice the width); DRC: 118 markers of M6.W.3 and 28 of M7.W.3 on the clock nets' double width; LVS passes (top-r4: 94 routing violations, 10 DRC markers, one short) | top sign-off, top-r6 | open |
@@ -93,7 +94,7 @@ OCV and the specification's uncertainty; hold at every corner.
 | Channel between tiles | at most 10 um | 5.076 um, widest of 7 | targets script, top-r6 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r6, top-r6 | met |
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.68% (VDD) and 3.59% (VSS), worst at the tiles' current nodes (top-r4: 7.58% and 8.60%) | top sign-off, top-r6 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: OPEN, 25 checks pass, port skew open (tile-r7); top: FAIL on top-r6 over two runs (the first stopped by the kernel), in which slack, electrical, clocks, ir, routing, drc and levels miss and the rest pass | tile-r7 at 475e46a; top-r6 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: FAIL on top-r6 over two runs (the first stopped by the kernel), in which slack, electrical, clocks, ir, routing, drc and levels miss and the rest pass | tile-r8 (icn_tile_r8c) at f659809; top-r6 | tile met, top open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
