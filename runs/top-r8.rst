@@ -1,0 +1,84 @@
+top-r8: APB pins at the top edge, a register block, non-link repair, wide clock wires
+====================================================================================
+
+The top on tile-r8's views and layout (views written one corner a session
+from tile-r8 after its first checked ECO, before its last hold step moved one
+launch-clock buffer to RVT; the interface is unchanged by it, and the top's
+GDS holds the final tile). Commits bee3703 and f659809. Floorplan to global
+route at 6 threads, detailed route at 13, capped at six iterations.
+
+Changes over top-r6, each from a report:
+
+============================================= ====================================
+Change                                        Report that called for it
+============================================= ====================================
+APB pins on the top edge within 50 um left of top-r6 sign-off: presetn's bound
+clk; the top's own scan pins (chains 32 and   missed by 55.8 ps (recovery -41.0 ps)
+33) right of rst_n, the chains walking out    from the left edge to the APB block
+from their pins                               mid-strip; top-r8 trial: -191.5 ps
+                                              at the first SI of chain 32
+APB and configuration registers steered into  top-r6 sign-off: the request's decode
+a 100 x 60 um region under the pins           into the enables -287.5 ps; -588 ps
+                                              at global route in the trial
+a second setup repair with the links false    the first repair spends its passes on
+in the session, the wire estimated on M2 to   the links; a 2.7 ns slew at a tile's
+M5, then slew and capacitance repaired again  arb_enable pin after a resize (trial)
+under the cells' 320 ps limit
+early port registers of clk take a buffer     top-r6 sign-off: port skew 49.9 ps at
+(none was needed)                             one register
+clock wires three times as wide on M6 and M7  top-r6 sign-off: 146 markers of M6.W.3
+                                              and M7.W.3 at twice the width
+bumps feed their straps along the 20 um       the feed at two points a strap made
+landing, at 2.5 um steps                      each bump meet the grid at two vias
+============================================= ====================================
+
+The trial (top-r8 trial) took these changes, one by one, to the tree and
+global route on tile-r6's views, and was stopped there.
+
+Before detailed routing
+-----------------------
+
+=============================== ============== ==============
+Stage                           top-r6         top-r8
+=============================== ============== ==============
+APB and configuration registers 700 to 1,270   region 984 to
+                                um across      1,084 um
+tile clock pins after the tree  5.1 ps         5.1 ps
+(spread at SS)
+global route overflow           5              5
+setup at global route (SS)      -782.4 ps      -759.2 ps
+hold at global route (FF)       +10.1 ps       +10.4 ps
+six-pitch links, worst (GRT)    1,436 ps       1,470 ps
+two-pitch links, slack (GRT)    n/a            +56.9 ps
+clock nets on the wide rule     all            83 (2 lost it
+                                               to congestion)
+=============================== ============== ==============
+
+Detailed route
+--------------
+
+13 threads, six iterations, 114 minutes (the first 40): 18,810, 1,718, 910,
+61, 13, 2 and 2 violations. The first iteration had 165 Rect Only markers on
+M6 and 56 on M7 (top-r6: 337 and 31). The two left are one short of the spine
+net ``spine_long_in_req_135__4`` with tile 3's obstruction and VDD on M6 at
+(1030.6, 57.0) um, at the tile's top edge.
+
+=============================== ============== ==============
+Routed and extracted            top-r6         top-r8
+=============================== ============== ==============
+setup (SS)                      -812.8 ps      -778.1 ps
+                                               (six-pitch
+                                               links)
+APB request into the enables    -287.5 ps      +314.0 ps
+hold (FF)                       +5.3 ps        +7.4 ps
+router violations               3              2
+tile clock pins, spread         27.2 ps        30.6 ps at SS,
+                                               25.1 ps at FF
+six-pitch links, worst          1,492 ps       1,503 ps (mean
+                                               1,095)
+four-pitch links, worst         1,173 ps       1,205 ps (mean
+                                               890)
+two-pitch links, slack          n/a            +53.1 ps
+=============================== ============== ==============
+
+SIGNOFF_PLACEHOLDER
