@@ -233,6 +233,24 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0
      - 0 (router); sign-off routing, DRC and LVS pass
      - 7,586 um2, 55.6%; IR 0.400%; port skew 42.7 ps; useful skew 19 + 28 buffers; GRT -5.92 ps
+   * - top-r8 trial
+     - bee3703 (in steps)
+     - tree and global route on tile-r6's views
+     - -813.1 (links)
+     - -718,136
+     - +11.4
+     - 34
+     - n/a
+     - APB pins and register region tried step by step; enables' decode from -588 to +378 ps after the tree
+   * - top-r8
+     - e8fcdb7 (tile-r8)
+     - routed, extracted, GDS, sign-off (one complete run; not signed off)
+     - -778.1 (links)
+     - -694,680
+     - +7.4
+     - 5
+     - 2 (router: one short); sign-off DRC passes, LVS fails on the short
+     - 53,186 cells, 10,297 um2; APB request path +314.0 ps; IR 3.31% and 3.43%; clocks pass
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -256,7 +274,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
-:doc:`tile-r8`.
+:doc:`tile-r8`, :doc:`top-r8`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -81,4 +81,53 @@ four-pitch links, worst         1,173 ps       1,205 ps (mean
 two-pitch links, slack          n/a            +53.1 ps
 =============================== ============== ==============
 
-SIGNOFF_PLACEHOLDER
+Sign-off
+--------
+
+``signoff run signoff/icn_top.toml -D top_build=build/icn_top8 -D
+tile_build=build/icn_tile8 -D tile_views=build/icn_tile8/abstract -j 8``
+(icn_top_r8), alone on the machine but for the own checks below, from 04:53
+in one piece. The tile's own run on the same GDS (icn_tile_r8c) ends SIGNOFF
+PASS.
+
+============ ======= =====================================================
+Check        Verdict Figure or cause
+============ ======= =====================================================
+slack        open    setup -778.1 ps at SS on six-pitch links (2,632
+                     endpoints; -625.2 ps at TT, -529.0 ps at FF); shift
+                     output setup -788.5 ps on 2 paths from tile 7's scan
+                     output to ``scan_out[28]`` at the left edge; hold met
+                     at every corner in both modes; the recovery at
+                     ``presetn`` and the APB request's path are met
+electrical   open    slew over 320 ps at 1,142 pins at SS (945 at TT),
+                     worst 696.1 ps at the input of the repair buffer
+                     wire1486 on a long net; port_buffers: 11,904 core and
+                     bank ports wired straight to their tile's pin, whose
+                     buffer inside the tile the check does not see
+clocks       pass    but for the pending row of top-r6's port skew, which
+                     nothing fails under any more: the row is removed
+ir           open    3.31% on VDD and 3.43% on VSS at 451 mW against 1.9%,
+                     worst at the tiles' current nodes; the top's own worst
+                     cell 1.99% (spine repeaters above tile 1)
+lvs          fail    1 short of VDD to ``spine_long_in_req_135__4``, the
+                     router's last violation, at tile 3's top edge
+drc          pass    but for the pending row of top-r6's M6.W.3 and M7.W.3
+                     markers, which nothing fails under any more (clock
+                     wires three times as wide): the row is removed; the
+                     deck ran on 787 of the die's 3,933 windows
+routing      \-       no verdict when this record was written (06:58): the
+                     router's own report holds the one short above
+levels       \-       no verdict when this record was written
+others       pass    lock, size, equiv, structure, design, crossings, rtl,
+                     bench, coverage, gatesim (22 items), placement, grid,
+                     mutants, macros, power, parasitics, corners,
+                     exceptions, constrained, sdc
+============ ======= =====================================================
+
+Own checks on top-r8 with tile-r8: scan shift passes on all 34 chains
+(5,120 cycles; chain 32 of 406 flops and chain 33 of 80 now start and end at
+their pins on the top edge); flat timing reads func setup -829.8 ps at SS
+(links), shift setup +254.4 ps, func hold +5.4 ps and shift hold +6.1 ps at
+FF.
+
+.. image:: top-r8.png

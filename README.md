@@ -9,7 +9,7 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 
 ![routed tile, tile-r8](runs/tile-r8.png)
 
-![routed top, top-r6, M2 to M6](runs/top-r6.png)
+![routed top, top-r8, M2 to M6](runs/top-r8.png)
 
 The design is **not signed off** as a whole: the tile is, the top is not.
 Both levels have been taken through placement, clock tree, routing,
@@ -27,22 +27,23 @@ and hold misses by a threshold-voltage ECO whose every swap is timed before
 it stays (see `runs/tile-r8.rst`). Its final utilization is 55.6%, within 5
 points of the 52% target.
 
-The top (`icn_top`) had its last complete sign-off run on top-r4. top-r6,
-on tile-r6's views, routed to 3 violations (Rect Only on M6) with hold met
-at every corner (+5.3 ps extracted, top-r4 -95.6 ps) and the tile clock
-pins within 27.2 ps. Its first sign-off run was stopped by the kernel for
-want of memory after 27 checks, and a second ran the rest. Together they
-pass equivalence, parasitics, constrained, LVS, gate-level simulation and
-crossings, which had been open or failed, once the tile's index assertion
-waits for a first reset and a stale crossing entry is gone. They leave
-setup on the long links, slew at the port buffers of the top's own scan
-chains, port skew at one register, IR drop (3.68% against the top's 1.9%
-share), 3 routing markers and 146 DRC markers of M6.W.3 and M7.W.3, which
-the clock nets' double width on M6 and M7 breaks. In every top run the long
-links miss setup widely (-812.8 ps extracted in top-r6): even on M6 a
-six-pitch link takes up to 915 ps against the 635 ps that the spine has, so
-closing them needs a change to the link architecture (see
-`signoff/pending`).
+The top (`icn_top`) is not signed off. top-r8, on tile-r8's views and
+layout, routed to 2 router violations and went through a complete sign-off
+run in one piece (icn_top_r8). Against top-r6 it closes the recovery miss at
+`presetn` and the APB request's path into the configuration enables
+(-287.5 ps to +314.0 ps), with the APB pins moved to the top edge and the APB
+and configuration registers steered into one region; the port skew at the
+top (clocks passes); the slew of the top's own scan outputs and the
+capacitance misses. It leaves setup on the long links (-778.1 ps), slew over
+320 ps at 1,142 pins of repair buffers on long nets, 2 shift-mode output
+paths from tile 7's scan output to the left edge, IR drop (3.31% and 3.43%
+against the top's 1.9% share, worst where the solver draws each tile's
+current at its centre; the top's own cells read 1.99%), and one short of VDD
+to a spine net at tile 3's edge, which the router left and LVS finds (see
+`runs/top-r8.rst` and `signoff/pending`). In every top run the long links
+miss setup widely: even on M6 a six-pitch link takes up to 915 ps against
+the 635 ps that the spine has, so closing them needs a change to the link
+architecture (see `signoff/pending`).
 
 **RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. Three changes
@@ -74,7 +75,7 @@ OCV and the specification's uncertainty; hold at every corner.
 | Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
 | Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
 | Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20; the survivor is proven unable to change a port (`make age-reset-proof`) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r8); top 22 of 22 items on top-r6's netlists with the assertion of 5d6b4f7 (all 44 runs had stopped at time 0 before it) | tile sign-off, tile-r8 (icn_tile_r8c); top sign-off, top-r6 (run of routing, DRC, LVS, levels, gatesim and crossings) | met |
+| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r8); top 22 of 22 items on top-r8's netlists | tile sign-off, tile-r8 (icn_tile_r8c); top sign-off, top-r8 (icn_top_r8) | met |
 | Tile setup, routed and extracted | WNS >= 0 | +2.5 ps after the threshold-voltage ECO (29 cells to SLVT, one clock leaf and one launch-clock buffer to RVT); -14.6 ps before it; tile-r7 +0.4 ps | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
 | Tile hold | >= 0 at SS, TT and FF | +2.9 ps, worst of the three corners (+0.2 ps before the ECO) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
 | Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r8 at f659809 | met |
@@ -83,18 +84,18 @@ OCV and the specification's uncertainty; hold at every corner.
 | Tile outline | 4:1 to 6:1 at 52% | 253.9 x 56.4 um, 4.50:1; 48.0% at floorplan, 55.6% final | targets script, tile-r8 | met |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.400% at 34.67 mW, 0.499% scaled (tile-r7: 0.510%) | tile sign-off and targets script, tile-r8 (icn_tile_r8c) at f659809 | met |
 | Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| SLVT share | at most 25% per level | tile 0.07% of area, 0.06% of cells (the ECO's swaps); top 21.19% of area, 15.60% of cells | targets script, tile-r8 and top-r6 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r6 with tile-r6; 5,120 cycles) | tile-r8; top-r6 | met |
+| SLVT share | at most 25% per level | tile 0.07% of area, 0.06% of cells (the ECO's swaps); top 23.13% of area, 17.08% of cells | targets script, tile-r8 and top-r8 | met |
+| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r8 with tile-r8; 5,120 cycles) | tile-r8; top-r8 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -812.8 ps (six-pitch links), recovery -41.0 ps at presetn, shift setup -287.5 ps and shift output setup -775.8 ps; hold met at every corner in both modes | top sign-off, top-r6 | setup open, hold met |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | routing: 3 Rect Only on M6 (a pclk wire at twice the width); DRC: 118 markers of M6.W.3 and 28 of M7.W.3 on the clock nets' double width; LVS passes (top-r4: 94 routing violations, 10 DRC markers, one short) | top sign-off, top-r6 | open |
-| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -860.8 ps, shift setup -287.5 ps, func hold +4.7 ps, shift hold +5.1 ps | `make flat-timing`, top-r6 with tile-r6 | setup open, hold met |
-| Tile clock pins at the top | arrive together | 27.2 ps spread at SS, 22.8 ps at FF (extracted); 5.1 ps after the tree | top-r6 | hold met at every tile pin |
-| Long links | 943 ps register to register | six-pitch 1,492 ps worst (-812.8 ps), four-pitch 1,173 ps, extracted | top-r6 | open |
-| Channel between tiles | at most 10 um | 5.076 um, widest of 7 | targets script, top-r6 | met |
-| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r6, top-r6 | met |
-| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.68% (VDD) and 3.59% (VSS), worst at the tiles' current nodes (top-r4: 7.58% and 8.60%) | top sign-off, top-r6 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: FAIL on top-r6 over two runs (the first stopped by the kernel), in which slack, electrical, clocks, ir, routing, drc and levels miss and the rest pass | tile-r8 (icn_tile_r8c) at f659809; top-r6 | tile met, top open |
+| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -778.1 ps (six-pitch links; 2,632 endpoints), shift output setup -788.5 ps at 2 paths from tile 7's scan output; hold met at every corner in both modes; the recovery at presetn and the APB request's path (+314.0 ps) met (top-r6: -812.8, -41.0 and -287.5 ps) | top sign-off, top-r8 (icn_top_r8) at e8fcdb7 | setup open, hold met |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge; DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows); LVS fails on that short | top-r8; top sign-off, top-r8 (icn_top_r8) | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -829.8 ps (links), shift setup +254.4 ps, func hold +5.4 ps, shift hold +6.1 ps (top-r6: -860.8, -287.5, +4.7, +5.1 ps) | `make flat-timing`, top-r8 with tile-r8 | func setup open; shift setup and hold met |
+| Tile clock pins at the top | arrive together | 30.6 ps spread at SS, 25.1 ps at FF (extracted); 5.1 ps after the tree | top-r8 | hold met at every tile pin |
+| Long links | 943 ps register to register | six-pitch 1,503 ps worst (-778.1 ps; mean 1,095), four-pitch 1,205 ps (mean 890), two-pitch met (+53.1 ps), extracted | top-r8 | open |
+| Channel between tiles | at most 10 um | 5.346 um, widest of 7 | targets script, top-r8 | met |
+| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r8, top-r8 | met |
+| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.31% (VDD) and 3.43% (VSS) at 451 mW, worst at the tiles' current nodes; the top's own cells 1.99% (top-r6: 3.68% and 3.59%) | top sign-off, top-r8 (icn_top_r8) | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: not signed off (top-r8, one complete run): slack, electrical, ir and lvs miss; clocks and drc pass but for their stale pending rows, now removed; the rest pass (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8) at e8fcdb7 | tile met, top open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
