@@ -11,7 +11,7 @@ TOP_ROUTE_ITERATIONS ?= 64
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-gds \
+.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-route-eco top-final top-gds \
   top-check top-early top-early-synth
 
 # tile views
@@ -109,6 +109,13 @@ top-route: top-grt
 	$(TOP_STAGE) $(TOP_BUILD)/5_route.stamp -log $(TOP_BUILD)/logs/5_route.log \
 	  -in flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_1_grt.odb \
 	  -out $(TOP_BUILD)/5_route.odb -- $(TOP_OPENROAD) flow/top/detail_route.tcl
+
+# rerouting ECO of the nets that the detailed route's report names, on the
+# routed database; not in the chain to GDS (see signoff/pending, top_route)
+top-route-eco: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/5_3_route_eco.stamp -log $(TOP_BUILD)/logs/5_3_route_eco.log \
+	  -in flow/top/route_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_2_route_drc.rpt \
+	  -out $(TOP_BUILD)/5_3_route_eco.odb -- $(TOP_OPENROAD) flow/top/route_eco.tcl
 
 # extraction, the final database and its reports
 top-final: top-route

@@ -26,16 +26,16 @@ icn_top,bench_response_latency,6
 icn_top,bench_stream_rate,0.6667
 icn_top,bench_workload_end_ns,2090.2
 icn_top,bench_workload_start_ns,204.2
-icn_top,cell_area_um2,9968.2
-icn_top,core_area_um2,354964
-icn_top,die_area_um2,356038
+icn_top,cell_area_um2,10296.6
+icn_top,core_area_um2,373589
+icn_top,die_area_um2,383640
 icn_top,excepted_endpoints,1052
 icn_top,exceptions,16
-icn_top,hold_slack_ns,-0.096273
+icn_top,hold_slack_ns,0.008249
 icn_top,max_delays_ns,0.943
 icn_top,period_ns,0.943
-icn_top,power_mw,446.378
-icn_top,setup_slack_ns,-0.923641
-icn_top,synth_cells,2503
-icn_top,timed_endpoints,42770
-icn_top,wire_length_um,6.85869e+06
+icn_top,power_mw,451.262
+icn_top,setup_slack_ns,-0.788471
+icn_top,synth_cells,2921
+icn_top,timed_endpoints,42802
+icn_top,wire_length_um,6.99601e+06

@@ -115,9 +115,9 @@ drc          pass    but for the pending row of top-r6's M6.W.3 and M7.W.3
                      markers, which nothing fails under any more (clock
                      wires three times as wide): the row is removed; the
                      deck ran on 787 of the die's 3,933 windows
-routing      \-       no verdict when this record was written (06:58): the
-                     router's own report holds the one short above
-levels       \-       no verdict when this record was written
+routing      \-       no verdict: the session ended while the check ran
+                     (see the second run below)
+levels       \-       no verdict: the session ended before it ran
 others       pass    lock, size, equiv, structure, design, crossings, rtl,
                      bench, coverage, gatesim (22 items), placement, grid,
                      mutants, macros, power, parasitics, corners,
@@ -129,5 +129,54 @@ Own checks on top-r8 with tile-r8: scan shift passes on all 34 chains
 their pins on the top edge); flat timing reads func setup -829.8 ps at SS
 (links), shift setup +254.4 ps, func hold +5.4 ps and shift hold +6.1 ps at
 FF.
+
+Second sign-off run
+-------------------
+
+The first run was stopped by the end of its session before routing, levels
+and record gave a verdict. The same command with ``-j 12 --record``
+(icn_top_r8b, signoff 1.6d), on the same databases and GDS, alone on the
+machine from 08:34, ran in 116 minutes and ended SIGNOFF FAIL: 23 checks
+passed; levels failed only on its pending row, under which nothing failed
+(the row is removed); routing, ir, lvs, slack and electrical are open with
+the same figures as the first run. It wrote the top's rows of
+``runs/signoff.csv``.
+
+============ ======= =====================================================
+Check        Verdict Figure or cause
+============ ======= =====================================================
+routing      open    4 of 6 items pass; the two that fail hold only the
+                     short above (M6 and V6 at (1030.7, 57.0) um, tile 3's
+                     obstruction and VDD against
+                     ``spine_long_in_req_135__4``)
+levels       fail    on its stale pending row alone: the tile's own run on
+                     the same GDS (icn_tile_r8c) ends SIGNOFF PASS
+lvs          open    the same short
+electrical   open    slew as in the first run; port_buffers, tried again
+                     with signoff 1.6d, reads the same 11,904 ports
+slack, ir    open    as in the first run
+============ ======= =====================================================
+
+The router's last count and the database differ. ``drt::check_drc`` over the
+strip from x = 986 to 1,088 um (the register block and the spine above tile
+3) of the router's own output (``5_2_routed.odb``, before fill) found 122
+markers: 73 Lef58EolKeepOut, 17 Lef58SpacingEndOfLine, 16 Metal Spacing (most
+between two via enclosures of one net), 8 Corner Spacing, 6 Min Width and the
+2 of the short, where the router's sixth iteration counted 2 on the whole
+die; the database after fill reads the same 122. Sign-off's routing check
+fails none of them but the short, and its DRC check passes. The rest of the
+die was not searched in this way.
+
+Rerouting ECO
+-------------
+
+``make top-route-eco`` (``flow/top/route_eco.tcl``, not in the chain to
+GDS) reads the routed database, destroys the wires of every signal net that
+the route's report names (here ``spine_long_in_req_135__4`` alone) and runs
+the detailed router again with every other wire in place, from the guides in
+the database. First attempt, at 13 threads: the router's first pass swept
+the whole die in 41 minutes at 40 GB and ended at 4 violations (3 shorts on
+M6, 1 on V5); its second pass needed about 3 minutes for each tenth of the
+die, and it was stopped to leave the machine to the second sign-off run.
 
 .. image:: top-r8.png

@@ -29,7 +29,9 @@ points of the 52% target.
 
 The top (`icn_top`) is not signed off. top-r8, on tile-r8's views and
 layout, routed to 2 router violations and went through a complete sign-off
-run in one piece (icn_top_r8). Against top-r6 it closes the recovery miss at
+run in one piece (icn_top_r8b at 7a24810, SIGNOFF FAIL with 23 checks
+passed; levels failed only on a stale pending row, now removed; the first
+run, icn_top_r8, was cut short by the end of its session). Against top-r6 it closes the recovery miss at
 `presetn` and the APB request's path into the configuration enables
 (-287.5 ps to +314.0 ps), with the APB pins moved to the top edge and the APB
 and configuration registers steered into one region; the port skew at the
@@ -39,8 +41,9 @@ capacitance misses. It leaves setup on the long links (-778.1 ps), slew over
 paths from tile 7's scan output to the left edge, IR drop (3.31% and 3.43%
 against the top's 1.9% share, worst where the solver draws each tile's
 current at its centre; the top's own cells read 1.99%), and one short of VDD
-to a spine net at tile 3's edge, which the router left and LVS finds (see
-`runs/top-r8.rst` and `signoff/pending`). In every top run the long links
+to a spine net at tile 3's edge, which the router left and which sign-off's
+routing and LVS checks fail on; a rerouting ECO of that net is on record in
+`runs/top-r8.rst` (see also `signoff/pending`). In every top run the long links
 miss setup widely: even on M6 a six-pitch link takes up to 915 ps against
 the 635 ps that the spine has, so closing them needs a change to the link
 architecture (see `signoff/pending`).
@@ -87,15 +90,15 @@ OCV and the specification's uncertainty; hold at every corner.
 | SLVT share | at most 25% per level | tile 0.07% of area, 0.06% of cells (the ECO's swaps); top 23.13% of area, 17.08% of cells | targets script, tile-r8 and top-r8 | met |
 | Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r8 with tile-r8; 5,120 cycles) | tile-r8; top-r8 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -778.1 ps (six-pitch links; 2,632 endpoints), shift output setup -788.5 ps at 2 paths from tile 7's scan output; hold met at every corner in both modes; the recovery at presetn and the APB request's path (+314.0 ps) met (top-r6: -812.8, -41.0 and -287.5 ps) | top sign-off, top-r8 (icn_top_r8) at e8fcdb7 | setup open, hold met |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge; DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows); LVS fails on that short | top-r8; top sign-off, top-r8 (icn_top_r8) | open |
+| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -778.1 ps (six-pitch links; 2,632 endpoints), shift output setup -788.5 ps at 2 paths from tile 7's scan output; hold met at every corner in both modes; the recovery at presetn and the APB request's path (+314.0 ps) met (top-r6: -812.8, -41.0 and -287.5 ps) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) at e8fcdb7 and 7a24810 | setup open, hold met |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge, the only items that sign-off's routing check fails; DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows); LVS fails on that short | top-r8; top sign-off, top-r8 (icn_top_r8b) at 7a24810 | open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -829.8 ps (links), shift setup +254.4 ps, func hold +5.4 ps, shift hold +6.1 ps (top-r6: -860.8, -287.5, +4.7, +5.1 ps) | `make flat-timing`, top-r8 with tile-r8 | func setup open; shift setup and hold met |
 | Tile clock pins at the top | arrive together | 30.6 ps spread at SS, 25.1 ps at FF (extracted); 5.1 ps after the tree | top-r8 | hold met at every tile pin |
 | Long links | 943 ps register to register | six-pitch 1,503 ps worst (-778.1 ps; mean 1,095), four-pitch 1,205 ps (mean 890), two-pitch met (+53.1 ps), extracted | top-r8 | open |
 | Channel between tiles | at most 10 um | 5.346 um, widest of 7 | targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r8, top-r8 | met |
-| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.31% (VDD) and 3.43% (VSS) at 451 mW, worst at the tiles' current nodes; the top's own cells 1.99% (top-r6: 3.68% and 3.59%) | top sign-off, top-r8 (icn_top_r8) | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: not signed off (top-r8, one complete run): slack, electrical, ir and lvs miss; clocks and drc pass but for their stale pending rows, now removed; the rest pass (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8) at e8fcdb7 | tile met, top open |
+| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.31% (VDD) and 3.43% (VSS) at 451 mW, worst at the tiles' current nodes; the top's own cells 1.99% (top-r6: 3.68% and 3.59%) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: SIGNOFF FAIL, 23 checks pass; slack, electrical, ir, routing and lvs are open; levels failed only on its stale pending row, now removed (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8b) at 7a24810 | tile met, top open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
@@ -116,8 +119,9 @@ word.
 The planned size was corrected after the first synthesis: about 41,000 cells a
 tile and 55,000 at the top (see the specification's Size section). Open items
 are listed in `signoff/pending`; the run table and records are in
-[runs/README.rst](runs/README.rst), and the tile's sign-off figures in
-`runs/signoff.csv`.
+[runs/README.rst](runs/README.rst), and the sign-off figures of both levels
+in `runs/signoff.csv` (the tile's from tile-r7, the top's from top-r8,
+icn_top_r8b).
 
 ## Layout of the repository
 
