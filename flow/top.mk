@@ -111,16 +111,16 @@ top-route: top-grt
 	  -out $(TOP_BUILD)/5_route.odb -- $(TOP_OPENROAD) flow/top/detail_route.tcl
 
 # rerouting ECO of the nets that the detailed route's report names, on the
-# routed database; not in the chain to GDS (see signoff/pending, top_route)
+# routed database
 top-route-eco: top-route
 	$(TOP_STAGE) $(TOP_BUILD)/5_3_route_eco.stamp -log $(TOP_BUILD)/logs/5_3_route_eco.log \
 	  -in flow/top/route_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_2_route_drc.rpt \
 	  -out $(TOP_BUILD)/5_3_route_eco.odb -- $(TOP_OPENROAD) flow/top/route_eco.tcl
 
 # extraction, the final database and its reports
-top-final: top-route
+top-final: top-route-eco
 	$(TOP_STAGE) $(TOP_BUILD)/6_final.stamp -log $(TOP_BUILD)/logs/6_final.log \
-	  -in flow/top/final.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb \
+	  -in flow/top/final.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_3_route_eco.odb \
 	  -out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) -gui flow/top/final.tcl
 

@@ -244,12 +244,12 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - APB pins and register region tried step by step; enables' decode from -588 to +378 ps after the tree
    * - top-r8
      - e8fcdb7 (tile-r8)
-     - routed, extracted, GDS, sign-off (icn_top_r8b complete, SIGNOFF FAIL; not signed off)
+     - routed, extracted, GDS, sign-off (icn_top_r8b complete, SIGNOFF FAIL; not signed off), rerouting ECO
      - -778.1 (links)
      - -694,680
      - +7.4
      - 5
-     - 2 (router: one short); sign-off routing and LVS fail only on the short, DRC passes
+     - 2 (router: one short); sign-off routing and LVS fail only on the short, DRC passes; after the rerouting ECO 0 and LVS passes (icn_top_r8e)
      - 53,186 cells, 10,297 um2; APB request path +314.0 ps; IR 3.31% and 3.43%; clocks pass
    * - top-r3
      - d3042ef, bf03a9f

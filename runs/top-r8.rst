@@ -170,13 +170,36 @@ die was not searched in this way.
 Rerouting ECO
 -------------
 
-``make top-route-eco`` (``flow/top/route_eco.tcl``, not in the chain to
-GDS) reads the routed database, destroys the wires of every signal net that
+``make top-route-eco`` (``flow/top/route_eco.tcl``; in the chain to GDS
+since the second attempt) reads the routed database, destroys the wires of every signal net that
 the route's report names (here ``spine_long_in_req_135__4`` alone) and runs
 the detailed router again with every other wire in place, from the guides in
 the database. First attempt, at 13 threads: the router's first pass swept
 the whole die in 41 minutes at 40 GB and ended at 4 violations (3 shorts on
 M6, 1 on V5); its second pass needed about 3 minutes for each tenth of the
 die, and it was stopped to leave the machine to the second sign-off run.
+
+Second attempt, at 12 threads, after the sign-off run (log
+``5_3_route_eco.log``): 91 minutes at 41.7 GB. The first two passes swept the
+whole die in 44 minutes each and ended at 4 and 2 violations; the later
+passes, from the third to past the 57th, worked only where markers stood, in
+seconds each, and the last left 0 (the counts that the router reported: 4,
+then 2 forty-two times, 1 twice, and 0). The stage now
+stands in the chain to GDS (``make top-final`` reads its database), and the
+final stage and the GDS were made again from it (221 s and 29 s): setup
+-778.1 ps at SS and hold +7.4 ps at FF, as before. ``drt::check_drc`` over
+x = 1,000 to 1,060 um of the new final database finds no short; of the 91
+markers that the same strip held before, 85 stand (the same kinds as
+above) and no new one appears: the short and five markers at (1057.3,
+63.2) um on M3, where the router also worked, are gone. The netlist is
+unchanged, so scan shift and the gate-level checks stand; flat timing was not
+run again on the new parasitics.
+
+``signoff run ... -j 12 --only lvs,routing`` (icn_top_r8e) on the new
+database and GDS, from 12:14: lvs passes all 7 of its own items and failed
+only on the pending row of the short, under which nothing fails any more (the
+row is removed). Its routing check had not ended when this record was
+written; a run with ``--only`` is no sign-off, and the top's next complete run
+judges the new database as a whole.
 
 .. image:: top-r8.png

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 open_top $build/5_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# rerouting ECO (make top-route-eco; not in the chain to GDS)
+# rerouting ECO
 # The detailed route is capped (see detail_route.tcl) and can end on a few
 # violations. Every signal net that the route's report names loses its wires
 # and is routed again by the detailed router, from the guides that the global
