@@ -249,7 +249,7 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - -694,680
      - +7.4
      - 5
-     - 2 (router: one short); sign-off routing and LVS fail only on the short, DRC passes; after the rerouting ECO 0 and LVS passes (icn_top_r8e)
+     - 2 (router: one short); sign-off routing and LVS fail only on the short, DRC passes; after the rerouting ECO 0, and sign-off routing and LVS pass (icn_top_r8e)
      - 53,186 cells, 10,297 um2; APB request path +314.0 ps; IR 3.31% and 3.43%; clocks pass
    * - top-r3
      - d3042ef, bf03a9f

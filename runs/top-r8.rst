@@ -198,8 +198,9 @@ run again on the new parasitics.
 ``signoff run ... -j 12 --only lvs,routing`` (icn_top_r8e) on the new
 database and GDS, from 12:14: lvs passes all 7 of its own items and failed
 only on the pending row of the short, under which nothing fails any more (the
-row is removed). Its routing check had not ended when this record was
-written; a run with ``--only`` is no sign-off, and the top's next complete run
-judges the new database as a whole.
+row is removed). routing (3,830 s) passes all 6 of its own items and failed
+only on the pending row of the short, which is removed too. A run with
+``--only`` is no sign-off: the top's next complete run judges the new
+database as a whole, and DRC has not been run on the new GDS.
 
 .. image:: top-r8.png

@@ -44,9 +44,8 @@ current at its centre; the top's own cells read 1.99%), and one short of VDD
 to a spine net at tile 3's edge, which the router left and on which alone
 sign-off's routing and LVS checks failed. A rerouting ECO stage, now in the
 chain to GDS, routed that net again to 0 router violations; on the GDS made
-from it sign-off's LVS check passes (icn_top_r8e, `--only lvs,routing`),
-while its routing check had not ended when this was written (see
-`runs/top-r8.rst` and `signoff/pending`). In every top run the long links
+from it sign-off's LVS and routing checks pass all their own items
+(icn_top_r8e, `--only lvs,routing`; see `runs/top-r8.rst`). In every top run the long links
 miss setup widely: even on M6 a six-pitch link takes up to 915 ps against
 the 635 ps that the spine has, so closing them needs a change to the link
 architecture (see `signoff/pending`).
@@ -94,14 +93,14 @@ OCV and the specification's uncertainty; hold at every corner.
 | Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r8 with tile-r8; 5,120 cycles) | tile-r8; top-r8 | met |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
 | Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -778.1 ps (six-pitch links; 2,632 endpoints), shift output setup -788.5 ps at 2 paths from tile 7's scan output; hold met at every corner in both modes; the recovery at presetn and the APB request's path (+314.0 ps) met (top-r6: -812.8, -41.0 and -287.5 ps) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) at e8fcdb7 and 7a24810 | setup open, hold met |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge, the only items that sign-off's routing check failed (icn_top_r8b); after the rerouting ECO (9876012) 0 router violations and LVS passes (icn_top_r8e), the routing check on it not yet ended; DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows, on the database before the ECO) | top-r8 and its ECO; top sign-off icn_top_r8b at 7a24810, icn_top_r8e (lvs and routing only) | LVS met; routing open |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge, the only items that sign-off's routing check failed (icn_top_r8b); after the rerouting ECO (9876012) 0 router violations, and sign-off's routing and LVS checks pass (icn_top_r8e); DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows, on the database before the ECO) | top-r8 and its ECO; top sign-off icn_top_r8b at 7a24810, icn_top_r8e (lvs and routing only) | routing and LVS met after the ECO; DRC not run again on it |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -829.8 ps (links), shift setup +254.4 ps, func hold +5.4 ps, shift hold +6.1 ps (top-r6: -860.8, -287.5, +4.7, +5.1 ps) | `make flat-timing`, top-r8 with tile-r8 | func setup open; shift setup and hold met |
 | Tile clock pins at the top | arrive together | 30.6 ps spread at SS, 25.1 ps at FF (extracted); 5.1 ps after the tree | top-r8 | hold met at every tile pin |
 | Long links | 943 ps register to register | six-pitch 1,503 ps worst (-778.1 ps; mean 1,095), four-pitch 1,205 ps (mean 890), two-pitch met (+53.1 ps), extracted | top-r8 | open |
 | Channel between tiles | at most 10 um | 5.346 um, widest of 7 | targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r8, top-r8 | met |
 | Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.31% (VDD) and 3.43% (VSS) at 451 mW, worst at the tiles' current nodes; the top's own cells 1.99% (top-r6: 3.68% and 3.59%) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: SIGNOFF FAIL, 23 checks pass; slack, electrical, ir, routing and lvs are open; levels failed only on its stale pending row, now removed; after the rerouting ECO (9876012), LVS passes (icn_top_r8e), a partial run and so no sign-off (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8b) at 7a24810 | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: SIGNOFF FAIL, 23 checks pass; slack, electrical, ir, routing and lvs are open; levels failed only on its stale pending row, now removed; after the rerouting ECO (9876012), routing and LVS pass (icn_top_r8e), a partial run and so no sign-off (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8b) at 7a24810 | tile met, top open |
 
 Two mutants survive the bench, and neither can change a port. In the top
 configuration, a bank port's valid bit that reset does not clear is
