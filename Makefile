@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/tile.mk
 -include flow/top.mk
+include flow/handoff.mk
 
 .PHONY: help model bench ci signoff
 
@@ -65,5 +66,5 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; $(MAKE) --no-print-directory ir-budget || status=1; \
 	exit $$status
