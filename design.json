@@ -12,9 +12,11 @@
     "rtl/icn_req_switch.sv",
     "rtl/icn_rsp_switch.sv",
     "rtl/icn_bank_port.sv",
+    "rtl/icn_link_stage.sv",
     "rtl/icn_tile.sv",
     "rtl/icn_apb.sv",
     "rtl/icn_config.sv",
+    "rtl/icn_pipeline.sv",
     "rtl/icn_top.sv"
   ],
   "inc": [],

@@ -10,6 +10,7 @@
     "rtl/icn_req_switch.sv",
     "rtl/icn_rsp_switch.sv",
     "rtl/icn_bank_port.sv",
+    "rtl/icn_link_stage.sv",
     "rtl/icn_tile.sv"
   ],
   "inc": [],

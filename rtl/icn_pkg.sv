@@ -1,6 +1,6 @@
 package icn_pkg;
 
-  localparam int REPLAY_ENTRIES = 6;
+  localparam int REPLAY_ENTRIES = 7;
 
   // sizes
   localparam int CORES = 64;
@@ -22,8 +22,8 @@ package icn_pkg;
   localparam int SHORT_LINKS = 4;
 
   // pipeline timing
-  localparam int WINDOW_CYCLES = 7;
-  localparam int RESULT_DELAY = 7;
+  localparam int WINDOW_CYCLES = 9;
+  localparam int RESULT_DELAY = 9;
 
   // the route field holds three base-4 digits at [5:4], [3:2] and [1:0].
   // each stage routes on one digit and writes a source digit in its place:

@@ -15,7 +15,8 @@ module icn_req_switch
   output logic [RADIX-1:0]      nack
 );
 
-  localparam logic [2:0] WINDOW_START = 3'(WINDOW_CYCLES);
+  localparam int WINDOW_W = (WINDOW_CYCLES < 8) ? 3 : (WINDOW_CYCLES < 16) ? 4 : 5;
+  localparam logic [WINDOW_W-1:0] WINDOW_START = WINDOW_W'(WINDOW_CYCLES);
 
   logic [RADIX-1:0][1:0] target;
   logic [RADIX-1:0][RADIX-1:0] routed;
@@ -68,18 +69,18 @@ module icn_req_switch
 
     // ordering windows, one per input and output
     for (genvar o = 0; o < RADIX; o++) begin : g_window
-      logic [2:0] window_q;
+      logic [WINDOW_W-1:0] window_q;
 
       assign routed[i][o] = request_in[i].valid & (target[i] == 2'(o));
-      assign window_open[i][o] = (window_q != 3'd0);
+      assign window_open[i][o] = (window_q != '0);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           window_q <= '0;
         end else if (routed[i][o] && !grant[o][i]) begin
           window_q <= WINDOW_START;
-        end else if (window_q != 3'd0) begin
-          window_q <= window_q - 3'd1;
+        end else if (window_q != '0) begin
+          window_q <= window_q - 1'b1;
         end
       end
     end

@@ -17,8 +17,8 @@ module icn_rsp_switch
 );
 
   // cycles from this stage's grant to the nack steering and the response mux
-  localparam int NACK_TAP = (STAGE == 1) ? 7 : (STAGE == 2) ? 3 : 0;
-  localparam int RESPONSE_TAP = (STAGE == 1) ? 12 : (STAGE == 2) ? 8 : 4;
+  localparam int NACK_TAP = (STAGE == 1) ? 9 : (STAGE == 2) ? 3 : 0;
+  localparam int RESPONSE_TAP = (STAGE == 1) ? 14 : (STAGE == 2) ? 8 : 4;
 
   logic [RADIX-1:0] valid_tap [RESPONSE_TAP+1];
   logic [RADIX-1:0][1:0] output_tap [RESPONSE_TAP+1];

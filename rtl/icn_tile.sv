@@ -172,6 +172,8 @@ module icn_tile
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_switch
+    request_t local_request;
+    return_t local_return;
 
     // stage 1
     icn_req_switch #(
@@ -205,13 +207,23 @@ module icn_tile
       .busy            (rsp_busy[0][k])
     );
 
+    // The local link to stage 2 takes a register stage of its own, as the long
+    // links take one in the spine, so that every path has the same latency.
+    icn_link_stage u_local_link (
+      .clk         (clk),
+      .rst_n       (reset_n),
+      .request_in  (stage1_out[k][0]),
+      .request_out (local_request),
+      .return_in   ({stage2_nack_back[k][0], stage2_response_back[k][0]}),
+      .return_out  (local_return)
+    );
+
     // stage-1 returns, the local one registered like the links
     for (genvar d = 0; d < RADIX; d++) begin : g_stage1_return
       return_t arriving;
 
       if (d == 0) begin : g_local
-        assign arriving.nack = stage2_nack_back[k][0];
-        assign arriving.response = stage2_response_back[k][0];
+        assign arriving = local_return;
       end else begin : g_link
         assign arriving = long_out_ret[RETURN_W*(3*k+d-1) +: RETURN_W];
         assign long_out_req[REQUEST_W*(3*k+d-1) +: REQUEST_W] = stage1_out[k][d];
@@ -239,7 +251,7 @@ module icn_tile
     // stage-2 inputs, the local one registered like the links
     for (genvar d = 0; d < RADIX; d++) begin : g_stage2_input
       if (d == 0) begin : g_local
-        assign stage2_link[k][d] = stage1_out[k][0];
+        assign stage2_link[k][d] = local_request;
       end else begin : g_link
         assign stage2_link[k][d] = long_in_req[REQUEST_W*(3*k+d-1) +: REQUEST_W];
         assign long_in_ret[RETURN_W*(3*k+d-1) +: RETURN_W] = {stage2_nack_back[k][d], stage2_response_back[k][d]};

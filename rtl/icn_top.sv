@@ -7,8 +7,8 @@ module icn_top
   input  logic                          presetn,
   input  logic                          scan_en,
   input  logic                          test_mode,
-  input  logic [33:0]                   scan_in,
-  output logic [33:0]                   scan_out,
+  input  logic [35:0]                   scan_in,
+  output logic [35:0]                   scan_out,
 
   input  logic [CORES-1:0]              core_req_valid,
   output logic [CORES-1:0]              core_req_ready,
@@ -51,9 +51,13 @@ module icn_top
   logic [31:0] response_rdata;
   logic hold;
   logic [3*CORES-1:0] enable;
+  logic [TILES-1:0][24:0] config_word;
+  logic [TILES-1:0] tile_hold;
   logic [TILES-1:0][23:0] tile_enable;
   logic [TILES-1:0] tile_idle;
   logic [TILES-1:0][11:0] tile_nack_count;
+  logic [TILES-1:0] config_idle;
+  logic [TILES-1:0][11:0] config_nack_count;
   logic [TILES-1:0][3:0] tile_scan_in;
   logic [TILES-1:0][3:0] tile_scan_out;
   logic unused_inputs;
@@ -67,8 +71,8 @@ module icn_top
   logic [TILES-1:0][SHORT_LINKS*REQUEST_W-1:0] short_in_req;
   logic [TILES-1:0][SHORT_LINKS*RETURN_W-1:0] short_in_ret;
 
-  assign scan_out[33:32] = '0;
-  assign unused_inputs = ^{scan_in[33:32], apb_paddr[1:0]};
+  assign scan_out[35:32] = '0;
+  assign unused_inputs = ^{scan_in[35:32], apb_paddr[1:0]};
 
   // Each tile's scan inputs and outputs pass an AND with scan_en, so that the
   // functional mode, which holds scan_en low, times no path between the scan
@@ -124,23 +128,68 @@ module icn_top
     .response_rdata  (response_rdata),
     .hold            (hold),
     .enable          (enable),
-    .tile_idle       (tile_idle),
-    .tile_nack_count (tile_nack_count)
+    .tile_idle       (config_idle),
+    .tile_nack_count (config_nack_count)
   );
 
-  // enables of tile t: stage 3, stage 2 and stage 1 bytes
-  for (genvar t = 0; t < TILES; t++) begin : g_enable
-    assign tile_enable[t] = {enable[128+8*t +: 8], enable[64+8*t +: 8], enable[8*t +: 8]};
+  // The register block and a far tile can stand 2 mm apart, so configuration
+  // crosses the spine in three register stages each way.
+  for (genvar t = 0; t < TILES; t++) begin : g_config
+    logic [12:0] tile_status;
+    logic [12:0] config_status;
+
+    // hold, then the stage 3, stage 2 and stage 1 enable bytes of tile t
+    assign config_word[t] = {hold, enable[128+8*t +: 8], enable[64+8*t +: 8], enable[8*t +: 8]};
+
+    icn_pipeline #(
+      .WIDTH       (25),
+      .STAGES      (3),
+      .RESET_VALUE ({1'b0, 24'hFFFFFF})
+    ) u_to_tile (
+      .clk   (clk),
+      .rst_n (reset_a_q),
+      .d     (config_word[t]),
+      .q     ({tile_hold[t], tile_enable[t]})
+    );
+
+    assign tile_status = {tile_idle[t], tile_nack_count[t]};
+
+    icn_pipeline #(
+      .WIDTH       (13),
+      .STAGES      (3),
+      .RESET_VALUE ({1'b1, 12'h000})
+    ) u_from_tile (
+      .clk   (clk),
+      .rst_n (reset_a_q),
+      .d     (tile_status),
+      .q     (config_status)
+    );
+
+    assign {config_idle[t], config_nack_count[t]} = config_status;
   end
 
   // long links to tile t ^ 2d, short links to tile t ^ 1
   for (genvar t = 0; t < TILES; t++) begin : g_links
     for (genvar k = 0; k < 2; k++) begin : g_switch
+      // every long link takes one register stage in the spine
       for (genvar d = 1; d < RADIX; d++) begin : g_long
         localparam int L = 3 * k + d - 1;
         localparam int T = t ^ (2 * d);
-        assign long_in_req[T][L*REQUEST_W +: REQUEST_W] = long_out_req[t][L*REQUEST_W +: REQUEST_W];
-        assign long_out_ret[t][L*RETURN_W +: RETURN_W] = long_in_ret[T][L*RETURN_W +: RETURN_W];
+        logic reset_q;
+
+        // reset stage B beside the link stage, like the copy in each tile
+        always_ff @(posedge clk) begin
+          reset_q <= reset_a_q;
+        end
+
+        icn_link_stage u_link_stage (
+          .clk         (clk),
+          .rst_n       (reset_q),
+          .request_in  (long_out_req[t][L*REQUEST_W +: REQUEST_W]),
+          .request_out (long_in_req[T][L*REQUEST_W +: REQUEST_W]),
+          .return_in   (long_in_ret[T][L*RETURN_W +: RETURN_W]),
+          .return_out  (long_out_ret[t][L*RETURN_W +: RETURN_W])
+        );
       end
       for (genvar m = 0; m < 2; m++) begin : g_short
         localparam int S_OUT = 2 * k + m;
@@ -157,7 +206,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd0),
     .arb_enable      (tile_enable[0]),
-    .hold            (hold),
+    .hold            (tile_hold[0]),
     .idle            (tile_idle[0]),
     .nack_count      (tile_nack_count[0]),
     .scan_en         (scan_en),
@@ -196,7 +245,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd1),
     .arb_enable      (tile_enable[1]),
-    .hold            (hold),
+    .hold            (tile_hold[1]),
     .idle            (tile_idle[1]),
     .nack_count      (tile_nack_count[1]),
     .scan_en         (scan_en),
@@ -235,7 +284,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd2),
     .arb_enable      (tile_enable[2]),
-    .hold            (hold),
+    .hold            (tile_hold[2]),
     .idle            (tile_idle[2]),
     .nack_count      (tile_nack_count[2]),
     .scan_en         (scan_en),
@@ -274,7 +323,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd3),
     .arb_enable      (tile_enable[3]),
-    .hold            (hold),
+    .hold            (tile_hold[3]),
     .idle            (tile_idle[3]),
     .nack_count      (tile_nack_count[3]),
     .scan_en         (scan_en),
@@ -313,7 +362,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd4),
     .arb_enable      (tile_enable[4]),
-    .hold            (hold),
+    .hold            (tile_hold[4]),
     .idle            (tile_idle[4]),
     .nack_count      (tile_nack_count[4]),
     .scan_en         (scan_en),
@@ -352,7 +401,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd5),
     .arb_enable      (tile_enable[5]),
-    .hold            (hold),
+    .hold            (tile_hold[5]),
     .idle            (tile_idle[5]),
     .nack_count      (tile_nack_count[5]),
     .scan_en         (scan_en),
@@ -391,7 +440,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd6),
     .arb_enable      (tile_enable[6]),
-    .hold            (hold),
+    .hold            (tile_hold[6]),
     .idle            (tile_idle[6]),
     .nack_count      (tile_nack_count[6]),
     .scan_en         (scan_en),
@@ -430,7 +479,7 @@ module icn_top
     .rst_n           (reset_a_q),
     .tile_id         (3'd7),
     .arb_enable      (tile_enable[7]),
-    .hold            (hold),
+    .hold            (tile_hold[7]),
     .idle            (tile_idle[7]),
     .nack_count      (tile_nack_count[7]),
     .scan_en         (scan_en),
