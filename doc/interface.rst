@@ -27,16 +27,17 @@ Port           Dir   Width  Description
 ``presetn``    in    1      APB reset, active low, asynchronous assertion
 ``scan_en``    in    1      Scan shift enable
 ``test_mode``  in    1      Replaces the reset synchronizer outputs by the pins
-``scan_in``    in    34     Scan chain inputs
-``scan_out``   out   34     Scan chain outputs
+``scan_in``    in    36     Scan chain inputs
+``scan_out``   out   36     Scan chain outputs
 ============== ===== ====== ====================================================
 
 Chains 0 to 31 belong to the tiles (tile ``t`` owns chains ``4t`` to ``4t+3``),
-chain 32 holds the top-level ``clk`` registers and chain 33 the ``pclk``
-registers. In the RTL the scan outputs are tied low and the scan inputs are
-unused. The chains are inserted after synthesis, and each scan output is the
-AND of its chain's last register and ``scan_en``: it reads 0 whenever
-``scan_en`` is low.
+chain 32 holds the top-level ``clk`` registers other than the link stages,
+chain 33 the ``pclk`` registers, and chains 34 and 35 the link stages of the
+long links that leave tiles 0 to 3 and tiles 4 to 7. In the RTL the scan
+outputs are tied low and the scan inputs are unused. The chains are inserted
+after synthesis, and each scan output is the AND of its chain's last register
+and ``scan_en``: it reads 0 whenever ``scan_en`` is low.
 
 Core port (per core ``i``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,7 +98,7 @@ A request is accepted in a cycle in which ``core_req_valid`` and
 ``core_req_ready`` is low the core may change or withdraw the request.
 ``core_req_ready`` is a register output. It is high when the core port has a
 free replay entry, ``hold`` is clear and the block is out of reset. Each core
-port has 6 replay entries (``REPLAY_ENTRIES``), so a core can have at most 6
+port has 7 replay entries (``REPLAY_ENTRIES``), so a core can have at most 7
 requests that have not yet been granted by every stage.
 
 Every accepted request, read or write, gets exactly one response on
@@ -114,12 +115,23 @@ The word address selects bank ``addr[5:0]`` and the in-bank address
 Latency
 ~~~~~~~
 
-Cycle 0 is the cycle in which a request is accepted. When the request meets no
-other request on its path, ``bank_req_valid`` is high for it in cycle 6, the
-bank returns ``bank_rsp_rdata`` in cycle 8, and ``core_rsp_valid`` is high in
-cycle 14. Both directions take 6 cycles, against the specification's limit of
-7. A request that loses arbitration is replayed, and each replay adds at least
-9 cycles.
+Cycle 0 is the cycle in which a request is accepted.
+
+============================================== ==============================
+Event, for a request that meets no other       Cycle
+============================================== ==============================
+Request accepted                               0
+``bank_req_valid`` high at the bank            7
+``bank_rsp_rdata`` returned by the bank        9
+``core_rsp_valid`` high at the core            16
+Entry free again, next request can be accepted 11
+============================================== ==============================
+
+Both directions take 7 cycles, the specification's limit. A request that
+loses arbitration is replayed, and each replay adds at least 11 cycles. An
+entry is held from acceptance for at least 11 cycles, so a core that meets no
+other request can have a new request accepted at most 7 times in 11 cycles
+(0.64 per cycle).
 
 Ordering
 ~~~~~~~~
@@ -170,10 +182,15 @@ in the specification.
 
 A core port holds each request in a replay entry from acceptance until every
 stage has granted it. Within one core, requests to one bank are issued in
-acceptance order. After a request to a bank is nacked, the core port replays
-only the oldest request to that bank, and holds every younger request to that
-bank until that replay has been granted by every stage. Requests to other
-banks are not held.
+acceptance order. A core port learns whether the request it issued at edge
+``e`` was granted in cycle ``e+9``, so it can issue nine more before it knows.
+Each request carries a head bit, set when no older request of its core to the
+same bank is held. After a nack on a switch input for an output, the switch
+nacks every request on that input and output whose head bit is 0 for the next
+9 cycles, and each such nack starts the 9 cycles again. After a request to a
+bank is nacked, the core port replays only the oldest request to that bank,
+and holds every younger request to that bank until that replay has been
+granted by every stage. Requests to other banks are not held.
 
 Output enables
 ~~~~~~~~~~~~~~
@@ -234,8 +251,38 @@ the next, so the three counters together count every replay.
 
 Register accesses cross into the ``clk`` domain, where the registers live, so
 an access takes several ``pclk`` cycles and ``apb_pready`` stays low until it
-completes. A read of a counter returns its value at one instant during the
-access.
+completes. The access is performed once, at the third ``clk`` edge after the
+APB side raises its request at the end of the setup phase (the fourth when the
+synchronizer resolves late). Call that edge ``W`` for a write and ``R`` for a
+read. Configuration reaches the tiles through register stages along the block,
+so its effects follow ``W`` by a fixed number of cycles, and ``STATUS`` and the
+counters report the tiles with a fixed lag. A read of a counter returns its
+value at one instant during the access.
+
+===================================================== ==========================
+Event                                                 Time
+===================================================== ==========================
+APB transfer to a listed register, setup phase to     5 ``pclk`` cycles (3 wait
+completion                                            states), 6 when a
+                                                      synchronizer resolves late
+APB transfer to an unlisted offset, or while the      2 ``pclk`` cycles (no wait
+main domain is in reset                               state)
+Enables of a write to ``ENABLE0`` to ``ENABLE5`` in   from cycle ``W+4``
+force at every switch
+``hold`` set: last cycle in which a request can be    cycle ``W+4``
+accepted; ``core_req_ready`` low                      from edge ``W+5``
+``hold`` cleared: ``core_req_ready`` can rise         from edge ``W+5``
+``STATUS.idle`` returned by a read                    the tiles' state in cycle
+                                                      ``R-6``
+``NACK_COUNT1`` to ``NACK_COUNT3`` returned by a read nacks decided up to cycle
+                                                      ``R-9``
+===================================================== ==========================
+
+``W`` and ``R`` fall in the first access cycle of their transfer, so every
+effect of a write is in force before ``apb_pready`` rises. The next access is
+performed at least four ``pclk`` cycles (42 ``clk`` cycles) after ``W``, so a
+``STATUS`` read after a write that sets ``hold`` always sees every request
+that was accepted before ``hold`` took effect.
 
 Resets
 ------

@@ -56,8 +56,14 @@ at every stage, and the stage-3 switch delivers the requester's index on
 Link words
 ~~~~~~~~~~
 
-A link is a forward request word and a return word. Both are registered at
-both ends, with no logic between the sending register and the receiving one.
+A link is a forward request word and a return word. Both are registered at both
+ends, with no logic between the sending register and the receiving one. Every
+stage-1 to stage-2 link has a link stage (``icn_link_stage``) in the middle,
+one register on each word with no logic and no clock gate. Only the request's
+``valid`` and the return word's ``valid`` and ``nack`` take a reset. For a long
+link it stands in the spine at the top, and for the local link of each stage-1
+switch it stands inside the tile. Stage-2 to stage-3 links span one tile pitch
+at most and have none.
 
 ================ ======= =====================================================
 Forward field    Bits    Content
@@ -80,8 +86,11 @@ Return field     Bits    Content
 ``rdata``        31:0    Read data
 ``tag``          35:32   Tag
 ``valid``        36      Response present
-``nack``         37      The request sent on this link seven cycles before
-                         the core port's arrival cycle was nacked
+``nack``         37      Set at the pins of the tile that drives the return
+                         word in cycle ``n`` when the request that the other
+                         tile drove onto the forward word in cycle ``n-6``
+                         (stage-1 to stage-2 link) or ``n-2`` (stage-2 to
+                         stage-3 link) was nacked
 ================ ======= =====================================================
 
 Pipeline
@@ -96,52 +105,60 @@ the same latency.
 Edge    Register                                     Place
 ======= ============================================ =========================
 1       Issue register and replay entry              Core port, tile A
-2       Stage-1 output (drives the long link)        Tile A, top edge
-3       Stage-2 input                                Tile B, top edge
-4       Stage-2 output (drives the short link)       Tile B
-5       Stage-3 input                                Tile C, top edge
-6       Stage-3 output, driving the bank port        Tile C, bottom edge
-9       Bank-port register (read data, valid, tag)   Tile C, bottom edge
-10      Stage-3 response mux output                  Tile C
-11      Short-link return input                      Tile B
-12      Stage-2 response mux output                  Tile B, top edge
-13      Long-link return input                       Tile A, top edge
-14      Stage-1 response mux output, core port       Tile A, bottom edge
+2       Stage-1 output (drives the link stage)       Tile A, top edge
+3       Link stage, forward word                     Spine, near the middle
+                                                     of the link (tile A for
+                                                     the local link)
+4       Stage-2 input                                Tile B, top edge
+5       Stage-2 output (drives the short link)       Tile B
+6       Stage-3 input                                Tile C, top edge
+7       Stage-3 output, driving the bank port        Tile C, bottom edge
+10      Bank-port register (read data, valid, tag)   Tile C, bottom edge
+11      Stage-3 response mux output                  Tile C
+12      Short-link return input                      Tile B
+13      Stage-2 response mux output                  Tile B, top edge
+14      Link stage, return word                      Spine (tile B for the
+                                                     local link)
+15      Long-link return input                       Tile A, top edge
+16      Stage-1 response mux output, core port       Tile A, bottom edge
 ======= ============================================ =========================
 
-The bank sees the request in cycle 6 and answers in cycle 8. The core sees the
-response in cycle 14. Both directions take 6 cycles against the limit of 7.
+The bank sees the request in cycle 7 and answers in cycle 9. The core sees the
+response in cycle 16. Both directions take 7 cycles, which is the limit, so
+neither path can take another register.
 
 Each switch decides grant and crossbar select in one cycle: stage 1 in cycle 1,
-stage 2 in cycle 3 and stage 3 in cycle 5. Every switch input has a one-bit
+stage 2 in cycle 4 and stage 3 in cycle 6. Every switch input has a one-bit
 nack on the mirrored path, with one fixed latency from every stage. Stage 3
-registers its nacks at edge 6. In cycle 6 tile B steers each returning nack to
-the stage-2 input that was granted that output in cycle 3, ORs its own
-stage-2 nacks delayed from cycle 3, and registers the result at edge 7. Tile A
-registers the long-link nack at edge 8 and, in cycle 8, steers it to the
-stage-1 input granted in cycle 1 and ORs its own stage-1 nacks. The OR is safe
-because a request nacked at one stage never reaches the next, so two nacks
-never share a wire in one cycle.
+registers its nacks at edge 7. In cycle 7 tile B steers each returning nack to
+the stage-2 input that was granted that output in cycle 4, ORs its own
+stage-2 nacks delayed from cycle 4, and registers the result at edge 8. The
+link stage registers it at edge 9. Tile A registers it at edge 10 and, in
+cycle 10, steers it to the stage-1 input granted in cycle 1 and ORs its own
+stage-1 nacks. The OR is safe because a request nacked at one stage never
+reaches the next, so two nacks never share a wire in one cycle.
 
-The core port therefore knows in cycle 8 whether the request issued at edge 1
-was granted by every stage. A confirmed entry is released at edge 9,
-``core_req_ready`` can rise in cycle 9 and the entry takes a new request at
-edge 10. An entry is held for 9 cycles, so the conflict-free rate is
-``REPLAY_ENTRIES / 9``, which is 0.67 with 6 entries against the required 0.6.
-A tenth cycle on the nack path would leave exactly 0.6 and no margin.
+The core port therefore knows in cycle 10 whether the request issued at edge 1
+was granted by every stage. A confirmed entry is released at edge 11,
+``core_req_ready`` can rise in cycle 11 and the entry takes a new request at
+edge 12. An entry is held for 11 cycles, so the conflict-free rate is
+``REPLAY_ENTRIES / 11``. That is 0.55 with 6 entries, 0.64 with 7 and 0.73
+with 8, against the required 0.6 (see Size).
 
 The response switches have no arbitration. Each keeps, for every input, a
 delay line of the output that the input was granted and whether it was
-granted, long enough to steer the nack and then the response:
+granted, long enough to steer the nack and then the response. The delays are
+counted from the grant cycle:
 
-======= ===================== ======================== ========================
-Stage   Grant in cycle        Nack steered in cycle    Response steered in
-                                                       cycle
-======= ===================== ======================== ========================
-1       1                     8                        13
-2       3                     6                        11
-3       5                     (own nack only)          9
-======= ===================== ======================== ========================
+======= ========== ================ ============== ============== ==============
+Stage   Grant in   Nack steered in  Nack delay     Response       Response delay
+        cycle      cycle            (cycles)       steered in     (cycles)
+                                                   cycle
+======= ========== ================ ============== ============== ==============
+1       1          10               9              15             14
+2       4          7                3              12             8
+3       6          (own nack only)  0              10             4
+======= ========== ================ ============== ============== ==============
 
 A request nacked downstream returns a response word with valid low, so a stage
 that granted it passes nothing to the core.
@@ -149,8 +166,9 @@ that granted it passes nothing to the core.
 Core port
 ---------
 
-The core port holds ``REPLAY_ENTRIES`` entries (planned 6, used range 6 to 8).
-An entry holds the request, its bank, its age, its state and its age order. An accepted request takes a free entry at edge 1 and, when no older
+The core port holds ``REPLAY_ENTRIES`` entries (7, used range 7 to 8, see
+Size). An entry holds the request, its bank, its age, its state and its age
+order. An accepted request takes a free entry at edge 1 and, when no older
 entry is eligible, goes straight into the issue register at the same edge.
 
 At most one request is issued per cycle. An entry is eligible when it is not in
@@ -160,17 +178,18 @@ whether it is new or a replay. The head bit of an issued request is 1 when no
 older entry to the same bank is held, not counting an entry that is released
 at the same edge.
 
-A seven-deep shift register remembers which entry was issued at each edge. The
-nack bit that arrives in cycle ``e+7`` belongs to the request issued at edge
-``e``. Without a nack the entry is released at the next edge. With a nack it
-returns to waiting. The nack already blocks younger requests to the same bank
-in the issue choice of its arrival cycle, so none of them is issued at edge
-``e+8`` without knowing of it. Such a request would reach the nacking switch
-one cycle after its window has closed and could overtake the nacked one. The
-nacked entry itself is eligible from the next cycle, so a replay costs 9
-cycles, which keeps the nack off the issue multiplexer's select. Results arrive in issue
-order, so when a nack arrives every older request to the same bank already has
-its result. If the nacked entry is then the oldest entry to its bank, it becomes
+A nine-deep shift register (``RESULT_DELAY`` = 9) remembers which entry was
+issued at each edge. The nack bit that arrives in cycle ``e+9`` belongs to the
+request issued at edge ``e``. Without a nack the entry is released at the next
+edge. With a nack it returns to waiting. The nack already blocks younger
+requests to the same bank in the issue choice of its arrival cycle, so none of
+them is issued at edge ``e+10`` without knowing of it. Such a request would
+reach the nacking switch one cycle after its window has closed and could
+overtake the nacked one. The nacked entry itself is eligible from the next
+cycle, so a replay is issued 11 cycles after the attempt before it, which keeps
+the nack off the issue multiplexer's select. Results arrive in issue order, so
+when a nack arrives every older request to the same bank already has its
+result. If the nacked entry is then the oldest entry to its bank, it becomes
 the lead. The lead replays as soon as it wins the issue slot, and every younger
 entry to that bank, new or replayed, waits until the lead is confirmed.
 
@@ -186,12 +205,13 @@ request one cycle behind can win where the older one lost. The head bit, the
 ordering window and the lead rule keep it:
 
 * After any nack on input ``i`` for output ``o``, a switch nacks every request
-  on that pair whose head bit is 0 for the next 7 cycles, which is the nack
-  round trip. These nacks renew the window. Head requests always arbitrate.
-* Requests issued in the 7 cycles after an older request to the same bank
-  cannot know of its nack, and they reach the nacking stage inside its window,
-  so they are nacked too. Requests issued later see the nack and wait behind
-  the lead.
+  on that pair whose head bit is 0 for the next 9 cycles (``WINDOW_CYCLES``).
+  These nacks renew the window. Head requests always arbitrate.
+* A request issued at edge ``e`` learns of its nack in cycle ``e+9``, so the
+  requests issued at edges ``e+1`` to ``e+9`` cannot know of it. They reach
+  the nacking stage in the 9 cycles after it, inside its window, so they are
+  nacked too. Requests issued from edge ``e+10`` on see the nack and wait
+  behind the lead.
 * Because only the lead replays until it is confirmed, the younger requests
   reach the switches after the window has closed. A stream to one bank that
   meets one collision therefore recovers after one extra round trip instead of
@@ -232,7 +252,7 @@ Replay bounds
 ============================ ==============================================
 Traffic                      Bound
 ============================ ==============================================
-Uncontended                  No replay, 6 cycles each way
+Uncontended                  No replay, 7 cycles each way
 Periodic competitor (one     At most 5 replays (reference model: 5, with 4
 request against streams that to 8 entries)
 take the output in alternate
@@ -244,6 +264,11 @@ Hot spot (64 cores to 4      No fixed bound. Reference model, 6 entries: at
 banks)                       most 49 replays and 471 cycles from acceptance
                              to response in 12,000 cycles
 ============================ ==============================================
+
+The replay and waiting figures above were taken with the former pipeline, in
+which an entry was held for 9 cycles, at the entry counts given. They have not
+been measured again at the 11-cycle hold with 7 entries, so they show how the
+arbitration behaves but are not bounds of this pipeline.
 
 The protocol models check these rules before the RTL is written. Their scope,
 results and the decisions taken from them are given in
@@ -271,6 +296,52 @@ are bounded by one main-clock period in the constraints.
 The eight tiles report their nacks per stage and cycle on ``nack_count``. The
 top adds them in a pipelined adder tree into three 32-bit counters.
 
+Configuration pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register block can stand up to the length of the strip (about 2 mm) from a
+tile, so ``hold`` and the enables travel to each tile, and ``idle`` and
+``nack_count`` back from it, through three ``clk`` register stages
+(``icn_pipeline``) in each direction. The stages are placed along the spine
+between the register block and the tile. Each stage resets to the values
+that the register block and the tile take in reset (``hold`` 0, enables 1,
+``idle`` 1, counts 0), from a copy of the second reset stage beside it (below).
+
+==================================== ============== ========================
+Pipeline of tile ``t``               Bits           Stage next to the source
+==================================== ============== ========================
+``g_config[t].u_to_tile``            25: ``hold``   ``g_stage[0]``, at the
+                                     and 24         register block
+                                     enables
+``g_config[t].u_from_tile``          13: ``idle``   ``g_stage[0]``, at the
+                                     and 12 bits of tile
+                                     ``nack_count``
+==================================== ============== ========================
+
+Edge ``W`` is the ``clk`` edge at which a write changes ``CONTROL`` or an
+``ENABLE`` register (it also raises the acknowledge). The new value passes the
+pipeline stages at edges ``W+1`` to ``W+3`` and the tile's own ``hold`` and
+enable registers at edge ``W+4``. The switches arbitrate with the new enables
+from cycle ``W+4``, and ``core_req_ready``, a register fed by ``hold``, follows
+at edge ``W+5``.
+
+In the other direction each tile registers ``idle`` from its state of the
+cycle before. A ``STATUS`` read whose access is performed at edge ``R`` returns
+the tiles' state of cycle ``R-6``: the tile's register, three pipeline stages
+and the register block's ``idle`` register take five edges, and the access
+samples that register in the cycle before ``R``. A nack decided by a switch in
+cycle ``c`` is in its counter from cycle ``c+8`` (two tile registers, three
+pipeline stages, two adder stages and the accumulator).
+
+After a write that sets ``hold`` at edge ``W``, the last request is accepted in
+cycle ``W+4`` and held from edge ``W+5``, so a ``STATUS`` read performed at
+edge ``W+11`` or later cannot miss it. The next register access is performed
+at least four ``pclk`` cycles (40 ns, 42 ``clk`` cycles) after ``W``, because
+the acknowledge of the write and the request of the next access each pass a
+two-stage synchronizer and the APB transfer around them, so a ``STATUS`` read
+after a ``hold`` write never reports a state from before ``hold`` reached every
+tile.
+
 Clocks and resets
 -----------------
 
@@ -281,19 +352,28 @@ beside the tiles' clock pins, behind a chain of buffers that the flow lengthens
 until their mean arrival matches that of the tiles' registers (a tile's mean
 latency from its clock pin, handed over with its timing views), so that the
 port budgets, which count from the top's registers, fit the tiles' port
-registers as well. ``pclk`` clocks only the APB side of the register block.
+registers as well. The link stages and the configuration pipelines stand in
+the spine, away from those taps. They take ``clk`` from the trunk through
+branches of the same buffer types whose insertion delay matches that of the
+tiles' link registers (about 330 ps at SS), so that the skew on either half of
+a link tracks across corners. ``pclk`` clocks only the APB side of the
+register block.
 
 ``rst_n`` is synchronized once at the top (``icn_reset_sync``: asynchronous
 assertion, synchronous release) and distributed through two balanced register
-stages, one at the top and one copy beside each tile's reset pin, so every tile
-leaves reset in the same cycle. Every register of the main domain takes the
-result as a synchronous reset. ``presetn`` is synchronized in the APB block and
-passed through two more ``pclk`` registers, and only the last one resets the
-APB registers. Assertion is therefore timed and reaches every APB register in
-one cycle, so a reset cannot catch the request and the data of the crossing in
-different states. The main domain's reset state is synchronized into the
-``pclk`` domain, so the APB side can end an access with an error while the
-registers are in reset.
+stages. The first (``reset_a_q``) is at the top. The second has a copy beside
+each tile's reset pin, one for the register block (``reset_top_q``), one beside
+each link stage (``g_links[t].g_switch[k].g_long[d].reset_q``) and one beside
+each configuration pipeline stage (``g_stage[s].reset_q``), so every tile, link
+stage and pipeline stage enters and leaves reset in the same cycle and no reset
+net spans the strip in one cycle. Every register of the main domain that needs
+a reset takes the second stage as a synchronous reset. ``presetn`` is
+synchronized in the APB block and passed through two more ``pclk`` registers,
+and only the last one resets the APB registers. Assertion is therefore timed
+and reaches every APB register in one cycle, so a reset cannot catch the
+request and the data of the crossing in different states. The main domain's
+reset state is synchronized into the ``pclk`` domain, so the APB side can end
+an access with an error while the registers are in reset.
 
 The minimum reset lengths in :doc:`interface` follow from these chains. A main
 reset takes effect at the third ``clk`` edge after ``rst_n`` falls and must
@@ -304,45 +384,85 @@ shorter than five ``pclk`` cycles at 100 MHz. An APB reset takes effect at the
 third ``pclk`` edge and lowers the request. The ``clk`` side then lowers the
 acknowledge within three ``clk`` cycles.
 
+Because the link stages and the configuration pipeline stages clear at the
+same edge as the tiles, a main reset of any length, down to one edge in
+``test_mode``, leaves no request, response, nack, count or configuration from
+before it. The minimum reset lengths are therefore unchanged.
+
 Test
 ----
 
 Every flip-flop except those of the reset synchronizers is a scan flip-flop.
 The flow maps flip-flops to ``DFFHQN`` and swaps them for ``SDFH`` in the
 placed database, because the kit's scan flip-flops have no reset pin. That is
-why every register takes a synchronous reset. Each tile has four chains, and
-the top has one chain per clock domain, so there are 34 chains. No chain mixes
-clock domains or ends on a synchronizer's first stage. In ``test_mode`` the
-synchronizer outputs are replaced by the reset pins. The last register of each
-chain reaches its ``scan_out`` through an AND with ``scan_en``, so that the
-scan outputs stay low outside shift, as the RTL ties them, and the functional
-mode times no path from a chain's end to the scan pins on the left edge, which
-can lie up to 2 mm away. For the same reason the top passes each tile's scan
-inputs and outputs through an AND with ``scan_en`` in its RTL.
+why every register that needs a reset takes a synchronous one. There are 36
+chains. No chain mixes clock domains or ends on a synchronizer's first stage.
+
+========== ======================================================= ===========
+Chains     Registers                                               Flip-flops
+========== ======================================================= ===========
+0 to 31    Tile ``t`` on chains ``4t`` to ``4t+3``                 about 2,800
+                                                                   each
+32         The top's other ``clk`` registers: reset stages,        about 1,400
+           register block, nack adders, configuration pipelines
+33         The ``pclk`` registers of the APB side                  about 90
+34         Link stages of the long links that leave tiles 0 to 3,  2,496
+           with their reset copies
+35         The same for tiles 4 to 7                               2,496
+========== ======================================================= ===========
+
+In ``test_mode`` the synchronizer outputs are replaced by the reset pins. The
+last register of each chain reaches its ``scan_out`` through an AND with
+``scan_en``, so that the scan outputs stay low outside shift, as the RTL ties
+them, and the functional mode times no path from a chain's end to the scan pins
+on the left edge, which can lie up to 2 mm away. For the same reason the top
+passes each tile's scan inputs and outputs through an AND with ``scan_en`` in
+its RTL.
 
 Clock gates (``icn_clock_gate``, the kit's ICG behind a wrapper) gate the
 replay entries on their load enable and the wide pipeline registers on valid.
 ``scan_en`` is their test enable. Registers at link inputs are not gated: a
 link word's valid reaches the tile at the end of the link budget, later than a
-clock gate can take its enable, so these registers capture every cycle.
+clock gate can take its enable, so these registers capture every cycle. The
+link stages and the configuration pipelines are not gated for the same
+reason.
 
 Size
 ----
 
-``REPLAY_ENTRIES`` is the parameter that moves size most. The specification
-accepts 4 to 8 entries. Five entries give 0.56 requests per cycle at a 9-cycle
-hold, under the required 0.6, so the used range is 6 to 8. The entry count is
-set from the first synthesis to come nearest the planned 28,500 cells per tile,
-and where the count stays off that estimate the planned size is corrected here.
+``REPLAY_ENTRIES`` is the parameter that moves size most. The requirements
+accept 4 to 8 entries and state the required rates for 6. With the link stage
+an entry is held for 11 cycles, so 6 entries give 6/11 = 0.55 requests per
+cycle on the conflict-free permutation, under the required 0.6, and no 6-entry
+design with the link stage can reach 0.6. The count is therefore the smallest
+from 7 to 8 at which the testbench meets both required rates. At 7 it measured
+0.6365 conflict-free and 0.3039 uniform random (sign-off run rtl_smoke, bench
+runs ``test=workload`` and ``test=random`` on the RTL of commit 4f5d0b8), so
+``REPLAY_ENTRIES`` is 7 and the used range is 7 to 8. The uniform random rate
+is only 0.004 above its limit. Every count is above the planned 28,500 cells
+per tile, so the planned size is corrected here instead.
 
-The first synthesis gave about 41,000 cells and 9,700 flip-flops per tile at 6
-entries (run tile-p1), so the entry count stays at 6. About 8,800 of the cells
-are inverters, most of them on the outputs of the kit's flip-flops, which
-have only an inverted output, and about 2,400 are buffers. The planned size is
-therefore corrected to about 41,000 cells per tile. The top's placed count is
-about 55,000 cells, of which about 49,600 are link repeaters (run top-p1),
-because each link is 103 wires and the strip is about 2,100 um long. The block
-is then about 383,000 placed cells, not 242,000.
+At 6 entries and before the link stage, the first synthesis gave about 41,000
+cells and 9,700 flip-flops per tile (run tile-p1). About 8,800 of the cells are
+inverters, most of them on the outputs of the kit's flip-flops, which have only
+an inverted output, and about 2,400 are buffers. The planned size was therefore
+corrected to about 41,000 cells per tile. The top's placed count is about
+55,000 cells, of which about 49,600 are link repeaters (run top-p1), because
+each link is 103 wires and the strip is about 2,100 um long. The block is then
+about 383,000 placed cells, not 242,000.
+
+Yosys's generic synthesis (``synth -top icn_tile``, not mapped to the kit)
+counts 11,195 flip-flops per tile in the RTL of commit 4f5d0b8, against 10,029
+in the same synthesis of the RTL before the link stage. The 1,166 more are
+the seventh entry of each core port (736 with the wider order and dependency
+masks of the other entries), the two local link stages (206), one more bit in
+each of the 96 ordering windows, 64 in stage 1's longer grant and nack delay
+lines and 64 in the core ports' longer issue records. At one output inverter
+per flip-flop that is about 2,500 cells more per tile, or about 43,500. The
+top gains 4,944 flip-flops in its 48 link stages (103 bits each), 912 in the
+configuration pipelines and 96 reset copies, about 5,950 in all and some
+12,000 placed cells with inverters and clock buffers. No mapped synthesis or
+placement of this RTL has been run yet.
 
 Floorplan
 ---------
@@ -354,36 +474,37 @@ channels of 5 um between them (the limit is 10 um). The tiles stand 4.32 um
 under its tile pin and reaches it by a short M5 wire. Ports placed on the tile
 pins themselves carried no wire, so their nets had no extracted parasitics.
 
-A tile of about 4,800 um2 of cells at 52% utilization needs about 9,200 um2.
-At 5:1 that is about 215 x 43 um, inside the allowed 4:1 to 6:1, and keeps the
+A tile of about 4,800 um2 of cells at 52% utilization needs about 9,200 um2. At
+5:1 that is about 215 x 43 um, inside the allowed 4:1 to 6:1, and keeps the
 tile narrower than the 50 um bump pitch. The tile's bottom edge carries its 16
 ports in the clusters' order on M5, 1,488 pins on about 4,470 M5 tracks. Its
-top edge carries the 20 link ends (20 x (65 + 38) = 2,060 pins), the clock, reset,
-configuration and scan pins. The tile's own scripts size it from the
+top edge carries the 20 link ends (20 x (65 + 38) = 2,060 pins), the clock,
+reset, configuration and scan pins. The tile's own scripts size it from the
 scan netlist's cell area, so the outline follows the netlist. They set the
 floorplan at 48%, because the clock tree, hold cells and repair add about 7
 points, and the final tile then stands at 55.1% (run tile-r6).
 
 Inside a tile, core-port and bank-port logic sits under its own pins, the
 stage-1 and stage-3 switches sit in the middle rows above their ports, and the
-stage-2 switches and link registers sit along the top edge.
+stage-2 switches and link registers sit along the top edge, the local link
+stages (``g_switch[k].u_local_link``) among them.
 
 The spine is a channel above the tiles. The densest cut, between tiles 3 and 4,
-is crossed by 32 links of 103 wires (3,296 wires). The links that span four and six
-tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60% of
-their tracks needs about 110 um, so the channel is about 120 um with room for
-repeater rows and supply vias. The block was planned at about 1,760 x 170 um. With the tile at its
-synthesized size (257.5 x 51.6 um at 5:1) the strip is 2,096 x 176 um, and a
-six-pitch link is about 1.58 mm (run top-p1). With tile-r6's outline (253.3 x
-56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run top-r6). The test
-pins sit at the left short edge, and ``clk`` and ``rst_n`` enter at the middle
-of the top edge. The APB pins were planned at the left short edge too, but the
-placer puts the APB and configuration blocks in the middle of the strip, where
-the configuration block reaches every tile, and ``presetn`` then missed its
-bound to its synchronizer by 55.8 ps (top-r6). From top-r8 on, the APB pins
-enter at the top edge within 50 um to the left of ``clk``, and the scan pins of
-the top's own chains (32 and 33) to the right of ``rst_n``, beside the register
-block that holds most of their flops.
+is crossed by 32 links of 103 wires (3,296 wires). The links that span four and
+six tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60%
+of their tracks needs about 110 um, so the channel is about 120 um with room
+for repeater rows and supply vias. The block was planned at about 1,760 x 170
+um. With the tile at its synthesized size (257.5 x 51.6 um at 5:1) the strip is
+2,096 x 176 um, and a six-pitch link is about 1.58 mm (run top-p1). With
+tile-r6's outline (253.3 x 56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run
+top-r6). The test pins sit at the left short edge, and ``clk`` and ``rst_n``
+enter at the middle of the top edge. The APB pins were planned at the left
+short edge too, but the placer puts the APB and configuration blocks in the
+middle of the strip, where the configuration block reaches every tile, and
+``presetn`` then missed its bound to its synchronizer by 55.8 ps (top-r6). From
+top-r8 on, the APB pins enter at the top edge within 50 um to the left of
+``clk``, and the scan pins of the top's own chains (32 to 35) to the right of
+``rst_n``, beside the register block that holds most of their flops.
 
 Timing budgets
 --------------
@@ -401,20 +522,27 @@ corner, is given in the integration notes, with the tolerance that the
 clusters must meet.
 
 A link is register to register. At SS with OCV and the clock uncertainty a
-link has about 690 ps for wire. Over the longest span of six tile pitches
-(about 1.4 mm) that is 0.49 ns per mm. Repeated M6 wire costs about 0.41 ns per
-mm with LVT repeaters, M4 about 0.55 to 0.66 and M2 0.8 to 1.0. The spine
-script therefore assigns layers by span: six-pitch links on M6 with LVT
-repeaters every 100 to 150 um, four-pitch links on M4 and M6, and M2 only for
-links of one or two pitches. Each tile keeps a budget of its own for
-register-to-pin and pin-to-register paths, written with its derivation in the
-tile's constraints. The top in turn keeps every link at 50 ps or more from pin
-to pin at each corner, so that a tile counts hold at its link inputs from 50 ps
-after the mean arrival. With a hold budget that starts at 0, the clock's 5%
-variation on about 330 ps of tile insertion, counted on both the reference and
-the capturing register, left no window between the 140 ps setup budget and
-hold (run tile-r2). The top's sign-off checks the 50 ps as hold at the
-receiving tile's pins, against the tile's timing view.
+link has about 690 ps for wire. The plan's 0.41 ns per mm for repeated M6 wire
+would have carried a six-pitch link (about 1.4 mm) in one cycle, but routed
+six-pitch links took up to 1,503 ps (top-r8), and 915 ps with every such net on
+M6 (top-r6e). Every long link is therefore split by a link stage in the spine
+(``g_links[t].g_switch[k].g_long[d].u_link_stage``, for the link that leaves
+tile ``t`` from stage-1 switch ``k`` to tile ``t^2d``), placed near the middle
+of the link's span. A half link spans at most three pitches (about 800 um),
+about 490 ps on M6 at the rate of top-r6e, which leaves room within the 690 ps
+for detours and for the skew between the spine's clock branch and the tiles'
+trees. M4 carries a half link only where its routed rate is shown to fit.
+Stage-2 to stage-3 links stay whole and span one pitch.
+
+Each tile keeps a budget of its own for register-to-pin and pin-to-register
+paths, written with its derivation in the tile's constraints. The top in turn
+keeps every path into a tile's link input, from the other tile's pin or from a
+link stage, at 50 ps or more at each corner, so that a tile counts hold at its
+link inputs from 50 ps after the mean arrival. With a hold budget that starts
+at 0, the clock's 5% variation on about 330 ps of tile insertion, counted on
+both the reference and the capturing register, left no window between the 140
+ps setup budget and hold (run tile-r2). The top's sign-off checks the 50 ps as
+hold at the receiving tile's pins, against the tile's timing view.
 
 The tile's one timing exception gives paths from ``tile_id_q``, the register
 of the tile's index, two cycles for setup (hold stays on the same edge). The
@@ -435,8 +563,8 @@ Clock                      943 ps       Sign-off, both levels
 Core and bank ports        380 ps       Sign-off, top level
 APB ports                  5 ns         Sign-off, top level
 Shift mode ports           50% of 10 ns Sign-off, top level
-Latency                    7 cycles     Testbench figures, planned 6
-Throughput                 0.6 and 0.3  Testbench figures, planned 0.67 and 0.37
+Latency                    7 cycles     Testbench figures, planned 7
+Throughput                 0.6 and 0.3  Testbench figures, planned 0.64 and 0.3
 IR drop at the workload    1.9% top,    Sign-off, each level
                            0.5% tile
 SLVT share                 25%          Project script, each level
