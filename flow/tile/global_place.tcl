@@ -77,7 +77,8 @@ foreach child [[$block getTopModule] getChildren] {
       set key [list [expr {$stage == 2 ? "top" : "middle"}] $first]
     }
     icn_request_reg -
-    icn_response_reg {
+    icn_response_reg -
+    icn_link_stage {
       set key [list top $first]
     }
     default {
