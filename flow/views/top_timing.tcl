@@ -1,4 +1,4 @@
-# One corner per session, as for the tile's views in flow/top/abstract.tcl:
+# One corner per OpenROAD run, as for the tile's views in flow/top/abstract.tcl:
 # with several corners loaded, every view gets the slow corner's clock.
 set corner $::env(CORNER)
 set views $::env(TOP_VIEWS)
