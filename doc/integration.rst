@@ -107,9 +107,7 @@ resolves late, and ``core_req_ready`` rises in the cycle after that. The APB
 domain leaves reset 4 ``pclk`` cycles after ``presetn`` rises. An APB access
 while the main domain is in reset, and up to 3 ``pclk`` cycles after it leaves
 reset, can end with ``apb_pslverr`` and no effect, so bring-up software
-repeats an access that ends with an error. The configuration pipeline holds
-reset values from the third ``clk`` edge of a main reset on, which the
-48-cycle minimum covers.
+repeats an access that ends with an error.
 
 A main reset alone discards every request in flight, and a request whose
 response has not returned gets none. Assert ``rst_n`` together with the cores'
