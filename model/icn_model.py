@@ -10,20 +10,20 @@ BANKS = 64
 TILES = 8
 SWITCHES = 16
 STAGES = (1, 2, 3)
-REPLAY_ENTRIES = 6
+REPLAY_ENTRIES = 7
 AGE_SHIFT = 3
 MAX_AGE = 63
-WINDOW = 7
-NACK_RETURN = 7
-RING = 16
+WINDOW = 9
+NACK_RETURN = 9
+RING = 32
 
 # Replay bound of the periodic pattern. The victim loses to fresh competitors
-# until its age is higher than theirs; with a 9-cycle replay that takes at most
-# five attempts. Random and hot-spot traffic have no such bound.
+# until its age is higher than theirs. Random and hot-spot traffic have no such
+# bound.
 PERIODIC_REPLAY_BOUND = 5
 
 # grant delay lines, cycles from a stage's grant to its response mux
-RESPONSE_DELAY = {1: 12, 2: 8, 3: 4}
+RESPONSE_DELAY = {1: 14, 2: 8, 3: 4}
 
 HOT_BANKS = (0, 1, 2, 3)
 LATENCY_GAP = 16
@@ -255,7 +255,7 @@ class Network:
         if stage == 1:
             request.route = (port << 4) | (middle << 2) | low
             target = self.forward[1][switch][output]
-            self.stage_input[2].setdefault(cycle + 2, []).append((target[0], target[1], request))
+            self.stage_input[2].setdefault(cycle + 3, []).append((target[0], target[1], request))
         elif stage == 2:
             request.route = (high << 4) | (port << 2) | low
             target = self.forward[2][switch][output]
@@ -290,7 +290,7 @@ class Network:
     # nack return, mirrored
 
     def nack_return(self, cycle):
-        # tile B steers stage-3 nacks in cycle e+5 into the long return register
+        # tile B steers stage-3 nacks in cycle e+6 towards the link stage
         granted = self.grant[2][(cycle - 3) % RING]
         own = self.nack[2][(cycle - 3) % RING]
         later = self.nack[3][(cycle - 1) % RING]
@@ -305,10 +305,10 @@ class Network:
                 check(not (returned and own[index]), "two nacks on one stage-2 return")
                 driven[index] = own[index] or returned
 
-        # tile A steers in cycle e+7, straight into the core port
-        granted = self.grant[1][(cycle - 7) % RING]
-        own = self.nack[1][(cycle - 7) % RING]
-        received = self.long_return[(cycle - 1) % RING]
+        # tile A steers in cycle e+9, one link stage later, straight into the core port
+        granted = self.grant[1][(cycle - 9) % RING]
+        own = self.nack[1][(cycle - 9) % RING]
+        received = self.long_return[(cycle - 2) % RING]
         for switch in range(SWITCHES):
             for port in range(4):
                 index = 4 * switch + port
@@ -342,7 +342,7 @@ class Network:
             stage2[index] = word
 
         granted = self.grant[1][(cycle - RESPONSE_DELAY[1]) % RING]
-        received = self.stage2_response[(cycle - 2) % RING]
+        received = self.stage2_response[(cycle - 3) % RING]
         core_response = [None] * CORES
         for index in range(64):
             output = granted[index]
@@ -362,7 +362,7 @@ class Network:
             if request is not None:
                 check(request.core == core, "response of core %d at core %d" % (request.core, core))
                 check(request.responses == 0, "second response for request %d" % request.ident)
-                check(cycle == request.bank_cycle + 8, "response of request %d out of step" % request.ident)
+                check(cycle == request.bank_cycle + 9, "response of request %d out of step" % request.ident)
                 pair = (core, request.bank)
                 check(request.seq > self.response_order.get(pair, -1), "responses out of order at core %d" % core)
                 self.response_order[pair] = request.seq
@@ -385,7 +385,7 @@ class Network:
                 new_entry.request = request
                 new_entry.lead = False
 
-            # nack or confirmation of the issue seven cycles back
+            # nack or confirmation of the issue nine cycles back
             slot = (cycle - NACK_RETURN) % RING
             entry = port.in_flight[slot]
             port.in_flight[slot] = None
