@@ -9,14 +9,21 @@ module icn_link_stage
   output return_t  return_out
 );
 
+  logic reset_q;
   request_t request_q;
   return_t return_q;
+
+  // The stage registers the reset once more beside itself, like the copy in
+  // each tile, so that no reset net spans the spine.
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
 
   // no clock gate, since a link word's valid arrives at the end of the cycle
   always_ff @(posedge clk) begin
     request_q <= request_in;
     return_q <= return_in;
-    if (!rst_n) begin
+    if (!reset_q) begin
       request_q.valid <= 1'b0;
       return_q.nack <= 1'b0;
       return_q.response.valid <= 1'b0;

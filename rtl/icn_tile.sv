@@ -211,7 +211,7 @@ module icn_tile
     // links take one in the spine, so that every path has the same latency.
     icn_link_stage u_local_link (
       .clk         (clk),
-      .rst_n       (reset_n),
+      .rst_n       (rst_n),
       .request_in  (stage1_out[k][0]),
       .request_out (local_request),
       .return_in   ({stage2_nack_back[k][0], stage2_response_back[k][0]}),

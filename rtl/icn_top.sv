@@ -175,16 +175,10 @@ module icn_top
       for (genvar d = 1; d < RADIX; d++) begin : g_long
         localparam int L = 3 * k + d - 1;
         localparam int T = t ^ (2 * d);
-        logic reset_q;
-
-        // reset stage B beside the link stage, like the copy in each tile
-        always_ff @(posedge clk) begin
-          reset_q <= reset_a_q;
-        end
 
         icn_link_stage u_link_stage (
           .clk         (clk),
-          .rst_n       (reset_q),
+          .rst_n       (reset_a_q),
           .request_in  (long_out_req[t][L*REQUEST_W +: REQUEST_W]),
           .request_out (long_in_req[T][L*REQUEST_W +: REQUEST_W]),
           .return_in   (long_in_ret[T][L*RETURN_W +: RETURN_W]),
