@@ -362,12 +362,15 @@ register block.
 ``rst_n`` is synchronized once at the top (``icn_reset_sync``: asynchronous
 assertion, synchronous release) and distributed through two balanced register
 stages. The first (``reset_a_q``) is at the top. The second has a copy beside
-each tile's reset pin, one for the register block (``reset_top_q``), one beside
-each link stage (``g_links[t].g_switch[k].g_long[d].reset_q``) and one beside
-each configuration pipeline stage (``g_stage[s].reset_q``), so every tile, link
-stage and pipeline stage enters and leaves reset in the same cycle and no reset
-net spans the strip in one cycle. Every register of the main domain that needs
-a reset takes the second stage as a synchronous reset. ``presetn`` is
+each tile's reset pin, one for the register block (``reset_top_q``), one inside
+each link stage (``u_link_stage.reset_q``, and ``u_local_link.reset_q`` in the
+tiles) and one inside each configuration pipeline stage
+(``g_stage[s].reset_q``), so every tile, link stage and pipeline stage enters
+and leaves reset in the same cycle and no reset net spans the strip in one
+cycle. The copies share their input, so synthesis must keep them as separate
+registers instead of merging them into one that drives the whole strip. Every
+register of the main domain that needs a reset takes the second stage as a
+synchronous reset. ``presetn`` is
 synchronized in the APB block and passed through two more ``pclk`` registers,
 and only the last one resets the APB registers. Assertion is therefore timed
 and reaches every APB register in one cycle, so a reset cannot catch the
