@@ -439,9 +439,9 @@ an entry is held for 11 cycles, so 6 entries give 6/11 = 0.55 requests per
 cycle on the conflict-free permutation, under the required 0.6, and no 6-entry
 design with the link stage can reach 0.6. The count is therefore the smallest
 from 7 to 8 at which the testbench meets both required rates. At 7 it measured
-0.6365 conflict-free and 0.3039 uniform random (sign-off run rtl_smoke, bench
-runs ``test=workload`` and ``test=random`` on the RTL of commit 4f5d0b8), so
-``REPLAY_ENTRIES`` is 7 and the used range is 7 to 8. The uniform random rate
+0.6365 conflict-free and 0.3039 uniform random (runs ``test=workload`` and
+``test=random`` of sign-off's bench check on the RTL of commit 4f5d0b8, and
+the same figures on that of 0f50105), so ``REPLAY_ENTRIES`` is 7 and the used range is 7 to 8. The uniform random rate
 is only 0.004 above its limit. Every count is above the planned 28,500 cells
 per tile, so the planned size is corrected here instead.
 
