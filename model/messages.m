@@ -512,8 +512,8 @@ begin
     else
       assert !e.reached "nack after the bank access";
       e.state := Waiting;
-      -- the age grows once per replay, because a replay takes one round trip of 8 cycles,
-      -- which is one unit of the age prescaler
+      -- a replay takes 11 cycles, so the age grows by one or two prescaler units;
+      -- the model always adds one
       if AGE_ON & !periodic(c) & e.age < AGE_MAX then
         e.age := e.age + 1;
       end;

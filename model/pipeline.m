@@ -48,6 +48,9 @@
 #ifndef USE_WINDOW
 #define USE_WINDOW true
 #endif
+#ifndef WINDOW_LENGTH
+#define WINDOW_LENGTH 9
+#endif
 #ifndef USE_RESERVATION
 #define USE_RESERVATION !USE_AGE
 #endif
@@ -84,7 +87,7 @@ const
   AGE_ON : USE_AGE;
   MAX_AGE : AGE_LIMIT;
   AGE_UNIT : 8;
-  WINDOW : 7;
+  WINDOW : WINDOW_LENGTH;
 
   -- stage 1 has inputs 0 and 1 (cores 0 and 1), stage 3 adds input 2 (periodic source)
   INPUTS : 3;
@@ -97,11 +100,11 @@ const
   ANY_PHASE : PERIODIC_ANY_PHASE;
 
   -- shift-register position, in cycles after the issue edge
-  DEPTH : 8;
+  DEPTH : 10;
   STAGE1_POSITION : 0;
-  STAGE3_POSITION : 4;
-  BANK_POSITION : 5;
-  NACK_POSITION : 7;
+  STAGE3_POSITION : 5;
+  BANK_POSITION : 6;
+  NACK_POSITION : 9;
 
   REPLAY_BOUND : REPLAY_LIMIT;
   WAIT_BOUND : WAIT_LIMIT;
@@ -255,7 +258,7 @@ begin
        & flight[c][NACK_POSITION].nacked;
 end;
 
--- the nack of the request issued at edge e is used by the issue select of cycle e+7
+-- the nack of the request issued at edge e is used by the issue select of cycle e+9
 function waiting_now(c : core_t; k : entry_t) : boolean;
 begin
   return buffer[c][k].state = Waiting | (NACK_BYPASS & nack_arriving(c, k));

@@ -16,8 +16,9 @@ runs=(
   "age_periodic_single|pipeline|pass|-DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DREPLAY_LIMIT=5"
   "owner_reservation|pipeline|pass|-DUSE_AGE=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DUSE_CORE0_WRITES=false -DTOP_COUNT=1 -DREPLAY_LIMIT=6 -DWAIT_LIMIT=70"
   "no_window|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DUSE_WINDOW=false"
+  "short_window|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DWINDOW_LENGTH=8"
   "no_nack_bypass|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DUSE_NACK_BYPASS=false"
-  "round_robin_only|pipeline|fail:replay bound exceeded|-DUSE_AGE=false -DUSE_RESERVATION=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DTOP_COUNT=0 -DREPLAY_LIMIT=3"
+  "round_robin_only|pipeline|fail:replay bound exceeded|-DUSE_AGE=false -DUSE_RESERVATION=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DUSE_CORE0_WRITES=false -DTOP_COUNT=0 -DREPLAY_LIMIT=8"
   "messages|messages|pass|-DARBITER=2"
   "messages_periodic|messages|pass|-DPERIODIC=1 -DCORE0_BANK1=false"
 )
@@ -47,6 +48,7 @@ for run in "${runs[@]}"; do
   if [ -z "$states" ]; then
     states=">$(grep -Eo '[0-9]+ states explored' "$out/$name.log" | tail -1 | cut -d' ' -f1)"
   fi
+  rules=$(grep -Eo '[0-9]+ rules fired' "$out/$name.log" | tail -1 | cut -d' ' -f1)
   error=$(grep -m1 -A2 'error trace for the error' "$out/$name.log" | sed -n 3p | sed -E 's/^[[:space:]]*//; s/^(Assertion failed: )?[^ ]+\.m:[0-9.-]+: //')
 
   if [ "$status" -eq 124 ]; then
@@ -74,7 +76,7 @@ for run in "${runs[@]}"; do
     failures=$((failures + 1))
   fi
 
-  printf '%-20s %-10s %6s s  %s\n' "$name" "${states:-?}" "$seconds" "$verdict"
+  printf '%-20s %-10s %-10s %6s s  %s\n' "$name" "${states:-?}" "${rules:-?}" "$seconds" "$verdict"
 done
 
 if [ "$failures" -ne 0 ]; then
