@@ -8,8 +8,8 @@ module icn_xcheck_tb;
   logic presetn = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [33:0] scan_in = '0;
-  wire [33:0] scan_out;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
 
   logic [63:0] core_req_valid = '0;
   wire [63:0] core_req_ready;
