@@ -57,6 +57,7 @@
       "+test=random",
       "+test=latency",
       "+test=order",
+      "+test=window",
       "+test=hotspot",
       "+test=reset_main",
       "+test=reset_apb",

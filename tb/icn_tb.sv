@@ -16,22 +16,23 @@ module icn_tb;
   localparam logic [11:0] NACK_COUNT1 = 12'h040;
 
   // latency of the interface, in clk cycles
-  localparam int REQUEST_CYCLES = 6;
-  localparam int RESPONSE_CYCLES = 6;
+  localparam int REQUEST_CYCLES = 7;
+  localparam int RESPONSE_CYCLES = 7;
   localparam int BANK_CYCLES = 2;
-  localparam int REPLAY_CYCLES = 8;
   localparam int LATENCY_LIMIT = 7;
-  // a switch nacks followers on an (input, output) pair for 7 cycles after a nack there, so paced
+  // a core port learns whether the request it issued at edge e was granted in cycle e+9, and the
+  // nacked entry issues again two edges later
+  localparam int RESULT_CYCLES = 9;
+  localparam int REPLAY_CYCLES = RESULT_CYCLES + 2;
+  // a switch nacks followers on an (input, output) pair for 9 cycles after a nack there, so paced
   // requests reach the last cycle of the window that the request before them opened
-  localparam int WINDOW_CYCLES = 7;
+  localparam int WINDOW_CYCLES = 9;
   localparam int PACE_CYCLES = WINDOW_CYCLES;
-  // the specification gives 8 cycles per replay and the RTL takes 9, so requests accepted 72 cycles
-  // apart replay in the same cycles under either
-  localparam int AGE_OFFSET = 72;
-  // a lead's result reaches its core port 7 cycles after its issue, and a follower issues at the
-  // next edge at the soonest
-  localparam int LEAD_GAP_CYCLES = 8;
-  localparam int REPLAY_MIN_CYCLES = 9;
+  // eight replays of 11 cycles make 11 age units, so requests accepted 88 cycles apart replay in the
+  // same cycles
+  localparam int AGE_OFFSET = 8 * REPLAY_CYCLES;
+  // a follower issues at the edge after its lead's result at the soonest
+  localparam int LEAD_GAP_CYCLES = RESULT_CYCLES + 1;
 
   // reset timing, in cycles of the reset's own clock
   localparam int RESET_ASSERT_CYCLES = 3;
@@ -39,8 +40,17 @@ module icn_tb;
   // test mode bypasses the two synchronizer flip-flops and leaves the two register stages
   localparam int TEST_RELEASE_CYCLES = 2;
   localparam real MAIN_RESET_NS = 50.0;
+  localparam real PCLK_PERIOD_NS = 10.0;
   localparam real APB_RESET_NS = 50.0;
   localparam int APB_TIMEOUT = 40;
+
+  // configuration pipeline, in clk edges after the edge at which the register block performs an
+  // access
+  localparam int HOLD_EDGES = 5;
+  localparam int ENABLE_EDGES = 4;
+  localparam int IDLE_LAG = 6;
+  localparam int COUNT_EDGES = 8;
+  localparam int HISTORY = 1024;
 
   // throughput required by the specification
   localparam real PERMUTATION_REQUIRED = 0.6;
@@ -48,13 +58,14 @@ module icn_tb;
 
   // response time bounds, acceptance to response
   // the specification bounds a periodic victim at five replays, since it grows older than the
-  // fresh competitors. a replay is allowed 12 cycles against the nominal 9.
-  localparam int VICTIM_BOUND = REQUEST_CYCLES + 5 * 12 + BANK_CYCLES + RESPONSE_CYCLES;
+  // fresh competitors. a replay is allowed 3 cycles over its nominal 11.
+  localparam int VICTIM_BOUND = REQUEST_CYCLES + 5 * (REPLAY_CYCLES + 3) + BANK_CYCLES +
+                                RESPONSE_CYCLES;
   // the specification gives no fixed bound for random or hot-spot traffic, so elsewhere the
   // bound only catches starvation. under a hot spot the bound is ten cycles for each replay
-  // entry that one hot bank can expect to serve (384 entries shared by the hot banks).
+  // entry that one hot bank can expect to serve (448 entries shared by the hot banks).
   localparam int HOT_CYCLES_PER_ENTRY = 10;
-  localparam int ENTRIES = 6;
+  localparam int ENTRIES = 7;
   localparam int STARVATION_BOUND = 2000;
 
   // ports
@@ -64,8 +75,8 @@ module icn_tb;
   logic presetn = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [33:0] scan_in = '0;
-  wire [33:0] scan_out;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
 
   wire [CORES-1:0] core_req_valid;
   wire [CORES-1:0] core_req_ready;
@@ -301,6 +312,8 @@ module icn_tb;
   longint discarded_answered = 0;
   longint throttled_total = 0;
   longint core_accepted [CORES];
+  longint last_accept [CORES];
+  int last_record [CORES];
   longint core_answered [CORES];
   int core_latency_max [CORES];
   longint window_accepted = 0;
@@ -309,7 +322,17 @@ module icn_tb;
   int request_latency_max = 0;
   int response_latency_max = 0;
   int total_latency_max = 0;
-  longint quiet_since = 0;
+  int busy_sure [HISTORY];
+  int busy_maybe [HISTORY];
+  longint ready_low_from = -1;
+  bit ready_tracing = 1'b0;
+  logic [CORES-1:0] ready_traced;
+  longint ready_changed = -1;
+
+  // requests that a core offers from a given cycle on
+  longint offer_from [CORES];
+  int offer_bank [CORES];
+  bit offer_write [CORES];
   longint ready_low_since [CORES];
   bit pair_seen [CORES][BANKS];
 
@@ -521,6 +544,8 @@ module icn_tb;
     live_records++;
     accepted_total++;
     core_accepted[core]++;
+    last_accept[core] = cycle;
+    last_record[core] = id;
     if (window_open)
       window_accepted++;
   endfunction
@@ -801,6 +826,12 @@ module icn_tb;
     for (int c = 0; c < CORES; c++) begin
       bit ready = core_req_ready[c] === 1'b1;
       bit present = 1'b0;
+      if (offer_from[c] == cycle) begin
+        pattern[c] = SINGLE;
+        if (!form_request(c, offer_bank[c], offer_write[c]))
+          fail($sformatf("core %0d has no free tag", c));
+        offer_from[c] = -1;
+      end
       case (pattern[c])
         IDLE: pending_valid[c] = 1'b0;
         PERMUTE: begin
@@ -876,6 +907,9 @@ module icn_tb;
     check_reset_window();
     if (!main_episode)
       check_unknown();
+
+    // requests held in this cycle, with and without those answered in it
+    busy_maybe[cycle % HISTORY] = live_records;
     if (powered) begin
       for (int b = 0; b < BANKS; b++)
         if (bank_req_valid[b] === 1'b1)
@@ -884,16 +918,23 @@ module icn_tb;
         if (core_rsp_valid[c] === 1'b1)
           core_response(c);
     end
+    busy_sure[cycle % HISTORY] = live_records;
+    if (ready_tracing && ready_changed < 0 && core_req_ready !== ready_traced) begin
+      ready_changed = cycle;
+      if (core_req_ready !== ~ready_traced)
+        fail($sformatf("core_req_ready went from %h to %h in one cycle after a hold write",
+                       ready_traced, core_req_ready));
+    end
+    if (core_req_ready !== '0)
+      ready_low_from = -1;
+    else if (ready_low_from < 0)
+      ready_low_from = cycle;
     if (expect_hold && cycle >= hold_from_cycle && core_req_ready !== '0)
       fail($sformatf("core_req_ready %h while hold is set", core_req_ready));
     drive_cores();
     drive_banks();
     if (window_open)
       window_cycles++;
-    if (live_records > 0)
-      quiet_since = -1;
-    else if (quiet_since < 0)
-      quiet_since = cycle;
     if (cycle % 32 == 0)
       check_bounds();
     if (cycle > watchdog_cycles) begin
@@ -923,6 +964,8 @@ module icn_tb;
   int apb_access_cycles = 0;
   bit apb_aborted = 1'b0;
   longint apb_start_cycle = 0;
+  realtime apb_open_time = 0.0;
+  realtime apb_open_rise = 0.0;
   longint apb_end_cycle = 0;
   longint apb_end_pcycle = 0;
 
@@ -938,6 +981,8 @@ module icn_tb;
     read_data = '0;
     error = 1'b0;
     apb_start_cycle = cycle;
+    apb_open_time = pclk_last_edge;
+    apb_open_rise = clk_last_rise;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -997,12 +1042,16 @@ module icn_tb;
     apb_busy = 1'b0;
   endtask
 
+  // a listed register takes five pclk cycles from setup to completion, six when the acknowledge
+  // meets a pclk edge
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit error;
     apb_transfer(1'b1, address, data, ignored, error);
     if (error)
       fail($sformatf("APB write of %h to %h ended with pslverr", data, address));
+    else if (apb_access_cycles < 4 || apb_access_cycles > 5)
+      fail($sformatf("APB write to %h took %0d pclk cycles", address, apb_access_cycles + 1));
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -1010,6 +1059,8 @@ module icn_tb;
     apb_transfer(1'b0, address, '0, data, error);
     if (error)
       fail($sformatf("APB read of %h ended with pslverr", address));
+    else if (apb_access_cycles < 4 || apb_access_cycles > 5)
+      fail($sformatf("APB read of %h took %0d pclk cycles", address, apb_access_cycles + 1));
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
@@ -1195,8 +1246,11 @@ module icn_tb;
 
   task automatic set_hold();
     apb_write(CONTROL, 32'h1);
-    hold_from_cycle = apb_end_cycle + 1;
+    hold_from_cycle = access_edge(1'b1) + HOLD_EDGES;
     expect_hold = 1'b1;
+    if (ready_low_from < 0 || ready_low_from > hold_from_cycle)
+      fail($sformatf("core_req_ready low at every core port from cycle %0d, after the hold write of edge %0d",
+                     ready_low_from, hold_from_cycle - HOLD_EDGES));
   endtask
 
   task automatic hold_and_wait_idle(input int polls);
@@ -1218,12 +1272,28 @@ module icn_tb;
     apb_write(CONTROL, 32'h0);
   endtask
 
-  // idle is 1 only when every accepted request has had its response
+  // idle reports the cycle IDLE_LAG before the read's access edge. a request counts from the cycle
+  // after its acceptance, and the cycle of its response may count either way.
   function automatic void check_idle(input bit idle);
-    if (idle && live_records > 0)
-      fail($sformatf("idle reads 1 while %0d requests have had no response", live_records));
-    if (!idle && quiet_since >= 0 && quiet_since + 8 < apb_start_cycle && expect_hold)
-      fail($sformatf("idle reads 0 although the last response came in cycle %0d", quiet_since));
+    longint first;
+    longint last;
+    bit busy = 1'b1;
+    bit maybe = 1'b0;
+    first = access_edge(1'b0) - IDLE_LAG;
+    last = access_edge(1'b1) - IDLE_LAG;
+    if (cycle - first >= HISTORY) begin
+      fail($sformatf("STATUS read of cycle %0d checked too late, in cycle %0d", first, cycle));
+      return;
+    end
+    for (longint n = first; n <= last; n++) begin
+      busy &= busy_sure[n % HISTORY] > 0;
+      maybe |= busy_maybe[n % HISTORY] > 0;
+    end
+    if (idle && busy)
+      fail($sformatf("idle reads 1 for cycle %0d, in which %0d requests were held", last,
+                     busy_sure[last % HISTORY]));
+    if (!idle && !maybe)
+      fail($sformatf("idle reads 0 for cycle %0d, in which no request was held", first));
   endfunction
 
   task automatic report_statistics();
@@ -1264,6 +1334,8 @@ module icn_tb;
       next_tag[c] = 0;
       core_live[c] = 0;
       core_accepted[c] = 0;
+      last_accept[c] = -1;
+      offer_from[c] = -1;
       core_answered[c] = 0;
       core_latency_max[c] = 0;
       ready_low_since[c] = 0;
@@ -1306,6 +1378,8 @@ module icn_tb;
     apb_reset_release();
     wait_main_out_of_reset();
     wait_apb_out_of_reset();
+    wait_main_settled();
+    hold_edges();
   endtask
 
   logic [31:0] counts_before [3];
@@ -1445,13 +1519,19 @@ module icn_tb;
     lead_holds_followers();
   endtask
 
-  // one read, taken at once
-  task automatic offer_read(input int core, input int bank, output int id);
-    send_single(core, bank, 1'b0);
+  // one request, taken at once
+  task automatic offer(input int core, input int bank, input bit write, output int id);
+    send_single(core, bank, write);
+    if (write)
+      pending_strb[core] = 4'hF;
     @(posedge clk);
     id = pending_valid[core] ? -1 : arrive_queue[core][arrive_queue[core].size() - 1];
     if (id < 0)
       fail($sformatf("core %0d did not take its request to bank %0d at once", core, bank));
+  endtask
+
+  task automatic offer_read(input int core, input int bank, output int id);
+    offer(core, bank, 1'b0, id);
   endtask
 
   // a lead and its followers at one bank
@@ -1551,6 +1631,101 @@ module icn_tb;
     end
     drain(1000);
     word_span = 16;
+  endtask
+
+  // a core that differs from this one only in the digit of the given stage, c0, c2 or c1, meets
+  // its path to any bank first at that stage
+  function automatic int stage_rival(input int core, input int stage, input int step);
+    int weight = stage == 1 ? 1 : stage == 2 ? 16 : 4;
+    int value = (core / weight) % 4;
+    return core + weight * ((value + step) % 4 - value);
+  endfunction
+
+  // ordering window at each stage, a follower in every cycle of it and in the first cycle after it
+  task automatic test_window();
+    junk_when_stalled = 1'b0;
+    word_span = 1;
+    own_read_percent = 100;
+    for (int stage = 1; stage <= 3; stage++) begin
+      read_counters(counts_before);
+      for (int position = 1; position <= WINDOW_CYCLES + 1; position++) begin
+        int round = (WINDOW_CYCLES + 1) * (stage - 1) + position - 1;
+        int core = (37 * round + 11) % CORES;
+        window_round(stage, position, core, (29 * round + 5) % BANKS,
+                     stage_rival(core, stage, 1 + round % 3));
+      end
+      read_counters(counts_after);
+      $display("stage %0d window: nack counters grew by %0d %0d %0d over %0d positions", stage,
+               counts_after[0] - counts_before[0], counts_after[1] - counts_before[1],
+               counts_after[2] - counts_before[2], WINDOW_CYCLES + 1);
+      for (int s = 0; s < 3; s++)
+        if (s != stage - 1 && counts_after[s] != counts_before[s])
+          fail($sformatf("NACK_COUNT%0d grew by %0d while only stage %0d should nack", s + 1,
+                         counts_after[s] - counts_before[s], stage));
+    end
+    word_span = 16;
+  endtask
+
+  // the core's first request moves the output's round-robin pointer past its input, so a rival
+  // accepted together with the lead wins the tie and opens the window on the lead's input. a
+  // follower inside the window is nacked there, one after it is held at its core port, and both
+  // must reach the bank after the lead's replay is confirmed. the write and the reads around it
+  // check the data in bank order.
+  task automatic window_round(input int stage, input int position, input int core, input int bank,
+                              input int rival);
+    logic [11:0] counter = NACK_COUNT1 + 12'(4 * (stage - 1));
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int expected = position <= WINDOW_CYCLES ? 2 : 1;
+    longint accepted;
+    int lead;
+    int follower;
+    int last = -1;
+    int rival_id;
+
+    send_single(core, bank, 1'b0);
+    wait_core_quiet(core, 100);
+    apb_read(counter, count_before);
+    @(posedge clk);
+
+    send_single(rival, bank, 1'b0);
+    offer(core, bank, 1'b1, lead);
+    rival_id = arrive_queue[rival].size() > 0 ? arrive_queue[rival][0] : -1;
+    accepted = lead >= 0 ? record_accept[lead] : cycle - 1;
+    while (cycle < accepted + position)
+      @(posedge clk);
+    offer(core, bank, 1'b0, follower);
+    if (position <= WINDOW_CYCLES) begin
+      while (cycle < accepted + WINDOW_CYCLES + 1)
+        @(posedge clk);
+      offer(core, bank, 1'b1, last);
+    end
+    wait_core_quiet(core, 300);
+    wait_core_quiet(rival, 100);
+    apb_read(counter, count_after);
+
+    if (lead < 0 || follower < 0 || rival_id < 0 || record_accept[rival_id] != accepted) begin
+      fail($sformatf("stage %0d window position %0d: core %0d and core %0d were not accepted together",
+                     stage, position, core, rival));
+      return;
+    end
+    if (record_arrive[rival_id] - accepted != REQUEST_CYCLES ||
+        record_arrive[lead] - accepted != REQUEST_CYCLES + REPLAY_CYCLES) begin
+      fail($sformatf("stage %0d window position %0d: bank %0d took core %0d after %0d cycles and %s after %0d, expected %0d and %0d",
+                     stage, position, bank, rival, record_arrive[rival_id] - accepted, describe(lead),
+                     record_arrive[lead] - accepted, REQUEST_CYCLES, REQUEST_CYCLES + REPLAY_CYCLES));
+      return;
+    end
+    if (record_arrive[follower] < record_arrive[lead] + LEAD_GAP_CYCLES)
+      fail($sformatf("stage %0d window position %0d: %s reached the bank in cycle %0d, its nacked lead in %0d",
+                     stage, position, describe(follower), record_arrive[follower],
+                     record_arrive[lead]));
+    if (last >= 0 && record_arrive[last] <= record_arrive[follower])
+      fail($sformatf("stage %0d window position %0d: %s reached the bank in cycle %0d, the follower before it in %0d",
+                     stage, position, describe(last), record_arrive[last], record_arrive[follower]));
+    if (count_after - count_before != 32'(expected))
+      fail($sformatf("stage %0d window position %0d: NACK_COUNT%0d grew by %0d, expected %0d", stage,
+                     position, stage, count_after - count_before, expected));
   endtask
 
   // hot spot, and periodic competitors at stage 1 and at stage 3
@@ -1812,14 +1987,9 @@ module icn_tb;
         fork
           apb_transfer(1'b0, STATUS, '0, data, error);
           begin
-            realtime request_time;
-            longint before_request;
             longint last_reset;
             wait (apb_phase == 0);
-            request_time = pclk_last_edge + 10.0;
-            before_request = cycle + longint'($floor((request_time - clk_last_rise) / clk_period_ns));
-            // the access takes place at the third clk edge after the request rises
-            last_reset = before_request + 3 - offset;
+            last_reset = access_edge(1'b1) - offset;
             while (cycle < last_reset - 4)
               @(posedge clk);
             #(clk_period_ns * 0.3);
@@ -1863,6 +2033,76 @@ module icn_tb;
     real since = moment - clk_last_rise;
     return since - $floor(since / clk_period_ns) * clk_period_ns;
   endfunction
+
+  // the register block performs an access at the third clk edge after its request rises. a pclk
+  // edge within 50 ps after a clk edge leaves the access one edge earlier or not. a clk edge at the
+  // same instant samples the request before it rises, so the sum allows for rounding.
+  function automatic longint edge_after(input realtime moment, input longint base_cycle,
+                                        input realtime base_rise, input bit late);
+    real since = moment - base_rise + 0.001;
+    real phase = since - $floor(since / clk_period_ns) * clk_period_ns;
+    longint performed = base_cycle + longint'($floor(since / clk_period_ns)) + 3;
+    return !late && phase < 0.05 ? performed - 1 : performed;
+  endfunction
+
+  // the request rises at the end of the setup phase, the pclk edge after the transfer opens
+  function automatic longint access_edge(input bit late);
+    return edge_after(apb_open_time + PCLK_PERIOD_NS, apb_start_cycle, apb_open_rise, late);
+  endfunction
+
+  // access edge of a transfer opened after the given number of pclk edges from now, at a pclk edge
+  function automatic longint planned_edge(input int wait_edges);
+    return edge_after($realtime + PCLK_PERIOD_NS * real'(wait_edges + 2), cycle, clk_last_rise, 1'b1);
+  endfunction
+
+  function automatic bit clear_of_clk(input realtime moment);
+    return clk_phase(moment) > 0.05 && clk_phase(moment) < clk_period_ns - 0.05;
+  endfunction
+
+  // a pclk edge after which the request of a transfer rises clear of clk edges
+  task automatic clear_pclk_edge(input int wait_edges);
+    do
+      @(posedge pclk);
+    while (!clear_of_clk($realtime + PCLK_PERIOD_NS * real'(wait_edges + 2)));
+  endtask
+
+  // a CONTROL write, and the first cycle in which core_req_ready changes during it
+  task automatic traced_control(input bit hold, output longint changed);
+    ready_traced = core_req_ready;
+    ready_changed = -1;
+    ready_tracing = 1'b1;
+    apb_write(CONTROL, 32'(hold));
+    ready_tracing = 1'b0;
+    changed = ready_changed;
+  endtask
+
+  task automatic offer_at(input int core, input int bank, input bit write, input longint from);
+    offer_from[core] = from;
+    offer_bank[core] = bank;
+    offer_write[core] = write;
+  endtask
+
+  // every core_req_ready falls together HOLD_EDGES after the write, and rises so after the release
+  task automatic hold_edges();
+    longint fall;
+    longint rise;
+    if (core_req_ready !== '1)
+      fail($sformatf("core_req_ready %h before the first hold write", core_req_ready));
+    clear_pclk_edge(0);
+    expect_hold = 1'b1;
+    hold_from_cycle = planned_edge(0) + HOLD_EDGES;
+    traced_control(1'b1, fall);
+    if (fall != access_edge(1'b1) + HOLD_EDGES)
+      fail($sformatf("core_req_ready fell in cycle %0d after a hold write performed at edge %0d", fall,
+                     access_edge(1'b1)));
+
+    clear_pclk_edge(0);
+    expect_hold = 1'b0;
+    traced_control(1'b0, rise);
+    if (rise != access_edge(1'b1) + HOLD_EDGES)
+      fail($sformatf("core_req_ready rose in cycle %0d after a release performed at edge %0d", rise,
+                     access_edge(1'b1)));
+  endtask
 
   // main reset alone, in mid-traffic, with APB accesses and in each cycle of an APB write
   task automatic test_reset_main(input int episodes);
@@ -2160,6 +2400,46 @@ module icn_tb;
     for (int stage = 1; stage <= 3; stage++)
       for (int round = 0; round < 3; round++)
         lockstep_nacks(stage, round > 0);
+
+    counter_lag();
+  endtask
+
+  // a nack decided in cycle c is counted from cycle c+COUNT_EDGES, and a read copies its counter in
+  // the cycle before its access edge
+  task automatic counter_lag();
+    int decide [3] = '{1, 4, 6};
+    for (int stage = 1; stage <= 3; stage++)
+      for (int included = 0; included < 2; included++) begin
+        int round = 2 * (stage - 1) + included;
+        int core = (23 * round + 7) % CORES;
+        int rival = stage_rival(core, stage, 1 + round % 3);
+        int bank = (41 * round + 3) % BANKS;
+        logic [11:0] counter = NACK_COUNT1 + 12'(4 * (stage - 1));
+        logic [31:0] start_count;
+        logic [31:0] during;
+        logic [31:0] after;
+        longint performed;
+        longint actual;
+        longint accepted;
+        apb_read(counter, start_count);
+        clear_pclk_edge(1);
+        performed = planned_edge(1);
+        accepted = performed - COUNT_EDGES - included - decide[stage - 1];
+        offer_at(core, bank, 1'b0, accepted);
+        offer_at(rival, bank, 1'b1, accepted);
+        @(posedge pclk);
+        apb_read(counter, during);
+        actual = access_edge(1'b1);
+        wait_core_quiet(core, 100);
+        wait_core_quiet(rival, 100);
+        apb_read(counter, after);
+        if (actual != performed || last_accept[core] != accepted || last_accept[rival] != accepted)
+          fail($sformatf("NACK_COUNT%0d read planned at edge %0d was performed at %0d, cores accepted in cycles %0d and %0d",
+                         stage, performed, actual, last_accept[core], last_accept[rival]));
+        else if (during - start_count != 32'(included) || after - start_count != 32'h1)
+          fail($sformatf("NACK_COUNT%0d grew by %0d at edge %0d and by %0d in all for one nack in cycle %0d",
+                         stage, during - start_count, performed, after - start_count, accepted + decide[stage - 1]));
+      end
   endtask
 
   // a conflict-free set of single requests replays in step behind a stage with every output
@@ -2233,6 +2513,49 @@ module icn_tb;
     end
   endtask
 
+  // an enable is used from cycle W+ENABLE_EDGES, so a replay that reaches the disabled output one
+  // cycle earlier is nacked once more
+  task automatic enable_edges();
+    int decide [3] = '{1, 4, 6};
+    junk_when_stalled = 1'b0;
+    for (int stage = 1; stage <= 3; stage++)
+      for (int used = 0; used < 2; used++) begin
+        int round = 2 * (stage - 1) + used;
+        int core = (19 * round + 13) % CORES;
+        int bank = (37 * round + 22) % BANKS;
+        int output_index = stage_output(stage, core, bank);
+        logic [11:0] counter = NACK_COUNT1 + 12'(4 * (stage - 1));
+        logic [31:0] start_count;
+        logic [31:0] after;
+        longint performed;
+        longint actual;
+        longint accepted;
+        int id = -1;
+        hold_and_wait_idle(10);
+        set_enable(output_index, 1'b0);
+        release_hold();
+        apb_read(counter, start_count);
+        clear_pclk_edge(1);
+        performed = planned_edge(1);
+        accepted = performed + ENABLE_EDGES - 1 + used - REPLAY_CYCLES - decide[stage - 1];
+        offer_at(core, bank, 1'b0, accepted);
+        @(posedge pclk);
+        set_enable(output_index, 1'b1);
+        actual = access_edge(1'b1);
+        if (last_accept[core] == accepted)
+          id = last_record[core];
+        wait_core_quiet(core, 200);
+        apb_read(counter, after);
+        if (id < 0 || actual != performed || record_accept[id] != accepted)
+          fail($sformatf("enable write planned at edge %0d was performed at %0d, core %0d accepted in cycle %0d",
+                         performed, actual, core, last_accept[core]));
+        else if (record_arrive[id] != accepted + REQUEST_CYCLES + REPLAY_CYCLES * (2 - used) ||
+                 after - start_count != 32'(2 - used))
+          fail($sformatf("output %0d enabled at edge %0d: %s reached the bank in cycle %0d after %0d nacks",
+                         output_index, performed, describe(id), record_arrive[id], after - start_count));
+      end
+  endtask
+
   // an output disabled at each stage, then under traffic
   task automatic disable_case(input int stage, input int core, input int bank, input int other_core,
                               input int other_bank, input int cycles);
@@ -2301,6 +2624,7 @@ module icn_tb;
     junk_when_stalled = 1'b0;
     write_percent = 50;
     own_read_percent = 50;
+    enable_edges();
     disable_case(1, 27, 50, 26, 5, cycles);
     disable_case(2, 5, 45, 21, 41, cycles);
     disable_case(3, 40, 17, 44, 18, cycles);
@@ -2369,7 +2693,7 @@ module icn_tb;
       offer_read(c, blocked[1], ignored);
       @(posedge clk);
       offer_read(c, bank, older);
-      wait_cycles(6);
+      wait_cycles(RESULT_CYCLES - 1);
       send_single(partner, bank, 1'b0);
       send_single(rival, bank, 1'b0);
       offer_read(c, bank, id);
@@ -2386,7 +2710,7 @@ module icn_tb;
                        c, bank, c, record_arrive[older], partner, record_arrive[partner_id], rival,
                        record_arrive[rival_id]));
       else if (record_arrive[id] < 0 ||
-               record_arrive[id] - record_accept[id] >= REQUEST_CYCLES + REPLAY_MIN_CYCLES)
+               record_arrive[id] - record_accept[id] >= REQUEST_CYCLES + REPLAY_CYCLES)
         fail($sformatf("%s was replayed after its older request to the bank was confirmed",
                        describe(id)));
     end
@@ -2465,6 +2789,73 @@ module icn_tb;
     end
   endtask
 
+  // requests offered in the last cycle start_count hold takes effect and in the first one after
+  task automatic hold_acceptance();
+    longint performed;
+    longint rise;
+    stop_traffic();
+    drain(200);
+    clear_pclk_edge(0);
+    performed = planned_edge(0);
+    for (int t = 0; t < 8; t++) begin
+      offer_at(8 * t + t, permuted_bank(8 * t + t), 1'b1, performed + HOLD_EDGES - 1);
+      offer_at(8 * t + (t + 1) % 8, permuted_bank(8 * t + (t + 1) % 8), 1'b0, performed + HOLD_EDGES);
+    end
+    set_hold();
+    if (access_edge(1'b1) != performed)
+      fail($sformatf("hold write planned at edge %0d was performed at %0d", performed,
+                     access_edge(1'b1)));
+    for (int t = 0; t < 8; t++)
+      if (last_accept[8 * t + t] != performed + HOLD_EDGES - 1 || !pending_valid[8 * t + (t + 1) % 8])
+        fail($sformatf("hold write at edge %0d: core %0d last accepted in cycle %0d, core %0d %s",
+                       performed, 8 * t + t, last_accept[8 * t + t], 8 * t + (t + 1) % 8,
+                       pending_valid[8 * t + (t + 1) % 8] ? "waiting" : "accepted"));
+
+    clear_pclk_edge(0);
+    expect_hold = 1'b0;
+    traced_control(1'b0, rise);
+    if (rise != access_edge(1'b1) + HOLD_EDGES)
+      fail($sformatf("core_req_ready rose in cycle %0d after a release performed at edge %0d", rise,
+                     access_edge(1'b1)));
+    for (int t = 0; t < 8; t++)
+      if (last_accept[8 * t + (t + 1) % 8] != rise)
+        fail($sformatf("core %0d waited under hold and was accepted in cycle %0d, ready rose in %0d",
+                       8 * t + (t + 1) % 8, last_accept[8 * t + (t + 1) % 8], rise));
+    drain(200);
+  endtask
+
+  // one request accepted at each distance start_count the cycle that a STATUS read reports, over a
+  // link stage in the spine and over a local one
+  task automatic idle_lag();
+    int distances [18] = '{-1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 17};
+    stop_traffic();
+    for (int spine = 0; spine < 2; spine++)
+      foreach (distances[i]) begin
+        int core = (11 * i + 29 * spine + 3) % CORES;
+        int high = spine == 1 ? (core / 16 + 1 + i % 3) % 4 : core / 16;
+        int bank = 16 * high + random_below(16);
+        bit expected = distances[i] < 1 || distances[i] > 15;
+        longint performed;
+        longint accepted;
+        logic [31:0] status;
+        drain(200);
+        clear_pclk_edge(1);
+        performed = planned_edge(1);
+        accepted = performed - IDLE_LAG - distances[i];
+        offer_at(core, bank, i % 2 == 0, accepted);
+        @(posedge pclk);
+        apb_read(STATUS, status);
+        if (access_edge(1'b1) != performed || last_accept[core] != accepted)
+          fail($sformatf("STATUS read planned at edge %0d was performed at %0d, core %0d accepted in cycle %0d",
+                         performed, access_edge(1'b1), core, last_accept[core]));
+        else if (status[0] !== expected)
+          fail($sformatf("idle reads %b at edge %0d, core %0d to bank %0d accepted %0d cycles start_count cycle %0d",
+                         status[0], performed, core, bank, distances[i], performed - IDLE_LAG));
+        check_idle(status[0]);
+      end
+    drain(200);
+  endtask
+
   // hold and idle, reset after hold and idle, counters
   task automatic test_hold(input int cycles);
     logic [31:0] data;
@@ -2522,6 +2913,9 @@ module icn_tb;
     main_reset_pulse(MAIN_RESET_NS);
     wait_main_settled();
     check_counters_zero("main reset");
+
+    hold_acceptance();
+    idle_lag();
   endtask
 
   string test_name = "workload";
@@ -2546,6 +2940,10 @@ module icn_tb;
         watchdog_cycles = 16000;
         test_order(900);
         test_windows(150, 504, 60, 189);
+      end
+      "window": begin
+        watchdog_cycles = 12000;
+        test_window();
       end
       "hotspot": begin
         watchdog_cycles = 10000;
