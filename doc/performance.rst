@@ -14,13 +14,15 @@ The model holds the 64 core ports with their replay entries, the 48 request
 switches of the eight tiles, the 64 bank ports and the mirrored nack and
 response paths. It advances them one ``clk`` cycle at a time with the register
 boundaries of the pipeline, so a request accepted in cycle 0 reaches its bank
-in cycle 6 and its response leaves the core port in cycle 14. The switch
-connections are built from the tile link numbering (relative digits, long and
-short link indices and the top-level wiring) and are compared with the
+in cycle 7 and its response leaves the core port in cycle 16. Every stage-1 to
+stage-2 link has its link stage, in both directions, so stage 2 decides in
+cycle 4 and a nack reaches the core port 9 cycles after its request was issued.
+The switch connections are built from the tile link numbering (relative digits,
+long and short link indices and the top-level wiring) and are compared with the
 butterfly digits before a run starts. Each switch rewrites the route field as
 the RTL does, and stage 3 forms ``bank_req_source`` from it. Nacks and
-responses return through per-input grant delay lines of the RTL's lengths, so
-a wrong delay shows up as a misplaced nack or response.
+responses return through per-input grant delay lines of the RTL's lengths, so a
+wrong delay shows up as a misplaced nack or response.
 
 The model carries no data, addresses or tags, and it leaves out APB, resets,
 clock gating and test logic. Output enables can be cleared for a run from the
@@ -29,11 +31,11 @@ at which they return).
 
 Where the rules leave a choice, the model takes the following one:
 
-* An entry whose nack arrives in cycle ``e+7`` blocks younger requests to its
+* An entry whose nack arrives in cycle ``e+9`` blocks younger requests to its
   bank in that cycle's issue choice and can itself be chosen from cycle
-  ``e+8``, so a replay costs 9 cycles, as in the RTL. A younger request to the
-  same bank issued at edge ``e+8`` without the nack would reach the switch one
-  cycle after the 7-cycle window has closed and could overtake the nacked one.
+  ``e+10``, so a replay costs 11 cycles. A younger request to the same bank
+  issued at edge ``e+10`` without the nack would reach the switch one cycle
+  after the 9-cycle window has closed and could overtake the nacked one.
 * The age of a request is ``min(63, floor(c/8) - floor(a/8))``, with ``a`` the
   acceptance cycle and ``c`` the cycle of the issue choice. The RTL counts the
   same prescaler ticks and may start one tick lower.
@@ -54,14 +56,14 @@ Order                  A request reaches its bank, or its response reaches the
                        same bank
 One response           A request is answered twice, or is unanswered once the
                        block is idle after traffic stops
-Nack return            A nack reaches a core port that issued nothing 7 cycles
+Nack return            A nack reaches a core port that issued nothing 9 cycles
                        before, or two nacks meet on one return wire
 Routing                The bank or the ``bank_req_source`` formed from the
                        route field differs from the request's own
 Progress               The block is not idle 20,000 cycles after traffic stops
-Replay bound           A request of the periodic pattern is nacked more than 3
-                       times, or any request more than ``--replay-bound`` times
-                       where that option is given
+Replay bound           A request of the periodic pattern is nacked more than 5
+                       times (the specification's bound), or any request more
+                       than ``--replay-bound`` times where that option is given
 ====================== ========================================================
 
 Traffic patterns
@@ -87,74 +89,94 @@ the model runs until the block is idle. Rates count the requests accepted in
 cycles 3,000 to 11,999, per core that offers traffic (64, or 3 for
 ``periodic``), because the rate is higher at first while the replay traffic
 builds up. Replay and turnaround figures cover every request of the run. Turnaround is
-the number of cycles from acceptance to ``core_rsp_valid`` (14 without
+the number of cycles from acceptance to ``core_rsp_valid`` (16 without
 contention).
 
 Results
 -------
 
-The figures below were produced with seed 1 and 12,000 cycles by::
+The figures below were produced by the model of commit 696d545 with seed 1 and
+12,000 cycles of traffic, by::
 
-    for entries in 4 5 6 7 8; do
+    for entries in 6 7 8; do
       for pattern in permutation random hotspot periodic latency; do
         python3 model/icn_model.py --pattern $pattern --entries $entries --seed 1
       done
     done
 
-Each run takes 2 to 15 s. Every run passed its checks. The ``latency`` pattern
-gives a request latency of 6 cycles, a response latency of 6 cycles and a
-turnaround of 14 cycles at every entry count, with no nack.
+Each run takes 2 to 13 s. Every run passed its checks. The ``latency`` pattern
+gives a request latency of 7 cycles, a response latency of 7 cycles and a
+turnaround of 16 cycles at every entry count, with no nack. That meets the
+specification's limit of 7 cycles each way with no margin.
 
 Accepted requests per core per cycle:
 
 ======= =============== ========== =========== ============
 Entries ``permutation`` ``random`` ``hotspot`` ``periodic``
 ======= =============== ========== =========== ============
-4       0.444           0.262      0.0241      0.111
-5       0.556           0.302      0.0267      0.118
-6       0.667           0.331      0.0286      0.130
-7       0.778           0.352      0.0311      0.141
-8       0.889           0.370      0.0350      0.153
+6       0.545           0.295      0.0235      0.129
+7       0.636           0.320      0.0257      0.139
+8       0.727           0.341      0.0291      0.149
 ======= =============== ========== =========== ============
+
+The random rate moves little with the seed. The same runs of ``random`` with
+``--seed 2`` and ``--seed 3`` give 0.294 and 0.296 with 6 entries, 0.319 and
+0.322 with 7, and 0.341 and 0.340 with 8.
 
 Most replays of one request (the permutation has none):
 
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-4       7          40          2
-5       7          46          5
-6       8          49          5
-7       9          63          5
-8       9          58          5
+6       8          55          4
+7       8          79          4
+8       8          87          4
 ======= ========== =========== ============
 
-Turnaround in cycles, 99.9th percentile and most (the permutation gives 14
-and 14):
+Turnaround in cycles, 99.9th percentile and most (the permutation gives 16
+and 16):
 
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-4       59 / 77    366 / 384   41 / 43
-5       59 / 79    419 / 435   69 / 69
-6       60 / 86    454 / 471   75 / 75
-7       68 / 96    561 / 613   75 / 75
-8       69 / 95    661 / 840   75 / 75
+6       71 / 105   687 / 1003  64 / 64
+7       73 / 104   939 / 1214  64 / 64
+8       82 / 104   1171 / 1511 64 / 64
 ======= ========== =========== ============
+
+Entry count
+~~~~~~~~~~~
+
+The specification requires 0.6 requests per core per cycle conflict-free and
+0.3 under uniform random traffic. Seven entries is the smallest count that
+reaches both, with 0.636 and 0.320, a margin of about 6% on each. Six entries
+give 0.545 and 0.295 and reach neither. The requirements state their rates for
+6 entries, and no 6-entry design with the link stage reaches them, because the
+conflict-free rate of 6 entries is 6/11. The model's default is 7 entries. Only
+the testbench figures on the RTL are judged against the limits.
+
+Under the periodic pattern a request of core 0 is nacked at most 4 times,
+inside the specification's bound of 5, and completes within 64 cycles. The
+hot spot has no bound. With 7 entries one request was nacked 79 times and
+waited 1,214 cycles. In these runs the worst case grows with the entry count,
+because more requests contend for the same four banks.
 
 What limits the rates
 ~~~~~~~~~~~~~~~~~~~~~
 
 Under the permutation no request is nacked, and the rate is the entry count
-over the 9 cycles for which an entry is held (``REPLAY_ENTRIES / 9``).
+over the 11 cycles for which an entry is held (``REPLAY_ENTRIES / 11``). The
+link stage adds two of those cycles, one on the request path and one on the
+nack path.
 
-Under random traffic the rate is set by replays, because each nack holds the
-entry for 8 more cycles. Four cores share each stage-1 output and sixteen share
-each later one, so about half of the attempts lose somewhere on the path.
+Under random traffic the rate is set by replays, because each nack costs the
+entry another 11-cycle round trip. Four cores share each stage-1 output and
+sixteen share each later one, so about half of the attempts lose somewhere on
+the path.
 
 Under the hot spot the four banks could take 4 requests a cycle (0.0625 per
 core). They are reached through the four links into one stage-3 switch, and
-collisions at stage 2 and stage 3 leave about half of that in use.
+collisions at stage 2 and stage 3 leave less than half of that in use.
 
 Earlier arbitration rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +184,8 @@ Earlier arbitration rules
 The first rules used a two-bit replay count with a reservation of an output for
 the input of a request nacked at count 3. The same model and command gave these
 figures with 6 entries, before the replay cost was corrected from 8 cycles to
-the RTL's 9 (with 9 cycles, age priority gives 0.331, 8 and 471):
+9 and before the link stage (with 9 cycles, age priority gave 0.331, 8 and
+471). They have not been rerun with the 11-cycle round trip:
 
 =================================== ============ =========== ==============
 Rule                                ``random``   Most random Most hot-spot
