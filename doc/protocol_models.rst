@@ -32,7 +32,7 @@ Core 2         Core port that enters stage 3 directly    A core of another stage
                on its input 1                            that reaches the same stage-3
                                                          switch (another ``c1``)
 Periodic       Source on stage-3 input 2 that presents   A stream on a third stage-3 input
-source         a request to bank 0 every 8 cycles and    that returns at the replay period
+source         a request to bank 0 every 8 cycles and    that returns faster than a replay
                replays it until it is granted
 Stage 1        One output, inputs 0 and 1                Any stage-1 output
 Stage 3        One output per bank, inputs 0 to 2        Any stage-3 switch
@@ -43,11 +43,12 @@ Stage 2        No contention, a delay only               Stage 2, whose collisio
 ============== ========================================= ==================================
 
 The cycle numbers are those of the specification, counted from the issue edge
-``e`` of a request. Stage 1 decides in cycle ``e``, stage 3 in cycle ``e+4``,
-the bank performs the access in cycle ``e+5`` and the nack arrives at the core
-port in cycle ``e+7``. One rule firing is one clock edge, followed by a second
-firing that takes the requests accepted in the cycle just evaluated, so that
-the work of an edge is done once and not once per arrival pattern.
+``e`` of a request. Stage 1 decides in cycle ``e``, stage 3 in cycle ``e+5``,
+the bank performs the access in cycle ``e+6`` and the nack arrives at the core
+port in cycle ``e+9``. The link stage between stage 1 and stage 2 is one of the
+delay cycles on both paths. One rule firing is one clock edge, followed by a
+second firing that takes the requests accepted in the cycle just evaluated, so
+that the work of an edge is done once and not once per arrival pattern.
 
 Contents
 ~~~~~~~~
@@ -57,21 +58,21 @@ cores 1 and 2. An entry holds its state (free, waiting or flying), bank, write
 flag, data, age, replay count, lead flag and two checking fields (the number of
 nacks it has had and whether it has reached its bank). Held entries are kept in
 acceptance order, which stands for the age order of the RTL. The free-entry
-choice of the RTL does not change the protocol, so it is not modeled. An
-8-stage shift register (the issue register and the 7-deep in-flight register)
+choice of the RTL does not change the protocol, so it is not modeled. A
+10-stage shift register (the issue register and the 9-deep in-flight register)
 holds the issued entry, its head bit, its age at issue and a nacked flag. The
 nack for the request issued at edge ``e`` is the flag that leaves the register
-in cycle ``e+7``.
+in cycle ``e+9``.
 
 The issue choice, the bypass of an accepted request into the issue register,
 the head bit, the lead rule and ``core_req_ready`` are those of the
 specification. Each switch output has an arbiter, and each input and output
-pair of a switch has an ordering window of 7 cycles that every nack on the pair
-renews. The arbiter grants the oldest request and uses round robin among equal
-ages, with a pointer that moves past every winner. Ages count the wraps of one
-8-cycle prescaler from the acceptance of the request. For the comparison with
-the earlier scheme the arbiter can instead use a replay count with a
-reservation, selected by defines.
+pair of a switch has an ordering window of 9 cycles that every nack on the pair
+renews. The window's length is the define ``WINDOW_LENGTH``. The arbiter grants
+the oldest request and uses round robin among equal ages, with a pointer that
+moves past every winner. Ages count the wraps of one 8-cycle prescaler from the
+acceptance of the request. For the comparison with the earlier scheme the
+arbiter can instead use a replay count with a reservation, selected by defines.
 
 Idle fields (a free entry's payload, an empty shift-register slot, an unused
 reservation owner) are undefined, so they do not multiply the states.
@@ -110,14 +111,17 @@ Size of the runs
 ~~~~~~~~~~~~~~~~
 
 The full network of the table above does not finish within five minutes on
-2 threads. Without the periodic source it had explored over 10,950,000 states
-after 300 s, and with it over 11,130,000 states after 600 s on one thread, with
-about 266,000 states still queued. The count is driven by core 0's second entry
-together with both competitor cores. With any one of the three left out, a run
-has about half a million states. The checking counters are not the cause,
-because the one-entry run gives the same state count without the replay and
-wait counters, and a limit of 3 requests in all for core 0 did not bound the
-periodic run either.
+2 threads. With the 9-cycle round trip that preceded the link stage, it had
+explored over 10,950,000 states after 300 s without the periodic source, and
+over 11,130,000 states after 600 s on one thread with it, with about 266,000
+states still queued. The 11-cycle round trip about doubles the state count of
+every run below, and the full network has not been tried again. The count is
+driven by core 0's second entry together with both competitor cores. With any
+one of the three left out, a run has about one million states. The checking
+counters are not the cause, because the one-entry run gives the same state
+count without the replay and wait counters, and a limit of 3 requests in all
+for core 0 did not bound the periodic run either. Both findings date from the
+9-cycle round trip.
 
 Each run of the script therefore leaves one of them out:
 
@@ -140,60 +144,97 @@ cores 1 and 2 are both active.
 (``USE_CORE0_WRITES=false``). A write differs from a read only in its data, so
 the arbitration, the nacks and the waits are those of the full network with
 writes, and only the data check is lost. Writes add the data bits of the
-words, the entries and the reference copy to the state. With them the same
-network (as ``input_reservation``) had 2,700,000 states and a growing queue
-after 150 s on one thread.
+words, the entries and the reference copy to the state. With them and the
+9-cycle round trip, the same network (as ``input_reservation``) had 2,700,000
+states and a growing queue after 150 s on one thread.
 
 Results
 ~~~~~~~
 
-The last run of ``model/run_models.sh`` gave the following results, with
-2 threads. A run marked "fails" is a deliberate check that the model can fail,
-and it passes the script when the named property fails. Such a run stops at
-its first error, so its state count varies from run to run with the threads'
-timing. The whole script took under five minutes.
+``bash model/run_models.sh`` on commit c4a88bf, with 2 threads and rumur
+2025.02.02, gave the following results. A run marked "fails" is a deliberate
+check that the model can fail, and it passes the script when the named
+property fails. Such a run stops at its first error, so its state count varies
+from run to run with the threads' timing. Every run ended within five minutes,
+and the whole script took 8 minutes 40 seconds. The script's verdict was "all
+model runs as expected".
 
-======================= ================================================ =========== ======= =====================================
-Run                     Configuration                                    States      Time    Result
-======================= ================================================ =========== ======= =====================================
-``age``                 Age arbitration, core 1 idle, at most 3 nacks    495,328     13 s    Pass
-``age_periodic``        Age arbitration with the periodic source, core   487,167     13 s    Pass
+======================= ================================================ =========== ============ ======= ==========================
+Run                     Configuration                                    States      Rules fired  Time    Result
+======================= ================================================ =========== ============ ======= ==========================
+``age``                 Age arbitration, core 1 idle, at most 3 nacks    1,003,716   1,142,484    29 s    Pass
+``age_periodic``        Age arbitration with the periodic source, core   906,713     1,038,268    26 s    Pass
                         1 idle, at most 5 nacks
-``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     551,502     16 s    Pass
-``age_periodic_single`` Periodic source, all cores, one entry for core   387,818     10 s    Pass
+``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     1,087,980   1,230,794    32 s    Pass
+``age_periodic_single`` Periodic source, all cores, one entry for core   618,676     711,534      17 s    Pass
                         0, at most 5 nacks
-``owner_reservation``   Replay count saturating at 1, owner-present      2,408,788   74 s    Pass
+``owner_reservation``   Replay count saturating at 1, owner-present      4,871,685   5,642,003    150 s   Pass
                         reservation by source, periodic source, core 0
                         reading only, at most 6 nacks
-``no_window``           ``age`` with all cores, without the ordering     45,439      1 s     Fails: order
+``no_window``           ``age`` with all cores, without the ordering     145,592     152,617      4 s     Fails: order
                         window
-``no_nack_bypass``      ``age`` with all cores, with the nack seen by    56,071      2 s     Fails: order
+``short_window``        ``age`` with all cores, with a window of         2,359,541   2,674,865    60 s    Fails: order
+                        8 cycles
+``no_nack_bypass``      ``age`` with all cores, with the nack seen by    1,155,924   1,293,152    29 s    Fails: order
                         the issue choice one cycle late
-``round_robin_only``    Round robin alone (no age, no count), periodic   1,986,723   50 s    Fails: more than 3 nacks
-                        source, at most 3 nacks
-``messages``            Message model, any contender may win             1,053,856   20 s    Pass
-``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   61 s    Pass
+``round_robin_only``    Round robin alone (no age, no count), periodic   315,071     356,915      8 s     Fails: more than 8 nacks
+                        source, one entry for core 0 that only reads,
+                        at most 8 nacks
+``messages``            Message model, any contender may win             1,053,856   4,433,112    19 s    Pass
+``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   12,785,884   63 s    Pass
                         no reads of bank 1, at most 3 nacks
-======================= ================================================ =========== ======= =====================================
+======================= ================================================ =========== ============ ======= ==========================
+
+The 11-cycle round trip about doubles the states of the pipeline runs. Before
+the link stage ``age`` had 495,328 states and ``owner_reservation`` 2,408,788.
 
 With age arbitration and the periodic source, a request is nacked at most
 3 times in ``age_periodic`` and 3 nacks do occur (the same run with a limit of
-2 fails, at 409,971 states). In ``age_periodic_pair`` and
-``age_periodic_single`` no request is nacked more than twice. All three stay
-inside the specification's bound of 5. The counterexample trace of
-``round_robin_only`` comes back to an earlier state (apart from the nack
-counters) with the same request still waiting 16 cycles later, so that rule
-lets a request wait for ever and no larger limit would pass. This was
-established while a replay took 8 cycles and the trace was not examined again.
+2 fails). In ``age_periodic_pair`` and ``age_periodic_single`` no request is
+nacked more than twice. All three stay inside the specification's bound of 5.
+The counts are the same as before the link stage (see `Runs outside the
+script`_). ``short_window`` shows that the window cannot be shorter than
+9 cycles, and ``round_robin_only`` that round robin alone lets a request wait
+for ever (see `Counterexamples`_).
 
 Runs outside the script
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 These runs took longer than five minutes or were made to find a bound, and the
-script does not repeat them. The first three were made with an earlier state of
-the pipeline model in which a nacked entry could replay at edge ``e+8``, and
-the full-size periodic run before the head bit ignored an entry confirmed in
-the same cycle. The others were made with the files as they stand.
+script does not repeat them. Each uses the script's commands (``cpp``,
+``rumur --threads 2 --deadlock-detection stuttering``, ``cc -O2 -mcx16``, a
+limit of 300 s) with the defines of the named run and the change given. The
+runs in the first table were made with the models of commit c4a88bf, so with
+the 11-cycle round trip.
+
+============================================================ ============ ======= ==================================
+Configuration                                                States       Time    Result
+============================================================ ============ ======= ==================================
+``age_periodic`` with a limit of 3 nacks                     906,713      26 s    Pass
+``age_periodic`` with a limit of 2 nacks                     559,940      16 s    Fails: 3 nacks
+``age_periodic_pair`` with a limit of 2 nacks                1,087,980    32 s    Pass
+``age_periodic_single`` with a limit of 2 nacks              618,676      16 s    Pass
+``round_robin_only`` with age arbitration and a limit of 3   164,980      4 s     Pass
+nacks
+``age_periodic`` with the periodic source every 11 cycles    over         300 s   Not finished
+(``PERIODIC_PERIOD=11``)                                     10,200,000
+``round_robin_only`` as it was before the link stage (full   over         300 s   Not finished
+network, limit of 3 nacks)                                   10,110,000
+============================================================ ============ ======= ==================================
+
+The last run also did not finish in 300 s (over 10,510,000 states) with the
+models as they were before the link stage, although an earlier run with those
+models had failed as intended at 1,986,723 states in 50 s. A failing run ends
+at the first error its threads reach, and this one could end late, so it was
+cut to one entry for core 0, with reads only, and a limit of 8 nacks. It now
+fails in seconds.
+
+The runs in the next table were made before the link stage, with the 9-cycle
+round trip, and have not been repeated with 11 cycles. The first three were
+made with an earlier state of the pipeline model in which a nacked entry could
+replay one cycle after its nack arrived, and the full-size periodic run before
+the head bit ignored an entry confirmed in the same cycle. The message model
+has not changed since, so its rows still hold.
 
 ============================================================ ============ ======= ==================================
 Configuration                                                States       Time    Result
@@ -209,9 +250,6 @@ Age arbitration, full network, periodic source, limit of     over         600 s 
 5 nacks                                                      11,130,000
 Age arbitration, full network, no periodic source            over         300 s   Not finished
                                                              10,950,000
-``age_periodic`` with a limit of 2 nacks                     409,971      22 s    Fails: 3 nacks
-``age_periodic_single`` with a limit of 2 nacks              387,818      18 s    Pass
-``age_periodic_pair`` with a limit of 2 nacks                551,502      30 s    Pass
 ``input_reservation`` with core 0 reading only               2,797,344    82 s    Pass, so the run no longer
                                                                                   fails
 ``input_reservation`` with one entry for core 0              504,556      27 s    Pass
@@ -241,6 +279,10 @@ What the model leaves out
 * Output enables, ``hold``, resets, tags and addresses.
 * Writes by cores 1 and 2, so the case of a word written by another core
   between two accesses of core 0 is not exercised.
+* A periodic source at the replay period. The source returns every 8 cycles,
+  and a run with it at 11 cycles did not finish within five minutes.
+* Core 0's second entry and writes in ``round_robin_only``, which fails
+  without them.
 * With age arbitration and the periodic source, the source starts in one
   phase of the prescaler. The cores start in any cycle, so every phase between
   the cores and the source is covered.
@@ -251,46 +293,64 @@ What the model leaves out
 Counterexamples
 ~~~~~~~~~~~~~~~
 
+The traces below are those of the last run of the script. A failing run stops
+at the first error its threads reach, so another run may give another trace
+of the same kind.
+
 ``no_window``
-  Core 0 accepts two requests to bank 0 in consecutive cycles. The first loses
-  at stage 3 to a read of core 2 in cycle ``e+4``. Without the window the
-  second, one cycle behind and not a head, is granted and reaches the bank
-  first.
+  Core 0 accepts two reads of bank 0 in consecutive cycles. The first loses at
+  stage 3 to a read of core 2. Without the window the second, one cycle behind
+  and not a head, is granted and reaches the bank first.
+
+``short_window``
+  The window is 8 cycles, one short. Core 0's read A of bank 0 is issued at
+  edge ``e`` and loses stage 3 in cycle ``e+5`` to a read of core 2, which
+  opens the window for cycles ``e+6`` to ``e+13``. Core 0 accepts a second read
+  B of bank 0 in cycle ``e+8``, which bypasses into the issue register at edge
+  ``e+9`` as a non-head, because A's nack only arrives in cycle ``e+9``. B
+  reaches stage 3 in cycle ``e+14``, one cycle after the window has closed,
+  and reaches the bank before A's replay, which was issued at edge ``e+11``.
+  With the 9-cycle window B is nacked in cycle ``e+14``.
 
 ``no_nack_bypass``
-  Core 0 sends A and then B to bank 0 in consecutive cycles. A passes, and B
-  loses at stage 3 to a read of core 2. In the cycle in which B's nack arrives, core 0 accepts C
-  to bank 0. If the issue choice does not see that nack, B still counts as
-  flying, C is eligible and is issued at the same edge at which B returns to
-  waiting. C reaches stage 3 8 cycles after B's nack, when the window has just
-  closed, and overtakes B.
+  Core 0 sends A and B to bank 0 in consecutive cycles. A passes, and B loses
+  stage 1 to a read of core 1. In cycle ``e+9``, when B's nack arrives, core 0
+  accepts C to bank 0. If the issue choice does not see that nack, B still
+  counts as flying, and C is issued at edge ``e+10`` while B replays at edge
+  ``e+11``. C reaches stage 1 10 cycles after B's nack, when the window has
+  just closed, and overtakes B.
 
 ``round_robin_only``
-  Core 2 replays a request to bank 0 every 8 cycles. The periodic source wins
-  stage 3 alone 3 cycles after each of core 2's attempts and moves the stage-3
-  pointer to input 0. Cores 0 and 1 each send a new read of bank 0 every 16
-  cycles, in turn, timed to meet core 2's request at stage 3, and each wins
-  because the pointer favours input 0. The pattern repeats every 16 cycles, so
-  core 2 is never granted.
+  Core 2 reads bank 0 and is nacked at stage 3 every 11 cycles. Core 1 sends a
+  new read of bank 0 every 11 cycles, issued at the same edge as core 2's
+  replay, so both reach stage 3 in the same cycle on inputs 0 and 1. Between
+  two of these meetings the periodic source on input 2 is granted alone at
+  least once, because its period of 8 cycles is shorter than the replay, and
+  that moves the pointer to input 0. Core 1 therefore wins every meeting, and
+  core 2's ninth nack arrives in cycle 98, where the run stops. Nothing in the
+  pattern ends it, so core 2 is never granted. Age arbitration in the same
+  network keeps every request within 3 nacks.
 
 ``input_reservation``
   This trace was found while a replay took 8 cycles. With the 9-cycle replay
-  the same rule passes with a limit of 6 nacks, so the run is no longer in the
-  script. The reservation is kept for an input and lets other inputs through
-  while its owner is away. The trace enters a loop of 24 cycles in which core 1's
-  request to bank 0 is nacked every 8 cycles. Core 1 and
-  core 0 replay in the same cycles, so core 0 wins stage 1 and stage 1 is
-  reserved for core 1. Four cycles later core 0's request takes the stage-3
-  output that was reserved for input 0 on behalf of core 1, because it arrives
-  on the same input. In the next two rounds core 1 passes stage 1 but loses
-  stage 3 to core 2 and then to the periodic source, which by then holds the
-  reservation, and core 1's nack reserves stage 3 for input 0 again.
+  the same rule passed with a limit of 6 nacks, so the run is no longer in the
+  script, and it has not been run with the 11-cycle round trip. The reservation
+  is kept for an input and lets other inputs through while its owner is away.
+  The trace enters a loop of 24 cycles in which core 1's request to bank 0 is
+  nacked every 8 cycles. Core 1 and core 0 replay in the same cycles, so core 0
+  wins stage 1 and stage 1 is reserved for core 1. Four cycles later core 0's
+  request takes the stage-3 output that was reserved for input 0 on behalf of
+  core 1, because it arrives on the same input. In the next two rounds core 1
+  passes stage 1 but loses stage 3 to core 2 and then to the periodic source,
+  which by then holds the reservation, and core 1's nack reserves stage 3 for
+  input 0 again.
 
 The plan's rule
   With the count saturating at 1, the reservation by input that idles its
   output lets a request exceed 8 nacks. The trace shows the same stealing of a
   stage-3 reservation by the other core of the same stage-1 switch. The run
-  takes longer than five minutes and is not in the script. Keeping the owner by
+  takes longer than five minutes and is not in the script. It dates from the
+  8-cycle replay and has not been repeated since. Keeping the owner by
   source and letting other inputs through while the owner is away gives a
   bound of 6 nacks in the same network. Keeping the owner by source but idling
   the output still exceeds 8 nacks, because stage 1 and stage 3 are then
@@ -316,6 +376,12 @@ have 1 entry each and read bank 0. Ages count nacks and saturate at 3. The
 model checks order per core and bank, the data of core 0's reads, one response
 per accepted request and, in the periodic run, at most 3 nacks for every
 request of cores 0 and 1. Rumur's deadlock detection is on.
+
+The model has no clock, so the link stage changes none of its rules. The round
+trip appears only in the age, which the model raises by one unit per nack. A
+replay of 11 cycles raises the age of the RTL by one or two units of 8 cycles,
+as a replay of 9 cycles did, so the model is the same as before the link stage
+and gives the same state counts.
 
 With 2 entries for core 1 and age arbitration, the model did not finish within
 five minutes (over 35,970,000 states). Core 1 has 1 entry in every run, which
@@ -346,11 +412,11 @@ Decisions
 The following rules were fixed while writing the models, and the RTL must
 follow them.
 
-* The nack that arrives in cycle ``e+7`` is used by the issue choice of that
+* The nack that arrives in cycle ``e+9`` is used by the issue choice of that
   cycle. The nacked entry is then waiting and, when it is the oldest entry to
   its bank, already the lead, so a younger request to that bank is not issued
-  at edge ``e+8``. The entry itself is eligible from the next cycle and
-  replays at edge ``e+9`` at the earliest. Without the early block, order
+  at edge ``e+10``. The entry itself is eligible from the next cycle and
+  replays at edge ``e+11`` at the earliest. Without the early block, order
   fails (``no_nack_bypass``).
 * The head bit ignores an entry confirmed in the same cycle, for a new request
   that bypasses into the issue register as for a replay, because that entry
@@ -358,6 +424,8 @@ follow them.
 * An entry released at edge ``n`` is counted for ``core_req_ready`` from
   cycle ``n`` on, and a request accepted in cycle ``n`` takes an entry that was
   already free in that cycle.
+* The window lasts 9 cycles, the time from a request's issue to the arrival
+  of its nack at the core port. With 8 cycles order fails (``short_window``).
 * Every nack renews the window of its input and output pair, a window nack
   included, and a window nack happens before arbitration, so the nacked
   request takes no part in it.
@@ -395,15 +463,20 @@ Window              Core 0 writes bank 0 in cycle ``n`` and reads it in cycle
                     read must return the written data.
 Nack in issue       Core 0 sends A and B to bank 0 in cycles ``n`` and ``n+1``.
 choice              Core 4 reads bank 0 in cycle ``n+1`` so that B loses stage 3
-                    in cycle ``n+6``. Core 0 presents C to bank 0 in cycle
-                    ``n+9``, when B's nack arrives. Bank 0 must see A, B, C in
-                    that order, and C must not be issued at edge ``n+10``.
+                    in cycle ``n+7``. Core 0 presents C to bank 0 in cycle
+                    ``n+11``, when B's nack arrives. Bank 0 must see A, B, C in
+                    that order, and C must not be issued at edge ``n+12``.
+Short window        Core 0 reads bank 0 in cycle ``n``, and core 4 reads it in
+                    the same cycle so that core 0's read loses stage 3 in cycle
+                    ``n+6``. Core 0 reads bank 0 again in cycle ``n+9``, which
+                    reaches stage 3 in cycle ``n+15``, the last cycle of the
+                    window. Bank 0 must see core 0's reads in order. Run it
+                    with each setting of the stage-3 pointer.
 Periodic            Core 4 reads bank 0 and keeps replaying. Core 8 (a third
-competitor          stage-3 input) reads bank 0 every 8 cycles, 3 cycles after
-                    each attempt of core 4 reaches stage 3. Cores 0 and 1 send a
-                    new read of bank 0 in turn, one of them every 8 cycles,
-                    timed to meet core 4 at stage 3. Core 4 must complete with at
-                    most 3 replays.
+competitor          stage-3 input) reads bank 0 every 8 cycles, replaying until
+                    granted. Core 1 sends a new read of bank 0 every 11 cycles,
+                    timed to meet each of core 4's attempts at stage 3. Core 4
+                    must complete with at most 3 replays.
 Reservation by      Cores 0 and 1 (one stage-1 switch) each keep one request to
 input               bank 0 replaying in the same cycles, core 4 issues a new read
                     of bank 0 every 24 cycles, and core 8 (a third stage-3 input)
