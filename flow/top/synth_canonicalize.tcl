@@ -12,3 +12,10 @@ foreach name [lsort -unique $names] {
 if {[llength $arguments]} {
   setparam {*}$arguments t:icn_tile
 }
+
+# Every tile's hold bit passes its own configuration pipeline, and the eight
+# pipelines of that bit hold equal values, which synthesis merged into tile
+# 0's, so that one register drove all eight tiles across the strip. Each link
+# stage's and pipeline stage's copy of the reset went the same way, into one
+# register for all 48 link stages. The flops of both keep their own cells.
+setattr -set keep 1 *icn_pipeline*/t:\$dff *icn_link_stage*/t:\$dff
