@@ -30,18 +30,15 @@ set tile_pitch [expr {(($tile_width + [dbu 5.0] + $alignment - 1) / $alignment) 
 set channel [expr {$tile_pitch - $tile_width}]
 
 # wires across the centre
+# A long link crosses the centre whole or in one of its halves, on either side
+# of its register stage, so it counts once either way.
 set tile_list [tiles]
 set tile_count [llength $tile_list]
 set centre [expr {$tile_count / 2}]
 array set span_wires {}
 set long_wires 0
-foreach net [[ord::get_db_block] getNets] {
-  set ends [link_ends $net]
-  if {$ends eq ""} {
-    continue
-  }
-  set a [tile_index [[lindex $ends 0] getInst]]
-  set b [tile_index [[lindex $ends 1] getInst]]
+foreach wire [link_wire_tiles] {
+  lassign $wire a b
   set span [expr {abs($a - $b)}]
   if {min($a, $b) < $centre && max($a, $b) >= $centre} {
     incr span_wires($span)
@@ -53,11 +50,12 @@ foreach net [[ord::get_db_block] getNets] {
 
 # spine height
 # The four- and six-pitch wires at the centre cut use 60% of the M4 and M6
-# tracks, and repeater rows and supply vias take another tenth.
+# tracks, and repeater rows and supply vias take another tenth. The
+# configuration pipeline's rows come on top.
 set tracks_per_micron [expr {1.0 / 0.048 + 1.0 / 0.064}]
 set routed_height [expr {$long_wires / (0.6 * $tracks_per_micron)}]
 set row_height [dbu 0.27]
-set spine_height [expr {int(ceil([dbu [expr {1.1 * $routed_height}]] / double($row_height))) * $row_height}]
+set spine_height [expr {(int(ceil([dbu [expr {1.1 * $routed_height}]] / double($row_height))) + $config_rows) * $row_height}]
 
 # die
 set die_width [expr {$tile_count * $tile_pitch - $channel}]

@@ -39,31 +39,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "bottom edge: $bottom pins under the tile pins"
 
-# APB and test pins on the left edge, centred on the spine
-# APB pins on the top edge, left of clk and rst_n
-# The placer puts the APB and configuration blocks in the middle of the strip,
-# where the configuration block reaches every tile. From APB pins on the left
-# edge, presetn then took 14 repeaters to its synchronizer at x = 832 um and
-# missed its bound by 55.8 ps (top-r6), so the APB pins enter at the top edge
-# beside the clock.
-set apb {pclk presetn apb_psel apb_penable apb_pwrite}
-foreach {name width} {apb_paddr 12 apb_pwdata 32 apb_prdata 32} {
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend apb "$name\[$bit\]"
+# APB and test pins on the left edge
+# The APB block and both ends of the register crossing stand in a region at
+# the left end of the spine (place.tcl), and the configuration reaches the
+# tiles through the pipeline along the spine, so the APB pins and every test
+# pin enter at the left short edge, centred on the spine. From the bottom up
+# come the tiles' scan pins, the test mode and scan enable, the scan pins of
+# the top's own chains, then pclk, presetn and the APB port.
+set left {}
+foreach name {scan_in scan_out} {
+  for {set chain 0} {$chain < 32} {incr chain} {
+    lappend left "$name\[$chain\]"
   }
 }
-lappend apb apb_pready apb_pslverr
-
-# test pins on the left edge, centred on the spine, but for the scan pins of
-# the top's own two chains, which enter at the top edge right of rst_n, beside
-# the register block that holds most of their flops
-set left {test_mode scan_en}
-foreach name {scan_in scan_out} {
-  for {set bit 0} {$bit < 32} {incr bit} {
+lappend left test_mode scan_en
+set chain 32
+while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
+  lappend left "scan_in\[$chain\]" "scan_out\[$chain\]"
+  incr chain
+}
+lappend left pclk presetn apb_psel apb_penable apb_pwrite
+foreach name {apb_paddr apb_pwdata apb_prdata} {
+  for {set bit 0} {[$block findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
     lappend left "$name\[$bit\]"
   }
 }
-set own_scan {{scan_in[32]} {scan_out[32]} {scan_in[33]} {scan_out[33]}}
+lappend left apb_pready apb_pslverr
+
 set m4 [$tech findLayer M4]
 set m4_pitch [$m4 getPitch]
 set step [expr {10 * $m4_pitch}]
@@ -74,10 +76,16 @@ set half_width [expr {[$m4 getWidth] / 2}]
 set depth [dbu 0.2]
 foreach name $left {
   set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
   add_pin $bterm $m4 [$die xMin] [expr {$y - $half_width}] [expr {[$die xMin] + $depth}] [expr {$y + $half_width}]
   incr y $step
 }
-puts "left edge: [llength $left] pins, [microns [expr {$step * [llength $left]}]] um"
+puts "left edge: [llength $left] pins, [microns [expr {$step * [llength $left]}]] um, up to [microns $y] um"
+if {$y > [$die yMax] - $step} {
+  error "the left edge's pins reach past the die's top edge"
+}
 
 # clk and rst_n at the middle of the top edge
 set m5 [$tech findLayer M5]
@@ -86,39 +94,6 @@ set half_width [expr {[$m5 getWidth] / 2}]
 set middle [expr {(([$die xMax] / 2) / $m5_pitch) * $m5_pitch + [dbu 0.012]}]
 set x $middle
 foreach name {clk rst_n} {
-  set bterm [$block findBTerm $name]
-  add_pin $bterm $m5 [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] [expr {$x + $half_width}] [$die yMax]
-  puts "top edge: $name at [microns $x]"
-  incr x [expr {10 * $m5_pitch}]
-}
-# The APB pins run leftwards from clk, clear of the M5 supply straps, which
-# stand every 5.4 um from 2.46 um into the core (pdn.tcl).
-set strap_first [expr {[[$block getCoreArea] xMin] + [dbu 2.46]}]
-set strap_pitch [dbu 5.4]
-set strap_clear [dbu 0.3]
-set x [expr {$middle - 10 * $m5_pitch}]
-foreach name [lreverse $apb] {
-  while {1} {
-    set offset [expr {($x - $strap_first) % $strap_pitch}]
-    if {$offset > $strap_clear && $strap_pitch - $offset > $strap_clear} {
-      break
-    }
-    incr x [expr {-$m5_pitch}]
-  }
-  set bterm [$block findBTerm $name]
-  add_pin $bterm $m5 [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] [expr {$x + $half_width}] [$die yMax]
-  incr x [expr {-10 * $m5_pitch}]
-}
-puts "top edge: [llength $apb] APB pins from [microns $x] um"
-set x [expr {$middle + 20 * $m5_pitch}]
-foreach name $own_scan {
-  while {1} {
-    set offset [expr {($x - $strap_first) % $strap_pitch}]
-    if {$offset > $strap_clear && $strap_pitch - $offset > $strap_clear} {
-      break
-    }
-    incr x $m5_pitch
-  }
   set bterm [$block findBTerm $name]
   add_pin $bterm $m5 [expr {$x - $half_width}] [expr {[$die yMax] - $depth}] [expr {$x + $half_width}] [$die yMax]
   puts "top edge: $name at [microns $x]"

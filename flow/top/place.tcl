@@ -24,15 +24,17 @@ foreach bterm [$block getBTerms] {
 }
 buffer_ports
 
+# the spine's repeaters, link stages and configuration pipeline, which
+# spine.tcl placed
 set held {}
 foreach inst [$block getInsts] {
-  if {[string match spine_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![is_tile $inst]} {
     lappend held $inst
   }
 }
 
 # constant outputs
-# The RTL ties scan_out[32] and scan_out[33] low until chains 32 and 33 are
+# The RTL ties the scan outputs of the top's own chains low until they are
 # stitched. Repair leaves a constant net alone, so their tie cell and buffer
 # are placed at the pin rather than wherever their other loads pull them.
 foreach bterm [$block getBTerms] {
@@ -62,36 +64,88 @@ foreach bterm [$block getBTerms] {
 }
 
 # global placement
-# The repeaters keep their lanes while the top's own logic is placed around
-# them, and are legalized with it afterwards.
+# The spine's cells keep their places while the top's own logic is placed
+# around them, and are legalized with it afterwards.
+
 # register block
-# The APB block and the configuration block's registers (all but the nack
-# counters' adder stages, which sit by their tile pairs) are steered into one
-# region beside the APB pins. Left free, the placer spread the configuration
-# enables from x = 700 to 1,270 um towards the tiles that read them, and the
-# request's decode into them then missed its one-period bound by 287.5 ps
-# (top-r6 sign-off; -588 ps at global route in the top-r8 trial). The region
-# steers global placement only.
-set core [$block getCoreArea]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+# The APB block and the configuration block, with both ends of the register
+# crossing and the APB reset synchronizer, are steered into one region at the
+# left end of the spine beside the APB pins. Left free, the placer spread the
+# configuration enables from x = 700 to 1,270 um towards the tiles that read
+# them, and the request's decode into them then missed its one-period bound by
+# 287.5 ps (top-r6 sign-off). The region steers global placement only.
 set members {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_apb.* $name] || ([string match u_config.* $name] && ![string match u_config.g_counter* $name])} {
+  if {[string match u_apb.* [$inst getName]] || [string match u_config.* [$inst getName]]} {
     lappend members $inst
   }
 }
+set box [register_block_box]
 set region [odb::dbRegion_create $block register_block]
-set box [list [expr {$centre - [dbu [expr {$register_block_width / 2.0}]]}] \
-  [expr {[$core yMax] - [dbu $register_block_height]}] \
-  [expr {$centre + [dbu [expr {$register_block_width / 2.0}]]}] [$core yMax]]
 odb::dbBox_create $region {*}$box
 set group [odb::dbGroup_create $region register_block]
 foreach inst $members {
   $group addInst $inst
 }
-puts [format "region register_block: %d registers in %.1f %.1f %.1f %.1f um" [llength $members] \
+puts [format "region register_block: %d cells in %.1f %.1f %.1f %.1f um" [llength $members] \
   {*}[lmap value $box {microns $value}]]
+
+# seed positions
+# The fixed spine leaves global placement almost no overflow to spread, so it
+# stopped after its first iteration with every free cell still at the core's
+# centre, and the register block's decode stood 900 um from its registers
+# (-935 ps into the enables, trial on the new RTL). Each free cell starts at
+# the mean of its placed neighbours instead, over 20 passes. Nets of more
+# than 32 pins (clock, resets, scan enable) pull nowhere.
+array set seed {}
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set seed($inst) [$inst getLocation]
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend free $inst
+  }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $free {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && [info exists seed($peer)]} {
+          lassign $seed($peer) x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+      }
+    }
+    if {$count} {
+      set seed($inst) [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    }
+  }
+}
+set seeded 0
+foreach inst $free {
+  if {[info exists seed($inst)]} {
+    $inst setLocation {*}$seed($inst)
+    $inst setPlacementStatus PLACED
+    incr seeded
+  }
+}
+puts "seeded: $seeded of [llength $free] free cells"
 
 foreach inst $held {
   $inst setPlacementStatus FIRM
@@ -117,9 +171,11 @@ estimate_parasitics -placement
 # setup repair in the functional mode
 # scan_en and test_mode reach every scan flop and tile across the strip, and
 # their paths are timed at the shift clock's 10 ns in sign-off, so they are
-# held low again here rather than repaired to the main clock.
+# held low again here rather than repaired to the main clock. Repair removes
+# no buffers, which took 592 of the spine's repeaters out of their lanes
+# (trial on the new RTL).
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 detailed_placement
 check_placement
 

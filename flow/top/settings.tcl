@@ -38,10 +38,14 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_leaf_reach 40.0
 
-# region of the APB and configuration registers, under the top edge's middle
-# (see place.tcl)
+# region of the APB and configuration registers, at the left end of the spine
+# beside the APB pins (see place.tcl)
 set register_block_width 100.0
 set register_block_height 60.0
+
+# configuration pipeline rows under the top edge, the stages to the tiles in
+# the upper half and the stages from the tiles in the lower
+set config_rows 10
 
 # timing repair
 set setup_margin 5
@@ -59,6 +63,7 @@ set min_routing_layer M2
 set min_clock_layer M5
 set max_routing_layer M7
 set layer_adjustment 0.25
+set m2_layer_adjustment 0.65
 set antenna_margin 10
 # fillers of every flavour that the top places: without the SLVT ones,
 # filler_placement stops (DPL-0050, top-r3) beside SLVT cells
@@ -142,37 +147,218 @@ proc link_ends {net} {
   return {}
 }
 
-# spine chains: for each tile output on a link, its span and the nets from
-# that pin through the repeaters to the tile input at the far end
-proc link_chains {} {
-  set chains {}
-  foreach inst [tiles] {
-    foreach iterm [$inst getITerms] {
-      if {![regexp {^(long_out_req|long_in_ret|short_out_req|short_in_ret)\[} [[$iterm getMTerm] getName]]} {
+proc is_tile {inst} {
+  return [expr {[[$inst getMaster] getName] eq "icn_tile"}]
+}
+
+# the long links' register stages, by instance name, with each stage's own
+# reset register, which takes no tile pin
+proc link_stage_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_link_stage.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# the configuration pipeline's registers, by instance name: a list of
+# {tile direction stage flop}, the direction to or from the tile, and stage 0
+# next to the source. Registers of stage s stand under g_stage[s], but the
+# last stage's value registers carry the pipeline's output name. They follow
+# the stages that hold value registers, which are those of more than one flop
+# (beside a stage's value registers may stand its one reset register).
+proc config_stage_flops {} {
+  set found {}
+  array set size {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {g_config\[(\d+)\]\.u_(to|from)_tile\.(.*)$} $name -> tile direction rest]} {
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set stage last
+    if {[regexp {^g_stage\[(\d+)\]\.} $rest -> stage]} {
+      incr size($tile,$direction,$stage)
+    }
+    lappend found [list $tile $direction $stage $inst]
+  }
+  set flops {}
+  foreach item $found {
+    lassign $item tile direction stage inst
+    if {$stage eq "last"} {
+      set stage 0
+      foreach key [array names size $tile,$direction,*] {
+        if {$size($key) > 1} {
+          incr stage
+        }
+      }
+    }
+    lappend flops [list $tile $direction $stage $inst]
+  }
+  return $flops
+}
+
+# From a driving pin, the nets along a link wire and the pin that ends it: a
+# tile's input or a register's data input. The wire passes buffers and
+# inverters, and the reset gate ahead of a stage's valid bit. A register's
+# output also feeds the next register's scan input, which the wire leaves
+# aside.
+proc follow_wire {driver} {
+  set nets {}
+  set pin $driver
+  for {set hop 0} {$hop < 64} {incr hop} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend nets $net
+    set repeater {}
+    set gate {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
         continue
       }
-      set nets {}
-      set pin $iterm
-      while {1} {
-        set net [$pin getNet]
-        lappend nets $net
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            set next $load
-          }
-        }
-        set stage [$next getInst]
-        if {[[$stage getMaster] getName] eq "icn_tile"} {
-          break
-        }
-        foreach output [$stage getITerms] {
-          if {[$output isOutputSignal]} {
-            set pin $output
-          }
-        }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[is_tile $inst] || ([$master isSequential] && [[$load getMTerm] getName] eq "D")} {
+        return [list $nets $load]
       }
-      lappend chains [list [expr {abs([tile_index $inst] - [tile_index $stage])}] $iterm $next $nets]
+      if {[$master isSequential]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set repeater $inst
+      } else {
+        set gate $inst
+      }
     }
+    set next [expr {$repeater ne "" ? $repeater : $gate}]
+    if {$next eq ""} {
+      break
+    }
+    set pin {}
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  return [list $nets {}]
+}
+
+# from a register's data input back to the tile pin that drives it, through
+# repeaters and up to three gates: that pin and the cells between, or nothing
+proc wire_source {iterm {gates 0} {hops 0}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_tile $inst]} {
+    return [list $driver {}]
+  }
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    incr gates
+  }
+  if {[[$inst getMaster] isSequential] || $gates > 3 || $hops > 64} {
+    return {}
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      set found [wire_source $input $gates [expr {$hops + 1}]]
+      if {[llength $found]} {
+        return [list [lindex $found 0] [concat [lindex $found 1] [list $inst]]]
+      }
+    }
+  }
+  return {}
+}
+
+proc stage_output {flop} {
+  set qn [$flop findITerm QN]
+  if {$qn eq "NULL"} {
+    set qn [$flop findITerm Q]
+  }
+  return $qn
+}
+
+# every link wire as the indices of the two tiles that it joins, through a
+# register stage or not
+proc link_wire_tiles {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    set ends [link_ends $net]
+    if {$ends ne ""} {
+      lappend wires [list [tile_index [[lindex $ends 0] getInst]] [tile_index [[lindex $ends 1] getInst]]]
+    }
+  }
+  foreach flop [link_stage_flops] {
+    set from [lindex [wire_source [$flop findITerm D]] 0]
+    if {$from eq ""} {
+      continue
+    }
+    set to [lindex [follow_wire [stage_output $flop]] 1]
+    if {$from eq "" || $to eq "" || ![is_tile [$to getInst]]} {
+      error "link stage [$flop getName] does not join two tiles"
+    }
+    lappend wires [list [tile_index [$from getInst]] [tile_index [$to getInst]]]
+  }
+  return $wires
+}
+
+# Spine chains: each tile output on a link and each link stage's output, with
+# the nets from there through the repeaters to the tile input or the stage that
+# takes it, and the span of its link in tile pitches. A long link's chains are
+# its halves, each of about half its span.
+proc link_chains {} {
+  set starts {}
+  foreach inst [tiles] {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(long_out_req|long_in_ret|short_out_req|short_in_ret)\[} [[$iterm getMTerm] getName]]} {
+        lappend starts $iterm
+      }
+    }
+  }
+  foreach flop [link_stage_flops] {
+    if {[wire_source [$flop findITerm D]] ne ""} {
+      lappend starts [stage_output $flop]
+    }
+  }
+  set found {}
+  array set stage_tiles {}
+  foreach start $starts {
+    lassign [follow_wire $start] nets end
+    if {$end eq ""} {
+      error "the link wire from [[$start getInst] getName]/[[$start getMTerm] getName] ends nowhere"
+    }
+    lappend found [list $start $end $nets]
+    if {[is_tile [$start getInst]] && ![is_tile [$end getInst]]} {
+      lappend stage_tiles([$end getInst]) [tile_index [$start getInst]]
+    } elseif {![is_tile [$start getInst]] && [is_tile [$end getInst]]} {
+      lappend stage_tiles([$start getInst]) [tile_index [$end getInst]]
+    }
+  }
+  set chains {}
+  foreach item $found {
+    lassign $item from to nets
+    if {[is_tile [$from getInst]] && [is_tile [$to getInst]]} {
+      set span [expr {abs([tile_index [$from getInst]] - [tile_index [$to getInst]])}]
+    } else {
+      set stage [expr {[is_tile [$from getInst]] ? [$to getInst] : [$from getInst]}]
+      if {[llength $stage_tiles($stage)] != 2} {
+        error "link stage [$stage getName] does not join two tiles"
+      }
+      lassign $stage_tiles($stage) a b
+      set span [expr {abs($a - $b)}]
+    }
+    lappend chains [list $span $from $to $nets]
   }
   return $chains
 }
@@ -186,9 +372,10 @@ proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# spine delay from tile pin to tile pin, and the slack of the whole path
-# through both tiles' views, of every link wire of one span with the
-# parasitics at hand: wires, mean and worst delay, worst slack
+# spine delay from the driving pin (a tile's output or a link stage's) to the
+# pin that takes the wire (a tile's input or a link stage's data input), and
+# the slack there, of every link wire of one span with the parasitics at hand:
+# wires, mean and worst delay, worst slack
 proc link_timing {chains span} {
   # pin properties do not bring the timing up to date by themselves
   sta::worst_slack_cmd max
@@ -210,5 +397,32 @@ proc link_timing {chains span} {
     set worst_slack [expr {min($worst_slack, [get_property $end slack_max])}]
     incr wires
   }
+  if {!$wires} {
+    error "no link wire of span $span"
+  }
   return [list $wires [expr {$total / $wires}] $worst $worst_slack]
+}
+
+# region of the APB and configuration registers: the left end of the spine,
+# centred on the APB pins
+proc register_block_box {} {
+  global register_block_width register_block_height
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tile_top [[[lindex [tiles] 0] getBBox] yMax]
+  set sum 0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match apb_* [$bterm getName]] && [llength [$bterm getBPins]]} {
+      incr sum [[$bterm getBBox] yCenter]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "register_block_box: no APB pin is placed"
+  }
+  set half [expr {[dbu $register_block_height] / 2}]
+  set y [expr {$sum / $count}]
+  set y [expr {min(max($y, $tile_top + $half), [$core yMax] - $half)}]
+  return [list [$core xMin] [expr {$y - $half}] [expr {[$core xMin] + [dbu $register_block_width]}] [expr {$y + $half}]]
 }

@@ -5,65 +5,117 @@ open_top $build/2_5_pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set die [$block getDieArea]
-set tile_master [[lindex [tiles] 0] getMaster]
+set core [$block getCoreArea]
+set tile_list [tiles]
+set tile_master [[lindex $tile_list 0] getMaster]
 set row_height [dbu 0.27]
 set site_width [dbu 0.054]
 
-# spans
-# Six-pitch links meet timing only on M6, four-pitch links on M4 or M6, and the
-# short ones may use M2. Repeater spacing and cell follow the slowest layer that
-# each span may take. Six-pitch links need SLVT repeaters to stay within the
-# spine's 635 ps, and take about 15% of the top's cells, which leaves room
-# under the limit of 25% SLVT. Every other span uses LVT, because two-pitch
-# links on M2 miss the budget with RVT.
-set spans {6 4 2 1}
-array set spacing [list 6 [dbu 160] 4 [dbu 140] 2 [dbu 100] 1 [dbu 100]]
-array set buffer {6 BUFx12f_ASAP7_75t_SL 4 BUFx12f_ASAP7_75t_L 2 BUFx6f_ASAP7_75t_L 1 BUFx6f_ASAP7_75t_L}
+# reach
+# Each long link passes a register stage near the middle of its span, so a
+# wire reaches at most three tile pitches between registers: the halves of a
+# six-pitch link three, of a four-pitch link two, of a two-pitch link one, as a
+# short link does. Repeater spacing and cell follow the reach. A three-pitch
+# half (about 800 um) is budgeted at about 490 ps on M6 against about 670 ps,
+# so every reach takes LVT repeaters.
+array set spacing [list 3 [dbu 160] 2 [dbu 150] 1 [dbu 100]]
+array set buffer {3 BUFx12f_ASAP7_75t_L 2 BUFx12f_ASAP7_75t_L 1 BUFx6f_ASAP7_75t_L}
 set edge_buffer BUFx6f_ASAP7_75t_L
 set edge_rise [dbu 30]
 
-# links
-# A link is one forward request bus and its return bus, keyed by the tile and
-# index of its outgoing end. Word widths follow from the tile's pins, six long
-# and four short links a tile.
+proc place_at {inst x y} {
+  global row_height site_width
+  set row [expr {$y / $row_height}]
+  $inst setLocation [expr {($x / $site_width) * $site_width}] [expr {$row * $row_height}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setPlacementStatus PLACED
+}
+
+# short links
+# A short link joins two tiles directly, and is keyed by the tile and index of
+# its outgoing end. Word widths follow from the tile's pins, four short links
+# a tile.
 array set width {}
-foreach {kind count} {long 6 short 4} {
-  foreach bus {req ret} {
-    set bits 0
-    foreach mterm [$tile_master getMTerms] {
-      if {[string match "${kind}_out_$bus\\\[*" [$mterm getName]]} {
-        incr bits
-      }
+foreach bus {req ret} {
+  set bits 0
+  foreach mterm [$tile_master getMTerms] {
+    if {[string match "short_out_$bus\\\[*" [$mterm getName]]} {
+      incr bits
     }
-    set width(${kind}_$bus) [expr {$bits / $count}]
   }
+  set width($bus) [expr {$bits / 4}]
 }
 array set link_nets {}
 array set link_span {}
-array set link_low {}
-array set link_high {}
+array set link_tiles {}
 foreach net [$block getNets] {
   set ends [link_ends $net]
   if {$ends eq ""} {
     continue
   }
   foreach iterm $ends {
-    set name [[$iterm getMTerm] getName]
-    if {[regexp {^(long|short)_out_(req|ret)\[(\d+)\]$} $name -> kind bus bit]} {
-      set key "${kind}_[tile_index [$iterm getInst]]_[expr {$bit / $width(${kind}_$bus)}]"
+    if {[regexp {^short_out_(req|ret)\[(\d+)\]$} [[$iterm getMTerm] getName] -> bus bit]} {
+      set key "short_[tile_index [$iterm getInst]]_[expr {$bit / $width($bus)}]"
     }
   }
-  lappend link_nets($key) $net
-  set a [tile_index [[lindex $ends 0] getInst]]
-  set b [tile_index [[lindex $ends 1] getInst]]
-  set link_span($key) [expr {abs($a - $b)}]
-  foreach iterm $ends {
-    set x [[$iterm getBBox] xCenter]
-    if {![info exists link_low($key)] || $x < $link_low($key)} {
-      set link_low($key) $x
-    }
-    if {![info exists link_high($key)] || $x > $link_high($key)} {
-      set link_high($key) $x
+  lappend link_nets($key) [list $net {}]
+  set link_tiles($key) [lsort -integer [list [tile_index [[lindex $ends 0] getInst]] [tile_index [[lindex $ends 1] getInst]]]]
+}
+
+# long links
+# A long link is keyed by its register stage, found by instance name. Each
+# data flop of the stage takes a wire from one tile's pin on its data input
+# and drives the other tile's pin through an inverter. Those two nets are the
+# link's halves, and the flop with the cells between it and them stands in
+# the spine. The stage's reset register stands with it.
+array set stage_cells {}
+set stage_flops [link_stage_flops]
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage_flops] {
+  set name [string map {\\ {}} [$flop getName]]
+  set key [string trimright [string range $name 0 [expr {[string first u_link_stage $name] - 1}]] .]
+  lassign [wire_source [$flop findITerm D]] source cells
+  if {$source eq ""} {
+    lappend stage_cells($key) [list $flop]
+    continue
+  }
+  lassign [follow_wire [stage_output $flop]] out_nets sink
+  if {$sink eq "" || ![is_tile [$sink getInst]]} {
+    error "$name drives no tile pin"
+  }
+  lappend cells $flop
+  foreach net [lrange $out_nets 1 end] {
+    lappend cells [[$net getFirstOutput] getInst]
+  }
+  set bit [expr {[info exists stage_cells($key)] ? [llength $stage_cells($key)] : 0}]
+  lappend stage_cells($key) $cells
+  lappend link_nets($key) [list [$source getNet] $bit] [list [lindex $out_nets end] $bit]
+  set link_tiles($key) [lsort -integer [list [tile_index [$source getInst]] [tile_index [$sink getInst]]]]
+}
+puts "link stages: [array size stage_cells], [llength $stage_flops] flops"
+
+# extents of each link over its tile pins, and the mean of each end
+array set link_low {}
+array set link_high {}
+array set end_sum {}
+array set end_count {}
+foreach key [array names link_nets] {
+  lassign $link_tiles($key) a b
+  set link_span($key) [expr {$b - $a}]
+  foreach item $link_nets($key) {
+    foreach iterm [[lindex $item 0] getITerms] {
+      if {![is_tile [$iterm getInst]]} {
+        continue
+      }
+      set x [[$iterm getBBox] xCenter]
+      if {![info exists link_low($key)] || $x < $link_low($key)} {
+        set link_low($key) $x
+      }
+      if {![info exists link_high($key)] || $x > $link_high($key)} {
+        set link_high($key) $x
+      }
+      set end "$key,[tile_index [$iterm getInst]]"
+      set end_sum($end) [expr {([info exists end_sum($end)] ? $end_sum($end) : 0) + $x}]
+      incr end_count($end)
     }
   }
 }
@@ -72,10 +124,12 @@ foreach net [$block getNets] {
 # Each link gets a horizontal lane in the spine, and a lane holds links whose
 # extents do not overlap. Within a span, links taken in order of their left
 # ends need no more lanes than the most links at any cut. The longest span
-# takes the lowest lanes, because its budget is the tightest, and every wire
-# climbs to its lane and drops back to its tile.
+# takes the lowest lanes, and every wire climbs to its lane and drops back to
+# its tile. The configuration pipeline keeps the rows under the top edge.
+set spans {6 4 2 1}
 set edge_row [expr {([dbu $tile_rise] + [$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
-set top_row [expr {[$die yMax] / $row_height}]
+set top_row [expr {[$core yMax] / $row_height}]
+set config_row [expr {$top_row - $config_rows}]
 array set link_lane {}
 set lane_count 0
 foreach span $spans {
@@ -104,55 +158,87 @@ foreach span $spans {
   incr lane_count [llength $lane_ends]
 }
 set first_lane_row [expr {$edge_row + 6}]
-set lane_rows [expr {($top_row - $first_lane_row) / $lane_count}]
+set lane_rows [expr {($config_row - $first_lane_row) / $lane_count}]
 puts "links: [array size link_nets] in $lane_count lanes of $lane_rows rows"
 
-# repeaters
-# A wire that climbs far to its lane first passes a small repeater just above
-# its driving tile pin. The lane's repeaters stand at even steps from above the
-# driving pin, and the last one drives the drop into the receiving tile. At
-# each step a link's repeaters fill the lane's rows in columns 3 um apart,
-# ahead in the direction of travel, to spread their pins out for the router.
-# Positions are snapped to rows and sites here and legalized in placement.
-set column_pitch [dbu 3.0]
-
-proc place_at {inst x y} {
-  global row_height site_width
-  set row [expr {$y / $row_height}]
-  $inst setLocation [expr {($x / $site_width) * $site_width}] [expr {$row * $row_height}]
-  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-  $inst setPlacementStatus PLACED
+# link stages
+# Each stage stands in its own link's lane, centred halfway between the means
+# of the link's pins at its two tiles. The lane's M4 and M6 tracks there carry
+# only this link's wires, which end at the stage from both sides, so the
+# stage's pins are reached where no other link passes along the lane. Each
+# bit's cells stand side by side, the bits in columns across the lane's rows.
+set stage_gap [expr {2 * $site_width}]
+foreach key [lsort [array names stage_cells]] {
+  lassign $link_tiles($key) a b
+  set middle [expr {($end_sum($key,$a) / $end_count($key,$a) + $end_sum($key,$b) / $end_count($key,$b)) / 2}]
+  set pitch 0
+  foreach cells $stage_cells($key) {
+    set bit_width $stage_gap
+    foreach inst $cells {
+      incr bit_width [[$inst getMaster] getWidth]
+    }
+    set pitch [expr {max($pitch, $bit_width)}]
+  }
+  set columns [expr {([llength $stage_cells($key)] + $lane_rows - 1) / $lane_rows}]
+  set left [expr {$middle - $columns * $pitch / 2}]
+  set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
+  set bit 0
+  foreach cells $stage_cells($key) {
+    set x [expr {$left + ($bit / $lane_rows) * $pitch}]
+    set y [expr {($lane_row + $bit % $lane_rows) * $row_height}]
+    foreach inst $cells {
+      place_at $inst $x $y
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr bit
+  }
+  puts [format "stage %s: tiles %d and %d, %d bits at %.1f um" $key $a $b $bit [microns $middle]]
 }
 
+# repeaters
+# A wire that climbs far to its lane from a tile pin first passes a small
+# repeater just above that pin. The lane's repeaters stand at even steps from
+# the driving end, and the last one drives the wire into the tile or the
+# stage. At each step a link's repeaters fill the lane's rows in columns 3 um
+# apart, ahead in the direction of travel, to spread their pins out for the
+# router. Positions are snapped to rows and sites here and legalized in
+# placement.
+set column_pitch [dbu 3.0]
 array set repeater_count {}
 set repeaters 0
 foreach key [lsort [array names link_nets]] {
   set span $link_span($key)
+  set reach [expr {[string match short_* $key] ? $span : $span / 2}]
   set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
   set wire 0
-  foreach net $link_nets($key) {
-    set ends [link_ends $net]
-    if {[[lindex $ends 0] isOutputSignal]} {
-      lassign $ends driver load
-    } else {
-      lassign $ends load driver
+  foreach item $link_nets($key) {
+    lassign $item net bit
+    if {[string match short_* $key]} {
+      set bit $wire
+    }
+    set driver [$net getFirstOutput]
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
     }
     set start [[$driver getBBox] xCenter]
     set end [[$load getBBox] xCenter]
-    set lane_y [expr {($lane_row + $wire % $lane_rows) * $row_height}]
-    set shift [expr {($end >= $start ? 1 : -1) * ($wire / $lane_rows) * $column_pitch}]
-    set steps [expr {max(1, int(round(abs($end - $start) / double($spacing($span)))))}]
+    set lane_y [expr {($lane_row + $bit % $lane_rows) * $row_height}]
+    set shift [expr {($end >= $start ? 1 : -1) * ($bit / $lane_rows) * $column_pitch}]
+    set steps [expr {max(1, int(round(abs($end - $start) / double($spacing($reach)))))}]
 
     set chain {}
-    if {$lane_y - $edge_row * $row_height > $edge_rise} {
-      lappend chain [list $edge_buffer $start [expr {($edge_row + $wire % 6) * $row_height}]]
+    if {[is_tile [$driver getInst]] && $lane_y - $edge_row * $row_height > $edge_rise} {
+      lappend chain [list $edge_buffer $start [expr {($edge_row + $bit % 6) * $row_height}]]
     }
     for {set step 0} {$step < $steps} {incr step} {
-      lappend chain [list $buffer($span) [expr {$start + $step * ($end - $start) / $steps + $shift}] $lane_y]
+      lappend chain [list $buffer($reach) [expr {$start + $step * ($end - $start) / $steps + $shift}] $lane_y]
     }
 
     # the net keeps the driver, and each repeater drives the next
-    set name [string map {[ _ ] _ \\ {}} [$net getName]]
+    set name [string map {[ _ ] _ \\ {} . _} [$net getName]]
     $load disconnect
     set previous $net
     set index 0
@@ -167,15 +253,93 @@ foreach key [lsort [array names link_nets]] {
       incr index
     }
     $load connect $previous
-    incr repeater_count($span) [llength $chain]
+    incr repeater_count($reach) [llength $chain]
     incr repeaters [llength $chain]
     incr wire
   }
 }
+
+# configuration pipeline
+# Stage s of the pipeline to a tile stands (s + 1) / 4 of the way from the
+# register block's centre to the tile's configuration pins, and stage s of the
+# pipeline from the tile as far from the tile, so each hop is about a quarter
+# of the distance. The stages to the tiles take the upper half of the rows
+# under the top edge, those from the tiles the lower half.
+lassign [register_block_box] x1 y1 x2 y2
+set origin [expr {($x1 + $x2) / 2}]
+array set config_pins {}
+foreach inst $tile_list {
+  set sum 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(arb_enable|hold|idle|nack_count)} [[$iterm getMTerm] getName]]} {
+      incr sum [[$iterm getBBox] xCenter]
+      incr count
+    }
+  }
+  set config_pins([tile_index $inst]) [expr {$sum / $count}]
+}
+array set config_stages {}
+set config_flops [config_stage_flops]
+foreach item $config_flops {
+  lassign $item tile direction stage flop
+  lappend config_stages($tile,$direction,$stage) $flop
+}
+set depth 0
+foreach item $config_flops {
+  set depth [expr {max($depth, [lindex $item 2] + 1)}]
+}
+set band_rows [expr {$config_rows / 2}]
+foreach group [lsort -dictionary [array names config_stages]] {
+  lassign [split $group ,] tile direction stage
+  set share [expr {($stage + 1.0) / ($depth + 1)}]
+  if {$direction eq "to"} {
+    set x [expr {$origin + $share * ($config_pins($tile) - $origin)}]
+    set first_row [expr {$top_row - $band_rows}]
+  } else {
+    set x [expr {$config_pins($tile) + $share * ($origin - $config_pins($tile))}]
+    set first_row [expr {$top_row - 2 * $band_rows}]
+  }
+  set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $config_stages($group)]
+  set bits {}
+  set pitch 0
+  foreach flop $flops {
+    set cells [list $flop]
+    foreach net [lrange [lindex [follow_wire [stage_output $flop]] 0] 1 end] {
+      lappend cells [[$net getFirstOutput] getInst]
+    }
+    set bit_width $stage_gap
+    foreach inst $cells {
+      incr bit_width [[$inst getMaster] getWidth]
+    }
+    set pitch [expr {max($pitch, $bit_width)}]
+    lappend bits $cells
+  }
+  set columns [expr {([llength $bits] + $band_rows - 1) / $band_rows}]
+  set left [expr {int($x) - $columns * $pitch / 2}]
+  set bit 0
+  foreach cells $bits {
+    set cell_x [expr {$left + ($bit / $band_rows) * $pitch}]
+    foreach inst $cells {
+      place_at $inst $cell_x [expr {($first_row + $bit % $band_rows) * $row_height}]
+      incr cell_x [[$inst getMaster] getWidth]
+    }
+    incr bit
+  }
+  puts [format "configuration stage %s: %d bits at %.1f um" $group $bit [microns [expr {int($x)}]]]
+}
+puts "configuration pipeline: [llength $config_flops] flops in [array size config_stages] stages of [expr {$depth}] a tile and direction"
+
+# Global placement keeps the spine's cells where they stand.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![is_tile $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 
-foreach span $spans {
-  puts "span $span: $repeater_count($span) repeaters, $buffer($span) every [microns $spacing($span)] um"
+foreach reach {3 2 1} {
+  puts "reach $reach: $repeater_count($reach) repeaters, $buffer($reach) every [microns $spacing($reach)] um"
 }
 puts "repeaters: $repeaters"
 
