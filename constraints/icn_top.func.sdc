@@ -66,10 +66,10 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan and test
-# chain 33 holds the pclk registers, the other chains the clk registers
+# chain 35 holds the pclk registers, the other chains the clk registers
 set main_scan_inputs [get_ports {scan_en test_mode}]
 set main_scan_outputs {}
-for {set chain 0} {$chain < 33} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
   lappend main_scan_inputs {*}[get_ports [format {scan_in[%d]} $chain]]
   lappend main_scan_outputs {*}[get_ports [format {scan_out[%d]} $chain]]
 }
@@ -77,7 +77,7 @@ set_input_delay {*}$main -max [expr {943 / 2.0}] $main_scan_inputs
 set_input_delay {*}$main -min 0 $main_scan_inputs
 set_output_delay {*}$main -max [expr {943 / 2.0}] $main_scan_outputs
 set_output_delay {*}$main -min 0 $main_scan_outputs
-set_input_delay {*}$apb -max 5000 [get_ports {scan_in[33]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[33]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]

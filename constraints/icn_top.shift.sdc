@@ -45,8 +45,8 @@ set main [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # every port at half the period of its clock
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* {scan_in[33]}}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr {scan_out[33]}}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* {scan_in[35]}}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr {scan_out[35]}}]
 set apb_names {}
 foreach port [concat $apb_inputs $apb_outputs] {
   lappend apb_names [get_full_name $port]

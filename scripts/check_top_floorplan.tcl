@@ -1,6 +1,6 @@
 source flow/common/session.tcl
 source flow/top/settings.tcl
-set odb $build/3_place.odb
+set odb $build/3_5_scan_stitch.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
 }
@@ -89,10 +89,10 @@ check "keep-outs" [expr {![llength $intruders]}] "[llength $intruders] cells bel
 
 # pins
 # Core and bank ports land on the bottom edge exactly under the tile pin that
-# they feed. Test pins sit on the left edge; clk and rst_n at the middle of the
-# top edge, and the APB pins and the top's own scan pins (chains 32 and 33)
-# beside them within 50 um.
-set left_names {test_mode scan_en}
+# they feed. clk and rst_n stand at the middle of the top edge, and the APB
+# pins and every test pin, the scan pins of all 36 chains among them, on the
+# left edge.
+set left_names {test_mode scan_en pclk presetn}
 set wrong_side {}
 set off_tile {}
 set wrong_layer {}
@@ -128,21 +128,11 @@ foreach bterm [$block getBTerms] {
     if {!$landed} {
       lappend off_tile $name
     }
-  } elseif {[regexp {^scan_(in|out)\[3[23]\]$} $name]} {
-    set expected top
-    if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 50.0} {
-      lappend middle_miss $name
-    }
-  } elseif {[regexp {^(scan_in|scan_out)} $name] || $name in $left_names} {
+  } elseif {[regexp {^(scan_in|scan_out|apb_)} $name] || $name in $left_names} {
     set expected left
   } elseif {$name in {clk rst_n}} {
     set expected top
     if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 5.0} {
-      lappend middle_miss $name
-    }
-  } elseif {[regexp {^apb_} $name] || $name in {pclk presetn}} {
-    set expected top
-    if {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2}]]) > 50.0} {
       lappend middle_miss $name
     }
   } else {
@@ -154,7 +144,7 @@ foreach bterm [$block getBTerms] {
 }
 check "pin sides" [expr {![llength $wrong_side]}] "wrong: [lrange $wrong_side 0 4]"
 check "pins on tile pins" [expr {![llength $off_tile]}] "[llength $off_tile] core and bank pins off their tile pin"
-check "top edge middle" [expr {![llength $middle_miss]}] "clk and rst_n within 5 um of the middle, APB within 50 um; wrong: [lrange $middle_miss 0 4]"
+check "top edge middle" [expr {![llength $middle_miss]}] "clk and rst_n within 5 um of the middle; wrong: [lrange $middle_miss 0 4]"
 check "pin layers" [expr {![llength $wrong_layer]}] "M1 to M7; wrong: [lrange $wrong_layer 0 4]"
 
 # supply layers
@@ -174,8 +164,91 @@ set mesh_ok [expr {[dict exists $grid_layers M7] && [dict exists $grid_layers M8
 check "grid layers" $mesh_ok "[lsort [dict keys $grid_layers]]"
 
 # scan
-# Chains 32 and 33 are stitched after placement, so only their absence is noted.
-puts "note chains                   not stitched yet, chain count and order not checked"
+# The top's own chains 32 to 35 run from scan_in to scan_out through its scan
+# flops, each flop's QN into the next one's SI, and the last through the gate
+# with scan_en. Chains 32 to 34 hold the clk flops in about equal parts,
+# chain 35 the pclk flops, and every scan flop is on one chain. No chain is
+# longer than the tile's longest, from the tile's scan report.
+array set chain_clock {32 clk 33 clk 34 clk 35 pclk}
+set tile_report "(TILE_BUILD not set)"
+set tile_longest 0
+if {[info exists ::env(TILE_BUILD)]} {
+  set tile_report $::env(TILE_BUILD)/reports/scan_chains.txt
+}
+if {[file exists $tile_report]} {
+  foreach line [split [read [open $tile_report]] "\n"] {
+    if {[regexp {^chain \d+ .* length (\d+)$} $line -> length]} {
+      set tile_longest [expr {max($tile_longest, $length)}]
+    }
+  }
+}
+check "tile chain length" [expr {$tile_longest > 0}] "longest $tile_longest flops in $tile_report"
+
+# the pins that a net reaches, through buffers (hold buffers on a shift path)
+proc reached {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins {*}[reached [[[$iterm getInst] findITerm Y] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins $bterm
+  }
+  return $pins
+}
+
+set on_chain {}
+set lengths {}
+foreach chain [lsort -integer [array names chain_clock]] {
+  set clock_net [[$block findBTerm $chain_clock($chain)] getNet]
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set length 0
+  set wrong_clock 0
+  set ended 0
+  set net [expr {$in_term eq "NULL" ? "NULL" : [$in_term getNet]}]
+  while {$net ne "NULL" && $length < 100000} {
+    set next "NULL"
+    foreach pin [reached $net] {
+      if {[string match *BTerm* $pin]} {
+        continue
+      }
+      set inst [$pin getInst]
+      if {[$inst getName] eq "scan_out_gate_$chain"} {
+        set ended [expr {[lsearch -exact [reached [[$inst findITerm Y] getNet]] $out_term] >= 0}]
+      } elseif {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        incr length
+        lappend on_chain [$inst getName]
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+          incr wrong_clock
+        }
+        set next [[$inst findITerm QN] getNet]
+      }
+    }
+    set net $next
+  }
+  lappend lengths $length
+  check "chain $chain" [expr {$ended && $length > 0 && !$wrong_clock && ($tile_longest == 0 || $length <= $tile_longest)}] \
+    "$length flops on $chain_clock($chain), $wrong_clock on another clock, [expr {$ended ? "ends" : "does not end"}] at scan_out\[$chain\]"
+}
+set main_lengths [lrange $lengths 0 2]
+set spread [expr {[tcl::mathfunc::max {*}$main_lengths] - [tcl::mathfunc::min {*}$main_lengths]}]
+check "chains 32 to 34" [expr {$spread <= 0.05 * [tcl::mathfunc::max {*}$main_lengths]}] "lengths [join $main_lengths {, }], within 5%"
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set unique [llength [lsort -unique $on_chain]]
+check "scan flops on chains" [expr {$unique == $scan_flops && $unique == [llength $on_chain]}] \
+  "$unique of $scan_flops scan flops, [expr {[llength $on_chain] - $unique}] on two chains"
 
 puts "top floorplan check of $odb: $misses misses"
 if {$misses} {

@@ -4,8 +4,8 @@ open_top $build/2_3_pins.odb
 
 # scan flops
 # Every DFFHQN becomes the SDFH of the same drive and name, with SE on scan_en,
-# except the synchronizers' flops, which stay off the chains. Until chains 32
-# and 33 are stitched, SI is tied to the flop's own QN.
+# except the synchronizers' flops, which stay off the chains. Until the top's
+# own chains are stitched, SI is tied to the flop's own QN.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

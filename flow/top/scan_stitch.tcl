@@ -5,13 +5,13 @@ open_top $build/3_place.odb
 set block [ord::get_db_block]
 
 # scan flops by clock
-# Each clock domain gets its own chain. The synchronizers' flops are plain
-# flops, so they never join a chain.
-array set chain_clock {32 clk 33 pclk}
-array set members {}
-foreach chain [array names chain_clock] {
-  set clock_net($chain) [[$block findBTerm $chain_clock($chain)] getNet]
-  set members($chain) {}
+# Each clock domain gets chains of its own: chains 32 to 34 the clk flops,
+# chain 35 the pclk flops. The synchronizers' flops are plain flops, so they
+# never join a chain.
+array set chain_clock {32 clk 33 clk 34 clk 35 pclk}
+array set clock_flops {clk {} pclk {}}
+foreach clock {clk pclk} {
+  set clock_net($clock) [[$block findBTerm $clock] getNet]
 }
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -19,10 +19,10 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set found 0
-  foreach chain [array names chain_clock] {
-    if {$net eq $clock_net($chain)} {
+  foreach clock {clk pclk} {
+    if {$net eq $clock_net($clock)} {
       lassign [$inst getLocation] x y
-      lappend members($chain) [list [microns $x] [microns $y] $inst]
+      lappend clock_flops($clock) [list [microns $x] [microns $y] $inst]
       set found 1
     }
   }
@@ -31,14 +31,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# chains of a clock
+# The clk flops stand along the whole strip, so their chains take horizontal
+# bands of equal counts, from the bottom up, and each walks the strip out and
+# back. A chain is then about a third of the flops, below a tile chain's
+# length, and no chain sets a longer shift.
+array set members {}
+foreach clock {clk pclk} {
+  set chains {}
+  foreach chain [lsort -integer [array names chain_clock]] {
+    if {$chain_clock($chain) eq $clock} {
+      lappend chains $chain
+    }
+  }
+  set flops [lsort -real -index 1 $clock_flops($clock)]
+  set size [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
+  set first 0
+  foreach chain $chains {
+    set members($chain) [lrange $flops $first [expr {$first + $size - 1}]]
+    incr first $size
+  }
+}
+
 # order
-# The top's flops sit in a wide band, and both ends of a chain are at its scan
-# pins on the top edge, beside the register block. A chain therefore walks
-# each side of its pins in turn: out along the even columns and back along the
-# odd ones, up and down each column. From pins on the left edge, the first
-# flop of the clk chain stood about 1 mm away, and the functional mode, with
-# half a period for the scan input, read -191.5 ps at its scan input (top-r8
-# trial after the tree).
+# Both ends of a chain are at its scan pins, and a chain walks each side of
+# its pins in turn: out along the even columns and back along the odd ones,
+# up and down each column. With the pins on the left edge every flop lies on
+# one side.
 proc chain_order {flops x0} {
   set left {}
   set right {}
