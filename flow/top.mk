@@ -93,13 +93,25 @@ top-scan: top-place
 	  -in flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb \
 	  -out $(TOP_BUILD)/3_5_scan_stitch.odb $(TOP_BUILD)/reports/scan_chains.txt -- $(TOP_OPENROAD) flow/top/scan_stitch.tcl
 
-# clock trunk and trees, then repair with the tree's latencies
+# the tiles' clock latency at their long links' registers, from the routed
+# tile, one corner a session; then the clock trunk and trees, and repair with
+# the tree's latencies
+TILE_LINK_CLOCK = env TILE_SOURCE=$(TILE_ABSTRACT_SOURCE) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
 top-cts: top-scan
+	for corner in slow fast; do \
+	  $(TOP_STAGE) $(TOP_BUILD)/tile/icn_tile_$${corner}_link_clock.stamp -log $(TOP_BUILD)/logs/tile_$${corner}_link_clock.log \
+	    -in flow/top/tile_clock.tcl flow/common/session.tcl constraints/icn_tile.func.sdc $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SOURCE:.odb=.spef) \
+	    -out $(TOP_BUILD)/tile/icn_tile_$${corner}_link_clock.txt -- \
+	    env CORNER=$$corner TILE_LINK_CLOCK=$(TOP_BUILD)/tile/icn_tile_$${corner}_link_clock.txt $(TILE_LINK_CLOCK) flow/top/tile_clock.tcl \
+	  || exit 1; \
+	done
 	$(TOP_STAGE) $(TOP_BUILD)/4_cts.stamp -log $(TOP_BUILD)/logs/4_cts.log \
 	  -in flow/top/cts.tcl flow/top/clock_report.tcl flow/common/clock_reach.tcl flow/common/clock_balance.tcl flow/common/clock_ports.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
+	  $(TOP_BUILD)/tile/icn_tile_slow_link_clock.txt $(TOP_BUILD)/tile/icn_tile_fast_link_clock.txt \
 	  -out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_clock.txt -- $(TOP_OPENROAD) flow/top/cts.tcl
 
-# global route with the six-pitch links on M6, repair and antennas
+# global route, repair on the router's parasitics, and antennas
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_BUILD)/5_1_grt.stamp -log $(TOP_BUILD)/logs/5_1_grt.log \
 	  -in flow/top/global_route.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb \
@@ -133,10 +145,10 @@ top-gds: top-final
 	  -out $(TOP_BUILD)/6_final.gds -- \
 	  bash scripts/gds.sh icn_top $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TILE_VIEWS)/icn_tile.lef $(TILE_GDS)
 
-# floorplan targets on the placed top, and the early sign-off runs, on the
+# floorplan and scan targets on the stitched top, and the early sign-off runs, on the
 # placed top or, where the top is not placed, on its netlist
-top-check: top-place
-	$(TOP_OPENROAD) scripts/check_top_floorplan.tcl
+top-check: top-scan
+	env TILE_BUILD=$(TILE_BUILD) $(TOP_OPENROAD) scripts/check_top_floorplan.tcl
 
 top-early: top-place
 	signoff run signoff/icn_top.toml --early $(TOP_BUILD)/3_place.odb

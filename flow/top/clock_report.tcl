@@ -26,10 +26,12 @@ proc mean_clock_arrival_at {pins scene clock} {
   return [expr {$sum / $count}]
 }
 
-# insertion and skew at the top's own flops for each clock, and the spread of
-# the tiles' clock pins, at the slow and the fast corner
+# insertion and skew at the top's own flops for each clock and at the link
+# stages, and the spread of the tiles' clock pins, at the slow and the fast
+# corner
 proc clock_report {file} {
   set flops {}
+  set stages {}
   set tile_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -37,6 +39,9 @@ proc clock_report {file} {
       lappend tile_pins "[$inst getName]/clk"
     } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
       lappend flops "[$inst getName]/CLK"
+      if {[string match *u_link_stage.* [$inst getName]]} {
+        lappend stages "[$inst getName]/CLK"
+      }
     }
   }
 
@@ -50,11 +55,14 @@ proc clock_report {file} {
         lappend arrivals([lindex $found 0]) [lindex $found 1]
       }
     }
+    foreach pin $stages {
+      lappend arrivals(stages) [lindex [clock_arrival $pin $scene] 1]
+    }
     foreach pin $tile_pins {
       lappend arrivals(tiles) [lindex [clock_arrival $pin $scene] 1]
     }
     # the tiles' registers: their pins plus the tile's mean latency from the
-    # views' hand-off figure
+    # views' hand-off figure, and at the long links' registers
     set latency_file $::tile_views/icn_tile_${scene}_clock.txt
     if {[file exists $latency_file]} {
       set latency [lindex [read [open $latency_file]] 1]
@@ -62,7 +70,14 @@ proc clock_report {file} {
         lappend arrivals(tileregs) [expr {$value + $latency}]
       }
     }
-    foreach group {clk pclk tiles tileregs} {
+    set latency_file $::build/tile/icn_tile_${scene}_link_clock.txt
+    if {[file exists $latency_file]} {
+      set latency [lindex [read [open $latency_file]] 1]
+      foreach value $arrivals(tiles) {
+        lappend arrivals(tilelinks) [expr {$value + $latency}]
+      }
+    }
+    foreach group {clk pclk stages tiles tileregs tilelinks} {
       if {![info exists arrivals($group)]} {
         continue
       }

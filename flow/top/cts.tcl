@@ -91,9 +91,12 @@ puts "clock trunk: [llength $trunk] buffers, [llength $taps] taps"
 
 # taps
 # The top's own clk flops hang on taps beside the tiles' clock pins, each on
-# the nearest. The tree below a tap then stands for a tile's own tree, so the
-# top's flops are clocked about when the tiles' flops are.
+# the nearest. The link stages stand halfway between their two tiles, about
+# over a third tile's clock pin. The tree below a tap then stands for a
+# tile's own tree, so the top's flops are clocked about when the tiles' flops
+# are.
 array set tap_loads {}
+array set tap_tile {}
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
   if {[lsearch -exact $trunk $inst] >= 0} {
@@ -111,6 +114,11 @@ foreach iterm [$clock getITerms] {
 set tap_nets {}
 foreach index [lsort -integer [array names tap_loads]] {
   lassign [lindex $taps $index] x input
+  foreach sink [$input getITerms] {
+    if {[is_tile [$sink getInst]]} {
+      set tap_tile($index) [$sink getInst]
+    }
+  }
   set net [clock_buffer $trunk_buffer clock_tap_$index $x [expr {$trunk_y + 4 * $row_height}] $input]
   foreach iterm $tap_loads($index) {
     $iterm disconnect
@@ -152,41 +160,41 @@ source flow/common/clock_reach.tcl
 buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
 
 # tap delay
-# The tiles' registers are clocked a tile's mean latency after their clock
-# pins (the figure that the tile's views hand over), and the top's own clk
-# registers, on short trees below the taps, sooner. Buffers go in ahead of every
-# tap, one a round, until the two means agree within half a buffer at the slow
-# corner, so that the core and bank port budgets, which count from the top's
-# registers, fit the tiles' registers that take and drive those ports.
+# A tile clocks its long links' registers a latency after its clock pin that
+# tile_clock.tcl measures on the routed tile, and the top's flops on the short
+# trees below the taps come sooner. Each tap takes buffers ahead of it, one a
+# round, until the mean arrival at its flops is within half a buffer of its
+# tile's link registers at the slow corner, so that both ends of each half
+# link are clocked alike, and the core and bank port budgets, which count
+# from the top's registers, fit the tiles' port registers too. The buffers are
+# the trees' own type, so the branch tracks the tiles' trees over the corners.
 source flow/top/clock_report.tcl
-set tile_latency [lindex [read [open $tile_views/icn_tile_slow_clock.txt]] 1]
-set tile_clock_pins {}
-set top_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "icn_tile"} {
-    lappend tile_clock_pins "[$inst getName]/clk"
-  } elseif {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
-    lappend top_clock_pins "[$inst getName]/CLK"
-  }
-}
-set tap_inputs {}
+set tile_latency [lindex [read [open $build/tile/icn_tile_slow_link_clock.txt]] 1]
+array set tap_pins {}
+array set tap_delays {}
 foreach index [lsort -integer [array names tap_loads]] {
-  lappend tap_inputs [$block findInst clock_tap_$index]
+  set tap_pins($index) {}
+  foreach iterm $tap_loads($index) {
+    lappend tap_pins($index) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set tap_delays($index) 0
 }
+array set first_arrival {}
 for {set round 0} {$round < $tap_delay_rounds} {incr round} {
-  set tiles [expr {[mean_clock_arrival_at $tile_clock_pins slow clk] + $tile_latency}]
-  set top [mean_clock_arrival_at $top_clock_pins slow clk]
-  puts [format "tap delay round %d: tile registers %.1f ps, top registers %.1f ps" $round $tiles $top]
-  if {$round > 0} {
-    set step [expr {($top - $first_top) / $round}]
-  } else {
-    set first_top $top
-    set step $tap_delay_estimate
-  }
-  if {$tiles - $top < $step / 2} {
-    break
-  }
-  foreach tap $tap_inputs {
+  set inserted 0
+  foreach index [lsort -integer [array names tap_loads]] {
+    set target [expr {[lindex [clock_arrival "[$tap_tile($index) getName]/clk" slow] 1] + $tile_latency}]
+    set arrival [mean_clock_arrival_at $tap_pins($index) slow clk]
+    if {$round == 0} {
+      set first_arrival($index) $arrival
+    }
+    set step [expr {$tap_delays($index) ? ($arrival - $first_arrival($index)) / $tap_delays($index) : $tap_delay_estimate}]
+    puts [format "tap %d, round %d: tile link registers %.1f ps, top flops %.1f ps, %d buffers" \
+      $index $round $target $arrival $tap_delays($index)]
+    if {$target - $arrival < $step / 2} {
+      continue
+    }
+    set tap [$block findInst clock_tap_$index]
     set pin [$tap findITerm A]
     set net [$pin getNet]
     $net setDoNotTouch 0
@@ -206,6 +214,11 @@ for {set round 0} {$round < $tap_delay_rounds} {incr round} {
     # supplies first
     global_connect
     $delay setDoNotTouch 1
+    incr tap_delays($index)
+    incr inserted
+  }
+  if {!$inserted} {
+    break
   }
   estimate_parasitics -placement
 }
@@ -232,8 +245,7 @@ if {[delay_early_port_registers clk [lindex $clock_buffers 0]]} {
 # is repaired with scan_en free, so that the chains' shift paths are repaired
 # as well. Setup repair removes no buffers, because weighing the removal of a
 # spine repeater took minutes a move (UnbufferMove). Both repairs stop after
-# 100 passes, as over a thousand link endpoints fail on the views of an
-# unrouted tile. Slew and capacitance are repaired with scan_en free: held low,
+# 100 passes. Slew and capacitance are repaired with scan_en free: held low,
 # it leaves the scan-output gates' nets constant, and the gate of each of the
 # top's own chains drove its port buffer across the die at 5.6 ns of slew
 # (top-r6 sign-off).
