@@ -32,9 +32,9 @@ Port           Dir   Width  Description
 ============== ===== ====== ====================================================
 
 Chains 0 to 31 belong to the tiles (tile ``t`` owns chains ``4t`` to ``4t+3``),
-chain 32 holds the top-level ``clk`` registers other than the link stages,
-chain 33 the ``pclk`` registers, and chains 34 and 35 the link stages of the
-long links that leave tiles 0 to 3 and tiles 4 to 7. In the RTL the scan
+chains 32 to 34 hold the top level's ``clk`` registers (link stages,
+configuration pipelines, register block and reset stages) in three chains of
+equal length, and chain 35 the ``pclk`` registers. In the RTL the scan
 outputs are tied low and the scan inputs are unused. The chains are inserted
 after synthesis, and each scan output is the AND of its chain's last register
 and ``scan_en``: it reads 0 whenever ``scan_en`` is low.

@@ -406,12 +406,10 @@ Chains     Registers                                               Flip-flops
 ========== ======================================================= ===========
 0 to 31    Tile ``t`` on chains ``4t`` to ``4t+3``                 about 2,800
                                                                    each
-32         The top's other ``clk`` registers: reset stages,        about 1,400
-           register block, nack adders, configuration pipelines
-33         The ``pclk`` registers of the APB side                  about 90
-34         Link stages of the long links that leave tiles 0 to 3,  2,496
-           with their reset copies
-35         The same for tiles 4 to 7                               2,496
+32 to 34   The top's ``clk`` registers (link stages,               2,119 each
+           configuration pipelines, register block, nack adders    (top-r9)
+           and reset stages) in three bands of equal count
+35         The ``pclk`` registers of the APB side                  80
 ========== ======================================================= ===========
 
 In ``test_mode`` the synchronizer outputs are replaced by the reset pins. The

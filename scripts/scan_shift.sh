@@ -27,7 +27,7 @@ case $level in
   top)
     netlists=("$top_netlist" "$tile_netlist")
     reports=("$top_chains" "$tile_chains")
-    chains=34
+    chains=36
     defines=(+define+SCAN_TOP)
     ;;
   *)
@@ -45,7 +45,7 @@ mkdir -p "$work"
 # chain lengths
 # Top chains 0 to 31 pass through the tiles, four to a tile, so each takes
 # the length of tile chain (N modulo 4) plus whatever the top report lists
-# for it. Chains 32 and 33 are the top's own.
+# for it. Chains 32 to 35 are the top's own.
 python3 - "$level" "$chains" "${reports[@]}" > "$work/lengths.txt" <<'PY' || fail "chain reports unreadable"
 import re, sys
 level, chains, reports = sys.argv[1], int(sys.argv[2]), sys.argv[3:]
