@@ -498,14 +498,26 @@ for repeater rows and supply vias. The block was planned at about 1,760 x 170
 um. With the tile at its synthesized size (257.5 x 51.6 um at 5:1) the strip is
 2,096 x 176 um, and a six-pitch link is about 1.58 mm (run top-p1). With
 tile-r6's outline (253.3 x 56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run
-top-r6). The test pins sit at the left short edge, and ``clk`` and ``rst_n``
-enter at the middle of the top edge. The APB pins were planned at the left
-short edge too, but the placer puts the APB and configuration blocks in the
-middle of the strip, where the configuration block reaches every tile, and
-``presetn`` then missed its bound to its synchronizer by 55.8 ps (top-r6). From
-top-r8 on, the APB pins enter at the top edge within 50 um to the left of
-``clk``, and the scan pins of the top's own chains (32 to 35) to the right of
-``rst_n``, beside the register block that holds most of their flops.
+top-r6). With the link stage and seven replay entries the tile is 268.1 x
+59.4 um at 4.5:1 (run tile-r9).
+
+``clk`` and ``rst_n`` enter at the middle of the top edge. The APB pins and
+every test pin, the scan pins of all 36 chains included, sit on the left
+short edge, centred on the spine (157 pins over about 75 um). The APB block,
+its ``presetn`` synchronizer and both ends of the register-access crossing are
+placed in a region of about 100 x 60 um at the left end of the spine, so that
+no crossing or reset path of the APB side spans the strip. Runs up to top-r8
+placed the configuration block in the middle of the strip, where it reached
+every tile in one cycle, and from top-r8 on moved the APB pins to the top
+edge for that reason. The configuration pipelines now carry the enables,
+``hold``, ``idle`` and the nack counts over that distance: stage ``s`` of a
+tile's pipeline stands ``(s+1)/4`` of the way from the register block to the
+tile's configuration pins, in ten rows under the top edge.
+
+Each link stage is placed in its own link's lane, halfway between the mean
+positions of its two tiles' pins, and each half link is repeated from its own
+ends with LVT buffers (``BUFx12f`` every 160 um on three-pitch halves and 150
+um on two-pitch halves, ``BUFx6f`` every 100 um on one pitch).
 
 Timing budgets
 --------------
