@@ -82,3 +82,5 @@ top-views: tile-views
 	    env CORNER=$$corner TOP_SOURCE=$(TOP_BUILD)/6_final.odb TOP_VIEWS=$(TOP_HANDOFF) TILE_VIEWS=$(TILE_HANDOFF) \
 	      VIEWS_SDC=$(TOP_HANDOFF)/icn_top.views.sdc $(VIEWS_OPENROAD) flow/views/top_timing.tcl || exit 1; \
 	done
+
+include flow/ir.mk
