@@ -53,6 +53,18 @@ flat-timing:
 	done; \
 	exit $$status
 
+# skew between each link stage and the tile registers at its half links'
+# other ends, and the spread of the tiles' clock pins, flat on the final
+# databases
+.PHONY: link-skew
+
+link-skew:
+	status=0; \
+	for corner in slow typical fast; do \
+	  CORNER=$$corner sta -no_init -no_splash -threads 2 -exit scripts/link_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Every level to GDS, sign-off on both, then the project's own checks. Only a
 # SIGNOFF PASS from both runs and a pass from every check passes.
 signoff:
@@ -67,4 +79,5 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; $(MAKE) --no-print-directory ir-budget || status=1; \
+	$(MAKE) --no-print-directory link-skew || status=1; \
 	exit $$status
