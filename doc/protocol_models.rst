@@ -66,18 +66,13 @@ in cycle ``e+9``.
 
 The issue choice, the bypass of an accepted request into the issue register,
 the head bit, the lead rule and ``core_req_ready`` are those of the
-specification. A lead stops blocking its bank in the cycle in which it is
-confirmed, so a held follower to that bank, or a new request that bypasses, is
-chosen in that cycle and issued at the next edge. The define
-``USE_SAME_CYCLE_RELEASE=false`` restores the earlier rule, under which the
-lead blocked its bank until its release at the next edge. Each switch output
-has an arbiter, and each input and output pair of a switch has an ordering
-window of 9 cycles that every nack on the pair renews. The window's length is
-the define ``WINDOW_LENGTH``. The arbiter grants the oldest request and uses
-round robin among equal ages, with a pointer that moves past every winner. Ages
-count the wraps of one 8-cycle prescaler from the acceptance of the request.
-For the comparison with the earlier scheme the arbiter can instead use a replay
-count with a reservation, selected by defines.
+specification. Each switch output has an arbiter, and each input and output
+pair of a switch has an ordering window of 9 cycles that every nack on the pair
+renews. The window's length is the define ``WINDOW_LENGTH``. The arbiter grants
+the oldest request and uses round robin among equal ages, with a pointer that
+moves past every winner. Ages count the wraps of one 8-cycle prescaler from the
+acceptance of the request. For the comparison with the earlier scheme the
+arbiter can instead use a replay count with a reservation, selected by defines.
 
 Idle fields (a free entry's payload, an empty shift-register slot, an unused
 reservation owner) are undefined, so they do not multiply the states.
@@ -122,8 +117,7 @@ over 11,130,000 states after 600 s on one thread with it, with about 266,000
 states still queued. The 11-cycle round trip about doubles the state count of
 every run below, and the full network has not been tried again. The count is
 driven by core 0's second entry together with both competitor cores. With any
-one of the three left out, a run had about one million states with the earlier
-lead rule and has 600,000 to 700,000 with the current one. The checking
+one of the three left out, a run has about one million states. The checking
 counters are not the cause, because the one-entry run gives the same state
 count without the replay and wait counters, and a limit of 3 requests in all
 for core 0 did not bound the periodic run either. Both findings date from the
@@ -157,67 +151,49 @@ states and a growing queue after 150 s on one thread.
 Results
 ~~~~~~~
 
-``bash model/run_models.sh`` on commit 540cbf6, with 2 threads and rumur
+``bash model/run_models.sh`` on commit c4a88bf, with 2 threads and rumur
 2025.02.02, gave the following results. A run marked "fails" is a deliberate
 check that the model can fail, and it passes the script when the named
 property fails. Such a run stops at its first error, so its state count varies
 from run to run with the threads' timing. Every run ended within five minutes,
-and the whole script took 6 minutes 54 seconds. The script's verdict was "all
+and the whole script took 8 minutes 40 seconds. The script's verdict was "all
 model runs as expected".
 
 ======================= ================================================ =========== ============ ======= ==========================
 Run                     Configuration                                    States      Rules fired  Time    Result
 ======================= ================================================ =========== ============ ======= ==========================
-``age``                 Age arbitration, core 1 idle, at most 3 nacks    601,892     691,324      16 s    Pass
-``age_periodic``        Age arbitration with the periodic source, core   696,263     798,624      18 s    Pass
+``age``                 Age arbitration, core 1 idle, at most 3 nacks    1,003,716   1,142,484    29 s    Pass
+``age_periodic``        Age arbitration with the periodic source, core   906,713     1,038,268    26 s    Pass
                         1 idle, at most 5 nacks
-``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     668,054     760,466      18 s    Pass
-``age_periodic_single`` Periodic source, all cores, one entry for core   606,518     696,528      15 s    Pass
+``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     1,087,980   1,230,794    32 s    Pass
+``age_periodic_single`` Periodic source, all cores, one entry for core   618,676     711,534      17 s    Pass
                         0, at most 5 nacks
-``owner_reservation``   Replay count saturating at 1, owner-present      3,843,938   4,464,481    111 s   Pass
+``owner_reservation``   Replay count saturating at 1, owner-present      4,871,685   5,642,003    150 s   Pass
                         reservation by source, periodic source, core 0
                         reading only, at most 6 nacks
-``no_window``           ``age`` with all cores, without the ordering     88,568      91,534       2 s     Fails: order
+``no_window``           ``age`` with all cores, without the ordering     145,592     152,617      4 s     Fails: order
                         window
-``short_window``        ``age`` with all cores, with a window of         1,157,929   1,295,668    31 s    Fails: order
+``short_window``        ``age`` with all cores, with a window of         2,359,541   2,674,865    60 s    Fails: order
                         8 cycles
-``no_nack_bypass``      ``age`` with all cores, with the nack seen by    1,171,997   1,310,778    30 s    Fails: order
+``no_nack_bypass``      ``age`` with all cores, with the nack seen by    1,155,924   1,293,152    29 s    Fails: order
                         the issue choice one cycle late
-``round_robin_only``    Round robin alone (no age, no count), periodic   362,580     410,605      9 s     Fails: more than 8 nacks
+``round_robin_only``    Round robin alone (no age, no count), periodic   315,071     356,915      8 s     Fails: more than 8 nacks
                         source, one entry for core 0 that only reads,
                         at most 8 nacks
 ``messages``            Message model, any contender may win             1,053,856   4,433,112    19 s    Pass
-``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   12,785,884   61 s    Pass
+``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   12,785,884   63 s    Pass
                         no reads of bank 1, at most 3 nacks
 ======================= ================================================ =========== ============ ======= ==========================
 
-The lead rule of commit 540cbf6 lowers the states of the passing pipeline
-runs. The script on commit c4a88bf, with the earlier rule, gave these counts:
+The 11-cycle round trip about doubles the states of the pipeline runs. Before
+the link stage ``age`` had 495,328 states and ``owner_reservation`` 2,408,788.
 
-======================= ============= =============
-Run                     c4a88bf       540cbf6
-======================= ============= =============
-``age``                 1,003,716     601,892
-``age_periodic``        906,713       696,263
-``age_periodic_pair``   1,087,980     668,054
-``age_periodic_single`` 618,676       606,518
-``owner_reservation``   4,871,685     3,843,938
-======================= ============= =============
-
-``age`` on commit 540cbf6 with ``USE_SAME_CYCLE_RELEASE=false`` gives
-1,003,716 states and 1,142,484 rules fired in 28 s, the figures of c4a88bf.
-``age_periodic_single``, in which no core holds two entries, changes only in
-the values that the model keeps between an edge and the acceptance. The
-message model is unchanged. The 11-cycle round trip about doubled the states
-of the pipeline runs. Before the link stage ``age`` had 495,328 states and
-``owner_reservation`` 2,408,788.
-
-With age arbitration, the periodic source and the current lead rule, no
-request is nacked more than twice in ``age_periodic``, ``age_periodic_pair``
-and ``age_periodic_single``, and 2 nacks occur in ``age_periodic`` (the same
-run with a limit of 1 fails). With the earlier rule ``age_periodic`` reached
-3 nacks. All stay inside the specification's bound of 5 (see `Runs outside
-the script`_). ``short_window`` shows that the window cannot be shorter than
+With age arbitration and the periodic source, a request is nacked at most
+3 times in ``age_periodic`` and 3 nacks do occur (the same run with a limit of
+2 fails). In ``age_periodic_pair`` and ``age_periodic_single`` no request is
+nacked more than twice. All three stay inside the specification's bound of 5.
+The counts are the same as before the link stage (see `Runs outside the
+script`_). ``short_window`` shows that the window cannot be shorter than
 9 cycles, and ``round_robin_only`` that round robin alone lets a request wait
 for ever (see `Counterexamples`_).
 
@@ -228,32 +204,23 @@ These runs took longer than five minutes or were made to find a bound, and the
 script does not repeat them. Each uses the script's commands (``cpp``,
 ``rumur --threads 2 --deadlock-detection stuttering``, ``cc -O2 -mcx16``, a
 limit of 300 s) with the defines of the named run and the change given. The
-runs in the first table have the 11-cycle round trip. Those on commit 540cbf6
-have the current lead rule, and those on c4a88bf the earlier one.
+runs in the first table were made with the models of commit c4a88bf, so with
+the 11-cycle round trip.
 
-============================================================ ======= ============ ======= ==================================
-Configuration                                                Commit  States       Time    Result
-============================================================ ======= ============ ======= ==================================
-``age`` with ``USE_SAME_CYCLE_RELEASE=false``                540cbf6 1,003,716    28 s    Pass
-``age_periodic`` with a limit of 3 nacks                     540cbf6 696,263      19 s    Pass
-``age_periodic`` with a limit of 2 nacks                     540cbf6 696,263      20 s    Pass
-``age_periodic`` with a limit of 1 nack                      540cbf6 343,692      9 s     Fails: 2 nacks of the periodic
-                                                                                          source
-``age_periodic_pair`` with a limit of 2 nacks                540cbf6 668,054      18 s    Pass
-``age_periodic_single`` with a limit of 2 nacks              540cbf6 606,518      15 s    Pass
-``round_robin_only`` with age arbitration and a limit of 3   540cbf6 161,178      4 s     Pass
+============================================================ ============ ======= ==================================
+Configuration                                                States       Time    Result
+============================================================ ============ ======= ==================================
+``age_periodic`` with a limit of 3 nacks                     906,713      26 s    Pass
+``age_periodic`` with a limit of 2 nacks                     559,940      16 s    Fails: 3 nacks
+``age_periodic_pair`` with a limit of 2 nacks                1,087,980    32 s    Pass
+``age_periodic_single`` with a limit of 2 nacks              618,676      16 s    Pass
+``round_robin_only`` with age arbitration and a limit of 3   164,980      4 s     Pass
 nacks
-``age_periodic`` with a limit of 3 nacks                     c4a88bf 906,713      26 s    Pass
-``age_periodic`` with a limit of 2 nacks                     c4a88bf 559,940      16 s    Fails: 3 nacks
-``age_periodic_pair`` with a limit of 2 nacks                c4a88bf 1,087,980    32 s    Pass
-``age_periodic_single`` with a limit of 2 nacks              c4a88bf 618,676      16 s    Pass
-``round_robin_only`` with age arbitration and a limit of 3   c4a88bf 164,980      4 s     Pass
-nacks
-``age_periodic`` with the periodic source every 11 cycles    c4a88bf over         300 s   Not finished
-(``PERIODIC_PERIOD=11``)                                             10,200,000
-``round_robin_only`` as it was before the link stage (full   c4a88bf over         300 s   Not finished
-network, limit of 3 nacks)                                           10,110,000
-============================================================ ======= ============ ======= ==================================
+``age_periodic`` with the periodic source every 11 cycles    over         300 s   Not finished
+(``PERIODIC_PERIOD=11``)                                     10,200,000
+``round_robin_only`` as it was before the link stage (full   over         300 s   Not finished
+network, limit of 3 nacks)                                   10,110,000
+============================================================ ============ ======= ==================================
 
 The last run also did not finish in 300 s (over 10,510,000 states) with the
 models as they were before the link stage, although an earlier run with those
@@ -336,15 +303,14 @@ of the same kind.
   and not a head, is granted and reaches the bank first.
 
 ``short_window``
-  The window is 8 cycles, one short. Core 0 sends reads A and B of bank 0, and
-  A passes. B is issued at edge ``e`` and loses stage 1 in cycle ``e`` to a
-  read of core 1, which opens the window for cycles ``e+1`` to ``e+8``. Core 0
-  accepts a third read C of bank 0 in cycle ``e+8``, which bypasses into the
-  issue register at edge ``e+9`` as a non-head, because B's nack only arrives
-  in cycle ``e+9``. C reaches stage 1 in cycle ``e+9``, one cycle after the
-  window has closed, and reaches the bank before B's replay, which is issued at
-  edge ``e+11``. With the 9-cycle window C is nacked in cycle ``e+9``. The
-  trace of the run on c4a88bf had the same form at stage 3.
+  The window is 8 cycles, one short. Core 0's read A of bank 0 is issued at
+  edge ``e`` and loses stage 3 in cycle ``e+5`` to a read of core 2, which
+  opens the window for cycles ``e+6`` to ``e+13``. Core 0 accepts a second read
+  B of bank 0 in cycle ``e+8``, which bypasses into the issue register at edge
+  ``e+9`` as a non-head, because A's nack only arrives in cycle ``e+9``. B
+  reaches stage 3 in cycle ``e+14``, one cycle after the window has closed,
+  and reaches the bank before A's replay, which was issued at edge ``e+11``.
+  With the 9-cycle window B is nacked in cycle ``e+14``.
 
 ``no_nack_bypass``
   Core 0 sends A and B to bank 0 in consecutive cycles. A passes, and B loses
@@ -455,14 +421,6 @@ follow them.
 * The head bit ignores an entry confirmed in the same cycle, for a new request
   that bypasses into the issue register as for a replay, because that entry
   has already reached its bank.
-* A lead confirmed in cycle ``c`` no longer blocks its bank in cycle ``c``,
-  so a held follower to that bank is chosen in cycle ``c`` and issued at edge
-  ``c+1``. The lead has reached its bank, and the follower is a head at issue,
-  because the head bit also ignores the confirmed lead. When the lead blocked
-  until its release at edge ``c+1``, every core's queue to a hot bank stayed in
-  one cycle of the 11-cycle round trip, and the bank drained at one request
-  per trip. ``model/icn_model.py`` frees a confirmed entry before the issue
-  choice of the same cycle, so it issues the follower at edge ``c+1`` as well.
 * An entry released at edge ``n`` is counted for ``core_req_ready`` from
   cycle ``n`` on, and a request accepted in cycle ``n`` takes an entry that was
   already free in that cycle.
@@ -475,9 +433,8 @@ follow them.
   ages, with the pointer moving past every winner, and no reservation. The age
   counts the wraps of a prescaler common to every tile since the request was
   accepted, and the request carries the age it had at issue. In the reduced
-  network this gives at most 2 nacks per request against a periodic source
-  with the current lead rule and 3 with the earlier one (the specification
-  allows 5), and completion within 64 cycles.
+  network this gives at most 3 nacks per request against a periodic source
+  (the specification allows 5) and completion within 64 cycles.
 * If a replay count with a reservation were used again, the reservation must
   be kept for the source core of the nacked request, derived from the input
   and the source digits, and not for the input. It is cleared when that core's

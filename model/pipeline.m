@@ -63,9 +63,6 @@
 #ifndef USE_LATE_REPLAY
 #define USE_LATE_REPLAY true
 #endif
-#ifndef USE_SAME_CYCLE_RELEASE
-#define USE_SAME_CYCLE_RELEASE true
-#endif
 #ifndef WINDOW_NACK_RESERVES
 #define WINDOW_NACK_RESERVES true
 #endif
@@ -116,7 +113,6 @@ const
   LEAD_ON : USE_LEAD;
   NACK_BYPASS : USE_NACK_BYPASS;
   LATE_REPLAY : USE_LATE_REPLAY;
-  SAME_CYCLE_RELEASE : USE_SAME_CYCLE_RELEASE;
   WINDOW_RESERVES : WINDOW_NACK_RESERVES;
   SOURCE_RESERVE : RESERVE_BY_SOURCE;
   EXCLUSIVE_RESERVE : RESERVE_EXCLUSIVE;
@@ -288,14 +284,12 @@ begin
           | (LEAD_ON & NACK_BYPASS & nack_arriving(c, k) & oldest_to_bank(c, k)));
 end;
 
--- k = ENTRIES stands for a request arriving in this cycle;
--- a lead confirmed in this cycle no longer blocks its bank
+-- k = ENTRIES stands for a request arriving in this cycle
 function bank_clear(c : core_t; k : new_entry_t; b : bank_t) : boolean;
 begin
   return forall j : entry_t do
            (held(c, j) & buffer[c][j].bank = b & (k = ENTRIES ? true : older(c, j, k)))
-           -> ((SAME_CYCLE_RELEASE & released_now(c, j))
-               | (flying_now(c, j) & !lead_now(c, j)))
+           -> (flying_now(c, j) & !lead_now(c, j))
          endforall;
 end;
 
