@@ -7,7 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each
 fault that could be shown is a row below, with the case that fails, its
 severity, the fix taken into the specification, and the test or run that
 covers it. Rows R11 and R12 come from a second reading of the plan and the
-requirements.
+requirements, and rows R13 to R15 from a reading of the revised plan, which
+adds a register stage to every stage-1 to stage-2 link, against the
+requirements and the results of the first full pass.
 
 Cases that were worked through without a fault: the routing digits and link
 targets, core 0 to bank 63 and back (response in cycle 14), both 6-cycle
@@ -166,3 +168,41 @@ not be judged from the plan, because tile power density was too uncertain.
      - Testbench run ``test=reset`` (APB reset in each cycle of a register
        write, enable words read back afterwards) and the crossing check of
        sign-off.
+   * - R13
+     - The revised plan still gave a 7-cycle ordering window. Core 0 issues
+       R1 to bank ``b`` at edge 1 and R2 (head bit 0) at edge 9. Stage 3 nacks
+       R1 in cycle 6 and the window covers cycles 7 to 13. R2 reaches stage 3
+       in cycle 14, wins and reaches the bank in cycle 15, while R1's replay,
+       issued at edge 12, arrives in cycle 18, so the bank sees R2 first.
+     - High
+     - The window is 9 cycles, stated once: a request issued at edge ``e``
+       learns of its nack in cycle ``e+9``.
+     - The pipeline protocol model at the 11-cycle round trip passes order,
+       data, one response per request, deadlock and the replay bound, and
+       fails on order with the window one cycle short (``make model``, runs
+       ``age`` and ``short_window``). Testbench run ``test=window``: a
+       same-bank train with a collision forced at stage 1, 2 and 3 and a
+       follower in every cycle of the window and the one after, order and
+       data checked at the bank (passes on the RTL of 0f50105, bench_r9; fails
+       with the window set to 7).
+   * - R14
+     - The size rule still picked the count nearest the estimate, 6 entries,
+       which give 6/11 = 0.55 requests per cycle on the permutation at the
+       11-cycle hold, under the required 0.6.
+     - Medium
+     - ``REPLAY_ENTRIES`` is the smallest count from 7 to 8 at which the
+       bench meets both rates. The requirements state the rates for 6
+       entries, and no 6-entry design with the link stage reaches them.
+     - Reference model at 7 entries: 0.636 conflict-free and 0.320 uniform
+       random (6 entries: 0.545 and 0.295). Bench at 7 entries:
+       ``permutation_rate`` 0.6365 and ``random_rate`` 0.3085 (bench_r9).
+   * - R15
+     - The plan added about 5,500 cells at the top for 4,944 link-stage
+       flip-flops, each of which needs an inverter on the kit's ``DFFHQN``,
+       plus clock buffers, about 10,000 cells.
+     - Low
+     - The top's planned size is raised by about 10,000 cells, and links are
+       65 + 38 = 103 wires throughout.
+     - Top synthesis: 15,095 cells, 77% of their area in flip-flops. Top
+       placement on tile-r8's views: 68,253 placed cells, 49,103 of them
+       link repeaters (top-r9 trial, ``runs/``).
