@@ -8,16 +8,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rows and the spine
-# M5 and M6 straps stay sparse in the spine, because its horizontal tracks
-# carry the links. Over the tiles the grid starts at M7.
+# Over the tiles the grid starts at M7. In the spine, M5 and M6 pairs stand
+# every 5.4 um. At 10.8 um the first VSS strap above the tiles stood 9 um over
+# their edge, and the repeaters in the rows below it read 2.67% (top-r9 placed,
+# make ir-spread), against 0.82% at 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The first M5 pair stands 2.46 um in from the left edge, clear of the APB and
 # scan pins (top-r4: 94 routing violations and a short to VSS where its via
 # stack at 0.3 um met their access).
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.46
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.46
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
 
 # mesh under the bumps
 # Every 20 um bump landing covers four M9 straps of each net, wherever the
