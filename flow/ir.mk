@@ -10,7 +10,7 @@ IR_SPREAD_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 .PHONY: ir-spread
 
 # top drop with each tile's current along its M6 straps, plus the tile's own
-# One rail at a time: a solve of the top takes about 10 GB.
+# One rail at a time: a solve of the top takes about 12 GB.
 ir-spread:
 	mkdir -p $(IR_SPREAD_OUT)
 	$(IR_SPREAD_ENV) IR_DB=$(IR_SPREAD_DB) IR_PIECE_UM=$(IR_SPREAD_PIECE_UM) $(IR_SPREAD_OPENROAD) scripts/ir_spread_sinks.tcl
