@@ -89,56 +89,102 @@ set entry [clock_buffer $trunk_buffer clock_trunk_entry [$clock_pin xCenter] \
 branch $entry $centre $sinks r
 puts "clock trunk: [llength $trunk] buffers, [llength $taps] taps"
 
-# taps
-# The top's own clk flops hang on taps beside the tiles' clock pins, each on
-# the nearest. The link stages stand halfway between their two tiles, about
-# over a third tile's clock pin. The tree below a tap then stands for a
-# tile's own tree, so the top's flops are clocked about when the tiles' flops
-# are.
-array set tap_loads {}
-array set tap_tile {}
+# taps and branches
+# The top's own clk flops hang on taps beside the tiles' clock pins. Below a
+# tap, each link stage, each configuration pipeline stage and the tap's other
+# flops take a branch buffer of their own at their centre, on the tap that is
+# nearest, and the tree builder works below the branches. With one tree for
+# all of a tap's flops, up to 1,248 of them over 300 um, the link stages
+# under one tap spread over 61 ps at the slow corner (run icn_top9).
+array set group_pins {}
+foreach item [config_stage_flops] {
+  lassign $item tile direction stage flop
+  set group([$flop getName]) "config_${tile}_${direction}_$stage"
+}
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
   if {[lsearch -exact $trunk $inst] >= 0} {
     continue
   }
-  set x [[$iterm getBBox] xCenter]
+  set name [$inst getName]
+  if {[set at [string first u_link_stage $name]] >= 0} {
+    set key "link_[string range $name 0 [expr {$at - 1}]]"
+  } elseif {[info exists group($name)]} {
+    set key $group($name)
+  } else {
+    set x [[$iterm getBBox] xCenter]
+    set nearest 0
+    for {set index 1} {$index < [llength $taps]} {incr index} {
+      if {abs([lindex $taps $index 0] - $x) < abs([lindex $taps $nearest 0] - $x)} {
+        set nearest $index
+      }
+    }
+    set key "tap_$nearest"
+  }
+  lappend group_pins($key) $iterm
+}
+
+array set tap_tile {}
+array set tap_net {}
+array set branch_tap {}
+array set branch_pins {}
+set tap_nets {}
+set branch_index 0
+foreach key [lsort [array names group_pins]] {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group_pins($key) {
+    incr sum_x [[$iterm getBBox] xCenter]
+    incr sum_y [[$iterm getBBox] yCenter]
+  }
+  set x [expr {$sum_x / [llength $group_pins($key)]}]
+  set y [expr {$sum_y / [llength $group_pins($key)]}]
   set nearest 0
   for {set index 1} {$index < [llength $taps]} {incr index} {
     if {abs([lindex $taps $index 0] - $x) < abs([lindex $taps $nearest 0] - $x)} {
       set nearest $index
     }
   }
-  lappend tap_loads($nearest) $iterm
-}
-set tap_nets {}
-foreach index [lsort -integer [array names tap_loads]] {
-  lassign [lindex $taps $index] x input
-  foreach sink [$input getITerms] {
-    if {[is_tile [$sink getInst]]} {
-      set tap_tile($index) [$sink getInst]
+  if {![info exists tap_net($nearest)]} {
+    lassign [lindex $taps $nearest] tap_x input
+    foreach sink [$input getITerms] {
+      if {[is_tile [$sink getInst]]} {
+        set tap_tile($nearest) [$sink getInst]
+      }
     }
+    set tap_net($nearest) [clock_buffer $trunk_buffer clock_tap_$nearest $tap_x [expr {$trunk_y + 4 * $row_height}] $input]
   }
-  set net [clock_buffer $trunk_buffer clock_tap_$index $x [expr {$trunk_y + 4 * $row_height}] $input]
-  foreach iterm $tap_loads($index) {
+  set net [clock_buffer $trunk_buffer clock_branch_$branch_index $x $y $tap_net($nearest)]
+  foreach iterm $group_pins($key) {
     $iterm disconnect
     $iterm connect $net
   }
   lappend tap_nets [$net getName]
-  puts "clock tap $index at [microns $x] um: [llength $tap_loads($index)] flops"
+  set branch_tap($branch_index) $nearest
+  set branch_pins($branch_index) $group_pins($key)
+  incr branch_index
 }
+foreach index [lsort -integer [array names tap_net]] {
+  puts "clock tap $index at [microns [lindex $taps $index 0]] um: [llength [$tap_net($index) getITerms]] branches"
+}
+puts "clock branches: $branch_index"
 
 # The trunk keeps its cells and places from here on. global_connect skips
 # cells that are marked dont_touch, so the trunk joins the supplies first.
+# The taps' nets, which reach their branches over up to 150 um, and the
+# branch buffers stay open to the tree builder's repair of long clock wires,
+# which stopped on them (RSZ-3006) where they were held.
 detailed_placement
 global_connect
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
+  if {![string match clock_branch_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 foreach inst $trunk {
   set net [[$inst findITerm Y] getNet]
-  if {[lsearch -exact $tap_nets [$net getName]] < 0} {
+  if {[lsearch -exact $tap_nets [$net getName]] < 0 && ![string match clock_tap_* [$inst getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -159,68 +205,73 @@ detailed_placement
 source flow/common/clock_reach.tcl
 buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
 
-# tap delay
+# branch delay
 # A tile clocks its long links' registers a latency after its clock pin that
 # tile_clock.tcl measures on the routed tile, and the top's flops on the short
-# trees below the taps come sooner. Each tap takes buffers ahead of it, one a
-# round, until the mean arrival at its flops is within half a buffer of its
-# tile's link registers at the slow corner, so that both ends of each half
-# link are clocked alike, and the core and bank port budgets, which count
-# from the top's registers, fit the tiles' port registers too. The buffers are
-# the trees' own type, so the branch tracks the tiles' trees over the corners.
+# trees below the branches come sooner. Each branch takes buffers ahead of it,
+# one a round, until the mean arrival at its flops is within half a buffer of
+# its tap's tile's link registers at the slow corner, so that both ends of
+# each half link are clocked alike, and the core and bank port budgets, which
+# count from the top's registers, fit the tiles' port registers too. The
+# buffers are the trees' own type, so the branch tracks the tiles' trees over
+# the corners.
 source flow/top/clock_report.tcl
 set tile_latency [lindex [read [open $build/tile/icn_tile_slow_link_clock.txt]] 1]
-array set tap_pins {}
-array set tap_delays {}
-foreach index [lsort -integer [array names tap_loads]] {
-  set tap_pins($index) {}
-  foreach iterm $tap_loads($index) {
-    lappend tap_pins($index) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+array set branch_names {}
+array set branch_delays {}
+foreach index [array names branch_pins] {
+  set branch_names($index) {}
+  foreach iterm $branch_pins($index) {
+    lappend branch_names($index) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set tap_delays($index) 0
+  set branch_delays($index) 0
 }
 array set first_arrival {}
 for {set round 0} {$round < $tap_delay_rounds} {incr round} {
   set inserted 0
-  foreach index [lsort -integer [array names tap_loads]] {
-    set target [expr {[lindex [clock_arrival "[$tap_tile($index) getName]/clk" slow] 1] + $tile_latency}]
-    set arrival [mean_clock_arrival_at $tap_pins($index) slow clk]
+  foreach index [lsort -integer [array names branch_pins]] {
+    set target [expr {[lindex [clock_arrival "[$tap_tile($branch_tap($index)) getName]/clk" slow] 1] + $tile_latency}]
+    set arrival [mean_clock_arrival_at $branch_names($index) slow clk]
     if {$round == 0} {
       set first_arrival($index) $arrival
     }
-    set step [expr {$tap_delays($index) ? ($arrival - $first_arrival($index)) / $tap_delays($index) : $tap_delay_estimate}]
-    puts [format "tap %d, round %d: tile link registers %.1f ps, top flops %.1f ps, %d buffers" \
-      $index $round $target $arrival $tap_delays($index)]
+    set step [expr {$branch_delays($index) ? ($arrival - $first_arrival($index)) / $branch_delays($index) : $tap_delay_estimate}]
     if {$target - $arrival < $step / 2} {
       continue
     }
-    set tap [$block findInst clock_tap_$index]
-    set pin [$tap findITerm A]
+    set branch [$block findInst clock_branch_$index]
+    set pin [$branch findITerm A]
     set net [$pin getNet]
     $net setDoNotTouch 0
-    $tap setDoNotTouch 0
-    lassign [$tap getLocation] x y
+    $branch setDoNotTouch 0
+    lassign [$branch getLocation] x y
     # insert_buffer appends a number to the names that it is given
-    set created [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$tap getName]/A"] \
-      -location [list [microns $x] [microns [expr {$y - $row_height}]]] \
-      -buffer_name [$tap getName]_delay_$round -net_name [$tap getName]_delay_$round]
+    set created [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$branch getName]/A"] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name [$branch getName]_delay_$round -net_name [$branch getName]_delay_$round]
     $net setDoNotTouch 1
-    $tap setDoNotTouch 1
+    $branch setDoNotTouch 1
     set delay [$block findInst [get_full_name $created]]
     if {$delay eq "NULL"} {
-      error "insert_buffer placed no buffer ahead of [$tap getName]"
+      error "insert_buffer placed no buffer ahead of [$branch getName]"
     }
     # global_connect skips cells marked dont_touch, so the buffer joins the
     # supplies first
     global_connect
     $delay setDoNotTouch 1
-    incr tap_delays($index)
+    incr branch_delays($index)
     incr inserted
   }
+  puts "tap delay round $round: $inserted buffers"
   if {!$inserted} {
     break
   }
   estimate_parasitics -placement
+}
+foreach index [lsort -integer [array names branch_pins]] {
+  set target [expr {[lindex [clock_arrival "[$tap_tile($branch_tap($index)) getName]/clk" slow] 1] + $tile_latency}]
+  puts [format "clock_branch_%d: %d flops, %.1f ps against %.1f ps, %d buffers" $index \
+    [llength $branch_names($index)] [mean_clock_arrival_at $branch_names($index) slow clk] $target $branch_delays($index)]
 }
 detailed_placement
 

@@ -90,6 +90,27 @@ foreach inst $members {
 puts [format "region register_block: %d cells in %.1f %.1f %.1f %.1f um" [llength $members] \
   {*}[lmap value $box {microns $value}]]
 
+# main reset
+# Stage A of the main reset drives all eight tiles' reset pins, whose budget
+# is half a period, and every link stage's and pipeline stage's copy of stage
+# B, so it stands with the reset synchronizer under the rst_n pin, at the
+# middle of the strip. Left free, both followed the register block to the
+# left end, and tile 7's reset pin missed by 410.7 ps after the tree (run
+# icn_top9b).
+set core [$block getCoreArea]
+set tile_top [[[lindex [tiles] 0] getBBox] yMax]
+set reset_y [expr {(($tile_top + [$core yMax]) / 2 / [dbu 0.27]) * [dbu 0.27]}]
+set reset_x [[[$block findBTerm rst_n] getBBox] xCenter]
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]] || [string match {reset_a_q*} [$inst getName]]} {
+    $inst setLocation [expr {($reset_x / [dbu 0.054]) * [dbu 0.054]}] $reset_y
+    $inst setPlacementStatus PLACED
+    lappend held $inst
+    puts "[$inst getName] at [microns $reset_x] [microns $reset_y] um"
+    incr reset_x [dbu 2.0]
+  }
+}
+
 # seed positions
 # The fixed spine leaves global placement almost no overflow to spread, so it
 # stopped after its first iteration with every free cell still at the core's
