@@ -36,20 +36,46 @@ puts "clock nets at the wide rule: $clock_nets"
 # resistance for the 30% most critical nets, the long links among them: on
 # the same tree database (top-r6e, with placed tile views) that moved the
 # six-pitch links' horizontal wire from 21% to 35% on M6 and their worst
-# slack from -987.9 to -929.6 ps, at 18 overflows against 20.
+# slack from -987.9 to -929.6 ps, at 18 overflows against 20. M2 keeps the
+# common adjustment: with 35% of its tracks left to the router, the router's
+# overflow passes had not ended after 56 minutes (trial on icn_top9,
+# stopped), and at the specification's rates (M2 0.8 to 1.0 ns/mm,
+# M6 0.41) a half link of three pitches with a third of its wire on M2 comes
+# to about 510 ps against about 670.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 pin_access
 global_route -allow_congestion -congestion_iterations 5 -verbose -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
-# repair on routed parasitics
-# None at this stage. On routed parasitics repair_design ran for over 25
-# minutes without finishing a pass over the spine's 46,000 repeaters, and the
-# incremental route after 13 hold buffers ran for over 20 minutes on one
-# thread (top-r3); both were stopped. Setup misses at this level are the long
-# links' wire, which repair cannot shorten, and hold stands as repaired after
-# the tree (see the pending list).
+# repair on the router's parasitics
+# Repair on placement estimates left 1,142 slew violations after routing
+# (top-r8), so slew, capacitance and long wires are repaired again on the
+# global route's own layers, then setup and hold, and the route follows
+# incrementally. New buffers are LVT or RVT, and SLVT comes only from
+# repair_timing's swaps on paths that miss setup. Setup repair removes no
+# buffers, as in placement, and scan_en is held low for it and free for the
+# others, as after the tree.
+set_max_transition $max_slew [current_design]
+global_route -start_incremental
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_passes 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # antennas
 # The kit has no antenna diode (GRT-0246), so there is nothing to repair, and

@@ -63,7 +63,6 @@ set min_routing_layer M2
 set min_clock_layer M5
 set max_routing_layer M7
 set layer_adjustment 0.25
-set m2_layer_adjustment 0.65
 set antenna_margin 10
 # fillers of every flavour that the top places: without the SLVT ones,
 # filler_placement stops (DPL-0050, top-r3) beside SLVT cells
