@@ -51,31 +51,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the router's parasitics
-# Repair on placement estimates left 1,142 slew violations after routing
-# (top-r8), so slew, capacitance and long wires are repaired again on the
-# global route's own layers, then setup and hold, and the route follows
-# incrementally. New buffers are LVT or RVT, and SLVT comes only from
-# repair_timing's swaps on paths that miss setup. Setup repair removes no
-# buffers, as in placement, and scan_en is held low for it and free for the
-# others, as after the tree.
-set_max_transition $max_slew [current_design]
-global_route -start_incremental
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $::env(DONT_USE_CELLS)
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_passes 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_passes 100
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# None at this stage yet. Repair on placement estimates left 1,142 slew
+# violations after routing (top-r8), but slew, capacitance, setup and hold
+# repair on the router's parasitics followed by an incremental route stopped
+# in the incremental route with GRT-0232 (congestion too high), even with
+# congestion allowed, after a first route of 60 minutes with 14 overflows
+# (icn_top9b). Repair stands as done after the tree until the reroute holds.
 
 # antennas
 # The kit has no antenna diode (GRT-0246), so there is nothing to repair, and
