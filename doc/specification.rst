@@ -359,6 +359,23 @@ tiles' link registers (about 330 ps at SS), so that the skew on either half of
 a link tracks across corners. ``pclk`` clocks only the APB side of the
 register block.
 
+Each link stage hangs on a branch buffer of its own below the nearest trunk
+tap, delayed until its arrival matches the tile's mean latency at its long-link
+registers, which the flow measures on the routed tile (274.7 ps at SS and
+171.8 ps at FF on tile-r8). The skew on a half link is the capturing
+register's clock arrival minus the launching one's, between a link stage and
+a tile's link register. An early capture costs setup: after the tree the worst
+half link kept 224 ps of setup slack at SS, and with 75 ps kept for routing a
+capture may come up to 150 ps early. A late capture costs hold, which is
+tightest at FF. A stage's output reaches the tile's pin no sooner than 139 ps
+after the stage's clock, the tile counts hold at its link inputs from 50 ps
+after its registers' mean arrival, the hold uncertainty is 8 ps, and the 5%
+derate on the 344 ps of clock path that the stage and the tile do not share
+takes 17 ps, which leaves 64 ps. The budget is therefore 150 ps early and 60 ps
+late at SS, TT and FF, and ``make link-skew`` (part of ``make signoff``) fails
+on any half link outside it. The figures rest on the tree's placement
+parasitics (top-r9 trial) and are measured again on each extracted top.
+
 ``rst_n`` is synchronized once at the top (``icn_reset_sync``: asynchronous
 assertion, synchronous release) and distributed through two balanced register
 stages. The first (``reset_a_q``) is at the top. The second has a copy beside
