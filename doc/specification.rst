@@ -479,8 +479,13 @@ lines and 64 in the core ports' longer issue records. At one output inverter
 per flip-flop that is about 2,500 cells more per tile, or about 43,500. The
 top gains 4,944 flip-flops in its 48 link stages (103 bits each), 912 in the
 configuration pipelines and 96 reset copies, about 5,950 in all and some
-12,000 placed cells with inverters and clock buffers. No mapped synthesis or
-placement of this RTL has been run yet.
+12,000 placed cells with inverters and clock buffers.
+
+Mapped to the kit, the link-stage RTL gives 45,813 cells and 11,277
+flip-flops per tile at synthesis and 53,052 cells after routing (run tile-r9),
+and 71,765 placed cells at the top, 52,879 of them repeaters (run top-r9).
+The planned size is therefore corrected to about 53,000 cells per tile and
+72,000 at the top, about 496,000 placed cells for the block.
 
 Floorplan
 ---------

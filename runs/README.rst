@@ -251,6 +251,51 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 5
      - 2 (router: one short); sign-off routing and LVS fail only on the short, DRC passes; after the rerouting ECO 0, and sign-off routing and LVS pass (icn_top_r8e)
      - 53,186 cells, 10,297 um2; APB request path +314.0 ps; IR 3.31% and 3.43%; clocks pass
+   * - bench-r9
+     - 0f50105, 3f8454d
+     - bench on the link-stage RTL (sign-off's bench check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latency 7 and 7, rates 0.6365 and 0.3085; test=hotspot 1,765 cycles against the bench's 1,120; a variant tried and not adopted (bench_r9c)
+   * - tile-r9
+     - 0f50105, 6283316
+     - routed, extracted, GDS, sign-off (icn_tile_r9 complete, SIGNOFF FAIL)
+     - -5.4 (7 endpoints)
+     - -15.7
+     - -4.1
+     - 0
+     - 0 (router and sign-off's routing check); DRC and LVS pass
+     - 8,445 um2, 56%, 268.1 x 59.4 um at 4.51:1; IR 0.384%; port skew 33.2 ps
+   * - tile-r9e
+     - 989dc0c
+     - threshold-voltage ECO again on tile-r9's routed database (10 ps margin, hold on data path and capture clock), GDS, sign-off (icn_tile_r9e complete, SIGNOFF OPEN)
+     - +0.4
+     - 0
+     - +2.1
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 92 cells to SLVT; 23 checks pass, open only on the hot-spot run's rows
+   * - top-r9 trial
+     - af20d73, 0496bb1 (in steps)
+     - placement, tree and global route on tile-r8's views (icn_top9, icn_top9b)
+     - +9.2 at placement, -25.8 after the tree, -513.5 at global route
+     - -597.6 (tree)
+     - -30.8 (tree)
+     - 14
+     - n/a
+     - 67,913 cells, 49,103 repeaters; link-skew -38.5 to +55.6 ps at SS after the tree
+   * - top-r9
+     - 0496bb1 (tile-r9)
+     - placement, tree and global route (icn_top9r)
+     - +12.1 at placement, -31.8 after the tree, -345.6 at global route
+     - -37,031 (global route)
+     - -13.5
+     - 16
+     - n/a
+     - 71,765 cells, 52,879 repeaters, die 2,182.2 x 191.2 um; three-pitch half links 950 ps with 41% of their wire on M2
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -274,7 +319,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
-:doc:`tile-r8`, :doc:`top-r8`.
+:doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -61,16 +61,31 @@ path was left::
 It starts at an input port, so it has no launch clock to delay, and its
 buffer is RVT already. A slowed clock buffer high in the tree
 (``clkbuf_3_7_0_clk_regs``) had moved that capture later. The hold step now
-also tries the capture clock's cells to SLVT, and no hold swap may lower the
-worst hold slack below its value before the swap or the 1 ps floor.
+tries the data path's cells before the launch clock's, then the capture
+clock's cells to SLVT, and no hold swap may lower the worst hold slack below
+its value before the swap or the 1 ps floor. On that run (989dc0c) the ECO
+read setup +8.5 ps and hold +2.2 ps, with 92 cells to SLVT, three to RVT and
+two capture clock cells (a leaf buffer and an entry's clock gate) to SLVT::
+
+  vt eco: g_core\[3\].u_core_port/g_entry\[3\].u_gate/u_icg to ICGx1_ASAP7_75t_SL
+    for hold at g_core[3].u_core_port/g_entry[3].store_q[44]$_DFF_P_/SI
+    (1.70 to 7.64 ps)
+
+The complete sign-off run on it (icn_tile_r9e) ends SIGNOFF OPEN with 23
+checks passed: setup +0.4 ps and hold +2.1 ps, the worst of every corner and
+mode, and the open checks (bench, gatesim, coverage, mutants) fail only on
+the hot-spot run's rows in ``signoff/pending``. The same ECO is now the
+tile's stage 5_3_vt, so ``make tile-gds`` reruns it from the routed
+database.
 
 ==================================== ============== ==============
-Sign-off item                        icn_tile_r9    tile-r8
+Sign-off item                        icn_tile_r9e   tile-r8
                                                     (icn_tile_r8c)
 ==================================== ============== ==============
+setup / hold, worst corner and mode  +0.4 / +2.1 ps +2.5 / +2.9 ps
 IR drop at the workload              0.384%         0.400%
-power (TT, workload)                 35.92 mW       34.67 mW
-port skew                            33.2 ps        42.7 ps
+power (TT, workload)                 35.93 mW       34.67 mW
+port skew                            33.5 ps        42.7 ps
 clock slew (TT)                      42.4 ps        51.3 ps
 outline goal (die_area_um2, 16,500)  15,923 um2     n/a
 routing, DRC, LVS, equivalence       pass           pass

@@ -5,105 +5,105 @@ three-stage butterfly of radix-4 switches that connects 64 cores to 64
 word-interleaved SRAM banks in the neighbouring clusters, with replay on
 conflict and responses that retrace the request path. It is built in ASAP7 at
 1.06 GHz (943 ps) as eight hardened tiles (`icn_tile`) under a top level
-(`icn_top`) that holds the cross-tile spine and an APB register block.
+(`icn_top`) that holds the cross-tile spine, a register stage on every long
+link, and an APB register block.
 
-![routed tile, tile-r8](runs/tile-r8.png)
+![routed tile, tile-r9](runs/tile-r9.png)
 
-![routed top, top-r8, M2 to M6](runs/top-r8.png)
+![placement density of the top with link stages, top-r9](runs/top-r9.png)
 
-The design is **not signed off** as a whole: the tile is, the top is not.
-Both levels have been taken through placement, clock tree, routing,
-extraction and GDS and through complete `signoff run`s; the top's fail on the
-items listed in `signoff/pending`.
+The design is **not signed off**. Every link from a stage-1 to a stage-2
+switch now has a register stage of its own, because no layer assignment let a
+link cross the spine in one cycle (top-r8 missed setup by 778.1 ps). Latency
+is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. That revision
+is frozen in RTL at 0f50105 and has been taken through the bench, the
+protocol models and the tile's flow to GDS and a complete sign-off run; the
+top has been taken through placement, clock tree and global route on the new
+tile's views. What stays open is listed in `signoff/pending`, each row with
+its figure and cause.
 
-The tile (`icn_tile`) is signed off: tile-r8 ends **SIGNOFF PASS** (27 checks
-passed, 7 not applicable; run icn_tile_r8c at f659809). Setup (+2.5 ps) and
-hold (+2.9 ps) pass at every corner in both modes, port skew is 42.7 ps
-against 47.15 ps, clock slew 51.3 ps against 60 ps, IR drop 0.400% against
-its 0.5% share, and routing, DRC, LVS, equivalence, gate-level simulation,
-coverage and mutants pass. tile-r7's port-skew miss (78.1 ps) is closed by
-useful skew that keeps port registers within the bound, and its last setup
-and hold misses by a threshold-voltage ECO whose every swap is timed before
-it stays (see `runs/tile-r8.rst`). Its final utilization is 55.6%, within 5
-points of the 52% target.
+The tile ends **SIGNOFF OPEN** (tile-r9e, icn_tile_r9e at 989dc0c): 23
+checks pass and the four open ones (bench, gate-level simulation, coverage
+and mutants) fail only on the bench's hot-spot run, which is listed with its
+cause (below). Setup (+0.4 ps) and hold (+2.1 ps) pass at every corner in
+both modes after a second threshold-voltage ECO, and routing, DRC, LVS,
+equivalence, crossings, electrical, clocks (port skew 33.5 ps, clock slew
+42.4 ps), IR drop (0.384% against its 0.5% share) and the outline goal
+(15,923 um2 against 16,500) pass. Before the link stage the tile signed off
+(tile-r8, icn_tile_r8c).
 
-The top (`icn_top`) is not signed off. top-r8, on tile-r8's views and
-layout, routed to 2 router violations and went through a complete sign-off
-run in one piece (icn_top_r8b at 7a24810, SIGNOFF FAIL with 23 checks
-passed; levels failed only on a stale pending row, now removed; the first
-run, icn_top_r8, was cut short by the end of its session). Against top-r6 it closes the recovery miss at
-`presetn` and the APB request's path into the configuration enables
-(-287.5 ps to +314.0 ps), with the APB pins moved to the top edge and the APB
-and configuration registers steered into one region; the port skew at the
-top (clocks passes); the slew of the top's own scan outputs and the
-capacitance misses. It leaves setup on the long links (-778.1 ps), slew over
-320 ps at 1,142 pins of repair buffers on long nets, 2 shift-mode output
-paths from tile 7's scan output to the left edge, IR drop (3.31% and 3.43%
-against the top's 1.9% share, worst where the solver draws each tile's
-current at its centre; the top's own cells read 1.99%), and one short of VDD
-to a spine net at tile 3's edge, which the router left and on which alone
-sign-off's routing and LVS checks failed. A rerouting ECO stage, now in the
-chain to GDS, routed that net again to 0 router violations; on the GDS made
-from it sign-off's LVS and routing checks pass all their own items
-(icn_top_r8e, `--only lvs,routing`; see `runs/top-r8.rst`). In every top run the long links
-miss setup widely: even on M6 a six-pitch link takes up to 915 ps against
-the 635 ps that the spine has, so closing them needs a change to the link
-architecture (see `signoff/pending`).
+The top on tile-r9's views (top-r9) meets setup at placement (+12.1 ps with
+ideal clocks, worst half link 419 ps against the 943 ps cycle), where top-r8
+missed by 759 ps at global route, and reads -31.8 ps after the tree. At
+global route it reads -345.6 ps with 16 overflows: the router left 41% of the
+three-pitch half links' horizontal wire on M2, so they take up to 950 ps, and
+the half links need their layers steered by span (see
+`runs/top-r9.rst`). The top has not been through detailed routing or
+sign-off since the link stage.
 
-**RTL freeze.** The RTL was frozen at commit 21d3211. After the freeze an RTL
-change needs a reason from a report, a review or a failing test. Three changes
-have been made since. At 10ed6fd the top passes each tile's scan inputs and
-outputs through an AND with `scan_en`, which the layout of top-r4 already
-carried and sign-off's equivalence check found missing from the RTL, and the
-configuration block's enable words are one packed array, after sign-off's RTL
-check on top-r4 found their registers paired wrongly by name. The second, at
-66433a7, adds an assertion and no logic: the tile asserts that its index
-register equals its tied pins out of reset, on which the tile's two-cycle
-path from that register rests (tile-r5's sign-off missed setup by 46.2 ps
-there). The third, at 5d6b4f7, makes that assertion wait for a first
-reset, after it fired at power-up in sign-off's gate-level simulation of the
-top (top-r6), where every register starts at random; synthesis does not read
-it. Scan insertion and the other scan-port gates are in the layout
-scripts.
+The bench's hot-spot run fails. Under 64 cores offering every cycle to four
+banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
+bound of 1,120, ten cycles for each entry that a hot bank serves. A per-cycle
+trace found no breach of the specification's rules. The wait comes from the
+11-cycle round trip, which keeps most queues to a hot bank in one cycle of
+the trip, and the reference model exceeds the same bound in 14 of 48 seeds.
+Sign-off measures coverage and mutants only on a passing bench, so neither
+has been measured on this RTL (see `runs/bench-r9.rst`).
+
+**RTL freeze.** The RTL was frozen first at 21d3211, with three later changes
+for reasons from sign-off (10ed6fd, 66433a7, 5d6b4f7: scan gating at the
+top, the tile index assertion and its wait for a first reset). The link
+stage is an architecture change after that freeze, with top-r8's sign-off
+(setup -778.1 ps on the links) as its reason. It adds a register stage to
+every stage-1 to stage-2 link (4f5d0b8), a reset copy inside each link stage
+and configuration pipeline stage (0f50105), three-stage configuration
+pipelines to every tile, 36 scan chains and `REPLAY_ENTRIES` of 7. The RTL is
+frozen again at 0f50105. Scan insertion and the scan-port gates are in the
+layout scripts.
 
 ## Targets and measured results
 
 Figures name the run and the commit that made them. Bench figures come from
-sign-off's bench check on the RTL at commit 21d3211. Timing is at SS with 5%
-OCV and the specification's uncertainty; hold at every corner.
+sign-off's bench check on the link-stage RTL (0f50105) with the bench of
+3f8454d (run bench_r9). Timing is at SS with 5% OCV and the specification's
+uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
+before the link stage and are kept until a later run replaces them.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Request latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
-| Response latency | at most 7 cycles | 6 | bench `test=latency`, 21d3211 | met on RTL |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.667 | bench `test=workload`; top sign-off, top-r4 | met on RTL |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.3185 | bench `test=random`; top sign-off, top-r4 | met on RTL |
-| Coverage (top configuration) | 90% lines and branches | pass; mutants 29 of 30 (all) and 20 of 20 (control) | top function checks on the RTL of 66433a7 with the bench of 55b1df0, and in CI | met; one survivor changes no port (see below) |
-| Coverage (tile configuration) | 90% lines and branches; 85% and 70% of mutants | pass; mutants 29 of 30 and 20 of 20; the survivor is proven unable to change a port (`make age-reset-proof`) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Gate-level simulation | every run on both netlists | tile 22 of 22 items (tile-r8); top 22 of 22 items on top-r8's netlists | tile sign-off, tile-r8 (icn_tile_r8c); top sign-off, top-r8 (icn_top_r8) | met |
-| Tile setup, routed and extracted | WNS >= 0 | +2.5 ps after the threshold-voltage ECO (29 cells to SLVT, one clock leaf and one launch-clock buffer to RVT); -14.6 ps before it; tile-r7 +0.4 ps | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Tile hold | >= 0 at SS, TT and FF | +2.9 ps, worst of the three corners (+0.2 ps before the ECO) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r8 at f659809 | met |
-| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 51.3 ps; port skew 42.7 ps at SS, 33.9 at TT, 28.9 at FF (tile-r7: 78.1 ps) | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Tile outline | 4:1 to 6:1 at 52% | 253.9 x 56.4 um, 4.50:1; 48.0% at floorplan, 55.6% final | targets script, tile-r8 | met |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.400% at 34.67 mW, 0.499% scaled (tile-r7: 0.510%) | tile sign-off and targets script, tile-r8 (icn_tile_r8c) at f659809 | met |
-| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, tile-r8 (icn_tile_r8c) at f659809 | met |
-| SLVT share | at most 25% per level | tile 0.07% of area, 0.06% of cells (the ECO's swaps); top 23.13% of area, 17.08% of cells | targets script, tile-r8 and top-r8 | met |
-| Scan chains | 4 a tile, 1 per clock domain at the top | tile 4 x 2,525 to 2,528; scan shift passes on the 4 chains of tile-r8 and on all 34 chains of the routed top netlist with the routed tile netlist (top-r8 with tile-r8; 5,120 cycles) | tile-r8; top-r8 | met |
-| Four-state reset check | no control output unknown after reset | pass | `make xcheck` on the RTL, d3042ef | met |
-| Top setup and hold, extracted | WNS >= 0, hold >= 0 | setup -778.1 ps (six-pitch links; 2,632 endpoints), shift output setup -788.5 ps at 2 paths from tile 7's scan output; hold met at every corner in both modes; the recovery at presetn and the APB request's path (+314.0 ps) met (top-r6: -812.8, -41.0 and -287.5 ps) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) at e8fcdb7 and 7a24810 | setup open, hold met |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 2 markers, one short of VDD to a spine net on M6 at tile 3's edge, the only items that sign-off's routing check failed (icn_top_r8b); after the rerouting ECO (9876012) 0 router violations, and sign-off's routing and LVS checks pass (icn_top_r8e); DRC passes (the M6.W.3 and M7.W.3 markers of top-r6 are gone with three-times-wide clock wires; the deck ran on 787 of 3,933 windows, on the database before the ECO) | top-r8 and its ECO; top sign-off icn_top_r8b at 7a24810, icn_top_r8e (lvs and routing only) | routing and LVS met after the ECO; DRC not run again on it |
-| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | func setup -829.8 ps (links), shift setup +254.4 ps, func hold +5.4 ps, shift hold +6.1 ps (top-r6: -860.8, -287.5, +4.7, +5.1 ps) | `make flat-timing`, top-r8 with tile-r8 | func setup open; shift setup and hold met |
-| Tile clock pins at the top | arrive together | 30.6 ps spread at SS, 25.1 ps at FF (extracted); 5.1 ps after the tree | top-r8 | hold met at every tile pin |
-| Long links | 943 ps register to register | six-pitch 1,503 ps worst (-778.1 ps; mean 1,095), four-pitch 1,205 ps (mean 890), two-pitch met (+53.1 ps), extracted | top-r8 | open |
-| Channel between tiles | at most 10 um | 5.346 um, widest of 7 | targets script, top-r8 | met |
-| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6; top within M2-M7 | tile-r8, top-r8 | met |
-| Top IR drop | 1.9% share at the workload (2.375% at 1.25 times) | 3.31% (VDD) and 3.43% (VSS) at 451 mW, worst at the tiles' current nodes; the top's own cells 1.99% (top-r6: 3.68% and 3.59%) | top sign-off, top-r8 (icn_top_r8 and icn_top_r8b) | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**, 27 checks (tile-r8); top: SIGNOFF FAIL, 23 checks pass; slack, electrical, ir, routing and lvs are open; levels failed only on its stale pending row, now removed; after the rerouting ECO (9876012), routing and LVS pass (icn_top_r8e), a partial run and so no sign-off (see `runs/top-r8.rst`) | tile-r8 (icn_tile_r8c) at f659809; top-r8 (icn_top_r8b) at 7a24810 | tile met, top open |
+| Request latency | at most 7 cycles | 7 | bench `test=latency`, bench_r9 | met on RTL, at the limit |
+| Response latency | at most 7 cycles | 7 | bench `test=latency`, bench_r9 | met on RTL, at the limit |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, bench_r9 | met at 7 entries |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.3085 (reference model 0.320; 6 entries 0.295) | bench `test=random`, bench_r9 | met at 7 entries |
+| Hot-spot wait (the bench's starvation bound) | 1,120 cycles | 1,765 cycles at bank 21; no rule of the specification broken (see `runs/bench-r9.rst`) | bench `test=hotspot`, bench_r9 | open |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | not measured on the link-stage RTL, because sign-off measures them only when every run passes; tile-r8: pass, 29 of 30 and 20 of 20 | function_top_r9b; tile-r8 (icn_tile_r8c) | open |
+| Gate-level simulation | every run on both netlists | tile 22 of 24: the hot-spot run fails on both netlists exactly as on the RTL | tile sign-off, tile-r9e (icn_tile_r9e) | open on the hot-spot run |
+| Tile setup, routed and extracted | WNS >= 0 | met at every corner and mode after the threshold-voltage ECO with a 10 ps margin (92 cells to SLVT); -5.4 ps at 7 endpoints with the 2 ps margin (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
+| Tile hold | >= 0 at SS, TT and FF | met; -4.1 ps before the ECO's new hold steps (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
+| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r9, icn_tile_r9e | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, icn_tile_r9 | met |
+| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 42.4 ps; 33.2 ps | tile sign-off, icn_tile_r9 | met |
+| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | 268.1 x 59.4 um, 4.51:1, 15,923 um2; 48.0% at floorplan, 55.5% final | targets script and sign-off's goals, tile-r9e | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.384% at 35.92 mW, 0.479% scaled | tile sign-off and targets script, icn_tile_r9 | met |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r9e | met |
+| SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top not measured since the link stage (top-r8: 23.13% of area) | targets script, tile-r9e; top-r8 | tile met, top open |
+| Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
+| Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
+| APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (reset net to the configuration pipelines' reset copies), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; not routed. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | worst 419 ps at placement (three pitches, M6 estimate); at global route 950 ps on three-pitch halves (mean 623 ps), 663 ps on two-pitch halves, with the layers left to the router; top-r8's whole links 1,503 ps extracted | top-r9 | met at placement, open at global route |
+| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
+| Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | not run since the link stage; top-r8: 0 router violations after its rerouting ECO, routing and LVS pass (icn_top_r8e) | top-r8 | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | not run since the link stage; top-r8: func setup -829.8 ps on the links | top-r8 with tile-r8 | open |
+| Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
+| Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
+| Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
+| IR at 1.25 times peak, both levels | at most 3% per rail | `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows (bench, gatesim, coverage, mutants); top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | tile-r9e (icn_tile_r9e) at 989dc0c; top-r8 (icn_top_r8b) | open |
 
-Two mutants survive the bench, and neither can change a port. In the top
-configuration, a bank port's valid bit that reset does not clear is
+On the RTL before the link stage two mutants survived the bench, and
+neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
 discarded downstream, because the stage-3 response switch behind it holds no
 grant for it after reset. In the tile configuration, the replay entries of
 core port 1 reset their age to all ones instead of zero. An entry's age
@@ -118,12 +118,13 @@ k-induction from a common power-up state under any inputs, and the same
 miter with the inversion moved to the allocation branch fails on the issue
 word.
 
-The planned size was corrected after the first synthesis: about 41,000 cells a
-tile and 55,000 at the top (see the specification's Size section). Open items
-are listed in `signoff/pending`; the run table and records are in
+The planned size is corrected to the measured one: about 53,000 cells a tile
+after routing and 72,000 placed at the top with the link stage (tile-r9,
+top-r9; see the specification's Size section). Open items are listed in
+`signoff/pending`; the run table and records are in
 [runs/README.rst](runs/README.rst), and the sign-off figures of both levels
-in `runs/signoff.csv` (the tile's from tile-r7, the top's from top-r8,
-icn_top_r8b).
+in `runs/signoff.csv` (the tile's from tile-r9e, icn_tile_r9e; the top's from
+top-r8, icn_top_r8b).
 
 ## Layout of the repository
 
@@ -160,6 +161,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make top-place` | Top level through placement |
 | `make top-gds` | Top through scan, clock trunk, routing, the rerouting ECO of what the router left, and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
+| `make link-skew`, `make ir-budget`, `make ir-spread` | Half-link clock skew at SS, TT and FF; IR drop of both levels added at 1.25 times the workload power; the top's drop with each tile's current spread over its straps |
+| `make views` | Hand-off views of each level under `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and bump map |
 | `make tile-check`, `make top-check` | The project's floorplan, supply and scan checks |
 | `make ci` | What CI runs (`.ci/run`) |
 
