@@ -253,22 +253,23 @@ Replay bounds
 Traffic                      Bound
 ============================ ==============================================
 Uncontended                  No replay, 7 cycles each way
-Periodic competitor (one     At most 5 replays (reference model: 5, with 4
+Periodic competitor (one     At most 5 replays (reference model: 4, with 6
 request against streams that to 8 entries)
 take the output in alternate
 cycles)
-Uniform random               No fixed bound. Reference model, 6 entries: at
-                             most 8 replays and 86 cycles from acceptance to
-                             response in 12,000 cycles
-Hot spot (64 cores to 4      No fixed bound. Reference model, 6 entries: at
-banks)                       most 49 replays and 471 cycles from acceptance
+Uniform random               No fixed bound. Reference model, 7 entries: at
+                             most 8 replays and 104 cycles from acceptance
+                             to response in 12,000 cycles
+Hot spot (64 cores to 4      No fixed bound. Reference model, 7 entries: at
+banks)                       most 79 replays and 1,214 cycles from acceptance
                              to response in 12,000 cycles
 ============================ ==============================================
 
-The replay and waiting figures above were taken with the former pipeline, in
-which an entry was held for 9 cycles, at the entry counts given. They have not
-been measured again at the 11-cycle hold with 7 entries, so they show how the
-arbitration behaves but are not bounds of this pipeline.
+The figures are the reference model's with the link stage (model of commit
+696d545, seed 1, banks 0 to 3 for the hot spot; see :doc:`performance`). The
+bench's hot spot on banks 0, 21, 42 and 63 waits longer at one bank (1,765
+cycles, run bench_r9), because every core starts in the same cycle and most
+queues to that bank stay in one cycle of the 11-cycle round trip.
 
 The protocol models check these rules before the RTL is written. Their scope,
 results and the decisions taken from them are given in
