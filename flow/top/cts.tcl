@@ -206,17 +206,21 @@ source flow/common/clock_reach.tcl
 buffer_far_sinks $clock_leaf_reach [lindex $clock_buffers 0]
 
 # branch delay
-# A tile clocks its long links' registers a latency after its clock pin that
-# tile_clock.tcl measures on the routed tile, and the top's flops on the short
-# trees below the branches come sooner. Each branch takes buffers ahead of it,
+# The top's flops on the short trees below the branches come sooner than a
+# tile's registers after its clock pin. Each branch takes buffers ahead of it,
 # one a round, until the mean arrival at its flops is within half a buffer of
-# its tap's tile's link registers at the slow corner, so that both ends of
-# each half link are clocked alike, and the core and bank port budgets, which
-# count from the top's registers, fit the tiles' port registers too. The
-# buffers are the trees' own type, so the branch tracks the tiles' trees over
-# the corners.
+# the mean arrival at its tap's tile's registers at the slow corner (the tile
+# view's clock file). The core and bank port budgets count from the mean
+# arrival at the top's own registers, and the ports' paths run into and out of
+# the tiles' port registers, so the two means must agree: balanced to the
+# tiles' link registers instead, 15.3 ps later than the tile's mean, the top's
+# registers stood 19.0 ps after the tiles' and the port inputs missed setup by
+# up to 31.8 ps after the tree (top-r9). The link-stage registers then stand
+# about 15 ps before the tiles' link registers, inside the specification's
+# 150 ps early and 60 ps late that make link-skew holds. The buffers are the
+# trees' own type, so the branch tracks the tiles' trees over the corners.
 source flow/top/clock_report.tcl
-set tile_latency [lindex [read [open $build/tile/icn_tile_slow_link_clock.txt]] 1]
+set tile_latency [lindex [read [open $tile_views/icn_tile_slow_clock.txt]] 1]
 array set branch_names {}
 array set branch_delays {}
 foreach index [array names branch_pins] {
