@@ -121,21 +121,11 @@ foreach key [array names link_nets] {
 }
 
 # lanes
-# Each link gets a lane in the spine, and a lane holds links whose extents do
-# not overlap. Within a span, links taken in order of their left ends need no
-# more lanes than the most links at any cut. A lane's rows are interleaved
-# with every other lane's: row k of lane L is row k * lanes + L of the lane
-# rows, so any window of one row per lane holds a row of every span. With
-# each lane in a band of its own rows (the six-pitch links in the lowest 21.6
-# um), the global router kept a link's 103 wires in its band, whose M4 and M6
-# tracks hold about 67 of them, and left 41% of the six-pitch halves'
-# horizontal wire on M2 (top-r9: 950 ps); routed on M6 alone they overflowed
-# M6 at 1.47 million gcell edges in those bands while M6 stood at 70% overall
-# (trial on icn_top9r). Interleaved, every stretch of the spine carries long
-# and short wires side by side, and the critical long ones can take the M4
-# and M6 tracks while the short ones take M2. Every wire climbs to its row and
-# drops back to its tile. The configuration pipeline keeps the rows under the
-# top edge.
+# Each link gets a horizontal lane in the spine, and a lane holds links whose
+# extents do not overlap. Within a span, links taken in order of their left
+# ends need no more lanes than the most links at any cut. The longest span
+# takes the lowest lanes, and every wire climbs to its lane and drops back to
+# its tile. The configuration pipeline keeps the rows under the top edge.
 set spans {6 4 2 1}
 set edge_row [expr {([dbu $tile_rise] + [$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
 set top_row [expr {[$core yMax] / $row_height}]
@@ -170,17 +160,13 @@ foreach span $spans {
 set first_lane_row [expr {$edge_row + 6}]
 set lane_rows [expr {($config_row - $first_lane_row) / $lane_count}]
 puts "links: [array size link_nets] in $lane_count lanes of $lane_rows rows"
-# row k of a lane
-proc lane_row {lane k} {
-  global first_lane_row lane_count
-  return [expr {$first_lane_row + $k * $lane_count + $lane}]
-}
 
 # link stages
 # Each stage stands in its own link's lane, centred halfway between the means
-# of the link's pins at its two tiles. The lane's rows there hold only this
-# link's cells, and its wires end at the stage from both sides. Each bit's
-# cells stand side by side, the bits in columns across the lane's rows.
+# of the link's pins at its two tiles. The lane's M4 and M6 tracks there carry
+# only this link's wires, which end at the stage from both sides, so the
+# stage's pins are reached where no other link passes along the lane. Each
+# bit's cells stand side by side, the bits in columns across the lane's rows.
 set stage_gap [expr {2 * $site_width}]
 foreach key [lsort [array names stage_cells]] {
   lassign $link_tiles($key) a b
@@ -195,10 +181,11 @@ foreach key [lsort [array names stage_cells]] {
   }
   set columns [expr {([llength $stage_cells($key)] + $lane_rows - 1) / $lane_rows}]
   set left [expr {$middle - $columns * $pitch / 2}]
+  set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
   set bit 0
   foreach cells $stage_cells($key) {
     set x [expr {$left + ($bit / $lane_rows) * $pitch}]
-    set y [expr {[lane_row $link_lane($key) [expr {$bit % $lane_rows}]] * $row_height}]
+    set y [expr {($lane_row + $bit % $lane_rows) * $row_height}]
     foreach inst $cells {
       place_at $inst $x $y
       incr x [[$inst getMaster] getWidth]
@@ -222,6 +209,7 @@ set repeaters 0
 foreach key [lsort [array names link_nets]] {
   set span $link_span($key)
   set reach [expr {[string match short_* $key] ? $span : $span / 2}]
+  set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
   set wire 0
   foreach item $link_nets($key) {
     lassign $item net bit
@@ -237,7 +225,7 @@ foreach key [lsort [array names link_nets]] {
     }
     set start [[$driver getBBox] xCenter]
     set end [[$load getBBox] xCenter]
-    set lane_y [expr {[lane_row $link_lane($key) [expr {$bit % $lane_rows}]] * $row_height}]
+    set lane_y [expr {($lane_row + $bit % $lane_rows) * $row_height}]
     set shift [expr {($end >= $start ? 1 : -1) * ($bit / $lane_rows) * $column_pitch}]
     set steps [expr {max(1, int(round(abs($end - $start) / double($spacing($reach)))))}]
 

@@ -1,0 +1,86 @@
+top-r10: interleaved lanes and the tiles' mean as the clock target
+==================================================================
+
+top-r10 follows top-r9 on tile-r9e's views (``build/icn_tile9e/abstract``,
+written from tile-r9e's final database one corner a session). It changes two
+things, each from a report of top-r9.
+
+Trials on top-r9's tree (icn_top9r's 4_cts.odb, 4 threads)
+----------------------------------------------------------
+
+top-r9's global route left the halves of the six-pitch links 41% on M2 and
+took them to 950 ps (see ``runs/top-r9.rst``). OpenROAD has no layer range
+for one net, so two ways of steering them onto the clock nets' range (M5 to
+M7, on which M6 is the only horizontal layer) were tried on the same tree:
+
+- The 10,736 nets of the six-pitch halves marked with signal type CLOCK
+  before the route. The router still reported ``GRT-0019 Found 1028 clock
+  nets``: it takes clock nets from the timer's clock network, not from the
+  signal type. Stopped.
+- A clock of the route's own created at the 1,648 drivers of the six-pitch
+  halves, which puts their nets in the timer's clock network
+  (``GRT-0019 Found 11798 clock nets``), deleted after the route. The halves
+  then ran 98% on M6 and took 390 ps on the mean and 486 ps at worst (slack
+  +226.6 ps), but M6 overflowed at 1,469,171 gcell edges (M5 350, M7 27, M4
+  6, M2 2), with M6 at 70.4% of its resources overall; setup -438.6 ps and
+  hold -22.5 ps elsewhere. The same happened in top-c1 and top-r6e.
+
+From the router's lines: the overflow is not a want of M6 overall but of M6
+in the six-pitch lanes. Every link's repeaters stand in its own lane of ten
+rows (2.7 um), and the eight six-pitch lanes are the lowest 21.6 um of the
+spine. Their M4 and M6 tracks hold about 67 of a link's 103 wires, so the
+router put the rest on M2, and with M6 alone it could not spread 103 wires
+out of a 2.7 um band.
+
+Changes
+-------
+
+============================================= ====================================
+Change                                        Report that called for it
+============================================= ====================================
+lane rows interleaved: row k of lane L is     the trials above: each link's wires
+row k x 42 + L of the spine's lane rows, so   kept to its own 2.7 um band, 41% of
+every stretch of the spine carries wires of   the six-pitch halves on M2, and M6
+every span side by side                       overflowing where they were forced
+                                              onto it
+branch delays balanced to the mean arrival at top-r9 after the tree: the top's
+the tiles' registers (the tile view's clock   registers stood 19.0 ps after the
+file, 250.2 ps after the tile's clock pin at  tiles' and the core and bank port
+SS), not to the tiles' link registers         inputs missed setup by up to 31.8 ps
+(265.5 ps)                                    (u_tile_7/core_req_valid[5])
+============================================= ====================================
+
+Results
+-------
+
+The tree on tile-r9e's views with both changes (icn_top10, 8 threads, 716 s)
+met its aim: the top's registers now stand 5.9 ps after the tiles' (894.6
+against 888.7 ps at SS), and setup after the tree reads -15.9 ps with a TNS of
+-297.2 ps, against -31.8 and -2,581.6 ps on top-r9. Hold reads -32.3 ps, on
+the scan input of ``reset_a_q``, as on top-r9 (-36.5 ps): its chain
+predecessor is a link-stage register whose output also drives a half link,
+and ``repair_timing -hold`` did not buffer that net.
+
+The interleaved lanes did not route. Two global routes ran from the same tree
+side by side:
+
+- With the six-pitch halves on the route's own clock (as in the trial above),
+  on 5 threads in 60 minutes: the halves 98% on M6, 393 ps mean and 470 ps
+  worst (slack +237.7 ps), but M6 overflowed at 832,589 gcell edges with 62.1%
+  of its resources used, and the four-pitch halves fell to 54% on M2 (666 ps,
+  slack +31.1 ps). Setup elsewhere -374.1 ps, hold -0.3 ps.
+- With the layers left to the router (the committed stage), on 8 threads:
+  after the five extra iterations that follow the first pass, the router
+  wrote nothing for 70 minutes and ran on one thread, where top-r9's route
+  went on to layer assignment within a minute. It was stopped after 81
+  minutes.
+
+The cause read from the layout: interleaved, every wire climbs from its tile
+pin to a row anywhere in the 113 um of lane rows (about 56 um on the mean),
+where in bands the six-pitch wires climbed at most 21.6 um, so the vertical
+demand above each tile's link pins grows several times over. The lanes go
+back to bands of their own rows, and the tiles' mean as the branches' target
+is kept. Steering the long halves onto M4 and M6 needs the spine's 2D
+capacity where they run, not a layer range alone: a taller spine, or lanes
+interleaved only within a short window of neighbouring rows, is the next
+step, and neither was run here.
