@@ -16,14 +16,15 @@ last section lists what has still to be run on them.
 Placement
 ---------
 
-The block is a strip, 2,068.3 x 185.5 um on top-r8 (sign-off run
-icn_top_r8b). Its bottom edge carries the core and bank ports in the clusters'
-pin order, so each tile's sixteen ports lie on its own stretch of that edge. On
-top-r8, ``clk`` and ``rst_n`` enter at the middle of the top edge, and the APB
-pins (``pclk``, ``presetn`` and ``apb_*``) on the same edge within 50 um to the
-left of ``clk``. The test pins sit on the left short edge, but for the scan
-pins of the top's own chains, which enter at the top edge right of ``rst_n``.
-Signals use M1 to M7 inside the block, and M8 and M9 carry power only.
+The block is a strip, 2,182.2 x 191.2 um on top-r9 (build icn_top9r). Its
+bottom edge carries the core and bank ports in the clusters' pin order, so
+each tile's sixteen ports lie on its own stretch of that edge. ``clk`` and
+``rst_n`` enter at the middle of the top edge. The APB pins (``pclk``,
+``presetn`` and ``apb_*``) and every test pin (``scan_en``, ``test_mode``,
+``scan_in[35:0]`` and ``scan_out[35:0]``) are on the left short edge, 157
+pins in all, with the APB block and both ends of the register-access crossing
+in a region at the left end of the spine. Signals use M1 to M7 inside the
+block, and M8 and M9 carry power only.
 
 Clocking requirements on the clusters
 -------------------------------------

@@ -296,6 +296,33 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 16
      - n/a
      - 71,765 cells, 52,879 repeaters, die 2,182.2 x 191.2 um; three-pitch half links 950 ps with 41% of their wire on M2
+   * - top-r9 layer trials
+     - 0496bb1 and trial scripts
+     - global route on top-r9's tree with the six-pitch halves steered to M5 to M7 (icn_top9t)
+     - -438.6 at global route
+     - -10,746
+     - -22.5
+     - 1,469,556 (M6 1,469,171)
+     - n/a
+     - signal type CLOCK had no effect (1,028 clock nets); a clock of the route's own put the halves 98% on M6 (486 ps, +226.6 ps) and overflowed M6
+   * - top-r10
+     - 462bb69
+     - placement and tree on tile-r9e's views with interleaved lanes and the tiles' mean as the branch target (icn_top10); two global routes
+     - -15.9 after the tree; -374.1 at global route (forced M6)
+     - -297 (tree)
+     - -32.3 (tree)
+     - 832,605 with forced M6; the router's own route stopped after 81 min without converging
+     - n/a
+     - top registers 5.9 ps after the tiles' registers (top-r9: 19.0 ps); lanes reverted in 9cde15d
+   * - tile-r9e release
+     - 8e2ea68
+     - ``signoff run --release`` on tile-r9e (icn_tile_r9e_release)
+     - +0.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - SIGNOFF FAIL: 24 checks pass; bench, coverage, mutants, gatesim fail on the hot-spot run
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -319,7 +346,8 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
-:doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`.
+:doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
+:doc:`top-r10`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

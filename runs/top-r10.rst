@@ -56,10 +56,12 @@ Results
 The tree on tile-r9e's views with both changes (icn_top10, 8 threads, 716 s)
 met its aim: the top's registers now stand 5.9 ps after the tiles' (894.6
 against 888.7 ps at SS), and setup after the tree reads -15.9 ps with a TNS of
--297.2 ps, against -31.8 and -2,581.6 ps on top-r9. Hold reads -32.3 ps, on
-the scan input of ``reset_a_q``, as on top-r9 (-36.5 ps): its chain
-predecessor is a link-stage register whose output also drives a half link,
-and ``repair_timing -hold`` did not buffer that net.
+-297.2 ps, against -31.8 and -2,581.6 ps on top-r9. Hold reads -32.3 ps, at
+the scan input of a configuration pipeline register
+(``g_config[0].u_to_tile.g_stage[0].value_q[0]``), where ``repair_timing
+-hold`` went from -53.3 to -32.5 ps with 1,944 buffers and stopped
+(RSZ-0064); on top-r9 the worst was -36.5 ps at the scan input of
+``reset_a_q``. The cause was not traced further here.
 
 The interleaved lanes did not route. Two global routes ran from the same tree
 side by side:
