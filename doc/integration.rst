@@ -8,10 +8,12 @@ hand-off views are the GDS, the LEF abstract, Liberty at the SS, TT and FF
 corners, the netlist, the SPEF and the SDC of each mode, and two files for the
 neighbours, the pin order for the clusters and the bump map for the package.
 
-Every measured figure on this page comes from tile-r8 and top-r8 and names its
-run. Those builds precede the link stage and the configuration pipeline of
-commit 4f5d0b8, so none of these figures describes the final databases. The
-last section lists what has still to be run on them.
+The placement below is that of top-r9, the first top on the link-stage RTL.
+Every other measured figure on this page comes from tile-r8 and top-r8 and
+names its run. Those builds precede the link stage and the configuration
+pipeline of commit 4f5d0b8, so none of these figures describes the final
+databases; the top has not been routed since. The last section lists what has
+still to be run on them.
 
 Placement
 ---------

@@ -28,7 +28,7 @@ M7, on which M6 is the only horizontal layer) were tried on the same tree:
 From the router's lines: the overflow is not a want of M6 overall but of M6
 in the six-pitch lanes. Every link's repeaters stand in its own lane of ten
 rows (2.7 um), and the eight six-pitch lanes are the lowest 21.6 um of the
-spine. Their M4 and M6 tracks hold about 67 of a link's 103 wires, so the
+spine. Their M4 and M6 tracks hold about 70 of a link's 103 wires, so the
 router put the rest on M2, and with M6 alone it could not spread 103 wires
 out of a 2.7 um band.
 
@@ -52,6 +52,12 @@ SS), not to the tiles' link registers         inputs missed setup by up to 31.8 
 
 Results
 -------
+
+top-r9's record puts the misses after its tree on ``reset_a_q``'s net. The
+stage log of icn_top9r says otherwise for the last repair pass: its worst
+endpoint there is ``u_tile_7/core_req_valid[5]`` at -31.8 ps, among 838
+violating endpoints with a TNS of -2,578.8 ps, and the reset net
+(``u_tile_0/rst_n``) led only the earlier passes.
 
 The tree on tile-r9e's views with both changes (icn_top10, 8 threads, 716 s)
 met its aim: the top's registers now stand 5.9 ps after the tiles' (894.6
@@ -82,7 +88,22 @@ pin to a row anywhere in the 113 um of lane rows (about 56 um on the mean),
 where in bands the six-pitch wires climbed at most 21.6 um, so the vertical
 demand above each tile's link pins grows several times over. The lanes go
 back to bands of their own rows, and the tiles' mean as the branches' target
-is kept. Steering the long halves onto M4 and M6 needs the spine's 2D
-capacity where they run, not a layer range alone: a taller spine, or lanes
-interleaved only within a short window of neighbouring rows, is the next
-step, and neither was run here.
+is kept.
+
+What the lanes need
+-------------------
+
+The floorplan sizes the spine from the centre cut: 2,472 wires of the four-
+and six-pitch links at 60% of the M4 and M6 tracks need 113.0 um, and the
+spine's 42 lanes share those 113.4 um at ten rows (2.7 um) each. That holds
+only if the long wires spread over the whole spine, but each link's wires
+stay in its own lane. At the router's derated capacity (GRT-0053 on top-r9:
+M2 18.4, M4 15.5 and M6 10.6 tracks per um) a lane of 2.7 um holds about 70
+wires on M4 and M6 against a link's 103. Each of the 24 lanes of four- and
+six-pitch links needs 15 rows (4.05 um) to carry its link on M4 and M6 alone,
+and each of the 18 lanes of two-pitch and short links 9 rows on M2, M4 and
+M6: 522 rows (141 um) against 420, or about 28 um more spine (a die about
+219 um tall) at the router's full derated capacity, more at the floorplan's
+60%. The lane heights by span and the spine sized from them are the next
+change; they were not run here. The arithmetic is from the tracks and
+derates above, not from a route.

@@ -34,12 +34,19 @@ equivalence, crossings, electrical, clocks (port skew 33.5 ps, clock slew
 
 The top on tile-r9's views (top-r9) meets setup at placement (+12.1 ps with
 ideal clocks, worst half link 419 ps against the 943 ps cycle), where top-r8
-missed by 759 ps at global route, and reads -31.8 ps after the tree. At
-global route it reads -345.6 ps with 16 overflows: the router left 41% of the
-three-pitch half links' horizontal wire on M2, so they take up to 950 ps, and
-the half links need their layers steered by span (see
-`runs/top-r9.rst`). The top has not been through detailed routing or
-sign-off since the link stage.
+missed by 759 ps at global route. At global route it reads -345.6 ps with 16
+overflows: the router keeps each link's 103 wires in the link's own lane of
+2.7 um, whose M4 and M6 tracks hold about 70 of them, and left 41% of the
+six-pitch halves' wire on M2 (950 ps). Three ways of steering those halves
+onto faster layers were tried at global route and none routed: marking them
+as clock nets by signal type changed nothing, a clock of the route's own put
+them on M6 (486 ps) but overflowed M6 at 1.47 million edges in their lanes,
+and lanes interleaved over the whole spine did not converge (see
+`runs/top-r9.rst` and `runs/top-r10.rst`). The spine's capacity where the
+long links run is the limit that remains. top-r10 also balances the top's
+clock branches to the tiles' mean register arrival, which brings the top's
+registers to 5.9 ps after the tiles' (19.0 ps on top-r9) and setup after the
+tree from -31.8 to -15.9 ps.
 
 The bench's hot-spot run fails. Under 64 cores offering every cycle to four
 banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
@@ -90,8 +97,8 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (reset net to the configuration pipelines' reset copies), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; not routed. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | worst 419 ps at placement (three pitches, M6 estimate); at global route 950 ps on three-pitch halves (mean 623 ps), 663 ps on two-pitch halves, with the layers left to the router; top-r8's whole links 1,503 ps extracted | top-r9 | met at placement, open at global route |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (the core and bank port inputs), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; top-r10 on tile-r9e's views: -15.9 ps and hold -32.3 ps after the tree; neither extracted. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r10 (icn_top10) at 462bb69; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | worst 419 ps at placement (three pitches, M6 estimate); at global route 950 ps on three-pitch halves (mean 623 ps), 663 ps on two-pitch halves, with the layers left to the router; forced onto M6 the three-pitch halves took 486 ps but M6 overflowed (1.47 million edges); top-r8's whole links 1,503 ps extracted | top-r9; top-r9 layer trial (icn_top9t) | met at placement, open at global route |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
 | Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | not run since the link stage; top-r8: 0 router violations after its rerouting ECO, routing and LVS pass (icn_top_r8e) | top-r8 | open |
@@ -100,7 +107,7 @@ before the link stage and are kept until a later run replaces them.
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
 | IR at 1.25 times peak, both levels | at most 3% per rail | `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows (bench, gatesim, coverage, mutants); top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | tile-r9e (icn_tile_r9e) at 989dc0c; top-r8 (icn_top_r8b) | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows (bench, gatesim, coverage, mutants); with `--release` SIGNOFF FAIL on the same four checks, 24 passed; top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | tile-r9e (icn_tile_r9e at 989dc0c, icn_tile_r9e_release at 8e2ea68); top-r8 (icn_top_r8b) | open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
@@ -125,6 +132,18 @@ top-r9; see the specification's Size section). Open items are listed in
 [runs/README.rst](runs/README.rst), and the sign-off figures of both levels
 in `runs/signoff.csv` (the tile's from tile-r9e, icn_tile_r9e; the top's from
 top-r8, icn_top_r8b).
+
+## Release
+
+Release 1.0 has not been cut. `signoff run --release`, under which nothing
+may be open, ends SIGNOFF FAIL on the tile (tile-r9e, run
+icn_tile_r9e_release at 8e2ea68: 24 checks pass; bench, coverage, mutants and
+gate-level simulation fail on the hot-spot run) and has not been run on the
+top, which has not been through sign-off since the link stage. The clean
+rebuild that a release needs (`make signoff` from a clean checkout with
+`build/` empty, which rebuilds both levels from RTL) has not been run. The
+release runs are recorded in `runs/release.rst`; everything open is listed in
+`signoff/pending`.
 
 ## Layout of the repository
 
