@@ -342,6 +342,14 @@ report_worst_slack -max
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_passes 100
 set_case_analysis 0 [get_ports scan_en]
+# What the resizer leaves is repaired at the failing pins themselves, as in
+# the tile: repair_timing -hold stopped at -32.5 ps (RSZ-0064) on the scan
+# input of a configuration pipeline register and left 106.5 ps of hold TNS
+# (top-r10), and on top-r9 at -36.6 ps on reset_a_q's scan input, whose chain
+# predecessor also drives a half link.
+# A hold cell must leave 10 ps of setup slack at its pin at the slow corner.
+source flow/common/hold.tcl
+repair_hold $hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
