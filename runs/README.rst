@@ -314,6 +314,24 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 832,605 with forced M6; the router's own route stopped after 81 min without converging
      - n/a
      - top registers 5.9 ps after the tiles' registers (top-r9: 19.0 ps); lanes reverted in 9cde15d
+   * - top-r10 tree again
+     - cd3efc4
+     - placement and tree with the lanes in bands, the tiles' mean as the branch target and the pin-based hold repair (icn_top10)
+     - -14.3 after the tree
+     - -67.7
+     - +8.2
+     - not run
+     - n/a
+     - 19 hold cells at the failing pins; top registers 0.5 ps after the tiles'
+   * - top-r9 detailed route
+     - 0496bb1 (stage command at 12 threads, cap 10 iterations)
+     - detailed route of top-r9's global route (icn_top9r); stopped in iteration 1
+     - n/a
+     - n/a
+     - n/a
+     - 16 (global route)
+     - 31,308 after iteration 0; 20,098 at 40% of iteration 1
+     - stopped after 2 hours for the session's last checks
    * - tile-r9e release
      - 8e2ea68
      - ``signoff run --release`` on tile-r9e (icn_tile_r9e_release)

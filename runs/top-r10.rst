@@ -90,6 +90,42 @@ demand above each tile's link pins grows several times over. The lanes go
 back to bands of their own rows, and the tiles' mean as the branches' target
 is kept.
 
+The tree again, lanes in bands
+-----------------------------
+
+With the lanes back in bands and the tiles' mean kept as the target, the tree
+was built again on icn_top10 (8 threads, 1,000 s beside the detailed route
+below), now with the tile's pin-based hold repair (``flow/common/hold.tcl``)
+after ``repair_timing -hold``. That repair found 16 and then 3 endpoints
+within the 8 ps margin, each with a pin whose setup slack paid for a hold
+cell, and added 19 cells:
+
+=================================== =============== =============== ===============
+After the tree (SS setup, FF hold)  top-r9          top-r10,        top-r10, bands,
+                                                    interleaved     pin hold repair
+=================================== =============== =============== ===============
+setup WNS                           -31.8 ps        -15.9 ps        -14.3 ps
+setup TNS                           -2,581.6 ps     -297.2 ps       -67.7 ps
+hold WNS                            -36.5 ps        -32.3 ps        +8.2 ps
+top registers, mean at SS           907.9 ps        894.6 ps        889.1 ps
+tiles' registers, mean at SS        888.9 ps        888.7 ps        888.6 ps
+link stages at SS                   889.2 to        873.6 to        871.9 to
+                                    922.5 ps        929.5 ps        902.4 ps
+=================================== =============== =============== ===============
+
+Its global route was started at the end of the session and is not recorded
+here.
+
+Detailed route of top-r9's global route
+---------------------------------------
+
+top-r9's global route (icn_top9r, 16 overflows, -345.6 ps) was given to the
+detailed router at 12 threads and a cap of ten iterations, by the stage's own
+command, for a routed top on the link-stage RTL. Iteration 0 took 73 minutes
+and ended at 31,308 violations (top-r8: 18,810). Iteration 1 had reached 40%
+at 20,098 violations after 46 minutes, slowed by the runs beside it, when it
+was stopped to leave the machine to the session's last checks.
+
 What the lanes need
 -------------------
 

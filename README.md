@@ -43,10 +43,14 @@ as clock nets by signal type changed nothing, a clock of the route's own put
 them on M6 (486 ps) but overflowed M6 at 1.47 million edges in their lanes,
 and lanes interleaved over the whole spine did not converge (see
 `runs/top-r9.rst` and `runs/top-r10.rst`). The spine's capacity where the
-long links run is the limit that remains. top-r10 also balances the top's
-clock branches to the tiles' mean register arrival, which brings the top's
-registers to 5.9 ps after the tiles' (19.0 ps on top-r9) and setup after the
-tree from -31.8 to -15.9 ps.
+long links run is the limit that remains: each long link's lane needs about
+15 rows where it has 10. top-r10 also balances the top's clock branches to
+the tiles' mean register arrival and repairs the hold that the resizer leaves
+at the failing pins, which after the tree brings the top's registers to 0.5
+ps after the tiles' (19.0 ps on top-r9), setup from -31.8 to -14.3 ps and
+hold from -36.5 to +8.2 ps. A detailed route of top-r9's global route reached
+31,308 violations after its first iteration and was stopped; the top has not
+been routed or signed off since the link stage.
 
 The bench's hot-spot run fails. Under 64 cores offering every cycle to four
 banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
@@ -97,7 +101,7 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (the core and bank port inputs), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; top-r10 on tile-r9e's views: -15.9 ps and hold -32.3 ps after the tree; neither extracted. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r10 (icn_top10) at 462bb69; top-r8 (icn_top_r8b) | open |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (the core and bank port inputs), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; top-r10 on tile-r9e's views, with the branches balanced to the tiles' mean and hold repaired at the failing pins: -14.3 ps (TNS -67.7 ps) and hold +8.2 ps after the tree; neither extracted. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r10 (icn_top10) at cd3efc4; top-r8 (icn_top_r8b) | open |
 | Half links | 943 ps register to register | worst 419 ps at placement (three pitches, M6 estimate); at global route 950 ps on three-pitch halves (mean 623 ps), 663 ps on two-pitch halves, with the layers left to the router; forced onto M6 the three-pitch halves took 486 ps but M6 overflowed (1.47 million edges); top-r8's whole links 1,503 ps extracted | top-r9; top-r9 layer trial (icn_top9t) | met at placement, open at global route |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
 | Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
