@@ -113,8 +113,8 @@ link stages at SS                   889.2 to        873.6 to        871.9 to
                                     922.5 ps        929.5 ps        902.4 ps
 =================================== =============== =============== ===============
 
-Its global route was started at the end of the session and is not recorded
-here.
+Its global route was started at the end of the session and stopped unfinished
+after 44 minutes.
 
 Detailed route of top-r9's global route
 ---------------------------------------
