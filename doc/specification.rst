@@ -516,13 +516,29 @@ stages (``g_switch[k].u_local_link``) among them.
 The spine is a channel above the tiles. The densest cut, between tiles 3 and 4,
 is crossed by 32 links of 103 wires (3,296 wires). The links that span four and
 six tile pitches (about 2,470 wires there) must run on M4 and M6, which at 60%
-of their tracks needs about 110 um, so the channel is about 120 um with room
-for repeater rows and supply vias. The block was planned at about 1,760 x 170
-um. With the tile at its synthesized size (257.5 x 51.6 um at 5:1) the strip is
-2,096 x 176 um, and a six-pitch link is about 1.58 mm (run top-p1). With
-tile-r6's outline (253.3 x 56.4 um at 4.5:1) it is 2,061.6 x 185.5 um (run
-top-r6). With the link stage and seven replay entries the tile is 268.1 x
-59.4 um at 4.5:1 (run tile-r9).
+of their tracks needs about 110 um, so the channel was first planned at about
+120 um with room for repeater rows and supply vias. The block was planned at
+about 1,760 x 170 um. With the tile at its synthesized size (257.5 x 51.6 um
+at 5:1) the strip is 2,096 x 176 um, and a six-pitch link is about 1.58 mm
+(run top-p1). With tile-r6's outline (253.3 x 56.4 um at 4.5:1) it is
+2,061.6 x 185.5 um (run top-r6). With the link stage and seven replay entries
+the tile is 268.1 x 59.4 um at 4.5:1 (run tile-r9).
+
+That sizing holds only if the long wires spread over the whole channel, but
+each link's wires run in a lane of their own (below). At the global router's
+derated capacity (M2 18.4, M4 15.5 and M6 10.6 tracks per um, run top-r9) a
+row of 0.27 um carries 7.0 wires on M4 and M6, and a ten-row lane held about
+70 of a link's 103 or 104 wires there, so the rest went to M2 and the
+six-pitch halves took up to 950 ps (runs top-r9 and top-r10). The spine is
+therefore sized from its lanes: 17 rows for each lane of six-pitch links
+(88% of M4 and M6), 15 for four-pitch links (all of M4 and M6), and 10 for
+two-pitch and short links, which reach one pitch and may use M2 (87% of M2,
+M4 and M6). The floorplan counts the lanes over the links' tile indices (8,
+16, 12 and 8 for spans 6, 4, 2 and 1), and adds ten rows for the tiles'
+keep-out and the repeaters above the tile pins, the configuration pipeline's
+ten rows and one of slack: a spine of 161.2 um and a strip of 2,182.2 x
+225.2 um (run top-r11). Over the pins' extents the two-pitch links need
+10 lanes, so 21 rows under the configuration pipeline stay free.
 
 ``clk`` and ``rst_n`` enter at the middle of the top edge. The APB pins and
 every test pin, the scan pins of all 36 chains included, sit on the left

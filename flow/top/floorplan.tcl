@@ -29,33 +29,54 @@ set alignment [dbu 0.432]
 set tile_pitch [expr {(($tile_width + [dbu 5.0] + $alignment - 1) / $alignment) * $alignment}]
 set channel [expr {$tile_pitch - $tile_width}]
 
-# wires across the centre
+# wires across the centre, for the log
 # A long link crosses the centre whole or in one of its halves, on either side
 # of its register stage, so it counts once either way.
 set tile_list [tiles]
 set tile_count [llength $tile_list]
 set centre [expr {$tile_count / 2}]
 array set span_wires {}
-set long_wires 0
 foreach wire [link_wire_tiles] {
   lassign $wire a b
-  set span [expr {abs($a - $b)}]
   if {min($a, $b) < $centre && max($a, $b) >= $centre} {
-    incr span_wires($span)
-    if {$span >= 4} {
-      incr long_wires
-    }
+    incr span_wires([expr {abs($a - $b)}])
   }
 }
 
 # spine height
-# The four- and six-pitch wires at the centre cut use 60% of the M4 and M6
-# tracks, and repeater rows and supply vias take another tenth. The
-# configuration pipeline's rows come on top.
-set tracks_per_micron [expr {1.0 / 0.048 + 1.0 / 0.064}]
-set routed_height [expr {$long_wires / (0.6 * $tracks_per_micron)}]
+# Each link runs in a lane of its own, of its span's rows (settings.tcl), so
+# the spine holds the lanes that the links call for (spine_lanes), taken here
+# over the links' tile indices: two links that meet at a tile take two lanes.
+# Over their pins' extents (spine.tcl) they take no more. Under the lanes lie
+# the tiles' keep-out and the repeaters above the tile pins, over them the
+# configuration pipeline's rows, and one row of slack.
+array set link_pair {}
+foreach net [[ord::get_db_block] getNets] {
+  set key [short_link_key $net]
+  if {$key ne ""} {
+    set ends [link_ends $net]
+    set link_pair($key) [list [tile_index [[lindex $ends 0] getInst]] [tile_index [[lindex $ends 1] getInst]]]
+  }
+}
+foreach flop [link_stage_flops] {
+  set from [lindex [wire_source [$flop findITerm D]] 0]
+  if {$from ne ""} {
+    set to [lindex [follow_wire [stage_output $flop]] 1]
+    set link_pair([long_link_key $flop]) [list [tile_index [$from getInst]] [tile_index [$to getInst]]]
+  }
+}
+set links {}
+foreach key [array names link_pair] {
+  lassign [lsort -integer $link_pair($key)] a b
+  lappend links [list $key [expr {$b - $a}] $a $b]
+}
+lassign [spine_lanes $links] - span_lanes
+set lane_rows 0
+foreach {span count} $span_lanes {
+  incr lane_rows [expr {$count * $lane_span_rows($span)}]
+}
 set row_height [dbu 0.27]
-set spine_height [expr {(int(ceil([dbu [expr {1.1 * $routed_height}]] / double($row_height))) + $config_rows) * $row_height}]
+set spine_height [expr {($lane_floor_rows + $lane_rows + $config_rows + 1) * $row_height}]
 
 # die
 set die_width [expr {$tile_count * $tile_pitch - $channel}]
@@ -72,7 +93,10 @@ puts "tile pitch: [microns $tile_pitch] um, channel [microns $channel] um"
 foreach span [lsort -integer [array names span_wires]] {
   puts "centre cut, span $span: $span_wires($span) wires"
 }
-puts "centre cut, span 4 and more: $long_wires wires, [format %.1f $routed_height] um of M4 and M6 at 60%"
+puts "links: [array size link_pair]"
+foreach {span count} $span_lanes {
+  puts "span $span: $count lanes of $lane_span_rows($span) rows"
+}
 puts "spine: [microns $spine_height] um"
 puts "die: [microns $die_width] x [microns $die_height] um"
 

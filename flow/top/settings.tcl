@@ -47,6 +47,20 @@ set register_block_height 60.0
 # the upper half and the stages from the tiles in the lower
 set config_rows 10
 
+# lane heights
+# Each link's wires run along the spine in a lane of their own (spine.tcl).
+# At the global router's derated capacity (GRT-0053 on top-r9: M2 18.4, M4
+# 15.5 and M6 10.6 tracks per um) a row of 0.27 um carries 7.0 wires on M4
+# and M6, and 12.0 on M2, M4 and M6. A link has 103 or 104 wires. The halves
+# of the four- and six-pitch links reach two and three tile pitches and must
+# keep off M2: 15 rows carry a four-pitch link at full capacity, and the
+# six-pitch lanes take 17 (88%), since their halves are the longest. The
+# two-pitch and short links reach one pitch and may use M2: 10 rows (87%).
+array set lane_span_rows {6 17 4 15 2 10 1 10}
+# rows between the tiles' top edge and the first lane: the tiles' keep-out and
+# the rows of the repeaters just above the tile pins (spine.tcl)
+set lane_floor_rows 10
+
 # timing repair
 set setup_margin 5
 set hold_margin 8
@@ -310,6 +324,68 @@ proc link_wire_tiles {} {
     lappend wires [list [tile_index [$from getInst]] [tile_index [$to getInst]]]
   }
   return $wires
+}
+
+# The key of the spine link that a net or a register stage belongs to: a
+# short link by the tile and index of its outgoing end, four short links a
+# tile, and a long link by its register stage's instance name. Nothing for a
+# net that is not on a short link.
+proc short_link_key {net} {
+  global short_link_width
+  if {![info exists short_link_width]} {
+    foreach bus {req ret} {
+      set bits 0
+      foreach mterm [[[lindex [tiles] 0] getMaster] getMTerms] {
+        if {[string match "short_out_$bus\\\[*" [$mterm getName]]} {
+          incr bits
+        }
+      }
+      set short_link_width($bus) [expr {$bits / 4}]
+    }
+  }
+  foreach iterm [link_ends $net] {
+    if {[regexp {^short_out_(req|ret)\[(\d+)\]$} [[$iterm getMTerm] getName] -> bus bit]} {
+      return "short_[tile_index [$iterm getInst]]_[expr {$bit / $short_link_width($bus)}]"
+    }
+  }
+  return {}
+}
+
+proc long_link_key {flop} {
+  set name [string map {\\ {}} [$flop getName]]
+  return [string trimright [string range $name 0 [expr {[string first u_link_stage $name] - 1}]] .]
+}
+
+# Lanes for links given as {key span low high}: within a span, links taken in
+# order of their low ends share a lane when their extents do not meet, which
+# needs no more lanes than the most links at any cut. The longest span takes
+# the lowest lanes. Returns a list of the lane of each key, and the lanes of
+# each span.
+proc spine_lanes {links} {
+  array set lane_of {}
+  set span_lanes {}
+  set lane_count 0
+  foreach span [lsort -integer -decreasing -unique [lmap link $links {lindex $link 1}]] {
+    set lane_ends {}
+    foreach link [lsort -real -index 2 [lsearch -all -inline -index 1 -integer $links $span]] {
+      lassign $link key - low high
+      set chosen [llength $lane_ends]
+      for {set lane 0} {$lane < [llength $lane_ends]} {incr lane} {
+        if {[lindex $lane_ends $lane] < $low} {
+          set chosen $lane
+          break
+        }
+      }
+      if {$chosen == [llength $lane_ends]} {
+        lappend lane_ends 0
+      }
+      lset lane_ends $chosen $high
+      set lane_of($key) [expr {$lane_count + $chosen}]
+    }
+    lappend span_lanes $span [llength $lane_ends]
+    incr lane_count [llength $lane_ends]
+  }
+  return [list [array get lane_of] $span_lanes]
 }
 
 # Spine chains: each tile output on a link and each link stage's output, with

@@ -32,32 +32,16 @@ proc place_at {inst x y} {
 }
 
 # short links
-# A short link joins two tiles directly, and is keyed by the tile and index of
-# its outgoing end. Word widths follow from the tile's pins, four short links
-# a tile.
-array set width {}
-foreach bus {req ret} {
-  set bits 0
-  foreach mterm [$tile_master getMTerms] {
-    if {[string match "short_out_$bus\\\[*" [$mterm getName]]} {
-      incr bits
-    }
-  }
-  set width($bus) [expr {$bits / 4}]
-}
+# A short link joins two tiles directly (short_link_key).
 array set link_nets {}
 array set link_span {}
 array set link_tiles {}
 foreach net [$block getNets] {
-  set ends [link_ends $net]
-  if {$ends eq ""} {
+  set key [short_link_key $net]
+  if {$key eq ""} {
     continue
   }
-  foreach iterm $ends {
-    if {[regexp {^short_out_(req|ret)\[(\d+)\]$} [[$iterm getMTerm] getName] -> bus bit]} {
-      set key "short_[tile_index [$iterm getInst]]_[expr {$bit / $width($bus)}]"
-    }
-  }
+  set ends [link_ends $net]
   lappend link_nets($key) [list $net {}]
   set link_tiles($key) [lsort -integer [list [tile_index [[lindex $ends 0] getInst]] [tile_index [[lindex $ends 1] getInst]]]]
 }
@@ -72,7 +56,7 @@ array set stage_cells {}
 set stage_flops [link_stage_flops]
 foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stage_flops] {
   set name [string map {\\ {}} [$flop getName]]
-  set key [string trimright [string range $name 0 [expr {[string first u_link_stage $name] - 1}]] .]
+  set key [long_link_key $flop]
   lassign [wire_source [$flop findITerm D]] source cells
   if {$source eq ""} {
     lappend stage_cells($key) [list $flop]
@@ -121,45 +105,46 @@ foreach key [array names link_nets] {
 }
 
 # lanes
-# Each link gets a horizontal lane in the spine, and a lane holds links whose
-# extents do not overlap. Within a span, links taken in order of their left
-# ends need no more lanes than the most links at any cut. The longest span
-# takes the lowest lanes, and every wire climbs to its lane and drops back to
-# its tile. The configuration pipeline keeps the rows under the top edge.
-set spans {6 4 2 1}
+# Each link gets a horizontal lane in the spine (spine_lanes), and every wire
+# climbs to its lane and drops back to its tile. A lane takes its span's rows
+# (lane_span_rows), scaled up to fill the rows that the floorplan gives; the
+# floorplan sized the spine for the lanes that the links' tile indices call
+# for, at least as many as their pins' extents here. The configuration
+# pipeline keeps the rows under the top edge.
 set edge_row [expr {([dbu $tile_rise] + [$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
 set top_row [expr {[$core yMax] / $row_height}]
 set config_row [expr {$top_row - $config_rows}]
-array set link_lane {}
-set lane_count 0
-foreach span $spans {
-  set order {}
-  foreach key [array names link_nets] {
-    if {$link_span($key) == $span} {
-      lappend order [list $key $link_low($key)]
-    }
-  }
-  set lane_ends {}
-  foreach item [lsort -integer -index 1 $order] {
-    set key [lindex $item 0]
-    set chosen [llength $lane_ends]
-    for {set lane 0} {$lane < [llength $lane_ends]} {incr lane} {
-      if {[lindex $lane_ends $lane] < $link_low($key)} {
-        set chosen $lane
-        break
-      }
-    }
-    if {$chosen == [llength $lane_ends]} {
-      lappend lane_ends 0
-    }
-    lset lane_ends $chosen $link_high($key)
-    set link_lane($key) [expr {$lane_count + $chosen}]
-  }
-  incr lane_count [llength $lane_ends]
+set links {}
+foreach key [array names link_nets] {
+  lappend links [list $key $link_span($key) $link_low($key) $link_high($key)]
 }
-set first_lane_row [expr {$edge_row + 6}]
-set lane_rows [expr {($config_row - $first_lane_row) / $lane_count}]
-puts "links: [array size link_nets] in $lane_count lanes of $lane_rows rows"
+lassign [spine_lanes $links] lanes span_lanes
+array set link_lane $lanes
+set first_lane_row [expr {$edge_row + $lane_floor_rows - 4}]
+set wanted 0
+foreach {span count} $span_lanes {
+  incr wanted [expr {$count * $lane_span_rows($span)}]
+}
+set available [expr {$config_row - $first_lane_row}]
+if {$wanted > $available} {
+  error "the lanes want $wanted rows and the spine has $available"
+}
+# each lane's first row and row count, lowest lane first
+array set lane_start {}
+array set lane_height {}
+set row $first_lane_row
+set lane 0
+foreach {span count} $span_lanes {
+  set rows [expr {$lane_span_rows($span) * $available / $wanted}]
+  for {set i 0} {$i < $count} {incr i} {
+    set lane_start($lane) $row
+    set lane_height($lane) $rows
+    incr row $rows
+    incr lane
+  }
+  puts "span $span: $count lanes of $rows rows"
+}
+puts "links: [array size link_nets] in $lane lanes, rows $first_lane_row to [expr {$row - 1}]; the configuration pipeline from row $config_row"
 
 # link stages
 # Each stage stands in its own link's lane, centred halfway between the means
@@ -179,9 +164,10 @@ foreach key [lsort [array names stage_cells]] {
     }
     set pitch [expr {max($pitch, $bit_width)}]
   }
+  set lane_rows $lane_height($link_lane($key))
   set columns [expr {([llength $stage_cells($key)] + $lane_rows - 1) / $lane_rows}]
   set left [expr {$middle - $columns * $pitch / 2}]
-  set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
+  set lane_row $lane_start($link_lane($key))
   set bit 0
   foreach cells $stage_cells($key) {
     set x [expr {$left + ($bit / $lane_rows) * $pitch}]
@@ -209,7 +195,8 @@ set repeaters 0
 foreach key [lsort [array names link_nets]] {
   set span $link_span($key)
   set reach [expr {[string match short_* $key] ? $span : $span / 2}]
-  set lane_row [expr {$first_lane_row + $link_lane($key) * $lane_rows}]
+  set lane_rows $lane_height($link_lane($key))
+  set lane_row $lane_start($link_lane($key))
   set wire 0
   foreach item $link_nets($key) {
     lassign $item net bit
