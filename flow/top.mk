@@ -11,7 +11,7 @@ TOP_ROUTE_ITERATIONS ?= 64
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-route-eco top-final top-gds \
+.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-grt-repair top-route top-route-eco top-final top-gds \
   top-check top-early top-early-synth
 
 # tile views
@@ -117,9 +117,15 @@ top-grt: top-cts
 	  -in flow/top/global_route.tcl $(TOP_COMMON) $(TOP_BUILD)/4_cts.odb \
 	  -out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_links.txt -- $(TOP_OPENROAD) flow/top/global_route.tcl
 
-top-route: top-grt
+# repair on the router's parasitics, and the changed nets routed again
+top-grt-repair: top-grt
+	$(TOP_STAGE) $(TOP_BUILD)/5_1_repair.stamp -log $(TOP_BUILD)/logs/5_1_repair.log \
+	  -in flow/top/grt_repair.tcl $(TOP_COMMON) $(TOP_BUILD)/5_1_grt.odb \
+	  -out $(TOP_BUILD)/5_1_repair.odb $(TOP_BUILD)/reports/5_1_repair_links.txt -- $(TOP_OPENROAD) flow/top/grt_repair.tcl
+
+top-route: top-grt-repair
 	$(TOP_STAGE) $(TOP_BUILD)/5_route.stamp -log $(TOP_BUILD)/logs/5_route.log \
-	  -in flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_1_grt.odb \
+	  -in flow/top/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_1_repair.odb \
 	  -out $(TOP_BUILD)/5_route.odb -- $(TOP_OPENROAD) flow/top/detail_route.tcl
 
 # rerouting ECO of the nets that the detailed route's report names, on the

@@ -1,7 +1,7 @@
 source flow/common/session.tcl
 source flow/top/settings.tcl
 set ::clock_tree_built 1
-open_top $build/5_1_grt.odb
+open_top $build/5_1_repair.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # detailed route
