@@ -341,6 +341,24 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0
      - 0
      - SIGNOFF FAIL: 24 checks pass; bench, coverage, mutants, gatesim fail on the hot-spot run
+   * - top-r11
+     - 19c8fc0, df4687b
+     - floorplan with lanes by span (die 2,182.2 x 225.2 um), placement, tree, global route and the threshold-voltage repair on tile-r9e's views (icn_top11)
+     - +13.1 at placement (ideal); -68.6 after the tree; -162.0 at global route; -141.2 after the repair
+     - -897 (tree); -30,969 (global route); -9,583 (repair)
+     - +8.0 (tree); -0.8 (global route)
+     - 0
+     - n/a
+     - six-pitch halves still 48% on M2 (873 ps) with M4 and M6 at 38% and 28% of their resources; 3,143 swaps to SLVT, 3.9% of cells
+   * - top-r11 layer routes
+     - 19c8fc0 and trial scripts
+     - global routes on top-r11's tree with M2 at 0.5 over the die (icn_top11m) and at 0.9 in the long lanes' rows (icn_top11r)
+     - n/a
+     - n/a
+     - n/a
+     - not finished: overflow passes still running after 84 and 68 minutes
+     - n/a
+     - stopped for the detailed route
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)
@@ -365,7 +383,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
-:doc:`top-r10`, :doc:`release`.
+:doc:`top-r10`, :doc:`top-r11`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -1,0 +1,143 @@
+top-r11: lanes sized by span, and a spine 34 um taller
+=====================================================
+
+top-r11 follows top-r10 on the same tile views (tile-r9e, written from its
+final database one corner a session) and the same netlist. It changes the
+spine's floorplan and lanes, from the finding of top-r10: each link's wires
+stay in their own lane, and a ten-row lane holds only about 70 of a link's 103
+or 104 wires on M4 and M6.
+
+Changes
+-------
+
+============================================= ====================================
+Change                                        Report that called for it
+============================================= ====================================
+each lane takes its span's rows: 17 for       top-r9's global route: 41% of the
+six-pitch links, 15 for four-pitch, 10 for    six-pitch halves' wire on M2 and
+two-pitch and short links (settings.tcl,      950 ps at worst; top-r10's reading
+``lane_span_rows``)                           of the router's derated tracks
+the floorplan sizes the spine from the lanes  the lanes needed 141 um of rows
+that the links' tile indices call for, plus   against the 113 um that the centre
+the rows under and over them, not from the    cut gave
+centre cut
+a repair stage after the global route that    the global route's misses off the
+swaps threshold voltage on the router's       links (below)
+parasitics (``make top-grt-repair``)
+============================================= ====================================
+
+Floorplan and placement (icn_top11, 8 threads)
+----------------------------------------------
+
+The floorplan counts 8, 16, 12 and 8 lanes for spans 6, 4, 2 and 1 over the
+links' tile indices, 576 lane rows, and a spine of 161.19 um: the die is
+2,182.248 x 225.18 um (top-r10: 191.2 um). Over the pins' extents the spine
+stage found 10 lanes for span 2, so the lanes take rows 246 to 801 and 21 rows
+under the configuration pipeline (from row 823) stay free.
+
+At placement, with ideal clocks and the placement estimate:
+
+===== ====== ========== =========== ===========
+span  layer  wires      worst (ps)  slack (ps)
+===== ====== ========== =========== ===========
+6     M6     1,648      429         +407.6
+4     M4     3,296      418         +409.0
+2     M2     4,944      359         +457.0
+1     M2     3,296      506         +138.7
+===== ====== ========== =========== ===========
+
+Setup +13.1 ps and TNS 0 (ideal clocks); hold -14.1 ps before the tree.
+
+Clock tree
+----------
+
+The taller die lengthens every branch of the tree by about 20 ps. At SS the
+top's registers stand at 913.2 ps on the mean against the tiles' registers at
+907.5 ps (top-r10: 889.1 and 888.6), the link stages at 888.5 to 944.5 ps
+against the tiles' link registers at 922.8 ps, and the tiles' clock pins at
+653.9 to 659.9 ps. After the tree's repairs setup reads -68.6 ps with a TNS of
+-897.1 ps (top-r10: -14.3 and -67.7) and hold +8.0 ps, with 235 buffers from
+``repair_timing -hold`` and 36 from the pin-based repair. In the stage log the
+tile 0 reset pin (``u_tile_0/rst_n``) led the setup repair on the M2 to M5
+estimate (-249.4 ps) and a link stage's scan input the last pass on the M4 to
+M6 estimate (-26.2 ps).
+
+Global route (8 threads, 64 minutes)
+------------------------------------
+
+The route ended with no overflow (top-r9: 16), and the router's own lines
+show that the lanes now have the room but the router does not use it for the
+long halves::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2            10017582       4928313           49.20%             0 /  0 /  0
+    M4             9672294       3684980           38.10%             0 /  0 /  0
+    M6             5947537       1646111           27.68%             0 /  0 /  0
+
+=========== ===== ========== =========== =========== ============ ============
+            span  wires      mean (ps)   worst (ps)  slack (ps)   M2/M4/M6
+=========== ===== ========== =========== =========== ============ ============
+top-r11     6     1,648      618         873         -162.0       48%/19%/33%
+            4     3,296      471         634         +27.9        55%/40%/5%
+            2     4,944      285         402         +292.2       42%/42%/16%
+            1     3,296      388         545         -21.8        44%/45%/12%
+top-r9      6     1,648      623         950         -196.0       41%/35%/24%
+            4     3,296      460         663         +3.5         45%/39%/16%
+=========== ===== ========== =========== =========== ============ ============
+
+Setup -162.0 ps with a TNS of -30,969.3 ps, hold -0.8 ps. Off the links the
+worst endpoints were the first stage of tile 7's configuration pipeline from
+the tile (``g_config[7].u_from_tile.g_stage[0].value_q[10]``, -68.5 ps) and
+tile 7's reset pin (-64.7 ps), read in a session of its own on the route's
+parasitics.
+
+The diagnosis: with the lanes sized for M4 and M6 alone and no overflow
+anywhere, the six-pitch halves still run 48% on M2. The limit is not the
+lanes' capacity but the router's choice of layer, which the resistance-aware
+assignment (30% of nets) does not turn.
+
+Two global routes that take M2 from the router
+----------------------------------------------
+
+Both started from the same tree, side by side, with the committed stage's
+other settings:
+
+- M2 at an adjustment of 0.5 over the whole die (icn_top11m, 8 threads): the
+  router was still in its overflow passes after 84 minutes, as the trial with
+  0.65 on icn_top9 had been after 56. Stopped.
+- M2 at an adjustment of 0.9 only in the rows of the four- and six-pitch
+  lanes, 66.15 to 167.94 um, found from their link stages (icn_top11r, 6
+  threads): still in its overflow passes after 68 minutes. Stopped, so that
+  the detailed route could start.
+
+Neither script is committed; each stands in this record.
+
+Repair on the router's parasitics
+---------------------------------
+
+A new stage repairs setup on the global route's parasitics. Three forms were
+run on icn_top11's route:
+
+- repair_design, then setup and hold repair, then an incremental route:
+  stopped at once in repair_design's first pass with ``GRT-0183 Net net5968:
+  heap underflow during 3D maze routing``. The net was repair_design's new
+  buffer on scan_en to 22 link-stage registers in a six-pitch lane.
+- Setup repair by sizing (no buffers, clones or removals): setup from -162.0 to
+  -141.2 ps and TNS from -30,969.3 to -8,679.3 ps with 3,369 changes (3,184 of
+  them threshold-voltage swaps, 185 up-sizings), but the incremental route of
+  the 62 nets whose pins moved stopped with ``GRT-0183 Net _05951_``.
+- Threshold-voltage swaps alone (``-sequence vt_swap``), which move no pin and
+  need no new route: 3,143 swaps, setup -141.2 ps and TNS -9,583.2 ps, hold
+  unchanged at -0.8 ps. This is the committed stage. ``-match_cell_footprint``
+  still sized 190 cells up, because the kit's Liberty names no footprints.
+
+After the repair (SLVT 3,983 of 102,160 standard cells, 3.9%):
+
+===== ========== =========== =========== ===========
+span  wires      mean (ps)   worst (ps)  slack (ps)
+===== ========== =========== =========== ===========
+6     1,648      603         825         -141.2
+4     3,296      471         634         +27.9
+2     4,944      285         402         +292.2
+1     3,296      388         545         +6.2
+===== ========== =========== =========== ===========
