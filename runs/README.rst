@@ -359,6 +359,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - not finished: overflow passes still running after 84 and 68 minutes
      - n/a
      - stopped for the detailed route
+   * - top-r11 detailed route
+     - df4687b (stage command at 14 threads, cap 8 iterations)
+     - detailed route of top-r11's repaired global route (icn_top11); stopped at 50% of iteration 0
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 22,904 at 50% of iteration 0 (29 minutes, 35.6 GB)
+     - stopped for the layer trials; top-r9's iteration 0 ended at 31,308
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)

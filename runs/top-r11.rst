@@ -48,6 +48,14 @@ span  layer  wires      worst (ps)  slack (ps)
 
 Setup +13.1 ps and TNS 0 (ideal clocks); hold -14.1 ps before the tree.
 
+.. image:: top-r11.png
+
+The picture is the placement density of icn_top11's ``3_place.odb``, written
+by OpenROAD's ``save_image`` at 1,600 pixels with the placement report
+stage's display settings (that stage writes the same view at 3,000). The
+link stages stand in their lanes over the middle tiles, the longest lanes
+lowest, and the configuration pipeline runs under the top edge.
+
 Clock tree
 ----------
 
@@ -141,3 +149,15 @@ span  wires      mean (ps)   worst (ps)  slack (ps)
 2     4,944      285         402         +292.2
 1     3,296      388         545         +6.2
 ===== ========== =========== =========== ===========
+
+Detailed route of the repaired route (stopped)
+----------------------------------------------
+
+The detailed route was started on the repaired route (14 threads, a cap of
+eight iterations), although setup at -141.2 ps was not nearly met, for the
+router's count on the taller spine. Iteration 0 used 35.6 GB and reached 50%
+after 29 minutes at 22,904 violations (10%: 4,172; 40%: 18,036), on course for
+about 45,000 at its end, where top-r9's iteration 0 ended at 31,308. It was
+stopped there: at that pace the route would not have ended in the session,
+and the machine went to the two global routes below, which test the layer
+finding where it can be judged.

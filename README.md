@@ -10,7 +10,7 @@ link, and an APB register block.
 
 ![routed tile, tile-r9](runs/tile-r9.png)
 
-![placement density of the top with link stages, top-r9](runs/top-r9.png)
+![placement density of the top with lanes by span, top-r11](runs/top-r11.png)
 
 The design is **not signed off**. Every link from a stage-1 to a stage-2
 switch now has a register stage of its own, because no layer assignment let a
@@ -34,23 +34,21 @@ equivalence, crossings, electrical, clocks (port skew 33.5 ps, clock slew
 
 The top on tile-r9's views (top-r9) meets setup at placement (+12.1 ps with
 ideal clocks, worst half link 419 ps against the 943 ps cycle), where top-r8
-missed by 759 ps at global route. At global route it reads -345.6 ps with 16
-overflows: the router keeps each link's 103 wires in the link's own lane of
-2.7 um, whose M4 and M6 tracks hold about 70 of them, and left 41% of the
-six-pitch halves' wire on M2 (950 ps). Three ways of steering those halves
-onto faster layers were tried at global route and none routed: marking them
-as clock nets by signal type changed nothing, a clock of the route's own put
-them on M6 (486 ps) but overflowed M6 at 1.47 million edges in their lanes,
-and lanes interleaved over the whole spine did not converge (see
-`runs/top-r9.rst` and `runs/top-r10.rst`). The spine's capacity where the
-long links run is the limit that remains: each long link's lane needs about
-15 rows where it has 10. top-r10 also balances the top's clock branches to
-the tiles' mean register arrival and repairs the hold that the resizer leaves
-at the failing pins, which after the tree brings the top's registers to 0.5
-ps after the tiles' (19.0 ps on top-r9), setup from -31.8 to -14.3 ps and
-hold from -36.5 to +8.2 ps. A detailed route of top-r9's global route reached
-31,308 violations after its first iteration and was stopped; the top has not
-been routed or signed off since the link stage.
+missed by 759 ps at global route. At global route it read -345.6 ps with 16
+overflows, because the router left 41% of the six-pitch halves' wire on M2
+(950 ps). top-r10 balances the top's clock branches to the tiles' mean
+register arrival and repairs the hold that the resizer leaves at the failing
+pins (after the tree: setup -14.3 ps, hold +8.2 ps). top-r11 sizes each
+link's lane in the spine by its span, which makes the die 225.2 um tall
+instead of 191.2: its global route ends with no overflow, and a new stage
+that swaps threshold voltage on the router's parasitics brings setup there to
+-141.2 ps (TNS -9,583 ps). But with M4 and M6 at 38% and 28% of their
+resources the router still leaves 48% of the six-pitch halves' wire on M2
+(825 ps after the swaps), so the router's choice of layer, not the room in
+the lanes, is what holds those links (see `runs/top-r11.rst`). The top has
+not been routed or signed off since the link stage: detailed routes of
+top-r9's and top-r11's global routes were stopped in their first or second
+iteration (31,308 violations after top-r9's first).
 
 The bench's hot-spot run fails. Under 64 cores offering every cycle to four
 banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
