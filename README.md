@@ -99,8 +99,8 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r9 on tile-r9's views: +12.1 ps at placement (ideal clocks), -31.8 ps after the tree (the core and bank port inputs), -345.6 ps at global route (six-pitch half links, 41% of their horizontal wire on M2), hold -13.5 ps; top-r10 on tile-r9e's views, with the branches balanced to the tiles' mean and hold repaired at the failing pins: -14.3 ps (TNS -67.7 ps) and hold +8.2 ps after the tree; neither extracted. top-r8: -778.1 ps on the links | top-r9 (icn_top9r); top-r10 (icn_top10) at cd3efc4; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | worst 419 ps at placement (three pitches, M6 estimate); at global route 950 ps on three-pitch halves (mean 623 ps), 663 ps on two-pitch halves, with the layers left to the router; forced onto M6 the three-pitch halves took 486 ps but M6 overflowed (1.47 million edges); top-r8's whole links 1,503 ps extracted | top-r9; top-r9 layer trial (icn_top9t) | met at placement, open at global route |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 on tile-r9e's views with lanes by span: +13.1 ps at placement (ideal clocks), -68.6 ps after the tree (TNS -897.1 ps, hold +8.0 ps), -162.0 ps at global route with no overflow (six-pitch half links, 48% of their horizontal wire on M2; hold -0.8 ps), -141.2 ps (TNS -9,583 ps) after the threshold-voltage repair stage; top-r10 with bands of ten rows: -14.3 ps and hold +8.2 ps after the tree; none extracted. top-r8: -778.1 ps on the links | top-r11 (icn_top11) at df4687b; top-r10 (icn_top10) at cd3efc4; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r11: worst 429 ps at placement (three pitches, M6 estimate); at global route 873 ps on three-pitch halves (mean 618 ps, 48% on M2), 825 ps after the repair stage, 634 ps on two-pitch halves, 545 ps on short links; top-r9 with ten-row lanes: 950 ps; forced onto M6 the three-pitch halves took 486 ps but M6 overflowed (1.47 million edges); top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11); top-r9; top-r9 layer trial (icn_top9t) | met at placement, open at global route |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
 | Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | not run since the link stage; top-r8: 0 router violations after its rerouting ECO, routing and LVS pass (icn_top_r8e) | top-r8 | open |
