@@ -12,8 +12,11 @@ set end_iteration 64
 if {[info exists ::env(TOP_ROUTE_ITERATIONS)]} {
   set end_iteration $::env(TOP_ROUTE_ITERATIONS)
 }
+# The router writes its violations after every iteration, so that a route
+# stopped before its end still shows where they stand (top-r9 and top-r11
+# were stopped in their first or second iteration with only the counts).
 detailed_route \
-  -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
+  -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iteration -verbose 1
 
 # The kit has no antenna diode (GRT-0246), so repair_antennas has nothing to
 # insert, and a repair round would only route the same nets again: the check
