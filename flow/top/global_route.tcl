@@ -30,6 +30,27 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets at the wide rule: $clock_nets"
 
+# layers of the long halves (trial)
+# With lanes sized for M4 and M6 and no overflow, the router still put 48% of
+# the six-pitch halves' wire on M2 (top-r11). For the route alone a clock of
+# its own starts at the driver of each six-pitch half, which puts the half's
+# nets in the timer's clock network, and the clock layers are opened to M4 to
+# M7 for the route, so that those nets take M4 and M6, which the lanes hold.
+# The clock and the layer range are undone before any timing is read.
+set chains [link_chains]
+set half_drivers {}
+set half_nets 0
+foreach chain $chains {
+  lassign $chain span from to nets
+  if {$span == 6} {
+    lappend half_drivers [pin_of $from]
+    incr half_nets [llength $nets]
+  }
+}
+create_clock -name long_halves -period 943 $half_drivers
+puts "long halves on the clock layers for the route: [llength $half_drivers] drivers, $half_nets nets"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
 # global route
 # The route is allowed to end with some overflow, which detailed routing
 # clears, and the overflow is reported. Layer assignment weighs wire
@@ -46,6 +67,8 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 pin_access
 global_route -allow_congestion -congestion_iterations 5 -verbose -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/5_1_congestion.rpt
+delete_clock [get_clocks long_halves]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -68,7 +91,6 @@ global_connect
 write_stage $build/5_1_grt.odb
 
 # layer of each span's horizontal wire, from the route guides
-set chains [link_chains]
 array set length {}
 foreach chain $chains {
   lassign $chain span from to nets
