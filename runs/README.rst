@@ -368,6 +368,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0 (global route)
      - 22,904 at 50% of iteration 0 (29 minutes, 35.6 GB)
      - stopped for the layer trials; top-r9's iteration 0 ended at 31,308
+   * - top-r11 clock-layer routes
+     - 418f1cd (c6); trial script (c64)
+     - global routes on top-r11's tree with the long halves on a clock of the route's own and the clock layers opened to M4 to M7: six-pitch halves only (icn_top11c6), four- and six-pitch (icn_top11c64); then the repair stage
+     - c6: -39.4 at global route, +5.1 after the repair; c64: -88.0 and -67.9
+     - c6: -145, then 0; c64: -852, then -534
+     - c6 -1.0; c64 -0.7
+     - 0 and 0
+     - n/a
+     - c6 six-pitch halves 1%/36%/63% on M2/M4/M6, worst 553 ps (+171.4); c6 is the committed global route
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)

@@ -161,3 +161,79 @@ about 45,000 at its end, where top-r9's iteration 0 ended at 31,308. It was
 stopped there: at that pace the route would not have ended in the session,
 and the machine went to the two global routes below, which test the layer
 finding where it can be judged.
+
+The long halves on a clock of the route's own, with M4 opened
+-------------------------------------------------------------
+
+The router takes the timer's clock nets on the clock layers. top-r9's trial
+put the six-pitch halves on a clock of the route's own, on M5 to M7, where M6
+is the only horizontal layer, and M6 overflowed in the ten-row lanes. With the
+lanes now sized for M4 and M6, two routes ran from top-r11's tree, side by
+side on 7 threads each, with the clock layers opened to M4 to M7 for the route
+alone; the clock and the layer range are undone before any timing is read:
+
+- the six-pitch halves on the route's clock (icn_top11c6: 1,648 drivers,
+  10,916 nets), 74 minutes;
+- the four- and six-pitch halves (icn_top11c64: 4,944 drivers, 30,740 nets),
+  84 minutes.
+
+Both ended with no overflow:
+
+============ ======= ======= ======= ======= ======= ======= ============
+Layer usage  M2      M3      M4      M5      M6      M7      overflow
+============ ======= ======= ======= ======= ======= ======= ============
+top-r11      49.2%   19.3%   38.1%   10.9%   27.7%   0.6%    0
+c6           38.1%   19.0%   42.2%   10.6%   39.7%   3.2%    0
+c64          22.1%   16.8%   45.7%   9.4%    61.0%   12.0%   0
+============ ======= ======= ======= ======= ======= ======= ============
+
+============ ===== =========== =========== =========== ============
+Route        span  mean (ps)   worst (ps)  slack (ps)  M2/M4/M6
+============ ===== =========== =========== =========== ============
+top-r11      6     618         873         -162.0      48%/19%/33%
+             4     471         634         +27.9       55%/40%/5%
+             1     388         545         -21.8       44%/45%/12%
+c6           6     433         553         +171.4      1%/36%/63%
+             4     473         634         +19.2       55%/40%/5%
+             2     286         394         +298.6      42%/42%/16%
+             1     387         547         +38.3       43%/45%/11%
+c64          6     440         555         +162.0      1%/45%/54%
+             4     327         512         +225.1      3%/43%/55%
+             2     289         396         +304.3      45%/44%/11%
+             1     389         547         +34.8       44%/45%/10%
+============ ===== =========== =========== =========== ============
+
+Setup over the whole top, at global route before the repair stage: top-r11
+-162.0 ps (TNS -30,969.3 ps), c6 -39.4 ps (TNS -144.8 ps), c64 -88.0 ps (TNS
+-851.8 ps); hold -0.8, -1.0 and -0.7 ps. Every link of c64 meets setup, but
+its misses off the links are larger. The six-pitch halves are the first
+links since the link stage to meet setup at global route with the router's
+own layer assignment for everything else.
+
+The repair stage on each (8 and 7 threads, about 7 minutes):
+
+=========================== ================== ==================
+After the repair stage      c6                 c64
+=========================== ================== ==================
+setup WNS (SS)              +5.1 ps            -67.9 ps
+setup TNS                   0                  -533.5 ps
+threshold-voltage swaps     38                 15
+hold WNS (FF)               -1.0 ps            -0.7 ps
+worst before the repair     -39.4 ps           -88.0 ps
+=========================== ================== ==================
+
+On c64 the repair stopped on
+``g_config[0].u_from_tile.g_stage[2].reset_q``'s data input, a path off the
+links that swaps alone cannot mend; the clock layers opened to M4 for all
+30,740 nets of the long halves had left the other nets less room (M6 at 61%).
+c6 meets setup at every endpoint on the router's parasitics, the first top
+since the link stage to do so, and its global route is the committed stage
+(418f1cd). Hold at -1.0 ps on the router's parasitics is within what the
+detailed route and the tile's own hold margin have moved before; it is
+judged again on the extracted top.
+
+Next: the detailed route, extraction and sign-off from icn_top11c6's
+repaired route. The detailed route of the taller spine reached 22,904
+violations at half its first iteration on icn_top11 (above), so it needs a
+session of its own, as the closing guide's timings for a top suggest; its
+report is now written after every iteration.

@@ -40,12 +40,16 @@ overflows, because the router left 41% of the six-pitch halves' wire on M2
 register arrival and repairs the hold that the resizer leaves at the failing
 pins (after the tree: setup -14.3 ps, hold +8.2 ps). top-r11 sizes each
 link's lane in the spine by its span, which makes the die 225.2 um tall
-instead of 191.2: its global route ends with no overflow, and a new stage
-that swaps threshold voltage on the router's parasitics brings setup there to
--141.2 ps (TNS -9,583 ps). But with M4 and M6 at 38% and 28% of their
-resources the router still leaves 48% of the six-pitch halves' wire on M2
-(825 ps after the swaps), so the router's choice of layer, not the room in
-the lanes, is what holds those links (see `runs/top-r11.rst`). The top has
+instead of 191.2, and its global route ends with no overflow; but the router
+still left 48% of the six-pitch halves' wire on M2 with M4 and M6 at 38% and
+28% of their resources (-162.0 ps), so the choice of layer, not the lanes'
+room, held those links. With the six-pitch halves on a clock of the route's
+own and the clock layers opened to M4 to M7 for the route alone, which the
+taller lanes now hold, they run 63% on M6 and 1% on M2 (worst 553 ps, slack
++171.4 ps), and after a new stage that swaps threshold voltage on the
+router's parasitics the top meets setup at every endpoint at global route
+(+5.1 ps, TNS 0; hold -1.0 ps), the first top since the link stage to do so
+(top-r11, icn_top11c6 at 418f1cd; see `runs/top-r11.rst`). The top has
 not been routed or signed off since the link stage: detailed routes of
 top-r9's and top-r11's global routes were stopped in their first or second
 iteration (31,308 violations after top-r9's first).
@@ -99,8 +103,8 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 on tile-r9e's views with lanes by span: +13.1 ps at placement (ideal clocks), -68.6 ps after the tree (TNS -897.1 ps, hold +8.0 ps), -162.0 ps at global route with no overflow (six-pitch half links, 48% of their horizontal wire on M2; hold -0.8 ps), -141.2 ps (TNS -9,583 ps) after the threshold-voltage repair stage; top-r10 with bands of ten rows: -14.3 ps and hold +8.2 ps after the tree; none extracted. top-r8: -778.1 ps on the links | top-r11 (icn_top11) at df4687b; top-r10 (icn_top10) at cd3efc4; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r11: worst 429 ps at placement (three pitches, M6 estimate); at global route 873 ps on three-pitch halves (mean 618 ps, 48% on M2), 825 ps after the repair stage, 634 ps on two-pitch halves, 545 ps on short links; top-r9 with ten-row lanes: 950 ps; forced onto M6 the three-pitch halves took 486 ps but M6 overflowed (1.47 million edges); top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11); top-r9; top-r9 layer trial (icn_top9t) | met at placement, open at global route |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 on tile-r9e's views with lanes by span: +13.1 ps at placement (ideal clocks), -68.6 ps after the tree (TNS -897.1 ps, hold +8.0 ps); at global route with the six-pitch halves on M4 and M6 -39.4 ps, and +5.1 ps with TNS 0 after the threshold-voltage repair stage, hold -1.0 ps (with the layers left to the router: -162.0 ps, -141.2 ps after the repair); not extracted: the top has not been detail-routed since the link stage. top-r8: -778.1 ps on the links | top-r11 (icn_top11c6, icn_top11) at 418f1cd; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r11 at global route: three-pitch halves worst 553 ps (+171.4 ps, 63% on M6) on a clock of the route's own with M4 opened, two-pitch halves 634 ps (+19.2 ps), short links 547 ps (+38.3 ps); with the layers left to the router 873 ps (48% on M2); top-r9 with ten-row lanes 950 ps; top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11c6, icn_top11) | met at global route, not extracted |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
 | Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | not run since the link stage; top-r8: 0 router violations after its rerouting ECO, routing and LVS pass (icn_top_r8e) | top-r8 | open |
