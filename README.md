@@ -99,7 +99,7 @@ before the link stage and are kept until a later run replaces them.
 | Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | 268.1 x 59.4 um, 4.51:1, 15,923 um2; 48.0% at floorplan, 55.5% final | targets script and sign-off's goals, tile-r9e | met |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.384% at 35.92 mW, 0.479% scaled | tile sign-off and targets script, icn_tile_r9 | met |
 | Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r9e | met |
-| SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top not measured since the link stage (top-r8: 23.13% of area) | targets script, tile-r9e; top-r8 | tile met, top open |
+| SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | targets script, tile-r9e; icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
