@@ -538,7 +538,11 @@ M4 and M6). The floorplan counts the lanes over the links' tile indices (8,
 keep-out and the repeaters above the tile pins, the configuration pipeline's
 ten rows and one of slack: a spine of 161.2 um and a strip of 2,182.2 x
 225.2 um (run top-r11). Over the pins' extents the two-pitch links need
-10 lanes, so 21 rows under the configuration pipeline stay free.
+10 lanes, so 21 rows under the configuration pipeline stay free. With that
+room the router still left 48% of the six-pitch halves' wire on M2, so the
+global route takes those halves as the nets of a clock of its own, whose
+layers are opened to M4 to M7 for the route alone: they then run 63% on M6
+and 1% on M2, and the worst takes 553 ps at global route (run top-r11).
 
 ``clk`` and ``rst_n`` enter at the middle of the top edge. The APB pins and
 every test pin, the scan pins of all 36 chains included, sit on the left
