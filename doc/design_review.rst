@@ -205,4 +205,6 @@ not be judged from the plan, because tile power density was too uncertain.
        65 + 38 = 103 wires throughout.
      - Top synthesis: 15,095 cells, 77% of their area in flip-flops. Top
        placement on tile-r8's views: 68,253 placed cells, 49,103 of them
-       link repeaters (top-r9 trial, ``runs/``).
+       link repeaters (top-r9 trial, ``runs/``); on tile-r9e's views with the
+       lanes by span, 72,398 placed cells, 53,328 of them spine repeaters
+       (top-r11, ``runs/``).

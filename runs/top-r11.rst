@@ -46,7 +46,9 @@ span  layer  wires      worst (ps)  slack (ps)
 1     M2     3,296      506         +138.7
 ===== ====== ========== =========== ===========
 
-Setup +13.1 ps and TNS 0 (ideal clocks); hold -14.1 ps before the tree.
+Setup +13.1 ps and TNS 0 (ideal clocks); hold -14.1 ps before the tree. The
+placement report counts 72,398 placed cells, 53,328 of them spine repeaters,
+in 14,110 um2 of cell area (taps and fill aside).
 
 .. image:: top-r11.png
 
