@@ -8,7 +8,7 @@ hand-off views are the GDS, the LEF abstract, Liberty at the SS, TT and FF
 corners, the netlist, the SPEF and the SDC of each mode, and two files for the
 neighbours, the pin order for the clusters and the bump map for the package.
 
-The placement below is that of top-r9, the first top on the link-stage RTL.
+The placement below is that of top-r11, whose spine is sized from its lanes.
 Every other measured figure on this page comes from tile-r8 and top-r8 and
 names its run. Those builds precede the link stage and the configuration
 pipeline of commit 4f5d0b8, so none of these figures describes the final
@@ -18,7 +18,8 @@ still to be run on them.
 Placement
 ---------
 
-The block is a strip, 2,182.2 x 191.2 um on top-r9 (build icn_top9r). Its
+The block is a strip, 2,182.2 x 225.2 um on top-r11 (build icn_top11c6; 191.2
+um tall on top-r9, before the lanes were sized by span). Its
 bottom edge carries the core and bank ports in the clusters' pin order, so
 each tile's sixteen ports lie on its own stretch of that edge. ``clk`` and
 ``rst_n`` enter at the middle of the top edge. The APB pins (``pclk``,
