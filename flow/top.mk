@@ -11,7 +11,7 @@ TOP_ROUTE_ITERATIONS ?= 64
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-grt-repair top-route top-route-eco top-final top-gds \
+.PHONY: tile-abstract top-synth top-floorplan top-place top-scan top-cts top-grt top-grt-repair top-route top-route-eco top-vt top-final top-gds \
   top-check top-early top-early-synth
 
 # tile views
@@ -135,10 +135,19 @@ top-route-eco: top-route
 	  -in flow/top/route_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/5_2_route_drc.rpt \
 	  -out $(TOP_BUILD)/5_3_route_eco.odb -- $(TOP_OPENROAD) flow/top/route_eco.tcl
 
+# threshold-voltage ECO on the routed top: cells swapped to SLVT or RVT on
+# extracted parasitics, no wire moved
+top-vt: top-route-eco
+	$(TOP_STAGE) $(TOP_BUILD)/5_4_vt.stamp -log $(TOP_BUILD)/logs/5_4_vt.log \
+	  -in flow/top/vt_eco.tcl flow/top/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl \
+	  $(TOP_COMMON) $(TOP_BUILD)/5_3_route_eco.odb \
+	  -out $(TOP_BUILD)/5_4_vt_swaps.txt $(TOP_BUILD)/5_4_vt.odb -- \
+	  sh -c "$(TOP_OPENROAD) flow/top/vt_eco.tcl && $(TOP_OPENROAD) flow/top/vt_apply.tcl"
+
 # extraction, the final database and its reports
-top-final: top-route-eco
+top-final: top-vt
 	$(TOP_STAGE) $(TOP_BUILD)/6_final.stamp -log $(TOP_BUILD)/logs/6_final.log \
-	  -in flow/top/final.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_3_route_eco.odb \
+	  -in flow/top/final.tcl flow/top/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_4_vt.odb \
 	  -out $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(TOP_OPENROAD) -gui flow/top/final.tcl
 

@@ -2,7 +2,7 @@ source flow/common/session.tcl
 source flow/top/settings.tcl
 source flow/top/clock_report.tcl
 set ::clock_tree_built 1
-open_top $build/5_3_route_eco.odb
+open_top $build/5_4_vt.odb
 set_propagated_clock [all_clocks]
 
 # Nets that bear an instance's name (the scan gates' outputs) get a suffix:
