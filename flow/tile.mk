@@ -95,7 +95,7 @@ tile-eco: tile-route
 # moved
 tile-vt: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/5_3_vt.stamp -log $(TILE_BUILD)/logs/5_3_vt.log \
-	  -in flow/tile/vt_eco.tcl flow/tile/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl flow/common/clock_balance.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -in flow/tile/vt_eco.tcl flow/tile/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl flow/common/vt_apply.tcl flow/common/clock_balance.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
 	  -out $(TILE_BUILD)/5_3_vt_swaps.txt $(TILE_BUILD)/5_3_vt.odb -- \
 	  sh -c "$(TILE_OPENROAD) flow/tile/vt_eco.tcl && $(TILE_OPENROAD) flow/tile/vt_apply.tcl"
 

@@ -139,7 +139,7 @@ top-route-eco: top-route
 # extracted parasitics, no wire moved
 top-vt: top-route-eco
 	$(TOP_STAGE) $(TOP_BUILD)/5_4_vt.stamp -log $(TOP_BUILD)/logs/5_4_vt.log \
-	  -in flow/top/vt_eco.tcl flow/top/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl \
+	  -in flow/top/vt_eco.tcl flow/top/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl flow/common/vt_apply.tcl \
 	  $(TOP_COMMON) $(TOP_BUILD)/5_3_route_eco.odb \
 	  -out $(TOP_BUILD)/5_4_vt_swaps.txt $(TOP_BUILD)/5_4_vt.odb -- \
 	  sh -c "$(TOP_OPENROAD) flow/top/vt_eco.tcl && $(TOP_OPENROAD) flow/top/vt_apply.tcl"

@@ -1,8 +1,21 @@
 # Threshold-voltage ECO on a routed database: shared procedures
 # Sourced by the tile's and the top's ECO scripts once the database, the
-# libraries of every flavour, the constraints and the extracted parasitics
-# of both corners are loaded. The cells that change are SLVT and RVT twins,
-# which share outline and pins, so no wire moves.
+# libraries of every flavour and the constraints are loaded; the clocks are
+# propagated and the routed wires extracted here, each corner reading the
+# parasitics by itself. The cells that change are SLVT and RVT twins, which
+# share outline and pins, so no wire moves.
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file tempfile spef_name .spef]
+close $spef
+write_spef $spef_name
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_name
+}
+file delete $spef_name
+
 
 set block [ord::get_db_block]
 # Sign-off read setup 7.4 ps below this session's figure on tile-r9 (+2.0 ps

@@ -10,6 +10,26 @@ set reverted_2 [hold_reverts]
 puts "vt eco, pass 2: $reverted_2 put back for hold"
 incr reverted $reverted_2
 
+# A cell goes to the twin given and stays there if the hold slack at the
+# endpoint named rises, the worst setup slack stays at least at its value or
+# the setup margin, and the worst hold slack at its value or the floor.
+proc hold_trial {inst twin name hold_before worst_before} {
+  global eco_setup_margin eco_hold_floor
+  set master [$inst getMaster]
+  set setup_before [worst_ps max]
+  $inst swapMaster $twin
+  set setup_after [worst_ps max]
+  set hold_after [get_property [endpoint $name] slack_min]
+  set worst_after [worst_ps min]
+  if {$hold_after > $hold_before && $setup_after >= min($setup_before, $eco_setup_margin)
+      && $worst_after >= min($worst_before, $eco_hold_floor)} {
+    puts [format "vt eco: %s to %s for hold at %s (%.2f to %.2f ps)" [$inst getName] [$twin getName] $name $hold_before $hold_after]
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
+
 # hold, a later launch
 # Where a hold path still keeps less than the target, the cells of its data
 # path are tried, and then the buffers of its launch clock from the root down:
@@ -77,18 +97,8 @@ foreach end $ends {
     if {$twin eq "NULL"} {
       continue
     }
-    set master [$inst getMaster]
-    set setup_before [worst_ps max]
-    $inst swapMaster $twin
-    set setup_after [worst_ps max]
-    set hold_after [get_property [endpoint $name] slack_min]
-    set worst_after [worst_ps min]
-    if {$hold_after > $hold_before && $setup_after >= min($setup_before, $eco_setup_margin)
-        && $worst_after >= min($worst_before, $eco_hold_floor)} {
-      puts [format "vt eco: %s to %s for hold at %s (%.2f to %.2f ps)" [$inst getName] [$twin getName] $name $hold_before $hold_after]
+    if {[hold_trial $inst $twin $name $hold_before $worst_before]} {
       lappend slowed_cells $inst
-    } else {
-      $inst swapMaster $master
     }
   }
 }
@@ -118,18 +128,8 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpo
     if {$twin eq "NULL"} {
       continue
     }
-    set master [$inst getMaster]
-    set setup_before [worst_ps max]
-    $inst swapMaster $twin
-    set setup_after [worst_ps max]
-    set hold_after [get_property [endpoint $name] slack_min]
-    set worst_after [worst_ps min]
-    if {$hold_after > $hold_before && $setup_after >= min($setup_before, $eco_setup_margin)
-        && $worst_after >= min($worst_before, $eco_hold_floor)} {
-      puts [format "vt eco: %s to %s for hold at %s (%.2f to %.2f ps)" [$inst getName] [$twin getName] $name $hold_before $hold_after]
+    if {[hold_trial $inst $twin $name $hold_before $worst_before]} {
       lappend hastened_cells $inst
-    } else {
-      $inst swapMaster $master
     }
   }
 }

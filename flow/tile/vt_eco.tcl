@@ -22,17 +22,6 @@ foreach tag [asap7_flavours] {
 }
 read_sdc $sdc
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file tempfile spef_name .spef]
-close $spef
-write_spef $spef_name
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_name
-}
-file delete $spef_name
 
 source flow/common/vt_eco.tcl
 

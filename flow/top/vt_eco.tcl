@@ -11,8 +11,6 @@ set ::clock_tree_built 1
 # leaves: the top's link-stage registers keep the arrival that the tree gave
 # them against the tiles' (the link-skew check reads it).
 open_top $build/5_3_route_eco.odb
-set_propagated_clock [all_clocks]
-
 # Nets that bear an instance's name get a suffix, as in final.tcl, or their
 # parasitics would be read as that instance's pins (STA-1652).
 foreach net [[ord::get_db_block] getNets] {
@@ -20,15 +18,6 @@ foreach net [[ord::get_db_block] getNets] {
     $net rename "[$net getName]_net"
   }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file tempfile spef_name .spef]
-close $spef
-write_spef $spef_name
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef_name
-}
-file delete $spef_name
 
 source flow/common/vt_eco.tcl
 
