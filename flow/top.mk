@@ -136,13 +136,17 @@ top-route-eco: top-route
 	  -out $(TOP_BUILD)/5_3_route_eco.odb -- $(TOP_OPENROAD) flow/top/route_eco.tcl
 
 # threshold-voltage ECO on the routed top: cells swapped to SLVT or RVT on
-# extracted parasitics, no wire moved
+# extracted parasitics, no wire moved. TOP_VT_ECO=0 applies an empty list, for
+# a top whose misses are beyond what swaps can mend, so that the final stage
+# and sign-off read the route as it stands (the setting is part of the stamp).
+TOP_VT_ECO ?= 1
 top-vt: top-route-eco
 	$(TOP_STAGE) $(TOP_BUILD)/5_4_vt.stamp -log $(TOP_BUILD)/logs/5_4_vt.log \
 	  -in flow/top/vt_eco.tcl flow/top/vt_apply.tcl flow/common/vt_eco.tcl flow/common/vt_eco_hold.tcl flow/common/vt_apply.tcl \
 	  $(TOP_COMMON) $(TOP_BUILD)/5_3_route_eco.odb \
 	  -out $(TOP_BUILD)/5_4_vt_swaps.txt $(TOP_BUILD)/5_4_vt.odb -- \
-	  sh -c "$(TOP_OPENROAD) flow/top/vt_eco.tcl && $(TOP_OPENROAD) flow/top/vt_apply.tcl"
+	  sh -c "if [ '$(TOP_VT_ECO)' = 1 ]; then $(TOP_OPENROAD) flow/top/vt_eco.tcl; else echo 'vt eco: not run (TOP_VT_ECO=$(TOP_VT_ECO))'; : > $(TOP_BUILD)/5_4_vt_swaps.txt; fi \
+	    && $(TOP_OPENROAD) flow/top/vt_apply.tcl"
 
 # extraction, the final database and its reports
 top-final: top-vt

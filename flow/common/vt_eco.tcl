@@ -123,7 +123,8 @@ proc endpoint_slack {name} {
 
 proc try_swap {inst end} {
   global swapped barred eco_hold_floor
-  if {[dict exists $swapped [$inst getName]] || [dict exists $barred [$inst getName]]} {
+  # the top's clock branches are dont_touch and keep their cells
+  if {[dict exists $swapped [$inst getName]] || [dict exists $barred [$inst getName]] || [$inst isDoNotTouch]} {
     return 0
   }
   set twin [slvt_twin $inst]

@@ -15,6 +15,9 @@ incr reverted $reverted_2
 # the setup margin, and the worst hold slack at its value or the floor.
 proc hold_trial {inst twin name hold_before worst_before} {
   global eco_setup_margin eco_hold_floor
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set master [$inst getMaster]
   set setup_before [worst_ps max]
   $inst swapMaster $twin
