@@ -377,6 +377,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 0 and 0
      - n/a
      - c6 six-pitch halves 1%/36%/63% on M2/M4/M6, worst 553 ps (+171.4); c6 is the committed global route
+   * - top-r11 detailed route and final
+     - 418f1cd (route), 3c09513 (final, ``TOP_VT_ECO=0``)
+     - detailed route of icn_top11c6's repaired route at 14 threads (ten iterations, 3 h 37 min, 40.9 GB), then extraction and GDS; threshold-voltage ECO tried in a copy (icn_top11c6v): crashed in the timer at -168.5 / -37.3
+     - -173.5 extracted (reset path to the configuration pipelines; six-pitch halves -120.3)
+     - -11,911
+     - -44.8 (TNS -11,646)
+     - n/a
+     - 0 (44,799 after iteration 0, 3,816, 2,535, 401, 147, 58, 13, 12, 12, 0)
+     - extracted: tile clock pins spread 80.0 ps at SS (5.9 after the tree); six-pitch halves worst 753 ps (553 at global route); 423 slew pins over 320 ps; picture ``top-r11-route.png``
    * - top-r3
      - d3042ef, bf03a9f
      - global route; detailed route to 771 violations in 3 iterations, lost at fill (DPL-0050)

@@ -234,8 +234,109 @@ since the link stage to do so, and its global route is the committed stage
 detailed route and the tile's own hold margin have moved before; it is
 judged again on the extracted top.
 
-Next: the detailed route, extraction and sign-off from icn_top11c6's
-repaired route. The detailed route of the taller spine reached 22,904
-violations at half its first iteration on icn_top11 (above), so it needs a
-session of its own, as the closing guide's timings for a top suggest; its
-report is now written after every iteration.
+Detailed route of icn_top11c6
+-----------------------------
+
+The detailed route ran from icn_top11c6's repaired route (``5_1_repair.odb``)
+with the committed stage at 14 threads and the default cap of 64 iterations,
+alone on the machine. It ended with no violation after ten iterations, in 3 h
+37 min, at a peak of 40.9 GB, and the antenna check found no net or pin
+violation (``logs/5_route.log``):
+
+========= ============ ========== =====================================
+Iteration Violations   Time       Remark
+========= ============ ========== =====================================
+0         44,799       72 min     6,785 shorts on M6, 3,526 cut spacing
+                                  on V5
+1         3,816        89 min     1,533 of them at x < 200 um (APB and
+                                  configuration region), 2,193 at y =
+                                  170 to 200 um (the long lanes' rows)
+2         2,535        25 min
+3         401          16 min
+4         147          6 min
+5         58           2 min
+6 to 8    13, 12, 12   4 min
+9         0            2 min
+========= ============ ========== =====================================
+
+The first iteration had twice top-r9's count (31,308), most of it on M6 and
+V5, where the six-pitch halves now run, and the router cleared it in the
+second. Wire: 7.88 m, of which M2 2.18 m, M3 1.38 m, M4 2.34 m, M5 0.57 m, M6
+1.32 m and M7 0.09 m; 1,074,107 vias. The route report of the last iteration is
+empty, so the rerouting ECO stage had nothing to route. The report after
+iteration 1 is kept in the build (``5_2_route_drc.rpt-1.rpt``); the router did
+not write one after iteration 0.
+
+Extracted timing of icn_top11c6
+-------------------------------
+
+The final stage extracted the routed top (``make top-gds`` with
+``TOP_VT_ECO=0``, at 3c09513; 8 threads) and read it with tile-r9e's views.
+The threshold-voltage ECO was first run on the same database and stopped on
+a dont_touch clock branch (ODB-0368), which the ECO now skips (3c09513). Run
+again in a copy of the build (icn_top11c6v), it moved setup from -173.5 to
+-168.5 ps and hold from -44.8 to -37.3 ps and then crashed inside the timer
+(an assertion in its edge table, signal 6) after swapping a capture clock
+buffer. Misses of this size are beyond swaps, so the final stage reads the
+route as it stands.
+
+=============================== =================== ===================
+Top, func mode                  global route +      extracted
+                                repair (c6)         (6_final)
+=============================== =================== ===================
+setup WNS (SS)                  +5.1 ps             -173.5 ps
+setup TNS                       0                   -11,911.3 ps
+endpoints below 0 (setup)       0                   469
+hold WNS (FF)                   -1.0 ps             -44.8 ps
+hold TNS                        n/a                 -11,646.0 ps
+endpoints below 0 (hold)        n/a                 1,694
+six-pitch halves, worst         553 ps (+171.4)     753 ps (-120.3)
+four-pitch, worst               634 ps (+19.2)      689 ps (-33.6)
+two-pitch, worst                394 ps (+298.6)     419 ps (+228.8)
+short links, worst              547 ps (+38.3)      601 ps (+64.4)
+slew over 320 ps (SS)           n/a                 423 pins, worst
+                                                    573.7 ps
+=============================== =================== ===================
+
+Three causes, read from the paths (``reports/6_final_*.txt`` and a session
+on the same extraction):
+
+- **The clock trunk is no longer balanced.** The tiles' clock pins arrive
+  from 638.3 to 718.4 ps at SS (spread 80.0 ps) and from 462.6 to 532.6 ps at
+  FF (70.0 ps), against 5.9 and 4.9 ps on estimates after the tree; the
+  link-stage registers from 846.8 to 1,001.1 ps (888.5 to 944.5 after the
+  tree). Trunk segments of about the same length, all routed on M6 as the
+  guides show (136 to 138 um for the short ones), read from 51 to 86 ps each
+  where the estimate made them equal. The hold misses follow it: tile 5, the
+  latest tile at FF (532.6 ps), misses hold by up to 22.6 ps at its core and
+  bank ports against the constraints' reference register (587.2 ps). Why
+  equal segments differ was not established (candidates: coupling to the
+  six-pitch halves now on M6 beside the trunk, and the taps' loads).
+- **The six-pitch halves.** The worst, from
+  ``g_links[7].g_switch[1].g_long[3]``'s link stage to tile 1, launches at
+  992.0 ps and crosses five BUFx12f spine repeaters at 135 to 148 ps each
+  into 51 to 55 fF loads; tile 1's clock pin is at 562.5 ps. The worst half
+  reads 753 ps, 36% over the 553 ps of the router's estimate, and the later
+  launch takes the rest.
+- **The reset path to the configuration pipelines.** ``reset_a_q`` (clock
+  938.6 ps) to the pipelines' reset copies at the left end (clock 744.2 ps):
+  885.7 ps of data across 1 mm of buffers, seven of them a chain of BUFx4f
+  that repair left (115 ps), and a capture 194 ps earlier than the launch:
+  -173.5 ps, the worst endpoint. ``u_tile_0/rst_n`` misses by 138.0 ps on
+  the same net.
+
+The slew misses are at the inputs of spine repeaters (174 on short links,
+164 on long links) and at the link stages' scan-enable pins (49), where the
+extracted wire is slower than the router's estimate. Area: 142,921 um2 of
+cells, 30% of the die.
+
+.. figure:: top-r11-route.png
+
+   M4 and M6 of the routed top, from its GDS (icn_top11c6): the spine's
+   lanes above, the tiles' pins and straps along the bottom.
+
+Next: rebalance the trunk on the extracted parasitics, as an ECO on the
+routed top; bring the reset path to the configuration pipelines within a
+cycle (its source placed or copied near the left end, which is a placement
+or RTL decision still to be made); and repeat the six-pitch halves for their
+extracted wire, which the router's estimate undercounts by about a third.

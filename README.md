@@ -49,10 +49,16 @@ taller lanes now hold, they run 63% on M6 and 1% on M2 (worst 553 ps, slack
 +171.4 ps), and after a new stage that swaps threshold voltage on the
 router's parasitics the top meets setup at every endpoint at global route
 (+5.1 ps, TNS 0; hold -1.0 ps), the first top since the link stage to do so
-(top-r11, icn_top11c6 at 418f1cd; see `runs/top-r11.rst`). The top has
-not been routed or signed off since the link stage: detailed routes of
-top-r9's and top-r11's global routes were stopped in their first or second
-iteration (31,308 violations after top-r9's first).
+(top-r11, icn_top11c6 at 418f1cd; see `runs/top-r11.rst`). Its detailed
+route, the first of the top since the link stage to end, reached 0
+violations after ten iterations (3 h 37 min). Extracted, it misses: setup
+-173.5 ps on the reset path to the configuration pipelines, -120.3 ps on the
+six-pitch halves (753 ps, a third over the router's estimate), and hold
+-44.8 ps, because the extracted clock trunk spreads the tiles' clock pins
+over 80 ps where the tree had balanced them within 6 ps on estimates
+(icn_top11c6 at 3c09513). The threshold-voltage ECO cannot mend misses of
+that size. The top's sign-off on this database is recorded in
+`runs/top-r11.rst` once it ends.
 
 The bench's hot-spot run fails. Under 64 cores offering every cycle to four
 banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
@@ -103,11 +109,11 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 on tile-r9e's views with lanes by span: +13.1 ps at placement (ideal clocks), -68.6 ps after the tree (TNS -897.1 ps, hold +8.0 ps); at global route with the six-pitch halves on M4 and M6 -39.4 ps, and +5.1 ps with TNS 0 after the threshold-voltage repair stage, hold -1.0 ps (with the layers left to the router: -162.0 ps, -141.2 ps after the repair); not extracted: the top has not been detail-routed since the link stage. top-r8: -778.1 ps on the links | top-r11 (icn_top11c6, icn_top11) at 418f1cd; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r11 at global route: three-pitch halves worst 553 ps (+171.4 ps, 63% on M6) on a clock of the route's own with M4 opened, two-pitch halves 634 ps (+19.2 ps), short links 547 ps (+38.3 ps); with the layers left to the router 873 ps (48% on M2); top-r9 with ten-row lanes 950 ps; top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11c6, icn_top11) | met at global route, not extracted |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
-| Tile clock pins at the top | arrive together | 5.9 ps spread at SS, 4.9 ps at FF after the tree | top-r9 | met after the tree |
-| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | not run since the link stage; top-r8: 0 router violations after its rerouting ECO, routing and LVS pass (icn_top_r8e) | top-r8 | open |
+| Tile clock pins at the top | arrive together | extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r11 (icn_top11c6) at 3c09513 | open |
+| Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | not run since the link stage; top-r8: func setup -829.8 ps on the links | top-r8 with tile-r8 | open |
 | Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
@@ -184,7 +190,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
 | `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
-| `make top-gds` | Top through scan, clock trunk, routing, the rerouting ECO of what the router left, and GDS (needs the routed tile) |
+| `make top-gds` | Top through scan, clock trunk, global route and its threshold-voltage repair, detailed route, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
 | `make link-skew`, `make ir-budget`, `make ir-spread` | Half-link clock skew at SS, TT and FF; IR drop of both levels added at 1.25 times the workload power; the top's drop with each tile's current spread over its straps |
 | `make views` | Hand-off views of each level under `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and bump map |
