@@ -306,17 +306,29 @@ on the same extraction):
   FF (70.0 ps), against 5.9 and 4.9 ps on estimates after the tree; the
   link-stage registers from 846.8 to 1,001.1 ps (888.5 to 944.5 after the
   tree). Trunk segments of about the same length, all routed on M6 as the
-  guides show (136 to 138 um for the short ones), read from 51 to 86 ps each
-  where the estimate made them equal. The hold misses follow it: tile 5, the
-  latest tile at FF (532.6 ps), misses hold by up to 22.6 ps at its core and
-  bank ports against the constraints' reference register (587.2 ps). Why
-  equal segments differ was not established (candidates: coupling to the
-  six-pitch halves now on M6 beside the trunk, and the taps' loads).
+  global route's guides show, read from 51 to 86 ps each where the estimate
+  made them equal. The routed wires show why: the detailed router left the
+  guides and moved much of the trunk from M6, where its rule makes it three
+  tracks wide, to M4 at single width, and some of it to M2. Of
+  ``clock_trunk_r1``'s 283 um, 230 are on M4; ``clock_trunk_r10`` has 201 of
+  285 um on M4, ``clock_trunk_r0_1`` 103 of 146 and ``clock_trunk_r01_1`` 88
+  of 143 (with 12 um on M2), while ``clock_trunk_r00`` (259 of 281 um on M6)
+  and ``clock_trunk_r00_1`` (136 of 140) stayed. The level-two wire of the
+  same length takes 50 ps from ``clock_trunk_r01_1`` to ``clock_trunk_r01``
+  and 20 ps from ``clock_trunk_r00_1`` to ``clock_trunk_r00``. The trunk runs
+  at y = 67 um, where the first iteration found most of its M6 shorts; the
+  six-pitch halves that the global route put on M6 now share those rows. The
+  hold misses follow it: tile 5, the latest tile at FF (532.6 ps), misses hold
+  by up to 22.6 ps at its core and bank ports against the constraints'
+  reference register (587.2 ps).
 - **The six-pitch halves.** The worst, from
   ``g_links[7].g_switch[1].g_long[3]``'s link stage to tile 1, launches at
   992.0 ps and crosses five BUFx12f spine repeaters at 135 to 148 ps each
-  into 51 to 55 fF loads; tile 1's clock pin is at 562.5 ps. The worst half
-  reads 753 ps, 36% over the 553 ps of the router's estimate, and the later
+  into 51 to 55 fF loads; tile 1's clock pin is at 562.5 ps. Its wire stayed
+  where the global route put it: each segment has 155 to 161 um on M6 and 24
+  to 67 um on M7. About 0.27 fF a micron, where the lane packs the halves at
+  the minimum pitch, is more than the router's estimate allows for, and the
+  worst half reads 753 ps, 36% over the 553 ps of that estimate; the late
   launch takes the rest.
 - **The reset path to the configuration pipelines.** ``reset_a_q`` (clock
   938.6 ps) to the pipelines' reset copies at the left end (clock 744.2 ps):
@@ -335,8 +347,10 @@ cells, 30% of the die.
    M4 and M6 of the routed top, from its GDS (icn_top11c6): the spine's
    lanes above, the tiles' pins and straps along the bottom.
 
-Next: rebalance the trunk on the extracted parasitics, as an ECO on the
-routed top; bring the reset path to the configuration pipelines within a
+Next: keep the trunk on its M6 tracks through the detailed route (the
+trunk routed and fixed before the signal nets, or its tracks kept from them),
+and rebalance what is left on the extracted parasitics; bring the reset path to the configuration pipelines within a
 cycle (its source placed or copied near the left end, which is a placement
 or RTL decision still to be made); and repeat the six-pitch halves for their
-extracted wire, which the router's estimate undercounts by about a third.
+extracted wire, which the router's estimate undercounts by about a third
+(more repeaters, or wider spacing in the lanes).
