@@ -316,8 +316,9 @@ on the same extraction):
   and ``clock_trunk_r00_1`` (136 of 140) stayed. The level-two wire of the
   same length takes 50 ps from ``clock_trunk_r01_1`` to ``clock_trunk_r01``
   and 20 ps from ``clock_trunk_r00_1`` to ``clock_trunk_r00``. The trunk runs
-  at y = 67 um, where the first iteration found most of its M6 shorts; the
-  six-pitch halves that the global route put on M6 now share those rows. The
+  at y = 67 um: the router's report after iteration 1 puts 96 of its 203 M6
+  violations between y = 60 and 70 um, 92 of them with a trunk net, so the
+  trunk's wide wires were the ones that lost their M6 tracks there. The
   hold misses follow it: tile 5, the latest tile at FF (532.6 ps), misses hold
   by up to 22.6 ps at its core and bank ports against the constraints'
   reference register (587.2 ps).
