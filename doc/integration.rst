@@ -81,6 +81,26 @@ Tiles' registers, mean            748.9 ps   590.6 ps   500.2 ps
 Top's registers, mean             763.5 ps   605.1 ps   513.3 ps
 ================================= ========== ========== ==========
 
+``make views`` on the routed top-r11 (icn_top11c6, with tile-r9e; commit
+1a2ae71) gives the arrivals below. That top misses timing (see the open items),
+and its extracted trunk spreads the tiles' clock pins over 80 ps at SS, so the
+figures describe the best routed top and not a signed-off one.
+
+================================= ========== ========== ==========
+Arrival (views, top-r11)          SS         TT         FF
+================================= ========== ========== ==========
+Tiles' clock pins, mean           663.8 ps   554.8 ps   491.7 ps
+Tiles' clock pins, first to last  622.6 to   516.6 to   455.4 to
+                                  702.6 ps   590.5 ps   525.4 ps
+Tile's registers after its pin    250.2 ps   191.2 ps   157.9 ps
+Tiles' registers, mean            914.0 ps   746.0 ps   649.6 ps
+Top's registers, mean             909.1 ps   750.2 ps   659.0 ps
+================================= ========== ========== ==========
+
+The views of both levels took 12 minutes at 2 threads, the top's timing models
+138 to 148 s a corner; the pin order lists 11,904 pins and the bump map 172
+bumps.
+
 Inside a tile, the tile's sign-off (icn_tile_r8c) puts every port register
 within 42.7 ps (SS), 33.9 ps (TT) and 28.9 ps (FF) of the tile's mean. At the
 block the tiles' clock pins spread over 30.6 ps at SS, and the tiles' mean
@@ -286,10 +306,13 @@ sets the reference from the arrivals in the first table of this page.
 Open items
 ----------
 
-Nothing on this page has been run on the final databases yet. ``make signoff``
-runs ``make ir-budget`` on them, and ``make views`` follows it. The clock
-arrivals, the power, the IR sum, the bump counts and the view times are then
-taken again from those runs.
+No database of either level is signed off since the link stage. ``make
+views`` has been run on the best routed top (top-r11, above); the power, the
+IR sum and the tolerance table still come from top-r8. The routed top-r11
+misses setup by 173.5 ps and hold by 44.8 ps, and the link-skew check fails at
+every corner, because the detailed router moved parts of the clock trunk off
+its M6 tracks (``runs/top-r11.rst``). ``make signoff`` runs ``make ir-budget``
+on the final databases, and ``make views`` follows it.
 
 On top-r8 the block fails the IR limit by more than 1.6 points on both rails,
 before the link stages add their registers to the spine. The top's share is

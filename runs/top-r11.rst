@@ -343,6 +343,36 @@ The slew misses are at the inputs of spine repeaters (174 on short links,
 extracted wire is slower than the router's estimate. Area: 142,921 um2 of
 cells, 30% of the die.
 
+Own checks and sign-off on icn_top11c6
+--------------------------------------
+
+The project's checks on icn_top11c6 with tile-r9e (``TOP_FINAL`` and
+``TILE_FINAL`` set, at 1a2ae71):
+
+- ``make link-skew``: LINK SKEW FAIL at every corner, -153.7 to +148.3 ps at
+  SS, -121.1 to +118.9 ps at TT and -102.5 to +102.5 ps at FF against -150 to
+  +60 ps; the tiles' clock pins spread over 80.1, 74.0 and 70.1 ps. The
+  latest capture is tile 2's stage-1 return register from
+  ``g_links[2].g_switch[1].g_long[1]``'s link stage.
+- ``make flat-timing``: func setup -182.3 ps at SS (TNS -237,098.4 ps), shift
+  setup -47.4 ps at SS, func hold -45.0 ps at FF (TNS -145,028.0 ps), each
+  FLAT TIMING FAIL; the fast shift run had not ended when this was written.
+- ``make targets``: the tile's utilization, aspect ratio and SLVT share pass;
+  the top's channel (5.4 um), SLVT area (1.31%) and cells (1.17% of 75,091)
+  pass; the IR rows fail because they read the default sign-off folders,
+  which this run did not write.
+- ``make views`` (``VIEWS=build/views_r11``): every file of both levels, 12
+  minutes; the arrivals are in the integration notes.
+
+The top's sign-off (``-j 12``, run icn_top_r11) passed lock, size, design,
+equiv, structure, rtl and placement, and ended bench, coverage, gatesim and
+mutants OPEN on the bench's hot-spot run, as on the tile. During its DRC
+check (69 of 1,008 windows done) the kernel stopped the sign-off process at
+37 GB, while the own checks and the views ran beside it, and the run wrote
+no verdict. It was started again without the function checks and without
+DRC (``--only``, ``-j 10``, run icn_top_r11b), with nothing else on the
+machine.
+
 .. figure:: top-r11-route.png
 
    M4 and M6 of the routed top, from its GDS (icn_top11c6): the spine's

@@ -111,10 +111,10 @@ before the link stage and are kept until a later run replaces them.
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
 | Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
 | Half links | 943 ps register to register | top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
-| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | -38.5 to +55.6 ps at SS, -27.9 to +35.3 ps at FF after the tree on tile-r8's views | top-r9 trial (icn_top9b) | met after the tree, not routed |
+| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Tile clock pins at the top | arrive together | extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
-| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | not run since the link stage; top-r8: func setup -829.8 ps on the links | top-r8 with tile-r8 | open |
+| Flat timing across the hierarchy | WNS >= 0, hold >= 0 | top-r11 with tile-r9e, extracted: func setup -182.3 ps at SS (TNS -237,098 ps), shift setup -47.4 ps at SS; the FF runs are in `runs/top-r11.rst`; top-r8: func setup -829.8 ps on the links | `make flat-timing` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
