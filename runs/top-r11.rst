@@ -371,7 +371,10 @@ check (69 of 1,008 windows done) the kernel stopped the sign-off process at
 37 GB, while the own checks and the views ran beside it, and the run wrote
 no verdict. It was started again without the function checks and without
 DRC (``--only``, ``-j 10``, run icn_top_r11b), with nothing else on the
-machine.
+machine, and was stopped unfinished after 29 minutes, in its routing check,
+when the session's time ran out; it judged only antenna (not applicable).
+The top's timing, IR, LVS, DRC and electrical checks on this database have
+not been read.
 
 .. figure:: top-r11-route.png
 
