@@ -356,7 +356,7 @@ The project's checks on icn_top11c6 with tile-r9e (``TOP_FINAL`` and
   ``g_links[2].g_switch[1].g_long[1]``'s link stage.
 - ``make flat-timing``: func setup -182.3 ps at SS (TNS -237,098.4 ps), shift
   setup -47.4 ps at SS, func hold -45.0 ps at FF (TNS -145,028.0 ps), each
-  FLAT TIMING FAIL; the fast shift run and `make scan-shift` were stopped
+  FLAT TIMING FAIL; the fast shift run and ``make scan-shift`` were stopped
   unfinished at the end of the session.
 - ``make targets``: the tile's utilization, aspect ratio and SLVT share pass;
   the top's channel (5.4 um), SLVT area (1.31%) and cells (1.17% of 75,091)
