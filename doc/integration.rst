@@ -114,24 +114,15 @@ Resets and bring-up
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, active low, each
 synchronized inside the block. Both clocks run while either reset is low. The
-interface gives the minimum low times.
+minimum low time of each reset, the ``clk`` edge at which a main reset takes
+effect, when each domain leaves reset and the edge at which ``core_req_ready``
+first rises are given in the interface, Resets.
 
-============= ==================================================
-Reset         Minimum low time (the interface's)
-============= ==================================================
-``rst_n``     5 ``pclk`` cycles and 48 ``clk`` cycles
-``presetn``   5 ``pclk`` cycles and 8 ``clk`` cycles
-============= ==================================================
-
-At power-up, hold both resets low for these times with both clocks running.
-The interface sets no order for their release. A main reset takes effect at
-the third ``clk`` edge after ``rst_n`` falls. The main domain leaves reset
-about 4 ``clk`` cycles after ``rst_n`` rises, one more when the synchronizer
-resolves late, and ``core_req_ready`` rises in the cycle after that. The APB
-domain leaves reset 4 ``pclk`` cycles after ``presetn`` rises. An APB access
-while the main domain is in reset, and up to 3 ``pclk`` cycles after it leaves
-reset, can end with ``apb_pslverr`` and no effect, so bring-up software
-repeats an access that ends with an error.
+At power-up, hold both resets low for at least their minimum low times with
+both clocks running. The interface sets no order for their release. An APB
+access while the main domain is in reset, and for a few ``pclk`` cycles after
+it leaves reset (see the interface, Resets), can end with ``apb_pslverr`` and
+no effect, so bring-up software repeats an access that ends with an error.
 
 A main reset alone discards every request in flight, and a request whose
 response has not returned gets none. Assert ``rst_n`` together with the cores'
@@ -142,40 +133,25 @@ reads 1.
 Register access and configuration latency
 -----------------------------------------
 
-A register access crosses from ``pclk`` into the ``clk`` domain and back. The
-interface gives its timing, counted from ``W``, the ``clk`` edge at which a
-write is performed, and ``R``, that of a read. Both fall at the third ``clk``
-edge after the APB side raises its request, the fourth when the synchronizer
-resolves late.
-
-============================================= ================================
-Event (the interface's figures)               Time
-============================================= ================================
-APB transfer to a listed register             5 ``pclk`` cycles, 6 when a
-                                              synchronizer resolves late
-APB transfer to an unlisted offset, or while  2 ``pclk`` cycles
-the main domain is in reset
-New enables in force at every switch          from cycle ``W+4``
-``hold`` set, last request accepted           cycle ``W+4``
-``hold`` cleared, ``core_req_ready`` can rise edge ``W+5``
-``STATUS.idle`` read                          the tiles' state of cycle ``R-6``
-``NACK_COUNT1`` to ``NACK_COUNT3`` read       nacks up to cycle ``R-9``
-============================================= ================================
-
-Every effect of a write is in force before ``apb_pready`` rises, and the next
-access is performed at least four ``pclk`` cycles after ``W``. A ``STATUS``
-read that follows a write setting ``hold`` therefore sees every request
-accepted before ``hold`` took effect.
+A register access crosses from ``pclk`` into the ``clk`` domain and back, so a
+transfer to a listed register holds ``apb_pready`` low for several ``pclk``
+cycles, and a write takes effect at the tiles a fixed number of ``clk`` cycles
+after it is performed. The length of each kind of transfer, the edges ``W`` and
+``R`` at which a write and a read are performed, and the cycles in which each
+effect of a write and each value returned by a read fall are given in the
+interface, APB registers. Every effect of a write is in force before
+``apb_pready`` rises, and a ``STATUS`` read that follows a write setting
+``hold`` sees every request accepted before ``hold`` took effect.
 
 Cores and banks
 ---------------
 
-A request that meets no other request reaches its bank in cycle 7 after it is
-accepted, and its response reaches the core in cycle 16, 7 cycles each way
-(the interface's figures). A bank sees at most one request per cycle on its
-port and must return read data exactly two cycles after the request cycle, with
-no handshake. The block samples ``bank_rsp_rdata`` only in the cycle that
-follows a request by two cycles.
+The cycles in which a request that meets no other request reaches its bank
+and its response reaches the core are given in the interface, Latency. A bank
+sees at most one request per cycle on its port and must return read data a
+fixed number of cycles after the request cycle, with no handshake; the block
+samples ``bank_rsp_rdata`` only in that cycle (see the interface, Bank port
+protocol).
 
 Power
 -----

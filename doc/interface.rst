@@ -66,8 +66,10 @@ Port                Dir   Width  Description
 ``bank_req_valid``  out   1      Request to the bank (registered)
 ``bank_req_write``  out   1      Write flag
 ``bank_req_addr``   out   10     In-bank word address (core address bits 15:6)
-``bank_req_wdata``  out   32     Write data
-``bank_req_strb``   out   4      Byte strobes
+``bank_req_wdata``  out   32     Write data; for a read, the core's
+                                 ``core_req_wdata``
+``bank_req_strb``   out   4      Byte strobes; for a read, the core's
+                                 ``core_req_strb``
 ``bank_req_source`` out   6      Requesting core
 ``bank_req_tag``    out   4      Tag of the request
 ``bank_rsp_rdata``  in    32     Read data, two cycles after the request cycle
@@ -243,28 +245,37 @@ Stage     Switch                         Enable index
 Enable ``n`` is bit ``n % 32`` of ``ENABLE(n / 32)``.
 
 ``idle`` is 1 when no replay entry is held in any core port and no request or
-response is in flight. It is meaningful while ``hold`` is set: after ``hold``
-is written to 1, ``idle`` reads 1 once every accepted request has had its
-response. A nack counter counts each request nacked by a switch of its stage,
-for any reason, and wraps at 2^32. A request nacked at one stage never reaches
-the next, so the three counters together count every replay.
+response is in flight. A request counts from the cycle after its acceptance
+through the cycle in which its ``core_rsp_valid`` is high. It is meaningful
+while ``hold`` is set: after ``hold`` is written to 1, ``idle`` reads 1 once
+every accepted request has had its response. A nack counter counts each
+request nacked by a switch of its stage, for any reason, and wraps at 2^32. A
+request nacked at one stage never reaches the next, so the three counters
+together count every replay.
 
 Register accesses cross into the ``clk`` domain, where the registers live, so
 an access takes several ``pclk`` cycles and ``apb_pready`` stays low until it
 completes. The access is performed once, at the third ``clk`` edge after the
-APB side raises its request at the end of the setup phase (the fourth when the
-synchronizer resolves late). Call that edge ``W`` for a write and ``R`` for a
-read. Configuration reaches the tiles through register stages along the block,
-so its effects follow ``W`` by a fixed number of cycles, and ``STATUS`` and the
-counters report the tiles with a fixed lag. A read of a counter returns its
-value at one instant during the access.
+APB side raises its request (the fourth when the synchronizer resolves late).
+Call that edge ``W`` for a write and ``R`` for a read. The APB side raises its
+request at the end of the setup phase, or one ``pclk`` cycle later when the
+previous transfer to a listed register ended in the cycle before, because it
+waits until the synchronized acknowledge of that transfer is low. At the clock
+periods above, synchronizer resolution moves ``W`` or ``R`` by at most one
+``clk`` cycle and does not change the length of a transfer. Configuration
+reaches the tiles through register stages along the block, so its effects
+follow ``W`` by a fixed number of cycles, and ``STATUS`` and the counters
+report the tiles with a fixed lag. A read of a counter returns its value at one
+instant during the access.
 
 ===================================================== ==========================
 Event                                                 Time
 ===================================================== ==========================
 APB transfer to a listed register, setup phase to     5 ``pclk`` cycles (3 wait
-completion                                            states), 6 when a
-                                                      synchronizer resolves late
+completion                                            states); one more when it
+                                                      follows a transfer to a
+                                                      listed register with no
+                                                      idle cycle between
 APB transfer to an unlisted offset, or while the      2 ``pclk`` cycles (no wait
 main domain is in reset                               state)
 Enables of a write to ``ENABLE0`` to ``ENABLE5`` in   from cycle ``W+4``
@@ -278,11 +289,12 @@ accepted; ``core_req_ready`` low                      from edge ``W+5``
                                                       ``R-9``
 ===================================================== ==========================
 
-``W`` and ``R`` fall in the first access cycle of their transfer, so every
-effect of a write is in force before ``apb_pready`` rises. The next access is
-performed at least four ``pclk`` cycles (42 ``clk`` cycles) after ``W``, so a
-``STATUS`` read after a write that sets ``hold`` always sees every request
-that was accepted before ``hold`` took effect.
+``W`` and ``R`` fall in the first access cycle of their transfer, or in the
+second when its request is raised one ``pclk`` cycle late, so every effect of a
+write is in force before ``apb_pready`` rises. The next access is performed at
+least four ``pclk`` cycles (42 ``clk`` cycles) after ``W``, so a ``STATUS``
+read after a write that sets ``hold`` always sees every request that was
+accepted before ``hold`` took effect.
 
 Resets
 ------
@@ -308,9 +320,9 @@ A main reset takes effect at the third ``clk`` edge after ``rst_n`` falls:
 from then on ``core_req_ready``, ``core_rsp_valid`` and ``bank_req_valid`` are
 low. Payload outputs (``core_rsp_rdata``, ``core_rsp_tag`` and every
 ``bank_req_*`` but ``bank_req_valid``) are not reset and are unknown while
-their valid is low. The main domain leaves reset about 4 ``clk`` cycles after ``rst_n`` rises
-(one more when the synchronizer resolves late), and ``core_req_ready`` rises
-in the cycle after that.
+their valid is low. The main domain leaves reset at the fourth ``clk`` edge
+after ``rst_n`` rises (the fifth when the synchronizer resolves late), and
+``core_req_ready`` rises at the next edge.
 
 The APB side learns of the main reset through a two-stage synchronizer, within
 3 ``pclk`` cycles after the reset takes effect, and of its end within 3
@@ -331,8 +343,11 @@ While the APB domain is in reset, ``apb_pready`` is low, so an access started
 then waits until the domain has left reset (4 ``pclk`` cycles after
 ``presetn`` rises) and then completes normally. A reset of the APB domain alone
 ends an access in progress. A write whose request had already crossed into the
-``clk`` domain takes effect with its own data; otherwise it has no effect.
-Either reset returns both ends of the crossing to idle.
+``clk`` domain takes effect with its own data; otherwise it has no effect. A
+transfer that the master keeps through the reset is performed, and completes
+normally, once the domain has left reset; a write that had already taken
+effect is then performed a second time with the same data. Either reset
+returns both ends of the crossing to idle.
 
 Scan
 ----
