@@ -77,7 +77,7 @@ Forward field    Bits    Content
 ``valid``        57      Request present
 ``head``         58      No older request of this core to this bank is held
 ``age``          64:59   Age of the request in units of 8 cycles, saturating
-                         at 63
+                         at 62, or 63 for the token request
 ================ ======= =====================================================
 
 ================ ======= =====================================================
@@ -172,9 +172,11 @@ order. An accepted request takes a free entry at edge 1 and, when no older
 entry is eligible, goes straight into the issue register at the same edge.
 
 At most one request is issued per cycle. An entry is eligible when it is not in
-flight, every older entry to the same bank is in flight, and no older entry to
-the same bank is a lead (below). The oldest eligible entry wins the issue slot,
-whether it is new or a replay. The head bit of an issued request is 1 when no
+flight, every older entry to the same bank is in flight, no older entry to
+the same bank is a lead (below), and it is not a token entry waiting for its
+token cycle (see Token). The oldest eligible entry wins the issue slot,
+whether it is new or a replay. In the core's token cycle its token entry wins
+the slot instead. The head bit of an issued request is 1 when no
 older entry to the same bank is held, not counting an entry that is released
 at the same edge.
 
@@ -191,7 +193,10 @@ the nack off the issue multiplexer's select. Results arrive in issue order, so
 when a nack arrives every older request to the same bank already has its
 result. If the nacked entry is then the oldest entry to its bank, it becomes
 the lead. The lead replays as soon as it wins the issue slot, and every younger
-entry to that bank, new or replayed, waits until the lead is confirmed.
+entry to that bank, new or replayed, waits until the lead is confirmed. When
+the confirmation of a lead issued at edge ``e`` arrives in cycle ``e+9``, the
+younger entries become eligible in cycle ``e+10``, so the next of them is
+issued at edge ``e+11``, 11 cycles after the lead's attempt.
 
 ``core_req_ready`` is a register. It is high in cycle ``n`` when an entry is
 free after edge ``n``, ``hold`` is clear and the main domain is out of reset.
@@ -219,23 +224,71 @@ ordering window and the lead rule keep it:
 
 Each output has an arbiter. It grants the oldest request and uses round robin
 among requests of equal age. The age is counted in each replay entry from the
-cycle in which the request was accepted, in units of 8 cycles from a prescaler
-that every tile starts in the same cycle, and saturates at 63. It is taken
-into the request when the request is issued and travels with it. The ages of a
-switch's four inputs are compared once per cycle, and each output's arbiter
-uses the same comparisons.
+cycle in which the request was accepted, in units of 8 cycles, and saturates at
+62. It is taken into the request when the request is issued and travels with
+it. Age 63 is kept for the token request (below). The ages of a switch's four
+inputs are compared once per cycle, and each output's arbiter uses the same
+comparisons. The arbitration never idles an output that has a candidate.
 
-Round robin alone does not bound the wait of a replayed request, because a
-replay returns at a fixed period and a periodic competitor can take the output
-every time it returns. Age priority removes that: a replayed request grows
-older while fresh competitors stay young, so it wins once its age is higher
-than theirs. A request whose age unit is higher than that of every other
-request it meets wins at every stage and completes at its next attempt.
-Requests in the same 8-cycle age unit, and all requests older than 504 cycles,
-share an output by round robin, so age priority shortens waits but gives a
-fixed bound only where the protocol models and the reference model show one
-(below). The arbitration never idles an
-output that has a candidate.
+Age priority shortens waits but does not bound them. Requests of equal age,
+and all requests older than 496 cycles, share an output by round robin, and a
+replay comes exactly 11 cycles after the attempt before it. Requests that meet
+once therefore meet again at every attempt, and the pointers of the switches on
+their path move together, so one of them can lose every meeting. Requests
+behind a disabled output replay at the saturated age and meet the same
+requests at every attempt.
+
+Token
+~~~~~
+
+The token bounds every wait. Each tile counts cycles in a 6-bit slot counter
+that leaves reset with the tile, and every tile leaves reset in the same cycle,
+so the counters agree. Core ``n`` (``n = 8t + p`` for port ``p`` of tile ``t``)
+holds the token in every cycle in which the counter reads ``n``, one cycle in
+64. In that cycle it issues its token entry, if it has one, with age 63. No
+other request issued at that edge carries age 63, and requests meet at a switch
+only requests issued at the same edge, so the token request is the oldest at
+every output that it reaches. All three stages grant it unless one of its
+outputs is disabled.
+
+The token entry is chosen 11 cycles earlier, in the cycle in which the counter
+reads ``n - 11`` (modulo 64). It is the oldest chain head whose pass flag is
+clear, where a chain head is a held entry with no older held entry to the same
+bank, not counting an entry released at the same edge. A request's pass flag
+is set when it is accepted and when it is chosen. When no chain head has a
+clear flag, every flag is cleared before the choice, which starts a new pass.
+The token entry is not eligible for a normal issue from the cycle after its
+choice to its token cycle. An attempt that it made before has its nack by
+then, so the entry is eligible in its token cycle unless that attempt was
+confirmed.
+
+In one pass each entry is chosen at most once, oldest first, so an entry behind
+a disabled output takes one token per pass and cannot keep the other entries
+of its core from theirs. A request accepted during a pass waits for the next
+pass, so every pass ends.
+
+The bound follows from the choices of the core of a request R, accepted in
+cycle 0:
+
+* The first choice with R held comes in cycle 64 at the latest, and the
+  others follow every 64 cycles.
+* At most six other entries are held in cycle 1. Until the next pass begins,
+  every entry with a clear flag is one of them, so a new pass begins at the
+  seventh choice at the latest.
+* In the new pass, the head of R's chain has a clear flag until it is chosen,
+  so every choice goes to an entry older than R, or to R, and the pass does not
+  end before R is chosen. The head of R's chain is confirmed at its token
+  cycle, and the next entry of the chain becomes its head. R is chosen at the
+  thirteenth choice at the latest, in cycle 832.
+* R is issued with the token at the end of cycle 843 and its response reaches
+  the core in cycle 859.
+
+A request whose path uses only enabled outputs therefore has its response at
+most 859 cycles after its acceptance. For a request held when the last
+disabled output on its path is enabled again, the same bound counts from the
+cycle in which that output's switch first grants with the new enable. The
+token changes no rule of order. The token request is a chain head, so its head
+bit is 1, and the younger requests of its chain wait for it as for any lead.
 
 The plan used a two-bit replay count with a reservation of an output for the
 input of a request nacked at count 3. The reference model showed that a
@@ -253,23 +306,16 @@ Replay bounds
 Traffic                      Bound
 ============================ ==============================================
 Uncontended                  No replay, 7 cycles each way
-Periodic competitor (one     At most 5 replays (reference model: 4, with 6
-request against streams that to 8 entries)
+Any traffic, every output on Response at most 859 cycles after acceptance
+the path enabled             (token, above)
+Periodic competitor (one     At most 5 replays
+request against streams that
 take the output in alternate
 cycles)
-Uniform random               No fixed bound. Reference model, 7 entries: at
-                             most 8 replays and 104 cycles from acceptance
-                             to response in 12,000 cycles
-Hot spot (64 cores to 4      No fixed bound. Reference model, 7 entries: at
-banks)                       most 79 replays and 1,214 cycles from acceptance
-                             to response in 12,000 cycles
 ============================ ==============================================
 
-The figures are the reference model's with the link stage (model of commit
-696d545, seed 1, banks 0 to 3 for the hot spot; see :doc:`performance`). The
-bench's hot spot on banks 0, 21, 42 and 63 waits longer at one bank (1,765
-cycles, run bench_r9), because every core starts in the same cycle and most
-queues to that bank stay in one cycle of the 11-cycle round trip.
+The waits that the reference model and the testbench measure under uniform
+random traffic and hot spots are given in :doc:`performance`.
 
 The protocol models check these rules before the RTL is written. Their scope,
 results and the decisions taken from them are given in

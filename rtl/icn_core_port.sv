@@ -9,6 +9,8 @@ module icn_core_port
   input  logic              scan_en,
   input  logic              hold,
   input  logic              age_tick,
+  input  logic              token_choice,
+  input  logic              token,
   input  logic              core_req_valid,
   output logic              core_req_ready,
   input  logic              core_req_write,
@@ -23,7 +25,8 @@ module icn_core_port
 
   localparam int N = REPLAY_ENTRIES;
   localparam int INDEX_W = (N <= 2) ? 1 : (N <= 4) ? 2 : (N <= 8) ? 3 : 4;
-  localparam logic [AGE_W-1:0] AGE_MAX = '1;
+  localparam logic [AGE_W-1:0] TOKEN_AGE = '1;
+  localparam logic [AGE_W-1:0] AGE_MAX = TOKEN_AGE - 1'b1;
   localparam int STORE_W = BANK_ADDR_W + TAG_W + 1 + STRB_W + DATA_W;
   localparam int PAYLOAD_W = AGE_W + 1 + ROUTE_W + STORE_W;
 
@@ -31,6 +34,8 @@ module icn_core_port
   logic [N-1:0] held_q;
   logic [N-1:0] inflight_q;
   logic [N-1:0] lead_q;
+  logic [N-1:0] passed_q;
+  logic [N-1:0] token_entry_q;
   logic [AGE_W-1:0] age_q [N];
   logic [N-1:0] depend_q [N];
   logic [N-1:0] older_q [N];
@@ -49,7 +54,13 @@ module icn_core_port
   logic [N-1:0] nacked;
   logic [N-1:0] released;
   logic [N-1:0] blocking;
+  logic [N-1:0] ready_entry;
   logic [N-1:0] eligible;
+  logic [N-1:0] chain_head;
+  logic [N-1:0] unpassed;
+  logic [N-1:0] choice_pool;
+  logic [N-1:0] chosen;
+  logic token_issue;
   logic [N-1:0] oldest;
   logic [N-1:0] head;
   logic [N-1:0] same_bank;
@@ -92,9 +103,23 @@ module icn_core_port
   assign blocking = held_q & (~inflight_q | lead_q | nacked);
 
   for (genvar e = 0; e < N; e++) begin : g_select
-    assign eligible[e] = held_q[e] & ~inflight_q[e] & ~(|(depend_q[e] & blocking));
+    assign ready_entry[e] = held_q[e] & ~inflight_q[e] & ~(|(depend_q[e] & blocking));
     assign head[e] = ~(|(depend_q[e] & ~released));
     assign same_bank[e] = held_q[e] & (bank[e] == new_bank);
+  end
+
+  // in the token cycle only the token entry may issue; before it, the token
+  // entry waits so that it is out of flight when its cycle comes
+  assign token_issue = token & (|(token_entry_q & ready_entry));
+  assign eligible = token_issue ? (token_entry_q & ready_entry) : (ready_entry & ~token_entry_q);
+
+  // token choice, oldest chain head not yet chosen in this pass
+  assign chain_head = held_q & ~released & head;
+  assign unpassed = chain_head & ~passed_q;
+  assign choice_pool = (|unpassed) ? unpassed : chain_head;
+
+  for (genvar e = 0; e < N; e++) begin : g_choice
+    assign chosen[e] = choice_pool[e] & ~(|(older_q[e] & choice_pool));
   end
 
   for (genvar e = 0; e < N; e++) begin : g_oldest
@@ -156,6 +181,20 @@ module icn_core_port
     end
   end
 
+  // pass flags and the token entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_q <= '0;
+      token_entry_q <= '0;
+    end else if (token_choice) begin
+      passed_q <= ((|unpassed) ? passed_q : '0) | chosen | alloc;
+      token_entry_q <= chosen;
+    end else begin
+      passed_q <= passed_q | alloc;
+      token_entry_q <= token ? '0 : (token_entry_q & ~released);
+    end
+  end
+
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic gated_clk;
 
@@ -203,7 +242,7 @@ module icn_core_port
   always_comb begin
     entry_word = '0;
     for (int e = 0; e < N; e++) begin
-      entry_word = entry_word | ({PAYLOAD_W{oldest[e]}} & {age_q[e], head[e], bank[e], store[e]});
+      entry_word = entry_word | ({PAYLOAD_W{oldest[e]}} & {token_issue ? TOKEN_AGE : age_q[e], head[e], bank[e], store[e]});
     end
   end
 

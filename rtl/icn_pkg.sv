@@ -15,6 +15,7 @@ package icn_pkg;
   localparam int ROUTE_W = 6;
   localparam int AGE_W = 6;
   localparam int PRESCALE_W = 3;
+  localparam int SLOT_W = 6;
   localparam int APB_ADDR_W = 12;
 
   // links per tile
@@ -24,6 +25,10 @@ package icn_pkg;
   // pipeline timing
   localparam int WINDOW_CYCLES = 9;
   localparam int RESULT_DELAY = 9;
+
+  // the token entry is chosen this many cycles before its token cycle, so an
+  // attempt issued in the choice cycle has its result by then
+  localparam int TOKEN_LEAD = RESULT_DELAY + 2;
 
   // the route field holds three base-4 digits at [5:4], [3:2] and [1:0].
   // each stage routes on one digit and writes a source digit in its place:

@@ -1,6 +1,7 @@
 module icn_tile
   import icn_pkg::TILE_PORTS, icn_pkg::RADIX, icn_pkg::ADDR_W, icn_pkg::BANK_ADDR_W;
   import icn_pkg::DATA_W, icn_pkg::STRB_W, icn_pkg::TAG_W, icn_pkg::ROUTE_W, icn_pkg::PRESCALE_W;
+  import icn_pkg::SLOT_W, icn_pkg::TOKEN_LEAD;
   import icn_pkg::LONG_LINKS, icn_pkg::SHORT_LINKS, icn_pkg::REQUEST_W, icn_pkg::RETURN_W;
   import icn_pkg::request_t, icn_pkg::response_t, icn_pkg::return_t;
 #(
@@ -51,8 +52,11 @@ module icn_tile
   logic [2:0] tile_id_q;
   logic hold_q;
   logic [23:0] enable_q;
-  logic [PRESCALE_W-1:0] prescale_q;
+  logic [SLOT_W-1:0] slot_q;
+  logic [SLOT_W-1:0] slot_next;
   logic age_tick;
+  logic [TILE_PORTS-1:0] token_q;
+  logic [TILE_PORTS-1:0] token_choice_q;
 
   logic [TILE_PORTS-1:0] core_busy;
   request_t [TILE_PORTS-1:0] issue;
@@ -132,17 +136,28 @@ module icn_tile
     end
   end
 
-  // age prescaler. every tile leaves reset in the same cycle, so the
-  // prescalers stay in phase and ages compare fairly across tiles.
+  // slot counter. every tile leaves reset in the same cycle, so the counters
+  // agree, ages compare fairly across tiles and one core holds the token.
+  assign slot_next = reset_n ? slot_q + 1'b1 : '0;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      prescale_q <= '0;
-    end else begin
-      prescale_q <= prescale_q + 1'b1;
-    end
+    slot_q <= slot_next;
   end
 
-  assign age_tick = &prescale_q;
+  assign age_tick = &slot_q[PRESCALE_W-1:0];
+
+  // core 8t + p holds the token when the counter reads 8t + p, and its token
+  // entry is chosen TOKEN_LEAD cycles earlier
+  for (genvar c = 0; c < TILE_PORTS; c++) begin : g_token
+    logic [SLOT_W-1:0] core_index;
+
+    assign core_index = {tile_id_q, 3'(c)};
+
+    always_ff @(posedge clk) begin
+      token_q[c] <= (slot_next == core_index);
+      token_choice_q[c] <= (slot_next + SLOT_W'(TOKEN_LEAD) == core_index);
+    end
+  end
 
   // core ports, 4k + i on stage-1 switch k input i
   for (genvar c = 0; c < TILE_PORTS; c++) begin : g_core
@@ -154,6 +169,8 @@ module icn_tile
       .scan_en        (scan_en),
       .hold           (hold_q),
       .age_tick       (age_tick),
+      .token_choice   (token_choice_q[c]),
+      .token          (token_q[c]),
       .core_req_valid (core_req_valid[c]),
       .core_req_ready (core_req_ready[c]),
       .core_req_write (core_req_write[c]),
