@@ -68,12 +68,14 @@ close $map
 set channel [open $::env(BUMP_TOML)]
 set text [read $channel]
 close $channel
-set start [string first "# feed points under the bumps" $text]
+set start [string first "# power of the workload window" $text]
 if {$start >= 0} {
   set text [string range $text 0 [expr {$start - 1}]]
 }
 set text "[string trimright $text]\n\n"
-append text "# feed points under the bumps, written by scripts/bump_map.tcl\n\[power\]\n"
+append text "# power of the workload window (the peak workload), and the feed points\n"
+append text "# under the bumps, written by scripts/bump_map.tcl\n\[power\]\n"
+append text "from_ns = \"workload_start_ns\"\nto_ns = \"workload_end_ns\"\n"
 foreach net {VDD VSS} {
   append text "sources.$net = \[\n"
   set points [dict get $sources $net]

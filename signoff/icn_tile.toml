@@ -108,3 +108,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# power of the workload window (the peak workload)
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
