@@ -6,6 +6,8 @@ module icn_core_port_miter
   input logic              scan_en,
   input logic              hold,
   input logic              age_tick,
+  input logic              token_choice,
+  input logic              token,
   input logic              core_req_valid,
   input logic              core_req_write,
   input logic [ADDR_W-1:0] core_req_addr,
@@ -22,7 +24,7 @@ module icn_core_port_miter
   logic gold_busy, mutant_busy;
 
   icn_core_port gold (
-    .clk, .rst_n, .scan_en, .hold, .age_tick,
+    .clk, .rst_n, .scan_en, .hold, .age_tick, .token_choice, .token,
     .core_req_valid, .core_req_ready (gold_ready),
     .core_req_write, .core_req_addr, .core_req_wdata, .core_req_strb, .core_req_tag,
     .issue (gold_issue), .nack, .busy (gold_busy)
@@ -44,7 +46,7 @@ module icn_core_port_miter
 `else
   icn_core_port_mutant mutant (
 `endif
-    .clk, .rst_n, .scan_en, .hold, .age_tick,
+    .clk, .rst_n, .scan_en, .hold, .age_tick, .token_choice, .token,
     .core_req_valid, .core_req_ready (mutant_ready),
     .core_req_write, .core_req_addr, .core_req_wdata, .core_req_strb, .core_req_tag,
     .issue (mutant_issue), .nack, .busy (mutant_busy)
@@ -60,6 +62,8 @@ module icn_core_port_miter
   assign same_control = gold.held_q == mutant.held_q
       && gold.inflight_q == mutant.inflight_q
       && gold.lead_q == mutant.lead_q
+      && gold.passed_q == mutant.passed_q
+      && gold.token_entry_q == mutant.token_entry_q
       && gold.core_req_ready == mutant.core_req_ready
       && gold.issue_valid_q == mutant.issue_valid_q
       && gold.issue_word_q == mutant.issue_word_q
