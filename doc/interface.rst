@@ -178,9 +178,14 @@ Arbitration and replay
 Each request switch output has an arbiter. A request that loses is nacked and
 the core port replays it, so the core sees only a longer latency. Every
 request carries its age, the time since it was accepted in units of 8 cycles,
-saturating at 63 (504 cycles). An output grants the oldest request and uses
-round robin among requests of equal age. The bounds that this gives are stated
-in the specification.
+saturating at 62 (496 cycles). An output grants the oldest request and uses
+round robin among requests of equal age. In one cycle of every 64 each core
+may issue one held request with the top age, 63, which no other request
+issued in that cycle carries, so every stage grants it. This bounds the wait:
+a request whose path uses only enabled outputs has its response at most 859
+cycles after its acceptance, or after cycle ``W+4`` of the write that sets
+the last disabled enable on its path again. The specification gives the rules
+and the bound.
 
 A core port holds each request in a replay entry from acceptance until every
 stage has granted it. Within one core, requests to one bank are issued in

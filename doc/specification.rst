@@ -241,9 +241,10 @@ requests at every attempt.
 Token
 ~~~~~
 
-The token bounds every wait. Each tile counts cycles in a 6-bit slot counter
-that leaves reset with the tile, and every tile leaves reset in the same cycle,
-so the counters agree. Core ``n`` (``n = 8t + p`` for port ``p`` of tile ``t``)
+The token bounds every wait. Each tile counts cycles in a 6-bit slot counter.
+It reads 0 in the first cycle after the main domain leaves reset, the cycle
+before ``core_req_ready`` first rises, and every tile leaves reset in the same
+cycle, so the counters agree. Core ``n`` (``n = 8t + p`` for port ``p`` of tile ``t``)
 holds the token in every cycle in which the counter reads ``n``, one cycle in
 64. In that cycle it issues its token entry, if it has one, with age 63. No
 other request issued at that edge carries age 63, and requests meet at a switch
@@ -260,7 +261,12 @@ clear flag, every flag is cleared before the choice, which starts a new pass.
 The token entry is not eligible for a normal issue from the cycle after its
 choice to its token cycle. An attempt that it made before has its nack by
 then, so the entry is eligible in its token cycle unless that attempt was
-confirmed.
+confirmed. The choice names the request, not its entry. It is dropped when
+the request is released, so a request that takes the entry later is never
+the token entry. In a token cycle with no token entry the issue slot is taken
+as in any other cycle, by the oldest eligible entry or by an accepted request
+straight from the core. A main reset clears the choice and the pass flags
+with the entries.
 
 In one pass each entry is chosen at most once, oldest first, so an entry behind
 a disabled output takes one token per pass and cannot keep the other entries
@@ -286,7 +292,8 @@ cycle 0:
 A request whose path uses only enabled outputs therefore has its response at
 most 859 cycles after its acceptance. For a request held when the last
 disabled output on its path is enabled again, the same bound counts from the
-cycle in which that output's switch first grants with the new enable. The
+cycle in which the new enable is in force at every switch (cycle ``W+4`` of
+the write, see the interface, APB registers). The
 token changes no rule of order. The token request is a chain head, so its head
 bit is 1, and the younger requests of its chain wait for it as for any lead.
 

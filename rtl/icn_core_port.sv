@@ -108,10 +108,12 @@ module icn_core_port
     assign same_bank[e] = held_q[e] & (bank[e] == new_bank);
   end
 
-  // in the token cycle only the token entry may issue; before it, the token
-  // entry waits so that it is out of flight when its cycle comes
-  assign token_issue = token & (|(token_entry_q & ready_entry));
-  assign eligible = token_issue ? (token_entry_q & ready_entry) : (ready_entry & ~token_entry_q);
+  // the token entry waits out of normal issue so that it is out of flight in
+  // its token cycle. it is a chain head, so its depend mask has been empty
+  // since its choice, and held and out of flight is enough: this keeps the
+  // late nack off the token terms.
+  assign token_issue = token & (|(token_entry_q & held_q & ~inflight_q));
+  assign eligible = ready_entry & ~token_entry_q & {N{~token_issue}};
 
   // token choice, oldest chain head not yet chosen in this pass
   assign chain_head = held_q & ~released & head;
@@ -123,10 +125,18 @@ module icn_core_port
   end
 
   for (genvar e = 0; e < N; e++) begin : g_oldest
-    assign oldest[e] = eligible[e] & ~(|(older_q[e] & eligible));
+    assign oldest[e] = (eligible[e] & ~(|(older_q[e] & eligible))) | (token_issue & token_entry_q[e]);
   end
 
-  assign any_eligible = |eligible;
+  assign any_eligible = token_issue | (|eligible);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && token_issue) begin
+      assert ((token_entry_q & ready_entry) != '0);
+    end
+  end
+`endif
 
   // lowest free entry
   always_comb begin
@@ -248,9 +258,12 @@ module icn_core_port
 
   assign new_word = {AGE_W'(0), new_head, new_bank, new_store};
 
+  // the issue gate's clock pin sits high in the tree, so its enable is taken
+  // from registers: any entry out of flight may issue, and the late nack
+  // stays off the gate
   icn_clock_gate u_issue_gate (
     .clk       (clk),
-    .enable    (any_eligible | core_req_valid),
+    .enable    ((|(held_q & ~inflight_q)) | core_req_valid),
     .scan_en   (scan_en),
     .gated_clk (issue_gated_clk)
   );

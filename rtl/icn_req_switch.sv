@@ -154,4 +154,25 @@ module icn_req_switch
     );
   end
 
+  // one core holds the token in each cycle, and its request is the oldest
+  // wherever it goes, so it is granted at every enabled output
+`ifndef SYNTHESIS
+  logic [RADIX-1:0] token_request;
+
+  for (genvar i = 0; i < RADIX; i++) begin : g_token_check
+    assign token_request[i] = request_in[i].valid & (request_in[i].age == '1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($countones(token_request) <= 1);
+      for (int i = 0; i < RADIX; i++) begin
+        if (token_request[i] && enable_relative[target[i]]) begin
+          assert (request_in[i].head && grant_valid[i]);
+        end
+      end
+    end
+  end
+`endif
+
 endmodule
