@@ -29,6 +29,14 @@ clock gating and test logic. Output enables can be cleared for a run from the
 command line (``--disable`` with enable indices, ``--enable-at`` with the cycle
 at which they return).
 
+The token follows the specification. Cycle 0 of a run is the first cycle out
+of reset, so the slot counter reads ``c mod 64`` in cycle ``c``. Each entry
+holds its pass flag and a token flag. Core ``n`` makes its choice in the cycles
+in which the counter reads ``n - 11``, its token entry issues with age 63 when
+the counter reads ``n``, and other requests issue with ages that saturate at
+62. ``--no-token`` removes the choice and the token issue and leaves every
+other rule, the saturation at 62 included, as it is.
+
 Where the rules leave a choice, the model takes the following one:
 
 * An entry whose nack arrives in cycle ``e+9`` blocks younger requests to its
@@ -36,11 +44,14 @@ Where the rules leave a choice, the model takes the following one:
   ``e+10``, so a replay costs 11 cycles. A younger request to the same bank
   issued at edge ``e+10`` without the nack would reach the switch one cycle
   after the 9-cycle window has closed and could overtake the nacked one.
-* The age of a request is ``min(63, floor(c/8) - floor(a/8))``, with ``a`` the
+* The age of a request is ``min(62, floor(c/8) - floor(a/8))``, with ``a`` the
   acceptance cycle and ``c`` the cycle of the issue choice. The RTL counts the
   same prescaler ticks and may start one tick lower.
 * A nack of any cause (disabled output, window or lost arbitration) opens the
   window on its input and output.
+* A request accepted in a choice cycle is not yet held, so that choice does
+  not see it. Its pass flag is set at acceptance and stays set when that
+  choice starts a new pass.
 
 Checks
 ~~~~~~
@@ -64,7 +75,19 @@ Progress               The block is not idle 20,000 cycles after traffic stops
 Replay bound           A request of the periodic pattern is nacked more than 5
                        times (the specification's bound), or any request more
                        than ``--replay-bound`` times where that option is given
+Token                  Two requests with age 63 meet at a switch, a token
+                       request is nacked other than by a disabled output, or
+                       a token entry is not a chain head
+Wait bound             With the token, a request is answered more than
+                       ``64 (2E - 1) + 27`` cycles after its acceptance, for
+                       ``E`` entries (859 cycles at 7). For a request whose
+                       path has a disabled output the count starts at
+                       ``--enable-at``.
 ====================== ========================================================
+
+The wait bound is the specification's argument for any entry count. Without
+the token the run prints the number of requests over the bound and does not
+fail on it.
 
 Traffic patterns
 ~~~~~~~~~~~~~~~~
@@ -82,21 +105,34 @@ Pattern         Traffic
                 entry
 ``latency``     One request in the block at a time, 16 cycles apart, each core
                 in turn to a spread of banks
+``spin``        Every core reads one word of bank 22 and presents the next
+                read in the cycle after each acceptance
+``sustained``   A core without a pending request draws one with probability
+                0.6 in each cycle, to bank 22 with probability 0.4 and else to
+                a uniformly random bank, and keeps it pending until accepted
+``sweep``       The stage-3 enables of banks 22 and 55 are cleared before the
+                first request. Every core then sends one request to each of
+                the 64 banks in its own random order. The enables are set
+                again in cycle 12,000.
 =============== ===============================================================
 
 Traffic runs for 12,000 cycles, after which ``core_req_ready`` is held low and
 the model runs until the block is idle. Rates count the requests accepted in
 cycles 3,000 to 11,999, per core that offers traffic (64, or 3 for
 ``periodic``), because the rate is higher at first while the replay traffic
-builds up. Replay and turnaround figures cover every request of the run. Turnaround is
-the number of cycles from acceptance to ``core_rsp_valid`` (16 without
-contention).
+builds up. The bank rate of ``spin`` counts the requests that reach bank 22 in
+the same cycles. Replay and turnaround figures cover every request of the run.
+Turnaround is the number of cycles from acceptance to ``core_rsp_valid`` (16
+without contention). The wait is the turnaround of a request whose path has
+every output enabled. For a request behind a cleared enable it is counted from
+the cycle in which the enable is set again.
 
 Results
 -------
 
-The figures below were produced by the model of commit 696d545 with seed 1 and
-12,000 cycles of traffic, by::
+Each figure below names its run as the model's command line. Every run uses
+seed 1 and 12,000 cycles of traffic unless its row gives another seed, and
+every run passed its checks. The runs of the first tables are::
 
     for entries in 6 7 8; do
       for pattern in permutation random hotspot periodic latency; do
@@ -104,33 +140,33 @@ The figures below were produced by the model of commit 696d545 with seed 1 and
       done
     done
 
-Each run takes 2 to 13 s. Every run passed its checks. The ``latency`` pattern
-gives a request latency of 7 cycles, a response latency of 7 cycles and a
-turnaround of 16 cycles at every entry count, with no nack. That meets the
-specification's limit of 7 cycles each way with no margin.
+A run takes 3 to 30 s. The ``latency`` pattern gives a request latency of 7
+cycles, a response latency of 7 cycles and a turnaround of 16 cycles at every
+entry count, with no nack. That meets the specification's limit of 7 cycles
+each way with no margin.
 
 Accepted requests per core per cycle:
 
 ======= =============== ========== =========== ============
 Entries ``permutation`` ``random`` ``hotspot`` ``periodic``
 ======= =============== ========== =========== ============
-6       0.545           0.295      0.0235      0.129
-7       0.636           0.320      0.0257      0.139
-8       0.727           0.341      0.0291      0.149
+6       0.545           0.302      0.0418      0.162
+7       0.636           0.324      0.0420      0.177
+8       0.727           0.343      0.0423      0.193
 ======= =============== ========== =========== ============
 
 The random rate moves little with the seed. The same runs of ``random`` with
-``--seed 2`` and ``--seed 3`` give 0.294 and 0.296 with 6 entries, 0.319 and
-0.322 with 7, and 0.341 and 0.340 with 8.
+``--seed 2`` and ``--seed 3`` give 0.3005 and 0.3020 with 6 entries, 0.3223
+and 0.3241 with 7, and 0.3426 and 0.3420 with 8.
 
 Most replays of one request (the permutation has none):
 
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-6       8          55          4
-7       8          79          4
-8       8          87          4
+6       6          21          3
+7       7          23          3
+8       7          24          3
 ======= ========== =========== ============
 
 Turnaround in cycles, 99.9th percentile and most (the permutation gives 16
@@ -139,27 +175,72 @@ and 16):
 ======= ========== =========== ============
 Entries ``random`` ``hotspot`` ``periodic``
 ======= ========== =========== ============
-6       71 / 105   687 / 1003  64 / 64
-7       73 / 104   939 / 1214  64 / 64
-8       82 / 104   1171 / 1511 64 / 64
+6       68 / 92    229 / 291   49 / 57
+7       71 / 98    251 / 276   49 / 57
+8       73 / 96    279 / 323   51 / 57
 ======= ========== =========== ============
+
+The model's wait bound is 731 cycles with 6 entries, 859 with 7 and 987 with
+8, and every wait is far inside it.
 
 Entry count
 ~~~~~~~~~~~
 
 The specification requires 0.6 requests per core per cycle conflict-free and
 0.3 under uniform random traffic. Seven entries is the smallest count that
-reaches both, with 0.636 and 0.320, a margin of about 6% on each. Six entries
-give 0.545 and 0.295 and reach neither. The requirements state their rates for
-6 entries, and no 6-entry design with the link stage reaches them, because the
-conflict-free rate of 6 entries is 6/11. The model's default is 7 entries. Only
-the testbench figures on the RTL are judged against the limits.
+reaches both, with 0.636 and 0.324, margins of 6% and 8%. Six entries give
+0.545 and 0.302 and miss the conflict-free rate. The requirements state their
+rates for 6 entries, and no 6-entry design with the link stage reaches them,
+because the conflict-free rate of 6 entries is 6/11. The model's default is 7
+entries. Only the testbench figures on the RTL are judged against the limits.
 
-Under the periodic pattern a request of core 0 is nacked at most 4 times,
-inside the specification's bound of 5, and completes within 64 cycles. The
-hot spot has no bound. With 7 entries one request was nacked 79 times and
-waited 1,214 cycles. In these runs the worst case grows with the entry count,
-because more requests contend for the same four banks.
+Under the periodic pattern a request of core 0 is nacked at most 3 times,
+inside the specification's bound of 5, and completes within 57 cycles.
+
+Waits under contention
+~~~~~~~~~~~~~~~~~~~~~~
+
+These runs use 7 entries. Each is run as given and again with ``--no-token``.
+A core's silence is the longest time in which it held a request on an enabled
+path and received no response.
+
+============== ====================================== ======== ======== ==========
+Traffic        Run                                    Longest  Requests Longest
+                                                      wait     over 859 silence
+============== ====================================== ======== ======== ==========
+Hot spot       ``--pattern hotspot``                  276      0        85
+\              ``--pattern hotspot --no-token``       1,015    9        485
+Spinning cores ``--pattern spin``                     472      0        91
+\              ``--pattern spin --no-token``          14,794   420      14,404
+Sustained hot  ``--pattern sustained``                471      0        82
+spot
+\              ``--pattern sustained --no-token``     13,200   1,424    8,299
+Cleared        ``--pattern sweep``                    365      0        192
+enables
+\              ``--pattern sweep --no-token``         12,094   228      11,390
+============== ====================================== ======== ======== ==========
+
+With the token every wait is inside the bound of 859 cycles. Under ``spin``
+bank 22 takes a request in every cycle (bank rate 1.000) and each core gets
+one response in 64 cycles. Each of the 448 requests held in the block waits
+its turn at the bank, so the waits cluster near 448 cycles. In ``sweep`` the
+requests to banks 22 and 55 are answered at most 92 cycles after their enables
+return. Seeds 2 and 3 give longest waits of 472 and 472 for ``spin``, 459 and
+453 for ``sustained``, and 409 and 403 (96 and 105 after the enables return)
+for ``sweep``.
+
+Without the token the model reproduces the starvation. Under ``spin`` bank 22
+takes a request in only 18% of the cycles, and a core went 14,404 cycles
+without a response. Under ``sustained`` single requests waited over 13,000
+cycles. In ``sweep`` the requests behind the cleared enables keep replaying
+at the saturated age, and requests on enabled paths that met them at stages 1
+and 2 waited until the enables returned in cycle 12,000.
+
+The closest approach to the bound came with more cleared enables, where each
+core keeps several entries behind them and every pass spends tokens on them.
+``--pattern sweep --disable 128,137,150,165,183,191`` (six stage-3 outputs)
+gives a longest wait of 790 cycles, and ``--pattern sweep --disable
+150,183,5,70 --seed 4`` (two stage-3 and two stage-1 outputs) 771 cycles.
 
 What limits the rates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +248,9 @@ What limits the rates
 Under the permutation no request is nacked, and the rate is the entry count
 over the 11 cycles for which an entry is held (``REPLAY_ENTRIES / 11``). The
 link stage adds two of those cycles, one on the request path and one on the
-nack path.
+nack path. Under the permutation every token entry is a request already in
+flight, which is confirmed before its token cycle, so the token leaves the
+rate unchanged.
 
 Under random traffic the rate is set by replays, because each nack costs the
 entry another 11-cycle round trip. Four cores share each stage-1 output and
@@ -176,7 +259,7 @@ the path.
 
 Under the hot spot the four banks could take 4 requests a cycle (0.0625 per
 core). They are reached through the four links into one stage-3 switch, and
-collisions at stage 2 and stage 3 leave less than half of that in use.
+collisions at stage 2 and stage 3 leave about two thirds of that in use.
 
 Earlier arbitration rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~

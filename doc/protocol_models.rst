@@ -36,8 +36,8 @@ source         a request to bank 0 every 8 cycles and    that returns faster tha
                replays it until it is granted
 Stage 1        One output, inputs 0 and 1                Any stage-1 output
 Stage 3        One output per bank, inputs 0 to 2        Any stage-3 switch
-Banks          One bank of one 1-bit word (two in one    The banks of one stage-3 switch
-               run outside the script)
+Banks          One bank of one 1-bit word (two in        The banks of one stage-3 switch
+               ``token_disabled``)
 Stage 2        No contention, a delay only               Stage 2, whose collisions have the
                                                          same form as those of stage 3
 ============== ========================================= ==================================
@@ -55,8 +55,10 @@ Contents
 
 Each core port holds a replay buffer of 2 entries for core 0 and 1 entry for
 cores 1 and 2. An entry holds its state (free, waiting or flying), bank, write
-flag, data, age, replay count, lead flag and two checking fields (the number of
-nacks it has had and whether it has reached its bank). Held entries are kept in
+flag, data, age, replay count, lead flag, pass flag, token flag and three
+checking fields (the number of nacks it has had, whether it has reached its
+bank and the number of token choices it has waited through). Held entries are
+kept in
 acceptance order, which stands for the age order of the RTL. The free-entry
 choice of the RTL does not change the protocol, so it is not modeled. A
 10-stage shift register (the issue register and the 9-deep in-flight register)
@@ -70,9 +72,37 @@ specification. Each switch output has an arbiter, and each input and output
 pair of a switch has an ordering window of 9 cycles that every nack on the pair
 renews. The window's length is the define ``WINDOW_LENGTH``. The arbiter grants
 the oldest request and uses round robin among equal ages, with a pointer that
-moves past every winner. Ages count the wraps of one 8-cycle prescaler from the
-acceptance of the request. For the comparison with the earlier scheme the
-arbiter can instead use a replay count with a reservation, selected by defines.
+moves past every winner. An entry counts the wraps of the age prescaler from
+the acceptance of its request, and the request carries that count at issue,
+saturated one below the top age. For the comparison with the earlier scheme
+the arbiter can instead use a replay count with a reservation, selected by
+defines.
+
+Token
+~~~~~
+
+A slot counter of 24 cycles (``SLOT_COUNT``) stands for the tiles' 6-bit
+counter, and its low three bits are the age prescaler. The model's cores 0, 1
+and 2 stand for cores 0, 1 and 4 of the block and hold the token when the
+counter reads 0, 1 and 4. Each makes its choice ``TOKEN_LEAD_CYCLES`` (11)
+cycles earlier, when the counter reads 13, 14 and 17. The choice, the pass
+flags, the exclusion of the token entry from normal issue and its issue in the
+token cycle are those of the specification. The token request carries the top
+age ``AGE_LIMIT`` (7 in most runs), and every other request, the periodic
+source's included, carries at most one less. The periodic source holds no
+token.
+
+A token request is confirmed 21 cycles after its choice. The specification's
+argument needs that before the core's next choice, which in the block comes 64
+cycles later, so the model's period is the smallest multiple of 8 above 21.
+With a period of 16 a chosen entry would still be in flight at the next choice
+and could take it again.
+
+The defines ``USE_TOKEN`` (on wherever ages arbitrate), ``USE_PASSES``,
+``AGE_SATURATION``, ``HOLD_LIMIT`` (the wrap count at which a held request
+fails the run, by default ``AGE_LIMIT``) and ``USE_DISABLED_BANK`` (the
+stage-3 output of bank 1 grants nothing for the whole run) select the token
+runs below.
 
 Idle fields (a free entry's payload, an empty shift-register slot, an unused
 reservation owner) are undefined, so they do not multiply the states.
@@ -95,17 +125,34 @@ One response per request          A request reaches its bank at most once, a
 No deadlock                       Rumur's deadlock detection (stuttering), no
                                   circular wait among the waiting entries of a core
                                   port, and the bounds below
-Replays per request               The number of nacks of any request, the periodic
-                                  source's included, stays under a limit
-Waiting                           An entry waits for the issue slot at most 40
-                                  cycles at a time (70 in the replay-count runs)
+Replays per request               The number of nacks of any request on an enabled
+                                  path, the periodic source's included, stays under
+                                  a limit
+Waiting                           An entry on an enabled path waits for the issue
+                                  slot at most 40 cycles at a time (70 in the
+                                  replay-count runs)
 Completion                        With age arbitration, no request is held through
-                                  8 wraps of the prescaler, so every request
-                                  completes within 64 cycles of its acceptance
+                                  ``HOLD_LIMIT + 1`` wraps of the prescaler. At
+                                  the default of 7, every request completes within
+                                  64 cycles of its acceptance.
+Token request                     A request with the token's age is never nacked,
+                                  except by the disabled output
+Token entry                       In its token cycle a token entry that is still
+                                  held is eligible
+Token wait                        A request on an enabled path is chosen at the
+                                  latest at its core's ``2E - 1``\ th choice while
+                                  it is held, for ``E`` entries (the third for
+                                  core 0 with 2 entries, the first for the others)
 Pipeline tables                   Every flying entry has one shift-register slot,
                                   every slot points at a flying entry, and at most
                                   one request reaches a bank in a cycle
 ================================= =================================================
+
+The three token properties together give the model's form of the specification's bound. A
+request on an enabled path has its token request issued at most
+``24 (2E - 1) + 11`` cycles after its acceptance and granted at every stage,
+so it reaches its bank within 90 cycles with 2 entries and 42 with 1. The
+completion check measures the same waits directly, in prescaler wraps.
 
 Size of the runs
 ~~~~~~~~~~~~~~~~
@@ -136,9 +183,40 @@ Run                     Core 0    Core 1   Core 2   Periodic Collisions
 ======================= ========= ======== ======== ======== ==========================
 
 Order and data are checked in the first three runs, where core 0 has two
-requests in flight to one bank. The replay and completion bounds are checked in
-all four. The case that no run covers is the second entry of core 0 while
-cores 1 and 2 are both active.
+requests in flight to one bank. The replay and completion bounds and the token
+properties are checked in all four. The case that no run covers is the second
+entry of core 0 while cores 1 and 2 are both active. The slot counter has three
+times the states of the prescaler, and these runs have about three times the
+states that they have with ``USE_TOKEN=false``.
+
+With the top age at 7, ages rise to 6 before they saturate, so in these runs
+most meetings are decided by age. Three more runs set ``AGE_LIMIT=1``. Every request other than a token request then
+issues at age 0, which stands for requests that have all saturated at 62, and
+the arbitration is round robin except for the token:
+
+======================= ============================================ ===================================
+Run                     Network                                      Checks
+======================= ============================================ ===================================
+``token_saturated``     As ``age_periodic_single``, core 0 reading   At most 3 nacks and 6 wraps,
+                        only                                         token properties
+``saturated_no_token``  ``token_saturated`` without the token        Fails: more than 6 wraps
+``token_disabled``      Core 0 with 2 entries to banks 0 and 1, the  At most 9 nacks and 12 wraps on
+                        stage-3 output of bank 1 disabled, core 0    enabled paths, token properties
+                        reading only, core 1 idle, no periodic
+                        source
+======================= ============================================ ===================================
+
+The wrap limits of 6 and 12 are the most that a request can see while held
+for the 45 and 93 cycles that the token wait allows with 1 and 2 entries.
+In ``token_disabled`` a request to bank 1 is never granted and takes a token in
+every pass, so the token wait of core 0's request to bank 0 rests on the pass
+flags. The same run with ``USE_PASSES=false`` (the oldest chain head chosen at
+every choice) also passes, because with one competitor at stage 3 round robin
+alone lets the request through within its bound. No failing variant without
+passes was found at the model's size.
+
+``short_token_lead`` is ``age`` with a choice 10 cycles ahead of the token
+cycle instead of 11, and must fail on the token entry.
 
 ``owner_reservation`` keeps the full network, but core 0 only reads
 (``USE_CORE0_WRITES=false``). A write differs from a read only in its data, so
@@ -151,51 +229,61 @@ states and a growing queue after 150 s on one thread.
 Results
 ~~~~~~~
 
-``bash model/run_models.sh`` on commit c4a88bf, with 2 threads and rumur
-2025.02.02, gave the following results. A run marked "fails" is a deliberate
-check that the model can fail, and it passes the script when the named
-property fails. Such a run stops at its first error, so its state count varies
-from run to run with the threads' timing. Every run ended within five minutes,
-and the whole script took 8 minutes 40 seconds. The script's verdict was "all
-model runs as expected".
+``bash model/run_models.sh`` with 2 threads and rumur 2025.02.02 gave the
+following results (the models as described on this page, with the token). A
+run marked "fails" is a deliberate check that the model can fail, and it
+passes the script when the named property fails. Such a run stops at its
+first error, so its state count varies from run to run with the threads'
+timing. Every run ended within five minutes, and the whole script took about
+18 minutes. The script's verdict was "all model runs as expected".
 
 ======================= ================================================ =========== ============ ======= ==========================
 Run                     Configuration                                    States      Rules fired  Time    Result
 ======================= ================================================ =========== ============ ======= ==========================
-``age``                 Age arbitration, core 1 idle, at most 3 nacks    1,003,716   1,142,484    29 s    Pass
-``age_periodic``        Age arbitration with the periodic source, core   906,713     1,038,268    26 s    Pass
-                        1 idle, at most 5 nacks
-``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     1,087,980   1,230,794    32 s    Pass
-``age_periodic_single`` Periodic source, all cores, one entry for core   618,676     711,534      17 s    Pass
+``age``                 Age arbitration and token, core 1 idle, at most  2,946,568   3,361,592    108 s   Pass
+                        3 nacks
+``age_periodic``        Age arbitration and token with the periodic      2,815,383   3,226,368    102 s   Pass
+                        source, core 1 idle, at most 5 nacks
+``age_periodic_pair``   As ``age_periodic`` with core 2 idle instead     2,906,844   3,305,754    108 s   Pass
+``age_periodic_single`` Periodic source, all cores, one entry for core   1,276,234   1,471,594    47 s    Pass
                         0, at most 5 nacks
-``owner_reservation``   Replay count saturating at 1, owner-present      4,871,685   5,642,003    150 s   Pass
+``owner_reservation``   Replay count saturating at 1, owner-present      4,871,685   5,642,003    191 s   Pass
                         reservation by source, periodic source, core 0
-                        reading only, at most 6 nacks
-``no_window``           ``age`` with all cores, without the ordering     145,592     152,617      4 s     Fails: order
+                        reading only, at most 6 nacks, no token
+``no_window``           ``age`` with all cores, without the ordering     15,077      15,076       1 s     Fails: order
                         window
-``short_window``        ``age`` with all cores, with a window of         2,359,541   2,674,865    60 s    Fails: order
+``short_window``        ``age`` with all cores, with a window of         759,121     836,107      25 s    Fails: order
                         8 cycles
-``no_nack_bypass``      ``age`` with all cores, with the nack seen by    1,155,924   1,293,152    29 s    Fails: order
+``no_nack_bypass``      ``age`` with all cores, with the nack seen by    1,916,927   2,136,014    64 s    Fails: order
                         the issue choice one cycle late
-``round_robin_only``    Round robin alone (no age, no count), periodic   315,071     356,915      8 s     Fails: more than 8 nacks
-                        source, one entry for core 0 that only reads,
-                        at most 8 nacks
-``messages``            Message model, any contender may win             1,053,856   4,433,112    19 s    Pass
-``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   12,785,884   63 s    Pass
+``round_robin_only``    Round robin alone (no age, no count, no token),  375,000     424,501      11 s    Fails: more than 8 nacks
+                        periodic source, one entry for core 0 that only
+                        reads, at most 8 nacks
+``token_saturated``     Token with saturated ages, periodic source, one  373,385     431,251      12 s    Pass
+                        entry for core 0 that only reads, at most 3
+                        nacks and 6 wraps
+``saturated_no_token``  ``token_saturated`` without the token            166,085     188,726      6 s     Fails: more than 6 wraps
+``token_disabled``      Token with saturated ages, bank 1 disabled,      2,463,207   2,788,239    93 s    Pass
+                        core 0 with 2 entries reading banks 0 and 1,
+                        core 1 idle, at most 9 nacks and 12 wraps
+``short_token_lead``    ``age`` with the choice 10 cycles ahead          647,734     720,071      23 s    Fails: token entry not
+                                                                                                          eligible
+``messages``            Message model, any contender may win             1,053,856   4,433,112    22 s    Pass
+``messages_periodic``   Message model, age arbitration, periodic core 2, 3,000,968   12,785,884   80 s    Pass
                         no reads of bank 1, at most 3 nacks
 ======================= ================================================ =========== ============ ======= ==========================
 
-The 11-cycle round trip about doubles the states of the pipeline runs. Before
-the link stage ``age`` had 495,328 states and ``owner_reservation`` 2,408,788.
-
-With age arbitration and the periodic source, a request is nacked at most
-3 times in ``age_periodic`` and 3 nacks do occur (the same run with a limit of
-2 fails). In ``age_periodic_pair`` and ``age_periodic_single`` no request is
-nacked more than twice. All three stay inside the specification's bound of 5.
-The counts are the same as before the link stage (see `Runs outside the
-script`_). ``short_window`` shows that the window cannot be shorter than
-9 cycles, and ``round_robin_only`` that round robin alone lets a request wait
-for ever (see `Counterexamples`_).
+The slot counter about triples the states of the age runs. Every replay limit
+of the table holds with the token, and so does the completion bound of 64
+cycles. How close the token runs come to their limits was not run: the same
+runs without the token reach 3 nacks in ``age_periodic`` and 2 in
+``age_periodic_pair`` and ``age_periodic_single`` (see `Runs outside the
+script`_), inside the specification's bound of 5. ``short_window`` shows that
+the window cannot be shorter than 9 cycles, ``round_robin_only`` and
+``saturated_no_token`` that round robin alone lets a request wait past any
+bound, ``token_saturated`` that the token bounds the same waits, and
+``short_token_lead`` that the choice must come 11 cycles ahead (see
+`Counterexamples`_).
 
 Runs outside the script
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +293,8 @@ script does not repeat them. Each uses the script's commands (``cpp``,
 ``rumur --threads 2 --deadlock-detection stuttering``, ``cc -O2 -mcx16``, a
 limit of 300 s) with the defines of the named run and the change given. The
 runs in the first table were made with the models of commit c4a88bf, so with
-the 11-cycle round trip.
+the 11-cycle round trip. None of the runs in this section has the token, so
+each stands for its run with ``USE_TOKEN=false``.
 
 ============================================================ ============ ======= ==================================
 Configuration                                                States       Time    Result
@@ -276,7 +365,8 @@ What the model leaves out
 * The response path. Responses follow the grant delay lines with a fixed
   latency, so a request that reached its bank once has one response. The
   message model covers the response steering.
-* Output enables, ``hold``, resets, tags and addresses.
+* Output enables other than that of ``token_disabled``, ``hold``, resets,
+  tags and addresses.
 * Writes by cores 1 and 2, so the case of a word written by another core
   between two accesses of core 0 is not exercised.
 * A periodic source at the replay period. The source returns every 8 cycles,
@@ -286,16 +376,26 @@ What the model leaves out
 * With age arbitration and the periodic source, the source starts in one
   phase of the prescaler. The cores start in any cycle, so every phase between
   the cores and the source is covered.
-* Ages that saturate. The model stops with an error when a request is held
-  through 8 wraps of the prescaler, while the RTL saturates the age at 63 and
-  then falls back to round robin.
+* Ages that saturate after a long wait. Most runs stop with an error when a
+  request is held through 8 wraps of the prescaler, while the RTL saturates the
+  age at 62 after 496 cycles. The runs with ``AGE_LIMIT=1`` stand for requests
+  that have all saturated, but not for a mix of saturated and younger ones.
+* The token's scale. The slot counter has 24 cycles and three holders, not 64
+  and 64, and a core makes at most 3 choices before its request must be
+  chosen, not 13. The bound of 859 cycles itself is checked only by the
+  reference model.
+* A token for the periodic source, and an output whose enable is set again.
+  ``token_disabled`` holds bank 1 disabled for the whole run.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-The traces below are those of the last run of the script. A failing run stops
-at the first error its threads reach, so another run may give another trace
-of the same kind.
+The traces of ``saturated_no_token`` and ``short_token_lead`` are those of
+runs with the script's defines. The traces of ``no_window``, ``short_window``
+and ``no_nack_bypass`` were found without the token. With the token these runs
+fail on the same check, and their traces were not examined. A failing run
+stops at the first error its threads reach, so another run may give another
+trace of the same kind.
 
 ``no_window``
   Core 0 accepts two reads of bank 0 in consecutive cycles. The first loses at
@@ -319,6 +419,21 @@ of the same kind.
   counts as flying, and C is issued at edge ``e+10`` while B replays at edge
   ``e+11``. C reaches stage 1 10 cycles after B's nack, when the window has
   just closed, and overtakes B.
+
+``saturated_no_token``
+  Core 1's read of bank 0, accepted in cycle 1, loses four attempts to the
+  new reads of cores 0 and 2 and to the periodic source, all at age 0. It is
+  still held when the prescaler wraps for the seventh time, in cycle 55. With
+  the token, core 1's choice in cycle 14 takes this request and issues it with
+  age 1 in cycle 25, and every stage grants it.
+
+``short_token_lead``
+  The choice comes 10 cycles before the token cycle. Core 0's read of bank 0
+  is nacked and replays from cycle 14, which is also its choice cycle, so it
+  is chosen while the replay is in flight. The result of that replay arrives
+  in cycle 24, its token cycle, and the entry is not eligible. With a lead of
+  11 cycles every attempt made up to the choice has its result before the
+  token cycle.
 
 ``round_robin_only``
   Core 2 reads bank 0 and is nacked at stage 3 every 11 cycles. Core 1 sends a
@@ -383,6 +498,9 @@ replay of 11 cycles raises the age of the RTL by one or two units of 8 cycles,
 as a replay of 9 cycles did, so the model is the same as before the link stage
 and gives the same state counts.
 
+The message model has no token. The token is a rule about cycles, and its
+ages, passes and slot counter have no meaning without a clock.
+
 With 2 entries for core 1 and age arbitration, the model did not finish within
 five minutes (over 35,970,000 states). Core 1 has 1 entry in every run, which
 still lets it collide with core 0 at stage 1. The script makes two runs:
@@ -435,6 +553,14 @@ follow them.
   accepted, and the request carries the age it had at issue. In the reduced
   network this gives at most 3 nacks per request against a periodic source
   (the specification allows 5) and completion within 64 cycles.
+* The token entry is chosen 11 cycles (``RESULT_DELAY + 2``) before its token
+  cycle. An attempt issued in the choice cycle then has its result in the
+  cycle before, so the entry is out of flight when its token cycle comes. With
+  10 cycles the token can find its entry in flight (``short_token_lead``).
+* Between its choice and its token cycle the token entry blocks younger
+  entries to its bank as any waiting entry does, and in its token cycle it is
+  the only eligible entry, so no new request bypasses into the issue register
+  in that cycle.
 * If a replay count with a reservation were used again, the reservation must
   be kept for the source core of the nacked request, derived from the input
   and the source digits, and not for the input. It is cleared when that core's

@@ -12,14 +12,16 @@ SWITCHES = 16
 STAGES = (1, 2, 3)
 REPLAY_ENTRIES = 7
 AGE_SHIFT = 3
-MAX_AGE = 63
+MAX_AGE = 62
+TOKEN_AGE = 63
+SLOTS = 64
+TOKEN_LEAD = 11
 WINDOW = 9
 NACK_RETURN = 9
 RING = 32
 
 # Replay bound of the periodic pattern. The victim loses to fresh competitors
-# until its age is higher than theirs. Random and hot-spot traffic have no such
-# bound.
+# until its age is higher than theirs.
 PERIODIC_REPLAY_BOUND = 5
 
 # grant delay lines, cycles from a stage's grant to its response mux
@@ -27,6 +29,13 @@ RESPONSE_DELAY = {1: 14, 2: 8, 3: 4}
 
 HOT_BANKS = (0, 1, 2, 3)
 LATENCY_GAP = 16
+
+# spinning cores, the sustained hot spot and the sweep behind cleared enables
+SPIN_BANK = 22
+SUSTAINED_BANK = 22
+SUSTAINED_OFFER = 0.6
+SUSTAINED_HOT = 0.4
+SWEEP_DISABLED_BANKS = (22, 55)
 
 FREE = 0
 WAITING = 1
@@ -108,7 +117,7 @@ def enable_index(stage, switch, output):
 
 class Request:
     __slots__ = ("ident", "core", "bank", "seq", "accepted", "replays", "bank_cycle",
-                 "response_cycle", "responses", "age", "head", "route")
+                 "response_cycle", "responses", "age", "head", "route", "tokens")
 
     def __init__(self, ident, core, bank, seq, accepted):
         self.ident = ident
@@ -123,16 +132,19 @@ class Request:
         self.age = 0
         self.head = 1
         self.route = bank
+        self.tokens = 0
 
 
 class Entry:
-    __slots__ = ("state", "request", "lead", "nacked")
+    __slots__ = ("state", "request", "lead", "nacked", "passed", "token")
 
     def __init__(self):
         self.state = FREE
         self.request = None
         self.lead = False
         self.nacked = False
+        self.passed = False
+        self.token = False
 
 
 class CorePort:
@@ -152,9 +164,10 @@ class CorePort:
 
 
 class Network:
-    def __init__(self, entries, enables, replay_bound):
+    def __init__(self, entries, enables, replay_bound, token):
         self.enables = enables
         self.replay_bound = replay_bound
+        self.token = token
         self.over_bound = []
         self.forward = tile_links()
         check(self.forward == butterfly_links(), "tile links do not form the butterfly")
@@ -221,6 +234,12 @@ class Network:
                 else:
                     candidates.append((port, request))
 
+            tokens = [request for _, request in group if request.age == TOKEN_AGE]
+            check(len(tokens) <= 1, "two token requests at stage %d switch %d" % (stage, switch))
+            for _, request, cause in losers:
+                check(request.age != TOKEN_AGE or cause == "disabled",
+                      "token request %d nacked by %s at stage %d" % (request.ident, cause, stage))
+
             # highest age, then round robin from the pointer
             winner = None
             if candidates:
@@ -237,6 +256,7 @@ class Network:
                 self.pointer[stage][key] = (best[1] + 1) % 4
                 for port, request in candidates:
                     if port != winner[0]:
+                        check(request.age != TOKEN_AGE, "token request %d lost stage %d" % (request.ident, stage))
                         losers.append((port, request, "arbitration"))
 
             if winner is not None:
@@ -384,6 +404,8 @@ class Network:
                 new_entry.state = WAITING
                 new_entry.request = request
                 new_entry.lead = False
+                new_entry.passed = True
+                new_entry.token = False
 
             # nack or confirmation of the issue nine cycles back
             slot = (cycle - NACK_RETURN) % RING
@@ -407,34 +429,75 @@ class Network:
                 entry.state = FREE
                 entry.request = None
                 entry.lead = False
+                entry.token = False
 
-            # one issue, oldest eligible first
+            # entries free to issue, oldest first
             held = [other for other in port.entries if other.state != FREE]
             held.sort(key=lambda other: other.request.seq)
-            chosen = None
-            head = 1
+            ready = []
             blocked_banks = set()
             held_banks = set()
             for other in held:
                 bank = other.request.bank
                 # a nacked entry blocks its bank at once but replays from the next cycle
-                if other.state == WAITING and chosen is None and bank not in blocked_banks and not other.nacked:
-                    chosen = other
-                    head = 0 if bank in held_banks else 1
+                if other.state == WAITING and bank not in blocked_banks and not other.nacked:
+                    ready.append((other, 0 if bank in held_banks else 1))
                 held_banks.add(bank)
                 if other.state != IN_FLIGHT or other.lead:
                     blocked_banks.add(bank)
             for other in held:
                 other.nacked = False
 
+            # token cycle, then the oldest entry not waiting for its token
+            slot = cycle % SLOTS
+            chosen = None
+            age = None
+            if self.token and slot == core:
+                for other, head in ready:
+                    if other.token:
+                        check(head == 1, "token entry of core %d is not a chain head" % core)
+                        chosen, age = other, TOKEN_AGE
+                        other.request.tokens += 1
+                for other in held:
+                    other.token = False
+            if chosen is None:
+                for other, head in ready:
+                    if not other.token:
+                        chosen = other
+                        break
             if chosen is not None:
                 chosen.state = IN_FLIGHT
                 request = chosen.request
-                request.age = min(MAX_AGE, (cycle >> AGE_SHIFT) - (request.accepted >> AGE_SHIFT))
-                request.head = head
+                if age is None:
+                    age = min(MAX_AGE, (cycle >> AGE_SHIFT) - (request.accepted >> AGE_SHIFT))
+                request.age = age
+                request.head = 0 if any(other.request.bank == request.bank for other in held
+                                        if other.request.seq < request.seq) else 1
                 request.route = request.bank
                 port.in_flight[(cycle + 1) % RING] = chosen
                 self.stage_input[1].setdefault(cycle + 1, []).append((core >> 2, core & 3, request))
+
+            # token choice, oldest chain head not chosen in this pass
+            if self.token and slot == (core - TOKEN_LEAD) % SLOTS:
+                heads = []
+                banks = set()
+                for other in held:
+                    if other is new_entry:
+                        continue
+                    if other.request.bank not in banks:
+                        heads.append(other)
+                    banks.add(other.request.bank)
+                pool = [other for other in heads if not other.passed]
+                if not pool:
+                    for other in port.entries:
+                        if other is not new_entry:
+                            other.passed = False
+                    pool = heads
+                for other in port.entries:
+                    other.token = False
+                if pool:
+                    pool[0].passed = True
+                    pool[0].token = True
 
             port.ready = (not self.hold) and any(other.state == FREE for other in port.entries)
 
@@ -464,6 +527,12 @@ class Traffic:
             self.active = []
         self.sample = 0
         self.next_sample = 10
+        self.sweep = []
+        if pattern == "sweep":
+            for core in range(CORES):
+                order = list(range(BANKS))
+                self.random.shuffle(order)
+                self.sweep.append(order)
 
     def offers(self, cycle, network, stopped):
         offers = [None] * CORES
@@ -491,18 +560,31 @@ class Traffic:
 
         for core in self.active:
             if self.pending[core] is None:
-                if self.pattern == "permutation":
-                    c2, c1, c0 = digits(core)
-                    bank = 16 * c0 + 4 * c2 + c1
-                elif self.pattern == "random":
-                    bank = self.random.randrange(BANKS)
-                else:
-                    bank = self.random.choice(HOT_BANKS)
-                self.pending[core] = bank
+                self.pending[core] = self.draw(core)
             offers[core] = self.pending[core]
-            if network.cores[core].ready:
+            if offers[core] is not None and network.cores[core].ready:
                 self.pending[core] = None
         return offers
+
+    def draw(self, core):
+        if self.pattern == "permutation":
+            c2, c1, c0 = digits(core)
+            return 16 * c0 + 4 * c2 + c1
+        if self.pattern == "random":
+            return self.random.randrange(BANKS)
+        if self.pattern == "hotspot":
+            return self.random.choice(HOT_BANKS)
+        if self.pattern == "spin":
+            return SPIN_BANK
+        if self.pattern == "sustained":
+            if self.random.random() >= SUSTAINED_OFFER:
+                return None
+            if self.random.random() < SUSTAINED_HOT:
+                return SUSTAINED_BANK
+            return self.random.randrange(BANKS)
+        if self.sweep[core]:
+            return self.sweep[core].pop(0)
+        return None
 
 
 def percentile(values, fraction):
@@ -510,12 +592,43 @@ def percentile(values, fraction):
     return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
 
 
-def run(pattern, entries, cycles, seed, replay_bound, disabled, enable_at, drain_limit):
+def wait_bound(entries):
+    # the entry is chosen at the latest at its core's (2 * entries - 1)th choice while held
+    return SLOTS * (2 * entries - 1) + TOKEN_LEAD + 16
+
+
+def path_enables(core, bank):
+    b2, b1, _ = digits(bank)
+    c1 = (core >> 2) & 3
+    return (enable_index(1, core >> 2, b2), enable_index(2, 4 * b2 + c1, b1), enable_index(3, bank >> 2, bank & 3))
+
+
+def longest_silence(requests):
+    # longest time a core held a request and had no response
+    longest = 0
+    by_core = {}
+    for request in requests:
+        by_core.setdefault(request.core, []).append(request)
+    for own in by_core.values():
+        own.sort(key=lambda request: request.response_cycle)
+        earliest = [0] * len(own)
+        low = None
+        for index in range(len(own) - 1, -1, -1):
+            low = own[index].accepted if low is None else min(low, own[index].accepted)
+            earliest[index] = low
+        previous = 0
+        for index, request in enumerate(own):
+            longest = max(longest, request.response_cycle - max(previous, earliest[index]))
+            previous = request.response_cycle
+    return longest
+
+
+def run(pattern, entries, cycles, seed, replay_bound, disabled, enable_at, drain_limit, token):
     enables = [True] * 192
     for index in disabled:
         enables[index] = False
     bound = replay_bound if not disabled else None
-    network = Network(entries, enables, bound)
+    network = Network(entries, enables, bound, token)
     traffic = Traffic(pattern, seed)
     # the first few thousand cycles run above the steady rate while the replay traffic builds up
     warm = cycles // 4
@@ -546,8 +659,11 @@ def run(pattern, entries, cycles, seed, replay_bound, disabled, enable_at, drain
     figures = {}
     requests = network.requests
     active = len(traffic.active)
-    if active:
+    if active and pattern != "sweep":
         figures[pattern + "_rate"] = accepted_window / (active * (cycles - warm))
+    if pattern == "spin":
+        arrivals = sum(1 for request in requests if warm <= request.bank_cycle < cycles)
+        figures["spin_bank_rate"] = arrivals / (cycles - warm)
     if pattern == "latency":
         figures["request_latency"] = max(request.bank_cycle - request.accepted for request in requests)
         figures["response_latency"] = max(request.response_cycle - request.bank_cycle - 2 for request in requests)
@@ -557,6 +673,25 @@ def run(pattern, entries, cycles, seed, replay_bound, disabled, enable_at, drain
     figures[pattern + "_replays_mean"] = sum(replays) / len(replays)
     figures[pattern + "_turnaround_p999"] = percentile(turnaround, 0.999)
     figures[pattern + "_turnaround_max"] = max(turnaround)
+
+    # waits count from acceptance, or from the return of the last disabled output on the path
+    held_off = set(disabled)
+    waits = []
+    returned = []
+    enabled = []
+    for request in requests:
+        if held_off.intersection(path_enables(request.core, request.bank)):
+            returned.append(request.response_cycle - max(request.accepted, enable_at))
+        else:
+            waits.append(request.response_cycle - request.accepted)
+            enabled.append(request)
+    figures[pattern + "_wait_max"] = max(waits)
+    if returned:
+        figures[pattern + "_wait_after_enable_max"] = max(returned)
+    figures[pattern + "_over_wait_bound"] = sum(1 for wait in waits + returned if wait > wait_bound(entries))
+    figures[pattern + "_silence_max"] = longest_silence(enabled)
+    figures[pattern + "_tokens_max"] = max(request.tokens for request in requests)
+
     for stage in STAGES:
         figures["%s_nacks_stage%d" % (pattern, stage)] = network.nack_count[stage]
     for cause, count in network.nack_cause.items():
@@ -566,17 +701,23 @@ def run(pattern, entries, cycles, seed, replay_bound, disabled, enable_at, drain
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pattern", required=True, choices=["permutation", "random", "hotspot", "periodic", "latency"])
+    parser.add_argument("--pattern", required=True,
+                        choices=["permutation", "random", "hotspot", "periodic", "latency", "spin", "sustained", "sweep"])
     parser.add_argument("--entries", type=int, default=REPLAY_ENTRIES)
     parser.add_argument("--cycles", type=int, default=12000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--replay-bound", type=int, default=None)
-    parser.add_argument("--disable", type=str, default="", help="output enables held at 0, comma separated")
+    parser.add_argument("--disable", type=str, default=None, help="output enables held at 0, comma separated")
     parser.add_argument("--enable-at", type=int, default=None, help="cycle at which the disabled outputs return")
     parser.add_argument("--drain-limit", type=int, default=20000)
+    parser.add_argument("--no-token", dest="token", action="store_false", help="issue without the token")
     options = parser.parse_args()
     if options.replay_bound is None and options.pattern == "periodic":
         options.replay_bound = PERIODIC_REPLAY_BOUND
+    if options.disable is None:
+        options.disable = ""
+        if options.pattern == "sweep":
+            options.disable = ",".join(str(enable_index(3, bank >> 2, bank & 3)) for bank in SWEEP_DISABLED_BANKS)
 
     check(4 <= options.entries <= 8, "entries must be 4 to 8")
     disabled = [int(item) for item in options.disable.split(",") if item]
@@ -585,7 +726,7 @@ def main():
     started = time.time()
     try:
         figures, network, last = run(options.pattern, options.entries, options.cycles, options.seed,
-                                     options.replay_bound, disabled, enable_at, options.drain_limit)
+                                     options.replay_bound, disabled, enable_at, options.drain_limit, options.token)
     except ModelError as error:
         print("MODEL FAIL: %s" % error)
         return 1
@@ -598,25 +739,39 @@ def main():
             print("FIGURE %s %d" % (name, value))
 
     requests = network.requests
-    print("pattern %s, %d entries, seed %d, %d cycles of traffic, idle at cycle %d, %.1f s"
-          % (options.pattern, options.entries, options.seed, options.cycles, last, elapsed))
+    print("pattern %s, %d entries, seed %d, token %s, %d cycles of traffic, idle at cycle %d, %.1f s"
+          % (options.pattern, options.entries, options.seed, "on" if options.token else "off",
+             options.cycles, last, elapsed))
     print("%d requests, each answered once, order per core and bank held at the banks and cores"
           % len(requests))
+
+    status = 0
+    bound = wait_bound(options.entries)
+    over = figures[options.pattern + "_over_wait_bound"]
+    longest = max(figures[options.pattern + "_wait_max"], figures.get(options.pattern + "_wait_after_enable_max", 0))
+    if not options.token:
+        print("wait bound not checked without the token, %d requests over %d cycles, longest wait %d"
+              % (over, bound, longest))
+    elif over:
+        print("MODEL FAIL: %d requests waited more than %d cycles, longest wait %d" % (over, bound, longest))
+        status = 1
+    else:
+        print("wait bound %d held, longest wait %d" % (bound, longest))
+
     most = figures[options.pattern + "_replays_max"]
     if options.replay_bound is None:
         print("replay bound not checked, most replays %d" % most)
-        return 0
-    if disabled:
+    elif disabled:
         print("replay bound not checked (outputs %s disabled until cycle %d), most replays %d"
               % (options.disable, enable_at, most))
-        return 0
-    if network.over_bound:
+    elif network.over_bound:
         print("MODEL FAIL: %d requests replayed more than %d times, most replays %d (request %d, core %d, bank %d)"
               % (len(network.over_bound), options.replay_bound, most, network.over_bound[0].ident,
                  network.over_bound[0].core, network.over_bound[0].bank))
-        return 1
-    print("replay bound %d held, most replays %d" % (options.replay_bound, most))
-    return 0
+        status = 1
+    else:
+        print("replay bound %d held, most replays %d" % (options.replay_bound, most))
+    return status
 
 
 if __name__ == "__main__":

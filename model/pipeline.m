@@ -72,6 +72,27 @@
 #ifndef RESERVE_BY_SOURCE
 #define RESERVE_BY_SOURCE true
 #endif
+#ifndef USE_TOKEN
+#define USE_TOKEN USE_AGE
+#endif
+#ifndef USE_PASSES
+#define USE_PASSES true
+#endif
+#ifndef SLOT_COUNT
+#define SLOT_COUNT 24
+#endif
+#ifndef TOKEN_LEAD_CYCLES
+#define TOKEN_LEAD_CYCLES 11
+#endif
+#ifndef AGE_SATURATION
+#define AGE_SATURATION (USE_TOKEN ? AGE_LIMIT - 1 : AGE_LIMIT)
+#endif
+#ifndef HOLD_LIMIT
+#define HOLD_LIMIT AGE_LIMIT
+#endif
+#ifndef USE_DISABLED_BANK
+#define USE_DISABLED_BANK false
+#endif
 
 const
   CORES : 3;
@@ -86,6 +107,8 @@ const
   MAX_COUNT : TOP_COUNT;
   AGE_ON : USE_AGE;
   MAX_AGE : AGE_LIMIT;
+  SATURATION : AGE_SATURATION;
+  HOLD_BOUND : HOLD_LIMIT;
   AGE_UNIT : 8;
   WINDOW : WINDOW_LENGTH;
 
@@ -117,6 +140,17 @@ const
   SOURCE_RESERVE : RESERVE_BY_SOURCE;
   EXCLUSIVE_RESERVE : RESERVE_EXCLUSIVE;
 
+  -- slot counter, whose low bits are the age prescaler
+  TOKEN_ON : USE_TOKEN;
+  PASSES_ON : USE_PASSES;
+  SLOTS : TOKEN_ON ? SLOT_COUNT : AGE_UNIT;
+  TOKEN_LEAD : TOKEN_LEAD_CYCLES;
+  CHOSEN : 2 * ENTRIES - 1;
+
+  -- the stage-3 output of bank 1 can be held disabled for a whole run
+  DISABLED_ON : USE_DISABLED_BANK;
+  DISABLED_BANK : 1;
+
 type
   core_t : 0..CORES-1;
   source_t : 0..CORES;
@@ -126,7 +160,9 @@ type
   bit_t : 0..1;
   count_t : 0..MAX_COUNT;
   age_t : 0..MAX_AGE;
-  tick_t : 0..AGE_UNIT-1;
+  hold_t : 0..HOLD_BOUND;
+  slot_t : 0..SLOTS-1;
+  choices_t : 0..CHOSEN;
   replay_t : 0..REPLAY_BOUND;
   wait_t : 0..WAIT_BOUND;
   position_t : 0..DEPTH-1;
@@ -150,11 +186,14 @@ type
     write : boolean;
     data : bit_t;
     count : count_t;
-    age : age_t;
+    age : hold_t;
     lead : boolean;
     replays : replay_t;
     waited : wait_t;
     reached : boolean;
+    passed : boolean;
+    token : boolean;
+    choices : choices_t;
   end;
 
   slot_r : record
@@ -196,7 +235,7 @@ var
   periodic_count : count_t;
   periodic_replays : replay_t;
   periodic_age : age_t;
-  tick : tick_t;
+  slot_counter : slot_t;
 
   -- set between a clock edge and the acceptance of the requests of that cycle
   accepting : boolean;
@@ -314,6 +353,49 @@ begin
       flight[c][a].entry := flight[c][a].entry - 1;
     end;
   end;
+end;
+
+function disabled_path(b : bank_t) : boolean;
+begin
+  return DISABLED_ON & b = DISABLED_BANK;
+end;
+
+-- token
+
+-- model cores 0, 1 and 2 stand for cores 0, 1 and 4 of the block
+function token_slot(c : core_t) : slot_t;
+begin
+  return c = 2 ? 4 : c;
+end;
+
+function token_now(c : core_t) : boolean;
+begin
+  return TOKEN_ON & slot_counter = token_slot(c);
+end;
+
+function choice_now(c : core_t) : boolean;
+begin
+  return TOKEN_ON & slot_counter = (token_slot(c) + SLOTS - TOKEN_LEAD) % SLOTS;
+end;
+
+function token_entry(c : core_t; k : entry_t) : boolean;
+begin
+  return held(c, k) & buffer[c][k].token;
+end;
+
+-- no older entry to its bank is held, not counting one confirmed in this cycle
+function chain_head(c : core_t; k : entry_t) : boolean;
+begin
+  return held(c, k) & !released_now(c, k)
+       & !exists j : entry_t do
+            older(c, j, k) & same_bank(c, j, k) & !released_now(c, j)
+          endexists;
+end;
+
+-- choices that an entry may see go to others while it is held
+function choice_limit(c : core_t) : choices_t;
+begin
+  return 2 * (entry_limit(c) + 1) - 2;
 end;
 
 function arrival_allowed(c : core_t; a : arrival_t) : boolean;
@@ -473,7 +555,7 @@ begin
   periodic_count := 0;
   periodic_replays := 0;
   periodic_age := 0;
-  tick := 0;
+  slot_counter := 0;
 
   accepting := false;
   undefine accept_ready;
@@ -487,7 +569,11 @@ rule "clock edge"
 ==>
 var
   issue_old : array[core_t] of boolean;
+  issue_token : array[core_t] of boolean;
   issue_entry : array[core_t] of entry_t;
+  choice_made : array[core_t] of boolean;
+  choice_entry : array[core_t] of entry_t;
+  new_pass : array[core_t] of boolean;
   nack_now : array[core_t] of array[position_t] of boolean;
   requests : requests_t;
   window_nacked : flags_t;
@@ -499,14 +585,41 @@ var
   accessed : array[bank_t] of boolean;
   periodic_present : boolean;
 begin
-  -- issue select, oldest eligible entry first
+  -- issue select, the token entry in the token cycle, else the oldest eligible
+  -- entry that is not waiting for its token
   for c : core_t do
     issue_old[c] := false;
+    issue_token[c] := false;
     undefine issue_entry[c];
+    if token_now(c) then
+      for k2 : entry_t do
+        if token_entry(c, k2) then
+          assert eligible(c, k2) "token entry not eligible in its token cycle";
+          issue_old[c] := true;
+          issue_token[c] := true;
+          issue_entry[c] := k2;
+        end;
+      end;
+    end;
     for k2 : entry_t do
-      if !issue_old[c] & eligible(c, k2) then
+      if !issue_old[c] & eligible(c, k2) & !token_entry(c, k2) then
         issue_old[c] := true;
         issue_entry[c] := k2;
+      end;
+    end;
+
+    -- token choice, oldest chain head whose pass flag is clear
+    choice_made[c] := false;
+    new_pass[c] := false;
+    undefine choice_entry[c];
+    if choice_now(c) then
+      new_pass[c] := !PASSES_ON
+                   | !exists k2 : entry_t do chain_head(c, k2) & !buffer[c][k2].passed endexists;
+      for k2 : entry_t do
+        if !choice_made[c] & chain_head(c, k2) & (new_pass[c] | !buffer[c][k2].passed) then
+          choice_made[c] := true;
+          choice_entry[c] := k2;
+        end;
       end;
     end;
     for a : position_t do
@@ -547,6 +660,7 @@ begin
   arbitrate(STAGE1_INPUTS, requests, window_nacked, stage1, grant);
   for i : link_t do
     if live(i, STAGE1_POSITION) & !grant[i] then
+      assert !(TOKEN_ON & flight[i][STAGE1_POSITION].age = MAX_AGE) "token request nacked";
       nack_now[i][STAGE1_POSITION] := true;
     end;
     step_window(stage1_window[i], live(i, STAGE1_POSITION) & !grant[i]);
@@ -574,10 +688,18 @@ begin
       requests[PERIODIC_INPUT].count := periodic_count;
       requests[PERIODIC_INPUT].priority := AGE_ON ? periodic_age : periodic_count;
     end;
-    arbitrate(INPUTS, requests, window_nacked, stage3[b], grant);
+    if DISABLED_ON & b = DISABLED_BANK then
+      for n : input_t do
+        grant[n] := false;
+      end;
+    else
+      arbitrate(INPUTS, requests, window_nacked, stage3[b], grant);
+    end;
     for i : link_t do
       if live(stage3_core[i], STAGE3_POSITION) then
         if buffer[stage3_core[i]][flight[stage3_core[i]][STAGE3_POSITION].entry].bank = b & !grant[i] then
+          assert !(TOKEN_ON & flight[stage3_core[i]][STAGE3_POSITION].age = MAX_AGE & !disabled_path(b))
+                 "token request nacked";
           nack_now[stage3_core[i]][STAGE3_POSITION] := true;
           nacked_pair[i][b] := true;
         end;
@@ -606,22 +728,25 @@ begin
     periodic_phase := periodic_phase + 1 = PERIOD ? 0 : periodic_phase + 1;
   end;
 
-  -- ages count prescaler wraps since acceptance and saturate
+  -- entries count prescaler wraps since acceptance, and the issued age saturates
   if AGE_ON then
-    if tick = AGE_UNIT - 1 then
+    if slot_counter % AGE_UNIT = AGE_UNIT - 1 then
       for c : core_t do
         for k2 : entry_t do
           if held(c, k2) then
-            assert buffer[c][k2].age < MAX_AGE "request held through more prescaler periods than the age range";
-            buffer[c][k2].age := buffer[c][k2].age + 1;
+            if !disabled_path(buffer[c][k2].bank) then
+              assert buffer[c][k2].age < HOLD_BOUND "request held through more prescaler periods than the hold limit";
+              buffer[c][k2].age := buffer[c][k2].age + 1;
+            elsif buffer[c][k2].age < HOLD_BOUND then
+              buffer[c][k2].age := buffer[c][k2].age + 1;
+            end;
           end;
         end;
       end;
-      if PERIODIC_ON & periodic_replays > 0 & periodic_age < MAX_AGE then
+      if PERIODIC_ON & periodic_replays > 0 & periodic_age < SATURATION then
         periodic_age := periodic_age + 1;
       end;
     end;
-    tick := tick + 1 = AGE_UNIT ? 0 : tick + 1;
   end;
 
   -- banks
@@ -653,8 +778,10 @@ begin
       k := slot.entry;
       if slot.nacked then
         assert !buffer[c][k].reached "nacked request reached its bank";
-        assert buffer[c][k].replays < REPLAY_BOUND "replay bound exceeded";
-        buffer[c][k].replays := buffer[c][k].replays + 1;
+        if !disabled_path(buffer[c][k].bank) then
+          assert buffer[c][k].replays < REPLAY_BOUND "replay bound exceeded";
+          buffer[c][k].replays := buffer[c][k].replays + 1;
+        end;
         if buffer[c][k].count < MAX_COUNT then
           buffer[c][k].count := buffer[c][k].count + 1;
         end;
@@ -667,6 +794,9 @@ begin
         release(c, k);
         if issue_old[c] & issue_entry[c] > k then
           issue_entry[c] := issue_entry[c] - 1;
+        end;
+        if choice_made[c] & choice_entry[c] > k then
+          choice_entry[c] := choice_entry[c] - 1;
         end;
       end;
     end;
@@ -681,7 +811,8 @@ begin
     flight[c][0].valid := false;
 
     for k2 : entry_t do
-      if buffer[c][k2].state = Waiting & !(issue_old[c] & issue_entry[c] = k2) then
+      if buffer[c][k2].state = Waiting & !(issue_old[c] & issue_entry[c] = k2)
+         & !disabled_path(buffer[c][k2].bank) then
         assert buffer[c][k2].waited < WAIT_BOUND "wait bound exceeded";
         buffer[c][k2].waited := buffer[c][k2].waited + 1;
       end;
@@ -692,10 +823,50 @@ begin
       buffer[c][issue_entry[c]].waited := 0;
       flight[c][0].valid := true;
       flight[c][0].entry := issue_entry[c];
-      flight[c][0].age := AGE_ON ? buffer[c][issue_entry[c]].age : 0;
+      if !AGE_ON then
+        flight[c][0].age := 0;
+      elsif issue_token[c] then
+        flight[c][0].age := MAX_AGE;
+      elsif buffer[c][issue_entry[c]].age > SATURATION then
+        flight[c][0].age := SATURATION;
+      else
+        flight[c][0].age := buffer[c][issue_entry[c]].age;
+      end;
       flight[c][0].head := oldest_to_bank(c, issue_entry[c]);
       flight[c][0].nacked := false;
     end;
+
+    -- the token entry leaves normal issue from the next cycle to its token cycle
+    if token_now(c) | choice_now(c) then
+      for k2 : entry_t do
+        if held(c, k2) then
+          buffer[c][k2].token := false;
+        end;
+      end;
+    end;
+    if choice_now(c) then
+      for k2 : entry_t do
+        if held(c, k2) then
+          if new_pass[c] then
+            buffer[c][k2].passed := false;
+          end;
+          if !(choice_made[c] & choice_entry[c] = k2) & buffer[c][k2].choices != CHOSEN
+             & !disabled_path(buffer[c][k2].bank) then
+            assert buffer[c][k2].choices < choice_limit(c) "token choice bound exceeded";
+            buffer[c][k2].choices := buffer[c][k2].choices + 1;
+          end;
+        end;
+      end;
+      if choice_made[c] then
+        buffer[c][choice_entry[c]].passed := true;
+        buffer[c][choice_entry[c]].token := true;
+        buffer[c][choice_entry[c]].choices := CHOSEN;
+      end;
+    end;
+  end;
+
+  if AGE_ON | TOKEN_ON then
+    slot_counter := slot_counter + 1 = SLOTS ? 0 : slot_counter + 1;
   end;
 
   accepting := true;
@@ -736,6 +907,9 @@ begin
       buffer[c][k].replays := 0;
       buffer[c][k].waited := 0;
       buffer[c][k].reached := false;
+      buffer[c][k].passed := TOKEN_ON;
+      buffer[c][k].token := false;
+      buffer[c][k].choices := 0;
       if accept_bypass[c][bank] then
         buffer[c][k].state := Flying;
         flight[c][0].valid := true;

@@ -19,6 +19,10 @@ runs=(
   "short_window|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DWINDOW_LENGTH=8"
   "no_nack_bypass|pipeline|fail:out of acceptance order|-DCORE0_BANK_COUNT=1 -DUSE_NACK_BYPASS=false"
   "round_robin_only|pipeline|fail:replay bound exceeded|-DUSE_AGE=false -DUSE_RESERVATION=false -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DUSE_CORE0_WRITES=false -DTOP_COUNT=0 -DREPLAY_LIMIT=8"
+  "token_saturated|pipeline|pass|-DAGE_LIMIT=1 -DHOLD_LIMIT=6 -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DUSE_CORE0_WRITES=false -DREPLAY_LIMIT=3"
+  "saturated_no_token|pipeline|fail:held through more prescaler periods|-DUSE_TOKEN=false -DAGE_LIMIT=1 -DAGE_SATURATION=0 -DHOLD_LIMIT=6 -DUSE_PERIODIC=true -DCORE0_BANK_COUNT=1 -DENTRY_COUNT=1 -DUSE_CORE0_WRITES=false -DREPLAY_LIMIT=8"
+  "token_disabled|pipeline|pass|-DAGE_LIMIT=1 -DHOLD_LIMIT=12 -DUSE_DISABLED_BANK=true -DCORE0_BANK_COUNT=2 -DUSE_CORE0_WRITES=false -DUSE_CORE1=false -DREPLAY_LIMIT=9"
+  "short_token_lead|pipeline|fail:token entry not eligible|-DCORE0_BANK_COUNT=1 -DUSE_CORE1=false -DTOKEN_LEAD_CYCLES=10"
   "messages|messages|pass|-DARBITER=2"
   "messages_periodic|messages|pass|-DPERIODIC=1 -DCORE0_BANK1=false"
 )
