@@ -28,9 +28,8 @@ module icn_tb;
   // requests reach the last cycle of the window that the request before them opened
   localparam int WINDOW_CYCLES = 9;
   localparam int PACE_CYCLES = WINDOW_CYCLES;
-  // eight replays of 11 cycles make 11 age units, so requests accepted 88 cycles apart replay in the
-  // same cycles
-  localparam int AGE_OFFSET = 8 * REPLAY_CYCLES;
+  // older requests wait behind the disabled banks through more than one token choice
+  localparam int AGE_WAIT = 8 * REPLAY_CYCLES;
   // a follower issues at the edge after its lead's result at the soonest
   localparam int LEAD_GAP_CYCLES = RESULT_CYCLES + 1;
 
@@ -61,12 +60,12 @@ module icn_tb;
   // fresh competitors. a replay is allowed 3 cycles over its nominal 11.
   localparam int VICTIM_BOUND = REQUEST_CYCLES + 5 * (REPLAY_CYCLES + 3) + BANK_CYCLES +
                                 RESPONSE_CYCLES;
-  // the specification gives no fixed bound for random or hot-spot traffic, so elsewhere the
-  // bound only catches starvation. under a hot spot the bound is ten cycles for each replay
-  // entry that one hot bank can expect to serve (448 entries shared by the hot banks).
-  localparam int HOT_CYCLES_PER_ENTRY = 10;
-  localparam int ENTRIES = 7;
-  localparam int STARVATION_BOUND = 2000;
+  // every request on enabled outputs, from acceptance or from the enable that frees its path
+  localparam int RESPONSE_BOUND = 859;
+
+  // token slots
+  localparam int SLOTS = 64;
+  localparam int TOKEN_LEAD = RESULT_CYCLES + 2;
 
   // ports
   logic clk = 1'b0;
@@ -243,7 +242,8 @@ module icn_tb;
   endtask
 
   // traffic settings
-  typedef enum int {IDLE, PERMUTE, UNIFORM, HOTSPOT, FIXED, ALTERNATE, PACED, SINGLE} pattern_t;
+  typedef enum int {IDLE, PERMUTE, UNIFORM, HOTSPOT, FIXED, ALTERNATE, PACED, SINGLE, SPIN, MIXED,
+                    SWEEP} pattern_t;
 
   pattern_t pattern [CORES];
   int offer_percent [CORES];
@@ -258,7 +258,12 @@ module icn_tb;
   int own_read_percent = 50;
   int word_span = 16;
   bit junk_when_stalled = 1'b0;
-  int latency_bound = STARVATION_BOUND;
+  int latency_bound = RESPONSE_BOUND;
+  int spin_bank = 22;
+  logic [9:0] spin_word = 10'd176;
+  int hot_percent = 40;
+  int sweep_order [CORES][BANKS];
+  int sweep_next [CORES];
   bit exact_latency = 1'b0;
   bit engine_on = 1'b0;
 
@@ -290,6 +295,8 @@ module icn_tb;
   bit record_expect_valid [RECORDS];
   logic [31:0] record_expect [RECORDS];
   int record_bound [RECORDS];
+  longint record_from [RECORDS];
+  bit record_blocked [RECORDS];
   int next_record = 0;
   int live_records = 0;
 
@@ -320,6 +327,9 @@ module icn_tb;
   longint window_cycles = 0;
   bit window_open = 1'b0;
   int request_latency_max = 0;
+  int phase_wait_max = 0;
+  int bank_wait_max [BANKS];
+  longint bank_requests [BANKS];
   int response_latency_max = 0;
   int total_latency_max = 0;
   int busy_sure [HISTORY];
@@ -338,10 +348,19 @@ module icn_tb;
 
   // output enables as written
   bit enable_mirror [OUTPUTS];
+  bit path_open [CORES][BANKS];
+
+  // bounds of the bench's own long loops, kept in variables so that the compiler does not unroll
+  // them into every place that the tasks are inlined
+  int loop_cores = CORES;
+  int loop_banks = BANKS;
 
   // hold as written
   bit expect_hold = 1'b0;
   longint hold_from_cycle = 0;
+
+  // the slot counter reads 0 in the first cycle out of reset
+  longint slot_origin = 0;
 
   // main reset episode
   bit main_episode = 1'b0;
@@ -419,6 +438,55 @@ module icn_tb;
     endcase
   endfunction
 
+  function automatic bit path_enabled(input int core, input int bank);
+    for (int stage = 1; stage <= 3; stage++) begin
+      if (!enable_mirror[stage_output(stage, core, bank)])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void refresh_paths();
+    for (int c = 0; c < loop_cores; c++)
+      for (int b = 0; b < loop_banks; b++)
+        path_open[c][b] = path_enabled(c, b);
+  endfunction
+
+  // first cycle from the given one in which the core chooses its token entry
+  function automatic longint next_choice(input int core, input longint from);
+    longint slot = (from - slot_origin) % SLOTS;
+    longint target = longint'((core - TOKEN_LEAD + SLOTS) % SLOTS);
+    return from + (target - slot + SLOTS) % SLOTS;
+  endfunction
+
+  // a core that holds one entry replays it 11 cycles after each nacked attempt. a choice in the
+  // cycle before the attempt or while it is in flight moves the replay to the token cycle, where
+  // it carries age 63.
+  function automatic longint replay_edge(input int core, input longint accepted, input longint issue,
+                                         output bit token);
+    longint choice = next_choice(core, issue - 1 > accepted + 1 ? issue - 1 : accepted + 1);
+    token = choice <= issue + RESULT_CYCLES;
+    return token ? choice + TOKEN_LEAD + 1 : issue + REPLAY_CYCLES;
+  endfunction
+
+  function automatic int decide_offset(input int stage);
+    return stage == 1 ? 0 : stage == 2 ? 3 : 5;
+  endfunction
+
+  // issue edge of the first attempt of a lone entry that meets the stage after it was enabled
+  function automatic longint enabled_attempt(input int core, input longint accepted, input int stage,
+                                             input longint enabled, output int nacks,
+                                             output bit token);
+    longint issue = accepted + 1;
+    nacks = 0;
+    token = 1'b0;
+    while (issue + decide_offset(stage) < enabled) begin
+      issue = replay_edge(core, accepted, issue, token);
+      nacks++;
+    end
+    return issue;
+  endfunction
+
   function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data,
                                         input logic [3:0] strobes);
     logic [31:0] result = old;
@@ -438,14 +506,11 @@ module icn_tb;
     return -1;
   endfunction
 
-  function automatic int hot_bound();
-    return HOT_CYCLES_PER_ENTRY * ENTRIES * CORES / hot_count;
-  endfunction
-
   function automatic int choose_bank(input int core);
     case (pattern[core])
       UNIFORM: return random_below(BANKS);
       HOTSPOT: return hot_banks[random_below(hot_count)];
+      MIXED: return random_below(100) < hot_percent ? hot_banks[0] : random_below(BANKS);
       default: begin
         if (detour_percent > 0 && random_below(100) < detour_percent)
           return phase_bank(neighbour(core), stream_phase);
@@ -529,6 +594,8 @@ module icn_tb;
     record_late[id] = 1'b0;
     record_discard[id] = main_episode && cycle >= main_fall;
     record_bound[id] = core_bound[core] >= 0 ? core_bound[core] : latency_bound;
+    record_from[id] = cycle;
+    record_blocked[id] = !path_open[core][bank];
     record_expect_valid[id] = 1'b0;
     if (pending_write[core]) begin
       if (owned)
@@ -672,6 +739,7 @@ module icn_tb;
       request_latency_max = latency;
 
     bank_access(bank, id);
+    bank_requests[bank]++;
     record_arrive[id] = cycle;
     pair_seen[source][bank] = 1'b1;
     arrive_queue[source].delete(position);
@@ -729,9 +797,13 @@ module icn_tb;
       total_latency_max = int'(cycle - record_accept[id]);
     if (int'(cycle - record_accept[id]) > core_latency_max[core])
       core_latency_max[core] = int'(cycle - record_accept[id]);
+    if (int'(cycle - record_from[id]) > phase_wait_max)
+      phase_wait_max = int'(cycle - record_from[id]);
+    if (int'(cycle - record_from[id]) > bank_wait_max[record_bank[id]])
+      bank_wait_max[record_bank[id]] = int'(cycle - record_from[id]);
     if (overdue(id))
-      fail($sformatf("response to %s came after %0d cycles, bound %0d", describe(id),
-                     cycle - record_accept[id], record_bound[id]));
+      fail($sformatf("response to %s came %0d cycles after cycle %0d, bound %0d", describe(id),
+                     cycle - record_from[id], record_from[id], record_bound[id]));
 
     respond_queue[core].delete(position);
     if (record_discard[id])
@@ -741,8 +813,24 @@ module icn_tb;
     release_record(id);
   endfunction
 
+  // a request behind a disabled output has no bound until the output is enabled again
   function automatic bit overdue(input int id);
-    return record_bound[id] > 0 && !record_late[id] && cycle - record_accept[id] > record_bound[id];
+    return record_bound[id] > 0 && !record_blocked[id] && !record_late[id] &&
+           cycle - record_from[id] > record_bound[id];
+  endfunction
+
+  // the bound of a request freed by an enable counts from the enable's first cycle in force
+  function automatic void rebase_bounds(input longint enabled);
+    for (int c = 0; c < loop_cores; c++) begin
+      foreach (arrive_queue[c][i]) begin
+        int id = arrive_queue[c][i];
+        if (record_blocked[id] && path_open[c][record_bank[id]]) begin
+          record_blocked[id] = 1'b0;
+          record_from[id] = enabled;
+          record_bound[id] = RESPONSE_BOUND;
+        end
+      end
+    end
   endfunction
 
   function automatic void check_bounds();
@@ -750,16 +838,16 @@ module icn_tb;
       foreach (arrive_queue[c][i]) begin
         int id = arrive_queue[c][i];
         if (overdue(id)) begin
-          fail($sformatf("%s has not reached its bank after %0d cycles", describe(id),
-                         cycle - record_accept[id]));
+          fail($sformatf("%s has not reached its bank %0d cycles after cycle %0d", describe(id),
+                         cycle - record_from[id], record_from[id]));
           record_late[id] = 1'b1;
         end
       end
       foreach (respond_queue[c][i]) begin
         int id = respond_queue[c][i];
         if (overdue(id)) begin
-          fail($sformatf("%s has had no response after %0d cycles", describe(id),
-                         cycle - record_accept[id]));
+          fail($sformatf("%s has had no response %0d cycles after cycle %0d", describe(id),
+                         cycle - record_from[id], record_from[id]));
           record_late[id] = 1'b1;
         end
       end
@@ -838,7 +926,7 @@ module icn_tb;
           form_workload(c);
           present = pending_valid[c];
         end
-        UNIFORM, HOTSPOT, FIXED: begin
+        UNIFORM, HOTSPOT, FIXED, MIXED: begin
           if (!pending_valid[c] && (first || random_below(100) < offer_percent[c]))
             void'(form_request(c, choose_bank(c), random_below(100) < write_percent));
           present = pending_valid[c];
@@ -847,6 +935,17 @@ module icn_tb;
           if (!pending_valid[c] && cycle % 2 == parity[c] && random_below(100) < offer_percent[c])
             void'(form_request(c, fixed_bank[c], random_below(100) < write_percent));
           present = pending_valid[c] && cycle % 2 == parity[c];
+        end
+        SPIN: begin
+          if (!pending_valid[c] && form_request(c, spin_bank, 1'b0))
+            pending_addr[c] = {spin_word, 6'(spin_bank)};
+          present = pending_valid[c];
+        end
+        SWEEP: begin
+          if (!pending_valid[c] && sweep_next[c] < BANKS &&
+              form_request(c, sweep_order[c][sweep_next[c]], random_below(100) < write_percent))
+            sweep_next[c]++;
+          present = pending_valid[c];
         end
         PACED: begin
           if (!pending_valid[c] && cycle % PACE_CYCLES == 0)
@@ -1081,11 +1180,15 @@ module icn_tb;
     logic [31:0] word;
     if (value)
       enable_mirror[output_index] = 1'b1;
+    refresh_paths();
     for (int i = 0; i < 32; i++)
       word[i] = enable_mirror[32 * (output_index / 32) + i];
     word[output_index % 32] = value;
     apb_write(address, word);
     enable_mirror[output_index] = value;
+    refresh_paths();
+    if (value)
+      rebase_bounds(access_edge(1'b1) + ENABLE_EDGES);
   endtask
 
   // resets
@@ -1105,8 +1208,10 @@ module icn_tb;
     rst_n = 1'b1;
     main_rise = cycle;
     first_ready_cycle = cycle + main_release_cycles() + 1;
+    slot_origin = cycle + main_release_cycles();
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
+    refresh_paths();
   endtask
 
   task automatic apb_reset_assert();
@@ -1154,9 +1259,11 @@ module icn_tb;
     presetn = 1'b1;
     main_rise = cycle;
     first_ready_cycle = cycle + main_release_cycles() + 1;
+    slot_origin = cycle + main_release_cycles();
     apb_rise = pclk_cycle;
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
+    refresh_paths();
   endtask
 
   task automatic wait_main_out_of_reset();
@@ -1336,6 +1443,7 @@ module icn_tb;
       core_accepted[c] = 0;
       last_accept[c] = -1;
       offer_from[c] = -1;
+      sweep_next[c] = BANKS;
       core_answered[c] = 0;
       core_latency_max[c] = 0;
       ready_low_since[c] = 0;
@@ -1356,6 +1464,8 @@ module icn_tb;
     for (int b = 0; b < BANKS; b++) begin
       drive_rdata[b] = '0;
       hot_banks[b] = b;
+      bank_requests[b] = 0;
+      bank_wait_max[b] = 0;
       for (int s = 0; s < 4; s++)
         pipe_valid[b][s] = 1'b0;
       for (int w = 0; w < WORDS; w++)
@@ -1366,6 +1476,7 @@ module icn_tb;
       record_live[i] = 1'b0;
     for (int i = 0; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b1;
+    refresh_paths();
     // both resets are low from time zero and never fall, so each synchronizer clears only at its
     // first clock edge, and its two register stages and the output registers take the next three
     main_fall = 1;
@@ -1682,6 +1793,8 @@ module icn_tb;
     int follower;
     int last = -1;
     int rival_id;
+    longint replay;
+    bit token;
 
     send_single(core, bank, 1'b0);
     wait_core_quiet(core, 100);
@@ -1709,11 +1822,14 @@ module icn_tb;
                      stage, position, core, rival));
       return;
     end
+    // the lead replays 11 cycles after its nack, or in its token cycle when chosen meanwhile
+    replay = replay_edge(core, accepted, accepted + 1, token);
     if (record_arrive[rival_id] - accepted != REQUEST_CYCLES ||
-        record_arrive[lead] - accepted != REQUEST_CYCLES + REPLAY_CYCLES) begin
-      fail($sformatf("stage %0d window position %0d: bank %0d took core %0d after %0d cycles and %s after %0d, expected %0d and %0d",
+        record_arrive[lead] != replay + REQUEST_CYCLES - 1) begin
+      fail($sformatf("stage %0d window position %0d: bank %0d took core %0d after %0d cycles and %s after %0d, expected %0d and %0d%s",
                      stage, position, bank, rival, record_arrive[rival_id] - accepted, describe(lead),
-                     record_arrive[lead] - accepted, REQUEST_CYCLES, REQUEST_CYCLES + REPLAY_CYCLES));
+                     record_arrive[lead] - accepted, REQUEST_CYCLES,
+                     replay + REQUEST_CYCLES - 1 - accepted, token ? " with the token" : ""));
       return;
     end
     if (record_arrive[follower] < record_arrive[lead] + LEAD_GAP_CYCLES)
@@ -1728,6 +1844,60 @@ module icn_tb;
                      position, stage, count_after - count_before, expected));
   endtask
 
+  // every core spins on one word, offering its next read in the cycle after each acceptance, with
+  // no register written since reset. each cycle's token holder has a read of that word chosen,
+  // which every stage grants, and a normal grant to the bank needs a cycle without one. out of the
+  // first pass the bank therefore takes a request in nearly every cycle, where replays in step
+  // would leave it one in 11, and the check asks for 10 in 11.
+  task automatic spin_on_word(input int warm, input int window, input int length);
+    longint start_count;
+    int silent = 0;
+    real rate;
+    junk_when_stalled = 1'b0;
+    main_reset_pulse(MAIN_RESET_NS);
+    wait_main_out_of_reset();
+    phase_wait_max = 0;
+    for (int c = 0; c < CORES; c++)
+      core_answered[c] = 0;
+    set_all(SPIN, 100);
+    wait_cycles(warm);
+    start_count = bank_requests[spin_bank];
+    wait_cycles(window);
+    rate = real'(bank_requests[spin_bank] - start_count) / real'(window);
+    wait_cycles(length - warm - window);
+    for (int c = 0; c < CORES; c++)
+      if (core_answered[c] == 0)
+        silent++;
+    stop_traffic();
+    drain(RESPONSE_BOUND);
+    $display("spin on bank %0d word %0d: %0.2f requests per 11 cycles at the bank over cycles %0d to %0d of the spin, %0d cores without an answered read, longest wait %0d cycles, bound %0d",
+             spin_bank, spin_word, rate * REPLAY_CYCLES, warm, warm + window, silent,
+             phase_wait_max, RESPONSE_BOUND);
+    if (rate * REPLAY_CYCLES < REPLAY_CYCLES - 1)
+      fail($sformatf("bank %0d took %0.2f requests per 11 cycles with every core spinning on one word, expected at least %0d",
+                     spin_bank, rate * REPLAY_CYCLES, REPLAY_CYCLES - 1));
+    if (silent > 0)
+      fail($sformatf("%0d cores had no read of the spun word answered in %0d cycles", silent, length));
+  endtask
+
+  // every core offers a request in 60% of the cycles, 40% of them to one hot bank and the rest to
+  // random banks
+  task automatic sustained_hot_spot(input int length);
+    junk_when_stalled = 1'b1;
+    write_percent = 50;
+    own_read_percent = 50;
+    hot_banks[0] = 41;
+    hot_percent = 40;
+    phase_wait_max = 0;
+    for (int b = 0; b < BANKS; b++)
+      bank_wait_max[b] = 0;
+    set_all(MIXED, 60);
+    wait_cycles(length);
+    drain(RESPONSE_BOUND);
+    $display("sustained hot spot on bank %0d: longest wait %0d cycles to the hot bank, %0d in all, bound %0d",
+             hot_banks[0], bank_wait_max[hot_banks[0]], phase_wait_max, RESPONSE_BOUND);
+  endtask
+
   // hot spot, and periodic competitors at stage 1 and at stage 3
   task automatic test_hotspot(input int length, input int victims);
     junk_when_stalled = 1'b1;
@@ -1737,13 +1907,12 @@ module icn_tb;
     hot_banks[2] = 42;
     hot_banks[3] = 63;
     hot_count = 4;
-    latency_bound = hot_bound();
+    phase_wait_max = 0;
     set_all(HOTSPOT, 100);
     wait_cycles(length);
-    drain(hot_bound());
-    $display("hot spot on four banks: longest response %0d cycles, bound %0d", total_latency_max,
-             hot_bound());
-    latency_bound = STARVATION_BOUND;
+    drain(RESPONSE_BOUND);
+    $display("hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random: longest wait from acceptance to core_rsp_valid %0d cycles, bound %0d",
+             phase_wait_max, RESPONSE_BOUND);
 
     // cores 1 and 2 take stage-1 output 0 of switch (0, 0) in alternate cycles, core 0 reads bank 8
     junk_when_stalled = 1'b0;
@@ -2394,7 +2563,7 @@ module icn_tb;
     end
     if (counts_after[2] == 0)
       fail("NACK_COUNT3 still 0 under a hot spot");
-    drain(hot_bound());
+    drain(RESPONSE_BOUND);
 
     // every nack counted, the full permutation and then random parts of it
     for (int stage = 1; stage <= 3; stage++)
@@ -2442,22 +2611,31 @@ module icn_tb;
       end
   endtask
 
-  // a conflict-free set of single requests replays in step behind a stage with every output
-  // disabled, so that stage's counter grows by whole multiples of the set. the stage's two enable
-  // registers are written back one after the other, and the requests behind each arrive together.
+  // a conflict-free set of single requests replays behind a stage with every output disabled, each
+  // every 11 cycles but for the token cycles of its core, so the stage's counter holds the sum of
+  // their attempts. the stage's two enable registers are written back one after the other, and
+  // each request reaches its bank with its first attempt after its own register takes effect.
   task automatic lockstep_nacks(input int stage, input bit part);
     logic [11:0] address = ENABLE0 + 12'(8 * (stage - 1));
+    logic [11:0] counter = NACK_COUNT1 + 12'(4 * (stage - 1));
     bit member [CORES];
     int id [CORES];
     int members = 0;
     int waited = 0;
-    longint arrival [2] = '{-1, -1};
+    longint enabled [2];
+    longint performed;
+    longint issue;
+    int expected = 0;
+    int total = 0;
+    int nacks;
+    bit token;
     logic [31:0] count;
     logic [31:0] grown;
 
     hold_and_wait_idle(10);
     for (int i = 64 * (stage - 1); i < 64 * stage; i++)
       enable_mirror[i] = 1'b0;
+    refresh_paths();
     apb_write(address, 32'h0);
     apb_write(address + 12'h4, 32'h0);
     read_counters(counts_before);
@@ -2478,39 +2656,72 @@ module icn_tb;
     for (int c = 0; c < CORES; c++)
       id[c] = member[c] && arrive_queue[c].size() > 0 ? arrive_queue[c][0] : -1;
     wait_cycles(40 + random_below(40));
-    apb_read(NACK_COUNT1 + 12'(4 * (stage - 1)), count);
+
+    // a read performed at edge R holds the nacks decided up to cycle R-9
+    clear_pclk_edge(1);
+    performed = planned_edge(1);
+    @(posedge pclk);
+    apb_read(counter, count);
     grown = count - counts_before[stage - 1];
+    for (int c = 0; c < loop_cores; c++) begin
+      if (id[c] >= 0) begin
+        issue = record_accept[id[c]] + 1;
+        while (issue + decide_offset(stage) <= performed - COUNT_EDGES - 1) begin
+          expected++;
+          issue = replay_edge(c, record_accept[id[c]], issue, token);
+        end
+      end
+    end
     $display("stage %0d disabled: NACK_COUNT%0d grew by %0d with %0d requests", stage, stage, grown,
              members);
-    if (grown == 0 || grown % 32'(members) != 0)
-      fail($sformatf("NACK_COUNT%0d grew by %0d while %0d requests replayed together", stage, grown,
-                     members));
+    if (access_edge(1'b1) != performed)
+      fail($sformatf("NACK_COUNT%0d read planned at edge %0d was performed at %0d", stage, performed,
+                     access_edge(1'b1)));
+    else if (grown != 32'(expected))
+      fail($sformatf("NACK_COUNT%0d grew by %0d by edge %0d while %0d requests replayed, expected %0d",
+                     stage, grown, performed, members, expected));
 
     for (int i = 64 * (stage - 1); i < 64 * stage; i++)
       enable_mirror[i] = 1'b1;
-    apb_write(address, 32'hFFFF_FFFF);
-    apb_write(address + 12'h4, 32'hFFFF_FFFF);
+    refresh_paths();
+    for (int half = 0; half < 2; half++) begin
+      clear_pclk_edge(0);
+      performed = planned_edge(0);
+      apb_write(address + 12'(4 * half), 32'hFFFF_FFFF);
+      if (access_edge(1'b1) != performed)
+        fail($sformatf("enable write planned at edge %0d was performed at %0d", performed,
+                       access_edge(1'b1)));
+      enabled[half] = performed + ENABLE_EDGES;
+    end
+    rebase_bounds(enabled[1]);
     for (int c = 0; c < CORES; c++)
       if (member[c])
         wait_core_quiet(c, 500);
     read_counters(counts_after);
+
+    for (int c = 0; c < loop_cores; c++) begin
+      int half = stage_output(stage, c, permuted_bank(c)) / 32 % 2;
+     
+      if (!member[c])
+        continue;
+      if (id[c] < 0) begin
+        fail($sformatf("core %0d has no request behind the disabled stage %0d", c, stage));
+        continue;
+      end
+      issue = enabled_attempt(c, record_accept[id[c]], stage, enabled[half], nacks, token);
+      total += nacks;
+      if (record_arrive[id[c]] != issue + REQUEST_CYCLES - 1)
+        fail($sformatf("core %0d reached bank %0d in cycle %0d, expected %0d, its stage-%0d output enabled from cycle %0d",
+                       c, permuted_bank(c), record_arrive[id[c]], issue + REQUEST_CYCLES - 1, stage,
+                       enabled[half]));
+    end
     for (int s = 0; s < 3; s++)
       if (s != stage - 1 && counts_after[s] != counts_before[s])
         fail($sformatf("NACK_COUNT%0d grew by %0d while only stage %0d should nack", s + 1,
                        counts_after[s] - counts_before[s], stage));
-
-    for (int c = 0; c < CORES; c++) begin
-      int half = stage_output(stage, c, permuted_bank(c)) / 32 % 2;
-      if (!member[c])
-        continue;
-      if (id[c] < 0)
-        fail($sformatf("core %0d has no request behind the disabled stage %0d", c, stage));
-      else if (arrival[half] < 0)
-        arrival[half] = record_arrive[id[c]];
-      else if (record_arrive[id[c]] != arrival[half])
-        fail($sformatf("core %0d reached bank %0d in cycle %0d, others released with it in %0d", c,
-                       permuted_bank(c), record_arrive[id[c]], arrival[half]));
-    end
+      else if (s == stage - 1 && counts_after[s] - counts_before[s] != 32'(total))
+        fail($sformatf("NACK_COUNT%0d grew by %0d in all, expected %0d", s + 1,
+                       counts_after[s] - counts_before[s], total));
   endtask
 
   // an enable is used from cycle W+ENABLE_EDGES, so a replay that reaches the disabled output one
@@ -2535,9 +2746,13 @@ module icn_tb;
         set_enable(output_index, 1'b0);
         release_hold();
         apb_read(counter, start_count);
-        clear_pclk_edge(1);
-        performed = planned_edge(1);
-        accepted = performed + ENABLE_EDGES - 1 + used - REPLAY_CYCLES - decide[stage - 1];
+
+        // the core's token choice stays clear of the replays
+        do begin
+          clear_pclk_edge(1);
+          performed = planned_edge(1);
+          accepted = performed + ENABLE_EDGES - 1 + used - REPLAY_CYCLES - decide[stage - 1];
+        end while (token_meets(core, accepted, 2 - used));
         offer_at(core, bank, 1'b0, accepted);
         @(posedge pclk);
         set_enable(output_index, 1'b1);
@@ -2556,6 +2771,17 @@ module icn_tb;
       end
   endtask
 
+  function automatic bit token_meets(input int core, input longint accepted, input int replays);
+    longint issue = accepted + 1;
+    bit token;
+    for (int i = 0; i < replays; i++) begin
+      issue = replay_edge(core, accepted, issue, token);
+      if (token)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // an output disabled at each stage, then under traffic
   task automatic disable_case(input int stage, input int core, input int bank, input int other_core,
                               input int other_bank, input int cycles);
@@ -2572,7 +2798,6 @@ module icn_tb;
     read_counters(counts_before);
     counted_from = apb_end_cycle;
     release_hold();
-    core_bound[core] = 0;
     pattern[core] = FIXED;
     fixed_bank[core] = bank;
     offer_percent[core] = 100;
@@ -2617,8 +2842,101 @@ module icn_tb;
     wait_core_quiet(core, 500);
     hold_and_wait_idle(10);
     release_hold();
-    core_bound[core] = -1;
   endtask
+
+  // banks 22 and 55 disabled at stage 3, then every core sends one request to each bank in random
+  // order. the requests to the two banks replay at the saturated age against everything on their
+  // stage-1 and stage-2 outputs.
+  task automatic two_disabled_banks(input int limit);
+    int blocked [2] = '{22, 55};
+    longint enabled [2];
+    int stuck = 0;
+    int waited = 0;
+    longint accepted_before;
+    longint answered_before;
+    junk_when_stalled = 1'b0;
+    write_percent = 50;
+    own_read_percent = 50;
+    hold_and_wait_idle(10);
+    foreach (blocked[i])
+      set_enable(128 + blocked[i], 1'b0);
+    release_hold();
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (core_req_ready !== '1 && waited < 200);
+
+    shuffle_sweeps();
+    phase_wait_max = 0;
+    accepted_before = accepted_total;
+    answered_before = answered_total;
+    set_all(SWEEP, 100);
+
+    // every request on enabled outputs is answered while the two banks stay disabled
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      stuck = blocked_requests();
+    end while ((live_records > stuck || !sweep_done()) && waited < limit);
+    $display("banks 22 and 55 disabled: %0d requests of %0d answered on enabled outputs in %0d cycles, longest wait %0d cycles, %0d held behind the two banks",
+             answered_total - answered_before, accepted_total - accepted_before, waited,
+             phase_wait_max, stuck);
+    if (!sweep_done())
+      fail($sformatf("cores still offering their sweep %0d cycles after it started", limit));
+    if (live_records != stuck)
+      fail($sformatf("%0d requests on enabled outputs without response %0d cycles after the sweep started",
+                     live_records - stuck, waited));
+    if (stuck != 2 * CORES)
+      fail($sformatf("%0d requests held behind banks 22 and 55, expected %0d", stuck, 2 * CORES));
+
+    // each held request completes once, within the bound from its enable
+    phase_wait_max = 0;
+    answered_before = answered_total;
+    foreach (blocked[i]) begin
+      set_enable(128 + blocked[i], 1'b1);
+      enabled[i] = access_edge(1'b1) + ENABLE_EDGES;
+    end
+    drain(RESPONSE_BOUND + 100);
+    wait_cycles(100);
+    if (answered_total - answered_before != stuck)
+      fail($sformatf("%0d responses after the enables for %0d held requests",
+                     answered_total - answered_before, stuck));
+    $display("banks 22 and 55 enabled in cycles %0d and %0d: longest wait from the enable %0d cycles, bound %0d",
+             enabled[0], enabled[1], phase_wait_max, RESPONSE_BOUND);
+    stop_traffic();
+  endtask
+
+  function automatic void shuffle_sweeps();
+    for (int c = 0; c < loop_cores; c++) begin
+      for (int b = 0; b < loop_banks; b++)
+        sweep_order[c][b] = b;
+      for (int b = loop_banks - 1; b > 0; b--) begin
+        int other = random_below(b + 1);
+        int swap = sweep_order[c][b];
+       
+        sweep_order[c][b] = sweep_order[c][other];
+        sweep_order[c][other] = swap;
+      end
+      sweep_next[c] = 0;
+    end
+  endfunction
+
+  function automatic int blocked_requests();
+    int count = 0;
+    for (int c = 0; c < loop_cores; c++)
+      foreach (arrive_queue[c][i])
+        if (record_blocked[arrive_queue[c][i]])
+          count++;
+    return count;
+  endfunction
+
+  function automatic bit sweep_done();
+    for (int c = 0; c < loop_cores; c++)
+      if (sweep_next[c] < BANKS || pending_valid[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   task automatic test_enable(input int cycles);
     junk_when_stalled = 1'b0;
@@ -2634,8 +2952,6 @@ module icn_tb;
     set_enable(128 + 17, 1'b0);
     release_hold();
     set_all(UNIFORM, 30);
-    for (int c = 0; c < CORES; c++)
-      core_bound[c] = 0;
     pattern[40] = FIXED;
     fixed_bank[40] = 17;
     offer_percent[40] = 100;
@@ -2647,13 +2963,12 @@ module icn_tb;
     set_enable(128 + 17, 1'b1);
     hold_and_wait_idle(20);
     release_hold();
-    for (int c = 0; c < CORES; c++)
-      core_bound[c] = -1;
     drain(1000);
 
     head_after_release();
+    two_disabled_banks(3000);
 
-    // age priority at every bank, each core younger in every cycle of the age unit
+    // age priority at every bank
     junk_when_stalled = 1'b0;
     for (int round = 0; round < 16; round++)
       age_round(round);
@@ -2721,16 +3036,24 @@ module icn_tb;
       wait_core_quiet(c, 500);
   endtask
 
-  // one core of each pair waits behind the disabled banks and the other follows AGE_OFFSET cycles
-  // later, so both replay in the same cycles and meet at the bank's output once it is enabled again.
-  // the older request must reach the bank first. the younger core starts in a different cycle of the
-  // age unit in each of its rounds.
+  // the older core of each pair waits behind the disabled banks, and its request is chosen for
+  // the token every 64 cycles. its partner is accepted so that, 0 to 3 replays later and with no
+  // token choice of its own, its attempt meets the older request's first attempt with the bank
+  // enabled again. the two meet only at stage 3, where the older request must win by age, or by
+  // the token when that attempt is its token issue. the older cores start in every cycle of the age
+  // unit over the rounds. the younger request is no longer a fixed 88 cycles younger: the token
+  // moves the older one's replays, so the partner is timed to its meeting instead.
   task automatic age_round(input int round);
     int older = round % 2;
     int offset = 2 * ((round / 2) % 2);
-    int slot [CORES];
+    int plan = 8;
     int id [CORES];
+    longint meet [CORES];
+    bit meet_token [CORES];
+    longint planned [CORES];
     int waited = 0;
+    int by_age = 0;
+    int by_token = 0;
 
     // a request on every core first, so the younger request takes an entry used a few hundred
     // cycles before
@@ -2741,6 +3064,7 @@ module icn_tb;
     hold_and_wait_idle(10);
     for (int i = 128; i < OUTPUTS; i++)
       enable_mirror[i] = 1'b0;
+    refresh_paths();
     apb_write(ENABLE0 + 12'h10, 32'h0);
     apb_write(ENABLE0 + 12'h14, 32'h0);
     release_hold();
@@ -2751,42 +3075,104 @@ module icn_tb;
     if (core_req_ready !== '1)
       fail($sformatf("core_req_ready %h after hold was cleared", core_req_ready));
 
-    // slot of each pair, taken from its younger core
-    for (int c = 0; c < CORES; c++)
-      slot[c] = (c / 4) % 2 == older ? ((c ^ 4) + round / 2) % 8 : (c + round / 2) % 8;
+    // older requests
     do
       @(posedge clk);
     while (cycle % 8 != 0);
-    for (int step = 0; step < AGE_OFFSET + 8; step++) begin
+    for (int step = 0; step < 8; step++) begin
       for (int c = 0; c < CORES; c++)
-        if (step == slot[c] + ((c / 4) % 2 == older ? 0 : AGE_OFFSET))
+        if ((c / 4) % 2 == older && step == (c + round / 2) % 8)
           send_single(c, pair_bank(c, offset), 1'b0);
       @(posedge clk);
     end
     for (int c = 0; c < CORES; c++)
-      id[c] = arrive_queue[c].size() > 0 ? arrive_queue[c][0] : -1;
+      id[c] = (c / 4) % 2 == older && arrive_queue[c].size() > 0 ? arrive_queue[c][0] : -1;
+    wait_cycles(AGE_WAIT);
 
-    for (int i = 128; i < OUTPUTS; i++)
-      enable_mirror[i] = 1'b1;
-    apb_write(ENABLE0 + 12'h10, 32'hFFFF_FFFF);
-    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
-    for (int c = 0; c < CORES; c++)
-      wait_core_quiet(c, 500);
+    // banks 0 to 31, then 32 to 63
+    for (int half = 0; half < 2; half++) begin
+      longint performed;
+      longint enabled;
+      clear_pclk_edge(plan);
+      performed = planned_edge(plan);
+      enabled = performed + ENABLE_EDGES;
+      for (int c = 0; c < loop_cores; c++) begin
+        int partner = c ^ 4;
+        int bank = pair_bank(c, offset);
+        int nacks;
+       
+        planned[partner] = -1;
+        if ((c / 4) % 2 != older || bank / 32 != half)
+          continue;
+        if (id[c] < 0) begin
+          fail($sformatf("core %0d has no request behind bank %0d", c, bank));
+          continue;
+        end
+        meet[c] = enabled_attempt(c, record_accept[id[c]], 3, enabled, nacks, meet_token[c]);
+        for (int k = 0; k < 4 && planned[partner] < 0; k++) begin
+          longint accepted = meet[c] - 1 - REPLAY_CYCLES * ((round + c + k) % 4);
+          bit token;
+          if (accepted > cycle + 1 &&
+              enabled_attempt(partner, accepted, 3, enabled, nacks, token) == meet[c] && !token)
+            planned[partner] = accepted;
+        end
+        if (planned[partner] < 0)
+          fail($sformatf("no acceptance of core %0d meets core %0d at bank %0d in cycle %0d", partner,
+                         c, bank, meet[c] + REQUEST_CYCLES - 1));
+        else
+          offer_at(partner, bank, 1'b0, planned[partner]);
+      end
 
-    for (int c = 0; c < CORES; c++) begin
-      int partner = c ^ 4;
-      int bank = pair_bank(c, offset);
-      if ((c / 4) % 2 != older)
-        continue;
-      if (id[c] < 0 || id[partner] < 0)
-        fail($sformatf("core %0d or core %0d has no request behind bank %0d", c, partner, bank));
-      else if (record_accept[id[partner]] - record_accept[id[c]] != AGE_OFFSET)
-        fail($sformatf("core %0d accepted in cycle %0d and core %0d in cycle %0d, expected %0d apart",
-                       c, record_accept[id[c]], partner, record_accept[id[partner]], AGE_OFFSET));
-      else if (record_arrive[id[c]] > record_arrive[id[partner]])
-        fail($sformatf("bank %0d took core %0d in cycle %0d, before core %0d, %0d cycles older, in %0d",
-                       bank, partner, record_arrive[id[partner]], c, AGE_OFFSET, record_arrive[id[c]]));
+      repeat (plan)
+        @(posedge pclk);
+      for (int i = 128 + 32 * half; i < 160 + 32 * half; i++)
+        enable_mirror[i] = 1'b1;
+      refresh_paths();
+      apb_write(ENABLE0 + 12'h10 + 12'(4 * half), 32'hFFFF_FFFF);
+      if (access_edge(1'b1) != performed)
+        fail($sformatf("enable write planned at edge %0d was performed at %0d", performed,
+                       access_edge(1'b1)));
+      rebase_bounds(enabled);
+      for (int c = 0; c < CORES; c++)
+        if (pair_bank(c, offset) / 32 == half)
+          wait_core_quiet(c, 500);
+
+      for (int c = 0; c < loop_cores; c++) begin
+        int partner = c ^ 4;
+        int bank = pair_bank(c, offset);
+        int younger;
+        int nacks;
+        longint first;
+        longint replay;
+        bit token;
+       
+        if ((c / 4) % 2 != older || bank / 32 != half || id[c] < 0 || planned[partner] < 0)
+          continue;
+        younger = last_record[partner];
+        if (last_accept[partner] != planned[partner]) begin
+          fail($sformatf("core %0d offered its read of bank %0d in cycle %0d, accepted in %0d", partner,
+                         bank, planned[partner], last_accept[partner]));
+          continue;
+        end
+        first = enabled_attempt(partner, planned[partner], 3, enabled, nacks, token);
+        replay = first == meet[c] ? replay_edge(partner, planned[partner], first, token) : first;
+        if (record_arrive[id[c]] != meet[c] + REQUEST_CYCLES - 1 ||
+            record_arrive[younger] != replay + REQUEST_CYCLES - 1)
+          fail($sformatf("bank %0d took core %0d in cycle %0d and core %0d, %0d cycles younger, in %0d, expected %0d and %0d%s",
+                         bank, c, record_arrive[id[c]], partner,
+                         planned[partner] - record_accept[id[c]], record_arrive[younger],
+                         meet[c] + REQUEST_CYCLES - 1, replay + REQUEST_CYCLES - 1,
+                         meet_token[c] ? ", the older with the token" : ""));
+        else if (meet_token[c])
+          by_token++;
+        else
+          by_age++;
+      end
     end
+    $display("age round %0d: %0d meetings at stage 3 won by age, %0d by the token", round, by_age,
+             by_token);
+    if (by_age == 0)
+      fail($sformatf("age round %0d: no meeting at stage 3 was decided by age", round));
   endtask
 
   // requests offered in the last cycle start_count hold takes effect and in the first one after
@@ -2892,7 +3278,6 @@ module icn_tb;
     hot_banks[2] = 35;
     hot_banks[3] = 48;
     hot_count = 4;
-    latency_bound = hot_bound();
     set_all(HOTSPOT, 30);
     read_counters(counts_before);
     wait_cycles(cycles);
@@ -2906,8 +3291,7 @@ module icn_tb;
                        counts_before[s], counts_after[s]));
     if (counts_after[2] == counts_before[2])
       fail("NACK_COUNT3 did not grow under a hot spot");
-    drain(hot_bound());
-    latency_bound = STARVATION_BOUND;
+    drain(RESPONSE_BOUND);
 
     // a main reset clears them
     main_reset_pulse(MAIN_RESET_NS);
@@ -2929,8 +3313,9 @@ module icn_tb;
         test_workload(100, 2000);
       end
       "random": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 14000;
         test_random(150, 3000);
+        sustained_hot_spot(4000);
       end
       "latency": begin
         watchdog_cycles = 4000;
@@ -2946,7 +3331,8 @@ module icn_tb;
         test_window();
       end
       "hotspot": begin
-        watchdog_cycles = 10000;
+        watchdog_cycles = 14000;
+        spin_on_word(200, 1100, 2000);
         test_hotspot(900, 16);
       end
       "reset_main": begin
@@ -2966,7 +3352,7 @@ module icn_tb;
         test_apb();
       end
       "enable": begin
-        watchdog_cycles = 24000;
+        watchdog_cycles = 30000;
         test_enable(200);
       end
       "hold": begin
