@@ -9,7 +9,10 @@ severity, the fix taken into the specification, and the test or run that
 covers it. Rows R11 and R12 come from a second reading of the plan and the
 requirements, and rows R13 to R15 from a reading of the revised plan, which
 adds a register stage to every stage-1 to stage-2 link, against the
-requirements and the results of the first full pass.
+requirements and the results of the first full pass. Row R16 is the fault
+that the token (specification, Token) mends, and rows R17 to R20 come from a
+reading of the token rules against the requirements, worked by hand and
+checked on a cycle model of the rules as written.
 
 Cases that were worked through without a fault: the routing digits and link
 targets, core 0 to bank 63 and back (response in cycle 14), both 6-cycle
@@ -208,3 +211,72 @@ not be judged from the plan, because tile power density was too uncertain.
        link repeaters (top-r9 trial, ``runs/``); on tile-r9e's views with the
        lanes by span, 72,398 placed cells, 53,328 of them spine repeaters
        (top-r11, ``runs/``).
+   * - R16
+     - Age priority left waits unbounded. A replay comes exactly 11 cycles
+       after the attempt before it, so requests that meet once meet at every
+       attempt, and beyond 504 cycles every request ties and the round-robin
+       pointers along a path move together. With all 64 cores spinning on one
+       word of bank 22, 27 cores had no read answered after 6,000 cycles and
+       the bank took one request per 11 cycles. Under a lasting hot spot a
+       request waited over 5,000 cycles. With the enables of banks 22 and 55
+       cleared, 117 requests on enabled paths were nacked at every attempt.
+     - High
+     - The token: one core in each cycle issues its chosen entry at age 63,
+       which every stage grants. Normal ages saturate at 62. The bound is 859
+       cycles from acceptance to response.
+     - Testbench, all within 859 cycles and each failing on the RTL before
+       the token: ``test=hotspot`` with every core spinning on one word of
+       bank 22 (longest wait 469 cycles, 11.00 bank requests in 11 cycles),
+       ``test=random`` with a sustained hot spot on bank 41 (473 cycles) and
+       ``test=enable`` with banks 22 and 55 disabled (405 cycles on enabled
+       paths, 825 cycles after ``W+4`` for the held requests), run
+       bench_r10. Reference model patterns ``spin``, ``sustained`` and
+       ``sweep`` with and without the token, and the pipeline protocol model
+       runs ``token_saturated`` (passes) and ``saturated_no_token`` (fails as
+       intended).
+   * - R17
+     - The interface still said that ages saturate at 63. A design that
+       followed it lets a request stuck behind a disabled output tie with a
+       token request at age 63 and win on round robin. With bank 0 disabled
+       and traffic to banks 1 to 15, a cycle model of the rules nacked 4,515
+       token requests on enabled paths in 12,000 cycles and waited 1,135
+       cycles.
+     - Medium
+     - The interface states saturation at 62 and the token's age 63. The
+       switches assert that one request at most carries age 63 in a cycle and
+       that it is granted at every enabled output.
+     - The switch assertions in every testbench run (bench_r10), seen to fire
+       on two token requests in one cycle and on a reversed age comparison
+       (``scripts/token_assert.sh``, in CI).
+   * - R18
+     - The rules did not tie the choice to the request. If the choice is kept
+       as an entry index, a request that takes the entry after the chosen one
+       is released is issued with the token and overtakes an older waiting
+       request of its core to the same bank (35 order faults in 20,000 cycles
+       of uniform random traffic in the cycle model).
+     - Medium
+     - The choice names the request and is dropped when it is released. The
+       core port clears its token entry with the release.
+     - The order check at the bank in every testbench run (bench_r10). The
+       core port asserts that its token entry is ready whenever it is issued,
+       and the assertion fires on a copy that chooses an entry behind an
+       older one to its bank (``scripts/token_assert.sh``).
+   * - R19
+     - The issue slot of a token cycle without a token entry was not defined.
+       Read as reserved, it delays a request accepted in that cycle on the
+       conflict-free pattern to 8 cycles to its bank.
+     - Low
+     - Such a cycle issues as any other, including a request straight from
+       the core.
+     - Testbench runs ``test=latency`` (7 cycles each way) and
+       ``test=workload`` (``permutation_rate`` 0.6365), bench_r10.
+   * - R20
+     - The interface gave no bound, no start value of the slot counter and no
+       visible start for the bound after an enable is set again.
+     - Low
+     - The interface gives the bound, counted from cycle ``W+4`` of the write
+       that sets the enable. The specification gives the counter's start (0
+       in the first cycle after the main domain leaves reset).
+     - Testbench run ``test=enable``, which checks the held requests against
+       859 cycles from ``W+4`` (bench_r10).
+
