@@ -1774,6 +1774,13 @@ module icn_tb;
           fail($sformatf("NACK_COUNT%0d grew by %0d while only stage %0d should nack", s + 1,
                          counts_after[s] - counts_before[s], stage));
     end
+
+    // one more stage-2 pair, cores 48 to 51 towards banks 28 to 31, at every position
+    for (int position = 1; position <= WINDOW_CYCLES + 1; position++) begin
+      int core = 48 + position % 4;
+      window_round(2, position, core, 28 + (position / 4) % 4,
+                   stage_rival(core, 2, 1 + position % 3));
+    end
     word_span = 16;
   endtask
 
@@ -1842,6 +1849,37 @@ module icn_tb;
     if (count_after - count_before != 32'(expected))
       fail($sformatf("stage %0d window position %0d: NACK_COUNT%0d grew by %0d, expected %0d", stage,
                      position, stage, count_after - count_before, expected));
+  endtask
+
+  // equal ages at one stage-1 switch
+  // a lone request moves the output's round-robin pointer past its input, and in the next cycle two
+  // fresh requests meet there. the input after the lone one must pass at the first attempt.
+  task automatic stage1_ties();
+    junk_when_stalled = 1'b0;
+    for (int high = 0; high < 4; high++)
+      for (int setter = 12; setter < 16; setter++)
+        for (int other = 12; other < 16; other++) begin
+          int first = 12 + (setter - 11) % 4;
+          int id;
+          int other_id;
+          int ignored;
+          if (other == first)
+            continue;
+          @(posedge clk);
+          offer_read(setter, 16 * high + 4 * (setter % 4), ignored);
+          send_single(other, 16 * high + 4 * (other % 4) + 1, 1'b0);
+          offer_read(first, 16 * high + 4 * (first % 4) + 2, id);
+          other_id = last_record[other];
+          for (int c = 12; c < 16; c++)
+            wait_core_quiet(c, 200);
+          if (id < 0 || last_accept[other] != record_accept[id])
+            fail($sformatf("core %0d and core %0d were not accepted together", first, other));
+          else if (record_arrive[id] - record_accept[id] != REQUEST_CYCLES ||
+                   record_arrive[other_id] - record_accept[other_id] == REQUEST_CYCLES)
+            fail($sformatf("after core %0d passed alone, core %0d and core %0d met at stage-1 output %0d and reached their banks after %0d and %0d cycles",
+                           setter, first, other, high, record_arrive[id] - record_accept[id],
+                           record_arrive[other_id] - record_accept[other_id]));
+        end
   endtask
 
   // every core spins on one word, offering its next read in the cycle after each acceptance, with
@@ -2907,6 +2945,188 @@ module icn_tb;
     stop_traffic();
   endtask
 
+  function automatic bit attempt_at(input int core, input longint accepted, input longint moment);
+    longint issue = accepted + 1;
+    bit token;
+    while (issue < moment)
+      issue = replay_edge(core, accepted, issue, token);
+    return issue == moment;
+  endfunction
+
+  // token requests over saturated replays
+  // core 8t waits behind a disabled bank past the saturated age, and core 8t+33 shares its stage-2
+  // output. a lone entry replays 0, 11, 22 and 33 cycles after its token issue, and the token of
+  // the younger core comes 33 cycles after the older one's, so the younger request is timed to meet
+  // the saturated one at every attempt. it must lose each normal attempt on age and pass with the
+  // token.
+  task automatic token_over_saturated();
+    int older [8];
+    longint planned [8];
+    longint token_edge [8];
+    int waited = 0;
+    junk_when_stalled = 1'b0;
+    hold_and_wait_idle(10);
+    for (int t = 0; t < 8; t++)
+      enable_mirror[128 + 16 * (t / 2) + 4 + 2 * (t % 2)] = 1'b0;
+    refresh_paths();
+    apb_write(ENABLE0 + 12'h10, 32'hFFAF_FFAF);
+    apb_write(ENABLE0 + 12'h14, 32'hFFAF_FFAF);
+    release_hold();
+    while (core_req_ready !== '1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+
+    for (int t = 0; t < 8; t++)
+      send_single((8 * t + 32) % CORES, 16 * (t / 2) + 4 + 2 * (t % 2), 1'b0);
+    @(posedge clk);
+    for (int t = 0; t < 8; t++) begin
+      int core = (8 * t + 32) % CORES;
+      older[t] = arrive_queue[core].size() > 0 ? arrive_queue[core][0] : -1;
+      if (older[t] < 0)
+        fail($sformatf("core %0d did not take its request to disabled bank %0d", core,
+                       16 * (t / 2) + 4 + 2 * (t % 2)));
+    end
+    wait_cycles(63 * 8 + 8);
+
+    // younger requests, each replay on a saturated one
+    for (int t = 0; t < 8; t++) begin
+      int core = 8 * t + 1;
+      int other = (8 * t + 32) % CORES;
+      planned[t] = -1;
+      if (older[t] < 0)
+        continue;
+      for (longint from = cycle + 4; from < cycle + 2 * SLOTS + 4 && planned[t] < 0; from++) begin
+        longint issue = from + 1;
+        bit token = 1'b0;
+        bit covered = attempt_at(other, record_accept[older[t]], issue);
+        while (covered && !token) begin
+          issue = replay_edge(core, from, issue, token);
+          covered = attempt_at(other, record_accept[older[t]], issue);
+        end
+        if (covered) begin
+          planned[t] = from;
+          token_edge[t] = issue;
+        end
+      end
+      if (planned[t] < 0)
+        fail($sformatf("no acceptance of core %0d meets the replays of core %0d", core, other));
+      else
+        offer_at(core, 16 * (t / 2) + 5 + 2 * (t % 2), 1'b0, planned[t]);
+    end
+    foreach (planned[t])
+      while (cycle <= planned[t])
+        @(posedge clk);
+    for (int t = 0; t < 8; t++)
+      wait_core_quiet(8 * t + 1, 3 * SLOTS + 100);
+
+    for (int t = 0; t < 8; t++) begin
+      int core = 8 * t + 1;
+      int id = last_record[core];
+      if (planned[t] < 0)
+        continue;
+      if (last_accept[core] != planned[t])
+        fail($sformatf("core %0d offered its read in cycle %0d, accepted in %0d", core, planned[t],
+                       last_accept[core]));
+      else if (record_arrive[id] != token_edge[t] + REQUEST_CYCLES - 1)
+        fail($sformatf("%s reached its bank in cycle %0d, its token issue at edge %0d should have passed over core %0d at age 62",
+                       describe(id), record_arrive[id], token_edge[t], (8 * t + 32) % CORES));
+    end
+
+    for (int i = 128; i < OUTPUTS; i++)
+      enable_mirror[i] = 1'b1;
+    refresh_paths();
+    apb_write(ENABLE0 + 12'h10, 32'hFFFF_FFFF);
+    apb_write(ENABLE0 + 12'h14, 32'hFFFF_FFFF);
+    rebase_bounds(access_edge(1'b1) + ENABLE_EDGES);
+    for (int t = 0; t < 8; t++)
+      wait_core_quiet((8 * t + 32) % CORES, RESPONSE_BOUND + 100);
+  endtask
+
+  // the age of a reused entry
+  // fillers in flight push the younger request into the given entry. it waits behind a disabled
+  // bank with an older request of another core, and the enable is timed so that their first
+  // attempts after it meet at stage 3, where the older one must win on age.
+  task automatic entry_age_round(input int entry);
+    int core = (28 - 3 * entry + CORES) % CORES;
+    int rival = core ^ 4;
+    int bank = (17 * entry + 2) % BANKS;
+    int older;
+    int younger;
+    int waited = 0;
+    int nacks;
+    bit older_token;
+    longint performed;
+    longint enabled;
+    longint meet;
+    longint planned;
+    longint opened;
+    int tries = 0;
+    junk_when_stalled = 1'b0;
+    hold_and_wait_idle(10);
+    set_enable(128 + bank, 1'b0);
+    release_hold();
+    while (core_req_ready !== '1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    offer_read(rival, bank, older);
+    wait_cycles(6 * 8);
+
+    // the younger request is taken well before the enable write opens
+    do begin
+      clear_pclk_edge(8);
+      opened = pclk_cycle;
+      performed = planned_edge(8);
+      enabled = performed + ENABLE_EDGES;
+      planned = -1;
+      meet = older < 0 ? 0 : enabled_attempt(rival, record_accept[older], 3, enabled, nacks,
+                                              older_token);
+      for (int k = 0; k < 8 && planned < 0 && !older_token; k++) begin
+        longint accepted = meet - 1 - REPLAY_CYCLES * k;
+        bit token;
+        if (accepted - entry - 3 > cycle + 1 && accepted < performed - 24 &&
+            next_choice(core, accepted) > accepted + 12 &&
+            enabled_attempt(core, accepted, 3, enabled, nacks, token) == meet && !token)
+          planned = accepted;
+      end
+      tries++;
+    end while (planned < 0 && older >= 0 && tries < 20);
+
+    // fillers to the other quadrants, all still held when the younger request is taken
+    while (cycle < planned - entry - 3)
+      @(posedge clk);
+    for (int j = 0; j < entry; j++) begin
+      int ignored;
+      offer_read(core, (bank + 16 * (1 + j % 3) + 4 * (j / 3)) % BANKS, ignored);
+    end
+    offer_at(core, bank, 1'b0, planned);
+    while (cycle <= planned)
+      @(posedge clk);
+    younger = last_record[core];
+
+    while (pclk_cycle < opened + 8)
+      @(posedge pclk);
+    set_enable(128 + bank, 1'b1);
+    if (access_edge(1'b1) != performed)
+      fail($sformatf("enable write planned at edge %0d was performed at %0d", performed,
+                     access_edge(1'b1)));
+    wait_core_quiet(core, 300);
+    wait_core_quiet(rival, 300);
+
+    if (older < 0 || last_accept[core] != planned)
+      fail($sformatf("entry %0d: core %0d offered its read of bank %0d in cycle %0d, accepted in %0d",
+                     entry, core, bank, planned, last_accept[core]));
+    else if (record_arrive[older] != meet + REQUEST_CYCLES - 1 ||
+             record_arrive[younger] <= record_arrive[older])
+      fail($sformatf("entry %0d: bank %0d took core %0d in cycle %0d and core %0d, %0d cycles younger, in %0d, expected the older in %0d",
+                     entry, bank, rival, record_arrive[older], core,
+                     planned - record_accept[older], record_arrive[younger],
+                     meet + REQUEST_CYCLES - 1));
+  endtask
+
   function automatic void shuffle_sweeps();
     for (int c = 0; c < loop_cores; c++) begin
       for (int b = 0; b < loop_banks; b++)
@@ -2967,6 +3187,9 @@ module icn_tb;
 
     head_after_release();
     two_disabled_banks(3000);
+    token_over_saturated();
+    for (int entry = 1; entry < 7; entry++)
+      entry_age_round(entry);
 
     // age priority at every bank
     junk_when_stalled = 1'b0;
@@ -3327,8 +3550,9 @@ module icn_tb;
         test_windows(150, 504, 60, 189);
       end
       "window": begin
-        watchdog_cycles = 12000;
+        watchdog_cycles = 20000;
         test_window();
+        stage1_ties();
       end
       "hotspot": begin
         watchdog_cycles = 14000;
@@ -3352,7 +3576,7 @@ module icn_tb;
         test_apb();
       end
       "enable": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 38000;
         test_enable(200);
       end
       "hold": begin
