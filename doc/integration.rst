@@ -159,10 +159,15 @@ Power
 The peak workload is the bench's conflict-free permutation (``+test=workload``),
 in which every core offers a request in every cycle, writes and reads
 alternate, and the write data inverts from one cycle to the next. Sign-off's
-power check takes its activity, mode ``func`` at TT. The figures below are those
-of the tile's run icn_tile_r8c on tile-r8 and the top's run icn_top_r8b on
-top-r8, added by ``make ir-budget`` at commit 389b063. They precede the link
-stage, whose registers are not in them.
+power check takes its activity from that run's measuring window, the 2,000
+cycles between the times that the bench prints as ``workload_start_ns`` and
+``workload_end_ns``, mode ``func`` at TT. The figures below are those of the
+tile's run icn_tile_r8c on tile-r8 and the top's run icn_top_r8b on top-r8,
+added by ``make ir-budget`` at commit 389b063. They precede the link stage,
+whose registers are not in them, and were averaged over the whole workload
+run, whose resets, warm-up, drain and register reads hold about 23% of its
+time and 7% of its toggles. Their data-net activity is therefore about 18%
+under the peak workload's.
 
 ================================== ============= =================
 Power (icn_tile_r8c, icn_top_r8b)  Workload      1.25 times

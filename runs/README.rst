@@ -404,13 +404,22 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - 1,280,626 (trial)
      -
      - six-pitch links routed as clock nets in the trial
+   * - bench-r10
+     - 4666129, fe57d04
+     - bench and mutants on the token RTL (sign-off's function checks, function_r10 and function_r11)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latency 7 and 7, rates 0.6365 and 0.316; every wait on enabled paths within 859 cycles (hot spot 236, spin 469, sustained 473, two disabled banks 405 and 825 after the enables); coverage pass; mutants 28 of 30 and 18 of 20
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
-:doc:`top-r10`, :doc:`top-r11`, :doc:`release`.
+:doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

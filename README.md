@@ -60,14 +60,19 @@ over 80 ps where the tree had balanced them within 6 ps on estimates
 that size. The top's sign-off on this database is recorded in
 `runs/top-r11.rst` once it ends.
 
-The bench's hot-spot run fails. Under 64 cores offering every cycle to four
-banks, requests to bank 21 wait up to 1,765 cycles against the bench's own
-bound of 1,120, ten cycles for each entry that a hot bank serves. A per-cycle
-trace found no breach of the specification's rules. The wait comes from the
-11-cycle round trip, which keeps most queues to a hot bank in one cycle of
-the trip, and the reference model exceeds the same bound in 14 of 48 seeds.
-Sign-off measures coverage and mutants only on a passing bench, so neither
-has been measured on this RTL (see `runs/bench-r9.rst`).
+Every request whose path uses only enabled outputs now has its response
+within 859 cycles of acceptance (specification, Token). Before the token,
+replays came exactly 11 cycles after each attempt and ties at the saturated
+age went by round-robin pointers that moved together along a path, so
+requests could be nacked for ever while their bank served others: with every
+core spinning on one word, 48 cores had no read answered after 2,000 cycles,
+and the four-bank hot spot waited 1,765 cycles. One core in each cycle now
+issues a chosen request at the top age, which every stage grants. On the
+bench (bench_r10) the four-bank hot spot waits at most 236 cycles, every core
+spinning on one word 469 cycles with the bank busy in every cycle, a
+sustained hot spot 473 cycles, and requests on enabled paths beside two
+cleared stage-3 enables 405 cycles; each of these tests fails on the RTL
+before the token (see `runs/bench-r10.rst`).
 
 **RTL freeze.** The RTL was frozen first at 21d3211, with three later changes
 for reasons from sign-off (10ed6fd, 66433a7, 5d6b4f7: scan gating at the
@@ -76,9 +81,11 @@ stage is an architecture change after that freeze, with top-r8's sign-off
 (setup -778.1 ps on the links) as its reason. It adds a register stage to
 every stage-1 to stage-2 link (4f5d0b8), a reset copy inside each link stage
 and configuration pipeline stage (0f50105), three-stage configuration
-pipelines to every tile, 36 scan chains and `REPLAY_ENTRIES` of 7. The RTL is
-frozen again at 0f50105. Scan insertion and the scan-port gates are in the
-layout scripts.
+pipelines to every tile, 36 scan chains and `REPLAY_ENTRIES` of 7. The token
+is a second architecture change, with the bench's starvation runs as its
+reason (4e3522f, with its issue terms taken from registers and its
+assertions in 4666129). The RTL is frozen again at 4666129. Scan insertion
+and the scan-port gates are in the layout scripts.
 
 ## Targets and measured results
 
@@ -90,12 +97,12 @@ before the link stage and are kept until a later run replaces them.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Request latency | at most 7 cycles | 7 | bench `test=latency`, bench_r9 | met on RTL, at the limit |
-| Response latency | at most 7 cycles | 7 | bench `test=latency`, bench_r9 | met on RTL, at the limit |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, bench_r9 | met at 7 entries |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.3085 (reference model 0.320; 6 entries 0.295) | bench `test=random`, bench_r9 | met at 7 entries |
-| Hot-spot wait (the bench's starvation bound) | 1,120 cycles | 1,765 cycles at bank 21; no rule of the specification broken (see `runs/bench-r9.rst`) | bench `test=hotspot`, bench_r9 | open |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | not measured on the link-stage RTL, because sign-off measures them only when every run passes; tile-r8: pass, 29 of 30 and 20 of 20 | function_top_r9b; tile-r8 (icn_tile_r8c) | open |
+| Request latency | at most 7 cycles | 7 | bench `test=latency`, function_r10 at 51b985e | met on RTL, at the limit |
+| Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r10 at 51b985e | met on RTL, at the limit |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r10 at 51b985e | met at 7 entries |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r10 at 51b985e | met at 7 entries |
+| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r10 at 51b985e | met on RTL |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 28 of 30 and 18 of 20 caught. Survivors: core 57's token age with entry 1 as its token entry, and entry 1 of core 25 keeping its old age on a new request (the tests place their requests in other entries under sign-off's seed); the issue clock gate's enable stuck at 1, which changes no output; a bank port's valid not cleared by reset, as before the token | function_r11 at fe57d04 | bars met; two survivors still need a test |
 | Gate-level simulation | every run on both netlists | tile 22 of 24: the hot-spot run fails on both netlists exactly as on the RTL | tile sign-off, tile-r9e (icn_tile_r9e) | open on the hot-spot run |
 | Tile setup, routed and extracted | WNS >= 0 | met at every corner and mode after the threshold-voltage ECO with a 10 ps margin (92 cells to SLVT); -5.4 ps at 7 endpoints with the 2 ps margin (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
 | Tile hold | >= 0 at SS, TT and FF | met; -4.1 ps before the ECO's new hold steps (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
