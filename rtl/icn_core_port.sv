@@ -131,8 +131,13 @@ module icn_core_port
   assign any_eligible = token_issue | (|eligible);
 
 `ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && token_issue) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && token_issue) begin
       assert ((token_entry_q & ready_entry) != '0);
     end
   end

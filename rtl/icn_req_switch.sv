@@ -155,16 +155,21 @@ module icn_req_switch
   end
 
   // one core holds the token in each cycle, and its request is the oldest
-  // wherever it goes, so it is granted at every enabled output
+  // wherever it goes, so it is granted at every enabled output. the check
+  // waits for a first reset, since registers power up at random.
 `ifndef SYNTHESIS
   logic [RADIX-1:0] token_request;
+  logic reset_seen = 1'b0;
 
   for (genvar i = 0; i < RADIX; i++) begin : g_token_check
     assign token_request[i] = request_in[i].valid & (request_in[i].age == '1);
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ($countones(token_request) <= 1);
       for (int i = 0; i < RADIX; i++) begin
         if (token_request[i] && enable_relative[target[i]]) begin

@@ -2958,7 +2958,7 @@ module icn_tb;
   // output. a lone entry replays 0, 11, 22 and 33 cycles after its token issue, and the token of
   // the younger core comes 33 cycles after the older one's, so the younger request is timed to meet
   // the saturated one at every attempt. it must lose each normal attempt on age and pass with the
-  // token.
+  // token. the last younger request is taken behind a filler in flight, so its token leaves entry 1.
   task automatic token_over_saturated();
     int older [8];
     longint planned [8];
@@ -2997,10 +2997,12 @@ module icn_tb;
       planned[t] = -1;
       if (older[t] < 0)
         continue;
-      for (longint from = cycle + 4; from < cycle + 2 * SLOTS + 4 && planned[t] < 0; from++) begin
+      for (longint from = cycle + 8; from < cycle + 2 * SLOTS + 8 && planned[t] < 0; from++) begin
         longint issue = from + 1;
         bit token = 1'b0;
         bit covered = attempt_at(other, record_accept[older[t]], issue);
+        if (t == 7 && next_choice(core, from - 4) <= from + 12)
+          continue;
         while (covered && !token) begin
           issue = replay_edge(core, from, issue, token);
           covered = attempt_at(other, record_accept[older[t]], issue);
@@ -3014,6 +3016,14 @@ module icn_tb;
         fail($sformatf("no acceptance of core %0d meets the replays of core %0d", core, other));
       else
         offer_at(core, 16 * (t / 2) + 5 + 2 * (t % 2), 1'b0, planned[t]);
+    end
+
+    // filler of the last younger core
+    if (planned[7] >= 0) begin
+      int ignored;
+      while (cycle < planned[7] - 4)
+        @(posedge clk);
+      offer_read(57, 62, ignored);
     end
     foreach (planned[t])
       while (cycle <= planned[t])
@@ -3047,10 +3057,12 @@ module icn_tb;
   // the age of a reused entry
   // fillers in flight push the younger request into the given entry. it waits behind a disabled
   // bank with an older request of another core, and the enable is timed so that their first
-  // attempts after it meet at stage 3, where the older one must win on age.
+  // attempts after it meet at stage 3, where the older one must win on age. in round 1 the entry
+  // was last taken just before the older request and is taken again as the ages step, which the
+  // replay slots of core 31 allow.
   task automatic entry_age_round(input int entry);
     int core = (28 - 3 * entry + CORES) % CORES;
-    int rival = core ^ 4;
+    int rival = core ^ (entry == 1 ? 6 : 4);
     int bank = (17 * entry + 2) % BANKS;
     int older;
     int younger;
@@ -3072,6 +3084,16 @@ module icn_tb;
       waited++;
     end
     @(posedge clk);
+
+    // round 1 takes the same two entries a little earlier
+    if (entry == 1) begin
+      int ignored;
+      offer_read(core, (bank + 16) % BANKS, ignored);
+      offer_read(core, (bank + 32) % BANKS, ignored);
+      wait_core_quiet(core, 200);
+      wait_cycles(2 * 8);
+    end
+
     offer_read(rival, bank, older);
     wait_cycles(6 * 8);
 
@@ -3088,6 +3110,7 @@ module icn_tb;
         longint accepted = meet - 1 - REPLAY_CYCLES * k;
         bit token;
         if (accepted - entry - 3 > cycle + 1 && accepted < performed - 24 &&
+            (entry != 1 || (accepted - slot_origin) % 8 == 7) &&
             next_choice(core, accepted) > accepted + 12 &&
             enabled_attempt(core, accepted, 3, enabled, nacks, token) == meet && !token)
           planned = accepted;
