@@ -405,14 +405,14 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      -
      - six-pitch links routed as clock nets in the trial
    * - bench-r10
-     - 4666129, fe57d04
-     - bench and mutants on the token RTL (sign-off's function checks, function_r10 and function_r11)
+     - 4666129, 0c380be
+     - bench and mutants on the token RTL (sign-off's function checks, function_r10 to function_r12)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - latency 7 and 7, rates 0.6365 and 0.316; every wait on enabled paths within 859 cycles (hot spot 236, spin 469, sustained 473, two disabled banks 405 and 825 after the enables); coverage pass; mutants 28 of 30 and 18 of 20
+     - latency 7 and 7, rates 0.6365 and 0.316; every wait on enabled paths within 859 cycles (hot spot 236, spin 469, sustained 473, two disabled banks 405 and 825 after the enables); coverage pass; mutants 29 of 30 and 19 of 20
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,

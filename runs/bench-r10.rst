@@ -41,22 +41,24 @@ Sign-off's bench check on the token RTL (run bench_r10, ``--only
 lock,design,bench``) passed all 12 runs and failed only on the pending row of
 the hot-spot run, which nothing failed under any more, so that row and the
 three that followed from it were removed. The function run that followed
-(function_r10) and the run after the mutant tests below (function_r11)
-gave:
+(function_r10) and the runs after the mutant tests below (function_r11,
+function_r12) gave:
 
-=========================== ============== ============== ==============
-Figure                      bench_r9       function_r10   function_r11
-=========================== ============== ============== ==============
-``request_latency``         7              7              7
-``response_latency``        7              7              7
-``permutation_rate``        0.6365         0.6365         0.6365
-``random_rate``             0.3085         0.316          0.316
-``stream_rate``             0.6356         0.6378         0.6378
-run time of the 12 runs     about 14 s     about 28 s     about 35 s
-coverage                    not measured   pass           pass
-mutants caught, all drawn   not drawn      26 of 30       28 of 30
-mutants caught, control     not drawn      17 of 20       18 of 20
-=========================== ============== ============== ==============
+=========================== ========= ============ ============ ============
+Figure                      bench_r9  function_r10 function_r11 function_r12
+=========================== ========= ============ ============ ============
+``request_latency``         7         7            7            7
+``response_latency``        7         7            7            7
+``permutation_rate``        0.6365    0.6365       0.6365       0.6365
+``random_rate``             0.3085    0.316        0.316        0.316
+``stream_rate``             0.6356    0.6378       0.6378       0.6378
+run time of the 12 runs     about 14  about 28 s   about 35 s   about 35 s
+                            s
+coverage                    not       pass         pass         pass
+                            measured
+mutants caught, all drawn   not drawn 26 of 30     28 of 30     29 of 30
+mutants caught, control     not drawn 17 of 20     18 of 20     19 of 20
+=========================== ========= ============ ============ ============
 
 The window, apb and enable runs predicted arbitration exactly and failed on
 the token RTL at first (3, 365 and 40 errors). They now compute each core's
@@ -78,8 +80,9 @@ bank, and on a switch whose age comparison is reversed.
 Mutants
 -------
 
-function_r10 passed the mutation check's bars but left seven survivors, and
-tests were added for five of them (fe57d04, run function_r11):
+function_r10 passed the mutation check's bars but left seven survivors.
+Tests were added for five of them (fe57d04, run function_r11), and two of
+those were moved into entry 1 (run function_r12):
 
 ============ ============================================== ==================
 Mutant       Change                                         After the tests
@@ -96,10 +99,14 @@ Mutant       Change                                         After the tests
              takes a new request                            in that entry
                                                             after a long wait
                                                             meets an older one
-29           core 57's token request carries age 61 when    survives
-             its token entry is entry 1
-104          entry 1 of core 25 keeps its old age when it   survives
-             takes a new request
+29           core 57's token request carries age 61 when    caught: core 57's
+             its token entry is entry 1                     read taken behind
+                                                            a filler meets a
+                                                            saturated request
+104          entry 1 of core 25 keeps its old age when it   caught: the entry
+             takes a new request                            is taken in a
+                                                            cycle where ages
+                                                            step
 95           the issue clock gate's enable stuck at 1       survives; it loads
                                                             the issue register
                                                             in cycles without
@@ -109,8 +116,14 @@ Mutant       Change                                         After the tests
              one bank port of tile 1                        before the token
 ============ ============================================== ==================
 
-The tests for 29 and 104 caught copies of the RTL in which the change was
-made for every entry of the named core port. Sign-off's mutants change one
-entry only (entry 1 of each), which the tests do not place a request in
-under sign-off's seed, so both still survive.
+The first tests for 29 and 104 caught copies of the RTL in which the change
+was made for every entry of the named core port, but sign-off's mutants
+change entry 1 only. The mutant of 104 still clears the age on allocation
+and only lets it step in the same cycle, so the stale age survives only when
+the entry is taken in a cycle in which ages step. Both tests were moved to
+that case and fail on a build of sign-off's mutated design with that mutant
+on.
 
+The switch and core-port assertions fired at time 0 when registers powered
+up at random (``+verilator+rand+reset``). They now wait for a first reset,
+and the latency, workload and enable runs pass from random starts 1 and 2.

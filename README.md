@@ -13,26 +13,26 @@ link, and an APB register block.
 ![placement density of the top with lanes by span, top-r11](runs/top-r11.png)
 
 The design is **not signed off**. Every link from a stage-1 to a stage-2
-switch now has a register stage of its own, because no layer assignment let a
+switch has a register stage of its own, because no layer assignment let a
 link cross the spine in one cycle (top-r8 missed setup by 778.1 ps). Latency
-is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. That revision
-is frozen in RTL at 0f50105 and has been taken through the bench, the
-protocol models and the tile's flow to GDS and a complete sign-off run; the
-top has been taken through placement, clock tree and global route on the new
-tile's views. What stays open is listed in `signoff/pending`, each row with
-its figure and cause.
+is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. The RTL now
+adds the token, which bounds every wait (below), and is frozen at 4666129. It
+has been taken through the bench, coverage and mutants, the protocol models
+and the reference model; the tile built from it (tile-r10) TILE_R10_STATUS
+The top has not been built on it. What stays open is listed in
+`signoff/pending`, each row with its figure and cause.
 
-The tile ends **SIGNOFF OPEN** (tile-r9e, icn_tile_r9e at 989dc0c): 23
-checks pass and the four open ones (bench, gate-level simulation, coverage
-and mutants) fail only on the bench's hot-spot run, which is listed with its
-cause (below). Setup (+0.4 ps) and hold (+2.1 ps) pass at every corner in
-both modes after a second threshold-voltage ECO, and routing, DRC, LVS,
-equivalence, crossings, electrical, clocks (port skew 33.5 ps, clock slew
-42.4 ps), IR drop (0.384% against its 0.5% share) and the outline goal
-(15,923 um2 against 16,500) pass. Before the link stage the tile signed off
-(tile-r8, icn_tile_r8c).
+The last complete sign-off of the tile is that of the RTL before the token
+(tile-r9e, icn_tile_r9e at 989dc0c): SIGNOFF OPEN with 23 checks passed,
+open only on the bench's hot-spot run, which the token has since mended.
+Setup (+0.4 ps) and hold (+2.1 ps) passed at every corner in both modes
+after a second threshold-voltage ECO, and routing, DRC, LVS, equivalence,
+crossings, electrical, clocks (port skew 33.5 ps, clock slew 42.4 ps), IR
+drop (0.384% against its 0.5% share, averaged over the whole workload run)
+and the outline goal (15,923 um2 against 16,500) passed.
 
-The top on tile-r9's views (top-r9) meets setup at placement (+12.1 ps with
+The top runs below are of the RTL before the token. The top on tile-r9's
+views (top-r9) meets setup at placement (+12.1 ps with
 ideal clocks, worst half link 419 ps against the 943 ps cycle), where top-r8
 missed by 759 ps at global route. At global route it read -345.6 ps with 16
 overflows, because the router left 41% of the six-pitch halves' wire on M2
@@ -97,13 +97,13 @@ before the link stage and are kept until a later run replaces them.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Request latency | at most 7 cycles | 7 | bench `test=latency`, function_r10 at 51b985e | met on RTL, at the limit |
-| Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r10 at 51b985e | met on RTL, at the limit |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r10 at 51b985e | met at 7 entries |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r10 at 51b985e | met at 7 entries |
-| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r10 at 51b985e | met on RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 28 of 30 and 18 of 20 caught. Survivors: core 57's token age with entry 1 as its token entry, and entry 1 of core 25 keeping its old age on a new request (the tests place their requests in other entries under sign-off's seed); the issue clock gate's enable stuck at 1, which changes no output; a bank port's valid not cleared by reset, as before the token | function_r11 at fe57d04 | bars met; two survivors still need a test |
-| Gate-level simulation | every run on both netlists | tile 22 of 24: the hot-spot run fails on both netlists exactly as on the RTL | tile sign-off, tile-r9e (icn_tile_r9e) | open on the hot-spot run |
+| Request latency | at most 7 cycles | 7 | bench `test=latency`, function_r12 at 0c380be | met on RTL, at the limit |
+| Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r12 at 0c380be | met on RTL, at the limit |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r12 at 0c380be | met at 7 entries |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r12 at 0c380be | met at 7 entries |
+| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
+| Gate-level simulation | every run on both netlists | not run on the token RTL; on the RTL before it, tile 22 of 24, the hot-spot run failing on both netlists exactly as on the RTL (tile-r9e) | tile sign-off, tile-r9e (icn_tile_r9e) | open |
 | Tile setup, routed and extracted | WNS >= 0 | met at every corner and mode after the threshold-voltage ECO with a 10 ps margin (92 cells to SLVT); -5.4 ps at 7 endpoints with the 2 ps margin (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
 | Tile hold | >= 0 at SS, TT and FF | met; -4.1 ps before the ECO's new hold steps (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
 | Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r9, icn_tile_r9e | met |
@@ -155,9 +155,10 @@ top-r8, icn_top_r8b).
 ## Release
 
 Release 1.0 has not been cut. `signoff run --release`, under which nothing
-may be open, ends SIGNOFF FAIL on the tile (tile-r9e, run
-icn_tile_r9e_release at 8e2ea68: 24 checks pass; bench, coverage, mutants and
-gate-level simulation fail on the hot-spot run) and has not been run on the
+may be open, ended SIGNOFF FAIL on the tile of the RTL before the token
+(tile-r9e, run icn_tile_r9e_release at 8e2ea68: 24 checks pass; bench,
+coverage, mutants and gate-level simulation fail on the hot-spot run, which
+the token has since mended) and has not been run on the token RTL or on the
 top, which has not been through sign-off since the link stage. The clean
 rebuild that a release needs (`make signoff` from a clean checkout with
 `build/` empty, which rebuilds both levels from RTL) has not been run. The
