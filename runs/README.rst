@@ -413,13 +413,22 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - n/a
      - latency 7 and 7, rates 0.6365 and 0.316; every wait on enabled paths within 859 cycles (hot spot 236, spin 469, sustained 473, two disabled banks 405 and 825 after the enables); coverage pass; mutants 29 of 30 and 19 of 20
+   * - tile-r10
+     - 4666129
+     - routed, extracted, threshold-voltage ECO (no sign-off)
+     - -9.4
+     - n/a
+     - +2.4
+     - n/a
+     - 0 after seven iterations (2 h 59 min)
+     - 46,872 cells at synthesis, 270.0 x 60.2 um; the long-link return inputs to the nack registers miss setup, -33.9 ps before the ECO
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
-:doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`release`.
+:doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -18,7 +18,11 @@ link cross the spine in one cycle (top-r8 missed setup by 778.1 ps). Latency
 is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. The RTL now
 adds the token, which bounds every wait (below), and is frozen at 4666129. It
 has been taken through the bench, coverage and mutants, the protocol models
-and the reference model; the tile built from it (tile-r10) TILE_R10_STATUS
+and the reference model. The tile built from it (tile-r10) routes to 0
+violations but misses setup by 9.4 ps after its threshold-voltage ECO, on the
+long links' return inputs to the nack registers, whose loop through the core
+ports' issue choice is about 12 ps short (see `runs/tile-r10.rst`); it has
+not been through sign-off.
 The top has not been built on it. What stays open is listed in
 `signoff/pending`, each row with its figure and cause.
 
@@ -90,8 +94,10 @@ and the scan-port gates are in the layout scripts.
 ## Targets and measured results
 
 Figures name the run and the commit that made them. Bench figures come from
-sign-off's bench check on the link-stage RTL (0f50105) with the bench of
-3f8454d (run bench_r9). Timing is at SS with 5% OCV and the specification's
+sign-off's function checks on the token RTL (4666129) with the bench of
+0c380be (run function_r12). Tile rows marked tile-r9e come from the tile of
+the RTL before the token, and stand until tile-r10 has been through
+sign-off. Timing is at SS with 5% OCV and the specification's
 uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
 before the link stage and are kept until a later run replaces them.
 
@@ -104,12 +110,12 @@ before the link stage and are kept until a later run replaces them.
 | Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
 | Gate-level simulation | every run on both netlists | not run on the token RTL; on the RTL before it, tile 22 of 24, the hot-spot run failing on both netlists exactly as on the RTL (tile-r9e) | tile sign-off, tile-r9e (icn_tile_r9e) | open |
-| Tile setup, routed and extracted | WNS >= 0 | met at every corner and mode after the threshold-voltage ECO with a 10 ps margin (92 cells to SLVT); -5.4 ps at 7 endpoints with the 2 ps margin (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
-| Tile hold | >= 0 at SS, TT and FF | met; -4.1 ps before the ECO's new hold steps (tile-r9) | tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met |
-| Tile detailed route | 0 violations | 0 (router and sign-off's routing check) | tile-r9, icn_tile_r9e | met |
+| Tile setup, routed and extracted | WNS >= 0 | tile-r10 (token RTL): -9.4 ps after the threshold-voltage ECO (80 cells to SLVT, one clock leaf to RVT), on `long_out_ret[151]` to `stage1_return_nack[5]`, -33.9 ps before it. tile-r9e (RTL before the token): met at every corner and mode | tile-r10 (build/icn_tile10) at 4666129, the ECO's own session; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | open on the token RTL |
+| Tile hold | >= 0 at SS, TT and FF | tile-r10: +2.4 ps at FF after the ECO (its own session); tile-r9e: met at every corner | tile-r10 at 4666129; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met in the flow on the token RTL; sign-off not run |
+| Tile detailed route | 0 violations | tile-r10: 0 after seven iterations (24,859, 4,955, 4,221, 235, 9, 3, 3, 0); tile-r9e: 0, and sign-off's routing check passed | tile-r10 at 4666129; tile-r9e, icn_tile_r9e | router met |
 | Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, icn_tile_r9 | met |
 | Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 42.4 ps; 33.2 ps | tile sign-off, icn_tile_r9 | met |
-| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | 268.1 x 59.4 um, 4.51:1, 15,923 um2; 48.0% at floorplan, 55.5% final | targets script and sign-off's goals, tile-r9e | met |
+| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | tile-r10: 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan; tile-r9e: 268.1 x 59.4 um, 15,923 um2 | floorplan of tile-r10; targets script and sign-off's goals, tile-r9e | met at floorplan |
 | Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.384% at 35.92 mW, 0.479% scaled | tile sign-off and targets script, icn_tile_r9 | met |
 | Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r9e | met |
 | SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | targets script, tile-r9e; icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
@@ -126,7 +132,7 @@ before the link stage and are kept until a later run replaces them.
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
 | IR at 1.25 times peak, both levels | at most 3% per rail | `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows (bench, gatesim, coverage, mutants); with `--release` SIGNOFF FAIL on the same four checks, 24 passed; top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | tile-r9e (icn_tile_r9e at 989dc0c, icn_tile_r9e_release at 8e2ea68); top-r8 (icn_top_r8b) | open |
+| Sign-off | SIGNOFF PASS at both levels | token RTL: function checks pass (bench, coverage, mutants; function_r12), tile-r10 not through sign-off (setup -9.4 ps in the flow), top not built; RTL before the token: tile SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows, with `--release` SIGNOFF FAIL on the same four checks; top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | function_r12; tile-r10; tile-r9e (icn_tile_r9e at 989dc0c, icn_tile_r9e_release at 8e2ea68); top-r8 (icn_top_r8b) | open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
