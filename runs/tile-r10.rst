@@ -62,7 +62,15 @@ to RVT) to -9.4 ps, with hold at +2.4 ps::
   clock network delay (capture)              261.1 (launch reference 310.5)
   slack                                       -9.4
 
-Both cells of the path are SLVT already, so no further swap helps. The tile
-misses setup by 9.4 ps in the flow's own session and was not taken through
-sign-off. The fix is the one above: split the core port's issue choice on the
+Both cells of the path are SLVT already, so no further swap helps. The final
+stage's extraction of the same database reads setup -2.1 ps at this one
+endpoint (``stage1_return_nack[5]``; the next is +2.9 ps) and hold +1.2 ps
+at FF::
+
+  long_out_ret[151] (input)  stage1_return_nack[5]$_SDFF_PN0_/D  -2.14
+  g_switch[0].u_stage2/g_output[3].u_output_reg/addr_q[4]  short_out_req[110]  2.93
+
+.. image:: tile-r10.png
+
+The routed tile, from the final stage's picture. The fix is the one above: split the core port's issue choice on the
 nack, so that the nack register's clock can move later.
