@@ -8,7 +8,7 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 (`icn_top`) that holds the cross-tile spine, a register stage on every long
 link, and an APB register block.
 
-![routed tile, tile-r9](runs/tile-r9.png)
+![routed tile of the token RTL, tile-r10](runs/tile-r10.png)
 
 ![placement density of the top with lanes by span, top-r11](runs/top-r11.png)
 
@@ -19,8 +19,9 @@ is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. The RTL now
 adds the token, which bounds every wait (below), and is frozen at 4666129. It
 has been taken through the bench, coverage and mutants, the protocol models
 and the reference model. The tile built from it (tile-r10) routes to 0
-violations but misses setup by 9.4 ps after its threshold-voltage ECO, on the
-long links' return inputs to the nack registers, whose loop through the core
+violations but misses setup after its threshold-voltage ECO (-9.4 ps in the
+ECO's session, -2.1 ps at one endpoint in the final stage's extraction), on
+the long links' return inputs to the nack registers, whose loop through the core
 ports' issue choice is about 12 ps short (see `runs/tile-r10.rst`); it has
 not been through sign-off.
 The top has not been built on it. What stays open is listed in
@@ -110,7 +111,7 @@ before the link stage and are kept until a later run replaces them.
 | Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
 | Gate-level simulation | every run on both netlists | not run on the token RTL; on the RTL before it, tile 22 of 24, the hot-spot run failing on both netlists exactly as on the RTL (tile-r9e) | tile sign-off, tile-r9e (icn_tile_r9e) | open |
-| Tile setup, routed and extracted | WNS >= 0 | tile-r10 (token RTL): -9.4 ps after the threshold-voltage ECO (80 cells to SLVT, one clock leaf to RVT), on `long_out_ret[151]` to `stage1_return_nack[5]`, -33.9 ps before it. tile-r9e (RTL before the token): met at every corner and mode | tile-r10 (build/icn_tile10) at 4666129, the ECO's own session; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | open on the token RTL |
+| Tile setup, routed and extracted | WNS >= 0 | tile-r10 (token RTL): -9.4 ps in the threshold-voltage ECO's session after 80 cells to SLVT and one clock leaf to RVT (-33.9 ps before it), -2.1 ps at that one endpoint in the final stage's extraction, on `long_out_ret[151]` to `stage1_return_nack[5]`. tile-r9e (RTL before the token): met at every corner and mode | tile-r10 (build/icn_tile10) at 4666129, the ECO's own session; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | open on the token RTL |
 | Tile hold | >= 0 at SS, TT and FF | tile-r10: +2.4 ps at FF after the ECO (its own session); tile-r9e: met at every corner | tile-r10 at 4666129; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met in the flow on the token RTL; sign-off not run |
 | Tile detailed route | 0 violations | tile-r10: 0 after seven iterations (24,859, 4,955, 4,221, 235, 9, 3, 3, 0); tile-r9e: 0, and sign-off's routing check passed | tile-r10 at 4666129; tile-r9e, icn_tile_r9e | router met |
 | Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, icn_tile_r9 | met |
