@@ -70,6 +70,38 @@ at FF::
   long_out_ret[151] (input)  stage1_return_nack[5]$_SDFF_PN0_/D  -2.14
   g_switch[0].u_stage2/g_output[3].u_output_reg/addr_q[4]  short_out_req[110]  2.93
 
+Sign-off, without the function checks
+-------------------------------------
+
+Sign-off ran on the final database with every check but the function checks
+(run icn_tile_r10, ``--only`` all but bench, coverage, mutants and gatesim,
+which function_r12 covers on the RTL and which were not run on the netlist).
+It was stopped unfinished in its clocks and goals checks when the time for
+runs ran out, so it wrote no verdict. What it reported:
+
+=========================== ================================================
+Check                       Result
+=========================== ================================================
+lock, size, design,         pass
+structure, placement, grid,
+equiv, rtl, parasitics,
+electrical, corners
+routing, DRC, LVS           pass
+slack                       setup -7.6 ps at SS in ``func``, at 2 of 22,948
+                            endpoints (-9.4 ps in all), on
+                            ``long_out_ret[151]`` to
+                            ``stage1_return_nack[5]``; every other corner,
+                            mode and hold check passes
+power                       42.80 mW at TT in the workload run's window
+                            (385.2 to 2,271.2 ns); 35.93 mW on tile-r9e,
+                            averaged over its whole run
+IR drop at the workload     VDD 0.48%, VSS 0.54% against the tile's 0.5%
+                            share (VSS fails at an issue clock gate's
+                            buffer, ``clkbuf_3_3__f_g_core[3]...``); 0.60%
+                            and 0.68% at 1.25 times
+clocks, goals               not finished
+=========================== ================================================
+
 .. image:: tile-r10.png
 
 The routed tile, from the final stage's picture. The fix is the one above: split the core port's issue choice on the

@@ -22,8 +22,11 @@ and the reference model. The tile built from it (tile-r10) routes to 0
 violations but misses setup after its threshold-voltage ECO (-9.4 ps in the
 ECO's session, -2.1 ps at one endpoint in the final stage's extraction), on
 the long links' return inputs to the nack registers, whose loop through the core
-ports' issue choice is about 12 ps short (see `runs/tile-r10.rst`); it has
-not been through sign-off.
+ports' issue choice is about 12 ps short (see `runs/tile-r10.rst`). Its
+sign-off without the function checks, stopped unfinished, read setup -7.6 ps
+at 2 endpoints and IR drop 0.54% on VSS against the tile's 0.5% share, with
+power now taken from the workload window (42.80 mW); routing, DRC, LVS and
+equivalence passed.
 The top has not been built on it. What stays open is listed in
 `signoff/pending`, each row with its figure and cause.
 
@@ -114,10 +117,10 @@ before the link stage and are kept until a later run replaces them.
 | Tile setup, routed and extracted | WNS >= 0 | tile-r10 (token RTL): -9.4 ps in the threshold-voltage ECO's session after 80 cells to SLVT and one clock leaf to RVT (-33.9 ps before it), -2.1 ps at that one endpoint in the final stage's extraction, on `long_out_ret[151]` to `stage1_return_nack[5]`. tile-r9e (RTL before the token): met at every corner and mode | tile-r10 (build/icn_tile10) at 4666129, the ECO's own session; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | open on the token RTL |
 | Tile hold | >= 0 at SS, TT and FF | tile-r10: +2.4 ps at FF after the ECO (its own session); tile-r9e: met at every corner | tile-r10 at 4666129; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met in the flow on the token RTL; sign-off not run |
 | Tile detailed route | 0 violations | tile-r10: 0 after seven iterations (24,859, 4,955, 4,221, 235, 9, 3, 3, 0); tile-r9e: 0, and sign-off's routing check passed | tile-r10 at 4666129; tile-r9e, icn_tile_r9e | router met |
-| Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off, icn_tile_r9 | met |
+| Tile DRC and LVS | no class beyond a stock block's | pass on tile-r10 and tile-r9 | tile sign-off, icn_tile_r10 (partial), icn_tile_r9 | met |
 | Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 42.4 ps; 33.2 ps | tile sign-off, icn_tile_r9 | met |
 | Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | tile-r10: 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan; tile-r9e: 268.1 x 59.4 um, 15,923 um2 | floorplan of tile-r10; targets script and sign-off's goals, tile-r9e | met at floorplan |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | 0.384% at 35.92 mW, 0.479% scaled | tile sign-off and targets script, icn_tile_r9 | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | tile-r10, power from the workload window (42.80 mW): VDD 0.48%, VSS 0.54% (0.60% and 0.68% at 1.25 times); tile-r9e, power averaged over its whole run (35.93 mW): 0.384% | tile sign-off, icn_tile_r10 (partial); icn_tile_r9 | open on the token RTL (VSS) |
 | Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r9e | met |
 | SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | targets script, tile-r9e; icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
