@@ -181,6 +181,10 @@ Of which its clock network         1.06 mW       1.33 mW
 Block                              451.26 mW     564.08 mW
 ================================== ============= =================
 
+On the tile of the token RTL (tile-r10), with power from the window, one
+tile draws 42.80 mW at the workload (run icn_tile_r10) and drops 0.48% on VDD
+and 0.54% on VSS. The top has not been run on that tile.
+
 The tile's reports do not separate its link registers from its other cells.
 The top's link repeaters are its ``spine_repeater_*`` cells. Link stage
 registers are counted apart once the top has them.
