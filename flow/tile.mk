@@ -15,7 +15,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-vt tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-vt tile-skew tile-final tile-gds
 
 tile-synth:
 	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
@@ -88,8 +88,9 @@ tile-route: tile-grt
 # pending list).
 tile-eco: tile-route
 	$(TILE_STAGE) $(TILE_BUILD)/5_3_eco.stamp -log $(TILE_BUILD)/logs/5_3_eco.log \
-	  -in flow/tile/eco.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
-	  -out $(TILE_BUILD)/5_3_eco.odb -- $(TILE_OPENROAD) flow/tile/eco.tcl
+	  -in flow/tile/eco.tcl flow/common/eco_route.tcl flow/common/eco_extract.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_route.odb \
+	  -out $(TILE_BUILD)/5_3_eco.odb -- sh -c "env ECO_SOURCE=$(TILE_BUILD)/5_route.odb ECO_SPEF=$(TILE_BUILD)/5_3_eco_in.spef \
+	    $(TILE_OPENROAD) flow/common/eco_extract.tcl && $(TILE_OPENROAD) flow/tile/eco.tcl"
 
 # threshold-voltage ECO on the routed database: cells swapped to SLVT, no wire
 # moved
@@ -99,9 +100,18 @@ tile-vt: tile-route
 	  -out $(TILE_BUILD)/5_3_vt_swaps.txt $(TILE_BUILD)/5_3_vt.odb -- \
 	  sh -c "$(TILE_OPENROAD) flow/tile/vt_eco.tcl && $(TILE_OPENROAD) flow/tile/vt_apply.tcl"
 
-tile-final: tile-vt
+# ECO on the routed database: clock buffers ahead of registers whose inputs
+# miss setup while their outputs have time to spare, large clock buffers moved
+# off a shared supply rail, hold repair; only the changed nets routed again
+tile-skew: tile-vt
+	$(TILE_STAGE) $(TILE_BUILD)/5_4_skew.stamp -log $(TILE_BUILD)/logs/5_4_skew.log \
+	  -in flow/tile/skew_eco.tcl flow/common/eco_route.tcl flow/common/eco_extract.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_3_vt.odb \
+	  -out $(TILE_BUILD)/5_4_skew.odb -- sh -c "env ECO_SOURCE=$(TILE_BUILD)/5_3_vt.odb ECO_SPEF=$(TILE_BUILD)/5_4_skew_in.spef \
+	    $(TILE_OPENROAD) flow/common/eco_extract.tcl && $(TILE_OPENROAD) flow/tile/skew_eco.tcl"
+
+tile-final: tile-skew
 	$(TILE_STAGE) $(TILE_BUILD)/6_final.stamp -log $(TILE_BUILD)/logs/6_final.log \
-	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_3_vt.odb \
+	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_4_skew.odb \
 	  -out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
 	  -- $(TILE_OPENROAD) flow/tile/final.tcl
 

@@ -1,5 +1,6 @@
 source flow/common/session.tcl
 source flow/common/hold.tcl
+source flow/common/eco_route.tcl
 source flow/tile/settings.tcl
 set ::clock_tree_built 1
 open_stage $build/5_route.odb $sdc
@@ -22,40 +23,16 @@ set eco_setup_margin 3
 # On tile-r2's routed database the detailed route that followed reported
 # 1,110,724 violations at 60% of its first pass, with 20 GB in use, and on
 # tile-r6's 708,010 at 30% (159 cells changed, 375 nets to route again);
-# both were stopped. The stage is not in the chain to GDS until that is
-# understood.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file tempfile spef_name .spef]
-close $spef
-write_spef $spef_name
-read_spef $spef_name
-file delete $spef_name
+# both were stopped. Those sessions had extracted the database before
+# routing it again, which drops the router's patch shapes (see
+# eco_route.tcl); the parasitics now come from a session of their own. The
+# stage is not in the chain to GDS.
+eco_rename_nets
+eco_read_parasitics $build/5_3_eco_in.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# the routed state: each net's pins, each cell's place and master
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-array set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set pins_before([$net getName]) [net_pins $net]
-  }
-}
-array set cell_before {}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
+eco_snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -93,51 +70,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_hold $eco_hold_margin $hold_guard
 report_worst_slack -max
 report_worst_slack -min
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cell_before($name)] && [lindex $cell_before($name) 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of the nets that changed
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists cell_before($name)] || $cell_before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  } elseif {$changed} {
-    incr rerouted
-  }
-}
-puts "ECO: [dict size $moved] cells new, moved or resized; $rerouted nets routed again"
+eco_legalize
+lassign [eco_unroute_changed] changed rerouted
+puts "ECO: $changed cells new, moved or resized; $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/5_3_antennas.txt
