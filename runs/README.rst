@@ -422,13 +422,32 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - 0 after seven iterations (2 h 59 min)
      - 46,872 cells at synthesis, 270.0 x 60.2 um; the long-link return inputs to the nack registers miss setup, -33.9 ps before the ECO
+   * - tile-r10e
+     - 25c8f65
+     - tile-r10's routed database through the skew and spread ECO (hold margin 4 ps), final stage and sign-off (icn_tile_r10e)
+     - +6.9
+     - 0
+     - +3.8
+     - n/a
+     - router's markers 953, then 854 (3 shorts, 1 cut short on new hold nets)
+     - nack registers clocked later by a BUFx2 SLVT each, a BUFx24 leaf moved off a shared rail; VSS drop 0.451%, VDD 0.476%; LVS and routing fail on two shorts
+   * - top-r12
+     - 25c8f65
+     - the token RTL's top on tile-r10's views, to the repair stage after global route (icn_top12)
+     - +3.5
+     - 0
+     - -0.03
+     - 0
+     - not run
+     - 72,823 placed cells, 53,740 spine repeaters, 14,172 um2; -81.2 ps after the tree; worst six-pitch half 544 ps at global route
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
 :doc:`tile-r3`, :doc:`tile-r4`, :doc:`top-r3`, :doc:`top-r4`, :doc:`tile-r5`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
-:doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`release`.
+:doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
+:doc:`top-r12`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -41,7 +41,9 @@ set spread_cells {{clkbuf_3_2__f_g_core\[3\].u_core_port\/issue_gated_clk}}
 # the rows above and below, and the sites to each side, kept clear of other
 # large clock buffers
 set spread_clear_sites 6
-set eco_hold_margin 4
+# Hold is repaired only where it would fail: on tile-r10 a margin of 4 ps
+# took 16 hold buffers, and the route left shorts on two of their nets.
+set eco_hold_margin 1.0
 set eco_route_iterations 1
 
 eco_rename_nets
@@ -253,7 +255,16 @@ while {[check_antennas] && $round < 3} {
 }
 check_antennas -report_file $build/reports/5_4_antennas.txt
 
-filler_placement $fill_cells
+# the routed state ahead of fill, from which a failed fill can be taken up
+write_db $build/5_4_skew_routed.odb
+
+# SLVT cells from the earlier ECO and the skew buffers need fill of their own
+# flavour beside them (DPL-0050 without it)
+set eco_fill_cells $fill_cells
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend eco_fill_cells ${cell}_ASAP7_75t_SL
+}
+filler_placement $eco_fill_cells
 check_placement -verbose
 global_connect
 write_stage $build/5_4_skew.odb
