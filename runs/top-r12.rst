@@ -43,4 +43,65 @@ placement report stage and reduced to 1,600 pixels.
 Not run: detailed route, extraction and sign-off. The three causes found on
 top-r11's extracted route (the trunk leaving its M6 guides, the six-pitch
 halves' wire capacitance, the reset path to the configuration pipelines) are
-not yet addressed in this run.
+not yet addressed in this run. Two trials on its databases, in trial scripts
+outside the flow, measured fixes for the last two.
+
+Reset path to the configuration pipelines
+-----------------------------------------
+
+On ``4_cts.odb``, with the tree stage's estimates, ``reset_a_q`` (placed
+mid-die under the ``rst_n`` pin) misses by up to 92.6 ps at ``u_tile_0/rst_n``
+and 87.1 ps at tile 0's pipeline copies, TNS -892.9 ps. Three causes add up:
+a run of seven single-fanout buffers that setup repair left ahead of tile 0's
+copies (129 ps, never removed because repair runs with
+``-skip_buffer_removal``), a hold buffer at depth 3 of the shared tree (50 ps
+on every load at the left end), and a launch clock 116 ps later than the far
+captures, which includes 121 ps of balancing buffers that a register that only
+launches the reset does not need.
+
+=========================================== ======== ======== ========
+Variant (slack in ps)                       tiles    pipes    worst
+                                                              hold
+=========================================== ======== ======== ========
+as built                                    -92.6    -87.1    +7.5
+buffer run removed                          -94.9    +31.0    +7.5
+and the tree's hold buffer removed          -42.5    +83.5    -8.9
+and the clock pin at its branch's input     +74.0    +200.0   -77.3
+and hold cells at the failing pins          +63.9    +189.8   +8.0
+=========================================== ======== ======== ========
+
+The last variant adds 19 hold cells at 9 pins with over 240 ps of setup
+slack each and moves no other sink by more than 1 ps. It is a candidate for
+the tree stage, still to be written into it and read after extraction. The
+constraints' port-budget reference is chosen at each session's start and
+was ``reset_a_q``'s clock pin in that session, so the edit must come after
+the budgets are fixed or in a stage of its own.
+
+Six-pitch halves
+----------------
+
+A delay model fitted to top-r11's extracted segments (0.317 fF/um and an
+effective 24 ohm/um for M6 in the lanes; a BUFx12f segment of 160 um reads
+141 ps into 52.8 fF, against 135 to 148 ps extracted) reads the real chain of
+``g_links[7].g_switch[1].g_long[3]`` on ``4_cts.odb`` at 783 to 807 ps,
+7% over top-r11's 753 ps extracted. With it, at top-r12's tree clocks:
+
+=============================== =========== ===========
+Repeaters (LVT), worst half     six-pitch   four-pitch
+=============================== =========== ===========
+as now (160 and 150 um)         840 ps      702 ps
+110 um, BUFx12f                 779 ps      665 ps
+110 um, and INVx4 driving the   742 ps      619 ps
+first repeater
+90 um, and INVx4                728 ps      596 ps
+twice the M6 spacing, 110 um,   496 ps      n/a
+and INVx4
+=============================== =========== ===========
+
+Larger repeaters are slower here (same input pin, more internal delay), and
+closer spacing reaches its limit near 110 um. The four-pitch halves close at
+110 um with the stronger first driver (+50 ps). The six-pitch halves close
+only with wider wire spacing, which needs about 34 rows a six-pitch lane
+instead of 17 (the die about 37 um taller unless other lanes give rows). 110 um
+spacing raises the spine's repeaters from 53,740 to about 61,100. None of
+this is in the flow yet.

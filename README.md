@@ -19,16 +19,18 @@ is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. The RTL now
 adds the token, which bounds every wait (below), and is frozen at 4666129. It
 has been taken through the bench, coverage and mutants, the protocol models
 and the reference model. The tile built from it (tile-r10) routes to 0
-violations but misses setup after its threshold-voltage ECO (-9.4 ps in the
-ECO's session, -2.1 ps at one endpoint in the final stage's extraction), on
-the long links' return inputs to the nack registers, whose loop through the core
-ports' issue choice is about 12 ps short (see `runs/tile-r10.rst`). Its
-sign-off without the function checks, stopped unfinished, read setup -7.6 ps
-at 2 endpoints and IR drop 0.54% on VSS against the tile's 0.5% share, with
-power now taken from the workload window (42.80 mW); routing, DRC, LVS and
-equivalence passed.
-The top has not been built on it. What stays open is listed in
-`signoff/pending`, each row with its figure and cause.
+violations. Its last setup miss, on the long links' return inputs to the nack
+registers, and its VSS drop over the tile's share are mended by an ECO on the
+routed database, which clocks the two nack registers later and moves one
+clock buffer off a crowded supply rail (tile-r10e, see `runs/tile-r10e.rst`).
+In sign-off that tile meets setup (+6.9 ps) and hold (+3.8 ps) at every
+corner, and drops 0.451% on VSS and 0.476% on VDD against 0.5%, but LVS
+fails on two shorts at hold buffers that the ECO added. tile-r10h repeats
+the ECO without them (TILE_SIGNOFF_R10H).
+The top of the token RTL (top-r12) has been taken to global route, where it
+meets setup after the repair stage (+3.5 ps, no overflow); it has not been
+detail-routed. What stays open is listed in `signoff/pending`, each row with
+its figure and cause.
 
 The last complete sign-off of the tile is that of the RTL before the token
 (tile-r9e, icn_tile_r9e at 989dc0c): SIGNOFF OPEN with 23 checks passed,
