@@ -181,9 +181,11 @@ Of which its clock network         1.06 mW       1.33 mW
 Block                              451.26 mW     564.08 mW
 ================================== ============= =================
 
-On the tile of the token RTL (tile-r10), with power from the window, one
-tile draws 42.80 mW at the workload (run icn_tile_r10) and drops 0.48% on VDD
-and 0.54% on VSS. The top has not been run on that tile.
+On the tile of the token RTL after its ECO (tile-r10h), with power from the
+window, one tile draws 42.8 mW at the workload and drops 0.476% on VDD and
+0.451% on VSS (run icn_tile_r10h). Before the ECO moved one clock buffer off
+a shared rail, VSS dropped 0.54% (icn_tile_r10). The top has not been run on
+that tile.
 
 The tile's reports do not separate its link registers from its other cells.
 The top's link repeaters are its ``spine_repeater_*`` cells. Link stage

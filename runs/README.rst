@@ -431,6 +431,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - router's markers 953, then 854 (3 shorts, 1 cut short on new hold nets)
      - nack registers clocked later by a BUFx2 SLVT each, a BUFx24 leaf moved off a shared rail; VSS drop 0.451%, VDD 0.476%; LVS and routing fail on two shorts
+   * - tile-r10h
+     - 8e18565
+     - tile-r10's routed database through the skew and spread ECO (hold only where it would fail), final stage and sign-off (icn_tile_r10h)
+     - +6.9
+     - 0
+     - +1.3
+     - n/a
+     - router's markers 901, then 850 (metal spacing); sign-off's routing, DRC and LVS pass
+     - SIGNOFF PASS, 28 checks; VDD 0.476%, VSS 0.451%, 42.80 mW; gate-level simulation 24 of 24
    * - top-r12
      - 25c8f65
      - the token RTL's top on tile-r10's views, to the repair stage after global route (icn_top12)

@@ -67,8 +67,10 @@ skew buffers                2                2
 hold buffers                16               0
 cells new or moved          19               3
 nets routed again           38               6
-final stage, setup (SS)     +2.9 ps          see below
-final stage, hold (FF)      +3.8 ps          see below
+router's markers after two  854 (3 shorts,    850 (metal
+passes                      1 cut short)     spacing only)
+final stage, setup (SS)     +2.9 ps          +2.9 ps
+final stage, hold (FF)      +3.8 ps          +1.3 ps
 =========================== ================ ================
 
 Sign-off of tile-r10e (icn_tile_r10e)
@@ -84,3 +86,32 @@ electrical, corners, crossings and grid passed.
 
 tile-r10h repeats the stage with hold repaired only where it would fail,
 which on this database adds no hold buffer.
+
+Sign-off of tile-r10h (icn_tile_r10h)
+-------------------------------------
+
+SIGNOFF PASS, 28 checks passed, 6 not applicable (run at 8e18565, with
+``runs/signoff.csv`` holding tile-r10e's figures, each within 2%):
+
+=========================== ==================================
+Check                       tile-r10h
+=========================== ==================================
+setup, func (SS, TT, FF)    +6.9, +42.7, +58.8 ps
+setup, shift (SS)           +4.45 ns
+hold (FF, SS, TT)           +1.3, +3.5, +7.7 ps
+IR drop (VDD, VSS)          0.476%, 0.451% (3.33, 3.16 mV)
+power at the workload       42.80 mW
+clock slew, port skew       44.0 ps, 34.2 ps
+cell area, placed           8,661.7 um2, 55.8%
+routing, DRC, LVS           pass
+gate-level simulation       24 of 24
+=========================== ==================================
+
+The router's 850 metal-spacing markers are not failed by sign-off's routing
+or DRC checks. The ECO's stages before it are tile-r10's, made at 4666129;
+the views for the top were then written from its final database one corner
+a session (``make tile-abstract``, build ``icn_tile10h``).
+
+.. image:: tile-r10h.png
+
+M2 to M6 of tile-r10h, from its GDS (``scripts/layout_picture.py``).

@@ -8,9 +8,9 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 (`icn_top`) that holds the cross-tile spine, a register stage on every long
 link, and an APB register block.
 
-![routed tile of the token RTL, tile-r10](runs/tile-r10.png)
+![routed tile of the token RTL after its ECO, tile-r10h, signed off](runs/tile-r10h.png)
 
-![placement density of the top with lanes by span, top-r11](runs/top-r11.png)
+![placement density of the top of the token RTL, top-r12](runs/top-r12.png)
 
 The design is **not signed off**. Every link from a stage-1 to a stage-2
 switch has a register stage of its own, because no layer assignment let a
@@ -26,7 +26,10 @@ clock buffer off a crowded supply rail (tile-r10e, see `runs/tile-r10e.rst`).
 In sign-off that tile meets setup (+6.9 ps) and hold (+3.8 ps) at every
 corner, and drops 0.451% on VSS and 0.476% on VDD against 0.5%, but LVS
 fails on two shorts at hold buffers that the ECO added. tile-r10h repeats
-the ECO without them (TILE_SIGNOFF_R10H).
+the ECO without them and is the first tile of the token RTL to pass
+sign-off: SIGNOFF PASS with 28 checks passed (icn_tile_r10h at 8e18565),
+setup +6.9 ps and hold +1.3 ps, IR drop 0.476% and 0.451%, 42.8 mW, and
+gate-level simulation 24 of 24.
 The top of the token RTL (top-r12) has been taken to global route, where it
 meets setup after the repair stage (+3.5 ps, no overflow); it has not been
 detail-routed. What stays open is listed in `signoff/pending`, each row with
@@ -101,9 +104,8 @@ and the scan-port gates are in the layout scripts.
 
 Figures name the run and the commit that made them. Bench figures come from
 sign-off's function checks on the token RTL (4666129) with the bench of
-0c380be (run function_r12). Tile rows marked tile-r9e come from the tile of
-the RTL before the token, and stand until tile-r10 has been through
-sign-off. Timing is at SS with 5% OCV and the specification's
+0c380be (run function_r12). Tile rows come from tile-r10h, the tile of the token RTL after its ECO on
+the routed database, unless marked otherwise. Timing is at SS with 5% OCV and the specification's
 uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
 before the link stage and are kept until a later run replaces them.
 
@@ -115,15 +117,15 @@ before the link stage and are kept until a later run replaces them.
 | Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r12 at 0c380be | met at 7 entries |
 | Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
-| Gate-level simulation | every run on both netlists | not run on the token RTL; on the RTL before it, tile 22 of 24, the hot-spot run failing on both netlists exactly as on the RTL (tile-r9e) | tile sign-off, tile-r9e (icn_tile_r9e) | open |
-| Tile setup, routed and extracted | WNS >= 0 | tile-r10 (token RTL): -9.4 ps in the threshold-voltage ECO's session after 80 cells to SLVT and one clock leaf to RVT (-33.9 ps before it), -2.1 ps at that one endpoint in the final stage's extraction, on `long_out_ret[151]` to `stage1_return_nack[5]`. tile-r9e (RTL before the token): met at every corner and mode | tile-r10 (build/icn_tile10) at 4666129, the ECO's own session; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | open on the token RTL |
-| Tile hold | >= 0 at SS, TT and FF | tile-r10: +2.4 ps at FF after the ECO (its own session); tile-r9e: met at every corner | tile-r10 at 4666129; tile sign-off, tile-r9e (icn_tile_r9e) at 989dc0c | met in the flow on the token RTL; sign-off not run |
-| Tile detailed route | 0 violations | tile-r10: 0 after seven iterations (24,859, 4,955, 4,221, 235, 9, 3, 3, 0); tile-r9e: 0, and sign-off's routing check passed | tile-r10 at 4666129; tile-r9e, icn_tile_r9e | router met |
-| Tile DRC and LVS | no class beyond a stock block's | pass on tile-r10 and tile-r9 | tile sign-off, icn_tile_r10 (partial), icn_tile_r9 | met |
-| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | 42.4 ps; 33.2 ps | tile sign-off, icn_tile_r9 | met |
-| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | tile-r10: 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan; tile-r9e: 268.1 x 59.4 um, 15,923 um2 | floorplan of tile-r10; targets script and sign-off's goals, tile-r9e | met at floorplan |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | tile-r10, power from the workload window (42.80 mW): VDD 0.48%, VSS 0.54% (0.60% and 0.68% at 1.25 times); tile-r9e, power averaged over its whole run (35.93 mW): 0.384% | tile sign-off, icn_tile_r10 (partial); icn_tile_r9 | open on the token RTL (VSS) |
-| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r9e | met |
+| Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; tile-r10e: 24 of 24 | tile sign-off, icn_tile_r10h and icn_tile_r10e | met |
+| Tile setup, routed and extracted | WNS >= 0 | tile-r10h (token RTL, after the ECO on the routed tile): +6.9 ps at SS, +42.7 ps at TT, +58.8 ps at FF in func mode, +4.45 ns in shift mode; tile-r10 before the ECO: -7.6 ps at 2 endpoints (`long_out_ret[151]` to `stage1_return_nack[5]`) | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
+| Tile hold | >= 0 at SS, TT and FF | tile-r10h: +1.3 ps at FF, +3.5 ps at SS, +7.7 ps at TT in both modes (tile-r10e, with 16 hold buffers: +3.8 ps) | tile sign-off, icn_tile_r10h | met |
+| Tile detailed route | 0 violations | tile-r10: 0 after seven iterations; the ECO's route of tile-r10h ends on 850 metal-spacing markers of the router's own, which it counts when it reads a routed database again (0 at the end of tile-r10's route), and sign-off's routing check passes | tile-r10 at 4666129; tile sign-off, icn_tile_r10h | met |
+| Tile DRC and LVS | no class beyond a stock block's | tile-r10h: LVS pass, DRC pass; tile-r10e: DRC pass, LVS failed on two shorts at ECO hold buffers | tile sign-off, icn_tile_r10h, icn_tile_r10e | met |
+| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | clock slew 44.0 ps; port skew 34.2 ps | tile sign-off, icn_tile_r10h | met |
+| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | tile-r10h: 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan, 55.8% placed | tile sign-off's goals, icn_tile_r10h | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | tile-r10h, power from the workload window: VDD 0.476% (3.33 mV), VSS 0.451% (3.16 mV), 0.595% and 0.564% at 1.25 times; tile-r10 before the ECO: VSS 0.54%, over the share, under two stacked BUFx24 of core 3's issue clock | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r10h | met |
 | SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | targets script, tile-r9e; icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
@@ -138,7 +140,7 @@ before the link stage and are kept until a later run replaces them.
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
 | IR at 1.25 times peak, both levels | at most 3% per rail | `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | token RTL: function checks pass (bench, coverage, mutants; function_r12), tile-r10 not through sign-off (setup -9.4 ps in the flow), top not built; RTL before the token: tile SIGNOFF OPEN, 23 checks passed, open only on the hot-spot run's rows, with `--release` SIGNOFF FAIL on the same four checks; top: no run since the link stage (top-r8: SIGNOFF FAIL, 23 checks passed) | function_r12; tile-r10; tile-r9e (icn_tile_r9e at 989dc0c, icn_tile_r9e_release at 8e2ea68); top-r8 (icn_top_r8b) | open |
+| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed (tile-r10h; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: taken to global route (top-r12), not detail-routed, not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met; top open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
@@ -161,7 +163,7 @@ after routing and 72,000 placed at the top with the link stage (tile-r9,
 top-r9; see the specification's Size section). Open items are listed in
 `signoff/pending`; the run table and records are in
 [runs/README.rst](runs/README.rst), and the sign-off figures of both levels
-in `runs/signoff.csv` (the tile's from tile-r9e, icn_tile_r9e; the top's from
+in `runs/signoff.csv` (the tile's from tile-r10h, icn_tile_r10h; the top's from
 top-r8, icn_top_r8b).
 
 ## Release
