@@ -209,6 +209,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make model` | Runs the protocol models (not part of CI) |
 | `make tile-place` | Tile from RTL through detailed placement, with reports |
 | `make tile-gds` | Tile through clock tree, routing, extraction and GDS |
+| `make tile-skew` | ECO on the routed tile in the chain to GDS: clock buffers ahead of registers whose inputs miss setup, large clock buffers moved off a shared rail, hold where it would fail, only the changed nets routed again |
 | `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
 | `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
