@@ -182,9 +182,10 @@ saturating at 62 (496 cycles). An output grants the oldest request and uses
 round robin among requests of equal age. In one cycle of every 64 each core
 may issue one held request with the top age, 63, which no other request
 issued in that cycle carries, so every stage grants it. This bounds the wait:
-a request whose path uses only enabled outputs has its response at most 859
-cycles after its acceptance, or after cycle ``W+4`` of the write that sets
-the last disabled enable on its path again. The specification gives the rules
+a request whose path uses only enabled outputs has its response at most
+64(2E-1)+27 cycles, where E is ``REPLAY_ENTRIES`` (859 at 7, 987 at 8), after
+its acceptance, or after cycle ``W+4`` of the write that sets the last
+disabled enable on its path again. The specification gives the rules
 and the bound.
 
 A core port holds each request in a replay entry from acceptance until every

@@ -274,26 +274,31 @@ of its core from theirs. A request accepted during a pass waits for the next
 pass, so every pass ends.
 
 The bound follows from the choices of the core of a request R, accepted in
-cycle 0:
+cycle 0, where E is ``REPLAY_ENTRIES``:
 
 * The first choice with R held comes in cycle 64 at the latest, and the
   others follow every 64 cycles.
-* At most six other entries are held in cycle 1. Until the next pass begins,
-  every entry with a clear flag is one of them, so a new pass begins at the
-  seventh choice at the latest.
+* At most E-1 other entries are held in cycle 1. Until the next pass begins,
+  every entry with a clear flag is one of them, so a new pass begins at
+  choice E at the latest.
 * In the new pass, the head of R's chain has a clear flag until it is chosen,
   so every choice goes to an entry older than R, or to R, and the pass does not
   end before R is chosen. The head of R's chain is confirmed at its token
-  cycle, and the next entry of the chain becomes its head. R is chosen at the
-  thirteenth choice at the latest, in cycle 832.
-* R is issued with the token at the end of cycle 843 and its response reaches
-  the core in cycle 859.
+  cycle, and the next entry of the chain becomes its head. R is chosen at
+  choice 2E-1 at the latest, in cycle 64(2E-1).
+* R is issued with the token at the end of cycle 64(2E-1)+11 and its response
+  reaches the core in cycle 64(2E-1)+27.
+
+With the delivered 7 entries, that is at most six other entries, a new pass at
+the seventh choice, R chosen at the thirteenth, in cycle 832, issued at the end
+of cycle 843, and its response in cycle 859; with 8 entries, R is chosen at the
+fifteenth choice and its response comes in cycle 987.
 
 A request whose path uses only enabled outputs therefore has its response at
-most 859 cycles after its acceptance. For a request held when the last
-disabled output on its path is enabled again, the same bound counts from the
-cycle in which the new enable is in force at every switch (cycle ``W+4`` of
-the write, see the interface, APB registers). The
+most 64(2E-1)+27 cycles after its acceptance (859 at 7, 987 at 8). For a
+request held when the last disabled output on its path is enabled again, the
+same bound counts from the cycle in which the new enable is in force at every
+switch (cycle ``W+4`` of the write, see the interface, APB registers). The
 token changes no rule of order. The token request is a chain head, so its head
 bit is 1, and the younger requests of its chain wait for it as for any lead.
 
@@ -313,8 +318,9 @@ Replay bounds
 Traffic                      Bound
 ============================ ==============================================
 Uncontended                  No replay, 7 cycles each way
-Any traffic, every output on Response at most 859 cycles after acceptance
-the path enabled             (token, above)
+Any traffic, every output on Response at most 64(2E-1)+27 cycles after
+the path enabled             acceptance, where E is ``REPLAY_ENTRIES`` (859
+                             at 7, 987 at 8; token, above)
 Periodic competitor (one     At most 5 replays
 request against streams that
 take the output in alternate

@@ -74,7 +74,8 @@ that size. The top's sign-off on this database is recorded in
 `runs/top-r11.rst` once it ends.
 
 Every request whose path uses only enabled outputs now has its response
-within 859 cycles of acceptance (specification, Token). Before the token,
+within 859 cycles of acceptance with the delivered 7 replay entries, and
+within 64(2E-1)+27 cycles for E entries (specification, Token). Before the token,
 replays came exactly 11 cycles after each attempt and ties at the saturated
 age went by round-robin pointers that moved together along a path, so
 requests could be nacked for ever while their bank served others: with every
@@ -115,7 +116,7 @@ before the link stage and are kept until a later run replaces them.
 | Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r12 at 0c380be | met on RTL, at the limit |
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r12 at 0c380be | met at 7 entries |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r12 at 0c380be | met at 7 entries |
-| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
+| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` with the delivered 7 replay entries (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
 | Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; tile-r10e: 24 of 24 | tile sign-off, icn_tile_r10h and icn_tile_r10e | met |
 | Tile setup, routed and extracted | WNS >= 0 | tile-r10h (token RTL, after the ECO on the routed tile): +6.9 ps at SS, +42.7 ps at TT, +58.8 ps at FF in func mode, +4.45 ns in shift mode; tile-r10 before the ECO: -7.6 ps at 2 endpoints (`long_out_ret[151]` to `stage1_return_nack[5]`) | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
