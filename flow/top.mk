@@ -107,7 +107,7 @@ top-cts: top-scan
 	  || exit 1; \
 	done
 	$(TOP_STAGE) $(TOP_BUILD)/4_cts.stamp -log $(TOP_BUILD)/logs/4_cts.log \
-	  -in flow/top/cts.tcl flow/top/clock_report.tcl flow/common/clock_reach.tcl flow/common/clock_balance.tcl flow/common/clock_ports.tcl flow/common/hold.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
+	  -in flow/top/cts.tcl flow/top/reset_tree.tcl flow/top/clock_report.tcl flow/common/clock_reach.tcl flow/common/clock_balance.tcl flow/common/clock_ports.tcl flow/common/hold.tcl $(TOP_COMMON) $(TOP_BUILD)/3_5_scan_stitch.odb \
 	  $(TOP_BUILD)/tile/icn_tile_slow_link_clock.txt $(TOP_BUILD)/tile/icn_tile_fast_link_clock.txt \
 	  -out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_clock.txt -- $(TOP_OPENROAD) flow/top/cts.tcl
 

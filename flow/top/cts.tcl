@@ -39,9 +39,9 @@ proc clock_buffer {master name x y input} {
 # trunk
 # A binary tree from the clk pin to the tiles' clock pins, with its branch
 # points halfway between the pins below them, so every tile sees the same
-# buffers and the same length of wire. The legs run just above the tiles.
-set tile_top [[[lindex [tiles] 0] getBBox] yMax]
-set trunk_y [expr {$tile_top + [dbu $trunk_rise]}]
+# buffers and the same length of wire. The legs run just above the tiles, in
+# the second row of the trunk's band.
+set trunk_y [expr {([lindex [trunk_band] 0] + 1) * $row_height}]
 set step [dbu $trunk_step]
 set sinks {}
 foreach inst [tiles] {
@@ -350,6 +350,8 @@ set_case_analysis 0 [get_ports scan_en]
 # A hold cell must leave 10 ps of setup slack at its pin at the slow corner.
 source flow/common/hold.tcl
 repair_hold $hold_margin 10
+source flow/top/reset_tree.tcl
+mend_reset_tree $hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -49,6 +49,25 @@ foreach chain $chains {
 }
 create_clock -name long_halves -period 943 $half_drivers
 puts "long halves on the clock layers for the route: [llength $half_drivers] drivers, $half_nets nets"
+
+# spacing of the long halves
+# At the minimum spacing the six-pitch halves' wire reads 0.317 fF a micron in
+# their lanes, and 0.168 at twice the spacing on M4 to M7 (a routed and
+# extracted lane of BUFx12f chains, runs/top-r12.rst), which the lanes' 34
+# rows hold (settings.tcl). The rule stays on the nets for the detailed route.
+create_ndr -name link_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+set wide_nets 0
+foreach chain $chains {
+  lassign $chain span from to nets
+  if {$span == 6} {
+    foreach net $nets {
+      assign_ndr -ndr link_wide -net [$net getName]
+      incr wide_nets
+    }
+  }
+}
+puts "six-pitch half nets at the wide spacing: $wide_nets"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # global route
@@ -64,6 +83,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # M6 0.41) a half link of three pitches with a third of its wire on M2 comes
 # to about 510 ps against about 670.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# trunk band
+# The clock trunk's rows keep most of their M6 for the trunk, whose legs lost
+# their M6 tracks in detailed route where other wires crowded them (top-r11).
+lassign [trunk_band] band_first band_last
+set band [list 0 [microns [expr {$band_first * [dbu 0.27]}]] \
+  [microns [[[ord::get_db_block] getDieArea] xMax]] [microns [expr {($band_last + 1) * [dbu 0.27]}]]]
+set_global_routing_region_adjustment $band -layer M6 -adjustment $trunk_band_adjustment
+puts "trunk band: $band um, M6 adjusted by $trunk_band_adjustment"
 pin_access
 global_route -allow_congestion -congestion_iterations 5 -verbose -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/5_1_congestion.rpt

@@ -21,9 +21,9 @@ set scan_column 5.0
 set scan_out_gate AND2x2_ASAP7_75t_R
 
 # clock trunk and trees
-# The trunk runs just above the tiles, with a repeater at most every 135 um.
+# The trunk runs just above the tiles, in rows of its own under the lanes
+# (trunk_band), with a repeater at most every 135 um.
 set clock_rc_layer M5
-set trunk_rise 3.24
 set trunk_step 135
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_leaf_buffer BUFx24_ASAP7_75t_L
@@ -56,10 +56,22 @@ set config_rows 10
 # keep off M2: 15 rows carry a four-pitch link at full capacity, and the
 # six-pitch lanes take 17 (88%), since their halves are the longest. The
 # two-pitch and short links reach one pitch and may use M2: 10 rows (87%).
-array set lane_span_rows {6 17 4 15 2 10 1 10}
-# rows between the tiles' top edge and the first lane: the tiles' keep-out and
-# the rows of the repeaters just above the tile pins (spine.tcl)
-set lane_floor_rows 10
+# Extracted, the six-pitch halves at the minimum spacing missed by 120.3 ps
+# (top-r11), and a delay model fitted to that extraction found no repeater
+# spacing or size that closes them, while twice the spacing on M4 to M7 does
+# (runs/top-r12.rst): their wires take that spacing in global and detailed
+# route (global_route.tcl), and their lanes twice the rows, 34.
+array set lane_span_rows {6 34 4 15 2 10 1 10}
+# rows between the tiles' top edge and the first lane: the tiles' keep-out,
+# the six rows of the repeaters just above the tile pins (spine.tcl), and four
+# rows for the clock trunk (trunk_band), which ran 2 rows into the lowest
+# six-pitch lane and there lost its M6 tracks to the halves in detailed route
+# (top-r11: legs of equal length from 51 to 86 ps, the tiles' clock pins
+# spread over 80 ps). The global route keeps those four rows' M6 for the trunk
+# (trunk_band_adjustment).
+set lane_floor_rows 14
+set trunk_band_rows 4
+set trunk_band_adjustment 0.6
 
 # timing repair
 set setup_margin 5
@@ -114,6 +126,27 @@ proc open_top {odb} {
   }
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The first row above the tiles' keep-out (four rows over their top edge),
+# where the repeaters above the tile pins start (spine.tcl).
+proc edge_row {} {
+  global tile_rise
+  set row_height [dbu 0.27]
+  set height [[[lindex [tiles] 0] getMaster] getHeight]
+  return [expr {([dbu $tile_rise] + $height + [dbu 1.08] + $row_height - 1) / $row_height}]
+}
+
+# the clock trunk's rows, first and last: above the six rows of the edge
+# repeaters and below the first lane
+proc trunk_band {} {
+  global trunk_band_rows lane_floor_rows
+  set first [expr {[edge_row] + 6}]
+  set last [expr {$first + $trunk_band_rows - 1}]
+  if {$last >= [edge_row] + $lane_floor_rows - 4} {
+    error "trunk_band: rows $first to $last reach the first lane"
+  }
+  return [list $first $last]
 }
 
 proc microns {dbu} {

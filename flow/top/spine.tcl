@@ -17,11 +17,21 @@ set site_width [dbu 0.054]
 # six-pitch link three, of a four-pitch link two, of a two-pitch link one, as a
 # short link does. Repeater spacing and cell follow the reach. A three-pitch
 # half (about 800 um) is budgeted at about 490 ps on M6 against about 670 ps,
-# so every reach takes LVT repeaters.
-array set spacing [list 3 [dbu 160] 2 [dbu 150] 1 [dbu 100]]
+# so every reach takes LVT repeaters. The three-pitch halves run at twice the
+# wire spacing (global_route.tcl), at which a repeater every 160 um leaves
+# about 170 ps. The two-pitch halves keep the minimum spacing: extracted at
+# 150 um they missed by up to 33.6 ps (top-r11), and the delay model fitted to
+# that extraction reads +50 ps at 110 um with the stronger stage output
+# inverter below (runs/top-r12.rst); larger repeaters were slower there.
+array set spacing [list 3 [dbu 160] 2 [dbu 110] 1 [dbu 100]]
 array set buffer {3 BUFx12f_ASAP7_75t_L 2 BUFx12f_ASAP7_75t_L 1 BUFx6f_ASAP7_75t_L}
 set edge_buffer BUFx6f_ASAP7_75t_L
 set edge_rise [dbu 30]
+# A link stage's scan flop has only an inverted output, and the inverter after
+# it drives the half's first repeater. Synthesis gives it INVx1 (RVT); INVx4
+# (LVT) took 37 ps from the worst six-pitch half and 46 ps from the worst
+# four-pitch half in the delay model (runs/top-r12.rst).
+set stage_inverter INVx4_ASAP7_75t_L
 
 proc place_at {inst x y} {
   global row_height site_width
@@ -68,7 +78,11 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   lappend cells $flop
   foreach net [lrange $out_nets 1 end] {
-    lappend cells [[$net getFirstOutput] getInst]
+    set inst [[$net getFirstOutput] getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $stage_inverter]
+    }
+    lappend cells $inst
   }
   set bit [expr {[info exists stage_cells($key)] ? [llength $stage_cells($key)] : 0}]
   lappend stage_cells($key) $cells
@@ -111,7 +125,7 @@ foreach key [array names link_nets] {
 # floorplan sized the spine for the lanes that the links' tile indices call
 # for, at least as many as their pins' extents here. The configuration
 # pipeline keeps the rows under the top edge.
-set edge_row [expr {([dbu $tile_rise] + [$tile_master getHeight] + [dbu 1.08] + $row_height - 1) / $row_height}]
+set edge_row [edge_row]
 set top_row [expr {[$core yMax] / $row_height}]
 set config_row [expr {$top_row - $config_rows}]
 set links {}
