@@ -230,6 +230,60 @@ foreach index [array names branch_pins] {
   }
   set branch_delays($index) 0
 }
+
+# the latest branch's mean arrival at its flops less its target, the mean
+# arrival at its tap's tile's registers (slow corner)
+proc branch_lateness {} {
+  global branch_pins branch_names tap_tile branch_tap tile_latency
+  set late -1e9
+  foreach index [array names branch_pins] {
+    set target [expr {[lindex [clock_arrival "[$tap_tile($branch_tap($index)) getName]/clk" slow] 1] + $tile_latency}]
+    set late [expr {max($late, [mean_clock_arrival_at $branch_names($index) slow clk] - $target)}]
+  }
+  return $late
+}
+
+# tile clock delay
+# The branches of the link stages and configuration pipelines high in the
+# spine take their clock over up to 190 um of wire from their taps, and came
+# later than their tiles' registers, which the branch delay below cannot
+# undo: on top-r13's first tree 47 branches were late by more than 20 ps, the
+# latest by 141.8 ps, and their link stages 141 ps after the tiles' link
+# registers at FF, against the 60 ps late that the link skew allows (top-r12,
+# 38 um shorter: 21 branches, 39.7 ps). Each tile's clock pin therefore takes
+# the same chain of buffers after its tap, one buffer a round until the latest
+# branch is within half a buffer of its target, and the branch delay then
+# brings the other branches level with the tiles.
+set tile_delays 0
+for {set round 0} {$round < $tap_delay_rounds} {incr round} {
+  set late [branch_lateness]
+  puts [format "tile clock delay round %d: latest branch %.1f ps after its target" $round $late]
+  if {$late < $tap_delay_estimate / 2} {
+    break
+  }
+  foreach tile [tiles] {
+    set pin [$tile findITerm clk]
+    set net [$pin getNet]
+    $net setDoNotTouch 0
+    set box [$pin getBBox]
+    set name clock_tile_delay_[tile_index $tile]_$round
+    set created [insert_buffer -buffer_cell $tap_delay_buffer -load_pins [list "[$tile getName]/clk"] \
+      -location [list [microns [$box xCenter]] [microns $trunk_y]] -buffer_name $name -net_name $name]
+    set delay [$block findInst [get_full_name $created]]
+    if {$delay eq "NULL"} {
+      error "insert_buffer placed no buffer ahead of [$tile getName]/clk"
+    }
+    global_connect
+    $delay setDoNotTouch 1
+    $net setDoNotTouch 1
+    [$pin getNet] setDoNotTouch 1
+    [$pin getNet] setSigType CLOCK
+  }
+  incr tile_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "tile clock delay: $tile_delays buffers ahead of each tile's clock pin"
 array set first_arrival {}
 for {set round 0} {$round < $tap_delay_rounds} {incr round} {
   set inserted 0
