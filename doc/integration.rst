@@ -8,18 +8,19 @@ hand-off views are the GDS, the LEF abstract, Liberty at the SS, TT and FF
 corners, the netlist, the SPEF and the SDC of each mode, and two files for the
 neighbours, the pin order for the clusters and the bump map for the package.
 
-The placement below is that of top-r11, whose spine is sized from its lanes.
-Every other measured figure on this page comes from tile-r8 and top-r8 and
-names its run. Those builds precede the link stage and the configuration
-pipeline of commit 4f5d0b8, so none of these figures describes the final
-databases; the top has not been routed since. The last section lists what has
-still to be run on them.
+The placement below is that of top-r13, the token RTL's top as the flow now
+builds it, which has not been routed. The tile's figures come from tile-r10h,
+the signed-off tile of the token RTL. Other measured figures on this page
+name their run; those of top-r8 and top-r11 come from tops of the RTL before
+the token, and none describes a final database of the top. The last section
+lists what has still to be run.
 
 Placement
 ---------
 
-The block is a strip, 2,182.2 x 225.2 um on top-r11 (build icn_top11c6; 191.2
-um tall on top-r9, before the lanes were sized by span). Its
+The block is a strip, 2,196.3 x 263.8 um on top-r13 (placed, build
+icn_top13), whose six-pitch lanes have twice the rows of top-r11's
+(2,182.2 x 225.2 um, build icn_top11c6). Its
 bottom edge carries the core and bank ports in the clusters' pin order, so
 each tile's sixteen ports lie on its own stretch of that edge. ``clk`` and
 ``rst_n`` enter at the middle of the top edge. The APB pins (``pclk``,
@@ -293,13 +294,17 @@ sets the reference from the arrivals in the first table of this page.
 Open items
 ----------
 
-No database of either level is signed off since the link stage. ``make
-views`` has been run on the best routed top (top-r11, above); the power, the
-IR sum and the tolerance table still come from top-r8. The routed top-r11
-misses setup by 173.5 ps and hold by 44.8 ps, and the link-skew check fails at
-every corner, because the detailed router moved parts of the clock trunk off
-its M6 tracks (``runs/top-r11.rst``). ``make signoff`` runs ``make ir-budget``
-on the final databases, and ``make views`` follows it.
+The tile of the token RTL is signed off (tile-r10h); the top is not. ``make
+views`` has been run on the best routed top of the RTL before the token
+(top-r11, above); the top's power, the IR sum and the tolerance table still
+come from top-r8. The routed top-r11 missed setup by 173.5 ps and hold by
+44.8 ps, and the link-skew check failed at every corner, because the detailed
+router moved parts of the clock trunk off its M6 tracks, the six-pitch halves'
+packed wire was a third slower than estimated, and the reset path to the
+configuration pipelines launched late (``runs/top-r11.rst``). top-r13's flow
+takes up all three (``runs/top-r13.rst``) and has been run to the tree stage
+and into global route. ``make signoff`` runs ``make ir-budget`` on the final
+databases, and ``make views`` follows it.
 
 On top-r8 the block fails the IR limit by more than 1.6 points on both rails,
 before the link stages add their registers to the spine. The top's share is

@@ -407,7 +407,12 @@ Clocks and resets
 
 ``clk`` is distributed by a balanced trunk from the middle of the top edge to
 each tile's clock pin at the middle of its top edge, so the tiles' own trees
-start within 10 ps of each other. The top's own ``clk`` registers hang on taps
+start within 10 ps of each other. The trunk runs in four rows of its own just
+above the tiles, whose M6 the global route keeps for it. Each tile's clock pin
+hangs behind the same chain of buffers after its tap, as long as the latest
+of the spine's branches needs to match the tiles' registers (five on run
+top-r13, whose taller spine put the highest branches 151 ps late without
+them). The top's own ``clk`` registers hang on taps
 beside the tiles' clock pins, behind a chain of buffers that the flow lengthens
 until their mean arrival matches that of the tiles' registers (a tile's mean
 latency from its clock pin, handed over with its timing views), so that the
@@ -589,19 +594,24 @@ derated capacity (M2 18.4, M4 15.5 and M6 10.6 tracks per um, run top-r9) a
 row of 0.27 um carries 7.0 wires on M4 and M6, and a ten-row lane held about
 70 of a link's 103 or 104 wires there, so the rest went to M2 and the
 six-pitch halves took up to 950 ps (runs top-r9 and top-r10). The spine is
-therefore sized from its lanes: 17 rows for each lane of six-pitch links
-(88% of M4 and M6), 15 for four-pitch links (all of M4 and M6), and 10 for
-two-pitch and short links, which reach one pitch and may use M2 (87% of M2,
-M4 and M6). The floorplan counts the lanes over the links' tile indices (8,
-16, 12 and 8 for spans 6, 4, 2 and 1), and adds ten rows for the tiles'
-keep-out and the repeaters above the tile pins, the configuration pipeline's
-ten rows and one of slack: a spine of 161.2 um and a strip of 2,182.2 x
-225.2 um (run top-r11). Over the pins' extents the two-pitch links need
-10 lanes, so 21 rows under the configuration pipeline stay free. With that
-room the router still left 48% of the six-pitch halves' wire on M2, so the
-global route takes those halves as the nets of a clock of its own, whose
-layers are opened to M4 to M7 for the route alone: they then run 63% on M6
-and 1% on M2, and the worst takes 553 ps at global route (run top-r11).
+therefore sized from its lanes: 34 rows for each lane of six-pitch links,
+whose wires run at twice the spacing on M4 and M6 (below), 15 for four-pitch
+links (all of M4 and M6), and 10 for two-pitch and short links, which reach
+one pitch and may use M2 (87% of M2, M4 and M6). The floorplan counts the
+lanes over the links' tile indices (8, 16, 12 and 8 for spans 6, 4, 2 and 1),
+and adds fourteen rows under the lanes (the tiles' keep-out, six rows of
+repeaters above the tile pins and four for the clock trunk), the
+configuration pipeline's ten rows and one of slack: a spine of 199.0 um and a
+strip of 2,196.3 x 263.8 um (run top-r13). Over the pins' extents the
+two-pitch links need 10 lanes, so the rows left over are shared out among the
+lanes. With room enough the global router still left 48% of the six-pitch
+halves' wire on M2 (run top-r11), so the global route takes those halves as
+the nets of a clock of its own, whose layers are opened to M4 to M7 for the
+route alone: they then ran 63% on M6 and 1% on M2 (run top-r11).
+Extracted, the six-pitch halves at the minimum spacing read 753 ps, against
+553 ps at global route, because their wire in the packed lanes has about
+0.32 fF a micron; at twice the spacing it has about 0.17 (run top-r12
+trials), which is why their lanes have twice the rows.
 
 ``clk`` and ``rst_n`` enter at the middle of the top edge. The APB pins and
 every test pin, the scan pins of all 36 chains included, sit on the left
@@ -618,8 +628,9 @@ tile's configuration pins, in ten rows under the top edge.
 
 Each link stage is placed in its own link's lane, halfway between the mean
 positions of its two tiles' pins, and each half link is repeated from its own
-ends with LVT buffers (``BUFx12f`` every 160 um on three-pitch halves and 150
-um on two-pitch halves, ``BUFx6f`` every 100 um on one pitch).
+ends with LVT buffers (``BUFx12f`` every 160 um on three-pitch halves and 110
+um on two-pitch halves, ``BUFx6f`` every 100 um on one pitch). A link stage's
+output inverter, which drives its half's first repeater, is ``INVx4``.
 
 Timing budgets
 --------------

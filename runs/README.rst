@@ -448,7 +448,16 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - -0.03
      - 0
      - not run
-     - 72,823 placed cells, 53,740 spine repeaters, 14,172 um2; -81.2 ps after the tree; worst six-pitch half 544 ps at global route
+     - 72,823 placed cells, 53,740 spine repeaters, 14,172 um2; -81.2 ps after the tree; worst six-pitch half 544 ps at global route; detailed route stopped in its second iteration (38,642 violations after the first)
+   * - top-r13
+     - 247e326
+     - the token RTL's top on tile-r10h's views with the six-pitch halves at twice the spacing, the trunk band, the reset tree's edit and the tiles' clock delay, to the tree stage (icn_top13)
+     - -23.9
+     - -3,981
+     - +6.1
+     - global route not ended (three attempts stopped)
+     - not run
+     - 76,601 placed cells, 57,379 spine repeaters, 15,346 um2, die 2,196.3 x 263.8 um; +12.0 ps at placement; link stages' clocks within 29.5 ps at SS
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
@@ -456,7 +465,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
 :doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
-:doc:`top-r12`, :doc:`release`.
+:doc:`top-r12`, :doc:`top-r13`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

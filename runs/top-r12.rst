@@ -8,8 +8,7 @@ one corner a session from tile-r10's final database before the ECO stage
 (``build/views_r10``). The ECO changes the tile's views only at the two
 nack inputs, whose capture registers it clocks later. The run went to the
 repair stage after global route (``make top-grt-repair``, 8 threads, build
-``icn_top12``), so that the next session can start the detailed route from
-it.
+``icn_top12``), from which the detailed route starts.
 
 ========================= ================== ==================
 Figure                    top-r11            top-r12
@@ -40,7 +39,14 @@ global route 103 minutes, beside the tile's ECO.
 The picture is the placement density of ``3_place.odb``, written by the
 placement report stage and reduced to 1,600 pixels.
 
-Not run: detailed route, extraction and sign-off. The three causes found on
+Its detailed route was started on 14 threads (``make top-route``, at
+1921cc1 with the stamps of 25c8f65's stages). The first iteration ended at
+38,642 violations after 2 h 03 min (peak 40.3 GB; top-r11: 44,799), and the
+second stood at 34,240 at 10% after 29 minutes without reaching 20%. It was
+stopped there, since at that rate the route, extraction and sign-off would
+not end within the time left, and top-r13, whose flow takes up the causes
+below, needed the memory for its global route (``runs/top-r13.rst``). Not run:
+extraction and sign-off. The three causes found on
 top-r11's extracted route (the trunk leaving its M6 guides, the six-pitch
 halves' wire capacitance, the reset path to the configuration pipelines) are
 not yet addressed in this run. Two trials on its databases, in trial scripts

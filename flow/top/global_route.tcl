@@ -50,23 +50,6 @@ foreach chain $chains {
 create_clock -name long_halves -period 943 $half_drivers
 puts "long halves on the clock layers for the route: [llength $half_drivers] drivers, $half_nets nets"
 
-# spacing of the long halves
-# At the minimum spacing the six-pitch halves' wire reads 0.317 fF a micron in
-# their lanes, and 0.168 at twice the spacing on M4 to M7 (a routed and
-# extracted lane of BUFx12f chains, runs/top-r12.rst), which the lanes' 34
-# rows hold (settings.tcl). The rule stays on the nets for the detailed route.
-create_ndr -name link_wide -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
-set wide_nets 0
-foreach chain $chains {
-  lassign $chain span from to nets
-  if {$span == 6} {
-    foreach net $nets {
-      assign_ndr -ndr link_wide -net [$net getName]
-      incr wide_nets
-    }
-  }
-}
-puts "six-pitch half nets at the wide spacing: $wide_nets"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -97,6 +80,29 @@ global_route -allow_congestion -congestion_iterations 5 -verbose -resistance_awa
   -congestion_report_file $reports/5_1_congestion.rpt
 delete_clock [get_clocks long_halves]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# spacing of the long halves
+# At the minimum spacing the six-pitch halves' wire reads 0.317 fF a micron in
+# their lanes, and 0.168 at twice the spacing (a routed and extracted lane of
+# BUFx12f chains, runs/top-r12.rst): their lanes have twice the rows
+# (settings.tcl), and the detailed route spaces their wires on the lanes'
+# layers, M4 and M6. The global route does not see the rule: given it before
+# the route, on M4 to M7 or on M4 and M6 alone, the global route took each
+# wire as two tracks and spent over 100 minutes in rounds that removed
+# overflow by disabling the rule on more than 1,000 of the 11,259 nets
+# (top-r13), where top-r12's whole global route took 103 minutes.
+create_ndr -name link_wide -spacing {M4 *2 M6 *2}
+set wide_nets 0
+foreach chain $chains {
+  lassign $chain span from to nets
+  if {$span == 6} {
+    foreach net $nets {
+      assign_ndr -ndr link_wide -net [$net getName]
+      incr wide_nets
+    }
+  }
+}
+puts "six-pitch half nets at the wide spacing for the detailed route: $wide_nets"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -18,7 +18,7 @@ set site_width [dbu 0.054]
 # short link does. Repeater spacing and cell follow the reach. A three-pitch
 # half (about 800 um) is budgeted at about 490 ps on M6 against about 670 ps,
 # so every reach takes LVT repeaters. The three-pitch halves run at twice the
-# wire spacing (global_route.tcl), at which a repeater every 160 um leaves
+# wire spacing in detailed route (global_route.tcl), at which a repeater every 160 um leaves
 # about 170 ps. The two-pitch halves keep the minimum spacing: extracted at
 # 150 um they missed by up to 33.6 ps (top-r11), and the delay model fitted to
 # that extraction reads +50 ps at 110 um with the stronger stage output

@@ -1,0 +1,103 @@
+top-r13: wider six-pitch lanes, a trunk band and delayed tile clocks
+====================================================================
+
+top-r13 is the token RTL's top on tile-r10h's views (``build/icn_tile10h``,
+the signed-off tile after its ECO), with the fixes for the three causes that
+top-r11's extraction showed and top-r12's trials measured
+(``runs/top-r12.rst``). Flow at d690afb and 247e326, 8 threads to the tree
+stage, build ``icn_top13``. The floorplan to the tree stage ran on one core beside
+top-r12's detailed route.
+
+What changed in the flow
+------------------------
+
+- **Six-pitch halves at twice the spacing.** Their nets take a rule of twice
+  the spacing, and their lanes 34 rows instead of 17 (35 after the spine is
+  scaled to its rows). The rule's layers and the stage that sets it changed
+  with the global route attempts below. The die is
+  263.8 um tall instead of 226.0.
+- **Two-pitch halves** (the four-pitch links' halves) take a repeater every
+  110 um instead of 150, and every link stage's output inverter is INVx4
+  (LVT) instead of INVx1 (RVT). Spine repeaters: 57,379 (top-r12: 53,740).
+- **Trunk band.** The clock trunk ran two rows into the lowest six-pitch lane
+  and lost its M6 tracks to the halves in top-r11's detailed route. It now
+  runs in four rows of its own between the edge repeaters and the first lane,
+  whose M6 the global route keeps at 0.6 adjustment.
+- **Reset tree.** The tree stage removes the reset tree's buffer runs and the
+  hold buffers that its branches share, clocks ``reset_a_q`` at its branch's
+  input and mends hold at the loads' own pins (``flow/top/reset_tree.tcl``).
+  On top-r13 it removed a run of three ``rebuffer`` cells and three shared
+  hold buffers and added 83 hold cells in six rounds.
+- **Tile clock delay.** On the taller spine the first tree put the branches
+  of the link stages and configuration pipelines high in it up to 151.4 ps
+  after their tiles' registers (47 branches late by more than 20 ps), which
+  branch delay buffers cannot undo; the link stages would have stood 141 ps
+  after the tiles' link registers at FF against the 60 ps late that the link
+  skew allows. The tree stage now puts a chain of BUFx4 ahead of each tile's
+  clock pin, one a round until the latest branch is within half a buffer of
+  its target: five a tile, after which the latest branch is 14.9 ps late.
+
+Figures
+-------
+
+========================= ================== ==================
+Figure                    top-r12            top-r13
+========================= ================== ==================
+die                       2,196.3 x 226.0 um 2,196.3 x 263.8 um
+placed cells              72,823             76,601
+spine repeaters           53,740             57,379
+cell area (placed)        14,172 um2         15,346 um2
+setup at placement        +7.0 ps            +12.0 ps
+(ideal)
+six-pitch half at         n/a                448 ps
+placement (M6 estimate)
+setup after the tree      -81.2 ps           -23.9 ps
+hold after the tree       +7.5 ps            +6.1 ps
+link stages' clock, SS    892.5 to 950.2 ps  1,058.5 to 1,088.0 ps
+tiles' link registers, SS 918.2 to 924.4 ps  1,081.7 to 1,088.6 ps
+========================= ================== ==================
+
+.. image:: top-r13.png
+
+The picture is the placement density of ``3_place.odb``, written by the
+placement report stage and reduced to 1,600 pixels: the six-pitch lanes now
+fill the lower third of the spine.
+
+The tree stage took 46 minutes on one core.
+
+Global route
+------------
+
+Three global routes were started from the same tree database on 14 threads,
+and none ended. As in top-r11 and top-r12, the six-pitch halves are routed
+first, with the clock nets, as the nets of a clock of the route's own.
+
+============================== ============ ====================================
+Spacing rule of the six-pitch  Stopped      What the router did
+halves
+============================== ============ ====================================
+M4 to M7, seen by the global   after 106    eight rounds of overflow passes on
+route (d690afb)                minutes      the clock nets, each followed by
+                                            disabling the rule on the nets in
+                                            overflow (GRT-0273 on 1,000 nets by
+                                            the third round, where the
+                                            messages stop)
+M4 and M6 alone, seen by the   after about  the same: 680 nets lost the rule
+global route (``icn_top13b``)  2 h          after the first round, 1,000 by the
+                                            fifth, eight rounds
+M4 and M6, set after the       after about  no rule to disable; still in the
+global route for the detailed  75 minutes   clock nets' first overflow passes
+route alone (``icn_top13c``,
+the committed flow)
+============================== ============ ====================================
+
+top-r12's whole global route, without the rule, took 103 minutes. Why the
+router finds overflow with the rule in lanes of 35 rows has not been read:
+its congestion report is written only when the route ends. By the
+router's own pitch rule a wire at twice the spacing takes two tracks, and a
+lane of 35 rows has about 258 tracks on M4 and M6 after the common
+adjustment for a link's 103 wires, before the supply straps on M6. The
+committed flow gives the rule to the detailed route alone, which needs the
+route to keep the six-pitch halves spread over their lanes: that is to be
+read from the guides once the route ends. Detailed route, extraction and
+sign-off have not been run.

@@ -10,68 +10,45 @@ link, and an APB register block.
 
 ![routed tile of the token RTL after its ECO, tile-r10h, signed off](runs/tile-r10h.png)
 
-![placement density of the top of the token RTL, top-r12](runs/top-r12.png)
+![placement density of the top of the token RTL, top-r13](runs/top-r13.png)
 
-The design is **not signed off**. Every link from a stage-1 to a stage-2
-switch has a register stage of its own, because no layer assignment let a
-link cross the spine in one cycle (top-r8 missed setup by 778.1 ps). Latency
-is 7 cycles each way, at the limit, and `REPLAY_ENTRIES` is 7. The RTL now
-adds the token, which bounds every wait (below), and is frozen at 4666129. It
-has been taken through the bench, coverage and mutants, the protocol models
-and the reference model. The tile built from it (tile-r10) routes to 0
-violations. Its last setup miss, on the long links' return inputs to the nack
-registers, and its VSS drop over the tile's share are mended by an ECO on the
-routed database, which clocks the two nack registers later and moves one
-clock buffer off a crowded supply rail (tile-r10e, see `runs/tile-r10e.rst`).
-In sign-off that tile meets setup (+6.9 ps) and hold (+3.8 ps) at every
-corner, and drops 0.451% on VSS and 0.476% on VDD against 0.5%, but LVS
-fails on two shorts at hold buffers that the ECO added. tile-r10h repeats
-the ECO without them and is the first tile of the token RTL to pass
-sign-off: SIGNOFF PASS with 28 checks passed (icn_tile_r10h at 8e18565),
-setup +6.9 ps and hold +1.3 ps, IR drop 0.476% and 0.451%, 42.8 mW, and
-gate-level simulation 24 of 24.
-The top of the token RTL (top-r12) has been taken to global route, where it
-meets setup after the repair stage (+3.5 ps, no overflow); it has not been
-detail-routed. What stays open is listed in `signoff/pending`, each row with
-its figure and cause.
+The design is **not signed off**: the tile is, the top is not. Every link
+from a stage-1 to a stage-2 switch has a register stage of its own, because
+no layer assignment let a link cross the spine in one cycle (top-r8 missed
+setup by 778.1 ps). Latency is 7 cycles each way, at the limit, and
+`REPLAY_ENTRIES` is 7. The RTL adds the token, which bounds every wait
+(below), and is frozen at 4666129. It has been taken through the bench,
+coverage and mutants, the protocol models and the reference model.
 
-The last complete sign-off of the tile is that of the RTL before the token
-(tile-r9e, icn_tile_r9e at 989dc0c): SIGNOFF OPEN with 23 checks passed,
-open only on the bench's hot-spot run, which the token has since mended.
-Setup (+0.4 ps) and hold (+2.1 ps) passed at every corner in both modes
-after a second threshold-voltage ECO, and routing, DRC, LVS, equivalence,
-crossings, electrical, clocks (port skew 33.5 ps, clock slew 42.4 ps), IR
-drop (0.384% against its 0.5% share, averaged over the whole workload run)
-and the outline goal (15,923 um2 against 16,500) passed.
+The tile of the token RTL passes sign-off: tile-r10h, SIGNOFF PASS with 28
+checks passed (icn_tile_r10h at 8e18565), setup +6.9 ps and hold +1.3 ps,
+IR drop 0.476% (VDD) and 0.451% (VSS) from the workload window, 42.8 mW, and
+gate-level simulation 24 of 24. It is tile-r10's routed database after an
+ECO stage (`make tile-skew`) that clocks two nack registers later and moves
+one clock buffer off a crowded supply rail (`runs/tile-r10e.rst`).
 
-The top runs below are of the RTL before the token. The top on tile-r9's
-views (top-r9) meets setup at placement (+12.1 ps with
-ideal clocks, worst half link 419 ps against the 943 ps cycle), where top-r8
-missed by 759 ps at global route. At global route it read -345.6 ps with 16
-overflows, because the router left 41% of the six-pitch halves' wire on M2
-(950 ps). top-r10 balances the top's clock branches to the tiles' mean
-register arrival and repairs the hold that the resizer leaves at the failing
-pins (after the tree: setup -14.3 ps, hold +8.2 ps). top-r11 sizes each
-link's lane in the spine by its span, which makes the die 225.2 um tall
-instead of 191.2, and its global route ends with no overflow; but the router
-still left 48% of the six-pitch halves' wire on M2 with M4 and M6 at 38% and
-28% of their resources (-162.0 ps), so the choice of layer, not the lanes'
-room, held those links. With the six-pitch halves on a clock of the route's
-own and the clock layers opened to M4 to M7 for the route alone, which the
-taller lanes now hold, they run 63% on M6 and 1% on M2 (worst 553 ps, slack
-+171.4 ps), and after a new stage that swaps threshold voltage on the
-router's parasitics the top meets setup at every endpoint at global route
-(+5.1 ps, TNS 0; hold -1.0 ps), the first top since the link stage to do so
-(top-r11, icn_top11c6 at 418f1cd; see `runs/top-r11.rst`). Its detailed
-route, the first of the top since the link stage to end, reached 0
-violations after ten iterations (3 h 37 min). Extracted, it misses: setup
--173.5 ps on the reset path to the configuration pipelines, -120.3 ps on the
-six-pitch halves (753 ps, a third over the router's estimate), and hold
--44.8 ps, because the extracted clock trunk spreads the tiles' clock pins
-over 80 ps where the tree had balanced them within 6 ps on estimates
-(icn_top11c6 at 3c09513). The threshold-voltage ECO cannot mend misses of
-that size. The top's sign-off on this database is recorded in
-`runs/top-r11.rst` once it ends.
+The top of the token RTL has not been routed to the end, so it has no
+sign-off, power or IR figure of its own. top-r12, on top-r11's flow, met
+setup after the repair stage at global route (+3.5 ps, no overflow); its
+detailed route was stopped in its second iteration (`runs/top-r12.rst`). The
+last top routed and extracted, top-r11 on the RTL before the token, missed
+setup by 173.5 ps and hold by 44.8 ps for three causes: the detailed router
+moved the clock trunk off its M6 tracks (tiles' clock pins spread over
+80 ps), the six-pitch halves' packed wire read a third slower than the
+router's estimate (753 ps), and the reset path to the configuration
+pipelines launched late (`runs/top-r11.rst`). top-r13's flow takes up all
+three: the six-pitch halves at twice the wire spacing in lanes of twice the
+rows (die 2,196.3 x 263.8 um), the trunk in rows of its own, and the reset
+tree mended in the tree stage; with the taller spine each tile's clock pin
+also takes a chain of delay buffers so that the spine's branches can match
+the tiles. top-r13 places at +12.0 ps (ideal clocks), and after the tree
+reads setup -23.9 ps and hold +6.1 ps with the link stages' clocks within
+29.5 ps at SS (`runs/top-r13.rst`). Its global route has not
+ended: given the wide spacing, the router spent two hours in overflow passes
+that disabled the rule on over 1,000 of the halves' nets; the flow now gives
+the rule to the detailed route alone, and that global route was stopped
+unfinished after about 75 minutes. What stays open is
+listed in `signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
 within 859 cycles of acceptance with the delivered 7 replay entries, and
@@ -131,17 +108,17 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
-| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
-| Tile clock pins at the top | arrive together | extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r11 (icn_top11c6) at 3c09513 | open |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r13 (token RTL, new flow) after the tree on estimates: setup -23.9 ps at the core ports' budgets into tile 7, hold +6.1 ps; top-r12 at global route after the repair stage: +3.5 ps, hold -0.03 ps; top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r13 (icn_top13) at 247e326; top-r12 (icn_top12) at 25c8f65; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r13 at placement on the M6 estimate: six-pitch 448 ps, four-pitch 439 ps (halves at twice the spacing and at 110 um, not yet routed); top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
+| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r13 after the tree on estimates: link stages' clocks 1,058.5 to 1,088.0 ps against the tiles' link registers at 1,081.7 to 1,088.6 ps at SS, 720.2 to 786.6 against 738.2 to 743.8 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | top-r13 (icn_top13) at 247e326; `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
+| Tile clock pins at the top | arrive together | top-r13 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | top-r11 with tile-r9e, extracted: func setup -182.3 ps at SS (TNS -237,098 ps), shift setup -47.4 ps at SS; the FF runs are in `runs/top-r11.rst`; top-r8: func setup -829.8 ps on the links | `make flat-timing` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
-| Top IR drop | 1.9% share at the workload | sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
-| IR at 1.25 times peak, both levels | at most 3% per rail | `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed (tile-r10h; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: taken to global route (top-r12), not detail-routed, not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met; top open |
+| Top IR drop | 1.9% share at the workload | the token RTL's top has not been routed, so its power and drop from the workload window are not measured; before the token, sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
+| IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10h alone: 0.595% (VDD) and 0.564% (VSS); no sum with a top of the token RTL, which has not been routed; before the token, `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed (tile-r10h; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: not routed to the end (top-r12's detailed route stopped in its second iteration; top-r13 to global route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met; top open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
