@@ -85,15 +85,21 @@ route (d690afb)                minutes      the clock nets, each followed by
 M4 and M6 alone, seen by the   after about  the same: 680 nets lost the rule
 global route (``icn_top13b``)  2 h          after the first round, 1,000 by the
                                             fifth, eight rounds
-M4 and M6, set after the       after about  no rule to disable; still in the
-global route for the detailed  75 minutes   clock nets' first overflow passes
-route alone (``icn_top13c``,
+M4 and M6, set after the       after 74     no rule to disable; still in the
+global route for the detailed  minutes      clock nets' first round of
+route alone (``icn_top13c``,                overflow passes
 the committed flow)
 ============================== ============ ====================================
 
-top-r12's whole global route, without the rule, took 103 minutes. Why the
-router finds overflow with the rule in lanes of 35 rows has not been read:
-its congestion report is written only when the route ends. By the
+top-r12's whole global route, without the rule, took 103 minutes, with one
+round of overflow passes on the clock nets. top-r13's route without the rule
+was still in that first round after 74 minutes, so the overflow does not
+come from the rule alone: something else in top-r13's floorplan or tree
+crowds the clock nets' layers (M4 to M7 for that phase), such as the trunk
+band's M6 adjustment over the whole width, the tiles' delay buffers, or the
+taller spine's branches. It has not been read: the router's congestion
+report is written only when the route ends, and the next run should write
+it at each round or route the clock phase alone to find it. By the
 router's own pitch rule a wire at twice the spacing takes two tracks, and a
 lane of 35 rows has about 258 tracks on M4 and M6 after the common
 adjustment for a link's 103 wires, before the supply straps on M6. The

@@ -46,8 +46,9 @@ reads setup -23.9 ps and hold +6.1 ps with the link stages' clocks within
 29.5 ps at SS (`runs/top-r13.rst`). Its global route has not
 ended: given the wide spacing, the router spent two hours in overflow passes
 that disabled the rule on over 1,000 of the halves' nets; the flow now gives
-the rule to the detailed route alone, and that global route was stopped
-unfinished after about 75 minutes. What stays open is
+the rule to the detailed route alone, but that global route too was still in
+its first overflow passes on the clock nets when stopped after 74 minutes,
+so another cause in the new floorplan or tree is still to be found. What stays open is
 listed in `signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
