@@ -91,19 +91,47 @@ route alone (``icn_top13c``,                overflow passes
 the committed flow)
 ============================== ============ ====================================
 
-top-r12's whole global route, without the rule, took 103 minutes, with one
-round of overflow passes on the clock nets. top-r13's route without the rule
-was still in that first round after 74 minutes, so the overflow does not
-come from the rule alone: something else in top-r13's floorplan or tree
-crowds the clock nets' layers (M4 to M7 for that phase), such as the trunk
-band's M6 adjustment over the whole width, the tiles' delay buffers, or the
-taller spine's branches. It has not been read: the router's congestion
-report is written only when the route ends, and the next run should write
-it at each round or route the clock phase alone to find it. By the
-router's own pitch rule a wire at twice the spacing takes two tracks, and a
-lane of 35 rows has about 258 tracks on M4 and M6 after the common
-adjustment for a link's 103 wires, before the supply straps on M6. The
-committed flow gives the rule to the detailed route alone, which needs the
-route to keep the six-pitch halves spread over their lanes: that is to be
-read from the guides once the route ends. Detailed route, extraction and
-sign-off have not been run.
+A fourth global route, the committed flow again (flow at a365deb, with a
+comment-only change to ``global_route.tcl``), ran from the same tree database
+on 14 threads and ended with no overflow on any layer: 1 h 44 min of routing
+(GRT-0303), 112 minutes for the stage. As in top-r12, the router took five
+extra passes to remove overflow; the first three took about 15 minutes
+together and the fourth about 90. A stack sample in the fourth pass showed the
+router in its 3D maze route (``mazeRouteMSMDOrder3D``), reading wire
+resistances for the resistance-aware layer assignment. The third attempt above
+had been stopped in that same fourth pass, so it gave no sign of a cause
+beyond the rule. A trial without the trunk band's M6 adjustment, started
+beside it on a copy of the tree database, reached the fourth pass after about
+13 minutes as well and was stopped when the committed route ended; it
+decided nothing about the band.
+
+=========== ============ ============ =========
+Layer       Resource     Demand       Usage
+=========== ============ ============ =========
+M2          12,369,501   4,051,924    32.76%
+M3          15,435,611   3,564,932    23.10%
+M4          11,943,558   3,268,436    27.37%
+M5          11,403,361   848,124      7.44%
+M6          7,333,288    2,994,026    40.83%
+M7          6,489,641    179,493      2.77%
+=========== ============ ============ =========
+
+Wire 8.64 m over 103,734 nets, 761,175 vias. The links on the router's
+parasitics (``reports/5_1_links.txt``):
+
+===== ====== ========= ========== ========== ============================
+Span  Wires  Mean (ps) Worst (ps) Slack (ps) Horizontal guides M2/M4/M6
+===== ====== ========= ========== ========== ============================
+6     1,648  377       491        +187.5     1% / 9% / 90%
+4     3,296  482       627        -1.2       56% / 40% / 4%
+2     4,944  312       413        +220.8     45% / 40% / 15%
+1     3,296  477       623        -17.0      52% / 38% / 10%
+===== ====== ========= ========== ========== ============================
+
+top-r12 at the same stage: six-pitch halves worst 544 ps with 63% of their
+horizontal guides on M6, four-pitch 651 ps, two-pitch 401 ps, short links
+557 ps. Setup read -24.6 ps (TNS -193.0 ps) at SS and hold -10.9 ps (TNS
+-6,108.4 ps) at FF, against +6.1 ps of hold after the tree on placement
+estimates. The repair stage swapped 37 cells' Vt and left setup at -22.7 ps,
+on the reset into tile 0 (``u_tile_0/rst_n``); it repairs setup alone, so
+hold stood at -10.9 ps. The hold misses have not been read yet.

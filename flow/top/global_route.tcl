@@ -90,9 +90,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # the route, on M4 to M7 or on M4 and M6 alone, the global route spent two
 # hours in rounds that removed overflow by disabling the rule on more than
 # 1,000 of the 11,259 nets (top-r13), where top-r12's whole global route took
-# 103 minutes. Without the rule top-r13's route was still in its first
-# round on the clock nets after 74 minutes, so the rule is not the only
-# cause (runs/top-r13.rst).
+# 103 minutes, with one round of overflow passes on the clock nets
+# (runs/top-r13.rst).
 create_ndr -name link_wide -spacing {M4 *2 M6 *2}
 set wide_nets 0
 foreach chain $chains {
