@@ -68,16 +68,17 @@ The tree stage took 46 minutes on one core.
 Global route
 ------------
 
-Three global routes were started from the same tree database on 14 threads,
-and none ended. As in top-r11 and top-r12, the six-pitch halves are routed
-first, with the clock nets, as the nets of a clock of the route's own.
+Four global routes were started from the same tree database on 14 threads,
+and the first three were stopped before they ended. As in top-r11 and
+top-r12, the six-pitch halves are routed as the nets of a clock of the
+route's own, on the clock nets' layers.
 
 ============================== ============ ====================================
 Spacing rule of the six-pitch  Stopped      What the router did
 halves
 ============================== ============ ====================================
-M4 to M7, seen by the global   after 106    eight rounds of overflow passes on
-route (d690afb)                minutes      the clock nets, each followed by
+M4 to M7, seen by the global   after 106    eight rounds of overflow passes,
+route (d690afb)                minutes      each followed by
                                             disabling the rule on the nets in
                                             overflow (GRT-0273 on 1,000 nets by
                                             the third round, where the
@@ -85,14 +86,14 @@ route (d690afb)                minutes      the clock nets, each followed by
 M4 and M6 alone, seen by the   after about  the same: 680 nets lost the rule
 global route (``icn_top13b``)  2 h          after the first round, 1,000 by the
                                             fifth, eight rounds
-M4 and M6, set after the       after 74     no rule to disable; still in the
-global route for the detailed  minutes      clock nets' first round of
-route alone (``icn_top13c``,                overflow passes
+M4 and M6, set after the       after 74     no rule to disable; in the fourth
+global route for the detailed  minutes      of its five overflow passes
+route alone (``icn_top13c``,                
 the committed flow)
 ============================== ============ ====================================
 
 A fourth global route, the committed flow again (flow at a365deb, with a
-comment-only change to ``global_route.tcl``), ran from the same tree database
+comment-only change to ``global_route.tcl``, at 4ee4d37), ran from the same tree database
 on 14 threads and ended with no overflow on any layer: 1 h 44 min of routing
 (GRT-0303), 112 minutes for the stage. As in top-r12, the router took five
 extra passes to remove overflow; the first three took about 15 minutes

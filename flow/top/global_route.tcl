@@ -89,9 +89,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # layers, M4 and M6. The global route does not see the rule: given it before
 # the route, on M4 to M7 or on M4 and M6 alone, the global route spent two
 # hours in rounds that removed overflow by disabling the rule on more than
-# 1,000 of the 11,259 nets (top-r13), where top-r12's whole global route took
-# 103 minutes, with one round of overflow passes on the clock nets
-# (runs/top-r13.rst).
+# 1,000 of the 11,259 nets (top-r13). Without it top-r13's global route took
+# 112 minutes, and top-r12's 103 (runs/top-r13.rst).
 create_ndr -name link_wide -spacing {M4 *2 M6 *2}
 set wide_nets 0
 foreach chain $chains {

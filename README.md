@@ -43,12 +43,12 @@ tree mended in the tree stage; with the taller spine each tile's clock pin
 also takes a chain of delay buffers so that the spine's branches can match
 the tiles. top-r13 places at +12.0 ps (ideal clocks), and after the tree
 reads setup -23.9 ps and hold +6.1 ps with the link stages' clocks within
-29.5 ps at SS (`runs/top-r13.rst`). Its global route has not
-ended: given the wide spacing, the router spent two hours in overflow passes
-that disabled the rule on over 1,000 of the halves' nets; the flow now gives
-the rule to the detailed route alone, but that global route too was still in
-its first overflow passes on the clock nets when stopped after 74 minutes,
-so another cause in the new floorplan or tree is still to be found. What stays open is
+29.5 ps at SS (`runs/top-r13.rst`). Its global route ended with no
+overflow, the six-pitch halves 90% on M6 and at most 491 ps on the router's
+parasitics, setup -22.7 ps and hold -10.9 ps after the repair stage; the
+spacing rule of the six-pitch halves is given to the detailed route alone,
+since with it the global route spent two hours disabling it net by net.
+top-r13's detailed route has not ended. What stays open is
 listed in `signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
