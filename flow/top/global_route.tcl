@@ -82,27 +82,16 @@ delete_clock [get_clocks long_halves]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # spacing of the long halves
-# At the minimum spacing the six-pitch halves' wire reads 0.317 fF a micron in
-# their lanes, and 0.168 at twice the spacing (a routed and extracted lane of
-# BUFx12f chains, runs/top-r12.rst): their lanes have twice the rows
-# (settings.tcl), and the detailed route spaces their wires on the lanes'
-# layers, M4 and M6. The global route does not see the rule: given it before
-# the route, on M4 to M7 or on M4 and M6 alone, the global route spent two
-# hours in rounds that removed overflow by disabling the rule on more than
-# 1,000 of the 11,259 nets (top-r13). Without it top-r13's global route took
-# 112 minutes, and top-r12's 103 (runs/top-r13.rst).
-create_ndr -name link_wide -spacing {M4 *2 M6 *2}
-set wide_nets 0
-foreach chain $chains {
-  lassign $chain span from to nets
-  if {$span == 6} {
-    foreach net $nets {
-      assign_ndr -ndr link_wide -net [$net getName]
-      incr wide_nets
-    }
-  }
-}
-puts "six-pitch half nets at the wide spacing for the detailed route: $wide_nets"
+# The six-pitch halves are routed at the minimum spacing. A rule of twice the
+# spacing on M4 and M6 (their wire reads 0.317 fF a micron packed in a lane
+# and 0.168 spaced, runs/top-r12.rst) served neither router: given to the
+# global route, it spent two hours in rounds that removed overflow by
+# disabling the rule on more than 1,000 of the 11,259 nets; given to the
+# detailed route alone, the router's workers spent their time marking the
+# fixed shapes' spacing costs, and the first tenth of its first iteration had
+# not ended after 60 minutes, where the same database without the rule took
+# 11 (top-r13, runs/top-r13.rst). The lanes keep the 34 rows sized for the
+# rule.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
