@@ -302,8 +302,11 @@ come from top-r8. The routed top-r11 missed setup by 173.5 ps and hold by
 router moved parts of the clock trunk off its M6 tracks, the six-pitch halves'
 packed wire was a third slower than estimated, and the reset path to the
 configuration pipelines launched late (``runs/top-r11.rst``). top-r13's flow
-takes up all three (``runs/top-r13.rst``) and has been run to the tree stage
-and into global route. ``make signoff`` runs ``make ir-budget`` on the final
+takes up the trunk and the reset path, and gives the six-pitch halves lanes of
+twice the rows; the wider spacing meant for those lanes is not applied, since
+neither router could route with it in time (``runs/top-r13.rst``). top-r13
+has been run to global route; its detailed route has not been run to the
+end. ``make signoff`` runs ``make ir-budget`` on the final
 databases, and ``make views`` follows it.
 
 On top-r8 the block fails the IR limit by more than 1.6 points on both rails,

@@ -595,7 +595,7 @@ row of 0.27 um carries 7.0 wires on M4 and M6, and a ten-row lane held about
 70 of a link's 103 or 104 wires there, so the rest went to M2 and the
 six-pitch halves took up to 950 ps (runs top-r9 and top-r10). The spine is
 therefore sized from its lanes: 34 rows for each lane of six-pitch links,
-whose wires run at twice the spacing on M4 and M6 (below), 15 for four-pitch
+sized for wires at twice the spacing on M4 and M6 (below), 15 for four-pitch
 links (all of M4 and M6), and 10 for two-pitch and short links, which reach
 one pitch and may use M2 (87% of M2, M4 and M6). The floorplan counts the
 lanes over the links' tile indices (8, 16, 12 and 8 for spans 6, 4, 2 and 1),
@@ -611,7 +611,11 @@ route alone: they then ran 63% on M6 and 1% on M2 (run top-r11).
 Extracted, the six-pitch halves at the minimum spacing read 753 ps, against
 553 ps at global route, because their wire in the packed lanes has about
 0.32 fF a micron; at twice the spacing it has about 0.17 (run top-r12
-trials), which is why their lanes have twice the rows.
+trials), which is why their lanes have twice the rows. Neither router could
+apply that spacing in time: the global route spent two hours disabling the
+rule net by net, and the detailed route's first tenth of its first iteration
+took over 60 minutes against 11 without it (run top-r13). The halves are
+routed at the minimum spacing in those lanes.
 
 ``clk`` and ``rst_n`` enter at the middle of the top edge. The APB pins and
 every test pin, the scan pins of all 36 chains included, sit on the left

@@ -136,3 +136,31 @@ horizontal guides on M6, four-pitch 651 ps, two-pitch 401 ps, short links
 estimates. The repair stage swapped 37 cells' Vt and left setup at -22.7 ps,
 on the reset into tile 0 (``u_tile_0/rst_n``); it repairs setup alone, so
 hold stood at -10.9 ps. The hold misses have not been read yet.
+
+Detailed route with the spacing rule (stopped)
+----------------------------------------------
+
+The detailed route ran from that route's repaired database (``5_1_repair.odb``,
+the committed stage at bc1b108) on 14 threads with a cap of three iterations
+(``TOP_ROUTE_ITERATIONS=3``), alone on the machine, the six-pitch halves'
+11,259 nets at twice the spacing on M4 and M6. After 60 minutes its first
+iteration had not reached the first tenth (no DRT progress line), at 34 GB;
+top-r12's, without the rule, reached it in 9.5 minutes. Two stack samples of
+the router's 14 threads found 9 and 10 of them in the workers' set-up,
+marking the spacing costs of fixed shapes (``initMazeCost_fixedObj``,
+``modMinSpacingCostViaHelper``, ``frLayer::getMinSpacingValue``); the fixed
+shapes themselves were only about 1.2 times top-r12's (the region query
+sizes in the two logs, in line with the die's area). It was stopped.
+
+The same repaired database was then routed with the rule taken off those nets
+before the router starts (a trial copy of the stage, ``icn_top13d``, cap of
+two iterations): the first tenth ended after 11 minutes 24 seconds with
+6,328 violations at 33.9 GB (top-r12: 9 minutes 31 seconds, 7,679), part of
+it beside a 4-thread tile trial. So the rule, and not the floorplan, made
+the route slow. That run was stopped so that the global route could be run
+again without the rule.
+
+The flow now gives the six-pitch halves no spacing rule (6919579); their lanes
+keep the 34 rows sized for it, which would take a new floorplan and placement
+to change. The global route and its repair stage were run again on the tree
+database for that commit.

@@ -59,8 +59,9 @@ set config_rows 10
 # Extracted, the six-pitch halves at the minimum spacing missed by 120.3 ps
 # (top-r11), and a delay model fitted to that extraction found no repeater
 # spacing or size that closes them, while twice the spacing on M4 to M7 does
-# (runs/top-r12.rst): their wires take that spacing in detailed route
-# (global_route.tcl sets it), and their lanes twice the rows, 34.
+# (runs/top-r12.rst). Their lanes have twice the rows, 34, sized for that
+# spacing, which neither router could apply in time (global_route.tcl), so
+# their wires run at the minimum spacing in lanes with room to spare.
 array set lane_span_rows {6 34 4 15 2 10 1 10}
 # rows between the tiles' top edge and the first lane: the tiles' keep-out,
 # the six rows of the repeaters just above the tile pins (spine.tcl), and four
