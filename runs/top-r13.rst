@@ -164,3 +164,22 @@ The flow now gives the six-pitch halves no spacing rule (6919579); their lanes
 keep the 34 rows sized for it, which would take a new floorplan and placement
 to change. The global route and its repair stage were run again on the tree
 database for that commit.
+
+Global route without the rule
+-----------------------------
+
+The global route and its repair stage ran again at 6919579 on the same tree
+database (14 threads, the stage's routing alone 1 h 58 min, with a tile
+trial beside it). The rule had been set after the route, so the route's
+figures are those above: no overflow, the same layer usage and link table,
+setup -22.7 ps after the repair stage and hold -10.9 ps (TNS -6,108.4 ps)
+at FF. ``build/icn_top13/5_1_repair.odb`` is the database from which the
+detailed route is to start; it has not been started.
+
+A trial on tile-r10's global route (12 threads) asked whether a detailed
+route can be split over two runs: one run capped after two iterations ended
+at 4,955 violations in 68 minutes; a second run from its database started
+again at iteration 0 over the whole tile (17 minutes, 5,282 violations) and
+then went on through the later iterations, where it was stopped. A second
+run therefore does not take up where the first ended, and the top's detailed
+route has to run in one piece.

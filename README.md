@@ -37,18 +37,17 @@ moved the clock trunk off its M6 tracks (tiles' clock pins spread over
 80 ps), the six-pitch halves' packed wire read a third slower than the
 router's estimate (753 ps), and the reset path to the configuration
 pipelines launched late (`runs/top-r11.rst`). top-r13's flow takes up all
-three: the six-pitch halves at twice the wire spacing in lanes of twice the
-rows (die 2,196.3 x 263.8 um), the trunk in rows of its own, and the reset
-tree mended in the tree stage; with the taller spine each tile's clock pin
-also takes a chain of delay buffers so that the spine's branches can match
-the tiles. top-r13 places at +12.0 ps (ideal clocks), and after the tree
-reads setup -23.9 ps and hold +6.1 ps with the link stages' clocks within
-29.5 ps at SS (`runs/top-r13.rst`). Its global route ended with no
-overflow, the six-pitch halves 90% on M6 and at most 491 ps on the router's
-parasitics, setup -22.7 ps and hold -10.9 ps after the repair stage; the
-spacing rule of the six-pitch halves is given to the detailed route alone,
-since with it the global route spent two hours disabling it net by net.
-top-r13's detailed route has not ended. What stays open is
+three: the trunk in rows of its own, the reset tree mended in the tree
+stage, and lanes of twice the rows for the six-pitch halves (die 2,196.3 x
+263.8 um), sized for wires at twice the spacing that neither router could
+route with in time, so the halves keep the minimum spacing; with the taller
+spine each tile's clock pin also takes a chain of delay buffers so that the
+spine's branches can match the tiles. top-r13 places at +12.0 ps (ideal
+clocks), and after the tree reads setup -23.9 ps and hold +6.1 ps with the
+link stages' clocks within 29.5 ps at SS (`runs/top-r13.rst`). Its global
+route ends with no overflow, the six-pitch halves 90% on M6 and at most
+491 ps on the router's parasitics, setup -22.7 ps and hold -10.9 ps after the
+repair stage. top-r13's detailed route has not been run to the end. What stays open is
 listed in `signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
@@ -110,7 +109,7 @@ before the link stage and are kept until a later run replaces them.
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
 | Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r13 (token RTL, new flow) after the tree on estimates: setup -23.9 ps at the core ports' budgets into tile 7, hold +6.1 ps; top-r12 at global route after the repair stage: +3.5 ps, hold -0.03 ps; top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r13 (icn_top13) at 247e326; top-r12 (icn_top12) at 25c8f65; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r13 at placement on the M6 estimate: six-pitch 448 ps, four-pitch 439 ps (halves at twice the spacing and at 110 um, not yet routed); top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
+| Half links | 943 ps register to register | top-r13 at placement on the M6 estimate: six-pitch 448 ps, four-pitch 439 ps (two-pitch halves' repeaters at 110 um; at global route six-pitch 491 ps, four-pitch 627 ps; not detail-routed); top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r13 after the tree on estimates: link stages' clocks 1,058.5 to 1,088.0 ps against the tiles' link registers at 1,081.7 to 1,088.6 ps at SS, 720.2 to 786.6 against 738.2 to 743.8 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | top-r13 (icn_top13) at 247e326; `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Tile clock pins at the top | arrive together | top-r13 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
