@@ -450,12 +450,12 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - not run
      - 72,823 placed cells, 53,740 spine repeaters, 14,172 um2; -81.2 ps after the tree; worst six-pitch half 544 ps at global route; detailed route stopped in its second iteration (38,642 violations after the first)
    * - top-r13
-     - 247e326
-     - the token RTL's top on tile-r10h's views with the six-pitch halves at twice the spacing, the trunk band, the reset tree's edit and the tiles' clock delay, to the tree stage (icn_top13)
+     - 247e326, 6919579
+     - the token RTL's top on tile-r10h's views with six-pitch lanes of 34 rows, the trunk band, the reset tree's edit and the tiles' clock delay, to global route and its repair (icn_top13); the six-pitch halves' spacing rule dropped
      - -23.9
      - -3,981
      - +6.1
-     - global route not ended (three attempts stopped)
+     - global route: no overflow, setup -22.7 ps, hold -10.9 ps after repair; detailed route with the spacing rule stopped (first tenth of iteration 0 not reached in 60 min), not run without it
      - not run
      - 76,601 placed cells, 57,379 spine repeaters, 15,346 um2, die 2,196.3 x 263.8 um; +12.0 ps at placement; link stages' clocks within 29.5 ps at SS
 
