@@ -26,12 +26,13 @@ set outside [at_mean_arrival clk]
 set cluster_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb* core_req_tag* bank_rsp_rdata*}]
 set cluster_outputs [get_ports {core_req_ready* core_rsp_valid* core_rsp_rdata* core_rsp_tag* bank_req_*}]
 # The clusters' inputs may change at the mean arrival (the specification's
-# -min of 0), but at the top the 5% clock variation on about 570 ps of
-# insertion at the fast corner, on the top's reference register and on this
-# tile's pin, took 44 ps of hold at every cluster input (top-r4 after its
-# tree). The tile holds its cluster inputs 50 ps longer to leave that to the
-# top.
-set cluster_min -50
+# -min of 0), but at the top the 5% clock variation on the top's reference
+# register and on this tile's pin takes part of the hold at every cluster
+# input at the fast corner: 44 ps after top-r4's tree, and with the inputs
+# held 50 ps longer, 2,124 inputs still missed hold by up to 10.9 ps on
+# top-r13's global route. The tile holds its cluster inputs 70 ps longer to
+# leave that to the top.
+set cluster_min -70
 set_input_delay {*}$outside -max 380 $cluster_inputs
 set_input_delay {*}$outside -min $cluster_min $cluster_inputs
 set_output_delay {*}$outside -max 380 $cluster_outputs

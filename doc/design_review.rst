@@ -154,8 +154,11 @@ not be judged from the plan, because tile power density was too uncertain.
        on the built clock tree and recorded in the integration notes. After
        the top's tree (top-r4), the clock's 5% variation on the top's
        reference register and on each tile's pin took 44 ps of hold at every
-       cluster input, so the tile's constraints now hold its cluster inputs
-       50 ps longer than the specification's budget asks (tile-r5).
+       cluster input, so the tile's constraints held its cluster inputs
+       50 ps longer than the specification's budget asks (tile-r5). On
+       top-r13's global route 2,124 inputs still missed hold by up to
+       10.9 ps, and the tile now holds them 70 ps longer, mended by the
+       tile's hold stage (tile-r10i).
    * - R12
      - If the APB reset synchronizer's output drove the APB registers
        directly, its asynchronous assertion could reach the crossing's data

@@ -15,7 +15,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
 TILE_ORFS_RESULTS = $(TILE_BUILD)/orfs/results/asap7/icn_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/asap7/icn_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-vt tile-skew tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-check tile-early tile-cts tile-grt tile-route tile-eco tile-vt tile-skew tile-hold tile-final tile-gds
 
 tile-synth:
 	$(TILE_STAGE) $(TILE_BUILD)/1_synth.stamp -log $(TILE_BUILD)/logs/1_synth.log \
@@ -109,9 +109,17 @@ tile-skew: tile-vt
 	  -out $(TILE_BUILD)/5_4_skew.odb -- sh -c "env ECO_SOURCE=$(TILE_BUILD)/5_3_vt.odb ECO_SPEF=$(TILE_BUILD)/5_4_skew_in.spef \
 	    $(TILE_OPENROAD) flow/common/eco_extract.tcl && $(TILE_OPENROAD) flow/tile/skew_eco.tcl"
 
-tile-final: tile-skew
+# ECO on the routed database: hold cells at the cluster inputs that the
+# constraints hold longer; only the changed nets routed again
+tile-hold: tile-skew
+	$(TILE_STAGE) $(TILE_BUILD)/5_5_hold.stamp -log $(TILE_BUILD)/logs/5_5_hold.log \
+	  -in flow/tile/hold_eco.tcl flow/common/eco_route.tcl flow/common/eco_extract.tcl flow/common/hold.tcl $(TILE_COMMON) $(TILE_BUILD)/5_4_skew.odb \
+	  -out $(TILE_BUILD)/5_5_hold.odb -- sh -c "env ECO_SOURCE=$(TILE_BUILD)/5_4_skew.odb ECO_SPEF=$(TILE_BUILD)/5_5_hold_in.spef \
+	    $(TILE_OPENROAD) flow/common/eco_extract.tcl && $(TILE_OPENROAD) flow/tile/hold_eco.tcl"
+
+tile-final: tile-hold
 	$(TILE_STAGE) $(TILE_BUILD)/6_final.stamp -log $(TILE_BUILD)/logs/6_final.log \
-	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_4_skew.odb \
+	  -in flow/tile/final.tcl $(TILE_COMMON) $(TILE_BUILD)/5_5_hold.odb \
 	  -out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
 	  -- $(TILE_OPENROAD) flow/tile/final.tcl
 

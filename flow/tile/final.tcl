@@ -1,7 +1,7 @@
 source flow/common/session.tcl
 source flow/tile/settings.tcl
 set ::clock_tree_built 1
-open_stage $build/5_4_skew.odb $sdc
+open_stage $build/5_5_hold.odb $sdc
 set_propagated_clock [all_clocks]
 
 # Nets that bear an instance's name (the scan gates' outputs) get a suffix:

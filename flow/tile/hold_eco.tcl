@@ -1,0 +1,54 @@
+source flow/common/session.tcl
+source flow/common/hold.tcl
+source flow/common/eco_route.tcl
+source flow/tile/settings.tcl
+set ::clock_tree_built 1
+
+# ECO on the routed tile: hold at the cluster inputs
+# The constraints hold the cluster inputs longer than the specification asks
+# (cluster_min in the tile's constraints), and this stage mends the hold that
+# the longer hold leaves short on the routed database, with hold cells at the
+# pins that need them. Only the changed nets are routed again.
+open_stage $build/5_4_skew.odb $sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+set eco_hold_margin 1.0
+set eco_route_iterations 1
+
+eco_rename_nets
+eco_read_parasitics $build/5_5_hold_in.spef
+report_worst_slack -max
+report_worst_slack -min
+
+eco_snapshot
+remove_fillers
+global_route -start_incremental
+repair_hold $eco_hold_margin $hold_guard
+report_worst_slack -max
+report_worst_slack -min
+eco_legalize
+lassign [eco_unroute_changed] changed rerouted
+puts "hold eco: $changed cells new, moved or resized; $rerouted nets routed again"
+global_route -end_incremental
+
+# One pass routes the changed nets, as in the skew stage (skew_eco.tcl): the
+# router's later passes rip up whole regions over markers of its own that it
+# finds on a routed database.
+detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  incr round
+}
+check_antennas -report_file $build/reports/5_5_antennas.txt
+write_db $build/5_5_hold_routed.odb
+
+set eco_fill_cells $fill_cells
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend eco_fill_cells ${cell}_ASAP7_75t_SL
+}
+filler_placement $eco_fill_cells
+check_placement -verbose
+global_connect
+write_stage $build/5_5_hold.odb
