@@ -12,8 +12,13 @@ set ::clock_tree_built 1
 open_stage $build/5_4_skew.odb $sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
-set eco_hold_margin 1.0
-set eco_route_iterations 1
+# A hold cell's delay at the slow corner grows with the slew at its input:
+# behind an AND2x2 with twelve loads (116 ps of slew) a BUFx2 took 70 ps
+# against the 35 ps of the hold cell table, and two such cells in a row left
+# core_req_valid[5] at -16.9 ps once routed (tile-r10i, first attempt, with
+# the common guard of 10 ps and a margin of 1 ps, which left -2.9 ps of hold).
+set eco_hold_margin 3.0
+set eco_hold_guard 40
 
 eco_rename_nets
 eco_read_parasitics $build/5_5_hold_in.spef
@@ -23,7 +28,7 @@ report_worst_slack -min
 eco_snapshot
 remove_fillers
 global_route -start_incremental
-repair_hold $eco_hold_margin $hold_guard
+repair_hold $eco_hold_margin $eco_hold_guard
 report_worst_slack -max
 report_worst_slack -min
 eco_legalize
@@ -31,16 +36,18 @@ lassign [eco_unroute_changed] changed rerouted
 puts "hold eco: $changed cells new, moved or resized; $rerouted nets routed again"
 global_route -end_incremental
 
-# One pass routes the changed nets, as in the skew stage (skew_eco.tcl): the
-# router's later passes rip up whole regions over markers of its own that it
-# finds on a routed database.
-detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-  incr round
+# The router's own iterations rip up every net in each region, so a pass
+# over the tile takes 25 minutes or more, and two such passes left 1,001
+# violations and 51 shorts among the changed nets (first attempt). One such
+# pass routes the changed nets; after it, single steps rip up only the nets at
+# the router's markers.
+detailed_route -single_step_dr -output_drc $build/reports/5_5_hold_drc.rpt -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 1 1
+foreach offset {0 -1 -2 -3 -4 -5 -6 0} {
+  drt::step_dr 7 $offset 8 8 32 8 0.95 0 0
 }
+drt::step_end
+puts "hold eco: [detailed_route_num_drvs] violations after the route"
 check_antennas -report_file $build/reports/5_5_antennas.txt
 write_db $build/5_5_hold_routed.odb
 
