@@ -458,6 +458,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - global route: no overflow, setup -22.7 ps, hold -10.9 ps after repair; detailed route with the spacing rule stopped (first tenth of iteration 0 not reached in 60 min), not run without it
      - not run
      - 76,601 placed cells, 57,379 spine repeaters, 15,346 um2, die 2,196.3 x 263.8 um; +12.0 ps at placement; link stages' clocks within 29.5 ps at SS
+   * - tile-r10i
+     - f6299a8
+     - tile-r10h's routed database through the new hold stage, cluster inputs held 70 ps (guard 10 ps, margin 1 ps, two full router passes), final stage and a partial sign-off (icn_tile_r10i_layout)
+     - -26.0
+     - n/a
+     - -2.0
+     - n/a
+     - router 2,211, then 1,001; sign-off: 15 of 19 routing rules fail, 51 LVS shorts
+     - 853 hold cells; setup miss behind two stacked hold cells on core_req_valid[5]; electrical passes
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
@@ -465,7 +474,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
 :doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
-:doc:`top-r12`, :doc:`top-r13`, :doc:`release`.
+:doc:`top-r12`, :doc:`top-r13`, :doc:`tile-r10i`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -183,3 +183,34 @@ again at iteration 0 over the whole tile (17 minutes, 5,282 violations) and
 then went on through the later iterations, where it was stopped. A second
 run therefore does not take up where the first ended, and the top's detailed
 route has to run in one piece.
+
+Detailed route in steps
+-----------------------
+
+The detailed route of ``5_1_repair.odb`` was started in one piece (14
+threads, 64 iterations at most). Its first iteration ran at about 12 to 14
+minutes a tenth, as in the trial, so the whole route would have taken about
+six hours (top-r12's first iteration alone took 2 h 03 min, top-r11's first
+two 72 and 89 minutes), more than can run without a stop. It was stopped
+after 57 minutes, and the stage now routes in steps (e48ef12,
+``flow/top/detail_route.tcl``): the router's first iteration alone, written
+to ``route/step_0.odb`` with its count, and then one router step at a time,
+each from the database that the step before wrote, ripping up only the nets
+at the router's markers. A stopped route resumes at its last step.
+
+The first iteration ran beside the tile's hold stage (below and
+``runs/tile-r10i.rst``), whose 15 GB put about 13 GB of the top's route into
+swap, and took 13 to 29 minutes a tenth:
+
+========= ============ ==========
+tenth     violations   elapsed
+========= ============ ==========
+10%       6,328        0:14:57
+20%       18,179       0:31:09
+30%       21,349       0:44:13
+40%       31,282       1:05:48
+50%       38,234       1:21:46
+60%       38,329       1:43:25
+70%       35,757       2:12:04
+80%       36,109       2:27:48
+========= ============ ==========

@@ -12,7 +12,10 @@ link, and an APB register block.
 
 ![placement density of the top of the token RTL, top-r13](runs/top-r13.png)
 
-The design is **not signed off**: the tile is, the top is not. Every link
+The design is **not signed off**. The tile passed sign-off under its earlier
+constraints, which held the cluster inputs 50 ps past the mean arrival; the
+current constraints hold them 70 ps, and no tile has passed under them yet.
+The top has not passed. Every link
 from a stage-1 to a stage-2 switch has a register stage of its own, because
 no layer assignment let a link cross the spine in one cycle (top-r8 missed
 setup by 778.1 ps). Latency is 7 cycles each way, at the limit, and
@@ -20,12 +23,19 @@ setup by 778.1 ps). Latency is 7 cycles each way, at the limit, and
 (below), and is frozen at 4666129. It has been taken through the bench,
 coverage and mutants, the protocol models and the reference model.
 
-The tile of the token RTL passes sign-off: tile-r10h, SIGNOFF PASS with 28
-checks passed (icn_tile_r10h at 8e18565), setup +6.9 ps and hold +1.3 ps,
+The tile of the token RTL passed sign-off under the earlier constraints:
+tile-r10h, SIGNOFF PASS with 28 checks passed (icn_tile_r10h at 8e18565), setup +6.9 ps and hold +1.3 ps,
 IR drop 0.476% (VDD) and 0.451% (VSS) from the workload window, 42.8 mW, and
 gate-level simulation 24 of 24. It is tile-r10's routed database after an
 ECO stage (`make tile-skew`) that clocks two nack registers later and moves
-one clock buffer off a crowded supply rail (`runs/tile-r10e.rst`).
+one clock buffer off a crowded supply rail (`runs/tile-r10e.rst`). On
+top-r13's global route 2,124 of the top's cluster inputs missed hold at FF by
+up to 10.9 ps with the 50 ps, so the tile's constraints now hold them 70 ps
+and a hold stage on the routed tile (`make tile-hold`) mends what that leaves
+short. Its first attempt (tile-r10i) ended with setup -26.0 ps, hold -2.0 ps
+and 51 shorts in sign-off's partial run; a second, with a larger setup guard
+and a route that ends in single router steps, is tile-r10j
+(`runs/tile-r10i.rst`).
 
 The top of the token RTL has not been routed to the end, so it has no
 sign-off, power or IR figure of its own. top-r12, on top-r11's flow, met
@@ -47,7 +57,9 @@ clocks), and after the tree reads setup -23.9 ps and hold +6.1 ps with the
 link stages' clocks within 29.5 ps at SS (`runs/top-r13.rst`). Its global
 route ends with no overflow, the six-pitch halves 90% on M6 and at most
 491 ps on the router's parasitics, setup -22.7 ps and hold -10.9 ps after the
-repair stage. top-r13's detailed route has not been run to the end. What stays open is
+repair stage. Its detailed route would take about six hours in one piece,
+so the stage now routes in steps that a stopped route resumes from
+(`runs/top-r13.rst`); top-r13's route has not reached its end. What stays open is
 listed in `signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
@@ -97,7 +109,7 @@ before the link stage and are kept until a later run replaces them.
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
 | Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; tile-r10e: 24 of 24 | tile sign-off, icn_tile_r10h and icn_tile_r10e | met |
 | Tile setup, routed and extracted | WNS >= 0 | tile-r10h (token RTL, after the ECO on the routed tile): +6.9 ps at SS, +42.7 ps at TT, +58.8 ps at FF in func mode, +4.45 ns in shift mode; tile-r10 before the ECO: -7.6 ps at 2 endpoints (`long_out_ret[151]` to `stage1_return_nack[5]`) | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
-| Tile hold | >= 0 at SS, TT and FF | tile-r10h: +1.3 ps at FF, +3.5 ps at SS, +7.7 ps at TT in both modes (tile-r10e, with 16 hold buffers: +3.8 ps) | tile sign-off, icn_tile_r10h | met |
+| Tile hold | >= 0 at SS, TT and FF | tile-r10h, cluster inputs held 50 ps: +1.3 ps at FF, +3.5 ps at SS, +7.7 ps at TT in both modes (tile-r10e, with 16 hold buffers: +3.8 ps); held 70 ps (current constraints): tile-r10i -2.0 ps at FF (5 endpoints), setup -26.0 ps at SS behind two stacked hold cells | tile sign-off, icn_tile_r10h; partial sign-off icn_tile_r10i_layout at f6299a8 | met under the earlier constraints; open under the current ones |
 | Tile detailed route | 0 violations | tile-r10: 0 after seven iterations; the ECO's route of tile-r10h ends on 850 metal-spacing markers of the router's own, which it counts when it reads a routed database again (0 at the end of tile-r10's route), and sign-off's routing check passes | tile-r10 at 4666129; tile sign-off, icn_tile_r10h | met |
 | Tile DRC and LVS | no class beyond a stock block's | tile-r10h: LVS pass, DRC pass; tile-r10e: DRC pass, LVS failed on two shorts at ECO hold buffers | tile sign-off, icn_tile_r10h, icn_tile_r10e | met |
 | Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | clock slew 44.0 ps; port skew 34.2 ps | tile sign-off, icn_tile_r10h | met |
@@ -108,7 +120,7 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r13 (token RTL, new flow) after the tree on estimates: setup -23.9 ps at the core ports' budgets into tile 7, hold +6.1 ps; top-r12 at global route after the repair stage: +3.5 ps, hold -0.03 ps; top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r13 (icn_top13) at 247e326; top-r12 (icn_top12) at 25c8f65; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r13 (token RTL, new flow) after the tree on estimates: setup -23.9 ps at the core ports' budgets into tile 7, hold +6.1 ps; at global route after the repair stage setup -22.7 ps (`u_tile_0/rst_n`) and hold -10.9 ps (TNS -6,108.4 ps, 2,124 cluster inputs wired straight to their tile pins, with the tile's inputs held 50 ps); top-r12 at global route after the repair stage: +3.5 ps, hold -0.03 ps; top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r13 (icn_top13) at 247e326 and 6919579; top-r12 (icn_top12) at 25c8f65; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
 | Half links | 943 ps register to register | top-r13 at placement on the M6 estimate: six-pitch 448 ps, four-pitch 439 ps (two-pitch halves' repeaters at 110 um; at global route six-pitch 491 ps, four-pitch 627 ps; not detail-routed); top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r13 after the tree on estimates: link stages' clocks 1,058.5 to 1,088.0 ps against the tiles' link registers at 1,081.7 to 1,088.6 ps at SS, 720.2 to 786.6 against 738.2 to 743.8 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | top-r13 (icn_top13) at 247e326; `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Tile clock pins at the top | arrive together | top-r13 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open |
@@ -118,7 +130,7 @@ before the link stage and are kept until a later run replaces them.
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | the token RTL's top has not been routed, so its power and drop from the workload window are not measured; before the token, sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
 | IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10h alone: 0.595% (VDD) and 0.564% (VSS); no sum with a top of the token RTL, which has not been routed; before the token, `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed (tile-r10h; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: not routed to the end (top-r12's detailed route stopped in its second iteration; top-r13 to global route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met; top open |
+| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed, with the cluster inputs held 50 ps (tile-r10h; under the current constraints tile-r10i failed slack, routing and LVS in a partial run; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: not routed to the end (top-r12's detailed route stopped in its second iteration; top-r13 to global route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; icn_tile_r10i_layout at f6299a8; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met under the earlier constraints; top open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
@@ -188,10 +200,11 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make tile-place` | Tile from RTL through detailed placement, with reports |
 | `make tile-gds` | Tile through clock tree, routing, extraction and GDS |
 | `make tile-skew` | ECO on the routed tile in the chain to GDS: clock buffers ahead of registers whose inputs miss setup, large clock buffers moved off a shared rail, hold where it would fail, only the changed nets routed again |
+| `make tile-hold` | ECO on the routed tile in the chain to GDS, after `tile-skew`: hold cells where the cluster inputs' longer hold falls short, only the changed nets routed again |
 | `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
 | `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
-| `make top-gds` | Top through scan, clock trunk, global route and its threshold-voltage repair, detailed route, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
+| `make top-gds` | Top through scan, clock trunk, global route and its threshold-voltage repair, detailed route in resumable steps, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
 | `make link-skew`, `make ir-budget`, `make ir-spread` | Half-link clock skew at SS, TT and FF; IR drop of both levels added at 1.25 times the workload power; the top's drop with each tile's current spread over its straps |
 | `make views` | Hand-off views of each level under `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and bump map |
