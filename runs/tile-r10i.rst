@@ -1,5 +1,5 @@
-tile-r10i and tile-r10j: longer hold at the cluster inputs
-=========================================================
+tile-r10i: longer hold at the cluster inputs
+============================================
 
 On top-r13's global route and its repair stage, 2,124 of the top's 5,760
 cluster inputs missed hold at FF by up to 10.9 ps (TNS -6,108.4 ps), every
@@ -53,6 +53,7 @@ sign-off hold (func, FF)       -2.0 ps, 5 endpoints
 sign-off routing               15 of 19 rules fail
                                (46 M2 shorts)
 sign-off LVS                   51 shorts
+sign-off DRC                   3 of 4 items pass
 sign-off electrical            pass
 ============================== ===================
 
@@ -66,11 +67,12 @@ until they were routed. The shorts lie among the changed nets (for example
 net). The router's full iterations rip up every net in each region, so each
 took about 40 minutes beside the top's route.
 
-Second attempt (tile-r10j, adbd947)
------------------------------------
+Second attempt
+--------------
 
 A guard of 40 ps and a margin of 3 ps: on tile-r10h's final extraction this
 takes 1,205 hold cells in 7 rounds and leaves one path without a safe pin
-at -2.66 ps. The route is one full pass, which routes the changed nets,
-followed by eight single router steps that rip up only the nets at the
-router's markers.
+at -2.66 ps. It was not run on tile-r10h, whose databases were lost with the
+machine's build folder. The tile was built again from synthesis with the
+longer hold from the tree stage on (tile-r10j, ``runs/tile-r10j.rst``), where
+the hold stage adds 2 cells.

@@ -213,4 +213,10 @@ tenth     violations   elapsed
 60%       38,329       1:43:25
 70%       35,757       2:12:04
 80%       36,109       2:27:48
+90%       33,895       about 3:20
 ========= ============ ==========
+
+The first iteration had not ended when the machine's build folder was lost
+with every database of top-r13 and of the tiles under it, so no router step
+after the first iteration has run and the stepped stage is untested beyond
+it. The top was built again from synthesis as top-r14 (``runs/top-r14.rst``).

@@ -36,17 +36,21 @@ lassign [eco_unroute_changed] changed rerouted
 puts "hold eco: $changed cells new, moved or resized; $rerouted nets routed again"
 global_route -end_incremental
 
-# The router's own iterations rip up every net in each region, so a pass
-# over the tile takes 25 minutes or more, and two such passes left 1,001
-# violations and 51 shorts among the changed nets (first attempt). One such
-# pass routes the changed nets; after it, single steps rip up only the nets at
-# the router's markers.
-detailed_route -single_step_dr -output_drc $build/reports/5_5_hold_drc.rpt -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.95 1 1
-foreach offset {0 -1 -2 -3 -4 -5 -6 0} {
-  drt::step_dr 7 $offset 8 8 32 8 0.95 0 0
+# The route is the skew stage's: one pass of the router, which routes the
+# changed nets, and antenna repair. The router's later passes rip up whole
+# regions over the markers that it reads on a routed database (see
+# skew_eco.tcl): two such passes left 1,001 violations and 51 shorts among
+# 853 hold cells (tile-r10i), and a single step that rips up every net
+# (drt::step_dr with ripup mode 1) stood at 46,011 violations at 90% of the
+# tile after 33 minutes, with 2 cells changed (tile-r10j, stopped).
+set eco_route_iterations 1
+detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+  incr round
 }
-drt::step_end
 puts "hold eco: [detailed_route_num_drvs] violations after the route"
 check_antennas -report_file $build/reports/5_5_antennas.txt
 write_db $build/5_5_hold_routed.odb
