@@ -157,8 +157,10 @@ not be judged from the plan, because tile power density was too uncertain.
        cluster input, so the tile's constraints held its cluster inputs
        50 ps longer than the specification's budget asks (tile-r5). On
        top-r13's global route 2,124 inputs still missed hold by up to
-       10.9 ps, and the tile now holds them 70 ps longer, mended by the
-       tile's hold stage (tile-r10i).
+       10.9 ps, and the tile now holds them 70 ps longer. The tile's tree
+       stage mends that hold (tile-r10j, signed off), and on its views
+       top-r14's global route meets hold at every cluster input (+7.6 ps
+       at FF, not yet detail-routed).
    * - R12
      - If the APB reset synchronizer's output drove the APB registers
        directly, its asynchronous assertion could reach the crossing's data

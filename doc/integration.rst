@@ -8,9 +8,10 @@ hand-off views are the GDS, the LEF abstract, Liberty at the SS, TT and FF
 corners, the netlist, the SPEF and the SDC of each mode, and two files for the
 neighbours, the pin order for the clusters and the bump map for the package.
 
-The placement below is that of top-r13, the token RTL's top as the flow now
-builds it, which has not been routed. The tile's figures come from tile-r10h,
-the signed-off tile of the token RTL. Other measured figures on this page
+The placement below is that of top-r14, the token RTL's top as the flow now
+builds it (top-r13's floorplan), which has been routed globally but not in
+detail. The tile's figures come from tile-r10j, the signed-off tile of the
+token RTL, whose cluster inputs are held 70 ps past the mean arrival. Other measured figures on this page
 name their run; those of top-r8 and top-r11 come from tops of the RTL before
 the token, and none describes a final database of the top. The last section
 lists what has still to be run.
@@ -18,8 +19,8 @@ lists what has still to be run.
 Placement
 ---------
 
-The block is a strip, 2,196.3 x 263.8 um on top-r13 (placed, build
-icn_top13), whose six-pitch lanes have twice the rows of top-r11's
+The block is a strip, 2,196.3 x 263.8 um on top-r13 and top-r14 (builds
+icn_top13 and icn_top14), whose six-pitch lanes have twice the rows of top-r11's
 (2,182.2 x 225.2 um, build icn_top11c6). Its
 bottom edge carries the core and bank ports in the clusters' pin order, so
 each tile's sixteen ports lie on its own stretch of that edge. ``clk`` and
@@ -182,11 +183,11 @@ Of which its clock network         1.06 mW       1.33 mW
 Block                              451.26 mW     564.08 mW
 ================================== ============= =================
 
-On the tile of the token RTL after its ECO (tile-r10h), with power from the
-window, one tile draws 42.8 mW at the workload and drops 0.476% on VDD and
-0.451% on VSS (run icn_tile_r10h). Before the ECO moved one clock buffer off
-a shared rail, VSS dropped 0.54% (icn_tile_r10). The top has not been run on
-that tile.
+On the signed-off tile of the token RTL (tile-r10j), with power from the
+window, one tile draws 43.43 mW at the workload (10.76 mW of it in its clock
+network) and drops 0.474% on VDD and 0.458% on VSS, 0.593% and 0.573% at
+1.25 times (run icn_tile_r10j). The top has not been routed on that tile, so
+the block's power and the sum of the drops are not measured on it.
 
 The tile's reports do not separate its link registers from its other cells.
 The top's link repeaters are its ``spine_repeater_*`` cells. Link stage
@@ -294,7 +295,7 @@ sets the reference from the arrivals in the first table of this page.
 Open items
 ----------
 
-The tile of the token RTL is signed off (tile-r10h); the top is not. ``make
+The tile of the token RTL is signed off (tile-r10j); the top is not. ``make
 views`` has been run on the best routed top of the RTL before the token
 (top-r11, above); the top's power, the IR sum and the tolerance table still
 come from top-r8. The routed top-r11 missed setup by 173.5 ps and hold by
@@ -304,9 +305,10 @@ packed wire was a third slower than estimated, and the reset path to the
 configuration pipelines launched late (``runs/top-r11.rst``). top-r13's flow
 takes up the trunk and the reset path, and gives the six-pitch halves lanes of
 twice the rows; the wider spacing meant for those lanes is not applied, since
-neither router could route with it in time (``runs/top-r13.rst``). top-r13
-has been run to global route; its detailed route has not been run to the
-end. ``make signoff`` runs ``make ir-budget`` on the final
+neither router could route with it in time (``runs/top-r13.rst``). top-r14,
+the same flow on tile-r10j, has been run to global route and its repair
+stage (no overflow, setup -18.6 ps on the reset into tile 7, hold +7.6 ps);
+its detailed route has not been run to the end (``runs/top-r14.rst``). ``make signoff`` runs ``make ir-budget`` on the final
 databases, and ``make views`` follows it.
 
 On top-r8 the block fails the IR limit by more than 1.6 points on both rails,

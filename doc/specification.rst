@@ -549,8 +549,12 @@ configuration pipelines and 96 reset copies, about 5,950 in all and some
 Mapped to the kit, the link-stage RTL gives 45,813 cells and 11,277
 flip-flops per tile at synthesis and 53,052 cells after routing (run tile-r9),
 and 71,765 placed cells at the top, 52,879 of them repeaters (run top-r9).
-The planned size is therefore corrected to about 53,000 cells per tile and
-72,000 at the top, about 496,000 placed cells for the block.
+The token RTL gives 46,872 cells and 11,408 flip-flops per tile at
+synthesis. With its cluster inputs held 70 ps past the mean arrival the tile
+takes about 4,900 hold cells and has 55,980 placed cells after routing (run
+tile-r10j), and the top on it 76,892 placed cells, 57,379 of them repeaters
+(run top-r14). The planned size is therefore corrected to about 56,000 cells
+per tile and 77,000 at the top, about 525,000 placed cells for the block.
 
 Floorplan
 ---------

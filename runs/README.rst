@@ -467,6 +467,24 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - router 2,211, then 1,001; sign-off: 15 of 19 routing rules fail, 51 LVS shorts
      - 853 hold cells; setup miss behind two stacked hold cells on core_req_valid[5]; electrical passes
+   * - tile-r10j
+     - 403f994
+     - the token RTL's tile from synthesis with the cluster inputs held 70 ps from the tree stage on, through the skew and hold stages, final stage and sign-off (icn_tile_r10j)
+     - +6.1
+     - 0
+     - +3.1
+     - 0
+     - router 0 after eight iterations; skew and hold stages' markers 827 and 830; sign-off's routing, DRC and LVS pass
+     - SIGNOFF PASS, 28 checks; 4,342 hold cells at the tree, 2 in the hold stage; VDD 0.474%, VSS 0.458%, 43.43 mW; gate-level simulation 24 of 24
+   * - top-r14
+     - 8994cb8, 403f994
+     - top-r13's flow on tile-r10j's views, to global route and its repair (icn_top14); detailed route started
+     - -25.2
+     - -14,794
+     - +0.4
+     - global route: no overflow, setup -18.6 ps (u_tile_7/rst_n), hold +7.6 ps after repair
+     - not run
+     - 76,892 placed cells, 57,379 spine repeaters, 15,409 um2; +4.9 ps at placement; hold at the cluster inputs met
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
@@ -474,7 +492,8 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`top-r5`, :doc:`top-r6e`, :doc:`tile-r6`, :doc:`top-r6`, :doc:`tile-r7`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
 :doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
-:doc:`top-r12`, :doc:`top-r13`, :doc:`tile-r10i`, :doc:`release`.
+:doc:`top-r12`, :doc:`top-r13`, :doc:`tile-r10i`, :doc:`tile-r10j`, :doc:`top-r14`,
+:doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -1,5 +1,5 @@
 tile-r10j: the token RTL's tile with the cluster inputs held 70 ps throughout
-============================================================================
+=============================================================================
 
 tile-r10j is the tile of the token RTL (4666129) built from synthesis at
 8994cb8, 8 threads, build ``icn_tile10j``, under the constraints that hold

@@ -8,14 +8,11 @@ conflict and responses that retrace the request path. It is built in ASAP7 at
 (`icn_top`) that holds the cross-tile spine, a register stage on every long
 link, and an APB register block.
 
-![routed tile of the token RTL after its ECO, tile-r10h, signed off](runs/tile-r10h.png)
+![routed tile of the token RTL, tile-r10j, signed off](runs/tile-r10j.png)
 
-![placement density of the top of the token RTL, top-r13](runs/top-r13.png)
+![placement density of the top of the token RTL, top-r13's floorplan, as top-r14 builds it](runs/top-r13.png)
 
-The design is **not signed off**. The tile passed sign-off under its earlier
-constraints, which held the cluster inputs 50 ps past the mean arrival; the
-current constraints hold them 70 ps, and no tile has passed under them yet.
-The top has not passed. Every link
+The design is **not signed off**: the tile is, the top is not. Every link
 from a stage-1 to a stage-2 switch has a register stage of its own, because
 no layer assignment let a link cross the spine in one cycle (top-r8 missed
 setup by 778.1 ps). Latency is 7 cycles each way, at the limit, and
@@ -23,44 +20,34 @@ setup by 778.1 ps). Latency is 7 cycles each way, at the limit, and
 (below), and is frozen at 4666129. It has been taken through the bench,
 coverage and mutants, the protocol models and the reference model.
 
-The tile of the token RTL passed sign-off under the earlier constraints:
-tile-r10h, SIGNOFF PASS with 28 checks passed (icn_tile_r10h at 8e18565), setup +6.9 ps and hold +1.3 ps,
-IR drop 0.476% (VDD) and 0.451% (VSS) from the workload window, 42.8 mW, and
-gate-level simulation 24 of 24. It is tile-r10's routed database after an
-ECO stage (`make tile-skew`) that clocks two nack registers later and moves
-one clock buffer off a crowded supply rail (`runs/tile-r10e.rst`). On
-top-r13's global route 2,124 of the top's cluster inputs missed hold at FF by
-up to 10.9 ps with the 50 ps, so the tile's constraints now hold them 70 ps
-and a hold stage on the routed tile (`make tile-hold`) mends what that leaves
-short. Its first attempt (tile-r10i) ended with setup -26.0 ps, hold -2.0 ps
-and 51 shorts in sign-off's partial run; a second, with a larger setup guard
-and a route that ends in single router steps, is tile-r10j
-(`runs/tile-r10i.rst`).
+**Tile.** tile-r10j, the tile of the token RTL built from synthesis at
+403f994, passes sign-off: SIGNOFF PASS with 28 checks (icn_tile_r10j), setup
++6.1 ps and hold +3.1 ps, IR drop 0.474% (VDD) and 0.458% (VSS) from the
+workload window, 43.43 mW, gate-level simulation 24 of 24. Its constraints
+hold the cluster inputs 70 ps past the mean arrival, which the top's layout
+needs (on top-r13's global route 2,124 cluster inputs missed hold by up to
+10.9 ps at FF with 50 ps); the tree stage mends that hold with 4,342 hold
+cells, and the hold stage on the routed tile (`make tile-hold`) adds 2
+(`runs/tile-r10j.rst`). It is the last finished layout of the tile.
 
-The top of the token RTL has not been routed to the end, so it has no
-sign-off, power or IR figure of its own. top-r12, on top-r11's flow, met
-setup after the repair stage at global route (+3.5 ps, no overflow); its
-detailed route was stopped in its second iteration (`runs/top-r12.rst`). The
-last top routed and extracted, top-r11 on the RTL before the token, missed
-setup by 173.5 ps and hold by 44.8 ps for three causes: the detailed router
-moved the clock trunk off its M6 tracks (tiles' clock pins spread over
-80 ps), the six-pitch halves' packed wire read a third slower than the
-router's estimate (753 ps), and the reset path to the configuration
-pipelines launched late (`runs/top-r11.rst`). top-r13's flow takes up all
-three: the trunk in rows of its own, the reset tree mended in the tree
-stage, and lanes of twice the rows for the six-pitch halves (die 2,196.3 x
-263.8 um), sized for wires at twice the spacing that neither router could
-route with in time, so the halves keep the minimum spacing; with the taller
-spine each tile's clock pin also takes a chain of delay buffers so that the
-spine's branches can match the tiles. top-r13 places at +12.0 ps (ideal
-clocks), and after the tree reads setup -23.9 ps and hold +6.1 ps with the
-link stages' clocks within 29.5 ps at SS (`runs/top-r13.rst`). Its global
-route ends with no overflow, the six-pitch halves 90% on M6 and at most
-491 ps on the router's parasitics, setup -22.7 ps and hold -10.9 ps after the
-repair stage. Its detailed route would take about six hours in one piece,
-so the stage now routes in steps that a stopped route resumes from
-(`runs/top-r13.rst`); top-r13's route has not reached its end. What stays open is
-listed in `signoff/pending`, each row with its figure and cause.
+**Top.** top-r14 is the top of the token RTL on tile-r10j's views. Its
+global route ends with no overflow, hold met at every cluster input
+(+7.6 ps at FF), the six-pitch halves 90% on M6 and at most 496 ps on the
+router's parasitics, and, after the repair stage, one setup miss: the reset
+into tile 7, -18.6 ps, whose last repeater drives the tile's pin through a
+long wire (`runs/top-r14.rst`). Its detailed route, which routes in steps
+that a stopped route resumes from, has not reached its end, so the top of the
+token RTL has no extracted timing, sign-off, power or IR figure, and the
+link-stage skew has not been measured on it. The last finished layouts of the
+top are of the RTL before the token: top-r11 (icn_top11c6 at 3c09513,
+detail-routed and extracted, setup -173.5 ps, not signed off) and top-r8
+(icn_top_r8b, before the link stage, SIGNOFF FAIL). top-r13's flow (trunk
+rows, the reset tree's edit, six-pitch lanes of twice the rows, delay buffers
+ahead of each tile's clock pin) takes up the three causes of top-r11's
+misses: the trunk moved off its M6 tracks, the six-pitch halves' packed wire
+a third slower than estimated, and the reset path launched late
+(`runs/top-r11.rst`, `runs/top-r13.rst`). What stays open is listed in
+`signoff/pending`, each row with its figure and cause.
 
 Every request whose path uses only enabled outputs now has its response
 within 859 cycles of acceptance with the delivered 7 replay entries, and
@@ -94,8 +81,8 @@ and the scan-port gates are in the layout scripts.
 
 Figures name the run and the commit that made them. Bench figures come from
 sign-off's function checks on the token RTL (4666129) with the bench of
-0c380be (run function_r12). Tile rows come from tile-r10h, the tile of the token RTL after its ECO on
-the routed database, unless marked otherwise. Timing is at SS with 5% OCV and the specification's
+0c380be (run function_r12). Tile rows come from tile-r10j, the tile of the token RTL built at 403f994,
+unless marked otherwise. Timing is at SS with 5% OCV and the specification's
 uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
 before the link stage and are kept until a later run replaces them.
 
@@ -106,31 +93,31 @@ before the link stage and are kept until a later run replaces them.
 | Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r12 at 0c380be | met at 7 entries |
 | Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r12 at 0c380be | met at 7 entries |
 | Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` with the delivered 7 replay entries (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token | function_r12 at 0c380be | met |
-| Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; tile-r10e: 24 of 24 | tile sign-off, icn_tile_r10h and icn_tile_r10e | met |
-| Tile setup, routed and extracted | WNS >= 0 | tile-r10h (token RTL, after the ECO on the routed tile): +6.9 ps at SS, +42.7 ps at TT, +58.8 ps at FF in func mode, +4.45 ns in shift mode; tile-r10 before the ECO: -7.6 ps at 2 endpoints (`long_out_ret[151]` to `stage1_return_nack[5]`) | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
-| Tile hold | >= 0 at SS, TT and FF | tile-r10h, cluster inputs held 50 ps: +1.3 ps at FF, +3.5 ps at SS, +7.7 ps at TT in both modes (tile-r10e, with 16 hold buffers: +3.8 ps); held 70 ps (current constraints): tile-r10i -2.0 ps at FF (5 endpoints), setup -26.0 ps at SS behind two stacked hold cells | tile sign-off, icn_tile_r10h; partial sign-off icn_tile_r10i_layout at f6299a8 | met under the earlier constraints; open under the current ones |
-| Tile detailed route | 0 violations | tile-r10: 0 after seven iterations; the ECO's route of tile-r10h ends on 850 metal-spacing markers of the router's own, which it counts when it reads a routed database again (0 at the end of tile-r10's route), and sign-off's routing check passes | tile-r10 at 4666129; tile sign-off, icn_tile_r10h | met |
-| Tile DRC and LVS | no class beyond a stock block's | tile-r10h: LVS pass, DRC pass; tile-r10e: DRC pass, LVS failed on two shorts at ECO hold buffers | tile sign-off, icn_tile_r10h, icn_tile_r10e | met |
-| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | clock slew 44.0 ps; port skew 34.2 ps | tile sign-off, icn_tile_r10h | met |
-| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | tile-r10h: 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan, 55.8% placed | tile sign-off's goals, icn_tile_r10h | met |
-| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | tile-r10h, power from the workload window: VDD 0.476% (3.33 mV), VSS 0.451% (3.16 mV), 0.595% and 0.564% at 1.25 times; tile-r10 before the ECO: VSS 0.54%, over the share, under two stacked BUFx24 of core 3's issue clock | tile sign-off, icn_tile_r10h; icn_tile_r10 | met |
-| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r10h | met |
-| SLVT share | at most 25% per level | tile 0.15% of area, 0.18% of cells; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | targets script, tile-r9e; icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token. The tile's sign-off draw (icn_tile_r10j, 90%, bar met) left three survivors with no test of their own yet: an age reset inverted in core 1 (the case that `make age-reset-proof` proves equal), the age step's constant inverted in core 7, and bit 2 of `held_kept \| free` stuck at 1 in core 1 | function_r12 at 0c380be; tile sign-off, icn_tile_r10j | met; two tile survivors without a test |
+| Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; the top has not been simulated at gate level since the link stage | tile sign-off, icn_tile_r10j | tile met, top open |
+| Tile setup, routed and extracted | WNS >= 0 | +6.1 ps at SS, +46.3 ps at TT, +65.5 ps at FF in func mode, +4.45 ns in shift mode | tile sign-off, icn_tile_r10j | met |
+| Tile hold | >= 0 at SS, TT and FF | cluster inputs held 70 ps past the mean arrival: +9.1 ps at SS, +8.0 ps at TT, +3.1 ps at FF in both modes | tile sign-off, icn_tile_r10j | met |
+| Tile detailed route | 0 violations | 0 after eight iterations; the skew and hold stages end on 827 and 830 metal-spacing markers of the router's own, which it counts when it reads a routed database again, and sign-off's routing check passes | tile-r10j at 403f994; tile sign-off, icn_tile_r10j | met |
+| Tile DRC and LVS | no class beyond a stock block's | DRC pass, LVS pass | tile sign-off, icn_tile_r10j | met |
+| Tile clock slew and port skew | at most 60 ps at TT; port registers within 47.15 ps of the mean | clock slew 40.8 ps; port skew 35.3 ps | tile sign-off, icn_tile_r10j | met |
+| Tile outline | 4:1 to 6:1 at 52%; goal `die_area_um2` at most 16,500 | 270.0 x 60.2 um, 4.48:1, 16,257 um2, 48.0% at floorplan, 56.4% placed | tile sign-off's goals, icn_tile_r10j | met |
+| Tile IR drop | 0.5% share at the workload (0.625% at 1.25 times) | power from the workload window: VDD 0.474% (3.32 mV), VSS 0.458% (3.21 mV), 0.593% and 0.573% at 1.25 times | tile sign-off, icn_tile_r10j | met |
+| Tile slew, capacitance and fanout | Liberty's and the SDC's limits | pass | tile sign-off, icn_tile_r10j | met |
+| SLVT share | at most 25% per level | tile-r10j 0.26% of area, 167 of 55,967 cells (0.30%; fill, decap and tap cells aside), read from the database and not by the targets script; top-r11 after the repair stage, read from the database and not by the targets script: 878 of 102,160 cells (0.9%, tap cells counted) and 1.25% of cell area (top-r8 final: 23.13% of area) | tile-r10j (icn_tile10j); icn_top11c6 at global route; top-r8 | tile met, top met at global route, not final |
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r13 (token RTL, new flow) after the tree on estimates: setup -23.9 ps at the core ports' budgets into tile 7, hold +6.1 ps; at global route after the repair stage setup -22.7 ps (`u_tile_0/rst_n`) and hold -10.9 ps (TNS -6,108.4 ps, 2,124 cluster inputs wired straight to their tile pins, with the tile's inputs held 50 ps); top-r12 at global route after the repair stage: +3.5 ps, hold -0.03 ps; top-r11 extracted (icn_top11c6, routed to 0 violations): setup -173.5 ps (TNS -11,911.3 ps, 469 endpoints; reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (1,694 endpoints; the trunk's 80 ps spread at the tiles' clock pins); at global route +5.1 ps after the repair stage, hold -1.0 ps. top-r8: -778.1 ps on the links | top-r13 (icn_top13) at 247e326 and 6919579; top-r12 (icn_top12) at 25c8f65; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r13 at placement on the M6 estimate: six-pitch 448 ps, four-pitch 439 ps (two-pitch halves' repeaters at 110 um; at global route six-pitch 491 ps, four-pitch 627 ps; not detail-routed); top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted |
-| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r13 after the tree on estimates: link stages' clocks 1,058.5 to 1,088.0 ps against the tiles' link registers at 1,081.7 to 1,088.6 ps at SS, 720.2 to 786.6 against 738.2 to 743.8 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner); after the tree on tile-r8's views -38.5 to +55.6 ps at SS (top-r9 trial) | top-r13 (icn_top13) at 247e326; `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
-| Tile clock pins at the top | arrive together | top-r13 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps); after the tree 5.9 and 4.9 ps on estimates (top-r9) | top-r13 (icn_top13) at 247e326; top-r11 (icn_top11c6) at 3c09513 | open |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r14 (token RTL on tile-r10j's views) after the tree on estimates: setup -25.2 ps (TNS -14,793.6 ps), hold +0.4 ps; at global route -80.6 ps, and after the repair stage -18.6 ps on one endpoint, the reset into tile 7 (`u_tile_7/rst_n`), hold +7.6 ps with every cluster input met; top-r13 on tile-r10h's views, cluster inputs held 50 ps: hold -10.9 ps at global route (2,124 cluster inputs); top-r11 extracted (RTL before the token, icn_top11c6, routed to 0 violations): setup -173.5 ps (reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (the trunk's 80 ps spread at the tiles' clock pins); top-r8: -778.1 ps on the links | top-r14 (icn_top14) at 8994cb8 and 403f994; top-r13 (icn_top13) at 6919579; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r14 at global route after the repair stage, on the router's parasitics: six-pitch 496 ps (+230.8 ps), four-pitch 623 ps (+10.8 ps), two-pitch 409 ps (+216.5 ps), short links 626 ps (+5.0 ps); not detail-routed; top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted on top-r11; top-r14 not extracted |
+| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r14 after the tree on estimates: link stages' clocks 1,057.4 to 1,088.0 ps against the tiles' link registers at 1,082.9 to 1,089.8 ps at SS, 720.2 to 786.6 against 738.4 to 744.0 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner) | top-r14 (icn_top14); `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
+| Tile clock pins at the top | arrive together | top-r14 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), 573.2 to 578.8 ps at FF, with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps) | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | top-r11 with tile-r9e, extracted: func setup -182.3 ps at SS (TNS -237,098 ps), shift setup -47.4 ps at SS; the FF runs are in `runs/top-r11.rst`; top-r8: func setup -829.8 ps on the links | `make flat-timing` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
-| Top IR drop | 1.9% share at the workload | the token RTL's top has not been routed, so its power and drop from the workload window are not measured; before the token, sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
-| IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10h alone: 0.595% (VDD) and 0.564% (VSS); no sum with a top of the token RTL, which has not been routed; before the token, `make ir-budget` on tile-r8 and top-r8: 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL: SIGNOFF PASS, 28 checks passed, with the cluster inputs held 50 ps (tile-r10h; under the current constraints tile-r10i failed slack, routing and LVS in a partial run; tile-r10e before it: SIGNOFF FAIL on two shorts at ECO hold buffers); top of the token RTL: not routed to the end (top-r12's detailed route stopped in its second iteration; top-r13 to global route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10h at 8e18565; icn_tile_r10e; icn_tile_r10i_layout at f6299a8; top-r12 (icn_top12); top-r8 (icn_top_r8b) | tile met under the earlier constraints; top open |
+| Top IR drop | 1.9% share at the workload | the token RTL's top has not been detail-routed, so its power and drop from the workload window are not measured; before the token, sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
+| IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10j alone, power from the workload window: 0.593% (VDD) and 0.573% (VSS); no sum with a top of the token RTL, which has not been detail-routed; before the token, `make ir-budget` on tile-r8 and top-r8 (power averaged over the whole bench run): 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile sign-off, icn_tile_r10j; tile-r8 and top-r8 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL, cluster inputs held 70 ps: SIGNOFF PASS, 28 checks passed (tile-r10j); top of the token RTL: not detail-routed to the end (top-r14 to global route and into its detailed route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10j at 403f994; top-r14 (icn_top14); top-r8 (icn_top_r8b) | tile met; top open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
@@ -148,12 +135,12 @@ k-induction from a common power-up state under any inputs, and the same
 miter with the inversion moved to the allocation branch fails on the issue
 word.
 
-The planned size is corrected to the measured one: about 53,000 cells a tile
-after routing and 72,000 placed at the top with the link stage (tile-r9,
-top-r9; see the specification's Size section). Open items are listed in
+The planned size is corrected to the measured one: about 56,000 cells a tile
+after routing and 77,000 placed at the top (tile-r10j, top-r14; see the
+specification's Size section). Open items are listed in
 `signoff/pending`; the run table and records are in
 [runs/README.rst](runs/README.rst), and the sign-off figures of both levels
-in `runs/signoff.csv` (the tile's from tile-r10h, icn_tile_r10h; the top's from
+in `runs/signoff.csv` (the tile's from tile-r10j, icn_tile_r10j; the top's from
 top-r8, icn_top_r8b).
 
 ## Release
