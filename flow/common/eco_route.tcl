@@ -115,3 +115,19 @@ proc eco_read_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# The route of the changed nets: passes of the router up to 'iterations' over
+# the routed database, then antenna repair, each round of which routes again,
+# three rounds at most. The router reads a routed database with markers of its
+# own that its last count did not have, and its later passes rip up whole
+# regions over them (see skew_eco.tcl), so the ECO stages run one pass.
+proc eco_detailed_route {report iterations} {
+  global antenna_margin
+  detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+    incr round
+  }
+}

@@ -44,13 +44,7 @@ global_route -end_incremental
 # (drt::step_dr with ripup mode 1) stood at 46,011 violations at 90% of the
 # tile after 33 minutes, with 2 cells changed (tile-r10j, stopped).
 set eco_route_iterations 1
-detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $build/reports/5_5_hold_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-  incr round
-}
+eco_detailed_route $build/reports/5_5_hold_drc.rpt $eco_route_iterations
 puts "hold eco: [detailed_route_num_drvs] violations after the route"
 check_antennas -report_file $build/reports/5_5_antennas.txt
 write_db $build/5_5_hold_routed.odb

@@ -246,13 +246,7 @@ global_route -end_incremental
 # does not fail), and its later passes rip up whole regions over them: the
 # second pass took as long as the first and left 945. The first pass routes
 # the changed nets; sign-off's routing and DRC checks judge the rest.
-detailed_route -output_drc $build/reports/5_4_skew_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -output_drc $build/reports/5_4_skew_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-  incr round
-}
+eco_detailed_route $build/reports/5_4_skew_drc.rpt $eco_route_iterations
 check_antennas -report_file $build/reports/5_4_antennas.txt
 
 # the routed state ahead of fill, from which a failed fill can be taken up
