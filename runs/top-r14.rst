@@ -99,10 +99,15 @@ read in a session on ``5_1_repair.odb`` with the router's parasitics::
           pessimism removal 34.9, the view's setup arc)
    -18.6  slack (VIOLATED)
 
-The last repeater of the run drives the tile's pin through a long wire
-(180 ps of slew at the pin); the repair stage swaps threshold voltage
-alone and cannot move or add a buffer. The path is not mended at this
-stage.
+The last repeater of the run (``rebuffer4427``, at x = 1,932.0 um) stands
+126 um from tile 7's ``rst_n`` pin, which lies at the middle of the tile's
+top edge (x = 2,058.0 um, M5), and its wire's guides run on M2 (180 ps of
+slew at the pin). The repeater before it is 149 um further left. The repair
+stage swaps threshold voltage alone and cannot move or add a buffer. A trial
+on the same database that moved the last repeater beside the pin, with an
+incremental global route, read -152.1 ps: the long M2 wire moved to the
+repeater's input (322.5 ps). The run needs a further repeater or a higher
+layer on its last 275 um; the path is not mended.
 
 Detailed route
 --------------
