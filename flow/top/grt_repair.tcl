@@ -35,6 +35,92 @@ repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_ga
 puts "after repair:"
 report_worst_slack -max
 report_worst_slack -min
+
+# reset runs into the tiles
+# The reset tree's runs along the spine end in repeaters that the tree stage
+# placed on placement estimates, and on the router's layers their last wires
+# can be long M2 runs: on top-r14 the run into tile 7's rst_n ended with
+# wires of 149 and 126 um between its last repeaters and the pin, and missed
+# setup by 18.6 ps after the swaps above. A repeater beside the last one, at
+# the pin, moved the long wire to its input (-152.1 ps); one at the middle
+# of the longest wire took the top to +0.3 ps (trials on top-r14's
+# repaired global route). So each tile's rst_n that misses setup gets a
+# repeater at the middle of the longest wire on its worst path, where that
+# wire is 100 um or longer, for two rounds at most, and the changed nets are
+# routed again incrementally. A pin is not held to the setup margin here: on
+# top-r14 the first round took tile 7's rst_n to +3.8 ps, and a second
+# repeater for the margin, on the next longest wire (128 um), took it to
+# -21.8 ps.
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc longest_wire {pin} {
+  set path [find_timing_paths -to $pin -path_delay max]
+  set best {}
+  set length 0
+  set driver {}
+  foreach point [get_property $path points] {
+    set at [get_property $point pin]
+    if {[get_property $at direction] eq "output"} {
+      set driver $at
+    } elseif {$driver ne "" && [get_property $at direction] eq "input"} {
+      lassign [pin_xy $driver] x0 y0
+      lassign [pin_xy $at] x1 y1
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$span > $length} {
+        set length $span
+        set best [list [get_full_name $at] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+      set driver {}
+    }
+  }
+  return [concat $best [list $length]]
+}
+
+set reset_repeater BUFx12f_ASAP7_75t_SL
+set reset_wire_min 100.0
+set reset_repeaters 0
+for {set round 1} {$round <= 2} {incr round} {
+  set short {}
+  foreach tile [tiles] {
+    set pin [get_pins [$tile getName]/rst_n]
+    set slack [get_property $pin slack_max]
+    if {$slack >= 0} {
+      continue
+    }
+    set wire [longest_wire $pin]
+    if {[lindex $wire 3] >= [dbu $reset_wire_min]} {
+      lappend short [list $tile $slack $wire]
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  # the placer's legalizer is set up by a first detailed placement, without
+  # which insert_buffer stops (a floating-point exception in pointOffMacro)
+  global_route -start_incremental
+  detailed_placement
+  foreach item $short {
+    lassign $item tile slack wire
+    lassign $wire load x y length
+    set name reset_repeater_$reset_repeaters
+    insert_buffer -buffer_cell $reset_repeater -load_pins [list $load] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+    puts [format "reset repeater, round %d: %s/rst_n at %.1f ps, ahead of %s, the middle of %.1f um" \
+      $round [$tile getName] $slack $load [microns $length]]
+    incr reset_repeaters
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "reset repeaters: $reset_repeaters"
+report_worst_slack -max
+report_worst_slack -min
 write_stage $build/5_1_repair.odb
 
 # links by span and the whole top after the repair
