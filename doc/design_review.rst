@@ -159,7 +159,7 @@ not be judged from the plan, because tile power density was too uncertain.
        top-r13's global route 2,124 inputs still missed hold by up to
        10.9 ps, and the tile now holds them 70 ps longer. The tile's tree
        stage mends that hold (tile-r10j, signed off), and on its views
-       top-r14's global route meets hold at every cluster input (+7.6 ps
+       top-r14's global route meets hold at every cluster input (+7.2 ps
        at FF, not yet detail-routed).
    * - R12
      - If the APB reset synchronizer's output drove the APB registers

@@ -307,7 +307,8 @@ takes up the trunk and the reset path, and gives the six-pitch halves lanes of
 twice the rows; the wider spacing meant for those lanes is not applied, since
 neither router could route with it in time (``runs/top-r13.rst``). top-r14,
 the same flow on tile-r10j, has been run to global route and its repair
-stage (no overflow, setup -18.6 ps on the reset into tile 7, hold +7.6 ps);
+stage (no overflow, setup +0.3 ps with one repeater on the reset run into
+tile 7, hold +7.2 ps, on the router's parasitics);
 its detailed route has not been run to the end (``runs/top-r14.rst``). ``make signoff`` runs ``make ir-budget`` on the final
 databases, and ``make views`` follows it.
 

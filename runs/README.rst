@@ -477,12 +477,12 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - router 0 after eight iterations; skew and hold stages' markers 827 and 830; sign-off's routing, DRC and LVS pass
      - SIGNOFF PASS, 28 checks; 4,342 hold cells at the tree, 2 in the hold stage; VDD 0.474%, VSS 0.458%, 43.43 mW; gate-level simulation 24 of 24
    * - top-r14
-     - 8994cb8, 403f994
-     - top-r13's flow on tile-r10j's views, to global route and its repair (icn_top14); detailed route started
+     - 8994cb8, 403f994, 32e1c0a
+     - top-r13's flow on tile-r10j's views, to global route and its repair stage with the reset repeater (icn_top14); detailed route started
      - -25.2
      - -14,794
      - +0.4
-     - global route: no overflow, setup -18.6 ps (u_tile_7/rst_n), hold +7.6 ps after repair
+     - global route: no overflow; after the repair stage with one reset repeater setup +0.3 ps, hold +7.2 ps (swaps alone: -18.6 ps on u_tile_7/rst_n)
      - not run
      - 76,892 placed cells, 57,379 spine repeaters, 15,409 um2; +4.9 ps at placement; hold at the cluster inputs met
 

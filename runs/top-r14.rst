@@ -60,16 +60,19 @@ global route              no overflow,       no overflow,
 setup at global route     -24.6 ps           -80.6 ps (TNS
                                              -1,267.4 ps, 45
                                              endpoints)
-after the repair stage    -22.7 ps           -18.6 ps (one
-                                             endpoint)
-hold at global route (FF) -10.9 ps (2,124    +7.6 ps
+after the repair stage    -22.7 ps           +0.3 ps with one
+                                             reset repeater
+                                             (-18.6 ps with
+                                             swaps alone)
+hold at global route (FF) -10.9 ps (2,124    +7.2 ps
                           cluster inputs)
 ========================= ================== ==================
 
 The first tree put five BUFx4 ahead of each tile's clock pin, as on
 top-r13 (the latest branch 8.2 ps after its target at the fifth).
 
-On the router's parasitics (``reports/5_1_repair_links.txt``):
+On the router's parasitics after the swaps (``reports/5_1_repair_links.txt``
+of the first repair stage):
 
 ===== ====== ========= ========== ==========
 Span  Wires  Mean (ps) Worst (ps) Slack (ps)
@@ -83,10 +86,10 @@ Span  Wires  Mean (ps) Worst (ps) Slack (ps)
 The six-pitch halves' horizontal guides are 90% on M6, as on top-r13.
 
 Hold is met at the cluster inputs and everywhere else: the worst hold at FF
-is +7.6 ps, against -10.9 ps at the cluster inputs on top-r13 with the
+is +7.6 ps after the swaps (+7.2 ps with the reset repeater), against -10.9 ps at the cluster inputs on top-r13 with the
 tile's 50 ps.
 
-The only setup miss after the repair stage is the reset into tile 7
+The only setup miss after the repair stage's swaps is the reset into tile 7
 (``u_tile_7/rst_n``, -18.6 ps; top-r13: ``u_tile_0/rst_n``, -22.7 ps),
 read in a session on ``5_1_repair.odb`` with the router's parasitics::
 
@@ -107,11 +110,40 @@ stage swaps threshold voltage alone and cannot move or add a buffer. A trial
 on the same database that moved the last repeater beside the pin, with an
 incremental global route, read -152.1 ps: the long M2 wire moved to the
 repeater's input (322.5 ps). The run needs a further repeater or a higher
-layer on its last 275 um; the path is not mended.
+layer on its last 275 um.
+
+A second trial put one BUFx12f (SLVT) at the middle of the 149 um wire,
+ahead of ``rebuffer4427``, and read +0.3 ps for the whole top. The repair
+stage now does that (``flow/top/grt_repair.tcl``): each tile's ``rst_n``
+that misses setup after the swaps gets a repeater at the middle of the
+longest wire on its worst path, where that wire is 100 um or longer, and the
+changed nets are routed again incrementally. Run on top-r14's global route
+it placed one repeater, ahead of ``rebuffer4427/A``:
+
+========================= ================== ==================
+Figure                    repair stage,      with the reset
+                          swaps alone        repeater
+========================= ================== ==================
+setup (SS)                -18.6 ps (TNS      +0.3 ps (TNS 0)
+                          -18.6 ps)
+hold (FF)                 +7.6 ps            +7.2 ps
+six-pitch halves          496 ps, +230.8 ps  496 ps, +230.8 ps
+four-pitch halves         623 ps, +10.8 ps   628 ps, +11.0 ps
+two-pitch halves          409 ps, +216.5 ps  409 ps, +216.4 ps
+short links               626 ps, +5.0 ps    629 ps, +2.8 ps
+========================= ================== ==================
+
+A first version held the pins to the stage's 5 ps setup margin: its second
+round put a repeater on the next longest wire (128 um, ahead of
+``wire2204``), which took the pin from the first round's slack back to
+-21.8 ps, so the stage now stops at 0.
 
 Detailed route
 --------------
 
-The detailed route of ``5_1_repair.odb`` started at 04:47 on 14 threads,
+The detailed route of the first ``5_1_repair.odb`` started at 04:47 on 14
+threads and was stopped after 25 minutes in its first iteration, once the
+reset repeater had been found. The route of the repaired database with the
+repeater (flow at 32e1c0a) started at 05:12 on 14 threads,
 alone on the machine, with the stage's steps (first iteration, then single
 router steps, each written to ``route/``).

@@ -31,11 +31,11 @@ cells, and the hold stage on the routed tile (`make tile-hold`) adds 2
 (`runs/tile-r10j.rst`). It is the last finished layout of the tile.
 
 **Top.** top-r14 is the top of the token RTL on tile-r10j's views. Its
-global route ends with no overflow, hold met at every cluster input
-(+7.6 ps at FF), the six-pitch halves 90% on M6 and at most 496 ps on the
-router's parasitics, and, after the repair stage, one setup miss: the reset
-into tile 7, -18.6 ps, whose last repeater drives the tile's pin through a
-long wire (`runs/top-r14.rst`). Its detailed route, which routes in steps
+global route ends with no overflow, and after the repair stage, which now
+puts a repeater on the longest wire of a tile's reset run that misses setup
+(one, into tile 7), it meets timing on the router's parasitics: setup
++0.3 ps, hold +7.2 ps at FF with every cluster input met, the six-pitch
+halves 90% on M6 and at most 496 ps (`runs/top-r14.rst`). Its detailed route, which routes in steps
 that a stopped route resumes from, has not reached its end, so the top of the
 token RTL has no extracted timing, sign-off, power or IR figure, and the
 link-stage skew has not been measured on it. The last finished layouts of the
@@ -107,8 +107,8 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r14 (token RTL on tile-r10j's views) after the tree on estimates: setup -25.2 ps (TNS -14,793.6 ps), hold +0.4 ps; at global route -80.6 ps, and after the repair stage -18.6 ps on one endpoint, the reset into tile 7 (`u_tile_7/rst_n`), hold +7.6 ps with every cluster input met; top-r13 on tile-r10h's views, cluster inputs held 50 ps: hold -10.9 ps at global route (2,124 cluster inputs); top-r11 extracted (RTL before the token, icn_top11c6, routed to 0 violations): setup -173.5 ps (reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (the trunk's 80 ps spread at the tiles' clock pins); top-r8: -778.1 ps on the links | top-r14 (icn_top14) at 8994cb8 and 403f994; top-r13 (icn_top13) at 6919579; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r14 at global route after the repair stage, on the router's parasitics: six-pitch 496 ps (+230.8 ps), four-pitch 623 ps (+10.8 ps), two-pitch 409 ps (+216.5 ps), short links 626 ps (+5.0 ps); not detail-routed; top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted on top-r11; top-r14 not extracted |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r14 (token RTL on tile-r10j's views) after the tree on estimates: setup -25.2 ps (TNS -14,793.6 ps), hold +0.4 ps; at global route -80.6 ps; after the repair stage's swaps -18.6 ps on the reset into tile 7 (`u_tile_7/rst_n`), and with the stage's reset repeater +0.3 ps (TNS 0), hold +7.2 ps with every cluster input met, not extracted; top-r13 on tile-r10h's views, cluster inputs held 50 ps: hold -10.9 ps at global route (2,124 cluster inputs); top-r11 extracted (RTL before the token, icn_top11c6, routed to 0 violations): setup -173.5 ps (reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (the trunk's 80 ps spread at the tiles' clock pins); top-r8: -778.1 ps on the links | top-r14 (icn_top14) at 8994cb8, 403f994 and 32e1c0a; top-r13 (icn_top13) at 6919579; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r14 at global route after the repair stage, on the router's parasitics: six-pitch 496 ps (+230.8 ps), four-pitch 628 ps (+11.0 ps), two-pitch 409 ps (+216.4 ps), short links 629 ps (+2.8 ps); not detail-routed; top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted on top-r11; top-r14 not extracted |
 | Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r14 after the tree on estimates: link stages' clocks 1,057.4 to 1,088.0 ps against the tiles' link registers at 1,082.9 to 1,089.8 ps at SS, 720.2 to 786.6 against 738.4 to 744.0 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner) | top-r14 (icn_top14); `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Tile clock pins at the top | arrive together | top-r14 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), 573.2 to 578.8 ps at FF, with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps) | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
