@@ -191,7 +191,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
 | `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
-| `make top-gds` | Top through scan, clock trunk, global route and its threshold-voltage repair, detailed route in resumable steps, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
+| `make top-gds` | Top through scan, clock trunk, global route and its repair (threshold-voltage swaps, a repeater on a tile's reset run that misses setup), detailed route in resumable steps, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
 | `make link-skew`, `make ir-budget`, `make ir-spread` | Half-link clock skew at SS, TT and FF; IR drop of both levels added at 1.25 times the workload power; the top's drop with each tile's current spread over its straps |
 | `make views` | Hand-off views of each level under `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and bump map |
