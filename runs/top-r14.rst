@@ -68,6 +68,11 @@ hold at global route (FF) -10.9 ps (2,124    +7.2 ps
                           cluster inputs)
 ========================= ================== ==================
 
+.. image:: top-r14.png
+
+The picture is the placement density of ``3_place.odb``, written by the
+placement report stage and reduced to 1,600 pixels, as for top-r13.
+
 The first tree put five BUFx4 ahead of each tile's clock pin, as on
 top-r13 (the latest branch 8.2 ps after its target at the fifth).
 

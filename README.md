@@ -10,7 +10,7 @@ link, and an APB register block.
 
 ![routed tile of the token RTL, tile-r10j, signed off](runs/tile-r10j.png)
 
-![placement density of the top of the token RTL, top-r13's floorplan, as top-r14 builds it](runs/top-r13.png)
+![placement density of the top of the token RTL, top-r14](runs/top-r14.png)
 
 The design is **not signed off**: the tile is, the top is not. Every link
 from a stage-1 to a stage-2 switch has a register stage of its own, because
