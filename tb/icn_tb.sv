@@ -2809,6 +2809,112 @@ module icn_tb;
       end
   endtask
 
+  // each enable bit acts on its own output of its own switch. in round r, output digit (m + r + s)
+  // mod 4 of switch m is disabled at every stage s, so the four rounds disable each output once
+  // while the other three outputs of its switch stay enabled. every core then sends one request
+  // on a path of enabled outputs and one request for each stage that meets a disabled output
+  // there alone. the bank check fails a request that passes a disabled output; the open request
+  // must reach its bank while the others replay. tiles number the outputs of their stage-1 and
+  // stage-2 switches from their own index, so every tile's mapping is used in every round.
+  task automatic enable_map();
+    junk_when_stalled = 1'b0;
+    for (int round = 0; round < 4; round++)
+      enable_map_round(round);
+  endtask
+
+  function automatic bit waiting_for(input int core, input int bank);
+    foreach (arrive_queue[core][i])
+      if (record_bank[arrive_queue[core][i]] == bank)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic enable_map_round(input int round);
+    int bank [CORES][4];
+    int waited = 0;
+    bit arrived;
+    logic [31:0] word;
+
+    hold_and_wait_idle(10);
+    for (int w = 0; w < 6; w++) begin
+      for (int i = 0; i < 32; i++)
+        word[i] = (i % 4) != (8 * (w % 2) + i / 4 + round + 1 + w / 2) % 4;
+      apb_write(ENABLE0 + 12'(4 * w), word);
+      for (int i = 0; i < 32; i++)
+        enable_mirror[32 * w + i] = word[i];
+    end
+    refresh_paths();
+
+    // slot 0 is open at every stage, slot s is closed at stage s alone
+    for (int c = 0; c < CORES; c++)
+      for (int slot = 0; slot < 4; slot++) begin
+        bank[c][slot] = -1;
+        for (int k = 0; k < BANKS && bank[c][slot] < 0; k++) begin
+          int b = (c * 23 + 7 * slot + k) % BANKS;
+          bit fits = 1'b1;
+          for (int stage = 1; stage <= 3; stage++)
+            if (enable_mirror[stage_output(stage, c, b)] != (stage != slot))
+              fits = 1'b0;
+          if (fits)
+            bank[c][slot] = b;
+        end
+        if (bank[c][slot] < 0)
+          fail($sformatf("enable map round %0d: core %0d has no bank for slot %0d", round, c, slot));
+      end
+    release_hold();
+
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int c = 0; c < CORES; c++)
+        send_single(c, bank[c][slot], (c + slot) % 2 == 1);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        arrived = 1'b1;
+        for (int c = 0; c < CORES; c++)
+          if (pending_valid[c])
+            arrived = 1'b0;
+      end while (!arrived && waited < 100);
+      if (!arrived)
+        fail($sformatf("enable map round %0d: requests of slot %0d not accepted in %0d cycles",
+                       round, slot, waited));
+    end
+
+    // the open requests arrive, and the closed ones replay for at least six attempts
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      arrived = 1'b1;
+      for (int c = 0; c < CORES; c++)
+        if (waiting_for(c, bank[c][0]))
+          arrived = 1'b0;
+    end while (waited < 300 && (!arrived || waited < 6 * REPLAY_CYCLES));
+    for (int c = 0; c < CORES; c++) begin
+      if (waiting_for(c, bank[c][0]))
+        fail($sformatf("enable map round %0d: core %0d to bank %0d, enabled at every stage, not there after %0d cycles",
+                       round, c, bank[c][0], waited));
+      for (int slot = 1; slot < 4; slot++)
+        if (!waiting_for(c, bank[c][slot]))
+          fail($sformatf("enable map round %0d: core %0d reached bank %0d through disabled stage-%0d output %0d",
+                         round, c, bank[c][slot], slot, stage_output(slot, c, bank[c][slot])));
+    end
+
+    // the requests behind the disabled outputs are answered once the enables return
+    set_hold();
+    for (int w = 0; w < 6; w++) begin
+      for (int i = 0; i < 32; i++)
+        enable_mirror[32 * w + i] = 1'b1;
+      refresh_paths();
+      apb_write(ENABLE0 + 12'(4 * w), 32'hFFFF_FFFF);
+      rebase_bounds(access_edge(1'b1) + ENABLE_EDGES);
+    end
+    for (int c = 0; c < CORES; c++)
+      wait_core_quiet(c, 500);
+    hold_and_wait_idle(10);
+    release_hold();
+  endtask
+
   function automatic bit token_meets(input int core, input longint accepted, input int replays);
     longint issue = accepted + 1;
     bit token;
@@ -3186,6 +3292,7 @@ module icn_tb;
     write_percent = 50;
     own_read_percent = 50;
     enable_edges();
+    enable_map();
     disable_case(1, 27, 50, 26, 5, cycles);
     disable_case(2, 5, 45, 21, 41, cycles);
     disable_case(3, 40, 17, 44, 18, cycles);
