@@ -413,6 +413,15 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - n/a
      - n/a
      - latency 7 and 7, rates 0.6365 and 0.316; every wait on enabled paths within 859 cycles (hot spot 236, spin 469, sustained 473, two disabled banks 405 and 825 after the enables); coverage pass; mutants 29 of 30 and 19 of 20
+   * - bench-r11
+     - ae0a3e5
+     - enable map in the enable run (sign-off's function checks, function_r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every switch output disabled once beside enabled ones; fails on a stage-2 enable of an odd tile taken from the wrong bit; coverage 100%; mutants 29 of 30 and 19 of 20; two disabled banks 389 and 753 after the enables
    * - tile-r10
      - 4666129
      - routed, extracted, threshold-voltage ECO (no sign-off)
@@ -493,7 +502,7 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
 :doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
 :doc:`top-r12`, :doc:`top-r13`, :doc:`tile-r10i`, :doc:`tile-r10j`, :doc:`top-r14`,
-:doc:`release`.
+:doc:`bench-r11`, :doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -81,19 +81,19 @@ and the scan-port gates are in the layout scripts.
 
 Figures name the run and the commit that made them. Bench figures come from
 sign-off's function checks on the token RTL (4666129) with the bench of
-0c380be (run function_r12). Tile rows come from tile-r10j, the tile of the token RTL built at 403f994,
+ae0a3e5 (run function_r13). Tile rows come from tile-r10j, the tile of the token RTL built at 403f994,
 unless marked otherwise. Timing is at SS with 5% OCV and the specification's
 uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
 before the link stage and are kept until a later run replaces them.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Request latency | at most 7 cycles | 7 | bench `test=latency`, function_r12 at 0c380be | met on RTL, at the limit |
-| Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r12 at 0c380be | met on RTL, at the limit |
-| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r12 at 0c380be | met at 7 entries |
-| Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r12 at 0c380be | met at 7 entries |
-| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` with the delivered 7 replay entries (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 405, and 825 after the enables return (from `W+4`); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r12 at 0c380be | met on RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass; mutants 29 of 30 and 19 of 20 caught. Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token. The tile's sign-off draw (icn_tile_r10j, 90%, bar met) left three survivors with no test of their own yet: an age reset inverted in core 1 (the case that `make age-reset-proof` proves equal), the age step's constant inverted in core 7, and bit 2 of `held_kept \| free` stuck at 1 in core 1 | function_r12 at 0c380be; tile sign-off, icn_tile_r10j | met; two tile survivors without a test |
+| Request latency | at most 7 cycles | 7 | bench `test=latency`, function_r13 at ae0a3e5 | met on RTL, at the limit |
+| Response latency | at most 7 cycles | 7 | bench `test=latency`, function_r13 at ae0a3e5 | met on RTL, at the limit |
+| Conflict-free throughput | at least 0.6 per core per cycle | 0.6365 at 7 entries (reference model 0.636; 6 entries 0.545, which cannot reach 0.6 at the 11-cycle hold) | bench `test=workload`, function_r13 at ae0a3e5 | met at 7 entries |
+| Uniform random throughput | at least 0.3 per core per cycle | 0.316 (reference model 0.324; 6 entries 0.302) | bench `test=random`, function_r13 at ae0a3e5 | met at 7 entries |
+| Wait of a request on enabled outputs | at most 859 cycles from acceptance to `core_rsp_valid` with the delivered 7 replay entries (specification, Replay bounds) | four-bank hot spot, each request of every core to bank 0, 21, 42 or 63 drawn at random, for 900 cycles: 236; every core spinning on one word of bank 22: 469; sustained hot spot on bank 41: 473; banks 22 and 55 disabled, every core to every bank: 389, and 753 after the enables return (from `W+4`), where the bench before the enable map drew other traffic and read 405 and 825 (function_r12 at 0c380be); 1,765 at the four-bank hot spot before the token (bench_r9) | bench `test=hotspot`, `test=random`, `test=enable`, function_r13 at ae0a3e5 | met on RTL |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage pass (lines 347 of 347, branches 119 of 119); mutants 29 of 30 and 19 of 20 caught. The enable map of `test=enable` disables every switch output once beside enabled ones and catches a stage-2 enable of an odd tile taken from the wrong bit, which the runs before it passed (`runs/bench-r11.rst`). Survivors: the issue clock gate's enable stuck at 1, which loads the issue register in cycles without an issue and changes no output; a bank port's valid not cleared by reset, as before the token. The tile's sign-off draw (icn_tile_r10j, 90%, bar met) left three survivors with no test of their own yet: an age reset inverted in core 1 (the case that `make age-reset-proof` proves equal), the age step's constant inverted in core 7, and bit 2 of `held_kept \| free` stuck at 1 in core 1 | function_r13 at ae0a3e5; tile sign-off, icn_tile_r10j | met; two tile survivors without a test |
 | Gate-level simulation | every run on both netlists | tile of the token RTL: 24 of 24 runs pass on both netlists; the top has not been simulated at gate level since the link stage | tile sign-off, icn_tile_r10j | tile met, top open |
 | Tile setup, routed and extracted | WNS >= 0 | +6.1 ps at SS, +46.3 ps at TT, +65.5 ps at FF in func mode, +4.45 ns in shift mode | tile sign-off, icn_tile_r10j | met |
 | Tile hold | >= 0 at SS, TT and FF | cluster inputs held 70 ps past the mean arrival: +9.1 ps at SS, +8.0 ps at TT, +3.1 ps at FF in both modes | tile sign-off, icn_tile_r10j | met |
