@@ -8,10 +8,12 @@ hand-off views are the GDS, the LEF abstract, Liberty at the SS, TT and FF
 corners, the netlist, the SPEF and the SDC of each mode, and two files for the
 neighbours, the pin order for the clusters and the bump map for the package.
 
-The placement below is that of top-r14, the token RTL's top as the flow now
-builds it (top-r13's floorplan), which has been routed globally but not in
-detail. The tile's figures come from tile-r10j, the signed-off tile of the
-token RTL, whose cluster inputs are held 70 ps past the mean arrival. Other measured figures on this page
+The placement below is that of top-r14 and of top-r15, the same flow built
+again (their placement pictures are equal pixel for pixel), the token RTL's
+top as the flow now builds it (top-r13's floorplan), which has been routed
+globally but not in detail. The tile's figures come from tile-r10j, the
+signed-off tile of the token RTL, built again as tile-r10k with the same
+figures, whose cluster inputs are held 70 ps past the mean arrival. Other measured figures on this page
 name their run; those of top-r8 and top-r11 come from tops of the RTL before
 the token, and none describes a final database of the top. The last section
 lists what has still to be run.
@@ -19,8 +21,8 @@ lists what has still to be run.
 Placement
 ---------
 
-The block is a strip, 2,196.3 x 263.8 um on top-r13 and top-r14 (builds
-icn_top13 and icn_top14), whose six-pitch lanes have twice the rows of top-r11's
+The block is a strip, 2,196.3 x 263.8 um on top-r13 to top-r15 (builds
+icn_top13 to icn_top15), whose six-pitch lanes have twice the rows of top-r11's
 (2,182.2 x 225.2 um, build icn_top11c6). Its
 bottom edge carries the core and bank ports in the clusters' pin order, so
 each tile's sixteen ports lie on its own stretch of that edge. ``clk`` and
@@ -305,11 +307,12 @@ packed wire was a third slower than estimated, and the reset path to the
 configuration pipelines launched late (``runs/top-r11.rst``). top-r13's flow
 takes up the trunk and the reset path, and gives the six-pitch halves lanes of
 twice the rows; the wider spacing meant for those lanes is not applied, since
-neither router could route with it in time (``runs/top-r13.rst``). top-r14,
-the same flow on tile-r10j, has been run to global route and its repair
-stage (no overflow, setup +0.3 ps with one repeater on the reset run into
-tile 7, hold +7.2 ps, on the router's parasitics);
-its detailed route has not been run to the end (``runs/top-r14.rst``). ``make signoff`` runs ``make ir-budget`` on the final
+neither router could route with it in time (``runs/top-r13.rst``). top-r15,
+the same flow built again on tile-r10k (tile-r10j built again, with the same
+figures), has been run to global route and its repair stage (no overflow,
+setup -1.1 ps with one repeater on the reset run into tile 7, hold +7.2 ps,
+on the router's parasitics); its detailed route, which runs in one piece, has
+not been run to the end (``runs/top-r15.rst``). ``make signoff`` runs ``make ir-budget`` on the final
 databases, and ``make views`` follows it.
 
 On top-r8 the block fails the IR limit by more than 1.6 points on both rails,

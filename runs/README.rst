@@ -494,6 +494,33 @@ built tree after it; hold is at FF. Area is placed standard-cell area.
      - global route: no overflow; after the repair stage with one reset repeater setup +0.3 ps, hold +7.2 ps (swaps alone: -18.6 ps on u_tile_7/rst_n)
      - not run
      - 76,892 placed cells, 57,379 spine repeaters, 15,409 um2; +4.9 ps at placement; hold at the cluster inputs met
+   * - tile-r10k
+     - 4df7296
+     - tile-r10j built again from synthesis with the committed flow (icn_tile10k), through the final stage and sign-off (icn_tile_r10k)
+     - +6.1
+     - 0
+     - +3.1
+     - 0
+     - router 0 after eight iterations (24,847, 5,208, 4,364, 251, 19, 7, 7, 0); sign-off's routing, DRC and LVS pass
+     - SIGNOFF PASS, 28 checks; every figure tile-r10j's
+   * - route-steps
+     - 4df7296
+     - trial on tile-r10k's global route: going on from a database written after the router's first iteration, by a single router step and by a whole second router run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - step: the router's count reads 0 where 24,847 stood; second run: DRT-1231 in its first iteration
+     - the top's route stage runs in one piece again (fd1f85d)
+   * - top-r15
+     - 4df7296, fd1f85d
+     - top-r14's flow built again on tile-r10k's views, to global route and its repair stage (icn_top15); detailed route started in one piece and stopped in its pin access
+     - -25.2
+     - -14,794
+     - +0.4
+     - global route: no overflow; -91.7 ps; after the repair stage with one reset repeater setup -1.1 ps (TNS -2.0 ps), hold +7.2 ps
+     - not run
+     - 76,892 placed cells, placement picture equal to top-r14's; hold at the cluster inputs met
 
 Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-p4`, :doc:`tile-c1`, :doc:`tile-r1`, :doc:`tile-r2`, :doc:`top-c1`,
@@ -502,7 +529,8 @@ Records: :doc:`tile-p1`, :doc:`tile-p2`, :doc:`top-p1`, :doc:`tile-p3`,
 :doc:`tile-r8`, :doc:`top-r8`, :doc:`bench-r9`, :doc:`tile-r9`, :doc:`top-r9`,
 :doc:`top-r10`, :doc:`top-r11`, :doc:`bench-r10`, :doc:`tile-r10`, :doc:`tile-r10e`,
 :doc:`top-r12`, :doc:`top-r13`, :doc:`tile-r10i`, :doc:`tile-r10j`, :doc:`top-r14`,
-:doc:`bench-r11`, :doc:`release`.
+:doc:`bench-r11`, :doc:`tile-r10k`, :doc:`route-steps`, :doc:`top-r15`,
+:doc:`release`.
 
 The supply check of the floorplan script failed on its first run in CI
 (10,996 supply pins of repair buffers without their supply net on the tile's

@@ -28,17 +28,25 @@ hold the cluster inputs 70 ps past the mean arrival, which the top's layout
 needs (on top-r13's global route 2,124 cluster inputs missed hold by up to
 10.9 ps at FF with 50 ps); the tree stage mends that hold with 4,342 hold
 cells, and the hold stage on the routed tile (`make tile-hold`) adds 2
-(`runs/tile-r10j.rst`). It is the last finished layout of the tile.
+(`runs/tile-r10j.rst`). Built again from synthesis at 4df7296 (tile-r10k),
+it gives the same figure at every stage and SIGNOFF PASS again
+(icn_tile_r10k, `runs/tile-r10k.rst`); that build is the last finished
+layout of the tile, and the one the top stands on.
 
-**Top.** top-r14 is the top of the token RTL on tile-r10j's views. Its
-global route ends with no overflow, and after the repair stage, which now
-puts a repeater on the longest wire of a tile's reset run that misses setup
-(one, into tile 7), it meets timing on the router's parasitics: setup
-+0.3 ps, hold +7.2 ps at FF with every cluster input met, the six-pitch
-halves 90% on M6 and at most 496 ps (`runs/top-r14.rst`). Its detailed route, which routes in steps
-that a stopped route resumes from, has not reached its end, so the top of the
-token RTL has no extracted timing, sign-off, power or IR figure, and the
-link-stage skew has not been measured on it. The last finished layouts of the
+**Top.** top-r15 is the top of the token RTL on tile-r10k's views, top-r14's
+flow built again. Its global route ends with no overflow, and after the
+repair stage, which puts a repeater on the longest wire of a tile's reset run
+that misses setup (one, into tile 7), setup is -1.1 ps (TNS -2.0 ps) and hold
++7.2 ps at FF on the router's parasitics, with every cluster input met and
+the six-pitch halves at most 490 ps (`runs/top-r15.rst`). Its detailed route
+runs in one piece, since neither a single router step nor a second router
+run goes on from a database written part way (`runs/route-steps.rst`), and it
+has not yet run to its end on a top of the token RTL: top-r12's first
+iteration alone took 2 h 03 min, the routes of top-r13 and top-r14 were lost
+with the machine's build folder, and top-r15's was stopped in its pin access,
+before the machine's runs were to be stopped. No top of the token RTL has
+been detail-routed to the end, so it has no extracted timing, sign-off, power
+or IR figure, and the link-stage skew has not been measured on it. The last finished layouts of the
 top are of the RTL before the token: top-r11 (icn_top11c6 at 3c09513,
 detail-routed and extracted, setup -173.5 ps, not signed off) and top-r8
 (icn_top_r8b, before the link stage, SIGNOFF FAIL). top-r13's flow (trunk
@@ -82,7 +90,8 @@ and the scan-port gates are in the layout scripts.
 Figures name the run and the commit that made them. Bench figures come from
 sign-off's function checks on the token RTL (4666129) with the bench of
 ae0a3e5 (run function_r13). Tile rows come from tile-r10j, the tile of the token RTL built at 403f994,
-unless marked otherwise. Timing is at SS with 5% OCV and the specification's
+unless marked otherwise; tile-r10k, the same flow built again at 4df7296,
+reproduced each of them (icn_tile_r10k). Timing is at SS with 5% OCV and the specification's
 uncertainty; hold at every corner. Rows marked top-r8 or tile-r8 are from
 before the link stage and are kept until a later run replaces them.
 
@@ -107,17 +116,17 @@ before the link stage and are kept until a later run replaces them.
 | Scan chains | 4 a tile; the top's chains no longer than a tile's, one clock domain each | tile 4 x 2,817 to 2,820, scan shift passes (5,704 cycles); top 36 chains stitched (3 x 2,119 clk flops, 80 pclk flops), top scan shift not run since the link stage | tile-r9; top-r9 | tile met, top open |
 | Four-state reset check | no control output unknown after reset | pass | `make xcheck` on 0f50105 | met |
 | APB and test pins | on a short edge | all on the left edge (157 pins), the register block at the spine's left end | top-r9 floorplan | met |
-| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r14 (token RTL on tile-r10j's views) after the tree on estimates: setup -25.2 ps (TNS -14,793.6 ps), hold +0.4 ps; at global route -80.6 ps; after the repair stage's swaps -18.6 ps on the reset into tile 7 (`u_tile_7/rst_n`), and with the stage's reset repeater +0.3 ps (TNS 0), hold +7.2 ps with every cluster input met, not extracted; top-r13 on tile-r10h's views, cluster inputs held 50 ps: hold -10.9 ps at global route (2,124 cluster inputs); top-r11 extracted (RTL before the token, icn_top11c6, routed to 0 violations): setup -173.5 ps (reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (the trunk's 80 ps spread at the tiles' clock pins); top-r8: -778.1 ps on the links | top-r14 (icn_top14) at 8994cb8, 403f994 and 32e1c0a; top-r13 (icn_top13) at 6919579; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
-| Half links | 943 ps register to register | top-r14 at global route after the repair stage, on the router's parasitics: six-pitch 496 ps (+230.8 ps), four-pitch 628 ps (+11.0 ps), two-pitch 409 ps (+216.4 ps), short links 629 ps (+2.8 ps); not detail-routed; top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted on top-r11; top-r14 not extracted |
-| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r14 after the tree on estimates: link stages' clocks 1,057.4 to 1,088.0 ps against the tiles' link registers at 1,082.9 to 1,089.8 ps at SS, 720.2 to 786.6 against 738.4 to 744.0 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner) | top-r14 (icn_top14); `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
-| Tile clock pins at the top | arrive together | top-r14 after the tree: 820.8 to 827.7 ps at SS (6.9 ps), 573.2 to 578.8 ps at FF, with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps) | top-r14 (icn_top14); top-r11 (icn_top11c6) at 3c09513 | open |
+| Top setup and hold | WNS >= 0, hold >= 0, extracted | top-r15 (token RTL on tile-r10k's views) after the tree on estimates: setup -25.2 ps (TNS -14,793.6 ps), hold +0.4 ps; at global route -91.7 ps; after the repair stage's swaps -14.1 ps on the reset into tile 7 (`u_tile_7/rst_n`), and with the stage's reset repeater -1.1 ps (TNS -2.0 ps), hold +7.2 ps with every cluster input met, not extracted (top-r14, the same flow: +0.3 ps, TNS 0); top-r13 on tile-r10h's views, cluster inputs held 50 ps: hold -10.9 ps at global route (2,124 cluster inputs); top-r11 extracted (RTL before the token, icn_top11c6, routed to 0 violations): setup -173.5 ps (reset path to the configuration pipelines, then the six-pitch halves at -120.3 ps), hold -44.8 ps (the trunk's 80 ps spread at the tiles' clock pins); top-r8: -778.1 ps on the links | top-r15 (icn_top15) at 4df7296; top-r14 (icn_top14) at 8994cb8, 403f994 and 32e1c0a; top-r13 (icn_top13) at 6919579; top-r11 (icn_top11c6) at 3c09513; top-r8 (icn_top_r8b) | open |
+| Half links | 943 ps register to register | top-r15 at global route after the repair stage, on the router's parasitics: six-pitch 490 ps (+237.5 ps), four-pitch 628 ps (+6.3 ps), two-pitch 410 ps (+212.4 ps), short links 632 ps (+6.2 ps); not detail-routed; top-r11 extracted: six-pitch halves worst 753 ps (-120.3 ps), four-pitch 689 ps (-33.6 ps), two-pitch 419 ps (+228.8 ps), short links 601 ps (+64.4 ps); at global route 553, 634, 394 and 547 ps; top-r8's whole links 1,503 ps extracted | top-r15 (icn_top15); top-r11 (icn_top11c6) at 3c09513 | open: six- and four-pitch halves miss extracted on top-r11; top-r15 not extracted |
+| Link-stage clock skew | -150 ps early to +60 ps late, every corner (`make link-skew`) | top-r15 (as top-r14) after the tree on estimates: link stages' clocks 1,057.4 to 1,088.0 ps against the tiles' link registers at 1,082.9 to 1,089.8 ps at SS, 720.2 to 786.6 against 738.4 to 744.0 ps at FF (`make link-skew` not run: it reads the extracted top); extracted top-r11: -153.7 to +148.3 ps at SS, -121.1 to +118.9 ps at TT, -102.5 to +102.5 ps at FF (fails at every corner) | top-r15 (icn_top15); `make link-skew` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
+| Tile clock pins at the top | arrive together | top-r15 (as top-r14) after the tree: 820.8 to 827.7 ps at SS (6.9 ps), 573.2 to 578.8 ps at FF, with the trunk in rows of its own; top-r11 extracted: 638.3 to 718.4 ps at SS (80.0 ps spread), 462.6 to 532.6 ps at FF (70.0 ps) | top-r15 (icn_top15); top-r11 (icn_top11c6) at 3c09513 | open |
 | Top detailed route, DRC and LVS | 0 violations; no class beyond a stock block's | router: 0 violations after ten iterations, no antenna violation; sign-off's routing, DRC and LVS checks on its GDS not yet read | top-r11 (icn_top11c6) at 418f1cd | router met; sign-off open |
 | Flat timing across the hierarchy | WNS >= 0, hold >= 0 | top-r11 with tile-r9e, extracted: func setup -182.3 ps at SS (TNS -237,098 ps), shift setup -47.4 ps at SS; the FF runs are in `runs/top-r11.rst`; top-r8: func setup -829.8 ps on the links | `make flat-timing` on icn_top11c6 and icn_tile9e at 1a2ae71 | open |
 | Channel between tiles | at most 10 um | 5 um (floorplan); top-r8 5.346 um measured | top-r9 floorplan; targets script, top-r8 | met |
 | Layers | tile M1-M6, top M1-M7 | tile routed within M2-M6 | tile-r9 | tile met |
 | Top IR drop | 1.9% share at the workload | the token RTL's top has not been detail-routed, so its power and drop from the workload window are not measured; before the token, sign-off: 3.31% and 3.43% at the nodes where the solver draws each tile's whole current (a fault of the command, see `signoff/pending`); `make ir-spread` on the same run: 0.60% and 0.91% at the tiles' pins, 1.74% and 2.50% at the top's own cells; with the denser spine grid 0.75% and 0.82% on the placed top-r9 (estimated cell powers) | top sign-off, top-r8 (icn_top_r8b); ir-spread on top-r8 and top-r9 | open |
-| IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10j alone, power from the workload window: 0.593% (VDD) and 0.573% (VSS); no sum with a top of the token RTL, which has not been detail-routed; before the token, `make ir-budget` on tile-r8 and top-r8 (power averaged over the whole bench run): 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile sign-off, icn_tile_r10j; tile-r8 and top-r8 | open |
-| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL, cluster inputs held 70 ps: SIGNOFF PASS, 28 checks passed (tile-r10j); top of the token RTL: not detail-routed to the end (top-r14 to global route and into its detailed route), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10j at 403f994; top-r14 (icn_top14); top-r8 (icn_top_r8b) | tile met; top open |
+| IR at 1.25 times peak, both levels | at most 3% per rail | tile-r10j alone (tile-r10k the same), power from the workload window: 0.593% (VDD) and 0.573% (VSS); no sum with a top of the token RTL, which has not been detail-routed; before the token, `make ir-budget` on tile-r8 and top-r8 (power averaged over the whole bench run): 4.64% and 4.76% (the solver's tile nodes); with ir-spread's figures 1.25% and 1.61% at the tiles' pins, 2.18% and 3.12% at the top's own cells | tile sign-off, icn_tile_r10j; tile-r8 and top-r8 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile of the token RTL, cluster inputs held 70 ps: SIGNOFF PASS, 28 checks passed (tile-r10j, and again on tile-r10k); top of the token RTL: not detail-routed to the end (top-r15 to global route and its repair, its detailed route started in one piece), not through sign-off; top-r8 (before the link stage): SIGNOFF FAIL, 23 checks passed | icn_tile_r10j at 403f994, icn_tile_r10k at 4df7296; top-r15 (icn_top15); top-r8 (icn_top_r8b) | tile met; top open |
 
 On the RTL before the link stage two mutants survived the bench, and
 neither can change a port. In the top configuration, a bank port's valid bit that reset does not clear is
@@ -191,7 +200,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and Tcl. The
 | `make tile-eco` | ECO on the routed tile (not in the chain to GDS; see `signoff/pending`) |
 | `make signoff` | Both levels to GDS, `signoff run` on both, then the project's own checks |
 | `make top-place` | Top level through placement |
-| `make top-gds` | Top through scan, clock trunk, global route and its repair (threshold-voltage swaps, a repeater on a tile's reset run that misses setup), detailed route in resumable steps, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
+| `make top-gds` | Top through scan, clock trunk, global route and its repair (threshold-voltage swaps, a repeater on a tile's reset run that misses setup), detailed route in one piece, the rerouting ECO of what the router left, the threshold-voltage ECO on extracted parasitics, and GDS (needs the routed tile) |
 | `make scan-shift`, `make xcheck`, `make targets`, `make flat-timing` | The project's own post-layout checks |
 | `make link-skew`, `make ir-budget`, `make ir-spread` | Half-link clock skew at SS, TT and FF; IR drop of both levels added at 1.25 times the workload power; the top's drop with each tile's current spread over its straps |
 | `make views` | Hand-off views of each level under `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and bump map |
