@@ -45,6 +45,14 @@ threads)  (``-droute_end_iter 64``)                  pin without an access
                                                      memory then
 ========= ========================================== ========================
 
+A further session, C3 (6 threads), read A's database, destroyed the wires
+of the three nets whose pins C had named, and ran the router again: it went
+past those pins and stopped at 40% of its first iteration (9,178 violations,
+8 minutes into the iteration) on a fourth pin without an access point, the
+SI pin of core 7's ``store_q[30]``. Each such stop is found only when the
+router reaches the pin, so a resume that clears them one run at a time
+cannot tell in advance how many runs it needs.
+
 A stage in steps would therefore have written B's count, 0, for a database
 that still held the first iteration's violations, and ended the route there
 as finished. Two runs of the router's own DRC check (``drt::check_drc``) on
@@ -53,12 +61,22 @@ the check over the whole tile passed 21 GB and over a fifth of it 23 GB, and
 the machine ran out of memory (one of them was killed by the kernel). So
 what B's database holds was not counted, only what the router reported.
 
-The earlier tile trial in ``runs/top-r13.rst``, where a second run on a
-database written after two iterations went on through its first iteration
-(5,282 violations in 17 minutes), was not repeated here; C shows that such a
-run can stop on pins whose access the first run's wires took.
+From a database written after two iterations the second run did go on. A2
+(8 threads) ran the router on the global route with ``-droute_end_iter 1``:
+24,847, then 5,208 violations, as the tile's own route, in 50 minutes. C2 (14
+threads, alone on the machine) read A2's database and ran the router again:
+pin access took 10 minutes, its first iteration ended at 5,505 violations
+(about 10 minutes) with no DRT-1231, and it was
+stopped halfway through its second iteration, for want of time, with no
+count after it. The earlier tile trial in ``runs/top-r13.rst`` went the same
+way (5,282 after the second run's first iteration). A route in pieces whose
+first piece runs at least two iterations may therefore go on, at the cost of
+the pin access and one more first iteration for each piece; that was seen on
+a tile only, and not to the end of a route.
 
 Outcome: the top's route stage runs the router in one piece again, from the
 repaired global route to its end (``flow/top/detail_route.tcl``), with the
 router's violations written after each iteration. A top whose route does not
-end within a run has no routed database.
+end within a run has no routed database. A stage in pieces of two or more
+iterations is not in the flow: it would need a route of the top carried
+through it to its end first.
