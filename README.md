@@ -44,12 +44,17 @@ run goes on from a database written part way (`runs/route-steps.rst`), and it
 has not yet run to its end on a top of the token RTL: top-r12's first
 iteration alone took 2 h 03 min, the routes of top-r13 and top-r14 were lost
 with the machine's build folder, and top-r15's was stopped in its pin access,
-before the machine's runs were to be stopped. No top of the token RTL has
+before the machine's runs were to be stopped. From an empty build folder the
+tile took 3 h 19 min to GDS and the top 4 h to its repaired global route beside
+it; with the route's 4 to 6 h, then its ECO stages, GDS and sign-off, the chain
+is longer than the eight hours after which this machine stops every run, and
+the machine keeps no build folder from one run to the next, so the layout of
+the token RTL's top cannot be finished on it. No top of the token RTL has
 been detail-routed to the end, so it has no extracted timing, sign-off, power
 or IR figure, and the link-stage skew has not been measured on it. The last finished layouts of the
 top are of the RTL before the token: top-r11 (icn_top11c6 at 3c09513,
 detail-routed and extracted, setup -173.5 ps, not signed off) and top-r8
-(icn_top_r8b, before the link stage, SIGNOFF FAIL). top-r13's flow (trunk
+(icn_top_r8b at e8fcdb7, before the link stage, SIGNOFF FAIL). top-r13's flow (trunk
 rows, the reset tree's edit, six-pitch lanes of twice the rows, delay buffers
 ahead of each tile's clock pin) takes up the three causes of top-r11's
 misses: the trunk moved off its M6 tracks, the six-pitch halves' packed wire
